@@ -1,0 +1,26 @@
+{
+  "top": "tcu_top",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv", "rtl/order/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tcu_top_tb",
+    "files": ["tb/common/*.sv", "tb/top/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcu_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tcu_top.mk", "sdc": ["constraints/tcu_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
