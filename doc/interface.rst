@@ -309,7 +309,7 @@ applies to every burst whose address handshake comes after that.
        fetch error).
    * - 0x14
      - ``PARITY_ERRORS``
-     - RW1C
+     - RC on write
      - 0
      - bits 15:0: address-tag parity errors found in all slices, saturating
        at 0xFFFF. Writing any value clears it.
@@ -370,7 +370,8 @@ recorded granule address is that of one failing granule of the burst, the
 lowest failing granule of one of its failing 512-byte chunks. Which chunk is
 free when several fail. Faults of different bursts are recorded in the order
 in which their checks complete. A clear that meets a fault in the same cycle
-takes effect first, so that fault is recorded as the first.
+takes effect first, so that fault is recorded as the first. A clear leaves
+``FAULT_ADDR`` and ``FAULT_INFO`` as they were until the next first fault.
 
 Ordering
 --------
