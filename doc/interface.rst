@@ -56,7 +56,7 @@ Reset lengths
        ``rst_core_n`` high
    * - ``rst_ring_n``
      - 4 ``clk_ring`` periods (40 ns), with both clocks running
-     - The first ring packet may arrive in the second ``clk_ring`` cycle after
+     - The first ring packet may arrive in the fourth ``clk_ring`` cycle after
        the first edge that samples ``rst_ring_n`` high
 
 The derivation of both lengths is in :doc:`specification`. Both resets may be

@@ -326,7 +326,9 @@ Memories
    * - ``tcu_ram_atag``
      - ``fakeram7_64x28``
      - two in each slice
-     - Address tag, valid and parity of way 0 and way 1, one word a set.
+     - Address tag, valid and parity of way 0 and way 1, one word a set:
+       address tag (address[39:19]) in bits 20:0, valid in bit 21, even
+       parity over bits 21:0 in bit 22, and bits 27:23 zero.
    * - ``tcu_ram_stage``
      - two ``fakeregfile_128x64`` side by side
      - two in ``u_order``

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan of the unit was reviewed against its requirements before design work
+began, and reviewed again after the first set of fixes. Each row gives a case
+that failed, how serious it was, what changed, and the testbench run or flow
+run that shows the fix. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Tag fetches carried an ARID for each MMT entry, so tag storage could
+       interleave two lines of one slice. With ``tf_axi_rready`` tied high, a
+       second line overwrote the only fill buffer while the eight waiters of
+       the first (a 2 KB read and a 2 KB write) were still being checked
+       against it.
+     - critical
+     - One ARID per slice, so lines return whole and in order. ``u_order``
+       matches lines to entries by a FIFO for each slice. Two fill buffers
+       per slice, install after four beats, and ``tf_axi_rready`` falls from
+       a flop while a slice has no free buffer.
+     - ``tcu_top_tb +test=tag_fetch_interleave``,
+       ``tcu_order_tb +test=fill_order``, message model run
+       ``messages-arid-per-entry``
+   * - R2
+     - Reads were cut only at 512 bytes. A read with ARSIZE 0 and ARLEN 255
+       needs 256 staging beats and never issues, so its ID hangs. A
+       non-modifiable two-beat read across 0x200 was split, which AXI4
+       forbids.
+     - critical
+     - Sub-bursts of at most 32 beats within 512 bytes. Non-modifiable reads
+       of 16 beats or fewer, and WRAP and FIXED reads, are never cut.
+     - ``tcu_top_tb +test=narrow_read_256``,
+       ``tcu_top_tb +test=nonmodifiable_read``, with a NoC model that flags
+       a cut non-modifiable burst
+   * - R3
+     - The MMT compare ran from the E2 register, a cycle before the decision,
+       so the second of two back-to-back misses to one line (the commonest
+       miss, a 2 KB burst) did not see the first one's new entry and fetched
+       the line again.
+     - major
+     - The decision is made from the E3 register against the entries as
+       they stand after E3, so the lookup one stage ahead has already
+       allocated.
+     - ``tcu_slice_tb +test=miss_burst_one_fetch``,
+       ``tcu_top_tb +test=miss_2k_one_fetch``, pipeline model run
+       ``pipeline``
+   * - R4
+     - A lookup held at the decision stage by a full MMT kept a miss that it
+       read before a fill to its line. After the fill it allocated again, so
+       the line was fetched twice and held in both ways.
+     - major
+     - Fills stall only the SRAM read. A lookup that cannot allocate goes
+       back to E2 and reads again.
+     - ``tcu_slice_tb +test=mmt_full_fill_race`` with the MMT at its set
+       size, pipeline model run ``pipeline``
+   * - R5
+     - A hitting one-beat read could win the retire pick while a missing
+       128-beat read held all of read staging, and holding the R channel
+       deadlocked. A dropped write could return B before its WLAST.
+     - major
+     - A read is ready only with a beat in staging, and reads of different
+       IDs interleave on ``s_axi_`` R. A dropped write retires after its
+       WLAST is discarded, a passed one at the NoC's B.
+     - ``tcu_top_tb +test=read_overtake``,
+       ``tcu_top_tb +test=dropped_write_late_wlast``, AXI4 protocol checker
+       on every port in every run
+   * - R6
+     - ``m_axi_rready``, ``m_axi_bready`` and ``tf_axi_rready`` were tied
+       high, so the ports took responses during ``rst_core_n``, and after
+       reset a stale fill with a reused ARID was installed.
+     - critical
+     - Every ready and valid output comes from a flop that is low in reset.
+       ``rst_core_n`` resets all three AXI4 interfaces with their far ends.
+     - ``tcu_top_tb +test=core_reset_mid_traffic``, four-state Icarus run
+       after reset
+   * - R7
+     - The valid bits in the 64x28 macros survive reset. Lines stayed valid
+       after a core reset with a new ``TAG_BASE``, power-up parity errors
+       were counted, and four-state simulation read X.
+     - major
+     - A clearing pass over all 64 sets after every core reset and every
+       invalidate. The ``s_axi_`` address readies stay low until it ends.
+     - ``tcu_top_tb +test=reset_new_tag_base`` (accesses must miss, parity
+       count zero after a clean start), four-state Icarus run
+   * - R8
+     - After an invalidate, a miss merged into an MMT entry requested before
+       it and was checked against the old tags.
+     - major
+     - The invalidate closes every live entry to merges. Such an entry serves
+       its own waiters and does not install its line.
+     - ``tcu_top_tb +test=invalidate_fill_in_flight``, message model run
+       ``messages-open-after-invalidate``
+   * - R9
+     - A ring access to a ``clk_core`` register during ``rst_core_n`` waited
+       for an acknowledge that never came, so the whole ring stopped.
+     - major
+     - A core-in-reset flag, synchronized into ``clk_ring``, makes the node
+       answer at once with an error.
+     - ``tcu_top_tb +test=ring_during_core_reset`` (error answer, and the
+       ring carries the next packet)
+   * - R10
+     - The ECO fallback put a stage on R and a half-rate stage on AR, two
+       cycles on the round trip against an allowance of one, and a half-rate
+       stage loosens the 50% budget.
+     - major
+     - At most one full-rate stage, on AR alone. R has about 150 ps to
+       spare.
+     - ECO timing run at SS and FF, and the ECO disturbance count
+   * - R11
+     - The NoC latency that read staging covers was given as 96 cycles,
+       ignoring about seven cycles of the unit's own registers.
+     - minor
+     - About 90 cycles, counted register by register in
+       :doc:`specification`.
+     - ``tcu_top_tb +test=workload`` with the NoC model at 90 cycles of read
+       latency
+   * - R12
+     - The east output budget was computed from the clock pin, with about
+       235 ps of insertion delay.
+     - not taken
+     - Budgets count from the mean clock arrival at the port registers, so
+       insertion is not charged. A short branch for the port registers would
+       break the 30 ps rule, so instead the branch point of the top tree
+       moves out of ``u_order`` into the channel south of it.
+     - Top clock tree run: port registers within 30 ps of the mean at every
+       corner
+   * - (a)
+     - Waiter replays took E5 and held the lookups at E4 and E3. A lookup
+       held after its SRAM read kept a stale miss across the install of its
+       line, decided after the line's entry had closed, and fetched the line
+       a second time.
+     - major
+     - A lookup issues its SRAM read only when its E5 slot is free. Replays
+       and install writes take E5 slots by holding back new reads at E2, so
+       no lookup stalls between its read and E5.
+     - ``tcu_slice_tb +test=replay_stale_miss``, pipeline model runs
+       ``pipeline`` and ``pipeline-original-e5``
+   * - (b)
+     - A burst straddling an edge of the checked window was judged by its
+       start address and passed unchecked in its other part.
+     - critical
+     - ``CHK_BASE`` and ``CHK_LIMIT`` are multiples of 4 KB, so no legal
+       burst straddles a bound.
+     - ``tcu_top_tb +test=window_bounds``
+   * - (c)
+     - With ``rst_core_n`` at its minimum of three ``clk_ring`` periods, a
+       ring write answered with error could still be performed by a bridge
+       that left reset while it still saw the old request high.
+     - major
+     - The bridge ignores a request after its reset until it has seen it
+       low. ``rst_core_n`` lasts at least 6 ``clk_ring`` periods and
+       ``rst_ring_n`` at least 4, derived from the same handshake.
+     - ``tcu_top_tb +test=reset_ring_handshake_sweep`` (each reset at its
+       minimum, alone and together, started in each cycle of a ring
+       handshake)

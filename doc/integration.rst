@@ -1,0 +1,147 @@
+Integration
+===========
+
+Chittoor-TCU is placed once for each DMA cluster, between the cluster's AXI4
+master port and its NoC node. This page lists what the unit needs from the
+blocks around it and what you receive with it. The ports and registers are
+specified in :doc:`interface`.
+
+What the unit needs
+-------------------
+
+AXI4 neighbours
+~~~~~~~~~~~~~~~
+
+The cluster, the NoC port and the tag-storage port must be reset with
+``rst_core_n``. Every transfer in flight is lost in a core reset, so a far end
+that kept its own state across it would wait for responses that never come.
+
+The cluster must keep to AXI4: no burst crosses a 4 KB boundary, WRAP bursts
+have 2, 4, 8 or 16 beats and an aligned start, FIXED bursts have at most 16
+beats, and write data follows the order of the write addresses. The pointer
+tag goes on ``s_axi_awuser[3:0]`` and ``s_axi_aruser[3:0]``. The cluster sizes
+its outstanding depth on the hit latency of 10 cycles from address handshake
+to check result.
+
+The NoC must return ``m_axi_bid`` and ``m_axi_rid`` unchanged, since they
+carry the unit's table entry numbers. The unit never lowers ``m_axi_bready``
+or ``m_axi_rready`` outside reset. Reads keep one beat per cycle while the
+NoC's read latency, from AR handshake to the first R beat, is at most about
+90 cycles.
+
+Tag storage
+~~~~~~~~~~~
+
+Tag storage must answer 64-byte reads (ARLEN 3, ARSIZE 4, INCR) at
+``TAG_BASE`` + 64 x L for each line number L = address[39:11]. It may
+interleave the beats of lines with different ARIDs but must return the lines
+of one ARID in order, as AXI4 requires. It must hold a beat while
+``tf_axi_rready`` is low. Beat k of a line holds bytes 16k to 16k+15, and the
+tag of granule g = address[10:4] is bits 4g+3:4g of the line, with byte b in
+bits 8b+7:8b. ``TAG_BASE`` is 64-byte aligned.
+
+When the software changes tags that may be cached, it must write
+``COMMAND.INVALIDATE`` after the change and wait for the write's answer.
+Bursts accepted after that are checked against the new tags.
+
+Register ring
+~~~~~~~~~~~~~
+
+The node ID strap ``ring_node_id[3:0]`` must be unique on its ring and stay
+constant outside ``rst_ring_n``. The ring must carry one transaction at a
+time, since the node drops a packet that arrives while it holds one.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Requirement
+   * - ``clk_core``
+     - 1.1 GHz (0.909 ns) in functional mode, 10 ns in scan shift
+   * - ``clk_ring``
+     - 100 MHz, asynchronous to ``clk_core``, 10 ns in scan shift
+   * - ``rst_core_n``
+     - At least 6 ``clk_ring`` periods (60 ns), with both clocks running
+   * - ``rst_ring_n``
+     - At least 4 ``clk_ring`` periods (40 ns), with both clocks running
+
+Either reset may be asserted alone, or both together in any order. After
+``rst_core_n`` the slave port's address readies rise within 96 ``clk_core``
+cycles, while every slice clears its address tags.
+
+Physical view
+~~~~~~~~~~~~~
+
+The block is a rectangle of about 220 x 255 um until trial synthesis sets its
+size. Signals use M1 to M7, and M8 and M9 carry power. Place bumps on M9 at a
+50 um pitch for each rail. The static drop in the chip grid up to the block's
+M9 must stay within what the chip allows for its own level, since the block
+takes 2% of the 3% for its top grid and 1% inside each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - ECO revision
+   * - ``s_axi_``
+     - west edge
+     - west edge
+   * - ``m_axi_``
+     - east edge
+     - east edge
+   * - ``tf_axi_``
+     - north edge, west part
+     - south edge, west half
+   * - ``ring_``, ``fault_irq``, clocks, resets, scan
+     - south edge, east half
+     - south edge, east half
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+The budgets you must meet outside the block are the input and output delays
+in the specification's port budget table: 45% on ``s_axi_``, 60% on
+``m_axi_`` (65% in the ECO revision), 50% on ``tf_axi_``, and 40% in and 50%
+out of the ring period on ``ring_`` and ``fault_irq``.
+
+Hand-off views
+--------------
+
+Both revisions are delivered. Each has the same set of views, built from a
+clean checkout by ``make`` at the repository root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - Layout for chip assembly, with the partitions and macros merged
+   * - LEF
+     - Abstract of the block: size, pins and obstructions
+   * - Liberty
+     - Timing model of the block at the sign-off corners
+   * - Verilog netlist
+     - Gate-level netlist of the top with the partitions as modules
+   * - SPEF
+     - Extracted parasitics of each level
+   * - SDC
+     - Constraints of each mode (``func`` and ``shift``)
+
+The figures that go with each revision (timing, IR drop and ECO disturbance
+for every level) are in ``runs/`` and in the README's table of targets.
+
+Revisions
+---------
+
+The base revision is the design as frozen. The ECO revision adds the two late
+changes on the routed base database: the NoC budget of 65% and the tag-fetch
+port on the west half of the south edge. The partitions and the clock tree
+are the same in both. The ECO may add one register stage on the tag-fetch AR
+channel, which adds one cycle to each tag fetch. Everything seen at the other
+ports is the same in both revisions.
+
+Fit the revision that matches your floorplan: the base if the NoC node for
+tag storage lies north of the block, the ECO if it lies to the south.

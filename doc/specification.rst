@@ -1,0 +1,1048 @@
+Specification
+=============
+
+Chittoor-TCU checks every DMA burst of one master cluster against the
+allocation tags held in tag storage. It sits between the cluster's AXI4 port
+and the NoC. Each 16-byte granule of memory has a 4-bit allocation tag, and
+every access carries a 4-bit pointer tag on AxUSER. A burst whose granules
+all carry its pointer tag passes unchanged. A failing write is dropped and a
+failing read returns SLVERR, unless the master is set to pass the access and
+log the fault. The SoC carries three of these units, one per DMA cluster.
+
+The ports, registers and outcomes are in :doc:`interface`, and the partition
+ports in :doc:`partitions`. This page describes how the unit is built and
+derives its main sizes, latencies and margins.
+
+Data flow
+---------
+
+A burst enters on the slave port (``s_axi_``) at the west edge. The top level
+accepts its address, allocates an entry in the transaction table of the
+ordering partition ``u_order`` and cuts the burst into lookups, one for each
+aligned 512-byte chunk that it touches. The slice router sends each lookup to
+one of four tag-cache slices (``u_slice0`` to ``u_slice3``), chosen by the
+line number. A slice compares the pointer tag against up to 32 allocation
+tags in one cycle and sends one result back to ``u_order``. A slice that
+misses asks ``u_order`` to fetch the 64-byte tag line over the tag-fetch
+master (``tf_axi_``).
+
+Write data streams west to east through write staging in ``u_order`` and
+leaves on the NoC master port (``m_axi_``) at the east edge once the check
+has passed. A read is issued to the NoC at once, and its data streams east to
+west through read staging, to leave on ``s_axi_`` once the check is done.
+Responses retire per ID in order. The register ring node, the register block
+and the fault record sit in a strip along the south edge.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+     - Signal layers
+   * - ``tcu_top``
+     - 1
+     - 10,000 of its own
+     - none of its own
+     - M1 to M7 (M8 and M9 carry power)
+   * - ``tcu_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 22,000 each
+     - 2 x ``fakeram_256x128``, 2 x ``fakeram7_64x28``
+     - M1 to M5
+   * - ``tcu_order``
+     - ``u_order``
+     - 20,000
+     - 4 x ``fakeregfile_128x64``
+     - M1 to M6
+
+Both partitions are hardened and placed as blocks in ``tcu_top``. Unique
+logic is about 52,000 cells and the placed total about 118,000, with 20
+macros. Every count is an estimate until trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup / hold)
+     - Clocks
+   * - ``clk_core``
+     - 0.909 ns (1.1 GHz)
+     - 27 ps / 8 ps
+     - all AXI4 ports, slices, ``u_order``, register block, fault record
+   * - ``clk_ring``
+     - 10 ns (100 MHz), asynchronous to ``clk_core``
+     - 27 ps / 8 ps
+     - ring node and ``fault_irq``
+
+The modes are functional (``func``) and scan shift (``shift``). In shift, the
+tester drives both clock ports at 10 ns and ``scan_en`` is 1. Timing is
+closed at the SS corner (0.63 V, 100 C), and hold is also checked at FF.
+
+Address and tag mapping
+-----------------------
+
+A 64-byte tag line holds 128 tags and covers 2 KB of data. The fields of a
+40-bit address are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - 39:11
+     - Line number L. The line is read from ``TAG_BASE`` + 64 x L.
+   * - 12:11
+     - Slice number. Neighbouring lines go to different slices.
+   * - 18:13
+     - Set within the slice (64 sets).
+   * - 39:19
+     - Address tag (21 bits).
+   * - 10:9
+     - Chunk of the line, and the word of the line in the 256x128.
+   * - 8:4
+     - Granule within the chunk (32 granules).
+
+The tag of granule g of a line (g = address[10:4]) is bits 4g+3:4g of the
+line, with byte b of the line in bits 8b+7:8b. A chunk's 32 tags are exactly
+one 128-bit word of the line, which is word {set, address[10:9]} of the
+way's 256x128.
+
+A 64x28 word holds the address tag in bits 20:0, the valid bit in bit 21 and
+even parity over bits 21:0 in bit 22. Bits 27:23 are written 0. An all-zero
+word is therefore invalid with good parity.
+
+A lookup carries the chunk address (bits 39:9), a 32-bit granule mask, the
+pointer tag and the table entry. The mask has a bit set for each granule that
+holds a byte that one of the burst's beats addresses, under AXI4's rules for
+its size, length and burst type. Narrow, unaligned, WRAP and FIXED bursts are
+therefore checked only where they access, whatever the write strobes are.
+
+A burst is checked when its master (ID[7:4]) is in enforce or log-only mode
+and its start address lies in the window [``CHK_BASE``, ``CHK_LIMIT``). Both
+bounds are multiples of 4 KB, and no AXI4 burst crosses a 4 KB boundary, so a
+burst lies wholly inside or wholly outside the window. The window compare
+uses address bits 39:12 alone.
+
+Transactions
+------------
+
+A burst is accepted only when ``u_order`` has a free entry in its 32-entry
+transaction table. The top chooses the entry and sends it with the address
+fields on ``al_rd_`` or ``al_wr_``. The entry records the ID, direction,
+master mode, number of lookups (0 to 8) and the check result.
+
+Writes
+~~~~~~
+
+Writes are issued to the NoC in acceptance order, because AXI4 write data
+carries no ID. W beats enter write staging, a 128-beat FIFO, as they arrive.
+When every lookup of the oldest unissued write has passed, its AW goes to the
+NoC and its beats stream out of staging. A failing write in enforce mode is
+not issued. Its beats are read out of staging and discarded, and it returns
+SLVERR. A burst longer than 128 beats keeps the cluster waiting on W until its
+check passes and staging drains.
+
+Reads
+~~~~~
+
+Reads are issued to the NoC at once, as sub-bursts of at most 32 beats that
+never cross a 512-byte boundary. A non-modifiable read (ARCACHE[1] = 0) of 16
+beats or fewer, and every WRAP or FIXED read, is never cut and takes at most
+16 staging beats. Sub-bursts of one read leave in address order with the
+read's entry number as ARID, so the NoC returns them in order. A sub-burst is
+issued only when read staging has reserved all its beats. Outside reset the
+unit therefore never deasserts ``m_axi_rready`` or ``m_axi_bready``. A failing
+read in enforce mode returns every beat as SLVERR with zero data.
+
+Retire rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Ready to retire when
+   * - any
+     - Its check is complete and no older live entry has the same ID and
+       direction (32 x 32 dependency matrix).
+   * - read
+     - It also has a beat in read staging. Beats of different IDs interleave
+       on ``s_axi_`` R beat by beat, and ``rlast`` marks the original
+       burst's last beat.
+   * - passed write
+     - The NoC's B response has arrived.
+   * - dropped write
+     - Its WLAST has been accepted and discarded.
+
+Among ready entries the oldest wins (32 x 32 age matrix). B responses leave
+in retire order, whether they came from the NoC or are the SLVERR of a
+dropped write. Because a read is ready only while it has data, a read that
+waits for the NoC never holds the R channel from another ID.
+
+Faults
+~~~~~~
+
+A failing granule (a mismatch, or a tag fetch with an error response) fails
+its chunk, and a failing chunk fails the burst. ``u_order`` reports each
+failing burst once on ``flt_``, and the fault record at the top keeps the
+first fault (granule address, ID, direction, pointer tag, allocation tag,
+cause), a saturating count and an overflow bit. It drives ``fault_irq``
+through a ``clk_ring`` flop while it holds a fault and the interrupt is
+enabled.
+
+Units and pipeline
+------------------
+
+The top holds the ``s_axi_`` port stage, the splitter, the slice router, the
+``m_axi_`` port stage, the register ring node (``clk_ring``), the register
+block and fault record (``clk_core``), the reset synchronizers and the
+tag-fetch port buffers. Every top-level port goes straight into a flop or
+comes straight from one, through register slices on all five channels of
+each AXI4 interface. Every partition port is registered on both sides, and
+flow control across a boundary uses credits, never a combinational ready.
+
+The splitter has a read lane and a write lane. A burst touches at most two
+tag lines, and each lane emits one lookup per line per cycle, so a lane can
+emit two lookups in a cycle when they go to different slices. The router
+gives each slice at most one lookup per cycle, round robin between the lanes,
+and holds a credit count (eight) for each slice's input FIFO.
+
+Edge table
+~~~~~~~~~~
+
+Hit latency is counted in ``clk_core`` edges after the address handshake at
+edge E0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - E0
+     - ``s_axi_`` AW or AR register slice (address handshake)
+   * - E1
+     - Splitter and router output register at the top
+   * - E2
+     - Slice input register, which drives the SRAM addresses
+   * - E3
+     - Both ways' 64x28 and 256x128 read
+   * - E4
+     - Address-tag compare, parity, hit way and miss-merge decision
+   * - E5
+     - 32 tag compares under the granule mask, first failing granule, slice
+       result register
+   * - E6
+     - ``u_order`` input register
+   * - E7
+     - Transaction table entry updated
+
+Hit latency
+~~~~~~~~~~~
+
+The lookups of one line leave the splitter one per cycle from E1, so the k-th
+lookup of a line (k from 1) leaves at E(k) and its result reaches the table
+at E(k+6). The two lines of a burst go to different slices and proceed in
+parallel. The entry is complete when the last result arrives, at E(n+6),
+where n is the largest number of chunks that the burst touches in one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Start address (offset in 4 KB)
+     - Chunks per line
+     - Last lookup leaves
+     - Entry updated
+   * - 1 beat
+     - any
+     - 1
+     - E1
+     - E7
+   * - 512 B
+     - 0x000
+     - 1
+     - E1
+     - E7
+   * - 512 B
+     - 0x100
+     - 2
+     - E2
+     - E8
+   * - 512 B
+     - 0x700
+     - 1 and 1
+     - E1
+     - E7
+   * - 1 KB
+     - 0x000
+     - 2
+     - E2
+     - E8
+   * - 1 KB
+     - 0x100
+     - 3
+     - E3
+     - E9
+   * - 2 KB
+     - 0x000
+     - 4
+     - E4
+     - E10
+   * - 2 KB
+     - 0x200
+     - 3 and 1
+     - E3
+     - E9
+   * - 2 KB
+     - 0x100
+     - 4 and 1
+     - E4
+     - E10
+   * - 4 KB
+     - 0x000 (the only legal start)
+     - 4 and 4
+     - E4
+     - E10
+
+A line has four chunks, so no burst needs more than four lookups on one line
+and every burst of up to 4 KB reaches its table entry by E10, within the
+10-cycle bound that the cluster sizes its outstanding depth on. The figures
+assume no contention: a lookup can wait at the router when the other lane
+sends to the same slice, and at E2 while a fill or a replay holds the slice's
+SRAM read (see below).
+
+Fixed stages to the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the table to the ports, every path crosses one partition boundary (one
+edge) and one top register slice (one edge). The figures below are design
+targets that the top testbench measures. None has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers after the first event
+     - Cycles (target)
+   * - Table entry of a hitting write updated, to ``m_axi_awvalid``
+     - ``naw_`` output in ``u_order``, top input flop, ``m_axi_`` AW slice
+     - 3
+   * - ``m_axi_awvalid`` to the write's first ``m_axi_wvalid``
+     - The first beat is read from staging at the edge that loads ``naw_``,
+       and the staging read adds one edge before ``nw_``.
+     - 1
+   * - ``s_axi_`` AR handshake to ``m_axi_arvalid``
+     - top ``al_rd_`` output, ``u_order`` input, ``nar_`` output, top input
+       flop, ``m_axi_`` AR slice
+     - 5
+   * - ``m_axi_`` R handshake of a beat to its ``s_axi_rvalid``, check done
+     - ``u_order`` ``nr_`` input, staging write, staging read, ``rd_``
+       output, top input flop, ``s_axi_`` R slice
+     - 6
+   * - Table entry of a read updated, to its first ``s_axi_rvalid``, beat
+       already in staging
+     - retire pick and staging read, ``rd_`` output, top input flop,
+       ``s_axi_`` R slice
+     - 4
+   * - ``m_axi_`` B handshake to ``s_axi_bvalid``, write at the head of its
+       ID
+     - ``nb_`` input, table update, ``fe_`` output, top input flop,
+       ``s_axi_`` B slice
+     - 5
+
+A 2 KB write whose lookups all hit therefore shows its AW on ``m_axi_`` 13
+cycles after its AW handshake on ``s_axi_`` (E10 plus 3).
+
+Read staging and NoC latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read staging holds 128 beats, which is four sub-bursts of 32. A beat's slot
+is reserved when its sub-burst is issued and freed when the beat is read out
+of staging. Let L be the NoC read latency in cycles, from the AR handshake at
+``m_axi_`` to the handshake of the first R beat. The unit's own registers on
+the loop are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Registers
+     - Cycles
+   * - AR
+     - ``nar_`` output (slots reserved), top input flop, ``m_axi_`` AR slice
+     - 3
+   * - R
+     - ``m_axi_`` R slice, ``nr_`` input, staging write, staging read (the
+       slot returns to the free list)
+     - 4
+
+The first beat of a sub-burst therefore frees its slot 7 + L cycles after
+the sub-burst reserved it, and its last beat 31 cycles later. At one beat per
+cycle a sub-burst is issued every 32 cycles, and sub-burst j + 4 reuses the
+slots of sub-burst j, 4 x 32 = 128 cycles later. One beat per cycle holds as
+long as
+
+  7 + L + 31 <= 128, that is L <= 90 cycles.
+
+The workload run of the top testbench sets its NoC model to this latency.
+Beyond it, read throughput falls to 128 beats per (38 + L) cycles.
+
+Tag-cache slice
+---------------
+
+A slice is a 2-way cache of 64 sets with one tag line per way and set. Each
+way has a 256x128 for the tag lines and a 64x28 for the address tags. The
+slice takes at most one lookup per cycle, answers every lookup with exactly
+one result, and keeps the lines it fetches whole.
+
+Miss-merge table
+~~~~~~~~~~~~~~~~
+
+The miss-merge table (MMT) holds one entry for each line that the slice is
+fetching. It is planned at 16 entries and is set between 8 and 24 by trial
+synthesis. The outstanding line fetches of a slice follow it. Missed lookups
+wait in a 32-entry waiter buffer, linked to their MMT entry.
+
+The decision is made in the E3 to E4 cycle from the lookup's E3 register. Its
+line number is compared against every entry as it stands after E3, and
+against the line whose install completes in that cycle, in parallel with the
+SRAM read-out. A miss in the lookup one stage ahead has therefore already
+allocated at E4, so back-to-back misses to one line merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM read
+     - MMT
+     - Decision
+   * - hit in a way with good parity
+     - any
+     - Hit. The lookup goes on to E5.
+   * - miss
+     - an open entry for the line
+     - Merge. The lookup waits with that entry.
+   * - miss
+     - no open entry, a free entry
+     - Allocate. The entry is written at E4 and the line requested on
+       ``mq_``.
+   * - miss
+     - no open entry, no free entry, or the waiter buffer is full
+     - Retry. The lookup goes back to the head of the input FIFO and reads
+       again.
+
+A retried lookup goes ahead of the lookups that have not read yet, and it
+keeps its FIFO slot, and so its credit, until it has passed E4. A retry can
+therefore never overflow the input FIFO.
+
+E5 slot rule
+~~~~~~~~~~~~
+
+Every use of E5 is planned when the SRAM read is issued. A lookup issues its
+read at E3 only when the E5 slot it will reach two edges later is free.
+Waiter replays and install writes take E5 slots by holding back new SRAM
+reads at E2. No lookup is ever held between its read and E5, and a miss is
+never older than one cycle when it is decided. The SRAM outputs are valid
+only in the cycle after the read, so the address tags are compared at once
+and the hit way's tag-line word is captured at E4 for the compares that load
+E5.
+
+In each cycle the SRAM port and the E3 slot are given out in this order:
+
+#. An install write takes the SRAM port.
+#. A waiter replay takes the slot. It reads the fill buffer, not the SRAM,
+   so it can share the slot of an install write.
+#. Otherwise the lookup at E2 reads both ways.
+
+Lookups stall only at E2. A fill holds them for four cycles or for one cycle
+for each of its waiters, whichever is more, since the first four replays
+share the slots of the install writes.
+
+Fill and install
+~~~~~~~~~~~~~~~~
+
+A slice's tag fetches all carry its slice number as ARID, so tag storage
+returns its lines whole and in request order. ``u_order`` matches each line to
+its MMT entry by a FIFO of entry numbers for each slice. Each slice has two
+512-bit fill buffers and returns a ``fill_credit`` when one is freed.
+
+A line is installed only once all four beats are buffered. The victim is the
+least recently used way of the set, from one LRU flop for each set, which
+hits at E4 and installs update. The install is four SRAM writes in
+consecutive cycles, one for each word of the line. The first also writes the
+victim's address tag invalid and the fourth writes the new tag valid. Only
+one line is installed at a time.
+
+The entry's waiters are checked against the fill buffer through E5, one per
+cycle, ahead of new lookups and alongside the install. Waiters therefore
+never depend on the line staying in the cache. An entry stays open to merges
+until the edge after its fill writes the address tag. The fill buffer and the
+entry are freed together once the install is done, no waiter is left and no
+replay is still in the pipeline.
+
+A fill with an error response is not installed, and its waiters fail with
+cause fetch error. A parity error reads as a miss and is counted on
+``lkc_parity_error``.
+
+Clearing pass and invalidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The valid bits live in the 64x28 macros, which no reset reaches. After every
+core reset, and on every invalidate, the slice steps through its 64 sets and
+writes an all-zero word into both 64x28 at each set, one set per cycle.
+``lkc_busy`` is high while the pass runs and resets to 1, since the pass
+starts with every reset.
+
+An invalidate arrives on ``lk_`` in order with the lookups. An install that
+has begun finishes first, and the pass then clears it. The invalidate closes
+every live MMT entry to merges. A closed entry still receives its fill and
+serves its own waiters, but its line is not installed, and a later miss to
+the line allocates and fetches again. Lookups behind the invalidate wait in
+the input FIFO until the pass ends.
+
+Ordering partition
+------------------
+
+``u_order`` holds the transaction table, the retire logic, write and read
+staging, the NoC response matching and the tag-fetch master.
+
+The table takes four slice result buses each cycle. Each entry counts the
+results that name it, so two slices can finish one burst in the same cycle.
+The dependency matrix has a bit for each pair of live entries with the same
+ID and direction, set for the younger, and the age matrix orders all
+entries. Both are updated when an entry is allocated and cleared when it
+retires.
+
+Write staging is two ``fakeregfile_128x64`` side by side (128 x 128 bits),
+used as a FIFO. Read staging is another pair. Its slots are allocated from a
+free list of 128 flops and linked for each entry, so a read's beats can leave
+in order while other reads' beats interleave in the memory. The free list,
+the FIFO pointers and the table's valid bits reset in one cycle, and no pass
+over the memories is needed after reset.
+
+NoC responses carry the entry number in bits 4:0 of ``m_axi_bid`` and
+``m_axi_rid`` and go straight to their entry. The NoC must return them
+unchanged.
+
+The tag-fetch master takes line requests from the four slices round robin and
+issues ARLEN 3, ARSIZE 4 and ARBURST INCR with the slice number as ARID. It
+sends each returned beat to its slice on the shared fill bus, with the entry
+number from the head of that slice's FIFO. ``u_order`` lowers ``tf_rready``
+from a flop while any slice has no free fill buffer, and accepts every beat
+that arrives up to four cycles later.
+
+Port budgets
+------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition keeps at most 30% of the 0.909 ns cycle between its flop and
+its pin, that is 0.30 x 909 = 273 ps. ``u_order``'s ``tf_`` pins keep at most
+20%, 0.20 x 909 = 182 ps, so that the top has room for the longer tag-fetch
+route of the late change. A partition's constraints therefore give 70% of
+the cycle (636 ps) to the outside of each port, and 80% (727 ps) on the
+``tf_`` pins.
+
+The top keeps the rest for the route between the pin and its own flop, and
+for that flop. After 27 ps of setup uncertainty this is 909 - 273 - 27 =
+609 ps on an ordinary port, and 909 - 182 - 27 = 700 ps on a ``tf_`` pin.
+
+Top ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. An
+input delay of p% leaves (100 - p)% of the period inside, from which the 27
+ps uncertainty is also taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Inside, input / output
+   * - ``s_axi_``
+     - west
+     - 45% (409 ps)
+     - 45% (409 ps)
+     - 500 ps / 500 ps
+   * - ``m_axi_``, base
+     - east
+     - 60% (545 ps)
+     - 60% (545 ps)
+     - 364 ps / 364 ps
+   * - ``m_axi_``, after the ECO
+     - east
+     - 65% (591 ps)
+     - 65% (591 ps)
+     - 318 ps / 318 ps
+   * - ``tf_axi_``
+     - north (base), south (ECO)
+     - 50% (455 ps)
+     - 50% (455 ps)
+     - 454 ps / 454 ps
+   * - ``ring_``
+     - south
+     - 40% of 10 ns (4.0 ns)
+     - 50% (5.0 ns)
+     - 6.0 ns / 5.0 ns
+   * - ``fault_irq``
+     - south
+     -
+     - 50% (5.0 ns)
+     - 5.0 ns
+
+The east port is the tightest. After the ECO the path from the ``m_axi_``
+register to the pin has 318 - 27 = 291 ps, so the register slices sit at the
+east edge of the die.
+
+Every port in every mode is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+10 fF.
+
+Resets
+------
+
+Every register uses a synchronous reset, and only control state is reset
+(valid bits, pointers, counters, state machines). ``rst_core_n`` and
+``rst_ring_n`` are active low and asynchronous at the pin.
+
+``rst_core_n`` is synchronized in ``clk_core`` by a two-flop synchronizer
+(``tcu_sync``) and then passes two pipeline flops at the top, which reset the
+top's ``clk_core`` registers. It leaves the second pipeline flop as each
+partition's ``rst_n`` and passes one more flop at the partition input. A
+control register of the top is therefore in reset from the fifth
+``clk_core`` edge after the pin falls, and one of a partition from the sixth.
+
+``rst_ring_n`` is synchronized in ``clk_ring`` by a two-flop synchronizer
+and passes two pipeline flops, as ``rst_core_n`` does, before it resets the
+ring node. A packet in the fourth ``clk_ring`` cycle after release is taken.
+
+Ring to core handshake
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node reaches the ``clk_core`` registers over a request and
+acknowledge handshake. The node holds the packet stable and raises ``req``
+from a ``clk_ring`` flop. The bridge on the ``clk_core`` side sees ``req``
+through a two-flop synchronizer, performs the access and raises ``ack`` from
+a ``clk_core`` flop. The node sees ``ack`` through its own synchronizer,
+answers and lowers ``req``. The bridge lowers ``ack`` when it sees ``req``
+low.
+
+A flag that ``rst_core_n`` is asserted is synchronized into ``clk_ring`` from
+the pin. The node acts on it at the third ``clk_ring`` edge after the fall at
+the latest. Three rules make the handshake safe across a reset of either
+side:
+
+- While the flag is set, the node answers a held request with error and
+  lowers ``req``, unless it has already seen ``ack``, and it answers every new
+  request at once with error, zero data and no effect.
+- The bridge ignores ``req`` after its reset until it has seen ``req`` low.
+- The node raises ``req`` only when its synchronized ``ack`` is low and the
+  flag is clear.
+
+A write that the bridge performs just before its own reset arrives is undone
+by that reset, since every ``clk_core`` register resets with it. A write
+answered with error has therefore no effect, and one answered normally took
+effect once.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last until the handshake that it disturbs is idle on both
+sides and seen idle through both synchronizers, so that no part of the
+handshake relies on the moment of release.
+
+The longest case for ``rst_core_n`` is a ring write whose ``req`` is high
+when ``rst_core_n`` falls just after a ``clk_ring`` edge R0. The bridge is in
+reset, with ``ack`` low, within five ``clk_core`` cycles (4.5 ns), so the
+``clk_core`` side adds nothing to the count in ring periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+     - Periods
+   * - R1
+     - The flag synchronizer's first flop samples the fall, almost a full
+       period after it.
+     - 1
+   * - R2
+     - Second flop: the flag is set.
+     - 1
+   * - R3
+     - The node answers the write with error (normally, if it has seen
+       ``ack``) and lowers ``req``. The bridge sees ``req`` low three
+       ``clk_core`` cycles later.
+     - 1
+   * - R4
+     - The node's ``ack`` synchronizer samples ``ack`` low after the bridge
+       has seen ``req`` low.
+     - 1
+   * - R5
+     - Second flop: the node sees ``ack`` low.
+     - 1
+   * - R6
+     - The handshake is idle on both sides. The node may raise a new
+       request from this edge.
+     - 1
+
+``rst_core_n`` must therefore be asserted for at least 6 ``clk_ring``
+periods (60 ns). With a reset of only three periods, a bridge could leave
+reset while its synchronizer still showed the old ``req`` high, and
+perform a write that the node had already answered with error. The rule that
+the bridge waits to see ``req`` low closes that case on its own, and the six
+periods keep the handshake from depending on it.
+
+For ``rst_ring_n`` the node itself is reset, through a synchronizer that
+delays the release as much as the assertion, so only the number of reset
+cycles at the node counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Periods
+   * - The first sample of the fall can be lost to the phase of the fall.
+     - 1
+   * - First reset cycle: ``req`` is low. The bridge, which this reset does
+       not touch, sees it low within three ``clk_core`` cycles and lowers
+       ``ack``.
+     - 1
+   * - The node's ``ack`` synchronizer shows ``ack`` low.
+     - 2
+
+``rst_ring_n`` must be asserted for at least 4 ``clk_ring`` periods (40 ns).
+A write held in the node when the ring reset starts was either performed by
+the bridge before ``req`` fell or not at all, and the bridge performs an
+access only on a request that it has seen rise, so the write is never
+performed twice.
+
+Both resets need both clocks running. Either may be asserted alone, and both
+together in any order and with any overlap.
+
+First access after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count ``clk_core`` edges from edge 0, the first that samples ``rst_core_n``
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0, 1
+     - Synchronizer flops go high.
+   * - 2, 3
+     - Top pipeline flops go high. Top registers run from edge 4.
+   * - 4
+     - Partition input flops go high. Partition registers run from edge 5.
+   * - 5 to 68
+     - Each slice's clearing pass writes sets 0 to 63, one set per edge.
+   * - 69
+     - ``lkc_busy`` falls in every slice.
+   * - 70
+     - The top's input flops take ``lkc_busy``.
+   * - 71
+     - ``s_axi_awready`` and ``s_axi_arready`` rise from their register
+       slices.
+
+The lookup credits, the table's free entries and the staging credits reset to
+their full counts and need no cycles. The first address handshake can
+therefore come at edge 72, and the readies rise 71 cycles after edge 0,
+within the 96 cycles that :doc:`interface` gives. The margin of 25 cycles
+covers one more register stage on the busy path if timing needs it.
+
+After ``rst_ring_n``, the node's registers run from the fourth ``clk_ring``
+edge after the first edge that samples the pin high, so a packet in the
+fourth ``clk_ring`` cycle is taken.
+
+Scan
+----
+
+Scan is full scan with ``SDFHx1_ASAP7_75t_L`` flops. The top has ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``, and each partition chain is one
+top-level chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - 0 to 7
+     - Slices, two each, slice 0 first
+   * - 8 to 11
+     - ``u_order``
+   * - 12 to 14
+     - Top ``clk_core`` logic
+   * - 15
+     - Top ``clk_ring`` logic
+
+Chains never mix the two clock domains, so shift has no path between them.
+The clock gates are ``ICGx1`` cells in the ``tcu_clock_gate`` wrapper, one
+for each register bank of 16 bits or more that holds its value most cycles,
+with SE on ``scan_en``. Partitions declare their scan ports in RTL with the
+outputs tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The first estimate uses 0.15 um2 for each cell, which trial synthesis
+replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 88
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+
+A slice has 22,000 x 0.15 = 3,300 um2 of cells, which needs 3,300 / 0.52 =
+6,350 um2 of rows at the starting utilization of 52%. Its macros take 2 x
+1,404 + 2 x 88 = 2,980 um2. The total of 9,330 um2, with about 5% for macro
+halos, gives a block of about 105 x 93 um. The height is set by the 84 um
+256x128 standing at each side with its halo.
+
+``u_order`` has 20,000 x 0.15 = 3,000 um2 of cells, or 3,000 / 0.54 = 5,560
+um2 of rows at 54%, and 4 x 281 = 1,120 um2 of macros. The total of 6,680
+um2, with halos, gives about 160 x 44 um. The height is set by the 33.6 um
+register files.
+
+The top's own 10,000 cells take 1,500 um2 and sit beside ``u_order`` and in
+the south strip.
+
+Rows
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (north to south)
+     - Contents
+     - Height (um)
+   * - 1
+     - ``u_slice0`` (west) and ``u_slice1`` (east), pins on their south edge
+     - 93
+   * - channel
+     - partition wiring
+     - 7.5
+   * - 2
+     - west top region (``s_axi_`` stage, splitter, router), ``u_order``,
+       east top region (``m_axi_`` stage)
+     - 44
+   * - channel
+     - partition wiring
+     - 7.5
+   * - 3
+     - ``u_slice2`` and ``u_slice3``, mirrored about the x axis so their pins
+       face north
+     - 93
+   * - 4
+     - strip for the ring node, registers, fault record and reset
+       synchronizers
+     - 10
+
+The die is 105 + 10 + 105 = 220 um wide, with a 10 um channel between the
+slices of a row, and 93 + 7.5 + 44 + 7.5 + 93 + 10 = 255 um high. The top
+regions of row 2 are each (220 - 160) / 2 = 30 um wide, channel included.
+Every plain channel between partitions is at most 10 um wide.
+
+Write data runs west to east through row 2 and read data east to west, so
+``u_order`` sits on the data path. Its write staging pair is at its west end
+with pins facing east, and its read staging pair at its east end with pins
+facing west. Results, miss requests and fills cross the single channel
+between each slice and ``u_order``.
+
+In a slice, way 0's 256x128 stands at the west edge, mirrored so that its
+pins face east, and way 1's at the east edge with pins facing west. The two
+64x28 sit between them next to the MMT.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``s_axi_``
+     - west, along row 2
+   * - ``m_axi_``
+     - east, along row 2
+   * - ``tf_axi_`` (base)
+     - north, west part, straight above ``u_order``'s ``tf_`` pins, over
+       ``u_slice0``
+   * - ``tf_axi_`` (ECO)
+     - south, west half, straight below ``u_order``'s ``tf_`` pins
+   * - ``ring_``, ``fault_irq``, clocks, resets, scan
+     - south, east half
+
+The west half of the south edge carries no pin in the base. ``u_order``'s
+``tf_`` pins are at its west end.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid is M8 horizontal and M9 vertical over the whole die, fed from
+bumps on M9 at a 50 um pitch for each rail. Via stacks reach M5 power pins on
+the slices and M6 power pins on ``u_order``. Partitions use M1 and M2 rails
+with M5 straps, and M6 straps in ``u_order``.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 2% for the top grid and 1% inside each partition, from its
+power pins. At the 0.63 V slow corner this is 12.6 mV and 6.3 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Macro power (estimate)
+   * - ``tcu_slice``
+     - 2 x 3.0 mW + 2 x 0.8 mW
+     - 7.6 mW each, 30.4 mW for four
+   * - ``tcu_order``
+     - 4 x 2.0 mW
+     - 8.0 mW
+   * - total
+     -
+     - 38.4 mW, about 61 mA at 0.63 V
+
+The power of the cells comes from the activity of the workload run.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the main flavour, for flops, clock buffers and port drivers. SLVT is
+used on critical paths only, on at most 35% of the cells of each level. With
+the planned counts this allows 0.35 x 22,000 = 7,700 SLVT cells in a slice,
+0.35 x 20,000 = 7,000 in ``u_order`` and 0.35 x 10,000 = 3,500 in the top's
+own logic.
+
+Clocking
+--------
+
+``clk_core`` enters at the middle of the south edge. The top's tree runs a
+trunk north to a branch point in the channel just south of ``u_order``, and
+balanced branches from there to the five partition clock pins and the top's
+own leaves. The die centre lies in row 2, about 17 um north of that channel,
+so the branches to row 1 are longer and the tree builder balances them.
+
+Each partition builds its tree to one common insertion target, set from the
+first clock tree of the slice, so that top and partition registers agree
+within the sign-off skew rule. Port budgets count from the mean clock arrival
+at the port registers, so insertion delay costs no port budget. Every port
+register must lie within 30 ps of that mean. SRAM clock pins join the
+register tree.
+
+``clk_ring`` enters on the south edge, east half, and has a small tree of its
+own in the south strip for the ring node, the ``fault_irq`` flop and the
+``clk_ring`` synchronizers.
+
+Late change
+-----------
+
+Two changes arrived after netlist freeze: the NoC's budget rises to 65%, and
+the tag-fetch bus moves from the north edge to the west half of the south
+edge. The base revision ships without them, and both revisions are
+delivered. The ECO is a script on the routed base database, proved
+equivalent to the patched RTL and signed off again. The clock tree is frozen,
+partitions stay untouched, at most 4% of the top's cells may be added or
+moved, and the tag-fetch path may gain at most one cycle.
+
+The base is prepared for the change in three ways:
+
+- The ECO's ``tf_axi_`` pins lie straight below ``u_order``'s ``tf_`` pins,
+  as far from them as the base pins are. The new route crosses ``u_slice2``
+  on M6 and M7, as the base route crosses ``u_slice0``.
+- ``u_order`` keeps at most 20% of the cycle on its ``tf_`` pins, so the top
+  has 700 ps for the longer route.
+- The ``m_axi_`` stage is closed against 65% as well as 60%, so the NoC
+  budget needs no change to the logic.
+
+If timing still needs it, one full-rate register stage goes on the tag-fetch
+AR channel alone (``arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``
+and ``arvalid``, 62 flops, or twice that with a skid buffer), beside the new
+pins and on existing ``clk_core`` leaves and scan chains. R gets no stage,
+because it has about 150 ps to spare. The round trip then gains one cycle,
+which is the allowance.
+
+The disturbance is counted over the top's own standard cells (partitions,
+macros, fillers, tap and tie cells excluded): cells added, removed, resized,
+or placed at a new location or orientation, divided by the base count. It
+must not exceed 4%, which is about 400 cells at the planned 10,000.
+
+The RTL change is a patch in ``eco/``, and the ECO has its own sign-off
+configuration with the same limits and a ``[frozen]`` table.
+
+Trial synthesis
+---------------
+
+Trial synthesis sets the MMT size, between 8 and 24 entries, and replaces the
+planned cell counts of this page. Until then the planned figures stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Planned area at 0.15 um2 (um2)
+     - Synthesized cells
+   * - ``tcu_top`` (own logic)
+     - 10,000
+     - 1,500
+     - not yet run
+   * - ``tcu_slice`` (each)
+     - 22,000
+     - 3,300
+     - not yet run
+   * - ``tcu_order``
+     - 20,000
+     - 3,000
+     - not yet run
+   * - MMT entries
+     - 16
+     -
+     - not yet set
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` check the tag cache of one slice, and
+``make -C model model`` runs them. The message model covers lookups, the MMT,
+the tag fetch, the fill and the invalidate in every interleaving. The
+pipeline model clocks the slice from E2 to E5 edge by edge. Between them
+they check that a line is installed in at most one way and fetched at most
+once while it has an open entry or is installed, that every lookup is checked
+against its own line's tags as current after any invalidate ordered ahead of
+it, that the lines of one slice return in request order, that no lookup is
+held between its SRAM read and E5, and that every lookup finishes. What the
+models leave out is listed in ``model/murphi/README.rst``.
+
+The pipeline model showed that the slice's first rule, in which a waiter
+replay takes E5 directly and holds the lookups at E4 and E3, lets a held
+miss decide after its line's entry has closed and fetch the line a second
+time. The E5 slot rule above replaced it. The retry order, the order of the
+SRAM port, the victim choice, the replay timing and the freeing of fill
+buffers in this page were settled while the models were written, and the
+models check them as stated.
