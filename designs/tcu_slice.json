@@ -10,7 +10,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=merge",
+      "+test=full",
+      "+test=race",
+      "+test=lru",
+      "+test=invalidate",
+      "+test=clear +atag_flip_set=50 +atag_flip_read=3 +atag_flip_bit=4",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcu_model.py",

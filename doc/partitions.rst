@@ -147,8 +147,21 @@ Rules for every partition port
      -
      - One fill buffer freed.
 
-The slice answers every lookup with exactly one result. The fill beats of one
-slice arrive whole and in the order of its ``mq_valid`` requests.
+The slice answers every lookup with exactly one result. A lookup that hits and
+meets no stall gives its result on ``res_`` four ``clk_core`` edges after it
+is presented on ``lk_`` (E2 to E5), and the slice takes one lookup every cycle
+while they hit. The fill beats of one slice arrive whole and in the order of
+its ``mq_valid`` requests.
+
+Lookups may follow an ``lk_invalidate`` at once, without waiting for
+``lkc_busy`` to fall. They wait in the input FIFO until the clearing pass has
+ended and are then checked against lines fetched after the invalidate.
+``lkc_parity_error`` pulses once for each address-tag read that finds a parity
+error in either way, so a lookup that reads its set again can count twice.
+Each set has one LRU bit, which names the way that was hit or installed last.
+
+``u_order`` sends ``flt_`` once for each failing burst, when its check
+completes, and never for a passing one.
 
 ``tcu_order``
 -------------
