@@ -410,10 +410,12 @@ synthesis. The outstanding line fetches of a slice follow it. Missed lookups
 wait in a 32-entry waiter buffer, linked to their MMT entry.
 
 The decision is made in the E3 to E4 cycle from the lookup's E3 register. Its
-line number is compared against every entry as it stands after E3, and
-against the line whose install completes in that cycle, in parallel with the
-SRAM read-out. A miss in the lookup one stage ahead has therefore already
-allocated at E4, so back-to-back misses to one line merge.
+line number is compared against every entry as it stands after E3, in
+parallel with the SRAM read-out. A miss in the lookup one stage ahead has
+therefore already allocated at E4, so back-to-back misses to one line merge.
+An install never completes under a lookup's decision, because no lookup
+reads the SRAMs between the install's probe read and the edge on which it
+writes the new address tag, and the entry closes on that edge.
 
 .. list-table::
    :header-rows: 1
@@ -433,12 +435,12 @@ allocated at E4, so back-to-back misses to one line merge.
        ``mq_``.
    * - miss
      - no open entry, no free entry, or the waiter buffer is full
-     - Retry. The lookup goes back to the head of the input FIFO and reads
-       again.
+     - Retry. The lookup enters the retry buffer and reads again.
 
-A retried lookup goes ahead of the lookups that have not read yet, and it
-keeps its FIFO slot, and so its credit, until it has passed E4. A retry can
-therefore never overflow the input FIFO.
+A lookup returns its credit when it leaves the input register or the FIFO
+for E3. A retried lookup waits in a two-entry retry buffer, which issues
+ahead of the FIFO. At most two lookups are between E3 and E4 at any time, so
+the retry buffer can never overflow.
 
 E5 slot rule
 ~~~~~~~~~~~~
@@ -459,8 +461,9 @@ In each cycle the SRAM port and the E3 slot are given out in this order:
    so it can share the slot of an install write.
 #. Otherwise the lookup at E2 reads both ways.
 
-Lookups stall only at E2. A fill holds them for four cycles or for one cycle
-for each of its waiters, whichever is more, since the first four replays
+Lookups stall only at E2. An installed fill holds them for six cycles (the
+probe read, one cycle to take the waiter list, and four writes) or for two
+cycles plus one for each of its waiters, whichever is more, since replays
 share the slots of the install writes.
 
 Fill and install
@@ -471,12 +474,14 @@ returns its lines whole and in request order. ``u_order`` matches each line to
 its MMT entry by a FIFO of entry numbers for each slice. Each slice has two
 512-bit fill buffers and returns a ``fill_credit`` when one is freed.
 
-A line is installed only once all four beats are buffered. The victim is the
-least recently used way of the set, from one LRU flop for each set, which
-hits at E4 and installs update. The install is four SRAM writes in
-consecutive cycles, one for each word of the line. The first also writes the
-victim's address tag invalid and the fourth writes the new tag valid. Only
-one line is installed at a time.
+A line is installed only once all four beats are buffered. The install
+first reads both 64x28 words of the set (the probe read). The victim is an
+invalid or parity-failing way if there is one, and otherwise the least
+recently used way, from one LRU flop for each set, which hits at E4 and
+installs update. The install then writes the four words of the line in
+consecutive cycles. The first write also writes the victim's address tag
+invalid and the fourth writes the new tag valid. Only one line is installed
+at a time.
 
 The entry's waiters are checked against the fill buffer through E5, one per
 cycle, ahead of new lookups and alongside the install. Waiters therefore
@@ -1042,7 +1047,11 @@ models leave out is listed in ``model/murphi/README.rst``.
 The pipeline model showed that the slice's first rule, in which a waiter
 replay takes E5 directly and holds the lookups at E4 and E3, lets a held
 miss decide after its line's entry has closed and fetch the line a second
-time. The E5 slot rule above replaced it. The retry order, the order of the
-SRAM port, the victim choice, the replay timing and the freeing of fill
-buffers in this page were settled while the models were written, and the
-models check them as stated.
+time. The E5 slot rule above replaced it. The order of the SRAM port and
+the freeing of fill buffers were settled while the models were written.
+The models do not follow three later details of the RTL: the two-entry retry
+buffer (they return a retried lookup to the head of the FIFO), the probe read
+at the start of an install and the victim choice that it allows (they take
+the LRU way), and the replay timing around the probe. Each of these holds
+lookups at E2 only, so the E5 slot rule that the models check still covers
+them, but they are not model-checked.
