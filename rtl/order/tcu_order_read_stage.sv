@@ -1,0 +1,307 @@
+// Read staging and read data return
+
+module tcu_order_read_stage (
+  input  logic              clk_core,
+  input  logic              reset_n,
+  input  logic              scan_en,
+
+  input  logic              alloc_read_valid,
+  input  logic [4:0]        alloc_read_entry,
+  input  logic [7:0]        alloc_read_len,
+
+  input  logic [31:0]       read_ready,
+  input  logic [31:0][31:0] older,
+  input  logic [31:0]       entry_live,
+  input  logic [31:0]       entry_fail,
+  input  logic [31:0]       entry_enforce,
+  input  logic [31:0][7:0]  entry_id,
+
+  output logic [31:0]       read_free,
+  output logic              slot_freed,
+
+  input  logic              nr_valid,
+  input  logic [4:0]        nr_id,
+  input  logic [127:0]      nr_data,
+  input  logic [1:0]        nr_resp,
+  input  logic              nr_last,
+
+  output logic              rd_valid,
+  output logic [4:0]        rd_entry,
+  output logic [7:0]        rd_id,
+  output logic [127:0]      rd_data,
+  output logic [1:0]        rd_resp,
+  output logic              rd_last,
+  input  logic              rd_credit
+);
+
+  logic              beat_valid;
+  logic [4:0]        beat_entry;
+  logic [127:0]      beat_data;
+  logic [1:0]        beat_resp;
+
+  logic [127:0][6:0] slot_next;
+  logic [127:0][1:0] slot_resp;
+  logic [127:0]      slot_free;
+  logic [6:0]        spare_slot;
+  logic              spare_valid;
+  logic              spare_take;
+  logic [6:0]        free_first;
+  logic              free_any;
+
+  logic [31:0][6:0]  head;
+  logic [31:0][6:0]  tail;
+  logic [31:0]       listed;
+  logic [31:0]       single;
+  logic [31:0][7:0]  beats_left;
+
+  logic              credit_return;
+  logic [3:0]        credits;
+  logic [31:0]       available;
+  logic [31:0]       request;
+  logic [31:0]       grant;
+  logic [31:0]       pop_select;
+  logic              pop_valid;
+
+  logic [6:0]        pop_slot;
+  logic [6:0]        pop_next;
+  logic [4:0]        pop_entry;
+  logic              pop_single;
+  logic [7:0]        pop_left;
+  logic [7:0]        pop_id;
+  logic              pop_error;
+  logic              pop_last;
+
+  logic [31:0]       push_hit;
+  logic [31:0]       alloc_hit;
+  logic [6:0]        push_tail;
+  logic              push_listed;
+  logic              push_single;
+  logic              push_same;
+  logic              push_append;
+
+  logic              out_valid;
+  logic [4:0]        out_entry;
+  logic [7:0]        out_id;
+  logic [1:0]        out_resp;
+  logic              out_last;
+  logic              out_error;
+  logic [127:0]      stage_data;
+  logic              data_clock;
+
+  // Register the NoC read beats
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= nr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    beat_entry <= nr_id;
+    beat_data  <= nr_data;
+    beat_resp  <= nr_resp;
+  end
+
+  // Pick the oldest read with a staged beat
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      single[e]    = head[e] == tail[e];
+      available[e] = listed[e] & ~(pop_select[e] & single[e]);
+    end
+  end
+
+  assign request = read_ready & entry_live & available & {32{credits != 4'd0}};
+
+  tcu_order_pick u_read_pick (
+    .request (request),
+    .older   (older),
+    .grant   (grant)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      pop_select    <= 32'b0;
+      credit_return <= 1'b0;
+      credits       <= 4'd8;
+    end else begin
+      pop_select    <= grant;
+      credit_return <= rd_credit;
+      credits       <= credits - 4'(|request) + 4'(credit_return);
+    end
+  end
+
+  assign pop_valid = |pop_select;
+
+  // Read the head of the picked list
+  always_comb begin
+    pop_slot   = 7'b0;
+    pop_entry  = 5'b0;
+    pop_single = 1'b0;
+    pop_left   = 8'b0;
+    pop_id     = 8'b0;
+    pop_error  = 1'b0;
+    for (int e = 0; e < 32; e++) begin
+      pop_slot   = pop_slot | ({7{pop_select[e]}} & head[e]);
+      pop_entry  = pop_entry | ({5{pop_select[e]}} & 5'(e));
+      pop_single = pop_single | (pop_select[e] & single[e]);
+      pop_left   = pop_left | ({8{pop_select[e]}} & beats_left[e]);
+      pop_id     = pop_id | ({8{pop_select[e]}} & entry_id[e]);
+      pop_error  = pop_error | (pop_select[e] & entry_fail[e] & entry_enforce[e]);
+    end
+    pop_next   = slot_next[pop_slot];
+    pop_last   = pop_left == 8'd0;
+  end
+
+  assign read_free  = pop_select & {32{pop_last}};
+  assign slot_freed = pop_valid;
+
+  // Find the list tail of an arriving beat
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      push_hit[e]  = beat_valid & (beat_entry == 5'(e));
+      alloc_hit[e] = alloc_read_valid & (alloc_read_entry == 5'(e));
+    end
+    push_tail   = tail[beat_entry];
+    push_listed = listed[beat_entry];
+    push_single = single[beat_entry];
+    push_same   = pop_select[beat_entry];
+    push_append = beat_valid & push_listed & ~(push_same & push_single);
+  end
+
+  // Update the per-entry lists
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      listed <= 32'b0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        if (alloc_hit[e]) begin
+          listed[e] <= 1'b0;
+        end else if (push_hit[e]) begin
+          listed[e] <= 1'b1;
+        end else if (pop_select[e] && single[e]) begin
+          listed[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < 32; e++) begin
+      if (alloc_hit[e]) begin
+        beats_left[e] <= alloc_read_len;
+      end else if (pop_select[e]) begin
+        beats_left[e] <= pop_left - 8'd1;
+      end
+      if (push_hit[e]) begin
+        tail[e] <= spare_slot;
+      end
+      if (push_hit[e] && !(listed[e] && !(pop_select[e] && single[e]))) begin
+        head[e] <= spare_slot;
+      end else if (pop_select[e]) begin
+        head[e] <= pop_next;
+      end
+    end
+  end
+
+  // Link the arriving beat and keep its response
+  always_ff @(posedge clk_core) begin
+    if (push_append) begin
+      slot_next[push_tail] <= spare_slot;
+    end
+    if (beat_valid) begin
+      slot_resp[spare_slot] <= beat_resp;
+    end
+  end
+
+  // Hold one free slot ready for the next beat
+  // Sub-bursts reserve their beats before issue, so a slot is always free
+  // when a beat arrives. The spare is refilled in the cycle it is used.
+  always_comb begin
+    free_first = 7'd0;
+    free_any   = 1'b0;
+    for (int i = 127; i >= 0; i--) begin
+      if (slot_free[i]) begin
+        free_first = 7'(i);
+        free_any   = 1'b1;
+      end
+    end
+  end
+
+  assign spare_take = ~spare_valid | beat_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      slot_free   <= {128{1'b1}};
+      spare_valid <= 1'b0;
+    end else begin
+      slot_free <= (slot_free & ~({127'b0, spare_take & free_any} << free_first))
+                 | ({127'b0, pop_valid} << pop_slot);
+      if (spare_take) begin
+        spare_valid <= free_any;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (spare_take) begin
+      spare_slot <= free_first;
+    end
+  end
+
+  // Stage read data
+  tcu_ram_stage u_stage (
+    .clk           (clk_core),
+    .read_enable   (pop_valid),
+    .read_address  (pop_slot),
+    .read_data     (stage_data),
+    .write_enable  (beat_valid),
+    .write_address (spare_slot),
+    .write_data    (beat_data)
+  );
+
+  // Carry the beat while the memory reads
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    out_entry <= pop_entry;
+    out_id    <= pop_id;
+    out_resp  <= pop_error ? 2'b10 : slot_resp[pop_slot];
+    out_last  <= pop_last;
+    out_error <= pop_error;
+  end
+
+  // Drive the read data port
+  tcu_clock_gate u_data_gate (
+    .clk       (clk_core),
+    .enable    (out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    rd_data <= out_error ? 128'b0 : stage_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rd_entry <= out_entry;
+    rd_id    <= out_id;
+    rd_resp  <= out_resp;
+    rd_last  <= out_last;
+  end
+
+endmodule
