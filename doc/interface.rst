@@ -62,15 +62,17 @@ Reset lengths
 The derivation of both lengths is in :doc:`specification`. Both resets may be
 asserted together, in any order and with any overlap.
 
-While ``rst_core_n`` is asserted, and until the clearing pass that follows it
-has ended, ``s_axi_awready``, ``s_axi_arready`` and ``s_axi_wready`` are low,
+From the sixth ``clk_core`` edge after ``rst_core_n`` falls (its
+synchronizer and reset pipeline) until the clearing pass that follows its
+release has ended, ``s_axi_awready``, ``s_axi_arready`` and ``s_axi_wready`` are low,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready``, ``m_axi_rready``,
 ``tf_axi_arvalid`` and ``tf_axi_rready`` are low. Every transfer in flight is
 lost, and the far ends of all three AXI4 interfaces must be reset with
 ``rst_core_n``. Tag lines cached before the reset are never used after it.
 
-While ``rst_ring_n`` is asserted, ``ring_out_valid`` is low and packets on the
+From the fourth ``clk_ring`` edge after ``rst_ring_n`` falls until its
+release has passed the same pipeline, ``ring_out_valid`` is low and packets on the
 ring input are dropped. The ``clk_core`` side is not disturbed by a ring
 reset. A register write whose packet was held in the node when the ring reset
 started either completes or is not performed, and it is never performed twice.
@@ -312,7 +314,8 @@ applies to every burst whose address handshake comes after that.
      - RC on write
      - 0
      - bits 15:0: address-tag parity errors found in all slices, saturating
-       at 0xFFFF. Writing any value clears it.
+       at 0xFFFF. Writing any value clears it. Errors found in the cycle
+       of the clear are counted after it.
 
 The ``clk_core`` registers are reset by ``rst_core_n`` alone.
 

@@ -1,0 +1,88 @@
+// Transaction table free entries
+
+module tcu_top_entries (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       read_allocate,
+  input  logic       write_allocate,
+  output logic       read_ok,
+  output logic [4:0] read_entry,
+  output logic       write_ok,
+  output logic [4:0] write_entry,
+
+  input  logic       read_release,
+  input  logic [4:0] read_release_entry,
+  input  logic       write_release,
+  input  logic [4:0] write_release_entry
+);
+
+  logic [31:0] free;
+  logic [31:0] free_next;
+  logic        any_free;
+  logic        several_free;
+  logic [31:0] lower_free;
+  logic        read_turn;
+
+  // Pick the highest free entry for reads and the lowest for writes
+  always_comb begin
+    read_entry = '0;
+    for (int index = 0; index < 32; index++) begin
+      if (free[index]) begin
+        read_entry = 5'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    write_entry = '0;
+    for (int index = 31; index >= 0; index--) begin
+      if (free[index]) begin
+        write_entry = 5'(index);
+      end
+    end
+  end
+
+  // Share a last free entry between the lanes on alternate cycles. Both flags are kept in flops, because the
+  // lanes' take decision feeds the router in the same cycle.
+  assign read_ok = any_free & (several_free | read_turn);
+  assign write_ok = any_free & (several_free | !read_turn);
+
+  always_comb begin
+    free_next = free;
+    if (read_allocate) begin
+      free_next[read_entry] = 1'b0;
+    end
+    if (write_allocate) begin
+      free_next[write_entry] = 1'b0;
+    end
+    if (read_release) begin
+      free_next[read_release_entry] = 1'b1;
+    end
+    if (write_release) begin
+      free_next[write_release_entry] = 1'b1;
+    end
+  end
+
+  // Find whether one or several entries will be free
+  assign lower_free[0] = 1'b0;
+
+  for (genvar index = 1; index < 32; index++) begin : g_lower
+    assign lower_free[index] = |free_next[index-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free         <= '1;
+      any_free     <= 1'b1;
+      several_free <= 1'b1;
+      read_turn    <= 1'b0;
+    end else begin
+      free         <= free_next;
+      any_free     <= |free_next;
+      several_free <= |(free_next & lower_free);
+      read_turn    <= !read_turn;
+    end
+  end
+
+endmodule
