@@ -64,10 +64,13 @@ asserted together, in any order and with any overlap.
 
 From the sixth ``clk_core`` edge after ``rst_core_n`` falls (its
 synchronizer and reset pipeline) until the clearing pass that follows its
-release has ended, ``s_axi_awready``, ``s_axi_arready`` and ``s_axi_wready`` are low,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low, ``m_axi_awvalid``,
-``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready``, ``m_axi_rready``,
-``tf_axi_arvalid`` and ``tf_axi_rready`` are low. Every transfer in flight is
+release has ended, ``s_axi_awready``, ``s_axi_arready`` and ``s_axi_wready``
+are low, and so are every valid output of the three AXI4 interfaces
+(``s_axi_bvalid``, ``s_axi_rvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+``m_axi_arvalid`` and ``tf_axi_arvalid``). ``m_axi_bready``,
+``m_axi_rready`` and ``tf_axi_rready`` are low from the same edge until the
+release has passed the reset pipeline, and rise then, before the clearing
+pass ends, since no request is outstanding. Every transfer in flight is
 lost, and the far ends of all three AXI4 interfaces must be reset with
 ``rst_core_n``. Tag lines cached before the reset are never used after it.
 
