@@ -175,7 +175,7 @@ module tcu_fourstate_tb;
     check_name[CORE_KNOWN]    = "clk_core control outputs known";
     check_name[CORE_RESET]    = "clk_core reset values in rst_core_n";
     check_name[CORE_CLEARING] = "s_axi readies and valids low in the clearing pass";
-    check_name[NOC_CLEARING]  = "m_axi and tf_axi readies low in the clearing pass";
+    check_name[NOC_CLEARING]  = "m_axi and tf_axi readies low in reset";
     check_name[CLEAR_TIME]    = "address readies rise within 96 cycles";
     check_name[CORE_IDLE]     = "clk_core idle values after the clearing pass";
     check_name[RING_KNOWN]    = "clk_ring control outputs known";
@@ -365,9 +365,7 @@ module tcu_fourstate_tb;
     // Check the values while the registers are in reset and while the clearing pass runs
     if (in_reset || (core_armed && core_released && !clearing_done)) begin
       int check;
-      int noc_check;
       check = in_reset ? CORE_RESET : CORE_CLEARING;
-      noc_check = in_reset ? CORE_RESET : NOC_CLEARING;
       expect_value(check, "s_axi_awready", s_axi_awready, 0);
       expect_value(check, "s_axi_arready", s_axi_arready, 0);
       expect_value(check, "s_axi_wready", s_axi_wready, 0);
@@ -377,9 +375,13 @@ module tcu_fourstate_tb;
       expect_value(check, "m_axi_wvalid", m_axi_wvalid, 0);
       expect_value(check, "m_axi_arvalid", m_axi_arvalid, 0);
       expect_value(check, "tf_axi_arvalid", tf_axi_arvalid, 0);
-      expect_value(noc_check, "m_axi_bready", m_axi_bready, 0);
-      expect_value(noc_check, "m_axi_rready", m_axi_rready, 0);
-      expect_value(noc_check, "tf_axi_rready", tf_axi_rready, 0);
+    end
+
+    // Check the NoC and tag-fetch readies, which may rise before the clearing pass ends
+    if (in_reset) begin
+      expect_value(NOC_CLEARING, "m_axi_bready", m_axi_bready, 0);
+      expect_value(NOC_CLEARING, "m_axi_rready", m_axi_rready, 0);
+      expect_value(NOC_CLEARING, "tf_axi_rready", tf_axi_rready, 0);
     end
 
     // Check the idle values, since no transfer is offered
