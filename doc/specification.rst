@@ -405,8 +405,10 @@ Miss-merge table
 ~~~~~~~~~~~~~~~~
 
 The miss-merge table (MMT) holds one entry for each line that the slice is
-fetching. It is planned at 16 entries and is set between 8 and 24 by trial
-synthesis. The outstanding line fetches of a slice follow it. Missed lookups
+fetching. It has 24 entries, the size between 8 and 24 that brings the
+slice nearest its planned cell count (see Trial synthesis), so ``mq_slot`` and
+``fill_slot`` run from 0 to 23. The outstanding line fetches of a slice follow
+it. Missed lookups
 wait in a 32-entry waiter buffer, linked to their MMT entry.
 
 The decision is made in the E3 to E4 cycle from the lookup's E3 register. Its

@@ -1,7 +1,7 @@
 // Tag-cache slice
 
 module tcu_slice #(
-  parameter int MMT_ENTRIES = 16
+  parameter int MMT_ENTRIES = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

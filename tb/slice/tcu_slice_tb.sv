@@ -155,6 +155,10 @@ module tcu_slice_tb;
   longint window_start;
   longint window_end;
   int     window_lookups;
+  bit     hold_track;
+  line_t  hold_line;
+  longint hold_last;
+  int     hold_gap_max;
 
   // Random numbers
   function automatic int unsigned random_word();
@@ -457,6 +461,12 @@ module tcu_slice_tb;
           if (edges < hit_edges_min) hit_edges_min = edges;
           if (edges > hit_edges_max) hit_edges_max = edges;
         end
+        if (hold_track && pending[found].chunk[39:11] == hold_line) begin
+          if (hold_last > 0 && int'(cycle - hold_last) > hold_gap_max) begin
+            hold_gap_max = int'(cycle - hold_last);
+          end
+          hold_last = cycle;
+        end
         entry_use[pending[found].entry]--;
         pending.delete(found);
       end
@@ -617,6 +627,31 @@ module tcu_slice_tb;
     end
   endtask
 
+  // Reset the slice for one cycle
+  // The slice registers rst_n, so its outputs in the two cycles after rst_n
+  // rises can still come from before the reset. The models ignore them.
+  task automatic apply_short_reset();
+    @(posedge clk);
+    bench_reset = 1'b1;
+    rst_n <= 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    lookup_queue.delete();
+    pending.delete();
+    requests.delete();
+    resident.delete();
+    foreach (entry_use[i]) begin
+      entry_use[i] = 0;
+    end
+    @(posedge clk);
+    bench_reset = 1'b0;
+    busy_seen = 1'b1;
+    if (!lkc_busy) begin
+      error("lkc_busy is low after a one-cycle reset");
+    end
+  endtask
+
   // Wait for the clearing pass
   task automatic wait_clear();
     int count;
@@ -666,9 +701,17 @@ module tcu_slice_tb;
     end
   endtask
 
-  task automatic wait_send();
+  task automatic wait_send(int limit = 2000);
+    int count;
+    count = 0;
     while (lookup_queue.size() > 0) begin
       @(posedge clk);
+      count++;
+      if (count > limit) begin
+        error($sformatf("lookups not sent after %0d cycles: %0d to send, %0d credits, %0d without result",
+                        limit, lookup_queue.size(), lookup_credits, pending.size()));
+        return;
+      end
     end
   endtask
 
@@ -770,6 +813,58 @@ module tcu_slice_tb;
       expect_requests(first, 1, "first line after its fill");
       expect_requests(second, 1, "second line after its fill");
     end
+
+    test_hold();
+  endtask
+
+  // An install holds lookups for max(6, 2 + waiters) cycles
+  task automatic test_hold();
+    line_t hit_line;
+    int    waiter_counts[4];
+    hit_line = make_line(80, 52);
+    install(hit_line);
+    waiter_counts = '{1, 4, 5, 7};
+    foreach (waiter_counts[k]) begin
+      line_t line;
+      int    waiters;
+      int    expected;
+      int    held;
+      waiters = waiter_counts[k];
+      expected = waiters + 2 > 6 ? waiters + 2 : 6;
+      line = make_line(81 + k, 53 + k);
+      $display("[%0d] merge: install with %0d waiters in a stream of hits", cycle, waiters);
+
+      // Park the waiters behind a held fill
+      fill_budget = 0;
+      fill_gap_percent = 0;
+      fill_delay_low = 0;
+      fill_delay_high = 0;
+      for (int q = 0; q < waiters; q++) begin
+        queue_lookup(line, q % 4, 32'h0f0f_0f0f << (q / 4), line_base[line]);
+      end
+      wait_send();
+      wait_cycles(10);
+
+      // Release the fill while hits stream one per cycle
+      for (int i = 0; i < 60; i++) begin
+        queue_hit(hit_line, i % 4);
+      end
+      hold_line = hit_line;
+      hold_last = 0;
+      hold_gap_max = 0;
+      hold_track = 1'b1;
+      wait_cycles(20);
+      fill_budget = -1;
+      wait_quiet();
+      hold_track = 1'b0;
+
+      held = hold_gap_max - 1;
+      $display("[%0d] merge: lookups held for %0d cycles, expected %0d", cycle, held, expected);
+      if (held != expected) begin
+        error($sformatf("install with %0d waiters held lookups for %0d cycles, expected %0d", waiters, held, expected));
+      end
+      expect_requests(line, 1, "line installed in a stream of hits");
+    end
   endtask
 
   // MMT full: stalled lookups and fills landing for lines behind them
@@ -827,6 +922,50 @@ module tcu_slice_tb;
     wait_quiet();
     if (total_requests != earlier) begin
       error($sformatf("%0d line requests for lines that were filled", total_requests - earlier));
+    end
+
+    // Fill the table again to show that every entry was freed
+    $display("[%0d] full: misses to 26 new lines with fills held", cycle);
+    lines.delete();
+    earlier = total_requests;
+    fill_budget = 0;
+    for (int i = 0; i < 26; i++) begin
+      lines.push_back(make_line(130 + i, (i * 5 + 3) % 64));
+      queue_hit(lines[i], i % 4);
+    end
+    wait_cycles(150);
+    $display("[%0d] full: requests stopped at %0d", cycle, total_requests - earlier);
+    if (total_requests - earlier != size) begin
+      error($sformatf("%0d line requests the second time the table filled, %0d the first time", total_requests - earlier, size));
+    end
+    fill_budget = -1;
+    wait_quiet();
+    foreach (lines[i]) begin
+      expect_requests(lines[i], 1, "second fill of the table");
+    end
+
+    // Waiters of one burst share a table entry, so more than 32 can wait
+    $display("[%0d] full: 40 misses to 8 lines with fills held, more than the waiter buffer holds", cycle);
+    lines.delete();
+    fill_budget = 0;
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(make_line(160 + i, i * 7 + 1));
+      store_line(lines[i], uniform_line(4'(i + 1)), 1'b0, 4'(i + 1));
+    end
+    for (int q = 0; q < 5; q++) begin
+      for (int i = 0; i < 8; i++) begin
+        queue_lookup(lines[i], q % 4, 32'h0000_0001 << (q * 6 + i % 2), 4'(i + 1 + q % 2), i);
+      end
+    end
+    wait_cycles(200);
+    if (pending.size() + lookup_queue.size() != 40) begin
+      error($sformatf("%0d results with every fill held", 40 - pending.size() - lookup_queue.size()));
+    end
+    $display("[%0d] full: %0d lookups sent, %0d still queued, release the fills", cycle, pending.size(), lookup_queue.size());
+    fill_budget = -1;
+    wait_quiet();
+    foreach (lines[i]) begin
+      expect_requests(lines[i], 1, "waiter buffer full");
     end
   endtask
 
@@ -981,6 +1120,7 @@ module tcu_slice_tb;
     int    flip_set;
     int    flip_read;
     int    pulses;
+    int    earlier[12];
 
     flip_set = -1;
     flip_read = 3;
@@ -1062,6 +1202,36 @@ module tcu_slice_tb;
         error($sformatf("line %h was not fetched again after reset", lines[i]));
       end
     end
+
+    // Reset for one cycle with hits, misses, fills and replays in flight
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0d] clear: one-cycle reset %0d cycles into a burst of hits and misses", cycle, 8 + 6 * round);
+      fill_delay_low = 2;
+      fill_delay_high = 8;
+      foreach (lines[i]) begin
+        queue_hit(lines[i], i % 4);
+      end
+      for (int i = 0; i < 12; i++) begin
+        queue_hit(make_line(920 + 12 * round + i, i * 3 + 4), (i + round) % 4);
+      end
+      wait_cycles(8 + 6 * round);
+      apply_short_reset();
+
+      // Send lookups from the first cycle after reset
+      foreach (lines[i]) begin
+        earlier[i] = requests_of(lines[i]);
+        store_random_line(lines[i], 1'b0);
+        queue_lookup(lines[i], (i + round) % 4, 32'hffff_ffff >> i, line_base[lines[i]]);
+      end
+      wait_clear();
+      wait_quiet();
+      foreach (lines[i]) begin
+        if (requests_of(lines[i]) != earlier[i] + 1) begin
+          error($sformatf("line %h was fetched %0d times after a one-cycle reset, expected once",
+                          lines[i], requests_of(lines[i]) - earlier[i]));
+        end
+      end
+    end
   endtask
 
   // Random traffic
@@ -1084,7 +1254,10 @@ module tcu_slice_tb;
     resident_check = 1'b1;
     lookups = 0;
     for (int c = 0; c < 7000; c++) begin
+      // Release held fills before draining the queue. Lookups parked on
+      // those fills can hold all 32 table entries, and nothing is sent then.
       if (c % 1500 == 1499) begin
+        fill_budget = -1;
         wait_send();
         $display("[%0d] random: invalidate after %0d lookups", cycle, lookups);
         for (int k = 0; k < 4; k++) begin
@@ -1164,6 +1337,10 @@ module tcu_slice_tb;
     window_start = 0;
     window_end = 0;
     window_lookups = 0;
+    hold_track = 1'b0;
+    hold_line = '0;
+    hold_last = 0;
+    hold_gap_max = 0;
     foreach (entry_use[i]) begin
       entry_use[i] = 0;
     end
