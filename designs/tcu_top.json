@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=model", "+test=window", "+test=miss +seed=1", "+test=order +seed=1", "+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=1 +verilator+rand+reset+2", "+test=reset +seed=2 +verilator+rand+reset+2", "+test=crossing +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcu_model.py",

@@ -1,0 +1,1853 @@
+// Chittoor-TCU top-level testbench
+
+module tcu_top_tb;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+  localparam logic [1:0] FIXED = 2'd0;
+  localparam logic [1:0] INCR = 2'd1;
+  localparam logic [1:0] WRAP = 2'd2;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_COMMAND = 8'h02;
+  localparam logic [7:0] REG_MASTER_MODE = 8'h04;
+  localparam logic [7:0] REG_TAG_BASE_LO = 8'h05;
+  localparam logic [7:0] REG_TAG_BASE_HI = 8'h06;
+  localparam logic [7:0] REG_CHK_BASE_LO = 8'h07;
+  localparam logic [7:0] REG_CHK_BASE_HI = 8'h08;
+  localparam logic [7:0] REG_CHK_LIMIT_LO = 8'h09;
+  localparam logic [7:0] REG_CHK_LIMIT_HI = 8'h0A;
+  localparam logic [7:0] REG_FAULT_STATUS = 8'h10;
+  localparam logic [7:0] REG_FAULT_ADDR_LO = 8'h11;
+  localparam logic [7:0] REG_FAULT_ADDR_HI = 8'h12;
+  localparam logic [7:0] REG_FAULT_INFO = 8'h13;
+  localparam logic [7:0] REG_PARITY_ERRORS = 8'h14;
+
+  // Master 0 off, 1 enforce, 2 log only, 3 enforce (code 3), 4 to 15 enforce
+  localparam logic [31:0] MODES = 32'h5555_55E4;
+  localparam logic [39:0] TAG_BASE = 40'h9A_0000_1C40;
+  localparam logic [39:0] DATA = 40'h12_3400_0000;
+  localparam logic [39:0] DATA_END = 40'h12_3500_0000;
+
+  // Minimum reset lengths
+  localparam realtime CORE_RESET_NS = 60.0;
+  localparam realtime RING_RESET_NS = 40.0;
+
+  // Clocks, resets and straps
+  logic        clk_core = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  logic [15:0] scan_out;
+  logic [3:0]  ring_node_id = 4'd0;
+  logic        fault_irq;
+
+  // Cluster port
+  logic [7:0]   s_axi_awid;
+  logic [39:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_awlock;
+  logic [3:0]   s_axi_awcache;
+  logic [2:0]   s_axi_awprot;
+  logic [3:0]   s_axi_awqos;
+  logic [3:0]   s_axi_awuser;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [127:0] s_axi_wdata;
+  logic [15:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [7:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [7:0]   s_axi_arid;
+  logic [39:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic         s_axi_arlock;
+  logic [3:0]   s_axi_arcache;
+  logic [2:0]   s_axi_arprot;
+  logic [3:0]   s_axi_arqos;
+  logic [3:0]   s_axi_aruser;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_rid;
+  logic [127:0] s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic         cluster_aw_drop;
+
+  // NoC port
+  logic [7:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [7:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [7:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [7:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  // Tag-fetch port
+  logic [7:0]   tf_axi_arid;
+  logic [39:0]  tf_axi_araddr;
+  logic [7:0]   tf_axi_arlen;
+  logic [2:0]   tf_axi_arsize;
+  logic [1:0]   tf_axi_arburst;
+  logic         tf_axi_arvalid;
+  logic         tf_axi_arready;
+  logic [7:0]   tf_axi_rid;
+  logic [127:0] tf_axi_rdata;
+  logic [1:0]   tf_axi_rresp;
+  logic         tf_axi_rlast;
+  logic         tf_axi_rvalid;
+  logic         tf_axi_rready;
+
+  // Register ring
+  logic         ring_in_valid;
+  logic         ring_in_write;
+  logic         ring_in_done;
+  logic         ring_in_error;
+  logic [3:0]   ring_in_node;
+  logic [7:0]   ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_write;
+  logic         ring_out_done;
+  logic         ring_out_error;
+  logic [3:0]   ring_out_node;
+  logic [7:0]   ring_out_addr;
+  logic [31:0]  ring_out_data;
+
+  tcu_top dut (.*);
+
+  tcu_cluster_model u_cluster (.*);
+  tcu_noc_model u_noc (.*);
+  tcu_tag_model u_tags (.*);
+  tcu_ring_master u_ring (.*);
+
+  axi4_checker #(.NAME("s_axi"), .USER_WIDTH(4)) u_check_cluster (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .awid(s_axi_awid), .awaddr(s_axi_awaddr), .awlen(s_axi_awlen), .awsize(s_axi_awsize),
+    .awburst(s_axi_awburst), .awlock(s_axi_awlock), .awcache(s_axi_awcache), .awprot(s_axi_awprot),
+    .awqos(s_axi_awqos), .awuser(s_axi_awuser), .awvalid(s_axi_awvalid), .awready(s_axi_awready),
+    .wdata(s_axi_wdata), .wstrb(s_axi_wstrb), .wlast(s_axi_wlast), .wvalid(s_axi_wvalid), .wready(s_axi_wready),
+    .bid(s_axi_bid), .bresp(s_axi_bresp), .bvalid(s_axi_bvalid), .bready(s_axi_bready),
+    .arid(s_axi_arid), .araddr(s_axi_araddr), .arlen(s_axi_arlen), .arsize(s_axi_arsize),
+    .arburst(s_axi_arburst), .arlock(s_axi_arlock), .arcache(s_axi_arcache), .arprot(s_axi_arprot),
+    .arqos(s_axi_arqos), .aruser(s_axi_aruser), .arvalid(s_axi_arvalid), .arready(s_axi_arready),
+    .rid(s_axi_rid), .rdata(s_axi_rdata), .rresp(s_axi_rresp), .rlast(s_axi_rlast), .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready)
+  );
+
+  axi4_checker #(.NAME("m_axi")) u_check_noc (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .awid(m_axi_awid), .awaddr(m_axi_awaddr), .awlen(m_axi_awlen), .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst), .awlock(m_axi_awlock), .awcache(m_axi_awcache), .awprot(m_axi_awprot),
+    .awqos(m_axi_awqos), .awuser(1'b0), .awvalid(m_axi_awvalid), .awready(m_axi_awready),
+    .wdata(m_axi_wdata), .wstrb(m_axi_wstrb), .wlast(m_axi_wlast), .wvalid(m_axi_wvalid), .wready(m_axi_wready),
+    .bid(m_axi_bid), .bresp(m_axi_bresp), .bvalid(m_axi_bvalid), .bready(m_axi_bready),
+    .arid(m_axi_arid), .araddr(m_axi_araddr), .arlen(m_axi_arlen), .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst), .arlock(m_axi_arlock), .arcache(m_axi_arcache), .arprot(m_axi_arprot),
+    .arqos(m_axi_arqos), .aruser(1'b0), .arvalid(m_axi_arvalid), .arready(m_axi_arready),
+    .rid(m_axi_rid), .rdata(m_axi_rdata), .rresp(m_axi_rresp), .rlast(m_axi_rlast), .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready)
+  );
+
+  axi4_checker #(.NAME("tf_axi"), .HAS_WRITE(1'b0)) u_check_tags (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .awid(8'd0), .awaddr(40'd0), .awlen(8'd0), .awsize(3'd0), .awburst(2'd1), .awlock(1'b0),
+    .awcache(4'd0), .awprot(3'd0), .awqos(4'd0), .awuser(1'b0), .awvalid(1'b0), .awready(1'b0),
+    .wdata(128'd0), .wstrb(16'd0), .wlast(1'b0), .wvalid(1'b0), .wready(1'b0),
+    .bid(8'd0), .bresp(2'd0), .bvalid(1'b0), .bready(1'b0),
+    .arid(tf_axi_arid), .araddr(tf_axi_araddr), .arlen(tf_axi_arlen), .arsize(tf_axi_arsize),
+    .arburst(tf_axi_arburst), .arlock(1'b0), .arcache(4'd0), .arprot(3'd0), .arqos(4'd0), .aruser(1'b0),
+    .arvalid(tf_axi_arvalid), .arready(tf_axi_arready),
+    .rid(tf_axi_rid), .rdata(tf_axi_rdata), .rresp(tf_axi_rresp), .rlast(tf_axi_rlast),
+    .rvalid(tf_axi_rvalid), .rready(tf_axi_rready)
+  );
+
+  // Run settings
+  real     period_ns = 0.909;
+  int      seed = 1;
+  string   test = "workload";
+  realtime ring_phase = 0.0;
+  int unsigned rng = 32'h3C6E_F372;
+
+  // Register values the unit must hold
+  logic [39:0] tag_base = 40'd0;
+  logic [39:0] chk_base = 40'd0;
+  logic [39:0] chk_limit = 40'd0;
+  logic [31:0] master_mode = 32'd0;
+  int          expected_faults = 0;
+  int          last_serial = 0;
+
+  // Port monitors
+  longint w_in_beats = 0;
+  longint w_out_beats = 0;
+  longint r_in_beats = 0;
+  longint r_out_beats = 0;
+  longint s_aw_cycle = 0;
+  longint s_ar_cycle = 0;
+  longint m_aw_cycle = 0;
+  longint s_r_cycle = 0;
+  bit     m_aw_armed = 1'b0;
+  bit     s_r_armed = 1'b0;
+  longint core_cycles = 0;
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    ring_phase = real'((seed * 37) % 100) / 10.0;
+    #(ring_phase);
+    forever begin
+      #5.0 clk_ring = ~clk_ring;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (s_axi_wvalid && s_axi_wready) begin
+      w_in_beats++;
+    end
+    if (m_axi_wvalid && m_axi_wready) begin
+      w_out_beats++;
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      r_in_beats++;
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      r_out_beats++;
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      s_aw_cycle = core_cycles;
+    end
+    if (s_axi_arvalid && s_axi_arready) begin
+      s_ar_cycle = core_cycles;
+    end
+    if (m_axi_awvalid && m_aw_armed) begin
+      m_aw_cycle = core_cycles;
+      m_aw_armed = 1'b0;
+    end
+    if (s_axi_rvalid && s_r_armed) begin
+      s_r_cycle = core_cycles;
+      s_r_armed = 1'b0;
+    end
+  end
+
+  // Shared burst arithmetic
+
+  function automatic logic [39:0] beat_address(input logic [39:0] start, input logic [7:0] len,
+                                               input logic [2:0] size, input logic [1:0] burst,
+                                               input int beat);
+    longint unsigned bytes;
+    longint unsigned aligned;
+    longint unsigned total;
+    longint unsigned lower;
+    longint unsigned address;
+    bytes = 64'd1 << size;
+    aligned = longint'(start) & ~(bytes - 1);
+    if (burst == FIXED) begin
+      return start;
+    end
+    if (burst == WRAP) begin
+      total = bytes * (longint'(len) + 1);
+      lower = longint'(start) & ~(total - 1);
+      address = aligned + longint'(beat) * bytes;
+      if (address >= lower + total) begin
+        address -= total;
+      end
+      return 40'(address);
+    end
+    if (beat == 0) begin
+      return start;
+    end
+    return 40'(aligned + longint'(beat) * bytes);
+  endfunction
+
+  function automatic logic [15:0] lane_mask(input logic [39:0] address, input logic [2:0] size);
+    int bytes;
+    int low;
+    int high;
+    logic [15:0] mask;
+    bytes = 1 << size;
+    low = int'(address[3:0]);
+    high = (int'(address[3:0]) & ~(bytes - 1)) + bytes - 1;
+    for (int lane = 0; lane < 16; lane++) begin
+      mask[lane] = lane >= low && lane <= high;
+    end
+    return mask;
+  endfunction
+
+  // Contents of NoC memory, fixed for every 16-byte word
+  function automatic logic [127:0] memory_word(input logic [39:0] address);
+    logic [63:0] mix;
+    mix = {24'd0, address[39:4], 4'd0} * 64'h9E37_79B9_7F4A_7C15;
+    return {mix ^ 64'hA5A5_0F0F_3C3C_9696, mix};
+  endfunction
+
+  // NoC answers with errors in two address ranges
+  function automatic logic [1:0] noc_response(input logic [39:0] address);
+    if (address[39:36] == 4'hE) begin
+      return SLVERR;
+    end
+    if (address[39:36] == 4'hD) begin
+      return DECERR;
+    end
+    return OKAY;
+  endfunction
+
+  // Random numbers
+
+  function automatic int unsigned random_word();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return random_below(100) < pct;
+  endfunction
+
+  // Expected outcome of a burst
+
+  function automatic logic [1:0] mode_of(input logic [7:0] id);
+    return master_mode[2 * id[7:4] +: 2];
+  endfunction
+
+  function automatic bit is_checked(input logic [7:0] id, input logic [39:0] address);
+    logic [39:0] page;
+    page = {address[39:12], 12'd0};
+    return mode_of(id) != 2'd0 && chk_limit > chk_base && page >= chk_base && page < chk_limit;
+  endfunction
+
+  function automatic bit is_enforced(input logic [7:0] id);
+    return mode_of(id) == 2'd1 || mode_of(id) == 2'd3;
+  endfunction
+
+  function automatic bit granule_fails(input logic [39:0] address, input logic [3:0] ptag);
+    return u_tags.line_fails(address) || u_tags.tag_of(address) != ptag;
+  endfunction
+
+  function automatic bit burst_fails(input logic [39:0] address, input logic [7:0] len, input logic [2:0] size,
+                                     input logic [1:0] burst, input logic [3:0] ptag);
+    for (int beat = 0; beat <= int'(len); beat++) begin
+      if (granule_fails(beat_address(address, len, size, burst, beat), ptag)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A recorded fault names the lowest failing granule of one failing chunk
+  function automatic bit fault_granule_allowed(input logic [39:0] address, input logic [7:0] len,
+                                               input logic [2:0] size, input logic [1:0] burst,
+                                               input logic [3:0] ptag, input logic [39:0] recorded);
+    logic [39:0] lowest [logic [30:0]];
+    logic [39:0] granule;
+    for (int beat = 0; beat <= int'(len); beat++) begin
+      granule = beat_address(address, len, size, burst, beat) & ~40'hF;
+      if (granule_fails(granule, ptag)) begin
+        if (!lowest.exists(granule[39:9]) || granule < lowest[granule[39:9]]) begin
+          lowest[granule[39:9]] = granule;
+        end
+      end
+    end
+    foreach (lowest[chunk]) begin
+      if (lowest[chunk] == {recorded[39:4], 4'd0}) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Issue bursts with their expected outcome. The issue tasks post a request
+  // word that one process predicts and hands to the cluster model, because
+  // every task call is inlined by the simulator and the bench would otherwise
+  // take minutes to compile.
+  logic [127:0] burst_requests[$];
+  int           submitted = 0;
+  int           dispatched = 0;
+
+  task automatic post(input bit write, input logic [7:0] id, input logic [39:0] address, input logic [7:0] len,
+                      input logic [2:0] size, input logic [1:0] burst, input logic [3:0] ptag,
+                      input logic [3:0] cache, input int delay, input int data_delay, input bit random_strobe);
+    burst_requests.push_back({25'd0, random_strobe, 16'(data_delay + 1024), 16'(delay), ptag, cache, burst, size,
+                              len, address, id, write});
+    submitted++;
+    wait (dispatched == submitted);
+  endtask
+
+  initial begin
+    logic [127:0] word;
+    forever begin
+      wait (dispatched != submitted);
+      word = burst_requests.pop_front();
+      if (word[0]) begin
+        issue_write(word[8:1], word[48:9], word[56:49], word[59:57], word[61:60], word[69:66], word[65:62],
+                    int'(word[85:70]), int'(word[101:86]) - 1024, word[102]);
+      end else begin
+        issue_read(word[8:1], word[48:9], word[56:49], word[59:57], word[61:60], word[69:66], word[65:62],
+                   int'(word[85:70]));
+      end
+      dispatched++;
+    end
+  end
+
+  task automatic read(input logic [7:0] id, input logic [39:0] address, input logic [7:0] len,
+                      input logic [2:0] size = 3'd4, input logic [1:0] burst = INCR,
+                      input logic [3:0] ptag = 4'd0, input logic [3:0] cache = 4'b0011, input int delay = 0);
+    post(1'b0, id, address, len, size, burst, ptag, cache, delay, 0, 1'b0);
+  endtask
+
+  task automatic write(input logic [7:0] id, input logic [39:0] address, input logic [7:0] len,
+                       input logic [2:0] size = 3'd4, input logic [1:0] burst = INCR,
+                       input logic [3:0] ptag = 4'd0, input logic [3:0] cache = 4'b0011, input int delay = 0,
+                       input int data_delay = 0, input bit random_strobe = 1'b0);
+    post(1'b1, id, address, len, size, burst, ptag, cache, delay, data_delay, random_strobe);
+  endtask
+
+  task automatic issue_read(input logic [7:0] id, input logic [39:0] address, input logic [7:0] len,
+                      input logic [2:0] size = 3'd4, input logic [1:0] burst = INCR,
+                      input logic [3:0] ptag = 4'd0, input logic [3:0] cache = 4'b0011, input int delay = 0);
+    bit fails;
+    bit refused;
+    fails = is_checked(id, address) && burst_fails(address, len, size, burst, ptag);
+    refused = fails && is_enforced(id);
+    if (fails) begin
+      expected_faults++;
+    end
+    u_cluster.send_read(id, address, len, size, burst, cache, ptag, refused ? SLVERR : noc_response(address),
+                        refused, delay, last_serial);
+  endtask
+
+  task automatic issue_write(input logic [7:0] id, input logic [39:0] address, input logic [7:0] len,
+                       input logic [2:0] size = 3'd4, input logic [1:0] burst = INCR,
+                       input logic [3:0] ptag = 4'd0, input logic [3:0] cache = 4'b0011, input int delay = 0,
+                       input int data_delay = 0, input bit random_strobe = 1'b0);
+    bit fails;
+    bit refused;
+    fails = is_checked(id, address) && burst_fails(address, len, size, burst, ptag);
+    refused = fails && is_enforced(id);
+    if (fails) begin
+      expected_faults++;
+    end
+    u_cluster.send_write(id, address, len, size, burst, cache, ptag, refused ? SLVERR : noc_response(address),
+                         refused, delay, data_delay, random_strobe, last_serial);
+  endtask
+
+  // Waiting
+
+  task automatic note(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(u_cluster.idle() && u_noc.idle() && u_tags.idle())) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        $error("%s: traffic still outstanding after %0d cycles (cluster %0d open, %0d reads and %0d writes done)",
+               what, limit, u_cluster.outstanding, u_cluster.reads_done, u_cluster.writes_done);
+        $finish;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_done(input int serial, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!u_cluster.finished(serial)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        $error("%s: burst %0d not complete after %0d cycles", what, serial, limit);
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_fetches(input logic [39:0] address, input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (u_tags.fetch_count(address) < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        $error("%s: line of %h fetched %0d times, %0d expected within %0d cycles", what, address,
+               u_tags.fetch_count(address), count, limit);
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic expect_fetches(input logic [39:0] address, input int count, input string what);
+    if (u_tags.fetch_count(address) != count) begin
+      $error("%s: line of %h fetched %0d times, expected %0d", what, address, u_tags.fetch_count(address), count);
+    end
+  endtask
+
+  // Registers
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output bit error, output logic [31:0] read_data);
+    bit answered;
+    int latency;
+    u_ring.access(write, ring_node_id, address, data, 40, answered, error, read_data, latency);
+    if (!answered) begin
+      $error("ring: no answer to the %s of register %h", write ? "write" : "read", address);
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    bit error;
+    logic [31:0] answer;
+    ring_access(1'b1, address, data, error, answer);
+    if (error) begin
+      $error("ring: write of %h to register %h answered with an error", data, address);
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit error;
+    ring_access(1'b0, address, 32'd0, error, data);
+    if (error) begin
+      $error("ring: read of register %h answered with an error", address);
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      $error("%s: register %h reads %h, expected %h", what, address, data, expected);
+    end
+  endtask
+
+  task automatic configure(input logic [39:0] tags, input logic [39:0] low, input logic [39:0] high,
+                           input logic [31:0] modes);
+    reg_write(REG_TAG_BASE_LO, tags[31:0]);
+    reg_write(REG_TAG_BASE_HI, {24'd0, tags[39:32]});
+    reg_write(REG_CHK_BASE_LO, low[31:0]);
+    reg_write(REG_CHK_BASE_HI, {24'd0, low[39:32]});
+    reg_write(REG_CHK_LIMIT_LO, high[31:0]);
+    reg_write(REG_CHK_LIMIT_HI, {24'd0, high[39:32]});
+    reg_write(REG_MASTER_MODE, modes);
+
+    // Invalidate after a change of TAG_BASE, since the interface does not say
+    // that lines cached from the old base are dropped
+    if ({tags[39:6], 6'd0} != tag_base && tag_base != 40'd0) begin
+      invalidate();
+    end
+    tag_base = {tags[39:6], 6'd0};
+    chk_base = {low[39:12], 12'd0};
+    chk_limit = {high[39:12], 12'd0};
+    master_mode = modes;
+    u_tags.tag_base = tag_base;
+  endtask
+
+  task automatic invalidate();
+    reg_write(REG_COMMAND, 32'd1);
+  endtask
+
+  task automatic clear_faults();
+    reg_write(REG_FAULT_STATUS, 32'd1);
+    expected_faults = 0;
+  endtask
+
+  task automatic expect_fault_count(input string what);
+    logic [31:0] status;
+    reg_read(REG_FAULT_STATUS, status);
+    if (int'(status[31:16]) != expected_faults || status[0] != (expected_faults > 0) ||
+        status[1] != (expected_faults > 1)) begin
+      $error("%s: FAULT_STATUS %h (count %0d valid %b overflow %b), %0d faults expected", what, status,
+             status[31:16], status[0], status[1], expected_faults);
+    end
+  endtask
+
+  task automatic expect_fault(input logic [7:0] id, input bit write, input bit fetch_error, input logic [3:0] ptag,
+                              input logic [3:0] atag, input logic [39:0] address, input logic [7:0] len,
+                              input logic [2:0] size, input logic [1:0] burst, input string what);
+    logic [31:0] info;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_FAULT_INFO, info);
+    reg_read(REG_FAULT_ADDR_LO, low);
+    reg_read(REG_FAULT_ADDR_HI, high);
+    if (info !== {8'd0, atag, ptag, 3'd0, fetch_error, 3'd0, write, id}) begin
+      $error("%s: FAULT_INFO %h, expected ID %h write %b cause %b pointer tag %h allocation tag %h", what, info,
+             id, write, fetch_error, ptag, atag);
+    end
+    if (low[3:0] != 4'd0 || high[31:8] != 24'd0 ||
+        !fault_granule_allowed(address, len, size, burst, ptag, {high[7:0], low})) begin
+      $error("%s: FAULT_ADDR %h_%h is not the lowest failing granule of a failing chunk", what, high, low);
+    end
+  endtask
+
+  task automatic expect_irq(input bit level, input string what);
+    int waited;
+    waited = 0;
+    while (fault_irq !== level) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 4) begin
+        $error("%s: fault_irq still %b four clk_ring cycles after the register changed", what, fault_irq);
+        return;
+      end
+    end
+  endtask
+
+  // Resets
+
+  // Core registers return to zero, so the expected values do too
+  task automatic forget_core_state();
+    tag_base = 40'd0;
+    chk_base = 40'd0;
+    chk_limit = 40'd0;
+    master_mode = 32'd0;
+    expected_faults = 0;
+    u_tags.tag_base = 40'd0;
+    u_tags.release_all();
+  endtask
+
+  task automatic core_reset(input realtime length);
+    rst_core_n = 1'b0;
+    forget_core_state();
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input realtime length);
+    rst_ring_n = 1'b0;
+    #(length);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    forget_core_state();
+    #(ring_phase + 100.0);
+    rst_ring_n = 1'b1;
+    #(13.3);
+    rst_core_n = 1'b1;
+    repeat (5) @(posedge clk_ring);
+  endtask
+
+  // Present a read and a write as soon as the core reset ends and measure
+  // when the port first accepts them.
+  task automatic first_access(input string what);
+    longint release_cycle;
+    int read_serial;
+    int write_serial;
+    @(posedge clk_core);
+    release_cycle = u_cluster.cycle;
+    read(8'h41, DATA + 40'h40, 8'd0);
+    read_serial = last_serial;
+    write(8'h42, DATA + 40'h80, 8'd1, .data_delay(-1));
+    write_serial = last_serial;
+    wait_done(read_serial, 2000, what);
+    wait_done(write_serial, 2000, what);
+    if (u_cluster.burst_accept_cycle[read_serial] - release_cycle - 1 > 96 ||
+        u_cluster.burst_accept_cycle[write_serial] - release_cycle - 1 > 96) begin
+      $error("%s: address readies rose %0d and %0d cycles after reset, limit 96", what,
+             u_cluster.burst_accept_cycle[read_serial] - release_cycle - 1,
+             u_cluster.burst_accept_cycle[write_serial] - release_cycle - 1);
+    end
+    note($sformatf("%s: first read accepted %0d cycles, first write %0d cycles after reset", what,
+                   u_cluster.burst_accept_cycle[read_serial] - release_cycle - 1,
+                   u_cluster.burst_accept_cycle[write_serial] - release_cycle - 1));
+  endtask
+
+  // Set tags over a range of lines, one tag for each line
+  task automatic set_lines(input logic [39:0] low, input int lines, input logic [3:0] tag);
+    for (int line = 0; line < lines; line++) begin
+      u_tags.set_line(low + 40'(2048 * line), tag);
+    end
+  endtask
+
+  // Address of a line by slice, set and address tag
+  function automatic logic [39:0] line_at(input logic [39:0] region, input int slice, input int set,
+                                          input int tag);
+    return region + 40'(tag) * 40'h8_0000 + 40'(set) * 40'h2000 + 40'(slice) * 40'h800;
+  endfunction
+
+  // Random legal burst inside the 4 KB page of a start address
+  task automatic random_burst(input logic [39:0] line, input int max_beats, input int fail_pct,
+                              input int delay_max);
+    logic [39:0] address;
+    logic [7:0]  id;
+    logic [7:0]  len;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+    logic [3:0]  ptag;
+    logic [3:0]  cache;
+    int          bytes;
+    int          room;
+    int          kind;
+    int          masters[5] = '{0, 1, 2, 3, 5};
+
+    address = line + 40'(random_below(2048));
+    size = chance(60) ? 3'd4 : 3'(random_below(5));
+    bytes = 1 << size;
+    kind = random_below(100);
+    if (kind < 70) begin
+      burst = INCR;
+      if (chance(50)) begin
+        address &= ~40'(bytes - 1);
+      end
+      room = (4096 - int'(address[11:0] & 12'(~(bytes - 1)))) / bytes;
+      len = 8'(random_below(room < max_beats ? room : max_beats));
+    end else if (kind < 85) begin
+      burst = WRAP;
+      address &= ~40'(bytes - 1);
+      len = 8'((2 << random_below(4)) - 1);
+    end else begin
+      burst = FIXED;
+      len = 8'(random_below(max_beats < 16 ? max_beats : 16));
+    end
+    id = {4'(masters[random_below(5)]), 4'(random_below(4))};
+    ptag = chance(fail_pct) ? 4'(random_word()) : u_tags.tag_of(address);
+    cache = chance(80) ? 4'(random_word()) | 4'b0010 : 4'(random_word()) & 4'b1101;
+    if (chance(50)) begin
+      write(id, address, len, size, burst, ptag, cache, random_below(delay_max + 1), random_below(8) - 2,
+            chance(30));
+    end else begin
+      read(id, address, len, size, burst, ptag, cache, random_below(delay_max + 1));
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    logic [39:0] read_area;
+    logic [39:0] write_area;
+    longint start_cycle;
+    longint w_in;
+    longint w_out;
+    longint r_in;
+    longint r_out;
+    longint lowest;
+    int window;
+    int latency;
+    int fetches_before;
+
+    read_area = DATA;
+    write_area = DATA + 40'h10_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    set_lines(read_area, 32, 4'hA);
+    set_lines(write_area, 32, 4'h3);
+    u_noc.set_timing(1, 10, 0, 0);
+    u_tags.set_timing(4, 30, 10, 10);
+
+    // Fetch every line once
+    note("workload: fetching 64 lines");
+    for (int line = 0; line < 32; line++) begin
+      read(8'h10 + 8'(line % 4), read_area + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'hA);
+      read(8'h30 + 8'(line % 4), write_area + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'h3);
+    end
+    wait_idle(5000, "workload fetch");
+    for (int line = 0; line < 32; line++) begin
+      expect_fetches(read_area + 40'(2048 * line), 1, "workload fetch");
+      expect_fetches(write_area + 40'(2048 * line), 1, "workload fetch");
+    end
+    fetches_before = u_tags.total_fetches;
+
+    // Measure hit latency on an idle unit
+    u_noc.set_timing(1, 1, 0, 0);
+    m_aw_armed = 1'b1;
+    write(8'h31, write_area + 40'h120, 8'd0, 3'd4, INCR, 4'h3, .data_delay(-1));
+    wait_idle(1000, "latency write");
+    latency = int'(m_aw_cycle - s_aw_cycle) - 1;
+    note($sformatf("workload: one-beat hitting write loads m_axi_awvalid %0d cycles after its handshake", latency));
+    m_aw_armed = 1'b1;
+    write(8'h32, write_area + 40'h3000, 8'd255, 3'd4, INCR, 4'h3, .data_delay(-1));
+    wait_idle(2000, "latency write");
+    note($sformatf("workload: 4 KB hitting write loads m_axi_awvalid %0d cycles after its handshake",
+                   m_aw_cycle - s_aw_cycle - 1));
+    if (int'(m_aw_cycle - s_aw_cycle) - 1 > latency) begin
+      latency = int'(m_aw_cycle - s_aw_cycle) - 1;
+    end
+    $display("FIGURE hit_latency_cycles %0d", latency);
+
+    // The table must see a hit within 10 cycles, and three stages lead from it to m_axi
+    if (latency > 13) begin
+      $error("workload: hitting write reached m_axi AW %0d cycles after its handshake, limit 13", latency);
+    end
+    s_r_armed = 1'b1;
+    read(8'h13, read_area + 40'h5000, 8'd255, 3'd4, INCR, 4'hA);
+    wait_idle(2000, "latency read");
+    $display("FIGURE hit_read_latency_cycles %0d", s_r_cycle - s_ar_cycle - 1);
+
+    // Stream 4 KB hits both ways with the NoC at its full-rate latency
+    // The model presents a beat one edge after its latency, so 89 gives the
+    // specification's 90 cycles from AR handshake to first R handshake.
+    note("workload: streaming 24 reads and 24 writes of 4 KB, NoC read latency 70 to 90 cycles");
+    u_noc.set_timing(69, 89, 0, 0);
+    for (int burst = 0; burst < 24; burst++) begin
+      read(8'h10 + 8'(burst % 4), read_area + 40'(4096 * (burst % 16)), 8'd255, 3'd4, INCR, 4'hA);
+      write(8'h30 + 8'(burst % 4), write_area + 40'(4096 * (burst % 16)), 8'd255, 3'd4, INCR, 4'h3,
+            .data_delay(-1));
+    end
+    while (w_out_beats == 0 || r_out_beats == 0 || r_in_beats == 0) begin
+      @(negedge clk_core);
+    end
+    repeat (400) @(negedge clk_core);
+    window = 2000;
+    start_cycle = core_cycles;
+    w_in = w_in_beats;
+    w_out = w_out_beats;
+    r_in = r_in_beats;
+    r_out = r_out_beats;
+    repeat (window) @(negedge clk_core);
+    w_in = w_in_beats - w_in;
+    w_out = w_out_beats - w_out;
+    r_in = r_in_beats - r_in;
+    r_out = r_out_beats - r_out;
+    lowest = w_in;
+    lowest = w_out < lowest ? w_out : lowest;
+    lowest = r_in < lowest ? r_in : lowest;
+    lowest = r_out < lowest ? r_out : lowest;
+    note($sformatf("workload: window from cycle %0d, %0d cycles: W in %0d, W out %0d, R in %0d, R out %0d",
+                   start_cycle, window, w_in, w_out, r_in, r_out));
+    $display("FIGURE hit_beat_pct %0d", 100 * lowest / window);
+    wait_idle(20000, "workload");
+    if (u_tags.total_fetches != fetches_before) begin
+      $error("workload: %0d tag fetches during a run of hits", u_tags.total_fetches - fetches_before);
+    end
+    expect_fault_count("workload");
+  endtask
+
+  task automatic test_model();
+    logic [63:0]  config_words [0:7];
+    logic [127:0] tag_beats [0:4095];
+    logic [127:0] burst_words [0:1023];
+    string        files[3] = '{"tests/cases/model_config.hex", "tests/cases/model_tags.hex",
+                               "tests/cases/model_bursts.hex"};
+    int           handle;
+    int           count;
+    int           faults;
+    int           serials [int];
+    logic [31:0]  status;
+    logic [31:0]  info;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    bit           matched;
+
+    foreach (files[index]) begin
+      handle = $fopen(files[index], "r");
+      if (handle == 0) begin
+        $error("model: %s is missing; generate it with model/make_cases.py", files[index]);
+        $finish;
+      end
+      $fclose(handle);
+    end
+    foreach (config_words[index]) begin
+      config_words[index] = 64'd0;
+    end
+    $readmemh(files[0], config_words);
+    $readmemh(files[1], tag_beats);
+    $readmemh(files[2], burst_words);
+    count = int'(config_words[4]);
+    if (count <= 0 || count > 1024 || config_words[6] > 64'd4096) begin
+      $error("model: case files give %0d bursts and %0d tag beats", count, config_words[6]);
+      $finish;
+    end
+
+    power_up();
+    configure(config_words[0][39:0], config_words[1][39:0], config_words[2][39:0], config_words[3][31:0]);
+    for (int beat = 0; beat < int'(config_words[6]); beat++) begin
+      u_tags.storage[tag_base + 40'(16 * beat)] = tag_beats[beat];
+    end
+    u_noc.set_timing(1, 30, 10, 10);
+    u_tags.set_timing(4, 40, 20, 20);
+    u_cluster.r_stall_pct = 10;
+    u_cluster.b_stall_pct = 10;
+    note($sformatf("model: %0d bursts, %0d tag beats, %0d faults expected", count, config_words[6],
+                   config_words[5]));
+
+    // Present each burst after its gap, in order
+    faults = 0;
+    for (int index = 0; index < count; index++) begin
+      logic [127:0] word;
+      bit           predicted_fail;
+      bit           predicted_refuse;
+      word = burst_words[index];
+      if (index > 0) begin
+        while (!u_cluster.burst_accepted[serials[index - 1]] && !u_cluster.burst_lost[serials[index - 1]]) begin
+          @(posedge clk_core);
+        end
+      end
+      repeat (int'(word[80:73])) @(posedge clk_core);
+      predicted_fail = is_checked(word[8:1], word[48:9]) &&
+                       burst_fails(word[48:9], word[56:49], word[59:57], word[61:60], word[69:66]);
+      predicted_refuse = predicted_fail && is_enforced(word[8:1]);
+      if (predicted_fail != word[72] || (predicted_refuse ? SLVERR : OKAY) != word[71:70]) begin
+        $error("model: burst %0d, the reference model expects response %0d fault %b, the bench predicts %0d %b",
+               index, word[71:70], word[72], predicted_refuse ? SLVERR : OKAY, predicted_fail);
+      end
+      faults += int'(word[72]);
+      if (word[0]) begin
+        u_cluster.send_write(word[8:1], word[48:9], word[56:49], word[59:57], word[61:60], word[65:62], word[69:66],
+                             word[71:70], word[71:70] == SLVERR, 0, random_below(6) - 1, chance(20), serials[index]);
+      end else begin
+        u_cluster.send_read(word[8:1], word[48:9], word[56:49], word[59:57], word[61:60], word[65:62], word[69:66],
+                            word[71:70], word[71:70] == SLVERR, 0, serials[index]);
+      end
+      if (index % 64 == 63) begin
+        note($sformatf("model: %0d bursts presented", index + 1));
+      end
+    end
+    wait_idle(100000, "model");
+
+    // Check the fault record against the case
+    expected_faults = faults;
+    if (faults != int'(config_words[5])) begin
+      $error("model: burst words give %0d faults, the configuration word %0d", faults, config_words[5]);
+    end
+    expect_fault_count("model");
+    reg_read(REG_FAULT_STATUS, status);
+    if (status[0]) begin
+      reg_read(REG_FAULT_INFO, info);
+      reg_read(REG_FAULT_ADDR_LO, low);
+      reg_read(REG_FAULT_ADDR_HI, high);
+      matched = 1'b0;
+      for (int index = 0; index < count; index++) begin
+        logic [127:0] word;
+        word = burst_words[index];
+        if (word[72] && word[8:1] == info[7:0] && word[0] == info[8] && word[69:66] == info[19:16] &&
+            fault_granule_allowed(word[48:9], word[56:49], word[59:57], word[61:60], word[69:66], {high[7:0], low})) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        $error("model: first fault (info %h, address %h_%h) matches no failing burst", info, high, low);
+      end
+    end
+    note($sformatf("model: %0d bursts checked, %0d faults counted", count, faults));
+  endtask
+
+  task automatic test_window();
+    logic [39:0] low;
+    logic [39:0] high;
+    logic [39:0] line;
+    logic [31:0] data;
+    bit          error;
+    bit          answered;
+    int          latency;
+    int          fetches_before;
+    logic [7:0]  unmapped[4] = '{8'h03, 8'h0B, 8'h15, 8'hFF};
+
+    power_up();
+    u_noc.set_timing(1, 20, 20, 10);
+    u_tags.set_timing(4, 30, 20, 20);
+
+    // Check the register map after reset
+    note("window: register map");
+    reg_expect(REG_ID, 32'h5443_0001, "reset value");
+    reg_expect(REG_CONTROL, 32'd0, "reset value");
+    reg_expect(REG_COMMAND, 32'd0, "reset value");
+    reg_expect(REG_MASTER_MODE, 32'd0, "reset value");
+    reg_expect(REG_TAG_BASE_LO, 32'd0, "reset value");
+    reg_expect(REG_TAG_BASE_HI, 32'd0, "reset value");
+    reg_expect(REG_CHK_BASE_LO, 32'd0, "reset value");
+    reg_expect(REG_CHK_BASE_HI, 32'd0, "reset value");
+    reg_expect(REG_CHK_LIMIT_LO, 32'd0, "reset value");
+    reg_expect(REG_CHK_LIMIT_HI, 32'd0, "reset value");
+    reg_expect(REG_FAULT_STATUS, 32'd0, "reset value");
+    reg_expect(REG_FAULT_ADDR_LO, 32'd0, "reset value");
+    reg_expect(REG_FAULT_ADDR_HI, 32'd0, "reset value");
+    reg_expect(REG_FAULT_INFO, 32'd0, "reset value");
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "reset value");
+    foreach (unmapped[index]) begin
+      ring_access(1'b0, unmapped[index], 32'd0, error, data);
+      if (!error) begin
+        $error("window: read of unmapped register %h answered without error", unmapped[index]);
+      end
+      ring_access(1'b1, unmapped[index], 32'hFFFF_FFFF, error, data);
+      if (!error) begin
+        $error("window: write of unmapped register %h answered without error", unmapped[index]);
+      end
+    end
+    reg_write(REG_TAG_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_TAG_BASE_LO, 32'hFFFF_FFC0, "field mask");
+    reg_write(REG_TAG_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_TAG_BASE_HI, 32'h0000_00FF, "field mask");
+    reg_write(REG_CHK_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_CHK_BASE_LO, 32'hFFFF_F000, "field mask");
+    reg_write(REG_CHK_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_CHK_BASE_HI, 32'h0000_00FF, "field mask");
+    reg_write(REG_CHK_LIMIT_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_CHK_LIMIT_LO, 32'hFFFF_F000, "field mask");
+    reg_write(REG_CHK_LIMIT_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_CHK_LIMIT_HI, 32'h0000_00FF, "field mask");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h0000_0001, "field mask");
+    reg_write(REG_CONTROL, 32'd0);
+    reg_write(REG_MASTER_MODE, 32'hA5C3_0F96);
+    reg_expect(REG_MASTER_MODE, 32'hA5C3_0F96, "field mask");
+    reg_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_FAULT_STATUS, 32'd0, "fault clear on an empty record");
+
+    // Forward packets of other nodes
+    for (int node = 0; node < 16; node++) begin
+      if (4'(node) != ring_node_id) begin
+        u_ring.access(node[0], 4'(node), 8'(node * 17), 32'hC0DE_0000 + 32'(node), 40, answered, error, data,
+                      latency);
+        if (!answered) begin
+          $error("window: packet for node %0d did not come back", node);
+        end
+      end
+    end
+
+    // Window of eight pages with high address bits, tags 7 around it
+    low = 40'h12_3450_0000;
+    high = low + 40'h8000;
+    configure(40'hA5_0000_1C40, low, high, MODES);
+    set_lines(low - 40'h1000, 20, 4'h7);
+    fetches_before = u_tags.total_fetches;
+
+    note("window: bursts inside, outside and at the edges");
+    read(8'h10, low, 8'd0, 3'd4, INCR, 4'h7);
+    read(8'h11, low + 40'h10, 8'd3, 3'd4, INCR, 4'h2);
+    write(8'h12, low + 40'h200, 8'd7, 3'd4, INCR, 4'h2);
+    read(8'h13, high - 40'h1000, 8'd255, 3'd4, INCR, 4'h7);
+    read(8'h14, high - 40'h1000, 8'd255, 3'd4, INCR, 4'h2);
+    write(8'h15, high - 40'h10, 8'd0, 3'd4, INCR, 4'h2);
+    wait_idle(5000, "window inside");
+    expect_fetches(low, 1, "window inside");
+    expect_fetches(high - 40'h1000, 1, "window inside");
+    expect_fetches(high - 40'h800, 1, "window inside");
+    read(8'h16, high, 8'd255, 3'd4, INCR, 4'h2);
+    write(8'h17, high + 40'h7F0, 8'd0, 3'd4, INCR, 4'h2);
+    read(8'h18, low - 40'h1000, 8'd255, 3'd4, INCR, 4'h2);
+    write(8'h19, low - 40'h10, 8'd0, 3'd4, INCR, 4'h2);
+    wait_idle(5000, "window outside");
+    expect_fetches(high, 0, "window outside");
+    expect_fetches(high + 40'h800, 0, "window outside");
+    expect_fetches(low - 40'h1000, 0, "window outside");
+    expect_fetches(low - 40'h800, 0, "window outside");
+    expect_fault_count("window edges");
+
+    // Every mode on one failing burst
+    note("window: modes off, enforce, log only and enforce (code 3)");
+    line = low + 40'h2000;
+    read(8'h05, line, 8'd3, 3'd4, INCR, 4'h2);
+    wait_idle(2000, "mode off");
+    expect_fetches(line, 0, "mode off");
+    read(8'h15, line, 8'd3, 3'd4, INCR, 4'h2);
+    write(8'h1C, line + 40'h100, 8'd3, 3'd4, INCR, 4'h2);
+    read(8'h25, line, 8'd3, 3'd4, INCR, 4'h2);
+    write(8'h2C, line + 40'h100, 8'd3, 3'd4, INCR, 4'h2);
+    read(8'h35, line, 8'd3, 3'd4, INCR, 4'h2);
+    write(8'h3C, line + 40'h100, 8'd3, 3'd4, INCR, 4'h2);
+    read(8'h25, line, 8'd3, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "modes");
+    expect_fetches(line, 1, "modes");
+    expect_fault_count("modes");
+
+    // Empty windows check nothing
+    note("window: empty windows");
+    clear_faults();
+    fetches_before = u_tags.total_fetches;
+    configure(40'hA5_0000_1C40, low, low, MODES);
+    read(8'h10, low + 40'h3000, 8'd15, 3'd4, INCR, 4'h2);
+    write(8'h31, low + 40'h3100, 8'd15, 3'd4, INCR, 4'h2);
+    configure(40'hA5_0000_1C40, high, low, MODES);
+    read(8'h10, low + 40'h3200, 8'd15, 3'd4, INCR, 4'h2);
+    write(8'h31, low + 40'h3300, 8'd15, 3'd4, INCR, 4'h2);
+    wait_idle(2000, "empty window");
+    if (u_tags.total_fetches != fetches_before) begin
+      $error("window: %0d tag fetches with an empty window", u_tags.total_fetches - fetches_before);
+    end
+    expect_fault_count("empty window");
+
+    // First fault, count and overflow
+    note("window: fault record");
+    configure(40'hA5_0000_1C40, low, high, MODES);
+    line = low + 40'h4000;
+    u_tags.set_tag(line + 40'h230, 4'hC);
+    read(8'h1A, line, 8'd127, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "first fault");
+    expect_fault_count("first fault");
+    expect_fault(8'h1A, 1'b0, 1'b0, 4'h7, 4'hC, line, 8'd127, 3'd4, INCR, "first fault");
+    write(8'h3B, line + 40'h200, 8'd63, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "second fault");
+    expect_fault_count("second fault");
+    expect_fault(8'h1A, 1'b0, 1'b0, 4'h7, 4'hC, line, 8'd127, 3'd4, INCR, "second fault");
+    reg_write(REG_FAULT_STATUS, 32'h0000_0002);
+    expect_fault_count("write of 0 to VALID");
+
+    // Interrupt follows VALID and IRQ_ENABLE
+    note("window: fault interrupt");
+    if (fault_irq !== 1'b0) begin
+      $error("window: fault_irq high with IRQ_ENABLE clear");
+    end
+    reg_write(REG_CONTROL, 32'd1);
+    expect_irq(1'b1, "IRQ_ENABLE set");
+    clear_faults();
+    expect_irq(1'b0, "fault clear");
+    expect_fault_count("fault clear");
+    expect_fault(8'h1A, 1'b0, 1'b0, 4'h7, 4'hC, low + 40'h4000, 8'd127, 3'd4, INCR, "record kept by a clear");
+    line = low + 40'h5000;
+    u_tags.set_tag(line + 40'h2F0, 4'h1);
+    u_tags.set_tag(line + 40'h610, 4'h9);
+    u_tags.set_tag(line + 40'h640, 4'h9);
+    write(8'h1D, line + 40'h200, 8'd127, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "fault with interrupt");
+    expect_irq(1'b1, "fault with IRQ_ENABLE set");
+    expect_fault_count("two failing chunks");
+    reg_read(REG_FAULT_INFO, data);
+    expect_fault(8'h1D, 1'b1, 1'b0, 4'h7, data[23:20], line + 40'h200, 8'd127, 3'd4, INCR, "two failing chunks");
+    if (data[23:20] != 4'h1 && data[23:20] != 4'h9) begin
+      $error("window: allocation tag %h in FAULT_INFO belongs to no failing granule", data[23:20]);
+    end
+    reg_write(REG_CONTROL, 32'd0);
+    expect_irq(1'b0, "IRQ_ENABLE clear");
+    clear_faults();
+
+    // Fetch errors fail every checked granule
+    note("window: tag fetch errors");
+    line = low + 40'h6000;
+    u_tags.set_error(line, SLVERR);
+    read(8'h1E, line + 40'h40, 8'd63, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "fetch error read");
+    expect_fault(8'h1E, 1'b0, 1'b1, 4'h7, 4'h0, line + 40'h40, 8'd63, 3'd4, INCR, "fetch error read");
+    expect_fault_count("fetch error read");
+    u_tags.set_error(line, OKAY);
+    read(8'h1E, line + 40'h40, 8'd63, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "fetch after error");
+    expect_fetches(line, 2, "line after a fetch error");
+    clear_faults();
+    line = low + 40'h6800;
+    u_tags.set_error(line, DECERR);
+    write(8'h1F, line + 40'h7C0, 8'd3, 3'd4, INCR, 4'h7, .data_delay(3));
+    read(8'h2E, line, 8'd7, 3'd4, INCR, 4'h7);
+    wait_idle(2000, "fetch error write");
+    expect_fault_count("fetch error write");
+    u_tags.set_error(line, OKAY);
+
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "clean start");
+  endtask
+
+  task automatic test_miss();
+    logic [39:0] region;
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] line_c;
+    logic [39:0] line_d;
+    logic [39:0] line_e;
+    logic [39:0] line_g;
+    logic [39:0] lines[64];
+    int          table_size;
+    int          total;
+    int          waited;
+    int          serial;
+
+    region = DATA + 40'h40_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    u_noc.set_timing(1, 30, 20, 10);
+    u_tags.set_timing(4, 40, 30, 20);
+    u_cluster.r_stall_pct = 10;
+
+    // R3: a 2 KB burst costs one fetch
+    note("miss: one fetch for each line of 2 KB and 4 KB bursts");
+    set_lines(region, 8, 4'h4);
+    read(8'h10, region, 8'd127, 3'd4, INCR, 4'h4);
+    write(8'h11, region + 40'h800, 8'd127, 3'd4, INCR, 4'h4, .data_delay(-1));
+    read(8'h12, region + 40'h1000, 8'd255, 3'd4, INCR, 4'h4);
+    write(8'h13, region + 40'h2400, 8'd127, 3'd4, INCR, 4'h4);
+    wait_idle(4000, "R3");
+    for (int line = 0; line < 6; line++) begin
+      expect_fetches(region + 40'(2048 * line), 1, "R3");
+    end
+
+    // R1: two lines of one slice back to back, eight waiters or more on the first
+    note("miss: back-to-back lines of slice 2 with twelve waiters on the first");
+    line_a = line_at(region, 2, 10, 1);
+    line_b = line_at(region, 2, 11, 1);
+    line_c = line_at(region, 2, 12, 1);
+    line_d = line_at(region, 0, 10, 1);
+    line_e = line_at(region, 3, 10, 1);
+    u_tags.set_line(line_a, 4'h6);
+    u_tags.set_tag(line_a + 40'h450, 4'h9);
+    u_tags.set_line(line_b, 4'h9);
+    u_tags.set_line(line_c, 4'h3);
+    u_tags.set_line(line_d, 4'hD);
+    u_tags.set_line(line_e, 4'hE);
+    u_tags.hold(line_a, 1'b1);
+    u_tags.hold(line_b, 1'b1);
+    u_tags.hold(line_c, 1'b1);
+    u_tags.hold(line_d, 1'b1);
+    u_tags.hold(line_e, 1'b1);
+    read(8'h14, line_a, 8'd127, 3'd4, INCR, 4'h6);
+    write(8'h21, line_a, 8'd127, 3'd4, INCR, 4'h6, .data_delay(-1));
+    read(8'h15, line_a + 40'h100, 8'd0, 3'd4, INCR, 4'h6);
+    read(8'h16, line_a + 40'h450, 8'd0, 3'd4, INCR, 4'h9);
+    read(8'h17, line_a + 40'h460, 8'd0, 3'd4, INCR, 4'h9);
+    write(8'h18, line_a + 40'h7F0, 8'd0, 3'd4, INCR, 4'h6);
+    read(8'h19, line_b, 8'd127, 3'd4, INCR, 4'h9);
+    write(8'h1A, line_b + 40'h400, 8'd63, 3'd4, INCR, 4'h9);
+    read(8'h1B, line_c, 8'd127, 3'd4, INCR, 4'h3);
+    read(8'h1C, line_d, 8'd127, 3'd4, INCR, 4'hD);
+    read(8'h1D, line_e, 8'd127, 3'd4, INCR, 4'hE);
+    wait_fetches(line_c, 1, 2000, "R1");
+    wait_fetches(line_d, 1, 2000, "R1");
+    wait_fetches(line_e, 1, 2000, "R1");
+    wait_cycles(50);
+    u_tags.set_timing(1, 6, 30, 0);
+    u_tags.release_all();
+    wait_idle(5000, "R1");
+    expect_fetches(line_a, 1, "R1");
+    expect_fetches(line_b, 1, "R1");
+    expect_fetches(line_c, 1, "R1");
+    expect_fetches(line_d, 1, "R1");
+    expect_fetches(line_e, 1, "R1");
+    note($sformatf("miss: tag storage held a beat for %0d cycles with tf_axi_rready low, %0d beats interleaved",
+                   u_tags.ready_low_cycles, u_tags.interleaved_beats));
+    expect_fault_count("R1");
+
+    // R4: fill the miss-merge table of slice 1, then land fills under stalled lookups
+    note("miss: filling the miss-merge table of slice 1");
+    u_tags.set_timing(2, 10, 20, 0);
+    for (int index = 0; index < 64; index++) begin
+      lines[index] = line_at(region, 1, index, 2);
+      u_tags.set_line(lines[index], 4'(index));
+      u_tags.hold(lines[index], 1'b1);
+    end
+    table_size = -1;
+    for (int index = 0; index < 30 && table_size < 0; index++) begin
+      total = u_tags.total_fetches;
+      read(8'h40 + 8'(index % 8), lines[index] + 40'h20, 8'd0, 3'd4, INCR, 4'(index));
+      wait_cycles(60);
+      if (u_tags.total_fetches == total) begin
+        table_size = index;
+      end
+    end
+    if (table_size < 0) begin
+      $error("miss: 30 missing lines of one slice all fetched at once, the table never filled");
+      $finish;
+    end
+    note($sformatf("miss: slice 1 fetches %0d lines at once, the lookup of line %0d waits", table_size, table_size));
+    for (int index = 0; index < table_size; index++) begin
+      read(8'h48 + 8'(index % 8), lines[table_size + 1 + index] + 40'h40, 8'd0, 3'd4, INCR,
+           4'(table_size + 1 + index));
+      read(8'h50 + 8'(index % 8), lines[index] + 40'h600, 8'd1, 3'd4, INCR, 4'(index));
+      write(8'h58 + 8'(index % 8), lines[table_size] + 40'(16 * index), 8'd0, 3'd4, INCR, 4'(table_size));
+    end
+
+    // Release the fetches of slice 1 one at a time, in the order they were made
+    for (int index = 0; index <= 2 * table_size; index++) begin
+      total = u_tags.lines_returned;
+      waited = 0;
+      while (u_tags.line_queue[1].size() == 0 && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      u_tags.release_head(1);
+      while (u_tags.lines_returned == total && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        $error("miss: fetch %0d of slice 1 never came back", index);
+        $finish;
+      end
+      wait_cycles(random_below(12));
+    end
+    wait_idle(20000, "R4");
+    for (int index = 0; index <= 2 * table_size; index++) begin
+      expect_fetches(lines[index], 1, "R4");
+    end
+    expect_fault_count("R4");
+
+    // R8: invalidate with a fill in flight and the tags changed behind it
+    note("miss: invalidate with a fill in flight");
+    line_g = line_at(region, 3, 20, 3);
+    u_tags.set_line(line_g, 4'h5);
+    u_tags.hold(line_g, 1'b1);
+    read(8'h60, line_g, 8'd127, 3'd4, INCR, 4'h5);
+    serial = last_serial;
+    wait_fetches(line_g, 1, 2000, "R8");
+    invalidate();
+    u_tags.set_line(line_g, 4'hB);
+    read(8'h61, line_g + 40'h10, 8'd0, 3'd4, INCR, 4'hB);
+    read(8'h62, line_g + 40'h200, 8'd3, 3'd4, INCR, 4'h5);
+    wait_fetches(line_g, 2, 2000, "R8 miss after the invalidate");
+    u_tags.release_one(line_g);
+    wait_done(serial, 3000, "R8 waiters of the old fetch");
+    wait_cycles(30);
+    read(8'h63, line_g + 40'h400, 8'd7, 3'd4, INCR, 4'hB);
+    wait_cycles(60);
+    expect_fetches(line_g, 2, "R8 after the old fill");
+    u_tags.release_one(line_g);
+    wait_idle(3000, "R8");
+    read(8'h64, line_g + 40'h600, 8'd7, 3'd4, INCR, 4'hB);
+    wait_idle(3000, "R8 hit");
+    expect_fetches(line_g, 2, "R8 hit on the new line");
+    u_tags.release_all();
+    expect_fault_count("R8");
+  endtask
+
+  task automatic test_order();
+    logic [39:0] page;
+    logic [39:0] line_x;
+    logic [39:0] line_y;
+    logic [39:0] line_z;
+    int          serial;
+
+    page = DATA + 40'h80_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    set_lines(page, 64, 4'h8);
+    u_noc.set_timing(1, 40, 25, 10);
+    u_tags.set_timing(4, 30, 20, 20);
+    u_cluster.r_stall_pct = 20;
+    u_cluster.b_stall_pct = 20;
+    u_cluster.w_gap_pct = 20;
+
+    // R2: narrow reads of 256 beats and reads that must stay whole
+    note("order: narrow 256-beat bursts and non-modifiable reads");
+    read(8'h14, page + 40'h180, 8'd255, 3'd0, INCR, 4'h8);
+    read(8'h15, page + 40'h100, 8'd255, 3'd1, INCR, 4'h8);
+    read(8'h16, page + 40'h480, 8'd255, 3'd0, INCR, 4'h2);
+    read(8'h26, page + 40'h700, 8'd255, 3'd1, INCR, 4'h2);
+    write(8'h17, page + 40'h880, 8'd255, 3'd0, INCR, 4'h8);
+    write(8'h18, page + 40'h900, 8'd255, 3'd1, INCR, 4'h3);
+    read(8'h19, page + 40'h1F0, 8'd1, 3'd4, INCR, 4'h8, 4'b0000);
+    read(8'h1A, page + 40'h1F0, 8'd1, 3'd4, INCR, 4'h8, 4'b0010);
+    read(8'h1B, page + 40'h380, 8'd15, 3'd4, INCR, 4'h8, 4'b0001);
+    read(8'h1C, page + 40'h580, 8'd16, 3'd4, INCR, 4'h8, 4'b0000);
+    read(8'h1D, page + 40'h9FE, 8'd3, 3'd1, INCR, 4'h8, 4'b0000);
+    wait_idle(10000, "R2");
+
+    // Wrapping, fixed and unaligned bursts
+    note("order: WRAP, FIXED and unaligned bursts");
+    read(8'h11, page + 40'h1230, 8'd3, 3'd4, WRAP, 4'h8);
+    read(8'h11, page + 40'h13F8, 8'd15, 3'd2, WRAP, 4'h8);
+    write(8'h12, page + 40'h15F0, 8'd15, 3'd4, WRAP, 4'h8);
+    write(8'h12, page + 40'h1602, 8'd7, 3'd1, WRAP, 4'h5);
+    read(8'h13, page + 40'h1806, 8'd7, 3'd2, FIXED, 4'h8);
+    write(8'h13, page + 40'h1A03, 8'd15, 3'd4, FIXED, 4'h8);
+    read(8'h21, page + 40'h1C03, 8'd5, 3'd4, INCR, 4'h8);
+    write(8'h21, page + 40'h1DF9, 8'd9, 3'd3, INCR, 4'h8, .random_strobe(1'b1));
+    wait_idle(5000, "WRAP and FIXED");
+
+    // R5: a missing 128-beat read ahead of a hitting one-beat read
+    note("order: missing 128-beat read with a hitting one-beat read behind it");
+    line_x = line_at(page, 0, 30, 1);
+    line_y = page + 40'h2000;
+    line_z = line_at(page, 2, 31, 1);
+    set_lines(line_x, 1, 4'h8);
+    set_lines(line_z, 2, 4'h8);
+    read(8'h1E, line_y, 8'd0, 3'd4, INCR, 4'h8);
+    wait_idle(2000, "R5 warm-up");
+    u_tags.hold(line_x, 1'b1);
+    read(8'h1F, line_x, 8'd127, 3'd4, INCR, 4'h8);
+    serial = last_serial;
+    read(8'h31, line_y + 40'h30, 8'd0, 3'd4, INCR, 4'h8);
+    wait_cycles(300);
+    if (u_cluster.finished(serial)) begin
+      $error("order: read of a held tag line completed");
+    end
+    u_tags.hold(line_x, 1'b0);
+    wait_idle(5000, "R5 reads");
+
+    // R5: a dropped write whose data trails its address by 20 cycles
+    note("order: dropped write with W 20 cycles behind AW");
+    write(8'h1E, line_y + 40'h100, 8'd3, 3'd4, INCR, 4'h2, .data_delay(20));
+    write(8'h1E, line_y + 40'h200, 8'd0, 3'd4, INCR, 4'h8);
+    write(8'h3E, line_y + 40'h300, 8'd1, 3'd4, INCR, 4'h8);
+    wait_idle(3000, "R5 writes");
+
+    // A write longer than staging behind a missing check
+    note("order: 256-beat write to a held line");
+    u_tags.hold(line_z, 1'b1);
+    write(8'h1F, line_z, 8'd255, 3'd4, INCR, 4'h8, .data_delay(-1));
+    read(8'h32, line_y + 40'h40, 8'd3, 3'd4, INCR, 4'h8);
+    wait_cycles(300);
+    u_tags.hold(line_z, 1'b0);
+    wait_idle(5000, "long write");
+
+    // Mixed traffic with stalls on every channel
+    note("order: 250 random bursts");
+    for (int burst = 0; burst < 250; burst++) begin
+      random_burst(page + 40'(2048 * random_below(64)), 64, 15, 6);
+      if (burst % 50 == 49) begin
+        note($sformatf("order: %0d bursts queued", burst + 1));
+      end
+      while (u_cluster.outstanding > 40) begin
+        @(posedge clk_core);
+      end
+    end
+    for (int burst = 0; burst < 20; burst++) begin
+      random_burst(40'hE0_0000_0000 + 40'(4096 * burst), 16, 0, 4);
+      random_burst(40'hD0_0000_0000 + 40'(4096 * burst), 16, 0, 4);
+    end
+    wait_idle(40000, "order random");
+    expect_fault_count("order");
+  endtask
+
+  task automatic test_random();
+    logic [39:0] region;
+    logic [39:0] pool[$];
+    bit          running;
+    bit          stopped;
+    int          invalidates;
+    bit          answered;
+    bit          error;
+    logic [31:0] data;
+    int          latency;
+
+    region = DATA + 40'h20_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, 32'(random_word()) | 32'h0000_0004);
+    note($sformatf("random: MASTER_MODE %h", master_mode));
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int tag = 0; tag < 5; tag++) begin
+          pool.push_back(line_at(region, slice, set, tag));
+        end
+      end
+    end
+    for (int tag = 0; tag < 5; tag++) begin
+      for (int line = 0; line < 20; line++) begin
+        u_tags.set_line(region + 40'h8_0000 * 40'(tag) + 40'(2048 * line), 4'(random_word()));
+        if (chance(30)) begin
+          u_tags.set_tag(region + 40'h8_0000 * 40'(tag) + 40'(2048 * line) + 40'(16 * random_below(128)),
+                         4'(random_word()));
+        end
+      end
+    end
+    u_noc.set_timing(1, 60, 20, 10);
+    u_tags.set_timing(2, 50, 25, 25);
+    u_cluster.r_stall_pct = 15;
+    u_cluster.b_stall_pct = 15;
+    u_cluster.w_gap_pct = 15;
+
+    // Invalidate now and then, and pass packets of other nodes, while traffic runs
+    running = 1'b1;
+    stopped = 1'b0;
+    invalidates = 0;
+    fork
+      begin
+        while (running) begin
+          repeat (20 + random_below(60)) @(posedge clk_ring);
+          if (running) begin
+            if (chance(50)) begin
+              invalidate();
+              invalidates++;
+            end else begin
+              u_ring.access(1'b0, ring_node_id + 4'd1, 8'h04, 32'h1234_5678, 40, answered, error, data, latency);
+            end
+          end
+        end
+        stopped = 1'b1;
+      end
+    join_none
+
+    note("random: 500 bursts over 80 lines that share 16 sets");
+    for (int burst = 0; burst < 500; burst++) begin
+      random_burst(pool[random_below(pool.size())], 40, 15, 4);
+      if (burst % 100 == 99) begin
+        note($sformatf("random: %0d bursts queued, %0d fetches, %0d invalidates", burst + 1, u_tags.total_fetches,
+                       invalidates));
+      end
+      while (u_cluster.outstanding > 48) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_idle(60000, "random");
+    running = 1'b0;
+    wait (stopped);
+    note($sformatf("random: %0d fetches, %0d invalidates, %0d NoC sub-bursts, %0d reads split",
+                   u_tags.total_fetches, invalidates, u_noc.sub_bursts, u_noc.reads_split));
+    expect_fault_count("random");
+  endtask
+
+  // Traffic that keeps misses, fills and both directions busy across a reset
+  task automatic background_traffic(input int count);
+    for (int burst = 0; burst < count; burst++) begin
+      random_burst(DATA + 40'(2048 * random_below(256)), 64, 10, 2);
+    end
+  endtask
+
+  task automatic reset_checks_after_core_reset(input string what);
+    reg_expect(REG_MASTER_MODE, 32'd0, what);
+    reg_expect(REG_TAG_BASE_LO, 32'd0, what);
+    reg_expect(REG_CHK_LIMIT_LO, 32'd0, what);
+    reg_expect(REG_FAULT_STATUS, 32'd0, what);
+  endtask
+
+  task automatic test_reset();
+    logic [39:0] new_base;
+    logic [31:0] data;
+    bit          answered;
+    bit          error;
+    int          latency;
+    realtime     ring_length;
+    realtime     core_length;
+
+    // Both resets at their minimum length from the start state
+    note("reset: both resets at minimum length from the start state");
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    forget_core_state();
+    ring_length = ring_phase + real'(random_below(25)) + RING_RESET_NS;
+    core_length = ring_phase + real'(random_below(25)) + CORE_RESET_NS;
+    fork
+      begin
+        #(ring_length);
+        rst_ring_n = 1'b1;
+        first_packet("power-up");
+      end
+      begin
+        #(core_length);
+        rst_core_n = 1'b1;
+        first_access("power-up");
+      end
+    join
+    reg_expect(REG_ID, 32'h5443_0001, "power-up");
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "clean start");
+
+    // Cache some lines, then keep traffic going
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    for (int line = 0; line < 256; line++) begin
+      u_tags.set_line(DATA + 40'(2048 * line), 4'(line));
+    end
+    u_noc.set_timing(1, 40, 15, 10);
+    u_tags.set_timing(4, 60, 20, 20);
+    for (int line = 0; line < 16; line++) begin
+      read(8'h10 + 8'(line % 4), DATA + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'(line));
+    end
+    wait_idle(5000, "lines before the core reset");
+    background_traffic(60);
+    wait_cycles(300 + random_below(200));
+
+    // R6, R9: core reset alone in mid-traffic, ring reads during it
+    note("reset: core reset in mid-traffic, ring reads during it");
+    fork
+      begin
+        core_reset(CORE_RESET_NS);
+        first_access("core reset");
+      end
+      begin
+        repeat (4) @(posedge clk_ring);
+        ring_access(1'b0, REG_FAULT_ADDR_LO, 32'd0, error, data);
+        if (!error) begin
+          $error("reset: read of FAULT_ADDR_LO during a core reset answered without error");
+        end
+        u_ring.access(1'b0, ring_node_id + 4'd3, 8'h11, 32'h0, 40, answered, error, data, latency);
+        if (!answered) begin
+          $error("reset: packet for another node lost during a core reset");
+        end
+      end
+    join
+    reset_checks_after_core_reset("after core reset");
+
+    // R7: new TAG_BASE, lines cached before must be fetched again
+    note("reset: new TAG_BASE after the core reset");
+    new_base = TAG_BASE + 40'h1_0000_0000;
+    configure(new_base, DATA, DATA_END, MODES);
+    for (int line = 0; line < 256; line++) begin
+      u_tags.set_line(DATA + 40'(2048 * line), 4'(line + 5));
+    end
+    for (int line = 0; line < 16; line++) begin
+      read(8'h10 + 8'(line % 4), DATA + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'(line + 5));
+      write(8'h30 + 8'(line % 4), DATA + 40'(2048 * line) + 40'h400, 8'd0, 3'd4, INCR, 4'(line));
+    end
+    wait_idle(10000, "new TAG_BASE");
+    for (int line = 0; line < 16; line++) begin
+      expect_fetches(DATA + 40'(2048 * line), 1, "new TAG_BASE");
+    end
+    expect_fault_count("new TAG_BASE");
+
+    // Packets that arrive during a ring reset are dropped
+    note("reset: packet during a ring reset");
+    fork
+      ring_reset(100.0);
+      begin
+        repeat (5) @(posedge clk_ring);
+        u_ring.access(1'b0, ring_node_id, REG_ID, 32'd0, 15, answered, error, data, latency);
+        if (answered) begin
+          $error("reset: packet sent during a ring reset was answered");
+        end
+      end
+    join
+
+    // Ring reset alone in mid-traffic
+    note("reset: ring reset in mid-traffic");
+    reg_write(REG_CONTROL, 32'd1);
+    background_traffic(60);
+    wait_cycles(200 + random_below(200));
+    ring_reset(RING_RESET_NS);
+    first_packet("ring reset");
+    reg_expect(REG_CONTROL, 32'd1, "after ring reset");
+    reg_expect(REG_MASTER_MODE, MODES, "after ring reset");
+    wait_idle(20000, "ring reset traffic");
+    expect_fault_count("ring reset traffic");
+
+    // Both resets together in mid-traffic, in each order
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("reset: both resets in mid-traffic, round %0d", round));
+      configure(TAG_BASE, DATA, DATA_END, MODES);
+      background_traffic(40);
+      wait_cycles(150 + random_below(200));
+      fork
+        begin
+          #(round == 1 ? 17.0 : 0.0);
+          core_reset(CORE_RESET_NS);
+          first_access("both resets");
+        end
+        begin
+          #(round == 2 ? 23.0 : 0.0);
+          ring_reset(RING_RESET_NS);
+          first_packet("both resets");
+        end
+      join
+      reset_checks_after_core_reset("after both resets");
+    end
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    background_traffic(30);
+    wait_idle(20000, "after resets");
+  endtask
+
+  // Send a packet in the fourth clk_ring cycle after a ring reset ends
+  task automatic first_packet(input string what);
+    bit          answered;
+    bit          error;
+    logic [31:0] data;
+    int          latency;
+    repeat (4) @(posedge clk_ring);
+    u_ring.access(1'b0, ring_node_id, REG_ID, 32'd0, 40, answered, error, data, latency);
+    if (!answered) begin
+      $error("%s: no answer to the first packet after the ring reset", what);
+    end else if (!error && data !== 32'h5443_0001) begin
+      $error("%s: first packet after the ring reset read ID %h", what, data);
+    end
+  endtask
+
+  // Sweep a reset start over every clk_core cycle of a ring register write
+  task automatic test_crossing();
+    int          span;
+    int          steps;
+    bit          answered;
+    bit          error;
+    bit          read_error;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int          latency;
+    int          effect;
+    int          none;
+    int          silent;
+    string       kinds[3] = '{"ring", "core", "both"};
+
+    power_up();
+    u_ring.answer_limit = 40;
+    reg_write(REG_MASTER_MODE, 32'h1111_1111);
+    u_ring.access(1'b1, ring_node_id, REG_MASTER_MODE, 32'h2222_2222, 40, answered, error, data, span);
+    span = span * 10 + 10;
+    steps = int'(real'(span) / period_ns);
+    note($sformatf("crossing: a register write takes %0d ns, %0d reset starts for each kind", span - 10, steps));
+    old_value = 32'h2222_2222;
+
+    foreach (kinds[kind]) begin
+      effect = 0;
+      none = 0;
+      silent = 0;
+      for (int step = 0; step < steps; step++) begin
+        new_value = random_word() | 32'h1;
+        if (new_value == old_value) begin
+          new_value ^= 32'h10;
+        end
+        fork
+          u_ring.access(1'b1, ring_node_id, REG_MASTER_MODE, new_value, 30, answered, error, data, latency);
+          begin
+            wait (u_ring.busy);
+            #(real'(step) * period_ns + 0.05);
+            fork
+              if (kind != 1) ring_reset(RING_RESET_NS);
+              if (kind != 0) core_reset(CORE_RESET_NS);
+            join
+          end
+        join
+
+        // Read back once the node runs and the core answers again
+        repeat (5) @(posedge clk_ring);
+        read_error = 1'b1;
+        for (int attempt = 0; attempt < 20 && read_error; attempt++) begin
+          ring_access(1'b0, REG_MASTER_MODE, 32'd0, read_error, value);
+        end
+        if (read_error) begin
+          $error("crossing: %s reset at step %0d, core registers never answered again", kinds[kind], step);
+        end
+        if (kind == 0) begin
+          if (value !== old_value && value !== new_value) begin
+            $error("crossing: ring reset at step %0d left MASTER_MODE %h, neither %h nor %h", step, value,
+                   old_value, new_value);
+          end
+          if (answered && error == 1'b0 && value !== new_value) begin
+            $error("crossing: ring reset at step %0d, write answered but not performed", step);
+          end
+        end else begin
+          if (value !== 32'd0 && value !== new_value) begin
+            $error("crossing: %s reset at step %0d left MASTER_MODE %h", kinds[kind], step, value);
+          end
+          if (kind == 1 && !answered) begin
+            $error("crossing: core reset at step %0d, the write was never answered", step);
+          end
+        end
+        if (answered && error && value === new_value) begin
+          $error("crossing: %s reset at step %0d, write answered with an error but performed", kinds[kind], step);
+        end
+        if (u_ring.trace) begin
+          note($sformatf("crossing: %s reset %0d steps after the drive: answered %b error %b latency %0d, MASTER_MODE %h",
+                         kinds[kind], step, answered, error, latency, value));
+        end
+        if (!answered) begin
+          silent++;
+        end else if (error) begin
+          none++;
+        end else begin
+          effect++;
+        end
+        old_value = value;
+      end
+      note($sformatf("crossing: %s reset, %0d writes performed, %0d refused with an error, %0d answers lost",
+                     kinds[kind], effect, none, silent));
+    end
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "crossing");
+  endtask
+
+  // Finish a run
+
+  task automatic finish_run();
+    wait_idle(20000, "end of test");
+    if (u_check_cluster.reads_outstanding() != 0 || u_check_cluster.writes_outstanding() != 0 ||
+        u_check_noc.reads_outstanding() != 0 || u_check_noc.writes_outstanding() != 0 ||
+        u_check_tags.reads_outstanding() != 0) begin
+      $error("end of test: the protocol checkers still count open transactions");
+    end
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "end of test");
+    note($sformatf("%s: %0d reads and %0d writes checked, %0d error responses, %0d tag fetches, %0d ring packets",
+                   test, u_cluster.reads_done, u_cluster.writes_done, u_cluster.error_beats, u_tags.total_fetches,
+                   u_ring.packets));
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng = 32'(seed) * 32'h9E37_79B9 + 32'h3C6E_F372;
+    u_cluster.set_seed(32'(seed) + 11);
+    u_noc.set_seed(32'(seed) + 23);
+    u_tags.set_seed(32'(seed) + 37);
+    ring_node_id = 4'((seed * 7 + 3) % 16);
+    u_ring.answer_limit = 1 + int'((30.0 + 8.0 * period_ns + 9.999) / 10.0);
+    note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_ring phase %0.1f ns, ring node %0d", test, seed,
+                   period_ns, ring_phase, ring_node_id));
+
+    // Watchdog
+    limit = 200_000.0;
+    fork
+      begin
+        #(limit);
+        $error("watchdog: test %s still running after %0.0f ns", test, limit);
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "model": test_model();
+      "window": test_window();
+      "miss": test_miss();
+      "order": test_order();
+      "random": test_random();
+      "reset": test_reset();
+      "crossing": test_crossing();
+      default: begin
+        $error("unknown test %s", test);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
