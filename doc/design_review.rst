@@ -26,8 +26,8 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
        matches lines to entries by a FIFO for each slice. Two fill buffers
        per slice, install after four beats, and ``tf_axi_rready`` falls from
        a flop while a slice has no free buffer.
-     - ``tcu_top_tb +test=tag_fetch_interleave``,
-       ``tcu_order_tb +test=fill_order``, message model run
+     - ``tcu_top_tb +test=miss``,
+       ``tcu_order_tb +test=fetch``, message model run
        ``messages-arid-per-entry``
    * - R2
      - Reads were cut only at 512 bytes. A read with ARSIZE 0 and ARLEN 255
@@ -37,8 +37,8 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - critical
      - Sub-bursts of at most 32 beats within 512 bytes. Non-modifiable reads
        of 16 beats or fewer, and WRAP and FIXED reads, are never cut.
-     - ``tcu_top_tb +test=narrow_read_256``,
-       ``tcu_top_tb +test=nonmodifiable_read``, with a NoC model that flags
+     - ``tcu_top_tb +test=order``,
+       ``tcu_order_tb +test=reads``, with a NoC model that flags
        a cut non-modifiable burst
    * - R3
      - The MMT compare ran from the E2 register, a cycle before the decision,
@@ -49,8 +49,8 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - The decision is made from the E3 register against the entries as
        they stand after E3, so the lookup one stage ahead has already
        allocated.
-     - ``tcu_slice_tb +test=miss_burst_one_fetch``,
-       ``tcu_top_tb +test=miss_2k_one_fetch``, pipeline model run
+     - ``tcu_slice_tb +test=merge``,
+       ``tcu_top_tb +test=miss``, pipeline model run
        ``pipeline``
    * - R4
      - A lookup held at the decision stage by a full MMT kept a miss that it
@@ -59,7 +59,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - major
      - Fills stall only the SRAM read. A lookup that cannot allocate goes
        back to E2 and reads again.
-     - ``tcu_slice_tb +test=mmt_full_fill_race`` with the MMT at its set
+     - ``tcu_slice_tb +test=full`` with the MMT at its set
        size, pipeline model run ``pipeline``
    * - R5
      - A hitting one-beat read could win the retire pick while a missing
@@ -69,8 +69,8 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - A read is ready only with a beat in staging, and reads of different
        IDs interleave on ``s_axi_`` R. A dropped write retires after its
        WLAST is discarded, a passed one at the NoC's B.
-     - ``tcu_top_tb +test=read_overtake``,
-       ``tcu_top_tb +test=dropped_write_late_wlast``, AXI4 protocol checker
+     - ``tcu_top_tb +test=order``,
+       ``tcu_order_tb +test=writes``, AXI4 protocol checker
        on every port in every run
    * - R6
      - ``m_axi_rready``, ``m_axi_bready`` and ``tf_axi_rready`` were tied
@@ -79,7 +79,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - critical
      - Every ready and valid output comes from a flop that is low in reset.
        ``rst_core_n`` resets all three AXI4 interfaces with their far ends.
-     - ``tcu_top_tb +test=core_reset_mid_traffic``, four-state Icarus run
+     - ``tcu_top_tb +test=reset``, four-state Icarus run
        after reset
    * - R7
      - The valid bits in the 64x28 macros survive reset. Lines stayed valid
@@ -88,7 +88,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - major
      - A clearing pass over all 64 sets after every core reset and every
        invalidate. The ``s_axi_`` address readies stay low until it ends.
-     - ``tcu_top_tb +test=reset_new_tag_base`` (accesses must miss, parity
+     - ``tcu_top_tb +test=reset`` (accesses must miss, parity
        count zero after a clean start), four-state Icarus run
    * - R8
      - After an invalidate, a miss merged into an MMT entry requested before
@@ -96,7 +96,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - major
      - The invalidate closes every live entry to merges. Such an entry serves
        its own waiters and does not install its line.
-     - ``tcu_top_tb +test=invalidate_fill_in_flight``, message model run
+     - ``tcu_top_tb +test=miss``, message model run
        ``messages-open-after-invalidate``
    * - R9
      - A ring access to a ``clk_core`` register during ``rst_core_n`` waited
@@ -104,7 +104,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - major
      - A core-in-reset flag, synchronized into ``clk_ring``, makes the node
        answer at once with an error.
-     - ``tcu_top_tb +test=ring_during_core_reset`` (error answer, and the
+     - ``tcu_top_tb +test=reset`` (error answer, and the
        ring carries the next packet)
    * - R10
      - The ECO fallback put a stage on R and a half-rate stage on AR, two
@@ -141,7 +141,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - A lookup issues its SRAM read only when its E5 slot is free. Replays
        and install writes take E5 slots by holding back new reads at E2, so
        no lookup stalls between its read and E5.
-     - ``tcu_slice_tb +test=replay_stale_miss``, pipeline model runs
+     - ``tcu_slice_tb +test=race``, pipeline model runs
        ``pipeline`` and ``pipeline-original-e5``
    * - (b)
      - A burst straddling an edge of the checked window was judged by its
@@ -149,7 +149,7 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - critical
      - ``CHK_BASE`` and ``CHK_LIMIT`` are multiples of 4 KB, so no legal
        burst straddles a bound.
-     - ``tcu_top_tb +test=window_bounds``
+     - ``tcu_top_tb +test=window``
    * - (c)
      - With ``rst_core_n`` at its minimum of three ``clk_ring`` periods, a
        ring write answered with error could still be performed by a bridge
@@ -158,6 +158,6 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - The bridge ignores a request after its reset until it has seen it
        low. ``rst_core_n`` lasts at least 6 ``clk_ring`` periods and
        ``rst_ring_n`` at least 4, derived from the same handshake.
-     - ``tcu_top_tb +test=reset_ring_handshake_sweep`` (each reset at its
+     - ``tcu_top_tb +test=crossing`` (each reset at its
        minimum, alone and together, started in each cycle of a ring
        handshake)

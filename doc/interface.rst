@@ -252,7 +252,8 @@ applies to every burst whose address handshake comes after that.
      - WO
      - 0
      - bit 0 ``INVALIDATE``: writing 1 invalidates every cached tag line.
-       Reads 0.
+       Reads 0. Write it after changing ``TAG_BASE``, since cached lines are
+       kept when ``TAG_BASE`` changes.
    * - 0x04
      - ``MASTER_MODE``
      - RW
