@@ -1,7 +1,7 @@
 // Ordering partition
 
 module tcu_order #(
-  parameter int MMT_ENTRIES = 16
+  parameter int MMT_ENTRIES = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -35,7 +35,10 @@ module tcu_order_fault (
   logic [3:0][5:0]  push_position;
   logic [2:0]       push_count;
   logic             pop;
-  logic [4:0]       pop_entry;
+  logic             report_valid;
+  logic [4:0]       report_entry;
+  logic [31:0]      report_select;
+  logic [53:0]      report_fields;
   logic             report_clock;
 
   // Push each failing completion once, in slice order
@@ -64,8 +67,21 @@ module tcu_order_fault (
   end
 
   // Pop one fault a cycle
-  assign pop       = queue_write != queue_read;
-  assign pop_entry = queue_entry[queue_read[4:0]];
+  // The popped entry is registered before its fields are read, which keeps
+  // the two 32-way selects in separate cycles.
+  assign pop = queue_write != queue_read;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    report_entry <= queue_entry[queue_read[4:0]];
+  end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -79,7 +95,7 @@ module tcu_order_fault (
 
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      fault_taken[e] = pop & (pop_entry == 5'(e));
+      fault_taken[e] = report_valid & (report_entry == 5'(e));
     end
   end
 
@@ -88,25 +104,30 @@ module tcu_order_fault (
   // 4 KB boundary. Only the granule offset is kept for each failing entry.
   tcu_clock_gate u_report_gate (
     .clk       (clk_core),
-    .enable    (pop),
+    .enable    (report_valid),
     .scan_en   (scan_en),
     .gated_clk (report_clock)
   );
 
+  always_comb begin
+    report_fields = '0;
+    for (int e = 0; e < 32; e++) begin
+      report_select[e] = report_entry == 5'(e);
+      report_fields    = report_fields | ({54{report_select[e]}} & {entry_addr[e][39:12], entry_fail_offset[e], entry_id[e],
+                                                                  entry_write[e], entry_ptag[e], entry_fail_atag[e],
+                                                                  entry_fail_fetch_error[e]});
+    end
+  end
+
   always_ff @(posedge report_clock) begin
-    flt_addr        <= {entry_addr[pop_entry][39:12], entry_fail_offset[pop_entry]};
-    flt_id          <= entry_id[pop_entry];
-    flt_write       <= entry_write[pop_entry];
-    flt_ptag        <= entry_ptag[pop_entry];
-    flt_atag        <= entry_fail_atag[pop_entry];
-    flt_fetch_error <= entry_fail_fetch_error[pop_entry];
+    {flt_addr, flt_id, flt_write, flt_ptag, flt_atag, flt_fetch_error} <= report_fields;
   end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       flt_valid <= 1'b0;
     end else begin
-      flt_valid <= pop;
+      flt_valid <= report_valid;
     end
   end
 

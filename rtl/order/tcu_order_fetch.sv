@@ -1,8 +1,7 @@
 // Tag-fetch master and fill bus
 
 module tcu_order_fetch #(
-  parameter int MMT_ENTRIES = 16,
-  parameter int BEAT_DEPTH  = 10
+  parameter int MMT_ENTRIES = 24
 ) (
   input  logic         clk_core,
   input  logic         reset_n,
@@ -36,24 +35,31 @@ module tcu_order_fetch #(
 
   localparam int QUEUE_BITS = $clog2(MMT_ENTRIES);
   localparam int COUNT_BITS = $clog2(MMT_ENTRIES + 1);
-  localparam int BEAT_BITS  = $clog2(BEAT_DEPTH);
-  localparam int FILL_BITS  = $clog2(BEAT_DEPTH + 1);
 
-  // Up to eight beats can still be written after the cycle that decides to
-  // lower tf_rready, because of the top's follower flop, the four cycles the
-  // top allows and both input registers. Keep that much room while it is high.
-  localparam int BEAT_WINDOW = 8;
+  // Size the return buffer for the beats still arriving once tf_rready falls.
+  // If tf_rready falls at edge L, it was high at L - 1, so the count in the
+  // cycle before L - 1 was at most BEAT_DEPTH - BEAT_WINDOW. The top may fill
+  // the input register up to L + 4, so the beats entering it at L - 2 to
+  // L + 4 (seven) are not in that count. The top's own chain ends at L + 3
+  // (tf_axi_rready flop, port flop, R register, input register), one edge
+  // inside that allowance. The eighth row keeps tf_rready high for a stream
+  // of one beat a cycle, which holds one beat in the buffer.
+  localparam int BEAT_DEPTH  = 8;
+  localparam int BEAT_WINDOW = 7;
+  localparam int BEAT_BITS   = $clog2(BEAT_DEPTH);
+  localparam int FILL_BITS   = $clog2(BEAT_DEPTH + 1);
 
   logic [3:0]                          request_valid;
-  logic [3:0][28:0]                    request_line;
+  logic [3:0][28:2]                    request_line;
   logic [3:0][4:0]                     request_slot;
   logic [39:6]                         tag_base;
 
-  logic [3:0][MMT_ENTRIES-1:0][28:0]   line_store;
+  logic [3:0][MMT_ENTRIES-1:0][28:2]   line_store;
   logic [3:0][MMT_ENTRIES-1:0][4:0]    slot_store;
   logic [3:0][QUEUE_BITS-1:0]          push_index;
   logic [3:0][QUEUE_BITS-1:0]          issue_index;
-  logic [3:0][QUEUE_BITS-1:0]          return_index;
+  logic [3:0][QUEUE_BITS-1:0]          arrive_index;
+  logic [3:0][1:0]                     arrive_beat;
   logic [3:0][COUNT_BITS-1:0]          unissued;
 
   logic                                address_credit_return;
@@ -62,30 +68,43 @@ module tcu_order_fetch #(
   logic [3:0]                          waiting;
   logic                                issue;
   logic [1:0]                          issue_slice;
+  logic                                pick_valid;
+  logic [1:0]                          pick_slice;
+  logic [3:0][MMT_ENTRIES-1:0]         pick_row;
   logic                                fetch_valid;
   logic [1:0]                          fetch_slice;
-  logic [28:0]                         fetch_line;
+  logic [28:2]                         fetch_line;
   logic                                address_clock;
 
   logic                                beat_valid;
   logic [1:0]                          beat_slice;
   logic [127:0]                        beat_data;
   logic                                beat_error;
+  logic [3:0][4:0]                     arrive_slot;
+  logic [4:0]                          beat_slot;
+  logic                                beat_first;
+  logic                                beat_last;
+
   logic [BEAT_DEPTH-1:0][127:0]        fifo_data;
   logic [BEAT_DEPTH-1:0][1:0]          fifo_slice;
+  logic [BEAT_DEPTH-1:0][4:0]          fifo_slot;
   logic [BEAT_DEPTH-1:0]               fifo_error;
+  logic [BEAT_DEPTH-1:0]               fifo_first;
+  logic [BEAT_DEPTH-1:0]               fifo_last;
   logic [BEAT_BITS-1:0]                fifo_write;
   logic [BEAT_BITS-1:0]                fifo_read;
   logic [FILL_BITS-1:0]                fifo_count;
 
   logic [3:0]                          credit_return;
   logic [3:0][1:0]                     fill_credits;
-  logic [3:0][1:0]                     line_beat;
   logic [1:0]                          head_slice;
   logic                                head_first;
-  logic                                head_last;
   logic                                forward;
   logic                                fill_clock;
+
+  function automatic logic [QUEUE_BITS-1:0] next_index(input logic [QUEUE_BITS-1:0] index);
+    return (index == QUEUE_BITS'(MMT_ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   // Register the miss requests and the tag base
   always_ff @(posedge clk_core) begin
@@ -96,9 +115,10 @@ module tcu_order_fetch #(
     end
   end
 
+  // Bits 1:0 of a line number equal the slice number, so they are not kept
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
-      request_line[s] <= mq_line[29*s +: 29];
+      request_line[s] <= mq_line[29*s + 2 +: 27];
       request_slot[s] <= mq_slot[5*s +: 5];
     end
     tag_base <= cfg_tag_base;
@@ -108,7 +128,7 @@ module tcu_order_fetch #(
   for (genvar s = 0; s < 4; s++) begin : g_slice
     for (genvar i = 0; i < MMT_ENTRIES; i++) begin : g_row
       logic        row_clock;
-      logic [28:0] row_line;
+      logic [28:2] row_line;
       logic [4:0]  row_slot;
 
       tcu_clock_gate u_row_gate (
@@ -131,23 +151,33 @@ module tcu_order_fetch #(
       if (!reset_n) begin
         push_index[s]   <= '0;
         issue_index[s]  <= '0;
-        return_index[s] <= '0;
+        arrive_index[s] <= '0;
+        arrive_beat[s]  <= '0;
         unissued[s]     <= '0;
       end else begin
         if (request_valid[s]) begin
-          push_index[s] <= (push_index[s] == QUEUE_BITS'(MMT_ENTRIES - 1)) ? '0 : push_index[s] + 1'b1;
+          push_index[s] <= next_index(push_index[s]);
         end
         if (issue && issue_slice == 2'(s)) begin
-          issue_index[s] <= (issue_index[s] == QUEUE_BITS'(MMT_ENTRIES - 1)) ? '0 : issue_index[s] + 1'b1;
+          issue_index[s] <= next_index(issue_index[s]);
         end
-        if (forward && head_last && head_slice == 2'(s)) begin
-          return_index[s] <= (return_index[s] == QUEUE_BITS'(MMT_ENTRIES - 1)) ? '0 : return_index[s] + 1'b1;
+        if (beat_valid && beat_slice == 2'(s)) begin
+          arrive_beat[s] <= arrive_beat[s] + 2'd1;
+          if (arrive_beat[s] == 2'd3) begin
+            arrive_index[s] <= next_index(arrive_index[s]);
+          end
         end
         unissued[s] <= unissued[s] + COUNT_BITS'(request_valid[s]) - COUNT_BITS'(issue && issue_slice == 2'(s));
       end
     end
 
-    assign waiting[s] = unissued[s] != '0;
+    assign waiting[s]     = unissued[s] != '0;
+    always_comb begin
+      arrive_slot[s] = '0;
+      for (int i = 0; i < MMT_ENTRIES; i++) begin
+        arrive_slot[s] = arrive_slot[s] | ({5{arrive_index[s] == QUEUE_BITS'(i)}} & slot_store[s][i]);
+      end
+    end
   end
 
   // Pick slices round robin
@@ -171,6 +201,7 @@ module tcu_order_fetch #(
       last_slice            <= 2'd3;
       address_credit_return <= 1'b0;
       address_credits       <= 3'd4;
+      pick_valid            <= 1'b0;
       fetch_valid           <= 1'b0;
     end else begin
       if (issue) begin
@@ -178,13 +209,31 @@ module tcu_order_fetch #(
       end
       address_credit_return <= tf_arcredit;
       address_credits       <= address_credits - 3'(issue) + 3'(address_credit_return);
-      fetch_valid           <= issue;
+      pick_valid            <= issue;
+      fetch_valid           <= pick_valid;
     end
   end
 
+  // Read the picked line a cycle after the pick
   always_ff @(posedge clk_core) begin
-    fetch_slice <= issue_slice;
-    fetch_line  <= line_store[issue_slice][issue_index[issue_slice]];
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < MMT_ENTRIES; i++) begin
+        pick_row[s][i] <= (issue_slice == 2'(s)) & (issue_index[s] == QUEUE_BITS'(i));
+      end
+    end
+    pick_slice <= issue_slice;
+  end
+
+  always_ff @(posedge clk_core) begin
+    logic [28:2] line;
+    line = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < MMT_ENTRIES; i++) begin
+        line = line | ({27{pick_row[s][i]}} & line_store[s][i]);
+      end
+    end
+    fetch_slice <= pick_slice;
+    fetch_line  <= line;
   end
 
   // Add the line offset to the tag base
@@ -197,7 +246,7 @@ module tcu_order_fetch #(
 
   always_ff @(posedge address_clock) begin
     tf_arid   <= fetch_slice;
-    tf_araddr <= {tag_base + 34'(fetch_line), 6'b0};
+    tf_araddr <= {tag_base + 34'({fetch_line, fetch_slice}), 6'b0};
   end
 
   always_ff @(posedge clk_core) begin
@@ -223,12 +272,22 @@ module tcu_order_fetch #(
     beat_error <= tf_rresp != 2'b00;
   end
 
-  // Buffer beats that may not go straight to a slice
+  // Name the entry and the beat position on arrival
+  // Lines of one slice arrive whole and in request order, so a per-slice beat
+  // count replaces tf_rlast, and the slot is looked up off the fill path.
+  assign beat_slot  = arrive_slot[beat_slice];
+  assign beat_first = arrive_beat[beat_slice] == 2'd0;
+  assign beat_last  = arrive_beat[beat_slice] == 2'd3;
+
+  // Buffer beats until their slice has a fill buffer
   for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat
     logic         beat_clock;
     logic [127:0] row_data;
     logic [1:0]   row_slice;
+    logic [4:0]   row_slot;
     logic         row_error;
+    logic         row_first;
+    logic         row_last;
 
     tcu_clock_gate u_beat_gate (
       .clk       (clk_core),
@@ -240,12 +299,18 @@ module tcu_order_fetch #(
     always_ff @(posedge beat_clock) begin
       row_data  <= beat_data;
       row_slice <= beat_slice;
+      row_slot  <= beat_slot;
       row_error <= beat_error;
+      row_first <= beat_first;
+      row_last  <= beat_last;
     end
 
     assign fifo_data[i]  = row_data;
     assign fifo_slice[i] = row_slice;
+    assign fifo_slot[i]  = row_slot;
     assign fifo_error[i] = row_error;
+    assign fifo_first[i] = row_first;
+    assign fifo_last[i]  = row_last;
   end
 
   always_ff @(posedge clk_core) begin
@@ -254,27 +319,21 @@ module tcu_order_fetch #(
       fifo_read  <= '0;
       fifo_count <= '0;
     end else begin
-      if (beat_valid) begin
-        fifo_write <= (fifo_write == BEAT_BITS'(BEAT_DEPTH - 1)) ? '0 : fifo_write + 1'b1;
-      end
-      if (forward) begin
-        fifo_read <= (fifo_read == BEAT_BITS'(BEAT_DEPTH - 1)) ? '0 : fifo_read + 1'b1;
-      end
+      fifo_write <= fifo_write + BEAT_BITS'(beat_valid);
+      fifo_read  <= fifo_read + BEAT_BITS'(forward);
       fifo_count <= fifo_count + FILL_BITS'(beat_valid) - FILL_BITS'(forward);
     end
   end
 
   // Send a beat when its slice has a fill buffer
   assign head_slice = fifo_slice[fifo_read];
-  assign head_first = line_beat[head_slice] == 2'd0;
-  assign head_last  = line_beat[head_slice] == 2'd3;
+  assign head_first = fifo_first[fifo_read];
   assign forward    = (fifo_count != '0) & (~head_first | (fill_credits[head_slice] != 2'd0));
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       credit_return <= 4'b0;
       fill_credits  <= {4{2'd2}};
-      line_beat     <= '0;
       fill_valid    <= 4'b0;
       tf_rready     <= 1'b0;
     end else begin
@@ -282,10 +341,7 @@ module tcu_order_fetch #(
       for (int s = 0; s < 4; s++) begin
         fill_credits[s] <= fill_credits[s] + 2'(credit_return[s])
                          - 2'(forward && head_first && head_slice == 2'(s));
-        if (forward && head_slice == 2'(s)) begin
-          line_beat[s] <= line_beat[s] + 2'd1;
-        end
-        fill_valid[s] <= forward & (head_slice == 2'(s));
+        fill_valid[s]   <= forward & (head_slice == 2'(s));
       end
       tf_rready <= (fill_credits[0] != 2'd0) & (fill_credits[1] != 2'd0)
                  & (fill_credits[2] != 2'd0) & (fill_credits[3] != 2'd0)
@@ -302,10 +358,10 @@ module tcu_order_fetch #(
   );
 
   always_ff @(posedge fill_clock) begin
-    fill_slot  <= slot_store[head_slice][return_index[head_slice]];
+    fill_slot  <= fifo_slot[fifo_read];
     fill_data  <= fifo_data[fifo_read];
     fill_error <= fifo_error[fifo_read];
-    fill_last  <= head_last;
+    fill_last  <= fifo_last[fifo_read];
   end
 
 endmodule

@@ -44,6 +44,9 @@ module tcu_order_read_issue (
   logic [5:0]        queue_write;
   logic [5:0]        queue_read;
   logic              queue_ready;
+  logic [5:0]        read_after;
+  logic [31:0]       load_select;
+  logic [64:0]       load_fields;
 
   logic [8:0]        alloc_beats;
   logic              alloc_whole;
@@ -126,8 +129,18 @@ module tcu_order_read_issue (
   end
 
   assign queue_ready = queue_write != queue_read;
-  assign load_entry  = queue_entry[queue_read[4:0]];
-  assign load_first  = queue_first[queue_read[4:0]];
+  assign read_after  = queue_read + 6'(load);
+
+  // Keep the oldest queued read in a register
+  always_ff @(posedge clk_core) begin
+    if (alloc_read_valid && read_after == queue_write) begin
+      load_entry <= alloc_read_entry;
+      load_first <= alloc_first;
+    end else if (load) begin
+      load_entry <= queue_entry[5'(queue_read[4:0] + 5'd1)];
+      load_first <= queue_first[5'(queue_read[4:0] + 5'd1)];
+    end
+  end
 
   // Decide the next sub-burst
   assign issue      = current_valid & current_beats_valid & (reserve_free >= 8'(current_beats)) & (credits != 3'd0);
@@ -147,6 +160,16 @@ module tcu_order_read_issue (
     end
   end
 
+  // Select the next read's fields
+  always_comb begin
+    load_fields = '0;
+    for (int e = 0; e < 32; e++) begin
+      load_select[e] = load_entry == 5'(e);
+      load_fields    = load_fields | ({65{load_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
+                                                                entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
+    end
+  end
+
   // Load the burst fields of the next read
   tcu_clock_gate u_current_gate (
     .clk       (clk_core),
@@ -157,19 +180,19 @@ module tcu_order_read_issue (
 
   always_ff @(posedge current_clock) begin
     current_entry <= load_entry;
-    current_page  <= entry_addr[load_entry][39:12];
-    current_size  <= entry_size[load_entry];
-    current_burst <= entry_burst[load_entry];
-    current_lock  <= entry_lock[load_entry];
-    current_cache <= entry_cache[load_entry];
-    current_prot  <= entry_prot[load_entry];
-    current_qos   <= entry_qos[load_entry];
+    current_page  <= load_fields[64:37];
+    current_size  <= load_fields[16:14];
+    current_burst <= load_fields[13:12];
+    current_lock  <= load_fields[11];
+    current_cache <= load_fields[10:7];
+    current_prot  <= load_fields[6:4];
+    current_qos   <= load_fields[3:0];
   end
 
   always_ff @(posedge clk_core) begin
     if (load) begin
-      current_offset <= entry_addr[load_entry][11:0];
-      current_left   <= {1'b0, entry_len[load_entry]} + 9'd1;
+      current_offset <= load_fields[36:25];
+      current_left   <= {1'b0, load_fields[24:17]} + 9'd1;
       current_beats  <= load_first;
     end else if (issue) begin
       current_offset <= next_offset;

@@ -64,6 +64,7 @@ module tcu_order_read_stage (
 
   logic [6:0]        pop_slot;
   logic [6:0]        pop_next;
+  logic [1:0]        pop_resp;
   logic [4:0]        pop_entry;
   logic              pop_single;
   logic [7:0]        pop_left;
@@ -149,8 +150,17 @@ module tcu_order_read_stage (
       pop_id     = pop_id | ({8{pop_select[e]}} & entry_id[e]);
       pop_error  = pop_error | (pop_select[e] & entry_fail[e] & entry_enforce[e]);
     end
-    pop_next   = slot_next[pop_slot];
     pop_last   = pop_left == 8'd0;
+  end
+
+  // Read the link and response of the popped slot
+  always_comb begin
+    pop_next = '0;
+    pop_resp = '0;
+    for (int i = 0; i < 128; i++) begin
+      pop_next = pop_next | ({7{pop_slot == 7'(i)}} & slot_next[i]);
+      pop_resp = pop_resp | ({2{pop_slot == 7'(i)}} & slot_resp[i]);
+    end
   end
 
   assign read_free  = pop_select & {32{pop_last}};
@@ -272,7 +282,7 @@ module tcu_order_read_stage (
   always_ff @(posedge clk_core) begin
     out_entry <= pop_entry;
     out_id    <= pop_id;
-    out_resp  <= pop_error ? 2'b10 : slot_resp[pop_slot];
+    out_resp  <= pop_error ? 2'b10 : pop_resp;
     out_last  <= pop_last;
     out_error <= pop_error;
   end

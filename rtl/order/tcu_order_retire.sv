@@ -58,9 +58,9 @@ module tcu_order_retire (
     for (int j = 0; j < 32; j++) begin
       alloc_read_hit[j]  = alloc_read_valid & (alloc_read_entry == 5'(j));
       alloc_write_hit[j] = alloc_write_valid & (alloc_write_entry == 5'(j));
-      same_read[j]       = entry_live[j] & youngest[j] & ~freeing[j] & ~entry_write[j]
+      same_read[j]       = alloc_read_valid & entry_live[j] & youngest[j] & ~freeing[j] & ~entry_write[j]
                          & (entry_id[j] == alloc_read_id);
-      same_write[j]      = entry_live[j] & youngest[j] & ~freeing[j] & entry_write[j]
+      same_write[j]      = alloc_write_valid & entry_live[j] & youngest[j] & ~freeing[j] & entry_write[j]
                          & (entry_id[j] == alloc_write_id);
     end
   end

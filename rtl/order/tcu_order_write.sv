@@ -61,6 +61,12 @@ module tcu_order_write (
   logic [5:0]        queue_write;
   logic [5:0]        queue_issue;
   logic [4:0]        issue_entry;
+  logic [5:0]        issue_after;
+  logic [31:0]       issue_select;
+  logic [64:0]       issue_fields;
+  logic              issue_done;
+  logic [127:0]      read_select;
+  logic [15:0]       read_strobe;
   logic              issue_drop;
   logic              issue_take;
   logic              issue_send;
@@ -164,11 +170,34 @@ module tcu_order_write (
     end
   end
 
+  // Keep the oldest unissued entry in a register
+  // The head is loaded from the queue, or straight from the allocation when
+  // the queue runs empty, so the table fields are read from a flop.
+  assign issue_after = queue_issue + 6'(issue_take);
+
+  always_ff @(posedge clk_core) begin
+    if (alloc_write_valid && issue_after == queue_write) begin
+      issue_entry <= alloc_write_entry;
+    end else if (issue_take) begin
+      issue_entry <= queue_entry[5'(queue_issue[4:0] + 5'd1)];
+    end
+  end
+
+  // Select the head entry's fields
+  always_comb begin
+    issue_fields = '0;
+    for (int e = 0; e < 32; e++) begin
+      issue_select[e] = issue_entry == 5'(e);
+      issue_fields    = issue_fields | ({65{issue_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
+                                                                  entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
+    end
+    issue_done = |(issue_select & entry_done);
+    issue_drop = |(issue_select & entry_fail & entry_enforce);
+  end
+
   // Issue or drop the oldest write once checked
-  assign issue_entry = queue_entry[queue_issue[4:0]];
-  assign issue_drop  = entry_fail[issue_entry] & entry_enforce[issue_entry];
   assign job_room    = (job_write - job_read) != 3'd4;
-  assign issue_take  = (queue_write != queue_issue) & entry_done[issue_entry] & job_room
+  assign issue_take  = (queue_write != queue_issue) & issue_done & job_room
                      & (issue_drop | (address_credits != 3'd0));
   assign issue_send  = issue_take & ~issue_drop;
 
@@ -191,14 +220,7 @@ module tcu_order_write (
 
   always_ff @(posedge address_clock) begin
     naw_id    <= issue_entry;
-    naw_addr  <= entry_addr[issue_entry];
-    naw_len   <= entry_len[issue_entry];
-    naw_size  <= entry_size[issue_entry];
-    naw_burst <= entry_burst[issue_entry];
-    naw_lock  <= entry_lock[issue_entry];
-    naw_cache <= entry_cache[issue_entry];
-    naw_prot  <= entry_prot[issue_entry];
-    naw_qos   <= entry_qos[issue_entry];
+    {naw_addr, naw_len, naw_size, naw_burst, naw_lock, naw_cache, naw_prot, naw_qos} <= issue_fields;
   end
 
   always_ff @(posedge clk_core) begin
@@ -213,7 +235,7 @@ module tcu_order_write (
   always_ff @(posedge clk_core) begin
     if (issue_take) begin
       job_entry[job_write[1:0]] <= issue_entry;
-      job_len[job_write[1:0]]   <= entry_len[issue_entry];
+      job_len[job_write[1:0]]   <= issue_fields[24:17];
       job_drop[job_write[1:0]]  <= issue_drop;
     end
   end
@@ -264,6 +286,15 @@ module tcu_order_write (
     end
   end
 
+  // Select the strobes of the beat being read
+  always_comb begin
+    read_strobe = '0;
+    for (int i = 0; i < 128; i++) begin
+      read_select[i] = stage_read[6:0] == 7'(i);
+      read_strobe    = read_strobe | ({16{read_select[i]}} & strobe[i]);
+    end
+  end
+
   // Carry the beat while the memory reads
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -275,7 +306,7 @@ module tcu_order_write (
 
   always_ff @(posedge clk_core) begin
     out_last <= last;
-    out_strb <= strobe[stage_read[6:0]];
+    out_strb <= read_strobe;
   end
 
   // Drive the NoC write data port
