@@ -170,7 +170,7 @@ Retire rules
      - Ready to retire when
    * - any
      - Its check is complete and no older live entry has the same ID and
-       direction (32 x 32 dependency matrix).
+       direction (a predecessor pointer for each entry).
    * - read
      - It also has a beat in read staging. Beats of different IDs interleave
        on ``s_axi_`` R beat by beat, and ``rlast`` marks the original
@@ -520,10 +520,15 @@ staging, the NoC response matching and the tag-fetch master.
 
 The table takes four slice result buses each cycle. Each entry counts the
 results that name it, so two slices can finish one burst in the same cycle.
-The dependency matrix has a bit for each pair of live entries with the same
-ID and direction, set for the younger, and the age matrix orders all
-entries. Both are updated when an entry is allocated and cleared when it
-retires.
+Each entry keeps a pointer to its predecessor, the youngest live entry of
+its ID and direction when it was allocated, a youngest flag and a waiting
+bit. The waiting bit clears when the predecessor retires, so an entry can
+retire only as the oldest of its ID and direction. This holds the same
+order as a 32 x 32 dependency matrix with 32 pointers of 5 bits. When the
+youngest entry of an ID retires in the cycle in which a new entry of that ID
+is allocated, the new entry starts without waiting, since nothing older of
+its ID is left. The age matrix orders all entries for the oldest-first pick.
+Both are updated when an entry is allocated and cleared when it retires.
 
 Write staging is two ``fakeregfile_128x64`` side by side (128 x 128 bits),
 used as a FIFO. Read staging is another pair. Its slots are allocated from a
@@ -541,7 +546,9 @@ issues ARLEN 3, ARSIZE 4 and ARBURST INCR with the slice number as ARID. It
 sends each returned beat to its slice on the shared fill bus, with the entry
 number from the head of that slice's FIFO. ``u_order`` lowers ``tf_rready``
 from a flop while any slice has no free fill buffer, and accepts every beat
-that arrives up to four cycles later.
+that arrives up to four cycles later. Its round-robin pick is registered
+before the line number is read, which adds one cycle to each tag fetch, and
+a fault report leaves one cycle after the failing check completes.
 
 Port budgets
 ------------
