@@ -9,3 +9,31 @@ gds = "build/tcu_order/final/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Partition ports keep at most 30% of the cycle on each side
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Tag-fetch ports keep at most 20% inside
+[[timing.port]]
+name = "tf_*"
+input_pct = [0, 80]
+output_pct = [0, 80]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcu_order.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcu_order.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low."

@@ -12,3 +12,25 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Partition ports keep at most 30% of the cycle on each side
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcu_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low."

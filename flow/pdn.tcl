@@ -1,0 +1,44 @@
+# Taps and power grid
+
+set checkpoint $::env(BUILD)/$::env(DESIGN)/scan/scan.odb
+source flow/open.tcl
+
+# Insert taps and end caps
+set tap TAPCELL_ASAP7_75t_L
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $tap -endcap_master $tap \
+  -halo_width_x $::env(FLOORPLAN_MACRO_HALO) -halo_width_y $::env(FLOORPLAN_MACRO_HALO)
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails and straps, with the supply pins on the top strap layer
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+set lower M2
+foreach {layer width spacing pitch offset} $::env(PDN_STRAPS) {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -extend_to_core_ring
+  add_pdn_connect -grid core -layers [list $lower $layer]
+  set lower $layer
+}
+
+# Join the straps over the memories to the rest by a core ring, since no rail crosses a memory
+add_pdn_ring -grid core -layers {M4 M5} -widths {0.12 0.12} -spacings {0.072 0.072} -core_offsets {0.1 0.1}
+add_pdn_connect -grid core -layers {M4 M5}
+
+# Reach the memories' supply pins on M4 from the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+  -halo [lrepeat 4 $::env(FLOORPLAN_MACRO_HALO)]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+write_db $::env(STAGE_DIR)/pdn.odb
+
+# Stop on any rail or pin that the grid does not reach
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals

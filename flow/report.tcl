@@ -1,0 +1,72 @@
+# Placement reports
+
+set out $::env(STAGE_DIR)
+estimate_parasitics -placement
+
+# Report setup and hold at each corner
+set metrics [dict create design $design]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  dict set metrics wns_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  dict set metrics tns_$corner [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  dict set metrics hold_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_checks -scenes slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out/setup_paths.txt
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.txt
+report_tns -digits 1 > $out/tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+# Count cells, flavours and area
+set cells 0
+set flavours [dict create L 0 R 0 SL 0]
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows [expr {$rows + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set die [$block getDieArea]
+dict set metrics cells $cells
+dict set metrics slvt_pct [format %.1f [expr {100.0 * [dict get $flavours SL] / $cells}]]
+dict set metrics cell_area [format %.1f $cell_area]
+dict set metrics macro_area [format %.1f $macro_area]
+dict set metrics row_utilization_pct [format %.1f [expr {100 * $cell_area / $rows}]]
+dict set metrics die [format "%.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+report_cell_usage -file $out/cells.txt
+
+# Write the figures
+set handle [open $out/metrics.txt w]
+dict for {key value} $metrics {
+  puts $handle "$key $value"
+  puts "report: $key $value"
+}
+close $handle
+
+# Draw the layout
+write_def $out/$::env(STAGE).def
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $::env(SYNTH_VT) {
+  lappend lefs $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $::env(SYNTH_MACROS) {
+  lappend lefs $platform/lef/$macro.lef
+}
+lappend lefs {*}$::env(BLOCK_LEFS)
+puts [exec $::env(PYTHON_EXE) flow/layout_image.py $out/$::env(STAGE).def $out/$design.png --lef {*}$lefs]

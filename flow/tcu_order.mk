@@ -1,0 +1,23 @@
+# Ordering partition settings
+
+DESIGN = tcu_order
+RTL_FILES = rtl/common/*.sv rtl/order/*.sv
+
+# Synthesis
+SYNTH_MACROS = fakeregfile_128x64
+
+# Floorplan
+FLOORPLAN_UTILIZATION = 54
+FLOORPLAN_CORE_WIDTH = 160
+FLOORPLAN_STAGE_CHANNEL = 4
+PIN_HORIZONTAL_LAYERS = M4 M6
+
+# Routing
+ROUTING_LAYERS = M2 M6
+
+# Power grid: layer, width, spacing, pitch and offset of each strap layer
+PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
+PDN_PIN_LAYER = M6
+
+# Scan
+SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core

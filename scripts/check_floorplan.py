@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+try:
+    import odb
+except ImportError:
+    # Run again inside OpenROAD, which provides the database module
+    sys.exit(subprocess.call(["openroad", "-python", "-exit", *sys.argv]))
+
+# Targets of the specification for each level
+TARGETS = {
+    "tcu_slice": {
+        "utilization": 52,
+        "supply_layer": "M5",
+        "chains": {0: "clk_core", 1: "clk_core"},
+    },
+    "tcu_order": {
+        "utilization": 54,
+        "supply_layer": "M6",
+        "chains": {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core"},
+    },
+    "tcu_top": {
+        "utilization": None,
+        "supply_layer": "M9",
+        "chains": {12: "clk_core", 13: "clk_core", 14: "clk_core", 15: "clk_ring"},
+    },
+}
+UTILIZATION_TOLERANCE = 1.0
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, good, detail=""):
+    results["passed" if good else "failed"] += 1
+    print(f"{'PASS' if good else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def slice_field(name, width):
+    """Slice number of one bit of a packed four-slice bus"""
+    match = re.search(r"\[(\d+)\]$", name)
+    return (int(match.group(1)) if match else 0) // (width // 4)
+
+
+def expected_side(level, name, widths):
+    base = re.sub(r"\[\d+\]$", "", name)
+    if level == "tcu_slice":
+        return "bottom"
+    if level == "tcu_order":
+        if base.startswith(("al_", "fe_", "wd_", "rd_", "cfg_", "flt_")):
+            return "left"
+        if base.startswith(("naw_", "nw_", "nb_", "nar_", "nr_")):
+            return "right"
+        if base.startswith("tf_"):
+            return "top"
+        if base.startswith(("res_", "mq_", "fill_valid", "fill_credit")):
+            return "top" if slice_field(name, widths[base]) < 2 else "bottom"
+        if base.startswith("fill_"):
+            return "top"
+        return "bottom"
+    if base.startswith("s_axi_"):
+        return "left"
+    if base.startswith("m_axi_"):
+        return "right"
+    if base.startswith("tf_axi_"):
+        return "top"
+    return "bottom"
+
+
+def pin_box(bterm):
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    return boxes[0] if boxes else None
+
+
+def side_of(box, die):
+    distances = {
+        "left": box.xMin() - die.xMin(),
+        "right": die.xMax() - box.xMax(),
+        "bottom": box.yMin() - die.yMin(),
+        "top": die.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def check_settings(level, settings, limits):
+    target = TARGETS[level]
+    if target["utilization"] is not None:
+        value = float(settings.get("FLOORPLAN_UTILIZATION", "nan"))
+        check("settings utilization", value == target["utilization"],
+              f"FLOORPLAN_UTILIZATION {value:g}, target {target['utilization']}")
+    top_layer = settings.get("ROUTING_LAYERS", "").split()[-1:]
+    check("settings routing layers", top_layer == [limits["routing"]["top_layer"]],
+          f"ROUTING_LAYERS ends at {' '.join(top_layer)}, limit {limits['routing']['top_layer']}")
+    words = settings.get("SCAN_CHAINS", "").split()
+    chains = {int(index): domain for index, domain in zip(words[0::2], words[1::2])}
+    check("settings scan chains", chains == target["chains"], f"{chains}")
+
+
+def rect(shape):
+    box = shape.getBBox()
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def row_utilization(block):
+    """Cell area of the netlist over the rows, taps and memories aside"""
+    rows = [row.getBBox() for row in block.getRows()]
+    row_area = sum(microns(block, box.dx()) * microns(block, box.dy()) for box in rows)
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or inst.getSourceType() == "DIST":
+            continue
+        cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return 100 * cell_area / row_area if row_area else 0.0, row_area
+
+
+def check_start(level, path):
+    """Utilization that the floorplan was sized for, with scan flops in and before any repair"""
+    target = TARGETS[level]["utilization"]
+    if target is None:
+        return
+    if not os.path.exists(path):
+        check("row utilization", False, f"{path} not found")
+        return
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    utilization, row_area = row_utilization(database.getChip().getBlock())
+    check("row utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"{utilization:.1f}% of {row_area:.0f} um2 of rows at the start of placement, target {target}%")
+
+
+def check_rows(level, block, halo, legal):
+    rows = [rect(row) for row in block.getRows()]
+    utilization, row_area = row_utilization(block)
+    print(f"note: {utilization:.1f}% of the rows are used after repair")
+
+    # Keep rows and cells out of each macro's halo
+    keep = int(round(halo * block.getDbUnitsPerMicron())) - 1
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = rect(inst)
+        zone = (box[0] - keep, box[1] - keep, box[2] + keep, box[3] + keep)
+        crossing = [row for row in rows if overlap(row, zone)]
+        intruders = [other.getName() for other in block.getInsts()
+                     if legal and not other.getMaster().isBlock() and other.isPlaced()
+                     and overlap(rect(other), zone)]
+        check(f"keep-out {inst.getName()}", not crossing and not intruders,
+              f"{len(crossing)} rows and {len(intruders)} cells within {halo} um")
+
+
+def check_macros(level, block):
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if level == "tcu_slice":
+        lines = {m.getName().replace("\\", ""): m for m in macros if m.getMaster().getName() == "fakeram_256x128"}
+        atags = [m for m in macros if m.getMaster().getName() == "fakeram7_64x28"]
+        west = next(m for name, m in lines.items() if "[0]" in name)
+        east = next(m for name, m in lines.items() if "[1]" in name)
+        check("macro way 0 lines", west.getOrient() == "MY" and west.getBBox().xMin() == core.xMin(),
+              f"{west.getOrient()} at x {microns(block, west.getBBox().xMin()):.2f}, west core edge, pins east")
+        check("macro way 1 lines", east.getOrient() == "R0" and east.getBBox().xMax() == core.xMax(),
+              f"{east.getOrient()} at x {microns(block, east.getBBox().xMax()):.2f}, east core edge, pins west")
+        for atag in atags:
+            way = 0 if "[0]" in atag.getName().replace("\\", "") else 1
+            inside = west.getBBox().xMax() < atag.getBBox().xMin() and atag.getBBox().xMax() < east.getBBox().xMin()
+            orient = "MY" if way == 0 else "R0"
+            check(f"macro way {way} address tags", inside and atag.getOrient() == orient,
+                  f"{atag.getOrient()} between the line memories")
+    elif level == "tcu_order":
+        width = core.dx()
+        for inst in macros:
+            box = inst.getBBox()
+            if inst.getName().startswith("u_write."):
+                good = box.xMax() <= core.xMin() + width // 4 and inst.getOrient() == "MY"
+                where = "west end, pins east"
+            else:
+                good = box.xMin() >= core.xMax() - width // 4 and inst.getOrient() == "R0"
+                where = "east end, pins west"
+            check(f"macro {inst.getName()}", good, f"{inst.getOrient()}, {where}")
+    for inst in macros:
+        check(f"macro {inst.getName()} placed", inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+              or inst.isFixed(), inst.getPlacementStatus())
+
+
+def check_pins(level, block, limits):
+    die = block.getDieArea()
+    top_layer = limits["routing"]["top_layer"]
+    widths = {}
+    for bterm in block.getBTerms():
+        base = re.sub(r"\[\d+\]$", "", bterm.getName())
+        widths[base] = widths.get(base, 0) + 1
+    wrong_side = []
+    too_high = []
+    supply = []
+    for bterm in block.getBTerms():
+        box = pin_box(bterm)
+        if box is None:
+            wrong_side.append(f"{bterm.getName()} unplaced")
+            continue
+        layer = box.getTechLayer().getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            supply.append(layer)
+            continue
+        if LAYERS.index(layer) > LAYERS.index(top_layer):
+            too_high.append(bterm.getName())
+        side = side_of(box, die)
+        if side != expected_side(level, bterm.getName(), widths):
+            wrong_side.append(f"{bterm.getName()} on {side}")
+    check("pin sides", not wrong_side, f"{len(wrong_side)} misplaced {' '.join(wrong_side[:5])}")
+    check("pin layers", not too_high, f"{len(too_high)} above {top_layer}")
+    expected = TARGETS[level]["supply_layer"]
+    check("supply pin layer", supply and set(supply) == {expected}, f"{sorted(set(supply))}, target {expected}")
+
+
+def clock_port(net, cache):
+    start = net
+    while net.getName() not in cache:
+        bterms = list(net.getBTerms())
+        if bterms:
+            cache[net.getName()] = bterms[0].getName()
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A"
+        net = inst.findITerm(pin).getNet()
+        if net is None:
+            return None
+    cache[start.getName()] = cache[net.getName()]
+    return cache[net.getName()]
+
+
+def shift_loads(net, flops):
+    """Scan flops whose shift input the net reaches, through buffers, and the ports that it reaches"""
+    loads = []
+    ports = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if iterm.getMTerm().getName() == "SI" and inst.getName() in flops:
+            loads.append(inst)
+        elif iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
+            output = next(term for term in inst.getITerms() if term.isOutputSignal())
+            if output.getNet() is not None:
+                more_loads, more_ports = shift_loads(output.getNet(), flops)
+                loads += more_loads
+                ports += more_ports
+    return loads, ports
+
+
+def data_follower(inst):
+    """Flop whose data input the output reaches through buffers and inverters alone"""
+    nets = [inst.findITerm("QN").getNet()]
+    while nets:
+        net = nets.pop()
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            load = iterm.getInst()
+            master = load.getMaster().getName()
+            if master.startswith("SDFH") and iterm.getMTerm().getName() == "D":
+                return load
+            if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
+                nets += [term.getNet() for term in load.getITerms() if term.isOutputSignal()]
+    return None
+
+
+def check_chains(level, block):
+    target = TARGETS[level]["chains"]
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    cache = {}
+    seen = set()
+    for index, domain in target.items():
+        port_in = block.findBTerm(f"scan_in[{index}]")
+        port_out = block.findBTerm(f"scan_out[{index}]")
+        if port_in is None or port_out is None:
+            check(f"chain {index}", False, "scan ports missing")
+            continue
+        net = port_in.getNet()
+        chain = []
+        problems = []
+        while True:
+            loads, ports = shift_loads(net, flops)
+            if not loads:
+                break
+            if len(loads) > 1:
+                problems.append(f"{net.getName()} feeds {len(loads)} shift inputs")
+                break
+            inst = loads[0]
+            if inst.getName() in seen:
+                problems.append(f"{inst.getName()} reached twice")
+                break
+            seen.add(inst.getName())
+            chain.append(inst)
+            net = inst.findITerm("QN").getNet()
+        if not chain:
+            check(f"chain {index}", False, "no flop behind scan_in")
+            continue
+        if port_out.getName() not in ports:
+            problems.append("last flop does not drive scan_out")
+        clocks = {clock_port(inst.findITerm("CLK").getNet(), cache) for inst in chain}
+        if clocks != {domain}:
+            problems.append(f"clocks {sorted(str(c) for c in clocks)}")
+        for position, inst in enumerate(chain):
+            if re.search(r"\.stage1(\\?\[\d+\\?\])?_reg$", inst.getName()):
+                second = data_follower(inst)
+                if position + 1 == len(chain) or second is None or chain[position + 1].getName() != second.getName():
+                    problems.append(f"{inst.getName()} is not followed by its second stage")
+        check(f"chain {index} ({domain})", not problems, f"{len(chain)} flops {' '.join(problems[:3])}")
+    unchained = sorted(set(flops) - seen)
+    check("every scan flop in a chain", not unchained, f"{len(unchained)} left out {' '.join(unchained[:3])}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--start", help="database at the start of placement, by default the scan stage's")
+    parser.add_argument("--settings", help="level settings file, by default flow/LEVEL.mk")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are placed globally only, so only rows are held to the keep-outs")
+    args = parser.parse_args()
+
+    settings = read_settings(["flow/flow.mk", args.settings or f"flow/{args.level}.mk"])
+    with open(f"signoff/{args.level}.limits.toml", "rb") as handle:
+        limits = tomllib.load(handle)
+    print(f"check_floorplan: {args.level} from {args.odb}", flush=True)
+    check_settings(args.level, settings, limits)
+    start = args.start or os.path.join(os.path.dirname(os.path.dirname(args.odb)), "scan", "scan.odb")
+    check_start(args.level, start)
+
+    if not os.path.exists(args.odb):
+        check("database", False, f"{args.odb} not found")
+    else:
+        database = odb.dbDatabase.create()
+        odb.read_db(database, args.odb)
+        block = database.getChip().getBlock()
+        check_rows(args.level, block, float(settings["FLOORPLAN_MACRO_HALO"]), not args.global_placement)
+        check_macros(args.level, block)
+        check_pins(args.level, block, limits)
+        check_chains(args.level, block)
+
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    sys.exit(1 if results["failed"] else 0)
+
+
+if __name__ == "__main__":
+    main()
