@@ -1196,6 +1196,29 @@ module tcu_top_tb;
     reg_expect(REG_PARITY_ERRORS, 32'd0, "clean start");
   endtask
 
+  // One access of the victim sequence in a set, then the fetch counts it must leave
+  task automatic victim_step(input int step, input logic [39:0] line_a, input logic [39:0] line_b,
+                             input logic [39:0] line_c);
+    logic [39:0] lines[3];
+    int          order[8] = '{0, 1, 1, 2, 1, 0, 2, 0};
+
+    // Fetches of lines A, B and C after each step, one hex digit each
+    logic [11:0] counts[8] = '{12'h100, 12'h110, 12'h110, 12'h111, 12'h111, 12'h211, 12'h212, 12'h212};
+    int          line;
+    lines[0] = line_a;
+    lines[1] = line_b;
+    lines[2] = line_c;
+    line = order[step];
+    read(8'h60 + 8'(step), lines[line] + 40'(16 * step), 8'd0, 3'd4, INCR, 4'(line + 1));
+    wait_idle(3000, "victims");
+    for (int index = 0; index < 3; index++) begin
+      if (u_tags.fetch_count(lines[index]) != int'(counts[step][4 * (2 - index) +: 4])) begin
+        $error("victims: after step %0d, line %h fetched %0d times, expected %0d", step, lines[index],
+               u_tags.fetch_count(lines[index]), counts[step][4 * (2 - index) +: 4]);
+      end
+    end
+  endtask
+
   task automatic test_miss();
     logic [39:0] region;
     logic [39:0] line_a;
@@ -1204,6 +1227,7 @@ module tcu_top_tb;
     logic [39:0] line_d;
     logic [39:0] line_e;
     logic [39:0] line_g;
+    logic [39:0] line_w;
     logic [39:0] lines[64];
     int          table_size;
     int          total;
@@ -1230,103 +1254,172 @@ module tcu_top_tb;
     end
 
     // R1: two lines of one slice back to back, eight waiters or more on the first
-    note("miss: back-to-back lines of slice 2 with twelve waiters on the first");
-    line_a = line_at(region, 2, 10, 1);
-    line_b = line_at(region, 2, 11, 1);
-    line_c = line_at(region, 2, 12, 1);
-    line_d = line_at(region, 0, 10, 1);
-    line_e = line_at(region, 3, 10, 1);
-    u_tags.set_line(line_a, 4'h6);
-    u_tags.set_tag(line_a + 40'h450, 4'h9);
-    u_tags.set_line(line_b, 4'h9);
-    u_tags.set_line(line_c, 4'h3);
-    u_tags.set_line(line_d, 4'hD);
-    u_tags.set_line(line_e, 4'hE);
-    u_tags.hold(line_a, 1'b1);
-    u_tags.hold(line_b, 1'b1);
-    u_tags.hold(line_c, 1'b1);
-    u_tags.hold(line_d, 1'b1);
-    u_tags.hold(line_e, 1'b1);
-    read(8'h14, line_a, 8'd127, 3'd4, INCR, 4'h6);
-    write(8'h21, line_a, 8'd127, 3'd4, INCR, 4'h6, .data_delay(-1));
-    read(8'h15, line_a + 40'h100, 8'd0, 3'd4, INCR, 4'h6);
-    read(8'h16, line_a + 40'h450, 8'd0, 3'd4, INCR, 4'h9);
-    read(8'h17, line_a + 40'h460, 8'd0, 3'd4, INCR, 4'h9);
-    write(8'h18, line_a + 40'h7F0, 8'd0, 3'd4, INCR, 4'h6);
-    read(8'h19, line_b, 8'd127, 3'd4, INCR, 4'h9);
-    write(8'h1A, line_b + 40'h400, 8'd63, 3'd4, INCR, 4'h9);
-    read(8'h1B, line_c, 8'd127, 3'd4, INCR, 4'h3);
-    read(8'h1C, line_d, 8'd127, 3'd4, INCR, 4'hD);
-    read(8'h1D, line_e, 8'd127, 3'd4, INCR, 4'hE);
-    wait_fetches(line_c, 1, 2000, "R1");
-    wait_fetches(line_d, 1, 2000, "R1");
-    wait_fetches(line_e, 1, 2000, "R1");
-    wait_cycles(50);
-    u_tags.set_timing(1, 6, 30, 0);
-    u_tags.release_all();
-    wait_idle(5000, "R1");
-    expect_fetches(line_a, 1, "R1");
-    expect_fetches(line_b, 1, "R1");
-    expect_fetches(line_c, 1, "R1");
-    expect_fetches(line_d, 1, "R1");
-    expect_fetches(line_e, 1, "R1");
-    note($sformatf("miss: tag storage held a beat for %0d cycles with tf_axi_rready low, %0d beats interleaved",
-                   u_tags.ready_low_cycles, u_tags.interleaved_beats));
-    expect_fault_count("R1");
-
-    // R4: fill the miss-merge table of slice 1, then land fills under stalled lookups
-    note("miss: filling the miss-merge table of slice 1");
-    u_tags.set_timing(2, 10, 20, 0);
-    for (int index = 0; index < 64; index++) begin
-      lines[index] = line_at(region, 1, index, 2);
-      u_tags.set_line(lines[index], 4'(index));
-      u_tags.hold(lines[index], 1'b1);
-    end
-    table_size = -1;
-    for (int index = 0; index < 30 && table_size < 0; index++) begin
-      total = u_tags.total_fetches;
-      read(8'h40 + 8'(index % 8), lines[index] + 40'h20, 8'd0, 3'd4, INCR, 4'(index));
-      wait_cycles(60);
-      if (u_tags.total_fetches == total) begin
-        table_size = index;
-      end
-    end
-    if (table_size < 0) begin
-      $error("miss: 30 missing lines of one slice all fetched at once, the table never filled");
-      $finish;
-    end
-    note($sformatf("miss: slice 1 fetches %0d lines at once, the lookup of line %0d waits", table_size, table_size));
-    for (int index = 0; index < table_size; index++) begin
-      read(8'h48 + 8'(index % 8), lines[table_size + 1 + index] + 40'h40, 8'd0, 3'd4, INCR,
-           4'(table_size + 1 + index));
-      read(8'h50 + 8'(index % 8), lines[index] + 40'h600, 8'd1, 3'd4, INCR, 4'(index));
-      write(8'h58 + 8'(index % 8), lines[table_size] + 40'(16 * index), 8'd0, 3'd4, INCR, 4'(table_size));
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: back-to-back lines of slice %0d with twelve waiters on the first", slice));
+      line_a = line_at(region, slice, 10, 1);
+      line_b = line_at(region, slice, 11, 1);
+      line_c = line_at(region, slice, 12, 1);
+      line_d = line_at(region, (slice + 2) % 4, 13, 1);
+      line_e = line_at(region, (slice + 3) % 4, 14, 1);
+      u_tags.set_line(line_a, 4'h6);
+      u_tags.set_tag(line_a + 40'h450, 4'h9);
+      u_tags.set_line(line_b, 4'h9);
+      u_tags.set_line(line_c, 4'h3);
+      u_tags.set_line(line_d, 4'hD);
+      u_tags.set_line(line_e, 4'hE);
+      u_tags.hold(line_a, 1'b1);
+      u_tags.hold(line_b, 1'b1);
+      u_tags.hold(line_c, 1'b1);
+      u_tags.hold(line_d, 1'b1);
+      u_tags.hold(line_e, 1'b1);
+      u_tags.set_timing(4, 40, 30, 20);
+      read(8'h14, line_a, 8'd127, 3'd4, INCR, 4'h6);
+      write(8'h21, line_a, 8'd127, 3'd4, INCR, 4'h6, .data_delay(-1));
+      read(8'h15, line_a + 40'h100, 8'd0, 3'd4, INCR, 4'h6);
+      read(8'h16, line_a + 40'h450, 8'd0, 3'd4, INCR, 4'h9);
+      read(8'h17, line_a + 40'h460, 8'd0, 3'd4, INCR, 4'h9);
+      write(8'h18, line_a + 40'h7F0, 8'd0, 3'd4, INCR, 4'h6);
+      read(8'h19, line_b, 8'd127, 3'd4, INCR, 4'h9);
+      write(8'h1A, line_b + 40'h400, 8'd63, 3'd4, INCR, 4'h9);
+      read(8'h1B, line_c, 8'd127, 3'd4, INCR, 4'h3);
+      read(8'h1C, line_d, 8'd127, 3'd4, INCR, 4'hD);
+      read(8'h1D, line_e, 8'd127, 3'd4, INCR, 4'hE);
+      wait_fetches(line_c, 1, 2000, "R1");
+      wait_fetches(line_d, 1, 2000, "R1");
+      wait_fetches(line_e, 1, 2000, "R1");
+      wait_cycles(50);
+      u_tags.set_timing(1, 6, 30, 0);
+      u_tags.release_all();
+      wait_idle(5000, "R1");
+      expect_fetches(line_a, 1, "R1");
+      expect_fetches(line_b, 1, "R1");
+      expect_fetches(line_c, 1, "R1");
+      expect_fetches(line_d, 1, "R1");
+      expect_fetches(line_e, 1, "R1");
+      note($sformatf("miss: tag storage held a beat for %0d cycles with tf_axi_rready low, %0d beats interleaved",
+                     u_tags.ready_low_cycles, u_tags.interleaved_beats));
+      expect_fault_count("R1");
     end
 
-    // Release the fetches of slice 1 one at a time, in the order they were made
-    for (int index = 0; index <= 2 * table_size; index++) begin
-      total = u_tags.lines_returned;
-      waited = 0;
-      while (u_tags.line_queue[1].size() == 0 && waited < 3000) begin
-        @(posedge clk_core);
-        waited++;
+    // R4: fill the miss-merge table of each slice, then land fills under stalled lookups
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: filling the miss-merge table of slice %0d", slice));
+      u_tags.set_timing(2, 10, 20, 0);
+      for (int index = 0; index < 64; index++) begin
+        lines[index] = line_at(region, slice, index, 2);
+        u_tags.set_line(lines[index], 4'(index));
+        u_tags.hold(lines[index], 1'b1);
       end
-      u_tags.release_head(1);
-      while (u_tags.lines_returned == total && waited < 3000) begin
-        @(posedge clk_core);
-        waited++;
+      table_size = -1;
+      for (int index = 0; index < 30 && table_size < 0; index++) begin
+        total = u_tags.total_fetches;
+        read(8'h40 + 8'(index % 8), lines[index] + 40'h20, 8'd0, 3'd4, INCR, 4'(index));
+        wait_cycles(60);
+        if (u_tags.total_fetches == total) begin
+          table_size = index;
+        end
       end
-      if (waited >= 3000) begin
-        $error("miss: fetch %0d of slice 1 never came back", index);
+      if (table_size < 0) begin
+        $error("miss: 30 missing lines of one slice all fetched at once, the table never filled");
         $finish;
       end
-      wait_cycles(random_below(12));
+      note($sformatf("miss: slice %0d fetches %0d lines at once, the lookup of line %0d waits", slice, table_size,
+                     table_size));
+      for (int index = 0; index < table_size; index++) begin
+        read(8'h48 + 8'(index % 8), lines[table_size + 1 + index] + 40'h40, 8'd0, 3'd4, INCR,
+             4'(table_size + 1 + index));
+        read(8'h50 + 8'(index % 8), lines[index] + 40'h600, 8'd1, 3'd4, INCR, 4'(index));
+        write(8'h58 + 8'(index % 8), lines[table_size] + 40'(16 * index), 8'd0, 3'd4, INCR, 4'(table_size));
+      end
+
+      // Release the fetches of the slice one at a time, in the order they were made
+      for (int index = 0; index <= 2 * table_size; index++) begin
+        total = u_tags.lines_returned;
+        waited = 0;
+        while (u_tags.line_queue[slice].size() == 0 && waited < 3000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        u_tags.release_head(slice);
+        while (u_tags.lines_returned == total && waited < 3000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (waited >= 3000) begin
+          $error("miss: fetch %0d of slice %0d never came back", index, slice);
+          $finish;
+        end
+        wait_cycles(random_below(12));
+      end
+      wait_idle(20000, "R4");
+      for (int index = 0; index <= 2 * table_size; index++) begin
+        expect_fetches(lines[index], 1, "R4");
+      end
+      expect_fault_count("R4");
     end
-    wait_idle(20000, "R4");
-    for (int index = 0; index <= 2 * table_size; index++) begin
-      expect_fetches(lines[index], 1, "R4");
+
+    // Merge into every miss-merge entry while the table still has room
+    // A round holds the lines of the entries below its eight, one lookup
+    // each, then two lookups for each of its own lines, the second of which
+    // must merge. The 32 waiters limit a round to eight entries.
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: a merge into each of the %0d miss-merge entries of slice %0d", table_size, slice));
+      for (int round = 0; round * 8 < table_size; round++) begin
+        for (int index = 0; index < round * 8 + 8 && index < table_size; index++) begin
+          lines[index] = line_at(region, slice, index, 8 + round);
+          u_tags.set_line(lines[index], 4'(index));
+          u_tags.hold(lines[index], 1'b1);
+          read(8'h40 + 8'(index % 16), lines[index] + 40'h30, 8'd0, 3'd4, INCR, 4'(index));
+          if (index >= round * 8) begin
+            read(8'h50 + 8'(index % 16), lines[index] + 40'h430, 8'd0, 3'd4, INCR, 4'(index));
+          end
+        end
+        wait_fetches(lines[round * 8 + 7 < table_size ? round * 8 + 7 : table_size - 1], 1, 2000, "merge");
+        wait_cycles(40);
+        for (int index = 0; index < round * 8 + 8 && index < table_size; index++) begin
+          expect_fetches(lines[index], 1, "merge");
+        end
+        u_tags.release_all();
+        wait_idle(5000, "merge");
+      end
     end
-    expect_fault_count("R4");
+
+    // Forty lookups on one held line overflow the 32 waiters, so the last ones retry until the fill
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: waiter buffer of slice %0d full behind one held line", slice));
+      line_w = line_at(region, slice, 40, 4);
+      u_tags.set_line(line_w, 4'hC);
+      u_tags.set_tag(line_w + 40'h3F0, 4'h1);
+      u_tags.hold(line_w, 1'b1);
+      for (int burst = 0; burst < 20; burst++) begin
+        if (burst % 4 == 3) begin
+          write(8'h70 + 8'(burst), line_w + 40'h1F0 + 40'(burst / 4 % 3) * 40'h200, 8'd1, 3'd4, INCR, 4'hC);
+        end else begin
+          read(8'h70 + 8'(burst), line_w + 40'h1F0 + 40'(burst % 3) * 40'h200, 8'd1, 3'd4, INCR, 4'hC);
+        end
+      end
+      wait_fetches(line_w, 1, 2000, "waiters");
+      wait_cycles(150);
+      u_tags.hold(line_w, 1'b0);
+      wait_idle(5000, "waiters");
+      expect_fetches(line_w, 1, "waiters");
+      expect_fault_count("waiters");
+    end
+
+    // Victim choice and LRU in set 50 of each slice, one access at a time
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: victim choice and LRU in slice %0d", slice));
+      line_a = line_at(region, slice, 50, 5);
+      line_b = line_at(region, slice, 50, 6);
+      line_c = line_at(region, slice, 50, 7);
+      u_tags.set_line(line_a, 4'h1);
+      u_tags.set_line(line_b, 4'h2);
+      u_tags.set_line(line_c, 4'h3);
+      for (int step = 0; step < 8; step++) begin
+        victim_step(step, line_a, line_b, line_c);
+      end
+    end
+    expect_fault_count("victims");
 
     // R8: invalidate with a fill in flight and the tags changed behind it
     note("miss: invalidate with a fill in flight");
@@ -1788,6 +1881,208 @@ module tcu_top_tb;
     reg_expect(REG_PARITY_ERRORS, 32'd0, "crossing");
   endtask
 
+  // Wait until the fault record holds a fault
+  task automatic wait_fault(input string what);
+    logic [31:0] status;
+    status = 32'd0;
+    for (int attempt = 0; attempt < 20 && !status[0]; attempt++) begin
+      wait_cycles(20);
+      reg_read(REG_FAULT_STATUS, status);
+    end
+    if (!status[0]) begin
+      $error("%s: no fault recorded", what);
+    end
+  endtask
+
+  // Issue a failing one-beat burst that takes a known table entry, and check the record it leaves
+  // The burst keeps out of the slice of a held line, because a slice's fetches return in order.
+  task automatic entry_fault(input bit writing, input int entry, input bit complement, input logic [7:0] id,
+                             input int held_slice);
+    logic [23:0] pattern;
+    logic [39:0] address;
+    logic [3:0]  ptag;
+    string       what;
+    what = $sformatf("entries: %s at entry %0d", writing ? "write" : "read", entry);
+    pattern = 24'(entry * 24'h2B_7E15) ^ 24'h5A_5A5A;
+    address = complement ? {4'hC, ~pattern, 12'd0} : {4'h3, pattern, 12'd0};
+    address += 40'(16 * random_below(256));
+    if (int'(address[12:11]) == held_slice) begin
+      address[11] = !address[11];
+    end
+    ptag = 4'(1 + random_below(15));
+    if (writing) begin
+      write(id, address, 8'd0, 3'd4, INCR, ptag, .data_delay(-1));
+    end else begin
+      read(id, address, 8'd0, 3'd4, INCR, ptag);
+    end
+    wait_fault(what);
+    expect_fault_count(what);
+    expect_fault(id, writing, 1'b0, ptag, 4'h0, address, 8'd0, 3'd4, INCR, what);
+    clear_faults();
+  endtask
+
+  task automatic test_entries();
+    logic [39:0] hold_line;
+    logic [39:0] line;
+    logic [39:0] address;
+    logic [7:0]  pair_id;
+    logic [31:0] status;
+    logic [31:0] low;
+    bit          writing;
+    int          entry;
+    int          first_count;
+    int          cleared_count;
+
+    power_up();
+    configure(TAG_BASE, 40'h00_0000_0000, 40'hFF_FFFF_F000, MODES);
+    u_noc.set_timing(20, 40, 0, 0);
+    u_tags.set_timing(2, 8, 0, 0);
+    set_lines(DATA + 40'h60_0000, 4, 4'h6);
+
+    // Entries 0 and 31 on an idle unit
+    note("entries: failing write at entry 0 and failing read at entry 31");
+    entry_fault(1'b1, 0, 1'b0, 8'h41, -1);
+    entry_fault(1'b0, 31, 1'b1, 8'h42, -1);
+
+    // Fill the table behind one held line
+    // Burst k of a pass takes entry k if it is a write and 31 - k if it is a
+    // read. Every passing burst waits for the held line and is followed by a
+    // failing one of its ID, which must wait for it to retire.
+    for (int pass = 0; pass < 4; pass++) begin
+      writing = pass < 2;
+      hold_line = DATA + 40'h60_0000 + 40'(pass) * 40'h800;
+      if (writing) begin
+        note($sformatf("entries: pass %0d, the table filled with writes behind a held line", pass));
+      end else begin
+        note($sformatf("entries: pass %0d, the table filled with reads behind a held line", pass));
+      end
+      u_tags.hold(hold_line, 1'b1);
+      pair_id = 8'h1F;
+      if (writing) begin
+        write(pair_id, hold_line, 8'd0, 3'd4, INCR, 4'h6, .data_delay(-1));
+      end else begin
+        read(pair_id, hold_line, 8'd0, 3'd4, INCR, 4'h6);
+      end
+      for (int k = 1; k < 32; k++) begin
+        entry = writing ? k : 31 - k;
+        if ((k + pass) % 2 == 1) begin
+          pair_id = {4'(4 + k / 2 % 12), 4'(k)};
+          if (writing) begin
+            write(pair_id, hold_line + 40'(16 * k), 8'd0, 3'd4, INCR, 4'h6, .data_delay(-1));
+          end else begin
+            read(pair_id, hold_line + 40'(16 * k), 8'd0, 3'd4, INCR, 4'h6);
+          end
+        end else begin
+          entry_fault(writing, entry, !writing, pair_id, pass);
+        end
+      end
+      wait_cycles(50);
+      u_tags.hold(hold_line, 1'b0);
+      wait_idle(10000, "entries");
+    end
+
+    // Sweep a fault report across a FAULT_STATUS clear, one clk_core cycle at
+    // a time. A fault before the clear leaves the record empty. One in the
+    // same cycle or later must be recorded alone.
+    note("entries: FAULT_STATUS clear swept across a fault report");
+    line = DATA + 40'h60_2000;
+    u_tags.set_line(line, 4'h6);
+    read(8'h43, line, 8'd0, 3'd4, INCR, 4'h6);
+    wait_idle(2000, "clear sweep");
+    first_count = 0;
+    cleared_count = 0;
+    status = 32'd0;
+    for (int delay = 0; delay < 48; delay++) begin
+      if (!status[0]) begin
+        read(8'h44, line + 40'h7F0, 8'd0, 3'd4, INCR, 4'h9);
+        wait_fault("clear sweep");
+      end
+      address = line + 40'(16 * delay);
+      @(posedge clk_ring);
+      fork
+        begin
+          repeat (3) @(posedge clk_ring);
+          reg_write(REG_FAULT_STATUS, 32'd1);
+        end
+        begin
+          wait_cycles(delay);
+          read(8'h45, address, 8'd0, 3'd4, INCR, 4'h9);
+        end
+      join
+      wait_idle(2000, "clear sweep");
+      reg_read(REG_FAULT_STATUS, status);
+      if (status == 32'd0) begin
+        cleared_count++;
+      end else if (status == 32'h0001_0001) begin
+        first_count++;
+        reg_read(REG_FAULT_ADDR_LO, low);
+        if (low != {address[31:4], 4'd0}) begin
+          $error("clear sweep: delay %0d, FAULT_ADDR_LO %h after the clear, the fault that met it was at %h", delay,
+                 low, address);
+        end
+      end else begin
+        $error("clear sweep: delay %0d, FAULT_STATUS %h after a clear and one fault", delay, status);
+      end
+    end
+    note($sformatf("entries: the fault came before the clear %0d times and with or after it %0d times",
+                   cleared_count, first_count));
+    if (first_count == 0 || cleared_count == 0) begin
+      $error("clear sweep: the clear never crossed the fault report");
+    end
+    clear_faults();
+  endtask
+
+  // Address-tag parity errors from the injection plusargs of the 64x28 model
+  // Every 64x28 counts its own reads of the flipped set. In each slice the
+  // first read is the lookup that misses, the second the probe of its fill
+  // and the third the lookup that must see the flipped word.
+  task automatic test_parity();
+    logic [39:0] region;
+    logic [39:0] lines[4];
+    int          flip_set;
+    int          flip_read;
+    int          flip_bit;
+
+    if (!$value$plusargs("atag_flip_set=%d", flip_set) || !$value$plusargs("atag_flip_read=%d", flip_read) ||
+        !$value$plusargs("atag_flip_bit=%d", flip_bit) || flip_read != 3 || flip_bit > 22 || flip_set > 63) begin
+      $error("parity: the run needs +atag_flip_set below 64, +atag_flip_read=3 and +atag_flip_bit below 23");
+      $finish;
+    end
+    region = DATA + 40'h30_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    u_noc.set_timing(1, 20, 10, 10);
+    u_tags.set_timing(2, 20, 10, 10);
+    for (int slice = 0; slice < 4; slice++) begin
+      lines[slice] = line_at(region, slice, flip_set, 1);
+      u_tags.set_line(lines[slice], 4'h5);
+    end
+
+    note($sformatf("parity: one line in set %0d of each slice, bit %0d flipped on the third read", flip_set,
+                   flip_bit));
+    for (int slice = 0; slice < 4; slice++) begin
+      read(8'h10 + 8'(slice), lines[slice] + 40'h100, 8'd0, 3'd4, INCR, 4'h5);
+    end
+    wait_idle(3000, "parity fetch");
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "parity before the flip");
+
+    // Change the tags behind the cache, so that a lookup that wrongly hits fails
+    for (int slice = 0; slice < 4; slice++) begin
+      u_tags.set_line(lines[slice], 4'hA);
+    end
+    note("parity: flipped reads in the four slices at once");
+    read(8'h14, lines[0] + 40'h7F0, 8'd1, 3'd4, INCR, 4'hA);
+    write(8'h15, lines[2] + 40'h7F0, 8'd1, 3'd4, INCR, 4'hA, .data_delay(-1));
+    wait_idle(3000, "parity miss");
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_fetches(lines[slice], 2, "parity error read as a miss");
+    end
+    reg_expect(REG_PARITY_ERRORS, 32'd4, "four flipped reads");
+    reg_write(REG_PARITY_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "parity clear");
+    expect_fault_count("parity");
+  endtask
+
   // Finish a run
 
   task automatic finish_run();
@@ -1805,6 +2100,71 @@ module tcu_top_tb;
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // Each test runs in a process of its own, so that Verilator compiles it
+  // as a separate function rather than one inlined body of every test
+  int selected = -1;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (selected == 0);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 1);
+    test_model();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 2);
+    test_window();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 3);
+    test_miss();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 4);
+    test_order();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 5);
+    test_random();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 6);
+    test_reset();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 7);
+    test_crossing();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 8);
+    test_entries();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 9);
+    test_parity();
+    test_done = 1'b1;
+  end
 
   initial begin
     realtime limit;
@@ -1834,19 +2194,22 @@ module tcu_top_tb;
     join_none
 
     case (test)
-      "workload": test_workload();
-      "model": test_model();
-      "window": test_window();
-      "miss": test_miss();
-      "order": test_order();
-      "random": test_random();
-      "reset": test_reset();
-      "crossing": test_crossing();
+      "workload": selected = 0;
+      "model": selected = 1;
+      "window": selected = 2;
+      "miss": selected = 3;
+      "order": selected = 4;
+      "random": selected = 5;
+      "reset": selected = 6;
+      "crossing": selected = 7;
+      "entries": selected = 8;
+      "parity": selected = 9;
       default: begin
         $error("unknown test %s", test);
         $finish;
       end
     endcase
+    wait (test_done);
     finish_run();
   end
 
