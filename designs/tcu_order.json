@@ -15,6 +15,9 @@
       "+test=reads",
       "+test=writes",
       "+test=fetch",
+      "+test=strobes",
+      "+test=staging",
+      "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

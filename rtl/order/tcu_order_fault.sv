@@ -32,7 +32,7 @@ module tcu_order_fault (
   logic [5:0]       queue_write;
   logic [5:0]       queue_read;
   logic [3:0]       push;
-  logic [3:0][5:0]  push_position;
+  logic [3:0][4:0]  push_index;
   logic [2:0]       push_count;
   logic             pop;
   logic             report_valid;
@@ -52,7 +52,7 @@ module tcu_order_fault (
         duplicate = duplicate | (event_valid[t] & (event_entry[t] == event_entry[s]));
       end
       push[s]          = event_valid[s] & fail_complete[event_entry[s]] & ~duplicate;
-      push_position[s] = position;
+      push_index[s]    = position[4:0];
       position         = position + 6'(push[s]);
     end
     push_count = 3'(position - queue_write);
@@ -61,7 +61,7 @@ module tcu_order_fault (
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
       if (push[s]) begin
-        queue_entry[push_position[s][4:0]] <= event_entry[s];
+        queue_entry[push_index[s]] <= event_entry[s];
       end
     end
   end
@@ -112,8 +112,11 @@ module tcu_order_fault (
   always_comb begin
     report_fields = '0;
     for (int e = 0; e < 32; e++) begin
+      logic [39:0] address;
+
+      address          = entry_addr[e];
       report_select[e] = report_entry == 5'(e);
-      report_fields    = report_fields | ({54{report_select[e]}} & {entry_addr[e][39:12], entry_fail_offset[e], entry_id[e],
+      report_fields    = report_fields | ({54{report_select[e]}} & {address[39:12], entry_fail_offset[e], entry_id[e],
                                                                   entry_write[e], entry_ptag[e], entry_fail_atag[e],
                                                                   entry_fail_fetch_error[e]});
     end

@@ -71,6 +71,7 @@ module tcu_order_fetch #(
   logic                                pick_valid;
   logic [1:0]                          pick_slice;
   logic [3:0][MMT_ENTRIES-1:0]         pick_row;
+  logic [3:0][28:2]                    pick_line;
   logic                                fetch_valid;
   logic [1:0]                          fetch_slice;
   logic [28:2]                         fetch_line;
@@ -215,25 +216,25 @@ module tcu_order_fetch #(
   end
 
   // Read the picked line a cycle after the pick
-  always_ff @(posedge clk_core) begin
-    for (int s = 0; s < 4; s++) begin
+  for (genvar s = 0; s < 4; s++) begin : g_pick
+    always_ff @(posedge clk_core) begin
       for (int i = 0; i < MMT_ENTRIES; i++) begin
         pick_row[s][i] <= (issue_slice == 2'(s)) & (issue_index[s] == QUEUE_BITS'(i));
       end
     end
-    pick_slice <= issue_slice;
+
+    always_comb begin
+      pick_line[s] = '0;
+      for (int i = 0; i < MMT_ENTRIES; i++) begin
+        pick_line[s] = pick_line[s] | ({27{pick_row[s][i]}} & line_store[s][i]);
+      end
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    logic [28:2] line;
-    line = '0;
-    for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < MMT_ENTRIES; i++) begin
-        line = line | ({27{pick_row[s][i]}} & line_store[s][i]);
-      end
-    end
+    pick_slice  <= issue_slice;
     fetch_slice <= pick_slice;
-    fetch_line  <= line;
+    fetch_line  <= pick_line[0] | pick_line[1] | pick_line[2] | pick_line[3];
   end
 
   // Add the line offset to the tag base

@@ -42,11 +42,22 @@ module tcu_order_read_stage (
   logic [127:0][6:0] slot_next;
   logic [127:0][1:0] slot_resp;
   logic [127:0]      slot_free;
+  logic              freed_valid;
+  logic [6:0]        freed_slot;
+  logic [7:0]        group_any;
+  logic [7:0]        group_first;
+  logic [127:0]      free_lowest;
+  logic [2:0]        free_group;
+  logic [15:0]       free_member;
+  logic              free_any;
+  logic              next_valid;
+  logic [2:0]        next_group;
+  logic [15:0]       next_member;
+  logic [3:0]        next_index;
+  logic              next_take;
   logic [6:0]        spare_slot;
   logic              spare_valid;
   logic              spare_take;
-  logic [6:0]        free_first;
-  logic              free_any;
 
   logic [31:0][6:0]  head;
   logic [31:0][6:0]  tail;
@@ -224,38 +235,95 @@ module tcu_order_read_stage (
     end
   end
 
-  // Hold one free slot ready for the next beat
-  // Sub-bursts reserve their beats before issue, so a slot is always free
-  // when a beat arrives. The spare is refilled in the cycle it is used.
-  always_comb begin
-    free_first = 7'd0;
-    free_any   = 1'b0;
-    for (int i = 127; i >= 0; i--) begin
-      if (slot_free[i]) begin
-        free_first = 7'(i);
-        free_any   = 1'b1;
-      end
+  // Return popped slots a cycle later
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      freed_valid <= 1'b0;
+    end else begin
+      freed_valid <= pop_valid;
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    freed_slot <= pop_slot;
+  end
+
+  // Find the lowest free slot in two levels
+  // The slot is found as a one-hot vector, so the free list is cleared
+  // without a decoder. Its number is encoded a cycle later.
+  always_comb begin
+    logic [7:0] lower;
+
+    lower = 8'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]   = |slot_free[16*g +: 16];
+      group_first[g] = group_any[g] & ~|lower;
+      lower[g]       = group_any[g];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [15:0] group;
+      logic [15:0] below;
+
+      group = slot_free[16*g +: 16];
+      below = 16'b0;
+      for (int i = 1; i < 16; i++) begin
+        below[i] = below[i-1] | group[i-1];
+      end
+      free_lowest[16*g +: 16] = group & ~below & {16{group_first[g]}};
+    end
+  end
+
+  always_comb begin
+    free_group  = 3'd0;
+    free_member = 16'b0;
+    for (int g = 0; g < 8; g++) begin
+      free_group  = free_group | ({3{group_first[g]}} & 3'(g));
+      free_member = free_member | free_lowest[16*g +: 16];
+    end
+    free_any = |group_any;
+  end
+
+  always_comb begin
+    next_index = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      next_index = next_index | ({4{next_member[i]}} & 4'(i));
+    end
+  end
+
+  // Keep two free slots queued ahead of the beats
+  // A popped slot counts for reservation in the next cycle and reaches the
+  // spare three cycles after that. The first beat of a sub-burst issued on
+  // that count is registered three cycles after the issue at the earliest, so
+  // the spare is valid for every beat.
   assign spare_take = ~spare_valid | beat_valid;
+  assign next_take  = ~next_valid | spare_take;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       slot_free   <= {128{1'b1}};
+      next_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      slot_free <= (slot_free & ~({127'b0, spare_take & free_any} << free_first))
-                 | ({127'b0, pop_valid} << pop_slot);
+      slot_free <= (slot_free & ~(free_lowest & {128{next_take}})) | ({127'b0, freed_valid} << freed_slot);
+      if (next_take) begin
+        next_valid <= free_any;
+      end
       if (spare_take) begin
-        spare_valid <= free_any;
+        spare_valid <= next_valid;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
+    if (next_take) begin
+      next_group  <= free_group;
+      next_member <= free_member;
+    end
     if (spare_take) begin
-      spare_slot <= free_first;
+      spare_slot <= {next_group, next_index};
     end
   end
 

@@ -122,8 +122,8 @@ module tcu_order_retire (
   // Only the upper triangle is stored. Bit age[i][j] (i < j) is set while
   // entry j is older than entry i, and a write allocated in the same cycle
   // as a read counts as the younger one.
-  always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 32; i++) begin
+  for (genvar i = 0; i < 31; i++) begin : g_age
+    always_ff @(posedge clk_core) begin
       for (int j = i + 1; j < 32; j++) begin
         if (alloc_write_hit[i]) begin
           age[i][j] <= 1'b1;
@@ -139,16 +139,14 @@ module tcu_order_retire (
   end
 
   // Expand the age triangle
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      for (int j = 0; j < 32; j++) begin
-        if (i < j) begin
-          older[i][j] = age[i][j];
-        end else if (i > j) begin
-          older[i][j] = ~age[j][i];
-        end else begin
-          older[i][j] = 1'b0;
-        end
+  for (genvar i = 0; i < 32; i++) begin : g_older
+    for (genvar j = 0; j < 32; j++) begin : g_bit
+      if (i < j) begin : g_upper
+        assign older[i][j] = age[i][j];
+      end else if (i > j) begin : g_lower
+        assign older[i][j] = ~age[j][i];
+      end else begin : g_self
+        assign older[i][j] = 1'b0;
       end
     end
   end

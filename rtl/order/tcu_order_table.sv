@@ -204,13 +204,16 @@ module tcu_order_table (
   // Decode allocations, results and responses
   always_comb begin
     for (int e = 0; e < 32; e++) begin
+      logic [3:0] hits;
+
       alloc_read_hit[e]  = alloc_read_valid & (alloc_read_entry == 5'(e));
       alloc_write_hit[e] = alloc_write_valid & (alloc_write_entry == 5'(e));
       alloc_hit[e]       = alloc_read_hit[e] | alloc_write_hit[e];
       response_hit[e]    = response_valid & (response_entry == 5'(e));
       for (int s = 0; s < 4; s++) begin
-        result_hit[e][s] = result_valid[s] & (result_entry[s] == 5'(e));
+        hits[s] = result_valid[s] & (result_entry[s] == 5'(e));
       end
+      result_hit[e] = hits;
     end
   end
 
@@ -288,18 +291,19 @@ module tcu_order_table (
       logic       base_done;
       logic       base_fail;
       logic       base_live;
+      logic [3:0] hits;
       logic [2:0] hit_count;
       logic [3:0] fail_hits;
       logic       finishing;
 
+      hits           = result_hit[e];
       base_live      = entry_live[e] | alloc_hit[e];
       base_done      = entry_done[e] & ~alloc_hit[e];
       base_fail      = entry_fail[e] & ~alloc_hit[e];
       base_remaining = alloc_read_hit[e]  ? read_lookups  :
                        alloc_write_hit[e] ? write_lookups : remaining[e];
-      hit_count      = 3'(result_hit[e][0]) + 3'(result_hit[e][1]) +
-                       3'(result_hit[e][2]) + 3'(result_hit[e][3]);
-      fail_hits      = result_hit[e] & result_fail;
+      hit_count      = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
+      fail_hits      = hits & result_fail;
       finishing      = base_live & ~base_done & (base_remaining == 4'(hit_count));
 
       remaining_next[e]    = base_remaining - 4'(hit_count);

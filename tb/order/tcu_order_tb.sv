@@ -37,6 +37,8 @@ module tcu_order_tb;
     int          result_low;
     int          result_high;
     int          w_delay;
+    int          b_delay;
+    int          entry_hint;
     bit          random_strobes;
     bit          allocated;
     longint      alloc_cycle;
@@ -378,8 +380,11 @@ module tcu_order_tb;
   int     b_latency_low;
   int     b_latency_high;
   bit     noc_errors;
+  bit     noc_any_resp;
   bit     noc_in_order;
   int     mq_percent;
+  int     mq_limit;
+  bit     tf_ar_hold;
   int     fetch_low;
   int     fetch_high;
   int     fetch_error_percent;
@@ -482,6 +487,11 @@ module tcu_order_tb;
   endfunction
 
   function automatic logic [1:0] noc_resp(int serial, burst_t burst, int beat);
+    if (noc_any_resp) begin
+      logic [1:0] pick;
+      pick = 2'(mix(32'(serial) * 32'hc2b2_ae35 ^ 32'(beat)) % 3);
+      return pick == 2'd0 ? OKAY : pick == 2'd1 ? SLVERR : 2'b11;
+    end
     if (!noc_errors) begin
       return OKAY;
     end
@@ -539,6 +549,8 @@ module tcu_order_tb;
     burst.result_low = 4;
     burst.result_high = 8;
     burst.w_delay = 0;
+    burst.b_delay = -1;
+    burst.entry_hint = -1;
     burst.random_strobes = 1'b0;
     burst.allocated = 1'b0;
     burst.alloc_cycle = 0;
@@ -660,14 +672,14 @@ module tcu_order_tb;
           break;
         end
         for (int e = 0; e < ENTRIES; e++) begin
-          if (entry_serial[e] < 0) begin
+          if (entry_serial[e] < 0 && (bursts[serial].entry_hint < 0 || bursts[serial].entry_hint == e)) begin
             free.push_back(e);
           end
         end
         if (free.size() == 0) begin
           break;
         end
-        entry = free[random_range(0, free.size() - 1)];
+        entry = bursts[serial].entry_hint >= 0 ? free[0] : free[random_range(0, free.size() - 1)];
         void'(alloc_queue.pop_front());
         entry_serial[entry] = serial;
         bursts[serial].entry = entry;
@@ -760,8 +772,12 @@ module tcu_order_tb;
   end
 
   // Send write data in write order under credit
+  // Data, strobes and last carry junk between beats.
   always @(posedge clk) begin
     wd_valid <= 1'b0;
+    wd_data <= {mix(32'(cycle) ^ 32'h1), mix(32'(cycle) ^ 32'h2), mix(32'(cycle) ^ 32'h3), mix(32'(cycle) ^ 32'h4)};
+    wd_strb <= 16'(mix(32'(cycle) ^ 32'h5bd1_e995));
+    wd_last <= 1'(mix(32'(cycle) ^ 32'h6));
     if (bench_reset) begin
       wd_credits = WD_CREDITS;
     end else begin
@@ -883,7 +899,11 @@ module tcu_order_tb;
   function automatic void respond(int serial);
     response_t response;
     response.serial = serial;
-    response.due = cycle + random_range(b_latency_low, b_latency_high);
+    if (bursts[serial].b_delay >= 0) begin
+      response.due = cycle + bursts[serial].b_delay;
+    end else begin
+      response.due = cycle + random_range(b_latency_low, b_latency_high);
+    end
     response.resp = noc_errors && random_range(0, 7) == 0 ? SLVERR : OKAY;
     responses.push_back(response);
   endfunction
@@ -1201,7 +1221,7 @@ module tcu_order_tb;
     mq_valid <= '0;
     if (!bench_reset) begin
       for (int s = 0; s < 4; s++) begin
-        if (fetches[s].size() < 16 && random_range(0, 999) < mq_percent) begin
+        if (fetches[s].size() < mq_limit && random_range(0, 999) < mq_percent) begin
           fetch_t fetch;
           int     slot;
           slot = random_range(0, 31);
@@ -1243,7 +1263,7 @@ module tcu_order_tb;
       end
       may_send = tf_rready_seen[0] || tf_rready_seen[1] || tf_rready_seen[2] || tf_rready_seen[3];
 
-      if (tf_used > 0) begin
+      if (tf_used > 0 && !tf_ar_hold) begin
         tf_used--;
         tf_arcredit <= 1'b1;
       end
@@ -1585,6 +1605,19 @@ module tcu_order_tb;
     queue_burst(new_burst(1'b1, 8'h61, 40'h00_0015_4004, 16, 2, FIXED));
     wait_quiet();
 
+    // Hold 128 staged beats while the write data port idles with junk on it
+    $display("[%0d] writes: 128 staged beats with random strobes wait for a slow check", cycle);
+    wd_gap_percent = 50;
+    for (int i = 0; i < 2; i++) begin
+      serial = new_burst(1'b1, 8'h62, {28'h00_0015_8, 12'(i * 1024)}, 64, 4);
+      bursts[serial].random_strobes = 1'b1;
+      bursts[serial].result_low = 400;
+      bursts[serial].result_high = 420;
+      queue_burst(serial);
+    end
+    wait_quiet();
+    wd_gap_percent = 0;
+
     $display("[%0d] writes: NoC responses out of order, one id", cycle);
     b_latency_low = 2;
     b_latency_high = 80;
@@ -1627,6 +1660,119 @@ module tcu_order_tb;
     $display("[%0d] fetch: tf_rready low for %0d cycles, %0d tag lines filled", cycle, tf_rready_low, lines_filled);
     if (tf_rready_low == 0) begin
       error("tf_rready never fell while every fill buffer was taken");
+    end
+
+    // Fill every slice's request queue while tag storage keeps its AR credits
+    $display("[%0d] fetch: 24 line requests per slice while tag storage holds off AR", cycle);
+    install_low = 2;
+    install_high = 10;
+    fetch_low = 1;
+    fetch_high = 20;
+    tf_ar_hold = 1'b1;
+    mq_limit = 24;
+    mq_percent = 1000;
+    wait_cycles(100);
+    mq_percent = 0;
+    wait_cycles(50);
+    for (int s = 0; s < 4; s++) begin
+      $display("[%0d] fetch: slice %0d has %0d line requests outstanding", cycle, s, fetches[s].size());
+      if (fetches[s].size() != 24) begin
+        error($sformatf("slice %0d has %0d line requests outstanding, 24 expected", s, fetches[s].size()));
+      end
+    end
+    tf_ar_hold = 1'b0;
+    wait_quiet(6000);
+    mq_limit = 16;
+    $display("[%0d] fetch: %0d tag lines filled", cycle, lines_filled);
+  endtask
+
+  // Write staging held full at each write pointer position
+  // A 129-beat step moves the pointer by one each round, so every row holds
+  // the oldest beat once while junk is on the write data port.
+  task automatic test_strobes();
+    int serial;
+    $display("[%0d] strobes: write staging held full at each of its 128 positions", cycle);
+    for (int position = 0; position < 128; position++) begin
+      serial = new_burst(1'b1, 8'h64, {20'h0_0018, 8'(position), 12'h0}, 128, 4);
+      bursts[serial].random_strobes = 1'b1;
+      bursts[serial].result_low = 150;
+      bursts[serial].result_high = 150;
+      queue_burst(serial);
+      serial = new_burst(1'b1, 8'h65, {20'h0_0019, 8'(position), 12'h0}, 1, 4);
+      bursts[serial].random_strobes = 1'b1;
+      queue_burst(serial);
+      wait_quiet();
+      if (position % 32 == 31) begin
+        $display("[%0d] strobes: %0d positions done", cycle, position + 1);
+      end
+    end
+  endtask
+
+  // Read staging full of beats with every response code
+  task automatic test_staging();
+    int lengths[4][4] = '{'{32, 32, 32, 32}, '{1, 31, 64, 32}, '{128, 0, 0, 0}, '{16, 48, 40, 24}};
+    $display("[%0d] staging: reads fill all 128 staging slots while their checks wait", cycle);
+    noc_any_resp = 1'b1;
+    noc_latency_low = 0;
+    noc_latency_high = 3;
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        int beats;
+        int serial;
+        beats = lengths[round % 4][k];
+        if (beats > 0) begin
+          serial = new_burst(1'b0, 8'(8'h10 + k), {20'h3_0000, 8'(round), 12'(k * 1024)}, beats, 4);
+          bursts[serial].result_low = 200;
+          bursts[serial].result_high = 240;
+          queue_burst(serial);
+        end
+      end
+      wait_quiet();
+      $display("[%0d] staging: round %0d done, %0d reads retired", cycle, round, retired_reads);
+    end
+    noc_any_resp = 1'b0;
+  endtask
+
+  // Per-id order at every entry number
+  task automatic test_order();
+    int long_read;
+    int short_read;
+    int same_read;
+    int writes[3];
+
+    $display("[%0d] order: a one-beat read overtakes a missing read of another id, at every entry", cycle);
+    noc_latency_low = 5;
+    noc_latency_high = 10;
+    for (int e = 0; e < ENTRIES; e++) begin
+      long_read = new_burst(1'b0, 8'h20, {28'h00_0040_0, 12'(e * 64)}, 8, 4);
+      bursts[long_read].entry_hint = e;
+      bursts[long_read].result_low = 60;
+      bursts[long_read].result_high = 60;
+      queue_burst(long_read);
+      short_read = new_burst(1'b0, 8'h21, {28'h00_0041_0, 12'(e * 64)}, 1, 4);
+      bursts[short_read].entry_hint = (e + 1) % ENTRIES;
+      queue_burst(short_read);
+      same_read = new_burst(1'b0, 8'h20, {28'h00_0042_0, 12'(e * 64)}, 1, 4);
+      bursts[same_read].entry_hint = (e + 2) % ENTRIES;
+      queue_burst(same_read);
+      wait_quiet();
+      if (bursts[short_read].retire_cycle > bursts[long_read].check_done) begin
+        error($sformatf("the one-beat read at entry %0d waited for the check of entry %0d, another id", (e + 1) % ENTRIES, e));
+      end
+    end
+
+    $display("[%0d] order: three writes of one id get their responses in reverse order, at every entry", cycle);
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < 3; k++) begin
+        writes[k] = new_burst(1'b1, 8'h30, {28'h00_0043_0, 12'(e * 64 + k * 16)}, 1, 4);
+        bursts[writes[k]].entry_hint = (e + ENTRIES - 1 + k) % ENTRIES;
+        bursts[writes[k]].b_delay = 60 - 29 * k;
+        queue_burst(writes[k]);
+      end
+      wait_quiet();
+      if (e % 8 == 7) begin
+        $display("[%0d] order: entries up to %0d done, %0d writes retired", cycle, e, retired_writes);
+      end
     end
   endtask
 
@@ -1769,6 +1915,9 @@ module tcu_order_tb;
     noc_errors = 1'b0;
     noc_in_order = 1'b0;
     mq_percent = 0;
+    mq_limit = 16;
+    tf_ar_hold = 1'b0;
+    noc_any_resp = 1'b0;
     fetch_low = 5;
     fetch_high = 40;
     fetch_error_percent = 0;
@@ -1801,6 +1950,9 @@ module tcu_order_tb;
       "reads":    test_reads();
       "writes":   test_writes();
       "fetch":    test_fetch();
+      "strobes":  test_strobes();
+      "staging":  test_staging();
+      "order":    test_order();
       "random":   test_random();
       default:    error($sformatf("unknown test %s", test_name));
     endcase
