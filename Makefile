@@ -1,5 +1,6 @@
 # Chittoor-TCU
 
+SHELL := /bin/bash
 export BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -8,7 +9,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place views
 
-.PHONY: all ci ci-signoff ci-flow early bench model clean
+.PHONY: all ci ci-model ci-signoff ci-mutants ci-flow early bench model clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record))
 
 all: slice-place order-place
@@ -50,19 +51,54 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-ci: ci-signoff ci-flow
+# Each step prints its wall time. Mutants wait for the benches, and the flow runs beside both.
+ci: ci-model ci-signoff ci-mutants ci-flow
+
+ci-model:
+	@start=$$SECONDS; \
+	echo "ci: reference model tests"; \
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model || exit 1; \
+	echo "ci: model tests took $$((SECONDS - start)) s"
 
 ci-signoff:
-	for level in $(LEVELS); do \
+	@for level in $(LEVELS); do \
+	  start=$$SECONDS; \
+	  echo "ci: $$level lock, design and bench"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.ci || exit 1; \
+	  echo "ci: $$level bench took $$((SECONDS - start)) s"; \
 	done
 
-ci-flow: slice-gplace
-	$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/gplace/gplace.odb --global-placement
-	signoff run signoff/tcu_slice.toml --early $(BUILD)/tcu_slice/gplace/gplace.odb --out $(BUILD)/signoff/tcu_slice.early
-	$(MAKE) order-synth top-synth
-	signoff run signoff/tcu_order.toml --early $(BUILD)/tcu_order/synth/synth.v --out $(BUILD)/signoff/tcu_order.early
-	signoff run signoff/tcu_top.toml --early $(BUILD)/tcu_top/synth/synth.v --out $(BUILD)/signoff/tcu_top.early
+MUTANT_JOBS ?= 12
+
+ci-mutants: ci-signoff
+	@for level in $(LEVELS); do \
+	  start=$$SECONDS; \
+	  echo "ci: $$level mutants"; \
+	  signoff run signoff/$$level.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/$$level.mutants || exit 1; \
+	  echo "ci: $$level mutants took $$((SECONDS - start)) s"; \
+	done
+
+ci-flow:
+	@start=$$SECONDS; \
+	echo "ci: tcu_slice through global placement"; \
+	$(MAKE) --no-print-directory slice-gplace THREADS=4 || exit 1; \
+	echo "ci: tcu_slice global placement took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/gplace/gplace.odb --global-placement || exit 1; \
+	echo "ci: tcu_slice floorplan check took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	signoff run signoff/tcu_slice.toml --early $(BUILD)/tcu_slice/gplace/gplace.odb --out $(BUILD)/signoff/tcu_slice.early || exit 1; \
+	echo "ci: tcu_slice early sign-off took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	echo "ci: tcu_order and tcu_top synthesis"; \
+	$(MAKE) --no-print-directory order-synth top-synth || exit 1; \
+	echo "ci: synthesis took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	signoff run signoff/tcu_order.toml --early $(BUILD)/tcu_order/synth/synth.v --out $(BUILD)/signoff/tcu_order.early || exit 1; \
+	echo "ci: tcu_order early sign-off took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	signoff run signoff/tcu_top.toml --early $(BUILD)/tcu_top/synth/synth.v --out $(BUILD)/signoff/tcu_top.early || exit 1; \
+	echo "ci: tcu_top early sign-off took $$((SECONDS - start)) s"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -18,7 +18,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tcu_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64", "tcu_slice", "tcu_order"],
   "platform": "asap7",
   "flow": {"config": "flow/tcu_top.mk", "sdc": ["constraints/tcu_top.func.sdc"]},
   "goal": null,

@@ -55,7 +55,11 @@ foreach inst $macros {
 
 # Fix one side of the core from the settings, or the tallest macro, and size the other for the utilization
 set row_pair [expr {2 * $row_height}]
-if {$::env(FLOORPLAN_CORE_WIDTH) ne ""} {
+set fixed [expr {$::env(FLOORPLAN_CORE_WIDTH) ne "" && $::env(FLOORPLAN_CORE_HEIGHT) ne ""}]
+if {$fixed} {
+  set core_width [snap $::env(FLOORPLAN_CORE_WIDTH) $site_width]
+  set core_height [snap $::env(FLOORPLAN_CORE_HEIGHT) $row_pair]
+} elseif {$::env(FLOORPLAN_CORE_WIDTH) ne ""} {
   set core_width [snap $::env(FLOORPLAN_CORE_WIDTH) $site_width]
   set core_height [snap [expr {($row_target + $blocked) / $core_width}] $row_pair]
 } else {
@@ -83,7 +87,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   cut_rows -halo_width_x $halo -halo_width_y $halo
   set rows [row_area $block $dbu]
   puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, rows [format %.1f $rows] um2, utilization [format %.1f [expr {100 * $cell_area / $rows}]]%"
-  if {abs($rows - $row_target) < 0.005 * $row_target} break
+  if {$fixed || abs($rows - $row_target) < 0.005 * $row_target} break
   if {$::env(FLOORPLAN_CORE_WIDTH) ne ""} {
     set core_height [snap [expr {$core_height + ($row_target - $rows) / $core_width}] $row_pair]
   } else {

@@ -36,6 +36,11 @@ export SCAN_BAND = 5.4
 export REPAIR_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
+export REPAIR_SPLIT_NETS = scan_en
+export REPAIR_SPLIT_BIN = 20
+
+# Placement repairs setup at the slow corner alone, since hold is repaired after the clock tree
+export PLACE_CORNERS = slow
 
 include flow/$(LEVEL).mk
 export
@@ -69,11 +74,11 @@ pdn: scan
 
 gplace: pdn
 	$(STAGE) --stage gplace --after $(DIR)/pdn --inputs $(OPEN_INPUTS) flow/gplace.tcl flow/stitch.tcl \
-	  --settings $(OPEN_SETTINGS) GPL_ SCAN_ --outputs gplace.odb -- $(OPENROAD) flow/gplace.tcl
+	  --settings $(OPEN_SETTINGS) PLACE_ GPL_ SCAN_ --outputs gplace.odb -- env CORNERS="$(PLACE_CORNERS)" $(OPENROAD) flow/gplace.tcl
 
 place: gplace
 	$(STAGE) --stage place --after $(DIR)/gplace --inputs $(OPEN_INPUTS) flow/place.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) DPL_ REPAIR_ --outputs place.odb -- env STAGE=place $(OPENROAD) flow/place.tcl
+	  --settings $(OPEN_SETTINGS) PLACE_ DPL_ REPAIR_ --outputs place.odb -- env STAGE=place CORNERS="$(PLACE_CORNERS)" $(OPENROAD) flow/place.tcl
 
 views: place
 	$(STAGE) --stage views --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \

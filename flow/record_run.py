@@ -30,7 +30,7 @@ def main():
     metrics_path = os.path.join(folder, "place", "metrics.txt")
     if "place" in done and os.path.exists(metrics_path):
         metrics = dict(line.split(None, 1) for line in open(metrics_path).read().splitlines())
-        row.update(wns_ps=metrics["wns_slow"], tns_ps=metrics["tns_slow"], hold_ps=metrics["hold_fast"],
+        row.update(wns_ps=metrics["wns_slow"], tns_ps=metrics["tns_slow"], hold_ps=metrics.get("hold_fast", ""),
                    cell_area_um2=metrics["cell_area"], utilization_pct=metrics["row_utilization_pct"],
                    cells=metrics["cells"], slvt_pct=metrics["slvt_pct"])
     elif "synth" in done:

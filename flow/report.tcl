@@ -13,7 +13,7 @@ foreach corner $::env(CORNERS) {
 }
 report_checks -scenes slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out/setup_paths.txt
-report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.txt
+report_checks -scenes [lindex $::env(CORNERS) end] -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.txt
 report_tns -digits 1 > $out/tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 

@@ -48,13 +48,19 @@ foreach {stage end orientation} {u_write west MY u_read_stage east R0} {
 }
 
 # Split the slice buses, slices 0 and 1 to the north and 2 and 3 to the south
+# Each bus is split by its own width, since one pattern can match several buses (mq_valid, mq_line, mq_slot).
 proc slice_bits {patterns slices} {
-  set names {}
+  set buses [dict create]
   foreach pattern $patterns {
-    set bits [get_ports $pattern]
-    set field [expr {[llength $bits] / 4}]
-    foreach port $bits {
+    foreach port [get_ports $pattern] {
       set name [get_full_name $port]
+      dict lappend buses [regsub {\[\d+\]$} $name ""] $name
+    }
+  }
+  set names {}
+  dict for {bus bits} $buses {
+    set field [expr {[llength $bits] / 4}]
+    foreach name $bits {
       set bit [expr {[regexp {\[(\d+)\]$} $name -> index] ? $index : 0}]
       if {$bit / $field in $slices} {
         lappend names $name

@@ -7,6 +7,7 @@ RTL_FILES = rtl/common/*.sv rtl/order/*.sv
 SYNTH_MACROS = fakeregfile_128x64
 
 # Floorplan
+# The width is what row 2 of the top leaves between its west and east regions, and the height follows from the cell area.
 FLOORPLAN_UTILIZATION = 54
 FLOORPLAN_CORE_WIDTH = 160
 FLOORPLAN_STAGE_CHANNEL = 4

@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low."
+
+[[coverage.exclude]]
+module = "tcu_slice_sequencer"
+text = ["default: begin"]
+reason = "Only six of the eight state codes are assigned, and every arm moves to one of the six, so no input reaches the default arm."

@@ -23,12 +23,35 @@ name = "scan_*"
 input_pct = [0, 70]
 output_pct = [0, 70]
 
-# While shifting, every other port keeps the budget of its own interface, the tightest being 40%
+# While shifting, every port keeps the budget of its own interface
 [[timing.port]]
-name = "*"
+name = "s_axi_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "tf_axi_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_*"
 modes = ["shift"]
 input_pct = [0, 40]
-output_pct = [0, 45]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "fault_irq"
+modes = ["shift"]
+output_pct = [0, 50]
 
 [[mode]]
 name = "func"
@@ -55,3 +78,18 @@ name = "tcu_slice"
 
 [[macro]]
 name = "tcu_order"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[5]", "m_axi_bid[6]", "m_axi_bid[7]", "m_axi_rid[5]", "m_axi_rid[6]", "m_axi_rid[7]"]
+reason = "The NoC returns the entry number in ID bits 4:0 and the unit drives bits 7:5 to zero, so only bits 4:0 are read."
+
+[[allow]]
+what = "unread_input"
+names = ["tf_axi_rid[2]", "tf_axi_rid[3]", "tf_axi_rid[4]", "tf_axi_rid[5]", "tf_axi_rid[6]", "tf_axi_rid[7]"]
+reason = "Tag fetches carry the slice number in ARID bits 1:0 and the upper bits zero, so only bits 1:0 are read."
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
+reason = "The chains of the top's own logic are not stitched yet, so their scan inputs drive nothing until the scan stage of the top runs."
