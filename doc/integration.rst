@@ -110,7 +110,11 @@ Hand-off views
 --------------
 
 Both revisions are delivered. Each has the same set of views, built from a
-clean checkout by ``make`` at the repository root.
+clean checkout by ``make`` at the repository root. In this trial netlist only
+the partitions' placement views exist (``make slice-views`` and ``make
+order-views``: LEF and Liberty from the placed database, used by the top's
+floorplan). The routed views, GDS, SPEF and the ECO revision are not built
+yet.
 
 .. list-table::
    :header-rows: 1

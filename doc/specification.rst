@@ -322,7 +322,11 @@ Fixed stages to the ports
 
 From the table to the ports, every path crosses one partition boundary (one
 edge) and one top register slice (one edge). The figures below are design
-targets that the top testbench measures. None has been measured yet.
+targets. The top testbench's workload run measures the first one end to end
+(``hit_latency_cycles``): a one-beat hitting write shows its AW on
+``m_axi_`` 9 cycles after its handshake on ``s_axi_``, and a 4 KB hitting
+write 12, so the 4 KB write's check completes by E9. The bench fails any
+hitting write above 13. The other rows are not measured one by one.
 
 .. list-table::
    :header-rows: 1
@@ -1012,32 +1016,51 @@ configuration with the same limits and a ``[frozen]`` table.
 Trial synthesis
 ---------------
 
-Trial synthesis sets the MMT size, between 8 and 24 entries, and replaces the
-planned cell counts of this page. Until then the planned figures stand.
+The first synthesis of each level, with flops that have a scan twin and the
+clock gates of the RTL, set the MMT size and replaced the planned counts.
+The figures come from the flow's own synthesis (runs top-1, slice-1 and
+order-3 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
-     - Planned area at 0.15 um2 (um2)
      - Synthesized cells
+     - Flops
+     - Placed cells
    * - ``tcu_top`` (own logic)
      - 10,000
-     - 1,500
-     - not yet run
-   * - ``tcu_slice`` (each)
+     - 22,684
+     - 5,751
+     - not placed
+   * - ``tcu_slice`` (each, MMT of 24)
      - 22,000
-     - 3,300
-     - not yet run
+     - 16,982
+     - 4,948
+     - 16,748 (run slice-2)
    * - ``tcu_order``
      - 20,000
-     - 3,000
-     - not yet run
-   * - MMT entries
-     - 16
-     -
-     - not yet set
+     - 62,864 (57,091 without buffers and ties)
+     - 15,169
+     - 65,994 (run order-3)
+
+An earlier synthesis of the slice alone, with the same Yosys mapping but no
+scan flops, gave 15,526 cells with 16 MMT entries and 16,277 with 24. Even
+at 24 the slice stays about a quarter below its plan, so the MMT has 24
+entries, the legal size nearest the plan. No logic was added to reach a
+size.
+
+The top and ``tcu_order`` are well above their plans. The top's own flops are
+mostly the buffers that the partition credits size (the W and R buffers of
+eight 145-bit beats, the 32-entry B queue and the address buffers).
+``tcu_order`` holds 15,169 flops: the tag-fetch queues of 24 line requests a
+slice (3,072), the write strobes (2,048, since write staging holds data
+only), the entry fields of the table and the read-staging links. The core of
+``tcu_order`` is therefore 160 x 129 um at 54% instead of 160 x 44 um, and
+the top's die grows to about 227 x 339 um. The total is about 156,000 cells (the
+placed partitions and the top's synthesized logic) against the planned
+118,000.
 
 Protocol models
 ---------------

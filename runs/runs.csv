@@ -7,3 +7,4 @@ slice-2,tcu_slice,place,-12.1,-45.5,,0.195,3016.1,51.9,16748,9.9,9fc150c+changes
 order-3,tcu_order,place,-136.9,-21039.5,,0.194,10832.8,56.1,65994,8.4,9fc150c+changes
 ci-1,tcu_slice,gplace,,,,0.195,,,,,9fc150c+changes
 top-2,tcu_top,floorplan,,,,,3524.5,24.6,,,9fc150c+changes
+ci-2,all,ci,,,,,,,,,e71dcf7

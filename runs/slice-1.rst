@@ -1,7 +1,7 @@
 slice-1: first placement of tcu_slice
 =====================================
 
-The first synthesis of ``tcu_slice`` with the miss-merge table at 16 entries
+The first synthesis of ``tcu_slice`` with the miss-merge table at 24 entries
 gave 16,982 cells (plan: about 22,000), of which 4,948 are flops and 76 are
 clock gates. Cell area is 2,659 um2 before scan and 3,020 um2 with every flop
 swapped for ``SDFHx1``. SLVT is 13.5% of the cells after synthesis and 10.0%
