@@ -26,10 +26,10 @@ routed, so nothing is signed off: `signoff run` has been run only with
 | Hit result in the table within 10 cycles, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_` (table by E9 plus 3 fixed stages) | ci-2, `tcu_top_tb +test=workload` | e71dcf7 |
 | First access after core reset within 96 cycles (interface) | 71 cycles | ci-2, `tcu_top_tb +test=reset` | e71dcf7 |
 | Benches pass, mutants 26/30 and 14/20 | all benches pass; mutants caught: slice 30/30 and 19/20, order 29/30 and 20/20, top 30/30 and 19/20 | ci-2 | e71dcf7 |
-| Coverage 90% of lines and branches (from RTL freeze) | slice 99.3% / 99.2%, order 100% / 100%, top 99.87% / 99.4% | `--only coverage`, not in CI | 9fc150c |
+| Coverage 90% of lines and branches (from RTL freeze) | slice 99.3% / 99.2%, order 100% / 100%, top 99.87% / 99.4% | `--only coverage`, not in CI | slice c7834db, order 9fc150c, top 4f67776 |
 | Four-state reset check (no unknown control output) | 12 passed, 0 failed | `tests/fourstate/run.sh` | 9fc150c |
 | `tcu_top` own cells, about 10,000 | 22,684 synthesized | top-1 | 1c24b43 |
-| `tcu_slice` cells, about 22,000 each | 16,982 synthesized, 16,748 placed (MMT of 24) | slice-1, slice-2 | 9fc150c |
+| `tcu_slice` cells, about 22,000 each | 16,982 synthesized, 16,748 placed (MMT of 24) | slice-1, slice-2 | 1c24b43, 9fc150c |
 | `tcu_order` cells, about 20,000 | 62,864 synthesized (57,091 without buffers, size check passes at 60,000), 65,994 placed | order-3 | 9fc150c |
 | Placed worst setup slack at SS at least -45 ps | slice -12.1 ps, order -136.9 ps, top not placed | slice-2, order-3 | 9fc150c |
 | Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 53.9% | slice-2, order-3 | 9fc150c |
