@@ -1,10 +1,13 @@
 include = "signoff/tcu_order.limits.toml"
 design = "designs/tcu_order.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tcu_order/synth/synth.v"
-odb = "build/tcu_order/route/final.odb"
-gds = "build/tcu_order/final/final.gds"
+synth = "$build/tcu_order/synth/synth.v"
+odb = "$build/tcu_order/route/final.odb"
+gds = "$build/tcu_order/final/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

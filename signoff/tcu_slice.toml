@@ -1,10 +1,13 @@
 include = "signoff/tcu_slice.limits.toml"
 design = "designs/tcu_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tcu_slice/synth/synth.v"
-odb = "build/tcu_slice/route/final.odb"
-gds = "build/tcu_slice/final/final.gds"
+synth = "$build/tcu_slice/synth/synth.v"
+odb = "$build/tcu_slice/route/final.odb"
+gds = "$build/tcu_slice/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,13 @@
 include = "signoff/tcu_top.limits.toml"
 design = "designs/tcu_top.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tcu_top/synth/synth.v"
-odb = "build/tcu_top/route/final.odb"
-gds = "build/tcu_top/final/final.gds"
+synth = "$build/tcu_top/synth/synth.v"
+odb = "$build/tcu_top/route/final.odb"
+gds = "$build/tcu_top/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
