@@ -81,7 +81,7 @@ foreach domain [dict keys $domains] {
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   dict set domains $domain $ordered

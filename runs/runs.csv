@@ -1,10 +1,11 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,cell_area_um2,utilization_pct,cells,slvt_pct,commit
-slice-1,tcu_slice,place,-25.5,-36.9,4.0,0.195,3013.6,51.8,16722,10.0,1c24b43+changes
-top-1,tcu_top,synth,,,,,3105.2,,22684,,1c24b43+changes
-order-1,tcu_order,gplace,,,,0.193,9852.2,,74947,,50a7cbb+changes
-order-2,tcu_order,repair,-664.6,-773455.2,,0.193,,,,,50a7cbb+changes
-slice-2,tcu_slice,place,-12.1,-45.5,,0.195,3016.1,51.9,16748,9.9,9fc150c+changes
-order-3,tcu_order,place,-136.9,-21039.5,,0.194,10832.8,56.1,65994,8.4,9fc150c+changes
-ci-1,tcu_slice,gplace,,,,0.195,,,,,9fc150c+changes
-top-2,tcu_top,floorplan,,,,,3524.5,24.6,,,9fc150c+changes
-ci-2,all,ci,,,,,,,,,e71dcf7
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,slvt_pct,minutes,commit
+slice-1,tcu_slice,place,-25.5,-36.9,4.0,0.195,,3013.6,51.8,16722,10.0,,1c24b43+changes
+top-1,tcu_top,synth,,,,,,3105.2,,22684,,,1c24b43+changes
+order-1,tcu_order,gplace,,,,0.193,,9852.2,,74947,,,50a7cbb+changes
+order-2,tcu_order,repair,-664.6,-773455.2,,0.193,,,,,,,50a7cbb+changes
+slice-2,tcu_slice,place,-12.1,-45.5,,0.195,,3016.1,51.9,16748,9.9,,9fc150c+changes
+order-3,tcu_order,place,-136.9,-21039.5,,0.194,,10832.8,56.1,65994,8.4,,9fc150c+changes
+ci-1,tcu_slice,gplace,,,,0.195,,,,,,,9fc150c+changes
+top-2,tcu_top,floorplan,,,,,,3524.5,24.6,,,,9fc150c+changes
+ci-2,all,ci,,,,,,,,,,,e71dcf7
+slice-3,tcu_slice,place,-10.5,-13.5,19.5,0.194,,3009.4,51.9,16792,9.8,5.2,124a2e5+changes

@@ -71,6 +71,8 @@ module tcu_slice_sequencer (
   logic        install_first;
   logic        install_last;
 
+  logic        pass_done;
+  logic        clearing;
   logic [5:0]  clear_set;
   logic        clear_last;
   logic        slot_free;
@@ -90,8 +92,8 @@ module tcu_slice_sequencer (
   // and hold back new SRAM reads, so a lookup that has read the SRAMs always
   // reaches E5 or the waiter buffer without a stall. A replay reads the fill
   // buffer, not the SRAMs, so it can share a cycle with an install write.
-  assign waiter_take = (state == WRITE || state == REPLAY) && waiter_pending && !lkc_busy;
-  assign slot_free = !lkc_busy && !installing && !waiter_take;
+  assign waiter_take = (state == WRITE || state == REPLAY) && waiter_pending && !clearing;
+  assign slot_free = !clearing && !installing && !waiter_take;
   assign marker_take = slot_free && head_valid && head_invalidate;
   assign lookup_take = slot_free && head_valid && !head_invalidate;
   assign take = marker_take || lookup_take;
@@ -101,7 +103,7 @@ module tcu_slice_sequencer (
   // Start on a complete line
   // An invalidate at the head goes first, so the line of a closed entry is
   // never installed after the clearing pass.
-  assign start = state == IDLE && fill_ready && !lkc_busy && !(head_valid && head_invalidate);
+  assign start = state == IDLE && fill_ready && !clearing && !(head_valid && head_invalidate);
   assign install = mmt_read_open && !fill_ready_error;
   assign finish = state == REPLAY && !waiter_pending && !e3_replay;
 
@@ -198,16 +200,30 @@ module tcu_slice_sequencer (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      lkc_busy <= 1'b1;
+      pass_done <= 1'b0;
       clear_set <= 6'd0;
-    end else if (lkc_busy) begin
+    end else if (!pass_done) begin
       clear_set <= clear_set + 6'd1;
       if (clear_last) begin
-        lkc_busy <= 1'b0;
+        pass_done <= 1'b1;
       end
     end else if (marker_take) begin
-      lkc_busy <= 1'b1;
+      pass_done <= 1'b0;
       clear_set <= 6'd0;
+    end
+  end
+
+  assign clearing = !pass_done;
+
+  // Port copy of the pass flag
+  // The port has a flop of its own, since the internal flag fans out to the
+  // SRAM controls and would keep a shared flop away from the pin. The
+  // internal flag is held inverted so that synthesis cannot merge the two.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lkc_busy <= 1'b1;
+    end else begin
+      lkc_busy <= clearing ? !clear_last : marker_take;
     end
   end
 
@@ -215,16 +231,16 @@ module tcu_slice_sequencer (
   // The install writes the victim invalid first and the new tag valid last.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      atag_enable[w] = rst_n && (lkc_busy || lookup_take || state == PROBE ||
+      atag_enable[w] = rst_n && (clearing || lookup_take || state == PROBE ||
                                  ((install_first || install_last) && victim == 1'(w)));
-      atag_write[w] = lkc_busy || state == WRITE;
+      atag_write[w] = clearing || state == WRITE;
       line_enable[w] = rst_n && (lookup_take || (state == WRITE && victim == 1'(w)));
       line_write[w] = state == WRITE;
     end
   end
 
   always_comb begin
-    if (lkc_busy) begin
+    if (clearing) begin
       atag_address = clear_set;
     end else if (installing) begin
       atag_address = handle_set;

@@ -6,6 +6,7 @@ module tcu_slice_tb;
   localparam int LOOKUP_CREDITS = 8;
   localparam int FILL_CREDITS = 2;
   localparam int CLEAR_LIMIT = 96;
+  localparam int PASS_EDGES = 64;
   localparam int HIT_EDGES = 4;
 
   typedef logic [28:0] line_t;
@@ -140,6 +141,10 @@ module tcu_slice_tb;
   int     epoch;
   longint epoch_start;
   bit     busy_seen;
+  bit     reset_sampled_n;
+  bit     pass_running;
+  bit     pass_from_reset;
+  int     pass_edges;
   bit     resident_check;
   longint set_delivered[64];
   line_t  set_last_line[64];
@@ -593,6 +598,34 @@ module tcu_slice_tb;
         end
       end
     end
+  end
+
+  // Time every clearing pass
+  // The slice registers rst_n, so a pass after reset starts on the edge after
+  // the first one that samples rst_n high.
+  always @(posedge clk) begin
+    if (!reset_sampled_n) begin
+      pass_running = 1'b1;
+      pass_from_reset = 1'b1;
+      pass_edges = 0;
+    end else if (pass_running) begin
+      if (lkc_busy) begin
+        pass_edges++;
+      end else begin
+        if (pass_edges != PASS_EDGES && pass_from_reset) begin
+          error($sformatf("lkc_busy high for %0d edges after reset, expected %0d", pass_edges, PASS_EDGES));
+        end
+        if (pass_edges != PASS_EDGES && !pass_from_reset) begin
+          error($sformatf("lkc_busy high for %0d edges after an invalidate, expected %0d", pass_edges, PASS_EDGES));
+        end
+        pass_running = 1'b0;
+      end
+    end else if (lkc_busy) begin
+      pass_running = 1'b1;
+      pass_from_reset = 1'b0;
+      pass_edges = 1;
+    end
+    reset_sampled_n = rst_n;
   end
 
   // Reset the slice and the bench models
