@@ -9,7 +9,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place views
 
-.PHONY: all ci ci-model ci-signoff ci-mutants ci-flow early bench model clean
+.PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record))
 
 all: slice-place order-place
@@ -41,6 +41,14 @@ early: slice-early order-early top-early
 slice-record order-record top-record: %-record:
 	$(PYTHON) flow/record_run.py tcu_$* $(RUN)
 
+# Flat timing of the routed hierarchy, one session for each mode and corner
+flat:
+	@rm -rf $(BUILD)/flat
+	printf '%s\n' func.slow func.fast shift.slow shift.fast | xargs -P 4 -I{} sh -c \
+	  'mode=$${1%.*}; corner=$${1#*.}; env BUILD=$(BUILD) MODE=$$mode CORNER=$$corner OUT=$(BUILD)/flat \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat.$$1.log 2>&1 || { echo "flat: $$1 failed, see $(BUILD)/flat.$$1.log"; exit 1; }; \
+	  grep "^flat:" $(BUILD)/flat.$$1.log' _ {}
+
 # Testbench runs of every level
 bench:
 	for level in $(LEVELS); do \
@@ -51,8 +59,8 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-# Each step prints its wall time. Mutants wait for the benches, and the flow runs beside both.
-ci: ci-model ci-signoff ci-mutants ci-flow
+# Each step prints its wall time. Mutants wait for the benches and coverage for the mutants, and the flow runs beside them.
+ci: ci-model ci-signoff ci-mutants ci-coverage ci-flow
 
 ci-model:
 	@start=$$SECONDS; \
@@ -76,6 +84,16 @@ ci-mutants: ci-signoff
 	  echo "ci: $$level mutants"; \
 	  signoff run signoff/$$level.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/$$level.mutants || exit 1; \
 	  echo "ci: $$level mutants took $$((SECONDS - start)) s"; \
+	done
+
+COVERAGE_JOBS ?= 4
+
+ci-coverage: ci-mutants
+	@for level in $(LEVELS); do \
+	  start=$$SECONDS; \
+	  echo "ci: $$level coverage"; \
+	  signoff run signoff/$$level.toml --only coverage -j $(COVERAGE_JOBS) --out $(BUILD)/signoff/$$level.coverage || exit 1; \
+	  echo "ci: $$level coverage took $$((SECONDS - start)) s"; \
 	done
 
 ci-flow:
