@@ -9,7 +9,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place views
 
-.PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat clean
+.PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record))
 
 all: slice-place order-place
@@ -40,6 +40,15 @@ early: slice-early order-early top-early
 # Add a placed or synthesized level to the run table, as make slice-record RUN=slice-2
 slice-record order-record top-record: %-record:
 	$(PYTHON) flow/record_run.py tcu_$* $(RUN)
+
+# Scan shift through every chain of the placed levels
+scan-shift:
+	$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/$(SCAN_STAGE).odb
+	$(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/$(SCAN_STAGE).odb
+	$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/$(SCAN_STAGE).odb \
+	  --partition tcu_slice=$(BUILD)/tcu_slice/$(SCAN_STAGE).odb --partition tcu_order=$(BUILD)/tcu_order/$(SCAN_STAGE).odb
+
+SCAN_STAGE ?= place/place
 
 # Flat timing of the routed hierarchy, one session for each mode and corner
 flat:
@@ -107,6 +116,13 @@ ci-flow:
 	@start=$$SECONDS; \
 	signoff run signoff/tcu_slice.toml --early $(BUILD)/tcu_slice/gplace/gplace.odb --out $(BUILD)/signoff/tcu_slice.early || exit 1; \
 	echo "ci: tcu_slice early sign-off took $$((SECONDS - start)) s"
+	@start=$$SECONDS; \
+	echo "ci: tcu_slice scan shift, and the same with one link cut, which must fail"; \
+	$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/gplace/gplace.odb || exit 1; \
+	status=0; \
+	$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/gplace/gplace.odb --cut-link --build $(BUILD)/scan_sim/tcu_slice_cut || status=$$?; \
+	test $$status -eq 1 || { echo "ci: the cut scan link was not caught"; exit 1; }; \
+	echo "ci: scan shift took $$((SECONDS - start)) s"
 	@start=$$SECONDS; \
 	echo "ci: tcu_order and tcu_top synthesis"; \
 	$(MAKE) --no-print-directory order-synth top-synth || exit 1; \

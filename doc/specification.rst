@@ -786,7 +786,10 @@ fourth ``clk_ring`` cycle is taken.
 Scan
 ----
 
-Scan is full scan with ``SDFHx1_ASAP7_75t_L`` flops. The top has ``scan_en``,
+Scan is full scan. Each flop is synthesized as ``DFFHQNx1_ASAP7_75t_L`` and
+swapped for its scan twin ``SDFHx1_ASAP7_75t_L`` after the floorplan, and
+timing repair may later resize a scan flop to another drive or threshold
+voltage (``SDFHx2_ASAP7_75t_R``, for example). The top has ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``, and each partition chain is one
 top-level chain.
 
