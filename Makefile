@@ -7,7 +7,7 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 LEVELS = tcu_slice tcu_order tcu_top
-STAGES = synth floorplan scan pdn gplace place views
+STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views
 
 .PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record))

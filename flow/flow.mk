@@ -42,15 +42,42 @@ export REPAIR_SPLIT_BIN = 20
 # Placement repairs setup at the slow corner alone, since hold is repaired after the clock tree
 export PLACE_CORNERS = slow
 
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_MEMORY_CLOCK_PIN = clk
+export CTS_MEMORY_PS_PER_UM = 0.5
+export CTS_MEMORY_BUFFER = BUFx12_ASAP7_75t_L
+
+# Timing repair after the tree, with both corners loaded
+export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+export TIMING_SETUP_MARGIN = 0
+export TIMING_HOLD_MARGIN = 5
+export TIMING_CASE_PORTS = scan_en
+
+# Global route
+export GRT_LAYER_ADJUSTMENT = 0.25
+export GRT_CONGESTION_ITERATIONS = 50
+
+# Detailed route and fill
+export DRT_END_ITERATION = 64
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# GDS
+export FINAL_EMPTY_CELLS = fake.*
+export FINAL_BLOCK_GDS =
+
 include flow/$(LEVEL).mk
 export
 
-STAGES = synth floorplan scan pdn gplace place views
+STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views
 DIR = $(BUILD)/$(DESIGN)
 export SYNTH_NETLIST = $(DIR)/synth/synth.v
 export SDC_FUNC = constraints/$(DESIGN).func.sdc
 STAGE = $(PYTHON) flow/stage.py --build $(DIR)
-OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit
 OPEN_INPUTS = flow/open.tcl $(SDC_FUNC) constraints/tcu_environment.sdc
 OPEN_SETTINGS = DESIGN CORNERS SYNTH_VT SYNTH_MACROS BLOCK_ ROUTING_
 
@@ -80,7 +107,32 @@ place: gplace
 	$(STAGE) --stage place --after $(DIR)/gplace --inputs $(OPEN_INPUTS) flow/place.tcl flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) PLACE_ DPL_ REPAIR_ --outputs place.odb -- env STAGE=place CORNERS="$(PLACE_CORNERS)" $(OPENROAD) flow/place.tcl
 
-views: place
-	$(STAGE) --stage views --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+cts: place
+	$(STAGE) --stage cts --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/cts.tcl flow/report.tcl \
+	  --settings $(OPEN_SETTINGS) CTS_ TIMING_ REPAIR_ --outputs cts.odb -- env STAGE=cts $(OPENROAD) flow/cts.tcl
+
+grt: cts
+	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/report.tcl \
+	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt $(OPENROAD) flow/grt.tcl
+
+route: grt
+	$(STAGE) --stage route --after $(DIR)/grt --inputs $(OPEN_INPUTS) flow/route.tcl flow/report.tcl \
+	  --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- env STAGE=route $(OPENROAD) flow/route.tcl
+
+final: route
+	$(STAGE) --stage final --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
+	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.gds final.v final.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef \
+	  -- env STAGE=final $(OPENROAD) flow/final.tcl
+
+# Views of the routed partition, one corner a session
+views: final
+	$(STAGE) --stage views --after $(DIR)/final --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib $(DESIGN).gds $(DESIGN).v $(DESIGN).sdc \
+	  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
+	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Views of the placed partition, for early work at the top
+placed_views: place
+	$(STAGE) --stage placed_views --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
 	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib -- \
-	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=place $(OPENROAD) flow/views.tcl || exit 1; done'

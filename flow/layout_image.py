@@ -42,16 +42,42 @@ def kind_of(master, sizes):
     return "logic"
 
 
+def draw_gds(args):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.load_layout(args.layout_file, False)
+    view.load_layer_props(args.layers)
+    view.max_hier()
+
+    # Show the routing metal only, since the cells' own layers hide the wires
+    metals = {20, 30, 40, 50, 60, 70, 80, 90}
+    node = view.begin_layers()
+    while not node.at_end():
+        properties = node.current()
+        properties.visible = properties.source_layer in metals and properties.source_datatype == 0
+        node.next()
+    box = view.active_cellview().cell.dbbox()
+    height = int(args.width * box.height() / box.width())
+    view.zoom_box(box.enlarged(1, 1))
+    view.save_image(args.png_file, args.width, height)
+    print(f"image: {args.png_file} ({args.width} x {height})")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("layout_file", help="placed DEF, or routed GDS")
     parser.add_argument("png_file")
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", help="LEF files of a DEF")
+    parser.add_argument("--layers", help="KLayout layer properties of a GDS")
     parser.add_argument("--width", type=int, default=700)
     args = parser.parse_args()
+    if args.layout_file.endswith(".gds"):
+        draw_gds(args)
+        return
 
     sizes = read_sizes(args.lef)
-    text = open(args.def_file).read()
+    text = open(args.layout_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     layout = db.Layout()
     layout.dbu = 0.001

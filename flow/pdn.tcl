@@ -36,6 +36,9 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -halo [lrepeat 4 $::env(FLOORPLAN_MACRO_HALO)]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# Add the level's own straps and block connections
+if {[file exists flow/$design.pdn.tcl]} { source flow/$design.pdn.tcl }
+
 pdngen
 write_db $::env(STAGE_DIR)/pdn.odb
 

@@ -31,6 +31,9 @@ foreach name $::env(REPAIR_SPLIT_NETS) {
 buffer_ports -inputs -outputs -buffer_cell $::env(REPAIR_PORT_BUFFER)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
+# Add the level's own steps ahead of legalizing
+if {[file exists flow/$design.place.tcl]} { source flow/$design.place.tcl }
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -1,10 +1,18 @@
-# Placement reports
+# Stage reports
 
 set out $::env(STAGE_DIR)
-estimate_parasitics -placement
+if {![info exists parasitics]} {
+  set parasitics placement
+}
+if {$parasitics ne "extracted"} {
+  estimate_parasitics -$parasitics
+}
 
 # Report setup and hold at each corner
-set metrics [dict create design $design]
+if {![info exists metrics]} {
+  set metrics [dict create]
+}
+dict set metrics design $design
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   dict set metrics wns_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
@@ -16,6 +24,25 @@ report_checks -scenes slow -path_delay max -group_path_count 30 -endpoint_path_c
 report_checks -scenes [lindex $::env(CORNERS) end] -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.txt
 report_tns -digits 1 > $out/tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+dict set metrics slew_violations [sta::max_slew_violation_count]
+dict set metrics cap_violations [sta::max_capacitance_violation_count]
+dict set metrics fanout_violations [sta::max_fanout_violation_count]
+
+# Report the tree, and hold with the scan enable free as in shift
+if {[info exists clock_tree_built]} {
+  set clock [lindex [all_clocks] 0]
+  foreach corner $::env(CORNERS) {
+    dict set metrics insertion_$corner [format %.1f [mean_clock_arrival $clock $corner]]
+  }
+  report_clock_skew -digits 1 > $out/clock_skew.txt
+  report_clock_latency -digits 1 > $out/clock_latency.txt
+  unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
+  foreach corner $::env(CORNERS) {
+    dict set metrics hold_scan_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  report_checks -scenes [lindex $::env(CORNERS) end] -path_delay min -group_path_count 10 -digits 1 > $out/hold_scan_paths.txt
+  set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
+}
 
 # Count cells, flavours and area
 set cells 0
@@ -30,7 +57,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[string match TAPCELL* [$master getName]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {

@@ -75,12 +75,14 @@ def main():
     environment = dict(os.environ, STAGE_DIR=stage_dir)
     print(f"stage {label}: running {' '.join(command)}", flush=True)
     start = time.time()
-    with open(os.path.join(stage_dir, "log.txt"), "w") as log:
-        process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
+    with open(os.path.join(stage_dir, "log.txt"), "w", buffering=1) as log:
+        # Ask for line-buffered output so that the log follows a long step as it runs
+        process = subprocess.Popen(["stdbuf", "-oL", *command], env=environment, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
-            if line.startswith(("floorplan:", "scan:", "pdn:", "place:", "synth:", "report:", "Error", "ERROR", "[ERROR")):
+            if line.startswith(("floorplan:", "scan:", "pdn:", "place:", "synth:", "cts:", "grt:", "route:", "final:",
+                                "views:", "stream:", "image:", "report:", "Error", "ERROR", "[ERROR")):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     minutes = (time.time() - start) / 60

@@ -1,17 +1,38 @@
-# Abstract views of a placed partition
+# Abstract views of a partition
 
-set checkpoint $::env(BUILD)/$::env(DESIGN)/place/place.odb
+set source $::env(VIEWS_FROM)
 set timing_model_views 1
+if {$source eq "route"} {
+  set checkpoint $::env(BUILD)/$::env(DESIGN)/route/final.odb
+  set clock_tree_built 1
+} else {
+  set checkpoint $::env(BUILD)/$::env(DESIGN)/place/place.odb
+}
 source flow/open.tcl
 
-# Write the timing model of this session's one corner
+# Time this session's one corner from the routed parasitics, or from placement
+# Each corner has a session of its own, since with several loaded every model gets the slow clock-to-output.
 set corner $::env(CORNERS)
-estimate_parasitics -placement
+set final $::env(BUILD)/$::env(DESIGN)/final
+if {$source eq "route"} {
+  set_propagated_clock [all_clocks]
+  read_spef $final/${design}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_DIR)/${design}_$corner.lib
-puts "views: $design timing model at the $corner corner"
+puts "views: $design timing model at the $corner corner from the $source database"
 
 # Write the outline, pins and blockages once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$design.lef
   puts "views: $design abstract LEF"
+}
+
+# Gather the routed layout, netlist, parasitics and constraints
+if {$corner eq "slow" && $source eq "route"} {
+  foreach name [list final.gds final.v final.sdc {*}[glob -tails -directory $final ${design}_*.spef]] {
+    file copy -force $final/$name $::env(STAGE_DIR)/[string map [list final $design] $name]
+  }
+  puts "views: $design layout, netlist, parasitics and constraints copied"
 }

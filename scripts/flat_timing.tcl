@@ -34,16 +34,16 @@ foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64} {
 
 # Read the final netlists of the partitions and the top
 foreach level {tcu_slice tcu_order tcu_top} {
-  read_verilog [require $build/$level/final/$level.v]
+  read_verilog [require $build/$level/final/final.v]
 }
 link_design tcu_top
 
 # Read the parasitics of the top and of each partition copy
-read_spef [require $build/tcu_top/final/tcu_top.$corner.spef]
+read_spef [require $build/tcu_top/final/tcu_top_$corner.spef]
 foreach copy {u_slice0 u_slice1 u_slice2 u_slice3} {
-  read_spef -path $copy [require $build/tcu_slice/final/tcu_slice.$corner.spef]
+  read_spef -path $copy [require $build/tcu_slice/final/tcu_slice_$corner.spef]
 }
-read_spef -path u_order [require $build/tcu_order/final/tcu_order.$corner.spef]
+read_spef -path u_order [require $build/tcu_order/final/tcu_order_$corner.spef]
 puts "flat: $tag netlists and parasitics read"
 
 # Apply the top's constraints, the memories' derates and the built clock trees

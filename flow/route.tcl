@@ -1,0 +1,32 @@
+# Detailed route and fill
+
+set checkpoint $::env(BUILD)/$::env(DESIGN)/grt/grt.odb
+set clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+set out $::env(STAGE_DIR)
+
+# Route
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
+  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+dict set metrics drc [drt::detailed_route_num_drvs]
+puts "route: [dict get $metrics drc] violations left by the router"
+
+# Fill every gap in the rows
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Save the database ahead of extraction, which drops the router's patches
+write_db $out/final.odb
+
+# Extract and read the parasitics at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/route.spef
+}
+
+set parasitics extracted
+source flow/report.tcl
