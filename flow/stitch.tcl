@@ -150,6 +150,32 @@ foreach domain [dict keys $domains] {
     error "scan: no chain is set for the [llength [dict get $domains $domain]] flops of $domain"
   }
   set flops [dict get $domains $domain]
+
+  # Take the flop nearest each scan output out of the serpentine to end that chain
+  # A chain cut from the serpentine ends in the middle of the core, and its last flop would drive the
+  # whole way to the scan pin, so the wire would eat the output budget of the port.
+  set synchronizers [dict get $first_stages $domain]
+  foreach first $synchronizers {
+    lappend synchronizers [[follower [$block findInst $first]] getName]
+  }
+  set ends [dict create]
+  foreach index $chains {
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found pin_x pin_y
+    set best -1
+    set best_distance 0
+    foreach inst $flops position [lsearch -all $flops *] {
+      if {[$inst getName] in $synchronizers} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    dict set ends $index [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+  }
+
   set count [llength $flops]
   set start 0
   foreach index $chains part [lsearch -all $chains *] {
@@ -158,6 +184,7 @@ foreach domain [dict keys $domains] {
       incr end
     }
     set members [lrange $flops $start $end]
+    lappend members [dict get $ends $index]
     set start [expr {$end + 1}]
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
