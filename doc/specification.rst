@@ -346,14 +346,15 @@ hitting write above 13. The other rows are not measured one by one.
        flop, ``m_axi_`` AR slice
      - 5
    * - ``m_axi_`` R handshake of a beat to its ``s_axi_rvalid``, check done
-     - ``u_order`` ``nr_`` input, staging write, staging read, ``rd_``
-       output, top input flop, ``s_axi_`` R slice
-     - 6
+     - ``u_order`` ``nr_`` input, staging write, staging read, the beat's
+       stage at the west end of ``u_order``, ``rd_`` output, top input flop,
+       ``s_axi_`` R slice
+     - 7
    * - Table entry of a read updated, to its first ``s_axi_rvalid``, beat
        already in staging
-     - retire pick and staging read, ``rd_`` output, top input flop,
-       ``s_axi_`` R slice
-     - 4
+     - retire pick and staging read, the beat's stage at the west end,
+       ``rd_`` output, top input flop, ``s_axi_`` R slice
+     - 5
    * - ``m_axi_`` B handshake to ``s_axi_bvalid``, write at the head of its
        ID
      - ``nb_`` input, table update, ``fe_`` output, top input flop,
@@ -1039,14 +1040,14 @@ order-3 in ``runs/``).
      - not placed
    * - ``tcu_slice`` (each, MMT of 24)
      - 22,000
-     - 16,982
-     - 4,948
-     - 16,748 (run slice-2)
+     - 17,008
+     - 4,949
+     - 16,792 (run slice-3)
    * - ``tcu_order``
      - 20,000
-     - 62,864 (57,091 without buffers and ties)
-     - 15,169
-     - 65,994 (run order-3)
+     - 64,703 (58,978 without buffers and ties)
+     - 15,523
+     - 64,937 (run order-4)
 
 An earlier synthesis of the slice alone, with the same Yosys mapping but no
 scan flops, gave 15,526 cells with 16 MMT entries and 16,277 with 24. Even
@@ -1057,10 +1058,10 @@ size.
 The top and ``tcu_order`` are well above their plans. The top's own flops are
 mostly the buffers that the partition credits size (the W and R buffers of
 eight 145-bit beats, the 32-entry B queue and the address buffers).
-``tcu_order`` holds 15,169 flops: the tag-fetch queues of 24 line requests a
+``tcu_order`` holds 15,523 flops: the tag-fetch queues of 24 line requests a
 slice (3,072), the write strobes (2,048, since write staging holds data
 only), the entry fields of the table and the read-staging links. The core of
-``tcu_order`` is therefore 160 x 129 um at 54% instead of 160 x 44 um, and
+``tcu_order`` is therefore 160 x 132 um at 54% instead of 160 x 44 um, and
 the top's die grows to about 227 x 339 um. The total is about 156,000 cells (the
 placed partitions and the top's synthesized logic) against the planned
 118,000.

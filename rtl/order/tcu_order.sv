@@ -176,8 +176,7 @@ module tcu_order #(
   logic [31:0][3:0]  entry_fail_atag;
   logic [31:0]       entry_fail_fetch_error;
 
-  logic [31:0]       fail_complete;
-  logic [3:0]        event_valid;
+  logic [3:0]        event_push;
   logic [3:0][4:0]   event_entry;
   logic [31:0]       fault_taken;
   logic [31:0]       read_free;
@@ -272,8 +271,7 @@ module tcu_order #(
     .entry_fail_offset      (entry_fail_offset),
     .entry_fail_atag        (entry_fail_atag),
     .entry_fail_fetch_error (entry_fail_fetch_error),
-    .fail_complete          (fail_complete),
-    .event_valid            (event_valid),
+    .event_push             (event_push),
     .event_entry            (event_entry)
   );
 
@@ -307,8 +305,7 @@ module tcu_order #(
     .clk_core               (clk_core),
     .reset_n                (reset_n),
     .scan_en                (scan_en),
-    .fail_complete          (fail_complete),
-    .event_valid            (event_valid),
+    .event_push             (event_push),
     .event_entry            (event_entry),
     .entry_write            (entry_write),
     .entry_id               (entry_id),

@@ -5,8 +5,7 @@ module tcu_order_fault (
   input  logic              reset_n,
   input  logic              scan_en,
 
-  input  logic [31:0]       fail_complete,
-  input  logic [3:0]        event_valid,
+  input  logic [3:0]        event_push,
   input  logic [3:0][4:0]   event_entry,
 
   input  logic [31:0]       entry_write,
@@ -36,24 +35,19 @@ module tcu_order_fault (
   logic [2:0]       push_count;
   logic             pop;
   logic             report_valid;
-  logic [4:0]       report_entry;
   logic [31:0]      report_select;
   logic [53:0]      report_fields;
   logic             report_clock;
 
-  // Push each failing completion once, in slice order
+  // Push each failing completion in slice order
   always_comb begin
-    logic duplicate;
     logic [5:0] position;
+
     position = queue_write;
     for (int s = 0; s < 4; s++) begin
-      duplicate = 1'b0;
-      for (int t = 0; t < s; t++) begin
-        duplicate = duplicate | (event_valid[t] & (event_entry[t] == event_entry[s]));
-      end
-      push[s]          = event_valid[s] & fail_complete[event_entry[s]] & ~duplicate;
-      push_index[s]    = position[4:0];
-      position         = position + 6'(push[s]);
+      push[s]       = event_push[s];
+      push_index[s] = position[4:0];
+      position      = position + 6'(push[s]);
     end
     push_count = 3'(position - queue_write);
   end
@@ -67,8 +61,8 @@ module tcu_order_fault (
   end
 
   // Pop one fault a cycle
-  // The popped entry is registered before its fields are read, which keeps
-  // the two 32-way selects in separate cycles.
+  // The popped entry is registered one-hot before its fields are read, which
+  // keeps the two 32-way selects in separate cycles.
   assign pop = queue_write != queue_read;
 
   always_ff @(posedge clk_core) begin
@@ -80,7 +74,7 @@ module tcu_order_fault (
   end
 
   always_ff @(posedge clk_core) begin
-    report_entry <= queue_entry[queue_read[4:0]];
+    report_select <= 32'b1 << queue_entry[queue_read[4:0]];
   end
 
   always_ff @(posedge clk_core) begin
@@ -93,11 +87,7 @@ module tcu_order_fault (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      fault_taken[e] = report_valid & (report_entry == 5'(e));
-    end
-  end
+  assign fault_taken = report_select & {32{report_valid}};
 
   // Drive the fault port
   // Address bits 39:12 come from the burst itself, because no burst crosses a
@@ -114,11 +104,10 @@ module tcu_order_fault (
     for (int e = 0; e < 32; e++) begin
       logic [39:0] address;
 
-      address          = entry_addr[e];
-      report_select[e] = report_entry == 5'(e);
-      report_fields    = report_fields | ({54{report_select[e]}} & {address[39:12], entry_fail_offset[e], entry_id[e],
-                                                                  entry_write[e], entry_ptag[e], entry_fail_atag[e],
-                                                                  entry_fail_fetch_error[e]});
+      address       = entry_addr[e];
+      report_fields = report_fields | ({54{report_select[e]}} & {address[39:12], entry_fail_offset[e], entry_id[e],
+                                                               entry_write[e], entry_ptag[e], entry_fail_atag[e],
+                                                               entry_fail_fetch_error[e]});
     end
   end
 

@@ -74,8 +74,12 @@ module tcu_order_fetch #(
   logic [3:0][28:2]                    pick_line;
   logic                                fetch_valid;
   logic [1:0]                          fetch_slice;
-  logic [28:2]                         fetch_line;
+  logic [39:6]                         fetch_address;
   logic                                address_clock;
+  logic                                arvalid_n;
+  logic [1:0]                          arid_n;
+  logic [39:6]                         araddr_n;
+  logic                                rready_n;
 
   logic                                beat_valid;
   logic [1:0]                          beat_slice;
@@ -231,13 +235,18 @@ module tcu_order_fetch #(
     end
   end
 
+  // Add the line offset to the tag base
   always_ff @(posedge clk_core) begin
-    pick_slice  <= issue_slice;
-    fetch_slice <= pick_slice;
-    fetch_line  <= pick_line[0] | pick_line[1] | pick_line[2] | pick_line[3];
+    pick_slice    <= issue_slice;
+    fetch_slice   <= pick_slice;
+    fetch_address <= tag_base + 34'({pick_line[0] | pick_line[1] | pick_line[2] | pick_line[3], pick_slice});
   end
 
-  // Add the line offset to the tag base
+  // Drive the address port from copies of the fetch registers
+  // The port flops load nothing but a register, so they can sit at the pins.
+  // Every tf_ port flop holds its value inverted. The flop's inverting output
+  // then drives the pin with no inverter, which the 20% of the cycle kept
+  // inside on these pins cannot spare.
   tcu_clock_gate u_address_gate (
     .clk       (clk_core),
     .enable    (fetch_valid),
@@ -246,17 +255,21 @@ module tcu_order_fetch #(
   );
 
   always_ff @(posedge address_clock) begin
-    tf_arid   <= fetch_slice;
-    tf_araddr <= {tag_base + 34'({fetch_line, fetch_slice}), 6'b0};
+    arid_n   <= ~fetch_slice;
+    araddr_n <= ~fetch_address;
   end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      tf_arvalid <= 1'b0;
+      arvalid_n <= 1'b1;
     end else begin
-      tf_arvalid <= fetch_valid;
+      arvalid_n <= ~fetch_valid;
     end
   end
+
+  assign tf_arvalid = ~arvalid_n;
+  assign tf_arid    = ~arid_n;
+  assign tf_araddr  = {~araddr_n, 6'b0};
 
   // Register the returning tag beats
   always_ff @(posedge clk_core) begin
@@ -336,7 +349,7 @@ module tcu_order_fetch #(
       credit_return <= 4'b0;
       fill_credits  <= {4{2'd2}};
       fill_valid    <= 4'b0;
-      tf_rready     <= 1'b0;
+      rready_n      <= 1'b1;
     end else begin
       credit_return <= fill_credit;
       for (int s = 0; s < 4; s++) begin
@@ -344,11 +357,13 @@ module tcu_order_fetch #(
                          - 2'(forward && head_first && head_slice == 2'(s));
         fill_valid[s]   <= forward & (head_slice == 2'(s));
       end
-      tf_rready <= (fill_credits[0] != 2'd0) & (fill_credits[1] != 2'd0)
-                 & (fill_credits[2] != 2'd0) & (fill_credits[3] != 2'd0)
-                 & (fifo_count <= FILL_BITS'(BEAT_DEPTH - BEAT_WINDOW));
+      rready_n <= ~((fill_credits[0] != 2'd0) & (fill_credits[1] != 2'd0)
+                  & (fill_credits[2] != 2'd0) & (fill_credits[3] != 2'd0)
+                  & (fifo_count <= FILL_BITS'(BEAT_DEPTH - BEAT_WINDOW)));
     end
   end
+
+  assign tf_rready = ~rready_n;
 
   // Drive the fill bus
   tcu_clock_gate u_fill_gate (

@@ -44,7 +44,7 @@ module tcu_order_read_issue (
   logic [5:0]        queue_write;
   logic [5:0]        queue_read;
   logic              queue_ready;
-  logic [5:0]        read_after;
+  logic              queue_last;
   logic [31:0]       load_select;
   logic [64:0]       load_fields;
 
@@ -72,6 +72,7 @@ module tcu_order_read_issue (
   logic              current_beats_valid;
 
   logic [4:0]        load_entry;
+  logic [4:0]        load_next;
   logic [5:0]        load_first;
   logic              load;
   logic              issue;
@@ -129,16 +130,23 @@ module tcu_order_read_issue (
   end
 
   assign queue_ready = queue_write != queue_read;
-  assign read_after  = queue_read + 6'(load);
+  assign queue_last  = queue_write == 6'(queue_read + 6'd1);
 
   // Keep the oldest queued read in a register
+  // Its entry is also held one-hot, which selects the table fields without a
+  // decoder. Both queue states are compared ahead, so that load only selects
+  // between them.
+  assign load_next = queue_entry[5'(queue_read[4:0] + 5'd1)];
+
   always_ff @(posedge clk_core) begin
-    if (alloc_read_valid && read_after == queue_write) begin
-      load_entry <= alloc_read_entry;
-      load_first <= alloc_first;
+    if (alloc_read_valid && (load ? queue_last : ~queue_ready)) begin
+      load_entry  <= alloc_read_entry;
+      load_select <= 32'b1 << alloc_read_entry;
+      load_first  <= alloc_first;
     end else if (load) begin
-      load_entry <= queue_entry[5'(queue_read[4:0] + 5'd1)];
-      load_first <= queue_first[5'(queue_read[4:0] + 5'd1)];
+      load_entry  <= load_next;
+      load_select <= 32'b1 << load_next;
+      load_first  <= queue_first[5'(queue_read[4:0] + 5'd1)];
     end
   end
 
@@ -164,9 +172,8 @@ module tcu_order_read_issue (
   always_comb begin
     load_fields = '0;
     for (int e = 0; e < 32; e++) begin
-      load_select[e] = load_entry == 5'(e);
-      load_fields    = load_fields | ({65{load_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
-                                                                entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
+      load_fields = load_fields | ({65{load_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
+                                                             entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
     end
   end
 

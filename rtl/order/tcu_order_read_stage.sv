@@ -64,6 +64,7 @@ module tcu_order_read_stage (
   logic [31:0]       listed;
   logic [31:0]       single;
   logic [31:0][7:0]  beats_left;
+  logic [31:0]       last_beat;
 
   logic              credit_return;
   logic [3:0]        credits;
@@ -71,17 +72,25 @@ module tcu_order_read_stage (
   logic [31:0]       request;
   logic [31:0]       grant;
   logic [31:0]       pop_select;
+  logic [31:0]       head_select_n;
   logic              pop_valid;
 
   logic [6:0]        pop_slot;
+  logic [6:0]        stale_slot;
+  logic              same_entry;
+  logic [6:0]        pop_tail;
   logic [6:0]        pop_next;
   logic [1:0]        pop_resp;
   logic [4:0]        pop_entry;
-  logic              pop_single;
-  logic [7:0]        pop_left;
   logic [7:0]        pop_id;
   logic              pop_error;
   logic              pop_last;
+
+  logic [31:0]       pop_fresh;
+  logic [6:0]        pop_head;
+  logic [6:0]        fresh_tail;
+  logic              fresh_pushed;
+  logic              fresh_single;
 
   logic [31:0]       push_hit;
   logic [31:0]       alloc_hit;
@@ -100,6 +109,14 @@ module tcu_order_read_stage (
   logic [127:0]      stage_data;
   logic              data_clock;
 
+  logic              send_valid;
+  logic [4:0]        send_entry;
+  logic [7:0]        send_id;
+  logic [127:0]      send_data;
+  logic [1:0]        send_resp;
+  logic              send_last;
+  logic              port_clock;
+
   // Register the NoC read beats
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -116,10 +133,15 @@ module tcu_order_read_stage (
   end
 
   // Pick the oldest read with a staged beat
+  // The head of the list popped last cycle is held in pop_head until it is
+  // written back, so its length is judged from pop_head and that list's tail.
+  assign fresh_single = (pop_head == fresh_tail) & ~fresh_pushed;
+
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      single[e]    = head[e] == tail[e];
+      single[e]    = pop_fresh[e] ? fresh_single : (head[e] == tail[e]);
       available[e] = listed[e] & ~(pop_select[e] & single[e]);
+      last_beat[e] = beats_left[e] == 8'd0;
     end
   end
 
@@ -143,25 +165,36 @@ module tcu_order_read_stage (
     end
   end
 
+  // Copy the pick for the head select alone
+  // The copy is held inverted so that synthesis cannot merge it with
+  // pop_select, whose other loads would slow the staging read address.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      head_select_n <= {32{1'b1}};
+    end else begin
+      head_select_n <= ~grant;
+    end
+  end
+
   assign pop_valid = |pop_select;
 
   // Read the head of the picked list
   always_comb begin
-    pop_slot   = 7'b0;
+    stale_slot = 7'b0;
+    pop_tail   = 7'b0;
     pop_entry  = 5'b0;
-    pop_single = 1'b0;
-    pop_left   = 8'b0;
     pop_id     = 8'b0;
     pop_error  = 1'b0;
     for (int e = 0; e < 32; e++) begin
-      pop_slot   = pop_slot | ({7{pop_select[e]}} & head[e]);
+      stale_slot = stale_slot | ({7{~head_select_n[e]}} & head[e]);
+      pop_tail   = pop_tail | ({7{pop_select[e]}} & tail[e]);
       pop_entry  = pop_entry | ({5{pop_select[e]}} & 5'(e));
-      pop_single = pop_single | (pop_select[e] & single[e]);
-      pop_left   = pop_left | ({8{pop_select[e]}} & beats_left[e]);
       pop_id     = pop_id | ({8{pop_select[e]}} & entry_id[e]);
       pop_error  = pop_error | (pop_select[e] & entry_fail[e] & entry_enforce[e]);
     end
-    pop_last   = pop_left == 8'd0;
+    same_entry = |(~head_select_n & pop_fresh);
+    pop_slot   = same_entry ? pop_head : stale_slot;
+    pop_last   = |(pop_select & last_beat);
   end
 
   // Read the link and response of the popped slot
@@ -174,7 +207,7 @@ module tcu_order_read_stage (
     end
   end
 
-  assign read_free  = pop_select & {32{pop_last}};
+  assign read_free  = pop_select & last_beat;
   assign slot_freed = pop_valid;
 
   // Find the list tail of an arriving beat
@@ -212,17 +245,34 @@ module tcu_order_read_stage (
       if (alloc_hit[e]) begin
         beats_left[e] <= alloc_read_len;
       end else if (pop_select[e]) begin
-        beats_left[e] <= pop_left - 8'd1;
+        beats_left[e] <= beats_left[e] - 8'd1;
       end
       if (push_hit[e]) begin
         tail[e] <= spare_slot;
       end
       if (push_hit[e] && !(listed[e] && !(pop_select[e] && single[e]))) begin
         head[e] <= spare_slot;
-      end else if (pop_select[e]) begin
-        head[e] <= pop_next;
+      end else if (pop_fresh[e]) begin
+        head[e] <= pop_head;
       end
     end
+  end
+
+  // Hold the new head of a popped list for a cycle
+  // The link read ends in these seven flops instead of the 32 head registers,
+  // and the head register is written back a cycle later.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      pop_fresh <= 32'b0;
+    end else begin
+      pop_fresh <= pop_select & ~single;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pop_head     <= pop_next;
+    fresh_tail   <= pop_tail;
+    fresh_pushed <= beat_valid & push_same;
   end
 
   // Link the arriving beat and keep its response
@@ -355,7 +405,7 @@ module tcu_order_read_stage (
     out_error <= pop_error;
   end
 
-  // Drive the read data port
+  // Capture the beat beside read staging
   tcu_clock_gate u_data_gate (
     .clk       (clk_core),
     .enable    (out_valid),
@@ -364,22 +414,52 @@ module tcu_order_read_stage (
   );
 
   always_ff @(posedge data_clock) begin
-    rd_data <= out_error ? 128'b0 : stage_data;
+    send_data <= out_error ? 128'b0 : stage_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    send_entry <= out_entry;
+    send_id    <= out_id;
+    send_resp  <= out_resp;
+    send_last  <= out_last;
+  end
+
+  // Drive the read data port from copies of the send registers
+  // Read staging lies at the east end and the rd_ pins on the west edge, so
+  // the beat crosses the partition between two flops of its own. The port
+  // flops load nothing but these registers and can sit at the pins.
+  tcu_clock_gate u_port_gate (
+    .clk       (clk_core),
+    .enable    (send_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    rd_data <= send_data;
   end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= out_valid;
+      rd_valid <= send_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    rd_entry <= out_entry;
-    rd_id    <= out_id;
-    rd_resp  <= out_resp;
-    rd_last  <= out_last;
+    rd_entry <= send_entry;
+    rd_id    <= send_id;
+    rd_resp  <= send_resp;
+    rd_last  <= send_last;
   end
 
 endmodule

@@ -38,6 +38,9 @@ module tcu_order_retire (
   logic [31:0]       alloc_write_hit;
   logic [31:0]       same_read;
   logic [31:0]       same_write;
+  logic [31:0]       youngest_read;
+  logic [31:0]       youngest_write;
+  logic [31:0]       last_grant;
   logic [31:0]       freeing;
   logic [4:0]        read_free_entry;
   logic [4:0]        write_free_entry;
@@ -53,15 +56,19 @@ module tcu_order_retire (
   logic [1:0]        grant_resp;
 
   // Match new bursts against the youngest live entry of their ID
+  // The predecessor number is taken before retires of this cycle are known.
+  // A predecessor that retires in this cycle only clears the waiting bit.
   always_comb begin
     freeing = read_free | write_free;
     for (int j = 0; j < 32; j++) begin
       alloc_read_hit[j]  = alloc_read_valid & (alloc_read_entry == 5'(j));
       alloc_write_hit[j] = alloc_write_valid & (alloc_write_entry == 5'(j));
-      same_read[j]       = alloc_read_valid & entry_live[j] & youngest[j] & ~freeing[j] & ~entry_write[j]
+      youngest_read[j]   = alloc_read_valid & entry_live[j] & youngest[j] & ~entry_write[j]
                          & (entry_id[j] == alloc_read_id);
-      same_write[j]      = alloc_write_valid & entry_live[j] & youngest[j] & ~freeing[j] & entry_write[j]
+      youngest_write[j]  = alloc_write_valid & entry_live[j] & youngest[j] & entry_write[j]
                          & (entry_id[j] == alloc_write_id);
+      same_read[j]       = youngest_read[j] & ~freeing[j];
+      same_write[j]      = youngest_write[j] & ~freeing[j];
     end
   end
 
@@ -71,8 +78,8 @@ module tcu_order_retire (
     read_free_entry   = 5'b0;
     write_free_entry  = 5'b0;
     for (int j = 0; j < 32; j++) begin
-      read_match_entry  = read_match_entry | ({5{same_read[j]}} & 5'(j));
-      write_match_entry = write_match_entry | ({5{same_write[j]}} & 5'(j));
+      read_match_entry  = read_match_entry | ({5{youngest_read[j]}} & 5'(j));
+      write_match_entry = write_match_entry | ({5{youngest_write[j]}} & 5'(j));
       read_free_entry   = read_free_entry | ({5{read_free[j]}} & 5'(j));
       write_free_entry  = write_free_entry | ({5{write_free[j]}} & 5'(j));
     end
@@ -163,7 +170,17 @@ module tcu_order_retire (
   end
 
   // Pick the oldest write response
-  assign write_request = write_ready & entry_live & entry_resp_ready;
+  // A ready bit is a cycle old, so only the entry granted last cycle can
+  // have retired since it was registered.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      last_grant <= 32'b0;
+    end else begin
+      last_grant <= write_grant;
+    end
+  end
+
+  assign write_request = write_ready & ~last_grant;
 
   tcu_order_pick u_write_pick (
     .request (write_request),

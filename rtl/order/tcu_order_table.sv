@@ -85,8 +85,7 @@ module tcu_order_table (
   output logic [31:0][3:0]  entry_fail_atag,
   output logic [31:0]       entry_fail_fetch_error,
 
-  output logic [31:0]       fail_complete,
-  output logic [3:0]        event_valid,
+  output logic [3:0]        event_push,
   output logic [3:0][4:0]   event_entry
 );
 
@@ -129,6 +128,7 @@ module tcu_order_table (
   logic [31:0]       done_next;
   logic [31:0]       fail_next;
   logic [31:0]       response_hit;
+  logic [3:0]        fail_event;
 
   // Register the allocation ports
   always_ff @(posedge clk_core) begin
@@ -365,13 +365,25 @@ module tcu_order_table (
   end
 
   // Pass failing completions to the fault queue
+  // A burst that fails in a cycle is pushed once, by the lowest slice that
+  // named it. The push is decided here so that the queue takes it from a flop.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic repeated;
+
+      repeated = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        repeated = repeated | (result_valid[t] & (result_entry[t] == result_entry[s]));
+      end
+      fail_event[s] = result_valid[s] & complete_fail_now[result_entry[s]] & ~repeated;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      fail_complete <= 32'b0;
-      event_valid   <= 4'b0;
+      event_push <= 4'b0;
     end else begin
-      fail_complete <= complete_fail_now;
-      event_valid   <= result_valid;
+      event_push <= fail_event;
     end
   end
 

@@ -61,7 +61,9 @@ module tcu_order_write (
   logic [5:0]        queue_write;
   logic [5:0]        queue_issue;
   logic [4:0]        issue_entry;
-  logic [5:0]        issue_after;
+  logic [4:0]        issue_next;
+  logic              issue_last;
+  logic              issue_empty;
   logic [31:0]       issue_select;
   logic [64:0]       issue_fields;
   logic              issue_done;
@@ -86,6 +88,7 @@ module tcu_order_write (
   logic              take;
   logic              send;
   logic              last;
+  logic              drop_finish;
 
   logic              address_credit_return;
   logic [2:0]        address_credits;
@@ -172,14 +175,20 @@ module tcu_order_write (
 
   // Keep the oldest unissued entry in a register
   // The head is loaded from the queue, or straight from the allocation when
-  // the queue runs empty, so the table fields are read from a flop.
-  assign issue_after = queue_issue + 6'(issue_take);
+  // the queue runs empty, so the table fields are read from a flop. It is
+  // also held one-hot, which selects the fields without a decoder. Both queue
+  // states are compared ahead, so that issue_take only selects between them.
+  assign issue_empty = queue_write == queue_issue;
+  assign issue_last  = queue_write == 6'(queue_issue + 6'd1);
+  assign issue_next  = queue_entry[5'(queue_issue[4:0] + 5'd1)];
 
   always_ff @(posedge clk_core) begin
-    if (alloc_write_valid && issue_after == queue_write) begin
-      issue_entry <= alloc_write_entry;
+    if (alloc_write_valid && (issue_take ? issue_last : issue_empty)) begin
+      issue_entry  <= alloc_write_entry;
+      issue_select <= 32'b1 << alloc_write_entry;
     end else if (issue_take) begin
-      issue_entry <= queue_entry[5'(queue_issue[4:0] + 5'd1)];
+      issue_entry  <= issue_next;
+      issue_select <= 32'b1 << issue_next;
     end
   end
 
@@ -187,9 +196,8 @@ module tcu_order_write (
   always_comb begin
     issue_fields = '0;
     for (int e = 0; e < 32; e++) begin
-      issue_select[e] = issue_entry == 5'(e);
-      issue_fields    = issue_fields | ({65{issue_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
-                                                                  entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
+      issue_fields = issue_fields | ({65{issue_select[e]}} & {entry_addr[e], entry_len[e], entry_size[e], entry_burst[e],
+                                                               entry_lock[e], entry_cache[e], entry_prot[e], entry_qos[e]});
     end
     issue_done = |(issue_select & entry_done);
     issue_drop = |(issue_select & entry_fail & entry_enforce);
@@ -268,9 +276,18 @@ module tcu_order_write (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      drop_done[e] = take & last & head_drop & (head_entry == 5'(e));
+  // Report the end of each dropped write a cycle later
+  // The register keeps the write data stream out of the table's response
+  // logic. The retire of a dropped write waits one more cycle for it.
+  assign drop_finish = job_ready & stage_ready & head_drop & last;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      drop_done <= 32'b0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        drop_done[e] <= drop_finish & (head_entry == 5'(e));
+      end
     end
   end
 

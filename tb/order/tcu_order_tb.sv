@@ -527,6 +527,15 @@ module tcu_order_tb;
                                    bit enforce = 1'b1, bit fetch_error = 1'b0);
     burst_t burst;
     int     serial;
+    longint last_byte;
+
+    // Catch stimulus that breaks the AXI4 4 KB rule, which the interface requires of every burst
+    last_byte = longint'(addr & ~40'(bytes_of(3'(size)) - 1)) + longint'(beats * bytes_of(3'(size))) - 1;
+    if (kind == INCR && (last_byte >> 12) != longint'(addr >> 12)) begin
+      $display("ERROR [%0d] bench: burst at %h of %0d beats crosses 4 KB", cycle, addr, beats);
+      errors++;
+    end
+
     serial = serial_count;
     serial_count++;
     burst.write = write;
@@ -1554,7 +1563,12 @@ module tcu_order_tb;
 
     $display("[%0d] reads: reads of one id with random NoC latency", cycle);
     for (int i = 0; i < 24; i++) begin
-      serial = new_burst(1'b0, 8'(8'h60 + i % 3), {28'h00_0007_0, 12'(i * 160)}, random_range(1, 40), 4);
+      int beats;
+      beats = random_range(1, 40);
+      if (beats > (4096 - i * 160) / 16) begin
+        beats = (4096 - i * 160) / 16;
+      end
+      serial = new_burst(1'b0, 8'(8'h60 + i % 3), {28'h00_0007_0, 12'(i * 160)}, beats, 4);
       bursts[serial].result_high = random_range(4, 120);
       queue_burst(serial);
     end
