@@ -43,10 +43,12 @@ set_output_delay {*}$ring -min 0 [get_ports -filter "direction == output" ring_*
 set_output_delay {*}$ring -max 5000 [get_ports fault_irq]
 set_output_delay {*}$ring -min 0 [get_ports fault_irq]
 
-# Scan ports are timed against the core clock, though only shifting uses them
-set_input_delay {*}$core -max 637 [get_ports scan_in*]
+# Scan ports are timed against the core clock at half the cycle, though only shifting uses them
+# Chains 0 to 11 run from the south-east scan pins straight to partition pins across the die, and the partitions
+# keep 30% of the cycle inside, so 70% outside would leave no time for the route between.
+set_input_delay {*}$core -max 455 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 637 [get_ports scan_out*]
+set_output_delay {*}$core -max 455 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The resets are asynchronous at the pins and each enters a two-flop synchronizer, so bound them to one core period

@@ -95,7 +95,7 @@ def main():
 
     # Draw every placed instance as its outline
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    placed = re.compile(r"- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.S)
+    placed = re.compile(r"- (\S+) (\S+)\s[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.S)
     for _, master, x, y, orient in placed.findall(components):
         if master.startswith("TAPCELL"):
             continue

@@ -12,6 +12,10 @@ BLOCK_VIEWS = $(BUILD)/tcu_slice/views $(BUILD)/tcu_order/views
 BLOCK_LEFS = $(BUILD)/tcu_slice/views/tcu_slice.lef $(BUILD)/tcu_order/views/tcu_order.lef
 BLOCK_LIBS = $(BUILD)/tcu_slice/views/tcu_slice_CORNER.lib $(BUILD)/tcu_order/views/tcu_order_CORNER.lib
 
+# Every stage reads the partitions' Liberty, but only the floorplan keys on the views,
+# so their digest is a setting of all stages
+BLOCK_VIEW_DIGEST := $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(BLOCK_VIEWS)) $(addsuffix /*.lib,$(BLOCK_VIEWS)))) /dev/null | sha256sum | cut -c1-16)
+
 # Floorplan
 # Two slice dies (108.32 um) and one channel give the width. Two slice dies (88.56 um), u_order's die
 # (131.22 um), two channels and the south strip give the height.
@@ -23,6 +27,17 @@ FLOORPLAN_UTILIZATION = 60
 
 # Routing
 ROUTING_LAYERS = M2 M7
+
+# Power grid: M5 straps over the top's own rows, and M8 and M9 over the whole die in flow/tcu_top.pdn.tcl
+PDN_STRAPS = M5 0.12 0.072 5.4 0.3
+PDN_PIN_LAYER = M9
+PDN_SCRIPT_DIGEST := $(shell cat flow/tcu_top.pdn.tcl | sha256sum | cut -c1-16)
+
+# Legalization: cells over the partitions are first moved to their edges in flow/tcu_top.place.tcl
+DPL_SCRIPT_DIGEST := $(shell cat flow/tcu_top.place.tcl | sha256sum | cut -c1-16)
+
+# Clock tree: each partition's clock pin is held out of the tree and clocked from a leaf of its own, as a memory is
+CTS_MEMORY_CLOCK_PIN = clk_core
 
 # Scan
 SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring

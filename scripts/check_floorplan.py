@@ -33,6 +33,13 @@ TARGETS = {
         "chains": {12: "clk_core", 13: "clk_core", 14: "clk_core", 15: "clk_ring"},
     },
 }
+# Top level: partition orientations, widest plain channel, south strip and power straps
+PARTITIONS = {"u_slice0": "R0", "u_slice1": "R0", "u_slice2": "MX", "u_slice3": "MX", "u_order": "R0"}
+CHANNEL_LIMIT = 10.0
+STRIP_MIN = 10.0
+EDGE_TOLERANCE = 0.5
+BUMP_PITCH = 50.0
+TAG_FETCH_OFFSET = 25.0
 UTILIZATION_TOLERANCE = 1.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -205,9 +212,137 @@ def check_macros(level, block):
                 good = box.xMin() >= core.xMax() - width // 4 and inst.getOrient() == "R0"
                 where = "east end, pins west"
             check(f"macro {inst.getName()}", good, f"{inst.getOrient()}, {where}")
+    elif level == "tcu_top":
+        check_partitions(block)
     for inst in macros:
         check(f"macro {inst.getName()} placed", inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
               or inst.isFixed(), inst.getPlacementStatus())
+
+
+def box_of(block, name):
+    inst = block.findInst(name)
+    if inst is None:
+        return None
+    box = inst.getBBox()
+    return [microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+
+def check_partitions(block):
+    core = block.getCoreArea()
+    left, bottom, right, top = [microns(block, value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax())]
+    boxes = {}
+    for name, orient in PARTITIONS.items():
+        inst = block.findInst(name)
+        if inst is None or not inst.getMaster().isBlock():
+            check(f"partition {name}", False, "not a placed block")
+            continue
+        boxes[name] = box_of(block, name)
+        check(f"partition {name} orientation", inst.getOrient() == orient, f"{inst.getOrient()}, target {orient}")
+    if len(boxes) < len(PARTITIONS):
+        return
+
+    # Slices at the corners of the core, the south pair above the strip
+    near = lambda value, edge: abs(value - edge) <= EDGE_TOLERANCE
+    corners = {
+        "u_slice0": near(boxes["u_slice0"][0], left) and near(boxes["u_slice0"][3], top),
+        "u_slice1": near(boxes["u_slice1"][2], right) and near(boxes["u_slice1"][3], top),
+        "u_slice2": near(boxes["u_slice2"][0], left),
+        "u_slice3": near(boxes["u_slice3"][2], right),
+    }
+    for name, good in corners.items():
+        check(f"partition {name} place", good,
+              f"at {boxes[name][0]:.2f} {boxes[name][1]:.2f}, core {left:.2f} {bottom:.2f} {right:.2f} {top:.2f}")
+    strip = min(boxes["u_slice2"][1], boxes["u_slice3"][1]) - bottom
+    check("south strip", strip >= STRIP_MIN, f"{strip:.2f} um under the south slices, at least {STRIP_MIN:g}")
+
+    # u_order centred between the slice rows
+    order = boxes["u_order"]
+    offset = (order[0] + order[2]) / 2 - (left + right) / 2
+    check("partition u_order place", abs(offset) <= EDGE_TOLERANCE,
+          f"centre {offset:+.2f} um from the core centre")
+
+    # Plain channels between neighbouring partitions
+    gaps = {
+        "u_slice0 to u_slice1": boxes["u_slice1"][0] - boxes["u_slice0"][2],
+        "u_slice2 to u_slice3": boxes["u_slice3"][0] - boxes["u_slice2"][2],
+        "u_order to the north slices": min(boxes["u_slice0"][1], boxes["u_slice1"][1]) - order[3],
+        "u_order to the south slices": order[1] - max(boxes["u_slice2"][3], boxes["u_slice3"][3]),
+    }
+    for name, gap in gaps.items():
+        check(f"channel {name}", 0 < gap <= CHANNEL_LIMIT, f"{gap:.2f} um, at most {CHANNEL_LIMIT:g}")
+
+
+def check_straps(block):
+    """M8 straps across and M9 straps up the whole die, close enough for every bump of each rail
+
+    pdngen clears M8 over u_order to stack vias from its M6 pins to M9, so an M8 strap may stop at its edges.
+    """
+    die = block.getDieArea()
+    order = block.findInst("u_order").getBBox()
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        pieces = {"M8": {}, "M9": {}}
+        for wire in (net.getSWires() if net else []):
+            for box in wire.getWires():
+                if box.isVia() or box.getTechLayer().getName() not in pieces:
+                    continue
+                if box.getTechLayer().getName() == "M8":
+                    pieces["M8"].setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+                else:
+                    pieces["M9"].setdefault(box.xMin(), []).append((box.yMin(), box.yMax()))
+        for layer, rows in pieces.items():
+            length = die.dx() if layer == "M8" else die.dy()
+            starts = []
+            for start, spans in rows.items():
+                covered = sum(high - low for low, high in spans)
+                if layer == "M8" and order.yMin() <= start <= order.yMax():
+                    covered += order.getDX()
+                if covered >= 0.95 * length:
+                    starts.append(microns(block, start))
+            starts.sort()
+            widest = max((later - earlier for earlier, later in zip(starts, starts[1:])), default=float("inf"))
+            check(f"grid {net_name} {layer}", len(starts) >= 2 and widest <= BUMP_PITCH,
+                  f"{len(starts)} straps across the die, widest gap {widest:.1f} um, at most {BUMP_PITCH:g}")
+
+
+def pin_stretches(block, die):
+    """Top pins along their stretch of edge"""
+    middle = microns(block, (die.xMin() + die.xMax()) / 2)
+    boxes = {name: box_of(block, name) for name in PARTITIONS}
+    order_tag_fetch = [microns(block, (box.xMin() + box.xMax()) / 2)
+                       for iterm in block.findInst("u_order").getITerms()
+                       if iterm.getMTerm().getName().startswith("tf_")
+                       for box in [iterm.getBBox()]]
+    row_low = max(boxes["u_slice2"][3], boxes["u_slice3"][3])
+    row_high = min(boxes["u_slice0"][1], boxes["u_slice1"][1])
+    slice0 = boxes["u_slice0"]
+    groups = {"west and east ports along row 2": [], "tag fetch over u_slice0": [],
+              "south ports in the east half": []}
+    tag_fetch = []
+    for bterm in block.getBTerms():
+        box = pin_box(bterm)
+        if box is None or bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        x = microns(block, (box.xMin() + box.xMax()) / 2)
+        y = microns(block, (box.yMin() + box.yMax()) / 2)
+        if name.startswith(("s_axi_", "m_axi_")):
+            if not row_low <= y <= row_high:
+                groups["west and east ports along row 2"].append(name)
+        elif name.startswith("tf_axi_"):
+            tag_fetch.append(x)
+            if not slice0[0] <= x <= slice0[2]:
+                groups["tag fetch over u_slice0"].append(name)
+        elif x < middle:
+            groups["south ports in the east half"].append(name)
+    for group, wrong in groups.items():
+        check(f"pin stretch {group}", not wrong, f"{len(wrong)} outside {' '.join(wrong[:5])}")
+    if tag_fetch and order_tag_fetch:
+        offset = sum(tag_fetch) / len(tag_fetch) - sum(order_tag_fetch) / len(order_tag_fetch)
+        check("pin stretch tag fetch above u_order's tf_ pins", abs(offset) <= TAG_FETCH_OFFSET,
+              f"mean x {offset:+.1f} um from u_order's tf_ pins")
+    else:
+        check("pin stretch tag fetch above u_order's tf_ pins", False, "no tf_ pins found")
 
 
 def check_pins(level, block, limits):
@@ -235,6 +370,8 @@ def check_pins(level, block, limits):
         if side != expected_side(level, bterm.getName(), widths):
             wrong_side.append(f"{bterm.getName()} on {side}")
     check("pin sides", not wrong_side, f"{len(wrong_side)} misplaced {' '.join(wrong_side[:5])}")
+    if level == "tcu_top":
+        pin_stretches(block, die)
     check("pin layers", not too_high, f"{len(too_high)} above {top_layer}")
     expected = TARGETS[level]["supply_layer"]
     check("supply pin layer", supply and set(supply) == {expected}, f"{sorted(set(supply))}, target {expected}")
@@ -368,6 +505,8 @@ def main():
         check_rows(args.level, block, float(settings["FLOORPLAN_MACRO_HALO"]), not args.global_placement)
         check_macros(args.level, block)
         check_pins(args.level, block, limits)
+        if args.level == "tcu_top":
+            check_straps(block)
         check_chains(args.level, block)
 
     print(f"{results['passed']} passed, {results['failed']} failed")

@@ -20,9 +20,17 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# Scan ports keep at most 30% of the cycle inside, as the partition ports do
+# Scan ports keep at most half the cycle inside in functional mode, since chains 0 to 11 cross the die
+# from the scan pins to the partitions' own scan pins, and 30% while shifting, as the partition ports do
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 70]
 output_pct = [0, 70]
 
@@ -55,6 +63,29 @@ output_pct = [0, 50]
 name = "fault_irq"
 modes = ["shift"]
 output_pct = [0, 50]
+
+# Bumps on M9 at a 50 um pitch for each rail, the two rails staggered by 25 um in x and y.
+# Each feed point lies on the M9 strap of its rail nearest the bump's centre.
+[power]
+sources.VDD = [
+  ["M9", 19.98, 25.00], ["M9", 73.98, 25.00], ["M9", 127.98, 25.00], ["M9", 171.18, 25.00],
+  ["M9", 225.18, 25.00], ["M9", 19.98, 75.00], ["M9", 73.98, 75.00], ["M9", 127.98, 75.00],
+  ["M9", 171.18, 75.00], ["M9", 225.18, 75.00], ["M9", 19.98, 125.00], ["M9", 73.98, 125.00],
+  ["M9", 127.98, 125.00], ["M9", 171.18, 125.00], ["M9", 225.18, 125.00], ["M9", 19.98, 175.00],
+  ["M9", 73.98, 175.00], ["M9", 127.98, 175.00], ["M9", 171.18, 175.00], ["M9", 225.18, 175.00],
+  ["M9", 19.98, 225.00], ["M9", 73.98, 225.00], ["M9", 127.98, 225.00], ["M9", 171.18, 225.00],
+  ["M9", 225.18, 225.00], ["M9", 19.98, 275.00], ["M9", 73.98, 275.00], ["M9", 127.98, 275.00],
+  ["M9", 171.18, 275.00], ["M9", 225.18, 275.00], ["M9", 19.98, 325.00], ["M9", 73.98, 325.00],
+  ["M9", 127.98, 325.00], ["M9", 171.18, 325.00], ["M9", 225.18, 325.00]
+]
+sources.VSS = [
+  ["M9", 46.98, 50.00], ["M9", 100.98, 50.00], ["M9", 154.98, 50.00], ["M9", 198.18, 50.00],
+  ["M9", 46.98, 100.00], ["M9", 100.98, 100.00], ["M9", 154.98, 100.00], ["M9", 198.18, 100.00],
+  ["M9", 46.98, 150.00], ["M9", 100.98, 150.00], ["M9", 154.98, 150.00], ["M9", 198.18, 150.00],
+  ["M9", 46.98, 200.00], ["M9", 100.98, 200.00], ["M9", 154.98, 200.00], ["M9", 198.18, 200.00],
+  ["M9", 46.98, 250.00], ["M9", 100.98, 250.00], ["M9", 154.98, 250.00], ["M9", 198.18, 250.00],
+  ["M9", 46.98, 300.00], ["M9", 100.98, 300.00], ["M9", 154.98, 300.00], ["M9", 198.18, 300.00]
+]
 
 [[mode]]
 name = "func"

@@ -285,6 +285,39 @@ module tcu_top (
     end
   end
 
+  // Write burst decode at the handshake
+  logic         aw_decode_mode_on;
+  logic         aw_decode_enforce;
+  logic [5:0]   aw_decode_window;
+  logic [7:0]   aw_decode_first;
+  logic         aw_decode_incr;
+  logic [7:0]   aw_decode_plain_last;
+  logic [1:0]   aw_decode_sum_low;
+  logic         aw_decode_sum_carry;
+  logic [5:0]   aw_decode_sum_high;
+  logic [5:0]   aw_decode_sum_high_carried;
+
+  tcu_top_decode u_aw_decode (
+    .id              (s_axi_awid),
+    .addr            (s_axi_awaddr),
+    .len             (s_axi_awlen),
+    .size            (s_axi_awsize),
+    .burst_type      (s_axi_awburst),
+    .master_mode     (master_mode),
+    .check_base      (check_base),
+    .check_limit     (check_limit),
+    .mode_on         (aw_decode_mode_on),
+    .enforce         (aw_decode_enforce),
+    .window          (aw_decode_window),
+    .first_granule   (aw_decode_first),
+    .incr            (aw_decode_incr),
+    .plain_last      (aw_decode_plain_last),
+    .sum_low         (aw_decode_sum_low),
+    .sum_carry       (aw_decode_sum_carry),
+    .sum_high        (aw_decode_sum_high),
+    .sum_high_carried(aw_decode_sum_high_carried)
+  );
+
   // Write address register slice
   logic         aw_valid;
   logic         aw_take;
@@ -298,9 +331,19 @@ module tcu_top (
   logic [2:0]   aw_prot;
   logic [3:0]   aw_qos;
   logic [3:0]   aw_user;
+  logic         aw_mode_on;
+  logic         aw_enforce;
+  logic [5:0]   aw_window;
+  logic [7:0]   aw_first;
+  logic         aw_incr;
+  logic [7:0]   aw_plain_last;
+  logic [1:0]   aw_sum_low;
+  logic         aw_sum_carry;
+  logic [5:0]   aw_sum_high;
+  logic [5:0]   aw_sum_high_carried;
 
   tcu_top_skid #(
-    .WIDTH(77)
+    .WIDTH(117)
   ) u_aw_slice (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -308,10 +351,48 @@ module tcu_top (
     .in_valid (s_axi_awvalid),
     .in_ready (s_axi_awready),
     .in_data  ({s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awlock,
-                s_axi_awcache, s_axi_awprot, s_axi_awqos, s_axi_awuser}),
+                s_axi_awcache, s_axi_awprot, s_axi_awqos, s_axi_awuser,
+                aw_decode_mode_on, aw_decode_enforce, aw_decode_window, aw_decode_first, aw_decode_incr,
+                aw_decode_plain_last, aw_decode_sum_low, aw_decode_sum_carry, aw_decode_sum_high,
+                aw_decode_sum_high_carried}),
     .out_valid(aw_valid),
     .out_ready(aw_take),
-    .out_data ({aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_lock, aw_cache, aw_prot, aw_qos, aw_user})
+    .out_data ({aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_lock, aw_cache, aw_prot, aw_qos, aw_user,
+                aw_mode_on, aw_enforce, aw_window, aw_first, aw_incr, aw_plain_last, aw_sum_low,
+                aw_sum_carry, aw_sum_high, aw_sum_high_carried})
+  );
+
+  // Read burst decode at the handshake
+  logic         ar_decode_mode_on;
+  logic         ar_decode_enforce;
+  logic [5:0]   ar_decode_window;
+  logic [7:0]   ar_decode_first;
+  logic         ar_decode_incr;
+  logic [7:0]   ar_decode_plain_last;
+  logic [1:0]   ar_decode_sum_low;
+  logic         ar_decode_sum_carry;
+  logic [5:0]   ar_decode_sum_high;
+  logic [5:0]   ar_decode_sum_high_carried;
+
+  tcu_top_decode u_ar_decode (
+    .id              (s_axi_arid),
+    .addr            (s_axi_araddr),
+    .len             (s_axi_arlen),
+    .size            (s_axi_arsize),
+    .burst_type      (s_axi_arburst),
+    .master_mode     (master_mode),
+    .check_base      (check_base),
+    .check_limit     (check_limit),
+    .mode_on         (ar_decode_mode_on),
+    .enforce         (ar_decode_enforce),
+    .window          (ar_decode_window),
+    .first_granule   (ar_decode_first),
+    .incr            (ar_decode_incr),
+    .plain_last      (ar_decode_plain_last),
+    .sum_low         (ar_decode_sum_low),
+    .sum_carry       (ar_decode_sum_carry),
+    .sum_high        (ar_decode_sum_high),
+    .sum_high_carried(ar_decode_sum_high_carried)
   );
 
   // Read address register slice
@@ -327,9 +408,19 @@ module tcu_top (
   logic [2:0]   ar_prot;
   logic [3:0]   ar_qos;
   logic [3:0]   ar_user;
+  logic         ar_mode_on;
+  logic         ar_enforce;
+  logic [5:0]   ar_window;
+  logic [7:0]   ar_first;
+  logic         ar_incr;
+  logic [7:0]   ar_plain_last;
+  logic [1:0]   ar_sum_low;
+  logic         ar_sum_carry;
+  logic [5:0]   ar_sum_high;
+  logic [5:0]   ar_sum_high_carried;
 
   tcu_top_skid #(
-    .WIDTH(77)
+    .WIDTH(117)
   ) u_ar_slice (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -337,10 +428,15 @@ module tcu_top (
     .in_valid (s_axi_arvalid),
     .in_ready (s_axi_arready),
     .in_data  ({s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arlock,
-                s_axi_arcache, s_axi_arprot, s_axi_arqos, s_axi_aruser}),
+                s_axi_arcache, s_axi_arprot, s_axi_arqos, s_axi_aruser,
+                ar_decode_mode_on, ar_decode_enforce, ar_decode_window, ar_decode_first, ar_decode_incr,
+                ar_decode_plain_last, ar_decode_sum_low, ar_decode_sum_carry, ar_decode_sum_high,
+                ar_decode_sum_high_carried}),
     .out_valid(ar_valid),
     .out_ready(ar_take),
-    .out_data ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos, ar_user})
+    .out_data ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos, ar_user,
+                ar_mode_on, ar_enforce, ar_window, ar_first, ar_incr, ar_plain_last, ar_sum_low,
+                ar_sum_carry, ar_sum_high, ar_sum_high_carried})
   );
 
   // Free entries of the transaction table
@@ -385,89 +481,103 @@ module tcu_top (
   logic [1:0]  write_request_grant;
 
   tcu_top_lane u_read_lane (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .burst_valid  (ar_valid),
-    .burst_take   (ar_take),
-    .burst_id     (ar_id),
-    .burst_addr   (ar_addr),
-    .burst_len    (ar_len),
-    .burst_size   (ar_size),
-    .burst_type   (ar_burst),
-    .burst_lock   (ar_lock),
-    .burst_cache  (ar_cache),
-    .burst_prot   (ar_prot),
-    .burst_qos    (ar_qos),
-    .burst_ptag   (ar_user),
-    .master_mode  (master_mode),
-    .check_base   (check_base),
-    .check_limit  (check_limit),
-    .entry_ok     (read_entry_ok),
-    .entry        (read_entry),
-    .al_valid     (al_rd_valid),
-    .al_entry     (al_rd_entry),
-    .al_id        (al_rd_id),
-    .al_addr      (al_rd_addr),
-    .al_len       (al_rd_len),
-    .al_size      (al_rd_size),
-    .al_burst     (al_rd_burst),
-    .al_lock      (al_rd_lock),
-    .al_cache     (al_rd_cache),
-    .al_prot      (al_rd_prot),
-    .al_qos       (al_rd_qos),
-    .al_ptag      (al_rd_ptag),
-    .al_enforce   (al_rd_enforce),
-    .al_lookups   (al_rd_lookups),
-    .request_valid(read_request_valid),
-    .request_slice(read_request_slice),
-    .request_addr (read_request_addr),
-    .request_mask (read_request_mask),
-    .request_entry(read_request_entry),
-    .request_ptag (read_request_ptag),
-    .request_grant(read_request_grant)
+    .clk                   (clk_core),
+    .rst_n                 (core_rst_n),
+    .burst_valid           (ar_valid),
+    .burst_take            (ar_take),
+    .burst_id              (ar_id),
+    .burst_addr            (ar_addr),
+    .burst_len             (ar_len),
+    .burst_size            (ar_size),
+    .burst_type            (ar_burst),
+    .burst_lock            (ar_lock),
+    .burst_cache           (ar_cache),
+    .burst_prot            (ar_prot),
+    .burst_qos             (ar_qos),
+    .burst_ptag            (ar_user),
+    .burst_mode_on         (ar_mode_on),
+    .burst_enforce         (ar_enforce),
+    .burst_window          (ar_window),
+    .burst_first           (ar_first),
+    .burst_incr            (ar_incr),
+    .burst_plain_last      (ar_plain_last),
+    .burst_sum_low         (ar_sum_low),
+    .burst_sum_carry       (ar_sum_carry),
+    .burst_sum_high        (ar_sum_high),
+    .burst_sum_high_carried(ar_sum_high_carried),
+    .entry_ok              (read_entry_ok),
+    .entry                 (read_entry),
+    .al_valid              (al_rd_valid),
+    .al_entry              (al_rd_entry),
+    .al_id                 (al_rd_id),
+    .al_addr               (al_rd_addr),
+    .al_len                (al_rd_len),
+    .al_size               (al_rd_size),
+    .al_burst              (al_rd_burst),
+    .al_lock               (al_rd_lock),
+    .al_cache              (al_rd_cache),
+    .al_prot               (al_rd_prot),
+    .al_qos                (al_rd_qos),
+    .al_ptag               (al_rd_ptag),
+    .al_enforce            (al_rd_enforce),
+    .al_lookups            (al_rd_lookups),
+    .request_valid         (read_request_valid),
+    .request_slice         (read_request_slice),
+    .request_addr          (read_request_addr),
+    .request_mask          (read_request_mask),
+    .request_entry         (read_request_entry),
+    .request_ptag          (read_request_ptag),
+    .request_grant         (read_request_grant)
   );
 
   tcu_top_lane u_write_lane (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .burst_valid  (aw_valid),
-    .burst_take   (aw_take),
-    .burst_id     (aw_id),
-    .burst_addr   (aw_addr),
-    .burst_len    (aw_len),
-    .burst_size   (aw_size),
-    .burst_type   (aw_burst),
-    .burst_lock   (aw_lock),
-    .burst_cache  (aw_cache),
-    .burst_prot   (aw_prot),
-    .burst_qos    (aw_qos),
-    .burst_ptag   (aw_user),
-    .master_mode  (master_mode),
-    .check_base   (check_base),
-    .check_limit  (check_limit),
-    .entry_ok     (write_entry_ok),
-    .entry        (write_entry),
-    .al_valid     (al_wr_valid),
-    .al_entry     (al_wr_entry),
-    .al_id        (al_wr_id),
-    .al_addr      (al_wr_addr),
-    .al_len       (al_wr_len),
-    .al_size      (al_wr_size),
-    .al_burst     (al_wr_burst),
-    .al_lock      (al_wr_lock),
-    .al_cache     (al_wr_cache),
-    .al_prot      (al_wr_prot),
-    .al_qos       (al_wr_qos),
-    .al_ptag      (al_wr_ptag),
-    .al_enforce   (al_wr_enforce),
-    .al_lookups   (al_wr_lookups),
-    .request_valid(write_request_valid),
-    .request_slice(write_request_slice),
-    .request_addr (write_request_addr),
-    .request_mask (write_request_mask),
-    .request_entry(write_request_entry),
-    .request_ptag (write_request_ptag),
-    .request_grant(write_request_grant)
+    .clk                   (clk_core),
+    .rst_n                 (core_rst_n),
+    .burst_valid           (aw_valid),
+    .burst_take            (aw_take),
+    .burst_id              (aw_id),
+    .burst_addr            (aw_addr),
+    .burst_len             (aw_len),
+    .burst_size            (aw_size),
+    .burst_type            (aw_burst),
+    .burst_lock            (aw_lock),
+    .burst_cache           (aw_cache),
+    .burst_prot            (aw_prot),
+    .burst_qos             (aw_qos),
+    .burst_ptag            (aw_user),
+    .burst_mode_on         (aw_mode_on),
+    .burst_enforce         (aw_enforce),
+    .burst_window          (aw_window),
+    .burst_first           (aw_first),
+    .burst_incr            (aw_incr),
+    .burst_plain_last      (aw_plain_last),
+    .burst_sum_low         (aw_sum_low),
+    .burst_sum_carry       (aw_sum_carry),
+    .burst_sum_high        (aw_sum_high),
+    .burst_sum_high_carried(aw_sum_high_carried),
+    .entry_ok              (write_entry_ok),
+    .entry                 (write_entry),
+    .al_valid              (al_wr_valid),
+    .al_entry              (al_wr_entry),
+    .al_id                 (al_wr_id),
+    .al_addr               (al_wr_addr),
+    .al_len                (al_wr_len),
+    .al_size               (al_wr_size),
+    .al_burst              (al_wr_burst),
+    .al_lock               (al_wr_lock),
+    .al_cache              (al_wr_cache),
+    .al_prot               (al_wr_prot),
+    .al_qos                (al_wr_qos),
+    .al_ptag               (al_wr_ptag),
+    .al_enforce            (al_wr_enforce),
+    .al_lookups            (al_wr_lookups),
+    .request_valid         (write_request_valid),
+    .request_slice         (write_request_slice),
+    .request_addr          (write_request_addr),
+    .request_mask          (write_request_mask),
+    .request_entry         (write_request_entry),
+    .request_ptag          (write_request_ptag),
+    .request_grant         (write_request_grant)
   );
 
   // Slice router
@@ -678,7 +788,10 @@ module tcu_top (
   end
 
   // Tag-fetch address buffer
-  logic [1:0] tf_slice;
+  // The buffer holds the address inverted, so each port is driven by the scan flop's inverting output with no
+  // inverter between. The north pins stand about 90 um from the nearest row.
+  logic [1:0]  tf_slice_n;
+  logic [39:0] tf_address_n;
 
   tcu_top_buffer #(
     .WIDTH(42),
@@ -688,14 +801,15 @@ module tcu_top (
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .in_valid (tf_arvalid),
-    .in_data  ({tf_arid, tf_araddr}),
+    .in_data  (~{tf_arid, tf_araddr}),
     .credit   (tf_arcredit),
     .out_valid(tf_axi_arvalid),
     .out_ready(tf_axi_arready),
-    .out_data ({tf_slice, tf_axi_araddr})
+    .out_data ({tf_slice_n, tf_address_n})
   );
 
-  assign tf_axi_arid = {6'd0, tf_slice};
+  assign tf_axi_arid = {6'd0, ~tf_slice_n};
+  assign tf_axi_araddr = ~tf_address_n;
   assign tf_axi_arlen = 8'd3;
   assign tf_axi_arsize = 3'd4;
   assign tf_axi_arburst = 2'b01;
@@ -746,10 +860,10 @@ module tcu_top (
     .flt_atag       (flt_atag),
     .flt_fetch_error(flt_fetch_error),
     .parity_error   (lkc_parity_error),
-    .master_mode    (master_mode),
+    .master_mode     (master_mode),
     .tag_base       (cfg_tag_base),
-    .check_base     (check_base),
-    .check_limit    (check_limit),
+    .check_base      (check_base),
+    .check_limit     (check_limit),
     .invalidate     (invalidate),
     .irq_level      (irq_level)
   );

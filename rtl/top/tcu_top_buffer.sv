@@ -108,9 +108,25 @@ module tcu_top_buffer #(
   end
 
   // Load the output register
-  always_ff @(posedge clk) begin
-    if (out_load) begin
+  // A wide register loads through a clock gate, so the port's ready drives one gate enable and not a select on every bit.
+  if (WIDTH >= 16) begin : g_out_gated
+    logic out_clk;
+
+    tcu_clock_gate u_out_gate (
+      .clk      (clk),
+      .enable   (out_load),
+      .scan_en  (scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       out_data <= has_data ? storage[read_pointer] : in_data;
+    end
+  end else begin : g_out_plain
+    always_ff @(posedge clk) begin
+      if (out_load) begin
+        out_data <= has_data ? storage[read_pointer] : in_data;
+      end
     end
   end
 

@@ -18,10 +18,17 @@ module tcu_top_lane (
   input  logic [3:0]   burst_qos,
   input  logic [3:0]   burst_ptag,
 
-  // Checking configuration
-  input  logic [31:0]  master_mode,
-  input  logic [39:12] check_base,
-  input  logic [39:12] check_limit,
+  // Partial decode from the address register slice
+  input  logic         burst_mode_on,
+  input  logic         burst_enforce,
+  input  logic [5:0]   burst_window,
+  input  logic [7:0]   burst_first,
+  input  logic         burst_incr,
+  input  logic [7:0]   burst_plain_last,
+  input  logic [1:0]   burst_sum_low,
+  input  logic         burst_sum_carry,
+  input  logic [5:0]   burst_sum_high,
+  input  logic [5:0]   burst_sum_high_carried,
 
   // Free table entry
   input  logic         entry_ok,
@@ -53,9 +60,6 @@ module tcu_top_lane (
   input  logic [1:0]   request_grant
 );
 
-  localparam logic [1:0] BURST_FIXED = 2'b00;
-  localparam logic [1:0] BURST_WRAP  = 2'b10;
-
   // Split state
   logic         busy;
   logic [1:0]   pending;
@@ -63,24 +67,18 @@ module tcu_top_lane (
   logic         first_line;
   logic [1:0]   chunk [2];
   logic [1:0]   last_chunk [2];
-  logic [4:0]   low [2];
   logic [4:0]   high [2];
+  logic [31:0]  state_mask [2];
   logic [4:0]   state_entry;
   logic [3:0]   state_ptag;
 
-  // Burst extent
-  logic [11:0]  offset;
-  logic [11:0]  size_mask;
-  logic [11:0]  length_bytes;
-  logic [11:0]  wrap_mask;
-  logic [11:0]  first_byte;
-  logic [11:0]  last_byte;
-  logic [7:0]   first_granule;
-  logic [7:0]   last_granule;
-  logic         crosses_line;
-  logic [1:0]   mode;
+  // Burst extent and check decision
   logic         in_window;
   logic         checked;
+  logic [7:0]   burst_last;
+  logic         crosses_line;
+  logic [7:0]   last_candidate [3];
+  logic         crosses_candidate [3];
 
   // Fresh burst as lookup state
   logic [1:0]   fresh_pending;
@@ -88,99 +86,106 @@ module tcu_top_lane (
   logic [1:0]   fresh_last [2];
   logic [4:0]   fresh_low [2];
   logic [4:0]   fresh_high [2];
+  logic [31:0]  fresh_mask [2];
 
   // Current lookup state
   logic [39:12] current_page;
   logic         current_first_line;
   logic [1:0]   current_chunk [2];
   logic [1:0]   current_last [2];
-  logic [4:0]   current_low [2];
   logic [4:0]   current_high [2];
   logic [1:0]   next_pending;
 
-  // Find the bytes the burst addresses in its 4 KB page
-  assign offset = burst_addr[11:0];
-  assign size_mask = (12'd1 << burst_size) - 12'd1;
-  assign length_bytes = {4'd0, burst_len} << burst_size;
-  assign wrap_mask = length_bytes | size_mask;
+  // Finish the window compare and the last granule of the decode
+  assign in_window = (burst_window[0] | (burst_window[1] & burst_window[2])) &
+                     (burst_window[3] | (burst_window[4] & burst_window[5]));
+  assign checked = burst_mode_on & in_window;
 
-  always_comb begin
-    case (burst_type)
-      BURST_FIXED: begin
-        first_byte = offset;
-        last_byte = offset | size_mask;
-      end
-      BURST_WRAP: begin
-        first_byte = offset & ~wrap_mask;
-        last_byte = offset | wrap_mask;
-      end
-      default: begin
-        first_byte = offset;
-        last_byte = (offset | size_mask) + length_bytes;
-      end
-    endcase
+  // Work out the last granule for a FIXED or WRAP burst and for both INCR carries, and pick one as late as possible
+  // The carry is the slowest decode result, and the fresh granule masks feed the router in the same cycle.
+  assign last_candidate[0] = burst_plain_last;
+  assign last_candidate[1] = {burst_sum_high, burst_sum_low};
+  assign last_candidate[2] = {burst_sum_high_carried, burst_sum_low};
+
+  for (genvar pick = 0; pick < 3; pick++) begin : g_crosses
+    assign crosses_candidate[pick] = !burst_first[7] & last_candidate[pick][7];
   end
 
-  assign first_granule = first_byte[11:4];
-  assign last_granule = last_byte[11:4];
-  assign crosses_line = !first_granule[7] & last_granule[7];
-
-  // Decide whether the burst is checked
-  assign mode = master_mode[{burst_id[7:4], 1'b0} +: 2];
-  assign in_window = (burst_addr[39:12] >= check_base) & (burst_addr[39:12] < check_limit);
-  assign checked = (mode != 2'd0) & in_window;
+  assign burst_last = !burst_incr ? last_candidate[0] : burst_sum_carry ? last_candidate[2] : last_candidate[1];
+  assign crosses_line = !burst_incr ? crosses_candidate[0]
+                                    : burst_sum_carry ? crosses_candidate[2] : crosses_candidate[1];
 
   // Take a burst when idle and a table entry is free
   assign burst_take = burst_valid & !busy & entry_ok;
 
   // First line runs from the start granule, the second from granule 0 of the page's upper line
   assign fresh_pending = {crosses_line & checked, checked};
-  assign fresh_chunk[0] = first_granule[6:5];
-  assign fresh_last[0] = crosses_line ? 2'b11 : last_granule[6:5];
-  assign fresh_low[0] = first_granule[4:0];
-  assign fresh_high[0] = crosses_line ? 5'd31 : last_granule[4:0];
+  assign fresh_chunk[0] = burst_first[6:5];
+  assign fresh_last[0] = crosses_line ? 2'b11 : burst_last[6:5];
+  assign fresh_low[0] = burst_first[4:0];
+  assign fresh_high[0] = crosses_line ? 5'd31 : burst_last[4:0];
   assign fresh_chunk[1] = 2'b00;
-  assign fresh_last[1] = last_granule[6:5];
+  assign fresh_last[1] = burst_last[6:5];
   assign fresh_low[1] = 5'd0;
-  assign fresh_high[1] = last_granule[4:0];
+  assign fresh_high[1] = burst_last[4:0];
 
   // Select the split state or the fresh burst
   assign current_page = busy ? page : burst_addr[39:12];
-  assign current_first_line = busy ? first_line : first_granule[7];
+  assign current_first_line = busy ? first_line : burst_first[7];
   assign request_entry = busy ? state_entry : entry;
   assign request_ptag = busy ? state_ptag : burst_ptag;
 
   for (genvar line = 0; line < 2; line++) begin : g_line
     logic        line_bit;
-    logic [31:0] low_mask;
-    logic [31:0] high_mask;
     logic        at_last;
+    logic        next_at_last;
+    logic [31:0] fresh_low_mask;
+    logic [31:0] candidate_mask [3];
+    logic [31:0] high_mask;
 
     assign current_chunk[line] = busy ? chunk[line] : fresh_chunk[line];
     assign current_last[line] = busy ? last_chunk[line] : fresh_last[line];
-    assign current_low[line] = busy ? low[line] : fresh_low[line];
     assign current_high[line] = busy ? high[line] : fresh_high[line];
     assign request_valid[line] = busy ? pending[line] : (burst_take & fresh_pending[line]);
 
-    // Form the chunk address and its granule mask
+    // Form the chunk address
     assign line_bit = (line == 0) ? current_first_line : 1'b1;
     assign at_last = current_chunk[line] == current_last[line];
-    assign low_mask = {32{1'b1}} << current_low[line];
-    assign high_mask = {32{1'b1}} >> (5'd31 - current_high[line]);
     assign request_slice[2*line +: 2] = {current_page[12], line_bit};
     assign request_addr[31*line +: 31] = {current_page, line_bit, current_chunk[line]};
-    assign request_mask[32*line +: 32] = at_last ? (low_mask & high_mask) : low_mask;
+
+    // Select the granule mask of a fresh burst or the one held for the split, late
+    // The split state keeps the next chunk's mask in flops, so only one select lies between busy and the router.
+    assign fresh_low_mask = {32{1'b1}} << fresh_low[line];
+
+    for (genvar pick = 0; pick < 3; pick++) begin : g_pick
+      logic        cut;
+      logic [1:0]  last;
+      logic [4:0]  top;
+      logic [31:0] high_part;
+
+      assign cut = (line == 0) & crosses_candidate[pick];
+      assign last = cut ? 2'b11 : last_candidate[pick][6:5];
+      assign top = cut ? 5'd31 : last_candidate[pick][4:0];
+      assign high_part = {32{1'b1}} >> (5'd31 - top);
+      assign candidate_mask[pick] = (fresh_chunk[line] == last) ? (fresh_low_mask & high_part) : fresh_low_mask;
+    end
+
+    assign fresh_mask[line] = !burst_incr ? candidate_mask[0] : burst_sum_carry ? candidate_mask[2] : candidate_mask[1];
+    assign request_mask[32*line +: 32] = busy ? state_mask[line] : fresh_mask[line];
 
     // Step to the next chunk when the router takes this one
     assign next_pending[line] = request_valid[line] & !(request_grant[line] & at_last);
+    assign next_at_last = (current_chunk[line] + 2'd1) == current_last[line];
+    assign high_mask = {32{1'b1}} >> (5'd31 - current_high[line]);
 
     always_ff @(posedge clk) begin
       if (request_grant[line]) begin
         chunk[line] <= current_chunk[line] + 2'd1;
-        low[line] <= 5'd0;
+        state_mask[line] <= next_at_last ? high_mask : {32{1'b1}};
       end else begin
         chunk[line] <= current_chunk[line];
-        low[line] <= current_low[line];
+        state_mask[line] <= request_mask[32*line +: 32];
       end
       last_chunk[line] <= current_last[line];
       high[line] <= current_high[line];
@@ -225,8 +230,8 @@ module tcu_top_lane (
     al_prot    <= burst_prot;
     al_qos     <= burst_qos;
     al_ptag    <= burst_ptag;
-    al_enforce <= mode[0];
-    al_lookups <= checked ? ({1'b0, last_granule[7:5]} - {1'b0, first_granule[7:5]} + 4'd1) : 4'd0;
+    al_enforce <= burst_enforce;
+    al_lookups <= checked ? ({1'b0, burst_last[7:5]} - {1'b0, burst_first[7:5]} + 4'd1) : 4'd0;
   end
 
 endmodule

@@ -1,0 +1,91 @@
+// Burst decode at the address handshake
+
+module tcu_top_decode (
+  // Burst as it arrives on the slave port
+  input  logic [7:0]   id,
+  input  logic [39:0]  addr,
+  input  logic [7:0]   len,
+  input  logic [2:0]   size,
+  input  logic [1:0]   burst_type,
+
+  // Checking configuration
+  input  logic [31:0]  master_mode,
+  input  logic [39:12] check_base,
+  input  logic [39:12] check_limit,
+
+  // Partial results, registered with the burst and finished by the lane
+  output logic         mode_on,
+  output logic         enforce,
+  output logic [5:0]   window,
+  output logic [7:0]   first_granule,
+  output logic         incr,
+  output logic [7:0]   plain_last,
+  output logic [1:0]   sum_low,
+  output logic         sum_carry,
+  output logic [5:0]   sum_high,
+  output logic [5:0]   sum_high_carried
+);
+
+  localparam logic [1:0] BURST_FIXED = 2'b00;
+  localparam logic [1:0] BURST_WRAP  = 2'b10;
+
+  logic [11:0] offset;
+  logic [11:0] size_mask;
+  logic [11:0] length_bytes;
+  logic [11:0] wrap_mask;
+  logic [11:0] first_byte;
+  logic [11:0] plain_byte;
+  logic [11:0] incr_base;
+  logic [6:0]  low_sum;
+  logic [1:0]  mode;
+
+  // Find the bytes the burst addresses in its 4 KB page
+  assign offset = addr[11:0];
+  assign size_mask = (12'd1 << size) - 12'd1;
+  assign length_bytes = {4'd0, len} << size;
+  assign wrap_mask = length_bytes | size_mask;
+
+  always_comb begin
+    case (burst_type)
+      BURST_FIXED: begin
+        first_byte = offset;
+        plain_byte = offset | size_mask;
+      end
+      BURST_WRAP: begin
+        first_byte = offset & ~wrap_mask;
+        plain_byte = offset | wrap_mask;
+      end
+      default: begin
+        first_byte = offset;
+        plain_byte = offset | size_mask;
+      end
+    endcase
+  end
+
+  assign first_granule = first_byte[11:4];
+  assign plain_last = plain_byte[11:4];
+  assign incr = burst_type != BURST_FIXED && burst_type != BURST_WRAP;
+
+  // Add the last INCR byte in two halves, the upper one both ways, so the lane only selects by the carry
+  // The whole 12-bit sum after the shifts does not fit in what the port budget leaves before the register.
+  assign incr_base = offset | size_mask;
+  assign low_sum = {1'b0, incr_base[5:0]} + {1'b0, length_bytes[5:0]};
+  assign sum_low = low_sum[5:4];
+  assign sum_carry = low_sum[6];
+  assign sum_high = incr_base[11:6] + length_bytes[11:6];
+  assign sum_high_carried = incr_base[11:6] + length_bytes[11:6] + 6'd1;
+
+  // Compare the page against the window in two halves, finished by the lane
+  assign window[0] = addr[39:26] > check_base[39:26];
+  assign window[1] = addr[39:26] == check_base[39:26];
+  assign window[2] = addr[25:12] >= check_base[25:12];
+  assign window[3] = addr[39:26] < check_limit[39:26];
+  assign window[4] = addr[39:26] == check_limit[39:26];
+  assign window[5] = addr[25:12] < check_limit[25:12];
+
+  // Select the master's mode
+  assign mode = master_mode[{id[7:4], 1'b0} +: 2];
+  assign mode_on = mode != 2'd0;
+  assign enforce = mode[0];
+
+endmodule
