@@ -24,8 +24,9 @@ $(addprefix order-,$(STAGES)): order-%:
 $(addprefix top-,$(STAGES)): top-%:
 	$(FLOW) LEVEL=tcu_top $*
 
-# The top places the partitions by their abstract views
-$(addprefix top-,$(filter-out synth,$(STAGES))): slice-views order-views
+# The top places the partitions by their abstract views, from placed partitions until both are routed
+export PARTITION_VIEWS ?= placed_views
+$(addprefix top-,$(filter-out synth,$(STAGES))): slice-$(PARTITION_VIEWS) order-$(PARTITION_VIEWS)
 
 # Floorplan and scan targets of a placed level
 slice-check order-check top-check: %-check:

@@ -8,9 +8,10 @@ SYNTH_MACROS = fakeram_256x128 fakeram7_64x28 fakeregfile_128x64
 SYNTH_BLACKBOXES = tcu_slice tcu_order
 
 # Partitions, placed and abstracted
-BLOCK_VIEWS = $(BUILD)/tcu_slice/views $(BUILD)/tcu_order/views
-BLOCK_LEFS = $(BUILD)/tcu_slice/views/tcu_slice.lef $(BUILD)/tcu_order/views/tcu_order.lef
-BLOCK_LIBS = $(BUILD)/tcu_slice/views/tcu_slice_CORNER.lib $(BUILD)/tcu_order/views/tcu_order_CORNER.lib
+PARTITION_VIEWS ?= placed_views
+BLOCK_VIEWS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS) $(BUILD)/tcu_order/$(PARTITION_VIEWS)
+BLOCK_LEFS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.lef $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order.lef
+BLOCK_LIBS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice_CORNER.lib $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order_CORNER.lib
 
 # Every stage reads the partitions' Liberty, but only the floorplan keys on the views,
 # so their digest is a setting of all stages
