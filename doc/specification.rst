@@ -321,12 +321,14 @@ Fixed stages to the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the table to the ports, every path crosses one partition boundary (one
-edge) and one top register slice (one edge). The figures below are design
-targets. The top testbench's workload run measures the first one end to end
-(``hit_latency_cycles``): a one-beat hitting write shows its AW on
+edge) and then one top buffer, whose output register is both the top's side
+of the partition port and the port register (one edge). The figures below
+are design targets. The top testbench's workload run measures the first one
+end to end (``hit_latency_cycles``): a one-beat hitting write shows its AW on
 ``m_axi_`` 9 cycles after its handshake on ``s_axi_``, and a 4 KB hitting
-write 12, so the 4 KB write's check completes by E9. The bench fails any
-hitting write above 13. The other rows are not measured one by one.
+write 12, so the 4 KB write's check completes at E10, on the bound. The bench
+fails any hitting write above 12. The other rows are not measured one by
+one.
 
 .. list-table::
    :header-rows: 1
@@ -335,34 +337,34 @@ hitting write above 13. The other rows are not measured one by one.
      - Registers after the first event
      - Cycles (target)
    * - Table entry of a hitting write updated, to ``m_axi_awvalid``
-     - ``naw_`` output in ``u_order``, top input flop, ``m_axi_`` AW slice
-     - 3
+     - ``naw_`` output in ``u_order``, ``m_axi_`` AW buffer output
+     - 2
    * - ``m_axi_awvalid`` to the write's first ``m_axi_wvalid``
      - The first beat is read from staging at the edge that loads ``naw_``,
        and the staging read adds one edge before ``nw_``.
      - 1
    * - ``s_axi_`` AR handshake to ``m_axi_arvalid``
-     - top ``al_rd_`` output, ``u_order`` input, ``nar_`` output, top input
-       flop, ``m_axi_`` AR slice
-     - 5
+     - top ``al_rd_`` output, ``u_order`` input, ``nar_`` output,
+       ``m_axi_`` AR buffer output
+     - 4
    * - ``m_axi_`` R handshake of a beat to its ``s_axi_rvalid``, check done
      - ``u_order`` ``nr_`` input, staging write, staging read, the beat's
-       stage at the west end of ``u_order``, ``rd_`` output, top input flop,
-       ``s_axi_`` R slice
-     - 7
+       stage at the west end of ``u_order``, ``rd_`` output, ``s_axi_`` R
+       buffer output
+     - 6
    * - Table entry of a read updated, to its first ``s_axi_rvalid``, beat
        already in staging
      - retire pick and staging read, the beat's stage at the west end,
-       ``rd_`` output, top input flop, ``s_axi_`` R slice
-     - 5
+       ``rd_`` output, ``s_axi_`` R buffer output
+     - 4
    * - ``m_axi_`` B handshake to ``s_axi_bvalid``, write at the head of its
        ID
-     - ``nb_`` input, table update, ``fe_`` output, top input flop,
-       ``s_axi_`` B slice
-     - 5
+     - ``nb_`` input, table update, ``fe_`` output, ``s_axi_`` B queue
+       output
+     - 4
 
-A 2 KB write whose lookups all hit therefore shows its AW on ``m_axi_`` 13
-cycles after its AW handshake on ``s_axi_`` (E10 plus 3).
+A 2 KB write whose lookups all hit therefore shows its AW on ``m_axi_`` 12
+cycles after its AW handshake on ``s_axi_`` (E10 plus 2).
 
 Read staging and NoC latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,23 +382,24 @@ the loop are:
      - Registers
      - Cycles
    * - AR
-     - ``nar_`` output (slots reserved), top input flop, ``m_axi_`` AR slice
-     - 3
+     - ``nar_`` output (slots reserved), ``m_axi_`` AR buffer output
+     - 2
    * - R
      - ``m_axi_`` R slice, ``nr_`` input, staging write, staging read (the
        slot returns to the free list)
      - 4
 
-The first beat of a sub-burst therefore frees its slot 7 + L cycles after
+The first beat of a sub-burst therefore frees its slot 6 + L cycles after
 the sub-burst reserved it, and its last beat 31 cycles later. At one beat per
 cycle a sub-burst is issued every 32 cycles, and sub-burst j + 4 reuses the
 slots of sub-burst j, 4 x 32 = 128 cycles later. One beat per cycle holds as
 long as
 
-  7 + L + 31 <= 128, that is L <= 90 cycles.
+  6 + L + 31 <= 128, that is L <= 91 cycles.
 
-The workload run of the top testbench sets its NoC model to this latency.
-Beyond it, read throughput falls to 128 beats per (38 + L) cycles.
+The workload run of the top testbench sets its NoC model to 90 cycles, within
+this latency. Beyond it, read throughput falls to 128 beats per (37 + L)
+cycles.
 
 Tag-cache slice
 ---------------
@@ -1062,7 +1065,7 @@ eight 145-bit beats, the 32-entry B queue and the address buffers).
 slice (3,072), the write strobes (2,048, since write staging holds data
 only), the entry fields of the table and the read-staging links. The core of
 ``tcu_order`` is therefore 160 x 132 um at 54% instead of 160 x 44 um, and
-the top's die grows to about 227 x 339 um. The total is about 156,000 cells (the
+the top's die grows to about 227 x 342 um. The total is about 156,000 cells (the
 placed partitions and the top's synthesized logic) against the planned
 118,000.
 

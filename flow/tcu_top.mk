@@ -18,12 +18,12 @@ BLOCK_LIBS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice_CORNER.lib $(BUILD)
 BLOCK_VIEW_DIGEST := $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(BLOCK_VIEWS)) $(addsuffix /*.lib,$(BLOCK_VIEWS)))) /dev/null | sha256sum | cut -c1-16)
 
 # Floorplan
-# Two slice dies (108.32 um) and one channel give the width. Two slice dies (88.56 um), u_order's die
-# (131.22 um), two channels and the south strip give the height.
+# Two slice dies (108.11 um) and one channel give the width. Two slice dies (88.56 um), u_order's die
+# (134.46 um), two channels and the south strip give the height.
 FLOORPLAN_CHANNEL = 8.64
 FLOORPLAN_SOUTH_STRIP = 10.8
-FLOORPLAN_CORE_WIDTH = 225.28
-FLOORPLAN_CORE_HEIGHT = 336.42
+FLOORPLAN_CORE_WIDTH = 224.86
+FLOORPLAN_CORE_HEIGHT = 339.66
 FLOORPLAN_UTILIZATION = 60
 
 # Routing
@@ -34,7 +34,7 @@ PDN_STRAPS = M5 0.12 0.072 5.4 0.3
 PDN_PIN_LAYER = M9
 PDN_SCRIPT_DIGEST := $(shell cat flow/tcu_top.pdn.tcl | sha256sum | cut -c1-16)
 
-# Legalization: cells over the partitions are first moved to their edges in flow/tcu_top.place.tcl
+# Legalization: setup is repaired and cells over the partitions are moved to their edges in flow/tcu_top.place.tcl
 DPL_SCRIPT_DIGEST := $(shell cat flow/tcu_top.place.tcl | sha256sum | cut -c1-16)
 
 # Clock tree: each partition's clock pin is held out of the tree and clocked from a leaf of its own, as a memory is

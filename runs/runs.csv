@@ -12,3 +12,4 @@ slice-3,tcu_slice,place,-10.5,-13.5,19.5,0.194,,3009.4,51.9,16792,9.8,5.2,124a2e
 order-4,tcu_order,place,17.2,0.0,18.6,0.195,,10807.3,54.5,64937,12.4,26.0,63c35b6+changes
 top-3,tcu_top,place,-63.8,-1029.0,19.6,0.195,,3725.0,26.0,23249,4.8,11.0,08420a5+changes
 slice-4,tcu_slice,place,35.6,0.0,19.4,0.194,,3009.0,51.9,16788,9.8,3.9,83314f4
+top-4,tcu_top,place,3.5,0.0,19.8,0.194,,3673.2,25.4,22894,7.1,13.4,c8c9e63+changes

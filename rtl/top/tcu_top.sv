@@ -347,6 +347,7 @@ module tcu_top (
   ) u_aw_slice (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .enable   (ready_enable),
     .in_valid (s_axi_awvalid),
     .in_ready (s_axi_awready),
@@ -424,6 +425,7 @@ module tcu_top (
   ) u_ar_slice (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .enable   (ready_enable),
     .in_valid (s_axi_arvalid),
     .in_ready (s_axi_arready),
@@ -620,6 +622,7 @@ module tcu_top (
   ) u_w_slice (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .enable   (ready_enable),
     .in_valid (s_axi_wvalid),
     .in_ready (s_axi_wready),

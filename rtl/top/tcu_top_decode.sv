@@ -38,6 +38,10 @@ module tcu_top_decode (
   logic [11:0] incr_base;
   logic [6:0]  low_sum;
   logic [1:0]  mode;
+  logic [3:0]  base_above;
+  logic [3:0]  base_equal;
+  logic [3:0]  limit_below;
+  logic [3:1]  limit_equal;
 
   // Find the bytes the burst addresses in its 4 KB page
   assign offset = addr[11:0];
@@ -76,12 +80,23 @@ module tcu_top_decode (
   assign sum_high_carried = incr_base[11:6] + length_bytes[11:6] + 6'd1;
 
   // Compare the page against the window in two halves, finished by the lane
-  assign window[0] = addr[39:26] > check_base[39:26];
-  assign window[1] = addr[39:26] == check_base[39:26];
-  assign window[2] = addr[25:12] >= check_base[25:12];
-  assign window[3] = addr[39:26] < check_limit[39:26];
-  assign window[4] = addr[39:26] == check_limit[39:26];
-  assign window[5] = addr[25:12] < check_limit[25:12];
+  // Each half is compared as two 7-bit parts, since a 14-bit compare mapped as one carry chain is too slow here.
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    assign base_above[part] = addr[12 + 7*part +: 7] > check_base[12 + 7*part +: 7];
+    assign base_equal[part] = addr[12 + 7*part +: 7] == check_base[12 + 7*part +: 7];
+    assign limit_below[part] = addr[12 + 7*part +: 7] < check_limit[12 + 7*part +: 7];
+  end
+
+  for (genvar part = 1; part < 4; part++) begin : g_part_equal
+    assign limit_equal[part] = addr[12 + 7*part +: 7] == check_limit[12 + 7*part +: 7];
+  end
+
+  assign window[0] = base_above[3] | (base_equal[3] & base_above[2]);
+  assign window[1] = base_equal[3] & base_equal[2];
+  assign window[2] = base_above[1] | (base_equal[1] & (base_above[0] | base_equal[0]));
+  assign window[3] = limit_below[3] | (limit_equal[3] & limit_below[2]);
+  assign window[4] = limit_equal[3] & limit_equal[2];
+  assign window[5] = limit_below[1] | (limit_equal[1] & limit_below[0]);
 
   // Select the master's mode
   assign mode = master_mode[{id[7:4], 1'b0} +: 2];

@@ -47,6 +47,7 @@ module tcu_top_router (
     logic        read_want;
     logic        write_want;
     logic        choose_read;
+    logic        fields_read;
     logic        send_invalidate;
     logic        send;
     logic [30:0] read_line_addr;
@@ -103,11 +104,15 @@ module tcu_top_router (
     end
 
     // Register the lookup fields
+    // Pick the fields by the favoured lane's request alone, or by the other lane's when the favoured one has none.
+    // This agrees with the grant whenever a lookup is sent, and the select waits on one request instead of two.
+    assign fields_read = prefer_read ? read_want : !write_want;
+
     always_ff @(posedge clk) begin
-      lk_addr[31*slice +: 31]  <= choose_read ? read_line_addr : write_line_addr;
-      lk_mask[32*slice +: 32]  <= choose_read ? read_line_mask : write_line_mask;
-      lk_entry[5*slice +: 5]   <= choose_read ? read_entry : write_entry;
-      lk_ptag[4*slice +: 4]    <= choose_read ? read_ptag : write_ptag;
+      lk_addr[31*slice +: 31]  <= fields_read ? read_line_addr : write_line_addr;
+      lk_mask[32*slice +: 32]  <= fields_read ? read_line_mask : write_line_mask;
+      lk_entry[5*slice +: 5]   <= fields_read ? read_entry : write_entry;
+      lk_ptag[4*slice +: 4]    <= fields_read ? read_ptag : write_ptag;
     end
   end
 

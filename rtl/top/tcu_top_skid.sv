@@ -5,6 +5,7 @@ module tcu_top_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -19,6 +20,8 @@ module tcu_top_skid #(
   logic             accept;
   logic             out_load;
   logic             skid_valid_next;
+  logic             skid_clk;
+  logic             out_clk;
 
   assign accept = in_valid & in_ready;
   assign out_load = !out_valid | out_ready;
@@ -45,17 +48,28 @@ module tcu_top_skid #(
   end
 
   // Capture the input while the slot is empty
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
-    end
+  // Both data registers load through clock gates, so the port data meets at most one select ahead of a flop.
+  tcu_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (!skid_valid),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   // Load the output register
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
+  tcu_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (out_load),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
 endmodule

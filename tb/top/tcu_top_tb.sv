@@ -836,9 +836,9 @@ module tcu_top_tb;
     end
     $display("FIGURE hit_latency_cycles %0d", latency);
 
-    // The table must see a hit within 10 cycles, and three stages lead from it to m_axi
-    if (latency > 13) begin
-      $error("workload: hitting write reached m_axi AW %0d cycles after its handshake, limit 13", latency);
+    // The table must see a hit within 10 cycles, and two registers lead from it to m_axi (naw_ and the AW buffer)
+    if (latency > 12) begin
+      $error("workload: hitting write reached m_axi AW %0d cycles after its handshake, limit 12", latency);
     end
     s_r_armed = 1'b1;
     read(8'h13, read_area + 40'h5000, 8'd255, 3'd4, INCR, 4'hA);
