@@ -13,9 +13,17 @@ set_dont_use $::env(TIMING_DONT_USE)
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $::env(CTS_MEMORY_CLOCK_PIN)]
-  lappend memory_clocks $iterm [$iterm getNet]
-  $iterm disconnect
+  set found 0
+  foreach pin $::env(CTS_MEMORY_CLOCK_PIN) {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    lappend memory_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+    incr found
+  }
+  if {!$found} {
+    error "cts: [$inst getName] has none of the clock pins $::env(CTS_MEMORY_CLOCK_PIN)"
+  }
 }
 puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins held out of the tree"
 
@@ -90,7 +98,7 @@ foreach {iterm root} $memory_clocks {
       set source [[[$leaf_iterm getInst] findITerm A] getNet]
     }
   }
-  set name [string map {\\ "" [ "" ] "" . _} [[$iterm getInst] getName]]
+  set name [string map {\\ "" [ "" ] "" . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK

@@ -34,6 +34,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
 
+# Repair slew once more on the final global routes
+# The hold buffers and the reroutes after them left a few long nets over the library's slew limit (14 pins at up to
+# 342 ps on the slice), which the first pass had not seen.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+
 # Repair antennas where the rules find any
 # The ASAP7 technology LEF carries no antenna rules, so this normally finds nothing.
 check_antennas -report_file $out/antenna.txt
@@ -44,8 +55,8 @@ if {[ant::antenna_violation_count] > 0} {
 
 # Count the overflow that the last pass left
 set overflow 0
-if {[file exists $out/congestion_repair_timing.rpt]} {
-  set handle [open $out/congestion_repair_timing.rpt]
+if {[file exists $out/congestion_final.rpt]} {
+  set handle [open $out/congestion_final.rpt]
   set overflow [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }

@@ -6,16 +6,18 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 
+# Fill every gap in the rows
+# Fill ahead of the router, so that a fill error stops the stage before the long routing step. Every threshold voltage
+# needs fillers of its own, because the placer matches each gap to the implant of the cells beside it.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
 # Route
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"
-
-# Fill every gap in the rows
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 
 # Save the database ahead of extraction, which drops the router's patches
 write_db $out/final.odb

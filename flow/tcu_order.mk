@@ -22,3 +22,7 @@ PDN_PIN_LAYER = M6
 
 # Scan
 SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
+
+# Clock tree
+# Each register file has a write and a read clock pin, and both get a buffer of their own.
+CTS_MEMORY_CLOCK_PIN = wclk rclk
