@@ -1025,8 +1025,9 @@ Trial synthesis
 
 The first synthesis of each level, with flops that have a scan twin and the
 clock gates of the RTL, set the MMT size and replaced the planned counts.
-The figures come from the flow's own synthesis (runs top-1, slice-1 and
-order-3 in ``runs/``).
+The table gives the latest figures of the flow's own synthesis and
+placement, all from one build of commit 83314f4 (run top-4 in ``runs/``,
+which places both partitions before the top).
 
 .. list-table::
    :header-rows: 1
@@ -1038,17 +1039,17 @@ order-3 in ``runs/``).
      - Placed cells
    * - ``tcu_top`` (own logic)
      - 10,000
-     - 22,684
-     - 5,751
-     - not placed
+     - 21,841
+     - 6,019
+     - 22,894 (run top-4)
    * - ``tcu_slice`` (each, MMT of 24)
      - 22,000
-     - 17,008
+     - 17,012
      - 4,949
-     - 16,792 (run slice-3)
+     - 16,788 (run slice-4)
    * - ``tcu_order``
      - 20,000
-     - 64,703 (58,978 without buffers and ties)
+     - 64,707 (about 59,000 without buffers and ties)
      - 15,523
      - 64,937 (run order-4)
 
@@ -1065,8 +1066,8 @@ eight 145-bit beats, the 32-entry B queue and the address buffers).
 slice (3,072), the write strobes (2,048, since write staging holds data
 only), the entry fields of the table and the read-staging links. The core of
 ``tcu_order`` is therefore 160 x 132 um at 54% instead of 160 x 44 um, and
-the top's die grows to about 227 x 342 um. The total is about 156,000 cells (the
-placed partitions and the top's synthesized logic) against the planned
+the top's die grows to about 227 x 342 um. The total is about 155,000 placed cells
+(four slices, ``u_order`` and the top's own logic) against the planned
 118,000.
 
 Protocol models

@@ -13,3 +13,5 @@ order-4,tcu_order,place,17.2,0.0,18.6,0.195,,10807.3,54.5,64937,12.4,26.0,63c35b
 top-3,tcu_top,place,-63.8,-1029.0,19.6,0.195,,3725.0,26.0,23249,4.8,11.0,08420a5+changes
 slice-4,tcu_slice,place,35.6,0.0,19.4,0.194,,3009.0,51.9,16788,9.8,3.9,83314f4
 top-4,tcu_top,place,3.5,0.0,19.8,0.194,,3673.2,25.4,22894,7.1,13.4,c8c9e63+changes
+slice-5,tcu_slice,grt,12.1,0.0,3.7,0,,3476.3,60.0,21225,8.3,18.5,55b3e0f
+order-5,tcu_order,cts,-9.0,-89.7,-20.0,,,12067.7,60.9,76363,10.7,11.8,d04f4d0
