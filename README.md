@@ -9,46 +9,53 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_slice placed, run slice-2](runs/tcu_slice.png)
+![tcu_top placed with its four slices and u_order as hardened blocks, run top-4](runs/tcu_top.png)
 
 ## Status
 
 This is the trial netlist of the base revision. Every level is written at
-full size and passes its testbench with mutants in CI. `tcu_slice` and
-`tcu_order` are placed; the top has a first floorplan only. Nothing is
-routed, so nothing is signed off: `signoff run` has been run only with
-`--only` and `--early`. The known misses stand in `signoff/pending`.
+full size, passes its testbench with mutants and coverage in CI, and is
+placed within the timing target at SS. The clock tree and global route run
+on the partitions, but no level is routed to the end yet, so nothing is
+signed off: `signoff run` has been run only with `--only` and `--early`. The
+known misses stand in `signoff/pending`. Figures come from the run and
+commit named in each row, and each run's record is in `runs/`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100, with NoC read latency up to 90 cycles | ci-2, `tcu_top_tb +test=workload` | e71dcf7 |
-| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | ci-2, `tcu_slice_tb +test=workload` | e71dcf7 |
-| Hit result in the table within 10 cycles, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_` (table by E9 plus 3 fixed stages) | ci-2, `tcu_top_tb +test=workload` | e71dcf7 |
-| First access after core reset within 96 cycles (interface) | 71 cycles | ci-2, `tcu_top_tb +test=reset` | e71dcf7 |
-| Benches pass, mutants 26/30 and 14/20 | all benches pass; mutants caught: slice 30/30 and 19/20, order 29/30 and 20/20, top 30/30 and 19/20 | ci-2 | e71dcf7 |
-| Coverage 90% of lines and branches (from RTL freeze) | slice 99.3% / 99.2%, order 100% / 100%, top 99.87% / 99.4% | `--only coverage`, not in CI | slice c7834db, order 9fc150c, top 4f67776 |
-| Four-state reset check (no unknown control output) | 12 passed, 0 failed | `tests/fourstate/run.sh` | 9fc150c |
-| `tcu_top` own cells, about 10,000 | 22,684 synthesized | top-1 | 1c24b43 |
-| `tcu_slice` cells, about 22,000 each | 16,982 synthesized, 16,748 placed (MMT of 24) | slice-1, slice-2 | 1c24b43, 9fc150c |
-| `tcu_order` cells, about 20,000 | 62,864 synthesized (57,091 without buffers, size check passes at 60,000), 65,994 placed | order-3 | 9fc150c |
-| Placed worst setup slack at SS at least -45 ps | slice -12.1 ps, order -136.9 ps, top not placed | slice-2, order-3 | 9fc150c |
-| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 53.9% | slice-2, order-3 | 9fc150c |
-| SLVT at most 35% of cells | slice 9.9%, order 8.4% | slice-2, order-3 | 9fc150c |
-| Clock trees, routing, IR drop, DRC, LVS, full sign-off | not run | | |
+| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | ci-3, `tcu_top_tb +test=workload` | 27b847c |
+| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | ci-3, `tcu_slice_tb +test=workload` | 27b847c |
+| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | ci-3, `tcu_top_tb +test=workload` | 27b847c |
+| First access after core reset within 96 cycles (interface) | 71 cycles | ci-3, `tcu_top_tb +test=reset` | 27b847c |
+| Benches pass; mutants 85% of 30 and 70% of 20 | all benches pass (slice 13 runs, order 13, top 16); mutants caught: slice 100% and 95%, order 100% and 100%, top 100% and 100% | ci-3 | 27b847c |
+| Coverage 90% of lines and branches | slice 100% / 100%, order 100% / 100%, top 99.87% / 99.44% | ci-3 | 27b847c |
+| Four-state reset check (no unknown control output) | 12 passed, 0 failed | `tests/fourstate/run.sh` | 27b847c |
+| Scan shift through every chain | SCAN PASS on all 16 chains of run top-4's placed top and partitions; the slice's chains shift in CI on every run, and a cut link fails | `tests/scan/shift.py`, top-4, ci-3 | 27b847c |
+| `tcu_top` own cells, about 10,000 | 21,841 synthesized, 22,894 placed | top-4 | 27b847c |
+| `tcu_slice` cells, about 22,000 each | 17,012 synthesized, 16,788 placed (MMT of 24) | slice-4 | 83314f4 |
+| `tcu_order` cells, about 20,000 | 64,707 synthesized (size check passes at 60,000 logic cells), 64,937 placed | order-4 | 08420a5 |
+| All placed cells, about 118,000, and 20 SRAMs | about 155,000 placed (4 x 16,788 + 64,937 + 22,894), 20 SRAMs | slice-4, order-4, top-4 | 27b847c |
+| Placed worst setup slack at SS at least -45 ps (ideal clocks, 5% OCV, 27 ps uncertainty) | slice +35.6 ps, order +17.2 ps, top +3.5 ps (-53.4 ps from the RTL alone, before an 8-cell setup repair in placement) | slice-4, order-4, top-4 | 27b847c |
+| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 53.9% (51.9% and 54.5% after placement repair) | slice-4, order-4 | 27b847c |
+| SLVT at most 35% of cells | slice 9.8%, order 12.4%, top 7.1% | slice-4, order-4, top-4 | 27b847c |
+| Setup and hold after the clock tree and global route | slice, from the tree to global route: +12.1 ps setup at SS, +3.7 ps hold at FF, no overflow (chains of b546732); order after the tree: -9.0 ps setup, -20.0 ps hold at FF | flow development runs, not recorded in `runs/` | 55b3e0f, d04f4d0 |
+| Routing, GDS, IR drop, DRC, LVS, flat timing, full sign-off | not run to the end | | |
 
 Closed: the specification, interface and review table; the reference and
 Murphi models; the RTL of every level; the three testbenches with their
-mutant bars; placement of the slice within the timing target; CI.
+mutant bars and coverage in CI; placement of every level within the timing
+target; the scan shift simulation and the floorplan check; CI.
 
-Open: `tcu_order` misses placed timing by 137 ps (output ports and the read
-staging pop select, listed in `runs/order-3.rst`) and its pins must be placed
-again; the top is not placed; the top and `tcu_order` are well above their
-planned cell counts and `tcu_slice` below, so the die is larger than planned
-(see the specification's Trial synthesis section); scan chains are swapped
-and stitched in the partitions but not simulated; everything after placement.
-Figures marked with a run come from that run's record in `runs/`. The runs
-slice-2 and order-3 used the flow edits that were committed afterwards in
-ea1f77a.
+Open: routing and everything after it. The first complete detailed route of
+`tcu_slice` (0 violations after 2.4 hours on 5 threads) was lost when filler
+placement stopped on a missing filler flavour before the database was
+written; the route stage now fills first. `tcu_order` after its tree misses
+hold by 20 ps at FF and global routing needs many extra passes. The clock
+insertion of the partitions differs (272 ps for the slice, 349 ps for the
+order at SS) and must reach one common target before the top's tree. The
+top and `tcu_order` are well above their planned cell counts and `tcu_slice`
+below, so the die is larger than planned (see the specification's Trial
+synthesis section).
 
 ## Using the repository
 
@@ -60,10 +67,14 @@ the Debian package `rumur`, which its own target installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench` and mutants on every level, the flow of `tcu_slice` through global placement with the floorplan check, and `signoff run --early` on every level |
+| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench`, mutants and coverage on every level, the flow of `tcu_slice` through global placement with the floorplan check and the scan shift simulation (and a cut chain that must fail it), and `signoff run --early` on every level |
 | `make bench` | The benches of every level through `signoff` |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
-| `make slice-place`, `make order-place` | A partition through placement, stage by stage under `build/` |
+| `make slice-place`, `make order-place`, `make top-place` | A level through placement, stage by stage under `build/` (the top first writes the partitions' placed views) |
+| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill and GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC) |
+| `make slice-check`, `make order-check`, `make top-check` | Holds a placed level to its floorplan and scan targets |
+| `make scan-shift` | Scan shift simulation through every chain of the placed levels (`SCAN_STAGE` picks another database) |
+| `make flat` | Flat timing of the routed hierarchy at SS and FF, func and shift, one `sta` session each |
 | `python3 model/make_cases.py` | Regenerates the reference-model cases in `tests/cases` |
 | `tests/fourstate/run.sh` | Four-state reset simulation under Icarus |
 
