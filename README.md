@@ -36,9 +36,9 @@ commit named in each row, and each run's record is in `runs/`.
 | `tcu_order` cells, about 20,000 | 64,707 synthesized (size check passes at 60,000 logic cells), 64,937 placed | order-4 | 08420a5 |
 | All placed cells, about 118,000, and 20 SRAMs | about 155,000 placed (4 x 16,788 + 64,937 + 22,894), 20 SRAMs | slice-4, order-4, top-4 | 27b847c |
 | Placed worst setup slack at SS at least -45 ps (ideal clocks, 5% OCV, 27 ps uncertainty) | slice +35.6 ps, order +17.2 ps, top +3.5 ps (-53.4 ps from the RTL alone, before an 8-cell setup repair in placement) | slice-4, order-4, top-4 | 27b847c |
-| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 53.9% (51.9% and 54.5% after placement repair) | slice-4, order-4 | 27b847c |
+| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 54.0% (51.9% and 54.5% after placement repair) | slice-4, order-4 (top-4 build) | 27b847c |
 | SLVT at most 35% of cells | slice 9.8%, order 12.4%, top 7.1% | slice-4, order-4, top-4 | 27b847c |
-| Setup and hold after the clock tree and global route | slice, from the tree to global route: +12.1 ps setup at SS, +3.7 ps hold at FF, no overflow (chains of b546732); order after the tree: -9.0 ps setup, -20.0 ps hold at FF | flow development runs, not recorded in `runs/` | 55b3e0f, d04f4d0 |
+| Setup and hold after the clock tree and global route | slice: +12.1 ps setup at SS, +3.7 ps hold at FF, no overflow; order after the tree: -9.0 ps setup, -20.0 ps hold at FF, both on the `tf_rdata` capture registers | slice-5, order-5 | 55b3e0f, d04f4d0 |
 | Routing, GDS, IR drop, DRC, LVS, flat timing, full sign-off | not run to the end | | |
 
 Closed: the specification, interface and review table; the reference and
