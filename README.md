@@ -50,12 +50,18 @@ Open: routing and everything after it. The first complete detailed route of
 `tcu_slice` (0 violations after 2.4 hours on 5 threads) was lost when filler
 placement stopped on a missing filler flavour before the database was
 written; the route stage now fills first. `tcu_order` after its tree misses
-hold by 20 ps at FF and global routing needs many extra passes. The clock
+hold by 20 ps at FF, and its global route needs many extra passes. The clock
 insertion of the partitions differs (272 ps for the slice, 349 ps for the
-order at SS) and must reach one common target before the top's tree. The
-top and `tcu_order` are well above their planned cell counts and `tcu_slice`
-below, so the die is larger than planned (see the specification's Trial
-synthesis section).
+order at SS) and must reach one common target before the top's tree.
+
+A gate-level run of the bench (`signoff run --only gatesim`) passes on the
+synthesized slice and order netlists, but the synthesized top fails the
+`entries` run on the allocation tag that the fault record holds, while the
+RTL passes it. This is not traced yet.
+
+The top and `tcu_order` are well above their planned cell counts and
+`tcu_slice` below, so the die is larger than planned (see the
+specification's Trial synthesis section).
 
 ## Using the repository
 
