@@ -16,3 +16,4 @@ top-4,tcu_top,place,3.5,0.0,19.8,0.194,,3673.2,25.4,22894,7.1,13.4,c8c9e63+chang
 slice-5,tcu_slice,grt,12.1,0.0,3.7,0,,3476.3,60.0,21225,8.3,18.5,55b3e0f
 order-5,tcu_order,cts,-9.0,-89.7,-20.0,,,12067.7,60.9,76363,10.7,11.8,d04f4d0
 ci-3,all,ci,,,,,,,,,,16.8,27b847c
+slice-6,tcu_slice,grt,17.9,0.0,1.9,0,,3477.0,60.0,21234,8.3,10.8,d04f4d0

@@ -38,7 +38,7 @@ commit named in each row, and each run's record is in `runs/`.
 | Placed worst setup slack at SS at least -45 ps (ideal clocks, 5% OCV, 27 ps uncertainty) | slice +35.6 ps, order +17.2 ps, top +3.5 ps (-53.4 ps from the RTL alone, before an 8-cell setup repair in placement) | slice-4, order-4, top-4 | 27b847c |
 | Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 54.0% (51.9% and 54.5% after placement repair) | slice-4, order-4 (top-4 build) | 27b847c |
 | SLVT at most 35% of cells | slice 9.8%, order 12.4%, top 7.1% | slice-4, order-4, top-4 | 27b847c |
-| Setup and hold after the clock tree and global route | slice: +12.1 ps setup at SS, +3.7 ps hold at FF, no overflow; order after the tree: -9.0 ps setup, -20.0 ps hold at FF, both on the `tf_rdata` capture registers | slice-5, order-5 | 55b3e0f, d04f4d0 |
+| Setup and hold after the clock tree and global route | slice: +17.9 ps setup at SS, +1.9 ps hold at FF, no overflow (slice-6; slice-5 gave +12.1 and +3.7); order after the tree: -9.0 ps setup, -20.0 ps hold at FF, both on the `tf_rdata` capture registers (order-5) | slice-6, slice-5, order-5 | d04f4d0, 55b3e0f |
 | Routing, GDS, IR drop, DRC, LVS, flat timing, full sign-off | not run to the end | | |
 
 Closed: the specification, interface and review table; the reference and
@@ -49,7 +49,7 @@ target; the scan shift simulation and the floorplan check; CI.
 Open: routing and everything after it. The first complete detailed route of
 `tcu_slice` (0 violations after 2.4 hours on 5 threads) was lost when filler
 placement stopped on a missing filler flavour before the database was
-written; the route stage now fills first. `tcu_order` after its tree misses
+written; the route stage now fills first, and run slice-6 was on its detailed route when this README was written. `tcu_order` after its tree misses
 hold by 20 ps at FF, and its global route needs many extra passes. The clock
 insertion of the partitions differs (272 ps for the slice, 349 ps for the
 order at SS) and must reach one common target before the top's tree.
