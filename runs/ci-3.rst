@@ -50,3 +50,13 @@ while placement and routing runs shared the machine.
 
 The top bench's reset run reports the first read and write accepted 71
 cycles after the core reset and after both resets.
+
+ci-4: the same at 7bf01a4
+-------------------------
+
+The same run on commit 7bf01a4, which adds the routing-stage fixes of
+d04f4d0, the run records and the README, passed in 1121 s with the same
+figures: every bench passes, mutants 100% and 95% (slice), 100% and 100%
+(order and top), coverage 100% / 100%, 100% / 100% and 99.87% / 99.44%.
+A detailed route of the slice and a global route of ``tcu_order`` shared
+the machine.

@@ -17,3 +17,4 @@ slice-5,tcu_slice,grt,12.1,0.0,3.7,0,,3476.3,60.0,21225,8.3,18.5,55b3e0f
 order-5,tcu_order,cts,-9.0,-89.7,-20.0,,,12067.7,60.9,76363,10.7,11.8,d04f4d0
 ci-3,all,ci,,,,,,,,,,16.8,27b847c
 slice-6,tcu_slice,grt,17.9,0.0,1.9,0,,3477.0,60.0,21234,8.3,10.8,d04f4d0
+ci-4,all,ci,,,,,,,,,,18.7,7bf01a4

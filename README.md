@@ -13,7 +13,7 @@ partition (`tcu_order`, 4 register files).
 
 ## Status
 
-This is the trial netlist of the base revision. Every level is written at
+This is the trial netlist of the base revision (README figures as of commit 7bf01a4, CI runs ci-3 and ci-4). Every level is written at
 full size, passes its testbench with mutants and coverage in CI, and is
 placed within the timing target at SS. The clock tree and global route run
 on the partitions, but no level is routed to the end yet, so nothing is
