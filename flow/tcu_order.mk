@@ -7,9 +7,11 @@ RTL_FILES = rtl/common/*.sv rtl/order/*.sv
 SYNTH_MACROS = fakeregfile_128x64
 
 # Floorplan
-# The width is what row 2 of the top leaves between its west and east regions, and the height follows from the cell area.
+# The width is what row 2 of the top leaves between its west and east regions. The outline was sized at 54% of the
+# trial netlist and is now fixed (162.16 x 134.46 um die), so a larger netlist raises the utilization instead.
 FLOORPLAN_UTILIZATION = 54
 FLOORPLAN_CORE_WIDTH = 160
+FLOORPLAN_CORE_HEIGHT = 132.30
 FLOORPLAN_STAGE_CHANNEL = 4
 PIN_HORIZONTAL_LAYERS = M4 M6
 

@@ -7,7 +7,11 @@ RTL_FILES = rtl/common/*.sv rtl/slice/*.sv
 SYNTH_MACROS = fakeram_256x128 fakeram7_64x28
 
 # Floorplan
+# The outline was sized at 52% of the trial netlist and is now fixed (108.11 x 88.56 um die), so a larger netlist
+# raises the utilization instead.
 FLOORPLAN_UTILIZATION = 52
+FLOORPLAN_CORE_WIDTH = 105.948
+FLOORPLAN_CORE_HEIGHT = 86.40
 FLOORPLAN_ATAG_GAP = 12
 
 # Routing

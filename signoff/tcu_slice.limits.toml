@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_lookup_pct"
 min = 100
+
+# Outline at the starting utilization of 52%: 108.11 x 88.56 um die, with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 9670

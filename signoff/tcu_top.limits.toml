@@ -73,3 +73,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_hit_beat_pct"
 min = 100
+
+# Outline of the partitions, their channels and the top's own regions: 227.07 x 341.82 um die, with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 78400
