@@ -162,9 +162,23 @@ Each request fetches one 64-byte tag line: ``arlen`` 3, ``arsize`` 4,
 L = address[39:11]. ``arid`` is the number of the slice that asked for the
 line (0 to 3), so the lines of one slice return whole and in request order.
 Lines of different slices may interleave beat by beat. Beat k of a line holds
-bytes 16k to 16k+15 of the line. ``tf_axi_rready`` falls while any slice has
-no free fill buffer, and the slave must hold its beat until it rises. A line
-with any beat whose ``rresp`` is not OKAY is a fetch error.
+bytes 16k to 16k+15 of the line. A line with any beat whose ``rresp`` is not
+OKAY is a fetch error.
+
+Outside reset, ``tf_axi_rready`` is high while every slice has a free fill
+buffer and the unit's eight-beat return buffer holds at most one beat. It
+falls, from a flop, when a slice has taken both its fill buffers, and the
+slave must then hold its beat until it rises. A slice frees a buffer once it
+has installed the older line and checked that line's waiters against it,
+which takes at most 36 cycles: the probe read, one cycle, then one waiter
+replay a cycle for up to 32 waiters beside the four writes, and two cycles
+for the last replay to leave the SRAM stage. The beats still on their way
+when ``tf_axi_rready`` falls can hold two more lines of that slice, and each
+waits for the install ahead of it. With about 6 cycles to move each line
+into the slice and its credit back, ``tf_axi_rready`` therefore stays low
+for at most 128 cycles at a time. An ``INVALIDATE`` makes a slice run its
+64-cycle clearing pass before it installs a waiting line, so each one that
+arrives during a stretch can add 64 cycles to it.
 
 Register ring (``ring_``) and interrupt
 ----------------------------------------
@@ -391,7 +405,9 @@ Ordering
    * - Two bursts with one ID and direction
      - Responses in address-handshake order.
    * - Bursts with different IDs
-     - Order free. Read beats of different IDs may interleave beat by beat.
+     - Order free, except that a ready response never waits for a burst
+       accepted after it (below). Read beats of different IDs may interleave
+       beat by beat.
    * - A read and a write with one ID
      - Order free, as AXI4 allows.
    * - Writes to the NoC
@@ -411,6 +427,40 @@ Ordering
      - The burst uses the old or the new value, never a mix.
    * - A ring access during a core reset
      - Error answer with no effect, or a normal answer with one effect.
+
+Fairness
+~~~~~~~~
+
+A response is ready once the burst's check has ended, every older burst of
+its ID and direction has been answered, and the response itself is at hand:
+a beat from the NoC for a read, the NoC's B response for a passed write, and
+the accepted WLAST for a dropped write. Among ready responses the burst whose
+address handshake came first is answered first, and a burst accepted later
+never goes ahead of a ready one. The only exceptions are responses that had
+already left the transaction table for the unit's B queue or R buffer when
+the response became ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - A ready response leaves after at most
+   * - B
+     - 31 B responses
+   * - R
+     - 127 beats of reads accepted before it, counted over all the beats of
+       the read, and the beats already in the 8-beat R buffer
+
+A burst holds its table entry until the cluster takes its B response or last
+R beat, and the table holds 32 bursts, which gives the B bound. Reads are
+issued to the NoC in acceptance order, and a sub-burst only once read staging
+has room for all its beats. When a read has a beat in staging, every older
+read has therefore been issued, and the older reads' beats that have not yet
+returned fit in the other 127 slots. In cycles, both bounds grow by the
+cycles in which ``s_axi_bready`` or ``s_axi_rready`` is low, and the R bound
+also by the time the NoC takes to deliver the older reads' beats. The rule
+at the ordering partition's ports, with the cycle count of each event, is in
+:doc:`partitions`.
 
 Reads
 ~~~~~

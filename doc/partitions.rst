@@ -322,6 +322,62 @@ completes, and never for a passing one.
      -
      - A checked burst has failed. Always accepted, at most one each cycle.
 
+Retire order
+~~~~~~~~~~~~
+
+Edges are counted at the ports of ``u_order``: an input at the edge that
+takes it and an output at the edge that loads it. A burst is ready to retire
+from the latest of the edges below, counted after each event that it waits
+for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Read
+     - Write
+   * - ``al_rd_valid`` or ``al_wr_valid`` for its entry taken
+     - 6
+     - 3
+   * - The last ``res_valid`` that names its entry taken
+     - 6
+     - 3
+   * - ``nb_valid`` for its entry taken (passed write)
+     -
+     - 3
+   * - Its ``flt_valid`` loaded (failing burst)
+     - 5
+     - 2
+   * - ``rd_last`` or ``fe_valid`` of the previous burst of its ID and
+       direction loaded
+     - 3
+     - 2
+
+A read also needs a beat in read staging, that is a beat taken on
+``nr_valid`` 5 or more edges earlier that has not yet been loaded onto
+``rd_``. A dropped write is ready once write staging has discarded its last
+beat, which the ports do not show.
+
+Every edge loads ``fe_valid`` for the oldest ready write while any write is
+ready, so a ready write is loaded within 31 edges of its ready edge, after at
+most 31 older writes. While an ``rd_`` credit is free, every edge loads
+``rd_valid`` with a beat of the oldest ready read that has a beat in staging.
+Reads are issued to the NoC in allocation order, so a read with a beat in
+staging finds every older read issued, and it waits for at most 127 beats of
+older reads over all its beats.
+
+Tag-fetch flow control
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_order`` holds a credit of two fill buffers for each slice and an
+eight-beat return buffer for the beats taken on ``tf_rvalid``. The first
+beat of a line takes its slice's credit at the edge that loads it onto the
+fill bus, which is also the edge at which the beat leaves the return buffer.
+A ``fill_credit`` or a ``tf_rvalid`` beat counts from the edge after the one
+that takes it. Each edge loads ``tf_rready`` high exactly when, after the
+edge before, every slice held a credit and the return buffer held at most
+one beat.
+
 Memories
 --------
 

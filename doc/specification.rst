@@ -537,6 +537,8 @@ youngest entry of an ID retires in the cycle in which a new entry of that ID
 is allocated, the new entry starts without waiting, since nothing older of
 its ID is left. The age matrix orders all entries for the oldest-first pick.
 Both are updated when an entry is allocated and cleared when it retires.
+The write response pick and the read beat pick both use the age matrix,
+which gives the fairness rule of :doc:`interface`.
 
 Write staging is two ``fakeregfile_128x64`` side by side (128 x 128 bits),
 used as a FIFO. Read staging is another pair. Its slots are allocated from a
@@ -553,10 +555,77 @@ The tag-fetch master takes line requests from the four slices round robin and
 issues ARLEN 3, ARSIZE 4 and ARBURST INCR with the slice number as ARID. It
 sends each returned beat to its slice on the shared fill bus, with the entry
 number from the head of that slice's FIFO. ``u_order`` lowers ``tf_rready``
-from a flop while any slice has no free fill buffer, and accepts every beat
-that arrives up to four cycles later. Its round-robin pick is registered
-before the line number is read, which adds one cycle to each tag fetch, and
-a fault report leaves one cycle after the failing check completes.
+from a flop while any slice has no free fill buffer or its eight-beat return
+buffer holds more than one beat, and accepts every beat that arrives up to
+four cycles later. Its round-robin pick is registered before the line number
+is read, which adds one cycle to each tag fetch, and a fault report leaves
+one cycle after the failing check completes.
+
+Tag-fetch queues
+~~~~~~~~~~~~~~~~
+
+Each slice's queue has one row for each of the 24 MMT entries, with the
+line number (bits 28:2, since bits 1:0 are the slice number) and the entry
+number, 32 bits in all. A row is written when ``mq_valid`` arrives. Its line
+number is read when the request is issued on ``tf_ar``, and its entry number
+when the line returns. The four queues hold 3,072 flops, of which 2,592 hold
+line numbers that the slice's own MMT entry also holds.
+
+The line numbers stay in ``u_order``, where they serve as the back-pressure
+buffer of the tag-fetch AR channel. A slice's line requests are always
+accepted on ``mq_``, and tag storage may hold ``tf_axi_arready`` low for as
+long as it likes, so each slice can have all 24 requests waiting to issue
+and no shallower store is possible. Carrying only
+the entry number would need the slice to send the line when ``u_order``
+issues the request. That takes a request port from ``u_order`` to each slice
+(a valid bit and a 5-bit entry number), a second 24-way read of the MMT's
+line numbers in each slice, and a round trip across the boundary, which adds
+3 cycles to every tag fetch. The figures below come from the flow's own
+synthesis settings applied to ``tcu_order_fetch`` alone, as it is and with
+the line store removed, and to the slice's read-back logic alone. The depths
+come from counters in the testbenches. The top testbench cannot see requests
+that wait to issue, since ``mq_`` lies inside the unit, but its ``miss`` run
+has 24 lines of one ARID in flight, so every row's entry number is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Line numbers in ``u_order``
+     - Entry numbers only
+   * - ``tcu_order_fetch`` cells
+     - 11,568
+     - 6,541
+   * - ``tcu_order_fetch`` flops
+     - 4,903
+     - 2,203
+   * - ``tcu_order_fetch`` cell area
+     - 2,127 um2
+     - 1,058 um2
+   * - Read-back logic in four slices
+     - none
+     - 3,504 cells (144 flops), 381 um2
+   * - Net change over the unit
+     -
+     - 1,523 cells and 688 um2 fewer
+   * - Added tag-fetch latency
+     -
+     - 3 cycles
+   * - Ports added
+     -
+     - 24 on ``u_order``, 6 on each slice
+   * - Most requests of one slice waiting to issue, ordering testbench
+     - 24 (``fetch`` run, AR held), 4 (``random`` runs)
+     -
+   * - Most lines of one ARID in flight, top testbench
+     - 24 (``miss`` run), 10 (``workload``), 7 (``random``)
+     -
+
+The line store is about 8% of the 64,707 cells of ``u_order``, but the
+change would move most of that into the slices, save about 1% of the
+unit's 155,000 placed cells, lengthen every miss, and change the ports of
+all three levels, with a new hardening of the slice. The queues therefore
+keep their line numbers.
 
 Port budgets
 ------------

@@ -15,6 +15,7 @@ module tcu_order_tb;
   localparam logic [1:0] FIXED = 2'b00;
   localparam logic [1:0] INCR = 2'b01;
   localparam logic [1:0] WRAP = 2'b10;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   typedef struct {
     bit          write;
@@ -56,6 +57,9 @@ module tcu_order_tb;
     bit          retired;
     longint      retire_cycle;
     bit          fault_seen;
+    longint      fault_cycle;
+    int          previous;
+    int          older_beats;
   } burst_t;
 
   typedef struct {
@@ -393,6 +397,31 @@ module tcu_order_tb;
   bit     tf_rready_seen[4];
   int     tf_rready_low;
 
+  int     last_of_id[2][256];
+  longint arrivals[int][$];
+  longint credit_cycles[$];
+  longint rd_seen;
+  longint credits_back;
+  int     longest_read_wait;
+  int     longest_write_wait;
+  int     contended_beats;
+  int     contended_writes;
+  int     most_ready_reads;
+  int     most_ready_writes;
+  int     tf_settle;
+  int     tf_firsts[4];
+  int     tf_fill_beat[4];
+  int     tf_fills;
+  int     tf_credits[4];
+  int     tf_beats_in;
+  int     tf_credit_history[2][4];
+  int     tf_beat_history[2];
+  int     queue_pushed[4];
+  int     queue_issued[4];
+  int     queue_returned[4];
+  int     most_unissued;
+  int     most_outstanding;
+
   int     retired_reads;
   int     retired_writes;
   int     faults_seen;
@@ -431,6 +460,12 @@ module tcu_order_tb;
       return;
     end
     finished = 1'b1;
+    $display("[%0d] %s: longest wait of a ready read %0d beats of older reads, of a ready write %0d cycles",
+             cycle, test_name, longest_read_wait, longest_write_wait);
+    $display("[%0d] %s: %0d read beats and %0d write responses left while another of their kind was ready, at most %0d reads and %0d writes ready at once",
+             cycle, test_name, contended_beats, contended_writes, most_ready_reads, most_ready_writes);
+    $display("[%0d] %s: tag-fetch queues held at most %0d unissued and %0d outstanding line requests of one slice",
+             cycle, test_name, most_unissued, most_outstanding);
     $display("[%0d] %s: %0d bursts, %0d reads and %0d writes retired, %0d faults, %0d tag lines filled, %0d errors",
              cycle, test_name, serial_count, retired_reads, retired_writes, faults_seen, lines_filled, errors);
     if (errors == 0) begin
@@ -577,6 +612,9 @@ module tcu_order_tb;
     burst.retired = 1'b0;
     burst.retire_cycle = 0;
     burst.fault_seen = 1'b0;
+    burst.fault_cycle = 0;
+    burst.previous = -1;
+    burst.older_beats = 0;
     bursts[serial] = burst;
     return serial;
   endfunction
@@ -594,6 +632,93 @@ module tcu_order_tb;
 
   function automatic bit slverr_read(int serial);
     return !bursts[serial].write && bursts[serial].fails && bursts[serial].enforce;
+  endfunction
+
+  // Retire readiness as seen at the ports
+  // Each function gives the first cycle in which the burst's response could
+  // be seen on its port if the pick took it as soon as it could, counted from
+  // the port events that make it ready. NEVER means not ready yet. The bench
+  // counts an input in the cycle that drives it and an output in the cycle
+  // that sees it, so an offset from an input is two more than the edge count
+  // of the partition's retire rule, and one from an output is the same.
+  function automatic longint later(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic longint read_ready_cycle(int serial);
+    burst_t burst;
+    longint ready;
+    burst = bursts[serial];
+    ready = burst.alloc_cycle + 8;
+    if (burst.checked) begin
+      if (burst.results_left > 0) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.check_done + 8);
+    end
+    if (burst.fails) begin
+      if (!burst.fault_seen) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.fault_cycle + 5);
+    end
+    if (burst.previous >= 0) begin
+      if (!bursts[burst.previous].retired) begin
+        return NEVER;
+      end
+      ready = later(ready, bursts[burst.previous].retire_cycle + 3);
+    end
+    return ready;
+  endfunction
+
+  // Beats of a read in staging when the pick for the beat seen at a cycle was made
+  function automatic int staged_beats(int serial, longint at);
+    int count;
+    count = 0;
+    if (arrivals.exists(serial)) begin
+      longint times[$];
+      times = arrivals[serial];
+      foreach (times[i]) begin
+        if (times[i] <= at - 7) begin
+          count++;
+        end
+      end
+    end
+    return count - bursts[serial].rd_beats;
+  endfunction
+
+  function automatic bit read_waiting(int serial, longint at);
+    return read_ready_cycle(serial) <= at && staged_beats(serial, at) > 0;
+  endfunction
+
+  // Dropped writes are left out, since their end in write staging is not seen at the ports
+  function automatic longint write_ready_cycle(int serial);
+    burst_t burst;
+    longint ready;
+    burst = bursts[serial];
+    if (dropped(serial) || !burst.b_seen) begin
+      return NEVER;
+    end
+    ready = later(burst.alloc_cycle + 5, burst.b_cycle + 5);
+    if (burst.checked) begin
+      if (burst.results_left > 0) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.check_done + 5);
+    end
+    if (burst.fails) begin
+      if (!burst.fault_seen) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.fault_cycle + 2);
+    end
+    if (burst.previous >= 0) begin
+      if (!bursts[burst.previous].retired) begin
+        return NEVER;
+      end
+      ready = later(ready, bursts[burst.previous].retire_cycle + 2);
+    end
+    return ready;
   endfunction
 
   // Plan the lookups of a burst and their results
@@ -694,6 +819,8 @@ module tcu_order_tb;
         bursts[serial].entry = entry;
         bursts[serial].allocated = 1'b1;
         bursts[serial].alloc_cycle = cycle;
+        bursts[serial].previous = last_of_id[bursts[serial].write][bursts[serial].id];
+        last_of_id[bursts[serial].write][bursts[serial].id] = serial;
         plan_results(serial);
         if (verbose) begin
           $display("[%0d] al_%s entry %0d id %h addr %h len %0d size %0d burst %0d cache %b lookups %0d fails %0d enforce %0d",
@@ -944,8 +1071,61 @@ module tcu_order_tb;
     end
   end
 
+  // Check that a retiring write was the oldest ready one, and how long it waited
+  task automatic check_write_order(int serial);
+    bit     older;
+    int     others;
+    longint ready;
+    older = 1'b1;
+    others = 0;
+    foreach (live_writes[i]) begin
+      int other;
+      other = live_writes[i];
+      if (other == serial) begin
+        older = 1'b0;
+      end else if (write_ready_cycle(other) <= cycle) begin
+        others++;
+        if (older) begin
+          error($sformatf("write entry %0d (id %h) retired while the older write entry %0d (id %h) had been ready since cycle %0d",
+                          bursts[serial].entry, bursts[serial].id, bursts[other].entry, bursts[other].id,
+                          write_ready_cycle(other)));
+        end
+      end
+    end
+    if (others > 0) begin
+      contended_writes++;
+    end
+    if (others + 1 > most_ready_writes) begin
+      most_ready_writes = others + 1;
+    end
+    ready = write_ready_cycle(serial);
+    if (ready != NEVER) begin
+      if (ready > cycle) begin
+        error($sformatf("write entry %0d retired %0d cycles before its port events allow", bursts[serial].entry,
+                        ready - cycle));
+      end else begin
+        if (int'(cycle - ready) > longest_write_wait) begin
+          longest_write_wait = int'(cycle - ready);
+        end
+        if (cycle - ready > 31) begin
+          error($sformatf("write entry %0d waited %0d cycles after it was ready, more than 31", bursts[serial].entry,
+                          cycle - ready));
+        end
+      end
+    end
+  endtask
+
   // Write retire
   always @(posedge clk) begin
+    if (!bench_reset && !fe_valid) begin
+      foreach (live_writes[i]) begin
+        if (write_ready_cycle(live_writes[i]) <= cycle) begin
+          error($sformatf("fe_ idle while write entry %0d (id %h) has been ready since cycle %0d",
+                          bursts[live_writes[i]].entry, bursts[live_writes[i]].id, write_ready_cycle(live_writes[i])));
+          break;
+        end
+      end
+    end
     if (!bench_reset && fe_valid) begin
       int serial;
       if (verbose) begin
@@ -984,6 +1164,7 @@ module tcu_order_tb;
             error($sformatf("write entry %0d retired with response %0d, the NoC gave %0d", fe_entry, fe_resp, burst.b_resp));
           end
         end
+        check_write_order(serial);
         foreach (live_writes[i]) begin
           if (live_writes[i] == serial) begin
             live_writes.delete(i);
@@ -1098,6 +1279,7 @@ module tcu_order_tb;
           burst = bursts[subs[pick].serial];
           beat = subs[pick].first + subs[pick].sent;
           nr_valid <= 1'b1;
+          arrivals[subs[pick].serial].push_back(cycle);
           nr_id <= 5'(subs[pick].entry);
           nr_data <= noc_data(subs[pick].serial, burst, beat);
           nr_resp <= noc_resp(subs[pick].serial, burst, beat);
@@ -1114,17 +1296,75 @@ module tcu_order_tb;
     end
   end
 
+  // Check that a returned beat belongs to the oldest read ready with a staged beat
+  task automatic check_read_order(int serial);
+    bit older;
+    int others;
+    older = 1'b1;
+    others = 0;
+    if (!read_waiting(serial, cycle)) begin
+      error($sformatf("read entry %0d returned a beat before its port events allow", bursts[serial].entry));
+    end
+    foreach (live_reads[i]) begin
+      int other;
+      other = live_reads[i];
+      if (other == serial) begin
+        older = 1'b0;
+      end else if (read_waiting(other, cycle)) begin
+        others++;
+        if (older) begin
+          error($sformatf("read entry %0d (id %h) returned a beat while the older read entry %0d (id %h) was ready with a staged beat",
+                          bursts[serial].entry, bursts[serial].id, bursts[other].entry, bursts[other].id));
+        end else begin
+          bursts[other].older_beats++;
+          if (bursts[other].older_beats > longest_read_wait) begin
+            longest_read_wait = bursts[other].older_beats;
+          end
+          if (bursts[other].older_beats > 127) begin
+            error($sformatf("read entry %0d (id %h) waited for more than 127 beats of older reads", bursts[other].entry,
+                            bursts[other].id));
+          end
+        end
+      end
+    end
+    if (others > 0) begin
+      contended_beats++;
+    end
+    if (others + 1 > most_ready_reads) begin
+      most_ready_reads = others + 1;
+    end
+  endtask
+
   // Read data to the cluster
   always @(posedge clk) begin
     rd_credit <= 1'b0;
     if (bench_reset) begin
       rd_used = 0;
       rd_buffer.delete();
+      credit_cycles.delete();
+      rd_seen = 0;
+      credits_back = 0;
     end else begin
+      // Model the partition's R credits as they stood at the pick
+      while (credit_cycles.size() > 0 && credit_cycles[0] <= cycle - 7) begin
+        void'(credit_cycles.pop_front());
+        credits_back++;
+      end
+      if (!rd_valid && 8 - rd_seen + credits_back > 0) begin
+        foreach (live_reads[i]) begin
+          if (read_waiting(live_reads[i], cycle)) begin
+            error($sformatf("rd_ idle with R credit while read entry %0d (id %h) was ready with a staged beat",
+                            bursts[live_reads[i]].entry, bursts[live_reads[i]].id));
+            break;
+          end
+        end
+      end
+
       if (rd_buffer.size() > 0 && random_range(0, 99) < rd_drain_percent) begin
         int serial;
         serial = rd_buffer.pop_front();
         rd_credit <= 1'b1;
+        credit_cycles.push_back(cycle);
         if (serial >= 0) begin
           entry_serial[bursts[serial].entry] = -1;
         end
@@ -1132,6 +1372,7 @@ module tcu_order_tb;
 
       if (rd_valid) begin
         int serial;
+        rd_seen++;
         rd_used = rd_buffer.size() + 1;
         if (rd_used > RD_CREDITS) begin
           error("rd_valid with no R credit");
@@ -1175,6 +1416,7 @@ module tcu_order_tb;
           if (cycle >= window_start && cycle < window_end) begin
             window_rd++;
           end
+          check_read_order(serial);
           bursts[serial].rd_beats++;
           if (beat == int'(burst.len)) begin
             foreach (live_reads[i]) begin
@@ -1220,6 +1462,7 @@ module tcu_order_tb;
                         flt_id, flt_write, flt_addr, flt_atag, flt_fetch_error));
       end else begin
         bursts[failed_results[found].serial].fault_seen = 1'b1;
+        bursts[failed_results[found].serial].fault_cycle = cycle;
         faults_seen++;
       end
     end
@@ -1388,6 +1631,71 @@ module tcu_order_tb;
             credit_due[s].push_back(cycle + random_range(install_low, install_high));
             lines_filled++;
           end
+        end
+      end
+    end
+  end
+
+  // Predict tf_rready from the fill credits and the return buffer
+  // tf_rready is high in a cycle exactly when, two cycles before, every slice
+  // had a free fill buffer and at most one beat waited in the return buffer.
+  // Credits and beats that the bench drove reach that count three cycles
+  // after they were driven, and fill beats leave it a cycle before they are
+  // seen on fill_.
+  always @(posedge clk) begin
+    if (bench_reset) begin
+      tf_settle = 4;
+      tf_fills = 0;
+      tf_beats_in = 0;
+      tf_firsts = '{4{0}};
+      tf_fill_beat = '{4{0}};
+      tf_credits = '{4{0}};
+      tf_credit_history = '{2{'{4{0}}}};
+      tf_beat_history = '{2{0}};
+    end else begin
+      bit expected;
+      expected = tf_beats_in - tf_beat_history[0] - tf_beat_history[1] - tf_fills <= 1;
+      for (int s = 0; s < 4; s++) begin
+        if (2 - tf_firsts[s] + tf_credits[s] - tf_credit_history[0][s] - tf_credit_history[1][s] <= 0) begin
+          expected = 1'b0;
+        end
+      end
+      if (tf_settle > 0) begin
+        tf_settle--;
+      end else if (tf_rready !== expected) begin
+        error($sformatf("tf_rready %b, expected %b from the fill credits and the return buffer", tf_rready, expected));
+      end
+
+      tf_credit_history[1] = tf_credit_history[0];
+      tf_beat_history[1] = tf_beat_history[0];
+      for (int s = 0; s < 4; s++) begin
+        tf_credit_history[0][s] = int'(fill_credit[s]);
+        tf_credits[s] += int'(fill_credit[s]);
+        if (fill_valid[s]) begin
+          tf_fills++;
+          if (tf_fill_beat[s] == 0) begin
+            tf_firsts[s]++;
+          end
+          tf_fill_beat[s] = (tf_fill_beat[s] + 1) % 4;
+        end
+      end
+      tf_beat_history[0] = int'(tf_rvalid);
+      tf_beats_in += int'(tf_rvalid);
+    end
+  end
+
+  // Count line requests in the tag-fetch queues
+  always @(posedge clk) begin
+    if (!bench_reset) begin
+      for (int s = 0; s < 4; s++) begin
+        queue_pushed[s] += int'(mq_valid[s]);
+        queue_issued[s] += int'(tf_arvalid && tf_arid == 2'(s));
+        queue_returned[s] += int'(tf_rvalid && tf_rlast && tf_rid == 2'(s));
+        if (queue_pushed[s] - queue_issued[s] > most_unissued) begin
+          most_unissued = queue_pushed[s] - queue_issued[s];
+        end
+        if (queue_pushed[s] - queue_returned[s] > most_outstanding) begin
+          most_outstanding = queue_pushed[s] - queue_returned[s];
         end
       end
     end
@@ -1788,6 +2096,84 @@ module tcu_order_tb;
         $display("[%0d] order: entries up to %0d done, %0d writes retired", cycle, e, retired_writes);
       end
     end
+
+    // A one-beat read takes all R credits and keeps them while 31 reads of
+    // other ids get their checks and stage all their beats. When the credits
+    // return, every beat must leave oldest first. The plug entry and the
+    // direction of the entry numbers change each round, so every pair of
+    // entries meets in both age orders.
+    $display("[%0d] order: 31 ready reads of different ids wait for R credit, in four entry orders", cycle);
+    noc_latency_low = 1;
+    noc_latency_high = 3;
+    for (int round = 0; round < 4; round++) begin
+      int plug;
+      int entries[$];
+      int serials[$];
+      int serial;
+      plug = round == 0 ? 0 : round == 1 ? ENTRIES - 1 : ENTRIES / 2;
+      entries.delete();
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (e != plug) begin
+          if (round % 2 == 0) begin
+            entries.push_back(e);
+          end else begin
+            entries.push_front(e);
+          end
+        end
+      end
+      rd_drain_percent = 0;
+      serial = new_burst(1'b0, 8'hF0, {28'h00_0044_0, 12'(round * 256)}, RD_CREDITS, 4);
+      bursts[serial].entry_hint = plug;
+      bursts[serial].result_low = 4;
+      bursts[serial].result_high = 4;
+      queue_burst(serial);
+      serials.delete();
+      foreach (entries[k]) begin
+        serial = new_burst(1'b0, 8'(8'h80 + k), {24'h00_0045, 4'(round), 12'(k * 64)}, 4, 4);
+        bursts[serial].entry_hint = entries[k];
+        bursts[serial].result_low = 60;
+        bursts[serial].result_high = 60;
+        queue_burst(serial);
+        serials.push_back(serial);
+      end
+      wait_cycles(250);
+      rd_drain_percent = 100;
+      wait_quiet();
+      for (int k = 1; k < serials.size(); k++) begin
+        if (bursts[serials[k]].retire_cycle < bursts[serials[k - 1]].retire_cycle) begin
+          error($sformatf("round %0d: read entry %0d retired before the older read entry %0d", round,
+                          bursts[serials[k]].entry, bursts[serials[k - 1]].entry));
+        end
+      end
+      $display("[%0d] order: round %0d with the plug at entry %0d done, %0d contended beats so far", cycle, round, plug,
+               contended_beats);
+    end
+    noc_latency_low = 5;
+    noc_latency_high = 10;
+
+    // Each id has two writes. The second write's response arrives first and
+    // waits for the first, whose responses come one a cycle in reverse order,
+    // so the ready second writes pile up behind the older first writes.
+    $display("[%0d] order: 16 ids with two writes each, up to 16 writes ready at once, in four entry orders", cycle);
+    for (int round = 0; round < 4; round++) begin
+      int entries[$];
+      int serial;
+      entries.delete();
+      for (int e = 0; e < ENTRIES; e++) begin
+        entries.push_back(round < 2 ? e : (e + ENTRIES / 2) % ENTRIES);
+      end
+      if (round % 2 == 1) begin
+        entries.reverse();
+      end
+      for (int k = 0; k < 2 * 16; k++) begin
+        serial = new_burst(1'b1, 8'(8'h90 + k % 16), {24'h00_0046, 4'(round), 12'(k * 64)}, 1, 4);
+        bursts[serial].entry_hint = entries[k];
+        bursts[serial].b_delay = k < 16 ? 100 - 2 * k : 2;
+        queue_burst(serial);
+      end
+      wait_quiet();
+      $display("[%0d] order: write round %0d done, at most %0d writes ready at once", cycle, round, most_ready_writes);
+    end
   endtask
 
   // Random traffic
@@ -1904,6 +2290,25 @@ module tcu_order_tb;
     tf_rlast = 1'b0;
     cfg_tag_base = 34'h2_4680_0000;
     serial_count = 0;
+    for (int d = 0; d < 2; d++) begin
+      for (int id = 0; id < 256; id++) begin
+        last_of_id[d][id] = -1;
+      end
+    end
+    rd_seen = 0;
+    credits_back = 0;
+    longest_read_wait = 0;
+    longest_write_wait = 0;
+    contended_beats = 0;
+    contended_writes = 0;
+    most_ready_reads = 0;
+    most_ready_writes = 0;
+    tf_settle = 4;
+    queue_pushed = '{4{0}};
+    queue_issued = '{4{0}};
+    queue_returned = '{4{0}};
+    most_unissued = 0;
+    most_outstanding = 0;
     foreach (entry_serial[e]) begin
       entry_serial[e] = -1;
     end

@@ -44,6 +44,21 @@ module tcu_tag_model (
   int unsigned  ready_low_cycles = 0;
   int unsigned  interleaved_beats = 0;
 
+  // Longest stretch of tf_axi_rready low after it first rose from reset
+  // The limit is the longest stretch without an invalidate, 128 cycles, plus
+  // one 64-cycle clearing pass, since the bench never writes two invalidates
+  // within one stretch.
+  int           ready_low_limit = 128 + 64;
+  int unsigned  ready_low_run = 0;
+  int unsigned  longest_ready_low = 0;
+  int unsigned  ready_low_stretches = 0;
+  bit           ready_risen = 1'b0;
+
+  // Lines requested and not yet returned, and AR cycles held off
+  int           most_in_flight = 0;
+  int           most_in_flight_total = 0;
+  int unsigned  address_wait_cycles = 0;
+
   // Lines in flight, in order for each ARID
   logic [39:0]  line_addr [int];
   int           line_sequence [int];
@@ -182,6 +197,11 @@ module tcu_tag_model (
     return line_sequence[line] > allowed[line_addr[line]];
   endfunction
 
+  function automatic string summary();
+    return $sformatf("tags: tf_axi_rready low at most %0d cycles at a time in %0d stretches, at most %0d lines in flight for one ARID and %0d in all, AR waited %0d cycles",
+                     longest_ready_low, ready_low_stretches, most_in_flight, most_in_flight_total, address_wait_cycles);
+  endfunction
+
   function automatic bit idle();
     for (int id = 0; id < 4; id++) begin
       if (line_queue[id].size() > 0) begin
@@ -230,6 +250,19 @@ module tcu_tag_model (
     line_beat[line_count] = 0;
     line_queue[int'(tf_axi_arid)].push_back(line_count);
     line_count++;
+    begin
+      int total;
+      total = 0;
+      for (int id = 0; id < 4; id++) begin
+        total += line_queue[id].size();
+        if (line_queue[id].size() > most_in_flight) begin
+          most_in_flight = line_queue[id].size();
+        end
+      end
+      if (total > most_in_flight_total) begin
+        most_in_flight_total = total;
+      end
+    end
   endtask
 
   always @(negedge clk_core) begin
@@ -248,7 +281,29 @@ module tcu_tag_model (
       tf_axi_arready <= 1'b0;
       tf_axi_rvalid <= 1'b0;
       last_id = -1;
+      ready_risen = 1'b0;
+      ready_low_run = 0;
     end else begin
+      // Time each stretch of tf_axi_rready low
+      if (tf_axi_rready) begin
+        ready_risen = 1'b1;
+        ready_low_run = 0;
+      end else if (ready_risen) begin
+        ready_low_run++;
+        if (ready_low_run == 1) begin
+          ready_low_stretches++;
+        end
+        if (ready_low_run > longest_ready_low) begin
+          longest_ready_low = ready_low_run;
+        end
+        if (ready_low_run == ready_low_limit + 1) begin
+          $error("tags: tf_axi_rready low for more than %0d cycles", ready_low_limit);
+        end
+      end
+      if (tf_axi_arvalid && !tf_axi_arready) begin
+        address_wait_cycles++;
+      end
+
       if (tf_axi_arvalid && tf_axi_arready) begin
         accept_request();
       end

@@ -2096,6 +2096,7 @@ module tcu_top_tb;
     note($sformatf("%s: %0d reads and %0d writes checked, %0d error responses, %0d tag fetches, %0d ring packets",
                    test, u_cluster.reads_done, u_cluster.writes_done, u_cluster.error_beats, u_tags.total_fetches,
                    u_ring.packets));
+    note(u_tags.summary());
     $display("FIGURE cycles %0d", core_cycles);
     $display("BENCH PASS");
     $finish;
