@@ -1064,27 +1064,165 @@ equivalent to the patched RTL and signed off again. The clock tree is frozen,
 partitions stay untouched, at most 4% of the top's cells may be added or
 moved, and the tag-fetch path may gain at most one cycle.
 
-The base is prepared for the change in three ways:
+Tag-fetch registers
+~~~~~~~~~~~~~~~~~~~
 
-- The ECO's ``tf_axi_`` pins lie straight below ``u_order``'s ``tf_`` pins,
-  as far from them as the base pins are. The new route crosses ``u_slice2``
-  on M6 and M7, as the base route crosses ``u_slice0``.
-- ``u_order`` keeps at most 20% of the cycle on its ``tf_`` pins, so the top
-  has 700 ps for the longer route.
-- The ``m_axi_`` stage is closed against 65% as well as 60%, so the NoC
-  budget needs no change to the logic.
+``u_order``'s ``tf_`` pins lie on its north edge, west part (x 64 to 81 um,
+y 243.5 um). The base ``tf_axi_`` pins stand straight above them on the north
+edge (x 68.8 to 88.3 um), about 98 um away, and the ECO pins take the same
+stretch of the south edge, 243 um away. A register beside ``u_order``'s pins
+would therefore be two and a half times as far from the new pins as from the
+old ones, and the ECO would have to move it.
 
-If timing still needs it, one full-rate register stage goes on the tag-fetch
-AR channel alone (``arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``
-and ``arvalid``, 62 flops, or twice that with a skid buffer), beside the new
-pins and on existing ``clk_core`` leaves and scan chains. R gets no stage,
-because it has about 150 ps to spare. The round trip then gains one cycle,
-which is the allowance.
+The placement step of the top instead holds the tag-fetch logic in a fence
+against ``u_order``'s west edge, centred at mid-height, where both pin sites
+are equally far. The group is found by query: every register of the
+tag-fetch AR buffer and R register slice (313 flops and 4 clock gates), the
+198 cells that drive or load a ``tf_axi_`` pin (179 port buffers and 19
+drivers of constant outputs), and the 369 cells that feed only these, 903
+cells and 167 um2 in all. The fence is 10.8 x 25.65 um at (20.57, 157.95),
+which holds the group at 60%. The port buffers sit on its middle rows, so
+every pin net is as long to the north pins as to the south ones. The pin
+nets are marked dont_touch, so no later repair puts a buffer on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (centroid, mean route distance)
+     - Run top-4
+     - Fenced
+   * - AR output registers (44)
+     - (81.1, 249.6), 105 um north, 262 um south
+     - (24.0, 170.1), 226 um north, 225 um south
+   * - R input registers (134)
+     - (77.3, 247.6), 100 um north, 253 um south
+     - (22.5, 166.9), 231 um north, 223 um south
+   * - Port buffers (198)
+     - (81.0, 259.0), 90 um north, 267 um south
+     - (26.3, 171.1), 223 um north, 223 um south
+   * - Distance to ``u_order``'s ``tf_`` pins (AR registers)
+     - 20 um
+     - 122 um
+
+Route distances are Manhattan, to the mean of the north pins (78.5, 341.8)
+and to the same x on the south edge. The ECO then moves no tag-fetch cell.
+The longer ``tf_`` route inside the top is covered by ``u_order``'s 20% pin
+budget.
+
+Setup at SS after placement, with ideal clocks, is as follows. The last
+column moves the 204 ``tf_axi_`` pins to the south edge on a copy of the
+fenced database and times it again, with no cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Run top-4 (ps)
+     - Fenced (ps)
+     - Fenced, pins south (ps)
+   * - ``tf_axi_`` inputs
+     - +48.9
+     - +0.3
+     - -0.1
+   * - ``tf_axi_`` outputs
+     - +203.5
+     - +63.5
+     - +61.0
+   * - To ``u_order``'s ``tf_`` pins
+     - +659.1
+     - +514.0
+     - +514.0
+   * - Whole design
+     - +3.5
+     - -1.6 (``ar_sum_high_carried[5]``)
+     - -1.6
+
+With run top-4's cells and the pins moved south, the ``tf_axi_`` inputs
+fail by 139.8 ps. The worst ``tf_axi_`` input path runs from
+``tf_axi_arready`` into the count and pointers of the AR buffer, and 184 ps of
+it is the wire from the pin, estimated at the platform's average of 32
+ohm/um. Routed on M6 and M7, which the route must use over the slices
+anyway, the wire has about a third of that resistance. The same estimate
+gives the 135 input pin nets a slew of up to 415 ps at their port buffers,
+against the 320 ps limit, and no repair may buffer them. Both figures must
+be read again from global routing before the base is frozen.
+
+NoC budget
+~~~~~~~~~~
+
+The ``m_axi_`` paths of the placed top were timed with the base delays and
+with every ``m_axi_`` input and output delay at 65% (591 ps). The fence does
+not change them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_axi_`` paths
+     - 60% (ps)
+     - 65% (ps)
+   * - Inputs (worst: ``m_axi_awready`` to ``u_aw_buffer.count[2]``)
+     - +13.7
+     - -31.3
+   * - Outputs (worst: ``m_axi_rready``)
+     - +133.8
+     - +88.8
+
+The ``m_axi_`` stage is therefore not yet closed against 65%. The ready input
+of each credited output buffer steers its count, as ``tf_axi_arready`` does.
+The base must be repaired against the 65% delays, or the ready must be
+registered in the RTL before freeze, since the ECO may add or resize only a
+few hundred cells.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A trial clock tree of the placed top (the flow's tree step without its
+repairs) has no ``clk_core`` leaf in the south strip's west half. The leaves
+nearest the south-west pins are the ``clk_ring`` leaves of the ring node and
+one ``clk_core`` leaf of four flops, all east of x 115 um. The nearest
+``clk_core`` leaves with top registers lie in the channel south of
+``u_order``, at x 60 to 112 um and y 91 to 105 um, about 105 to 128 um from
+the pin site and as far again from the fence.
+
+Those six leaves (``BUFx8`` each, 16 to 20 flops) take seven more flops each
+with little change in clock slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst clock pin slew, as built (ps)
+     - With 42 flops added (ps)
+   * - SS
+     - 33.7
+     - 39.9
+   * - TT
+     - 23.9
+     - 28.3
+
+The fallback AR stage therefore goes on these leaves in the channel, about
+midway along the new route, and not beside the new pins. The change of
+insertion delay at the existing flops of those leaves was not measured.
+
+ECO steps
+~~~~~~~~~
+
+#. Move the 204 ``tf_axi_`` pins to the same stretch of the south edge, in
+   the same order.
+#. Reroute the 198 pin nets over ``u_slice2`` on M6 and M7, as the base nets
+   cross ``u_slice0``. No cell is added or moved for this.
+#. Replace the SDC's ``m_axi_`` delays with 65% and repair the cells that
+   fail, if the base has not been closed against 65% by then.
+#. If the tag-fetch AR path still fails, add one full-rate register stage on
+   AR alone (``arid[1:0]``, ``araddr`` and ``arvalid``, 43 flops, or twice
+   that with a skid buffer, since the other AR fields are constants) on the channel leaves above, and join them to the
+   nearest top scan chain. R gets no stage, so the round trip gains one
+   cycle, which is the allowance.
 
 The disturbance is counted over the top's own standard cells (partitions,
 macros, fillers, tap and tie cells excluded): cells added, removed, resized,
 or placed at a new location or orientation, divided by the base count. It
-must not exceed 4%, which is about 400 cells at the planned 10,000.
+must not exceed 4%, which is about 920 cells of the 23,126 placed.
 
 The RTL change is a patch in ``eco/``, and the ECO has its own sign-off
 configuration with the same limits and a ``[frozen]`` table.

@@ -1,7 +1,145 @@
 # Top level cells over partitions and setup repair
 
+# Gather the tag-fetch port registers, their port buffers and the cells that feed only them
+# The late change moves tf_axi_ from the north edge to the same stretch of the south edge with the clock tree
+# frozen, so these cells are held midway between the two pin sites and the change reroutes pin nets alone.
+set tag_fetch [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(tf_|u_tf_buffer\.)} [$inst getName]]} {
+    dict set tag_fetch $inst 1
+  }
+}
+set pin_cells [dict create]
+set pin_nets {}
+set pin_x 0.0
+set pin_y 0.0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match tf_axi_* [$bterm getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+  set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+  incr pins
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  lappend pin_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    dict set tag_fetch [$iterm getInst] 1
+    dict set pin_cells [$iterm getInst] $iterm
+  }
+}
+set pin_x [expr {$pin_x / $pins}]
+set pin_y [expr {$pin_y / $pins}]
+
+proc feeds_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set queue [dict keys $tag_fetch]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set driver [$source getInst]
+      set master [$driver getMaster]
+      if {[dict exists $tag_fetch $driver] || [$master isBlock] || [$master isSequential]} continue
+      if {[feeds_only $driver $tag_fetch]} {
+        dict set tag_fetch $driver 1
+        lappend queue $driver
+      }
+    }
+  }
+}
+
+# Fence the group against u_order's west edge, centred between the north pins and the south edge
+# The fence is sized for the group at 60% and lies as near the pins' x as the west region allows.
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set area 0.0
+foreach inst [dict keys $tag_fetch] {
+  set box [$inst getBBox]
+  set area [expr {$area + [$box getDX] * double([$box getDY])}]
+}
+set fence_width [expr {round(10.8 * $dbu / $site_step) * $site_step}]
+set fence_height [expr {round($area / 0.6 / $fence_width / $row_step) * $row_step}]
+set order_box [[$block findInst u_order] getBBox]
+set fence_right [expr {(([$order_box xMin] - round($::env(FLOORPLAN_MACRO_HALO) * $dbu)) / $site_step) * $site_step}]
+set fence_left [expr {$fence_right - $fence_width}]
+set middle [expr {($pin_y + [[$block getDieArea] yMin]) / 2}]
+set fence_bottom [expr {round(($middle - $fence_height / 2.0) / $row_step) * $row_step}]
+set fence_top [expr {$fence_bottom + $fence_height}]
+set region [odb::dbRegion_create $block tag_fetch]
+odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
+set group [odb::dbGroup_create $region tag_fetch]
+
+# Turn the group's row along the channel into a column in the fence, keeping its order
+set xs {}
+set ys {}
+foreach inst [dict keys $tag_fetch] {
+  if {[dict exists $pin_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set from_left [tcl::mathfunc::min {*}$xs]
+set from_width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_left)}]
+set from_bottom [tcl::mathfunc::min {*}$ys]
+set from_height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_bottom)}]
+foreach inst [dict keys $tag_fetch] {
+  $group addInst $inst
+  if {[dict exists $pin_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
+  set room_y [expr {$fence_height - [[$inst getMaster] getHeight]}]
+  $inst setLocation [expr {$fence_left + round(($y - $from_bottom) * double($room_x) / $from_height)}] \
+    [expr {$fence_bottom + round(($x - $from_left) * double($room_y) / $from_width)}]
+}
+
+# Put each port buffer on the fence's middle row, level with the register it serves
+# Both pin sites lie at the same x, so every cell on that row is equally far from the north and south pins.
+set middle_row [expr {round($middle / double($row_step)) * $row_step}]
+dict for {inst port_iterm} $pin_cells {
+  set x [expr {($fence_left + $fence_right) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {$iterm eq $port_iterm || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst && [dict exists $tag_fetch [$other getInst]]} {
+        set x [lindex [[$other getInst] getLocation] 0]
+      }
+    }
+  }
+  $inst setLocation $x $middle_row
+}
+set centre_x [expr {($fence_left + $fence_right) / 2.0}]
+set centre_y [expr {($fence_bottom + $fence_top) / 2.0}]
+set to_north [expr {(abs($pin_x - $centre_x) + abs($pin_y - $centre_y)) / $dbu}]
+set to_south [expr {(abs($pin_x - $centre_x) + $centre_y - [[$block getDieArea] yMin]) / $dbu}]
+puts [format "place: %d tag-fetch cells (%.1f um2) fenced at %.2f %.2f %.2f %.2f, %.1f um from the north pins and %.1f um from the south site" \
+  [dict size $tag_fetch] [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] [expr {$fence_bottom / double($dbu)}] \
+  [expr {$fence_right / double($dbu)}] [expr {$fence_top / double($dbu)}] $to_north $to_south]
+
+# Repair the stretched nets, but leave the pin nets bare so that the late change has only wires to reroute
+set_dont_touch [get_nets $pin_nets]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
 # Move every cell that lies over a partition to the nearest side of it inside the core
-# buffer_ports puts each buffer at its pin, and the tag-fetch pins stand on the north edge over u_slice0,
+# The scan enable split and the repairs put buffers at bin centres and along wires that cross the partitions,
 # where no row lies within the legalizer's reach.
 set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * $dbu)}]
 set core [$block getCoreArea]
@@ -44,6 +182,10 @@ proc move_off_partitions {block core partitions} {
 }
 
 puts "place: [move_off_partitions $block $core $partitions] cells moved off the partitions"
+
+# Legalize ahead of the setup repair
+# The fenced group lands overlapped, and legalizing it after the repair cost the tag-fetch ready path 50 ps.
+detailed_placement
 
 # Repair setup at the slow corner, then move the new buffers off the partitions too
 # Synthesis sees no input delays, so it leaves the s_axi_ address decode unsized, although that logic has
