@@ -10,7 +10,7 @@ LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views
 
 .PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
-.PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record))
+.PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock))
 
 all: slice-place order-place
 
@@ -41,6 +41,17 @@ early: slice-early order-early top-early
 # Add a placed or synthesized level to the run table, as make slice-record RUN=slice-2
 slice-record order-record top-record: %-record:
 	$(PYTHON) flow/record_run.py tcu_$* $(RUN)
+
+# Clock tree figures of a level's tree, global route or routed database, one session for each corner
+CLOCK_STAGE ?= cts
+slice-clock order-clock top-clock: %-clock:
+	@status=0; \
+	for corner in slow fast; do \
+	  env BUILD=$(BUILD) LEVEL=tcu_$* CLOCK_STAGE=$(CLOCK_STAGE) CORNER=$$corner \
+	  openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $(BUILD)/tcu_$*.clock.$$corner.log 2>&1 || status=1; \
+	  grep "^clock:" $(BUILD)/tcu_$*.clock.$$corner.log; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the placed levels
 scan-shift:

@@ -1036,18 +1036,103 @@ own logic.
 Clocking
 --------
 
-``clk_core`` enters at the middle of the south edge. The top's tree runs a
-trunk north to a branch point in the channel just south of ``u_order``, and
-balanced branches from there to the five partition clock pins and the top's
-own leaves. The die centre lies in row 2, about 17 um north of that channel,
-so the branches to row 1 are longer and the tree builder balances them.
+``clk_core`` enters on the south edge, east half. Each partition builds its
+own tree from its ``clk_core`` pin, and both partitions reach their registers
+at one common insertion, so that the top can clock all five partition pins at
+one time. The top's tree then clocks those pins and its own registers, and
+its own registers are delayed by the common insertion on top of the pin time.
 
-Each partition builds its tree to one common insertion target, set from the
-first clock tree of the slice, so that top and partition registers agree
-within the sign-off skew rule. Port budgets count from the mean clock arrival
-at the port registers, so insertion delay costs no port budget. Every port
-register must lie within 30 ps of that mean. SRAM clock pins join the
-register tree.
+Partition trees
+~~~~~~~~~~~~~~~
+
+The tree is built after placement from ``BUFx4``, ``BUFx8`` and ``BUFx12``
+LVT buffers, with leaves of at most 20 registers within 25 um, and its wires
+are estimated on M4 and M5. Every ``ICGx1`` clock gate is a sink of the tree
+and its registers hang below it. Each memory clock pin gets a ``BUFx12`` of
+its own, fed from the level above the leaf nearest in time and place.
+
+A smaller tree is padded at its root, next to the clock pin, with ``BUFx12``
+buffers, and the last one is sized to land on the target. Padding at the root
+delays every register alike, so it adds no skew.
+
+Once the tree is built, each scan chain is stitched again in tree order: a
+depth-first walk from the clock pin takes each leaf's registers nearest
+first and then its branches, latest first. A shift link then joins registers
+of one leaf or of close branches, where the clock paths share most buffers,
+and a link between branches runs from a later to an earlier one, which helps
+hold. Each chain still begins and ends at the registers nearest its scan
+pins. Stitched by place alone, 71% of the hold buffers of ``tcu_order`` and
+70% of those of ``tcu_slice`` sat on shift links between leaves.
+
+Common insertion
+~~~~~~~~~~~~~~~~
+
+A tree cannot reach its registers sooner than its size allows, so the common
+target is that of the larger partition. LVT is the flavour of the clock
+buffers, so a faster tree is not taken from SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Registers
+     - Tree alone, SS / FF
+     - Root pad
+   * - ``tcu_order``
+     - 162.16 x 134.46
+     - 15,523, of which about 9,500 behind 273 clock gates
+     - 349 ps / 211 ps
+     - none
+   * - ``tcu_slice``
+     - 108.11 x 88.56
+     - 4,949
+     - 264 ps / 154 ps
+     - four ``BUFx12`` and one sized buffer
+
+``tcu_order``'s clock pin lies on its south edge, and its tree needs 349 ps
+at SS to reach 15,523 registers spread over its whole die. The common target
+is therefore 350 ps at SS. A chain of ``BUFx12`` buffers scales between the
+corners as the tree does, so the padded slice also lands on the order's
+211 ps at FF.
+
+The top's branch point lies in the channel just south of ``u_order``, about
+105 um north of the clock pin. ``u_order``'s pin and the pins of
+``u_slice2`` and ``u_slice3`` face that channel, and the pins of ``u_slice0``
+and ``u_slice1`` face the channel north of ``u_order``, about 150 um further.
+At SS a ``BUFx12`` stage that drives 50 um of M5 or M7 takes about 25 ps, so
+the top can clock all five pins at about 140 ps. Its own registers are then
+padded to about 140 + 350 = 490 ps. These two figures are estimates until
+the top's tree is built on the routed partition views.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean register arrival of each partition
+     - 350 +/- 5 ps
+     - 211 +/- 8 ps
+   * - Port registers, from the mean register arrival of their level
+     - within 30 ps
+     - within 30 ps
+   * - Partition registers at the top (pin arrival plus the partition's own
+       mean), from the mean of the top's registers
+     - within 30 ps
+     - within 30 ps
+
+A port register is one whose ``D`` or ``SI`` is reached from an input port,
+or whose output reaches an output port, through buffers and inverters only.
+The ends of the scan chains count. You measure a level's tree, global route
+or routed database with ``make order-clock`` (or ``slice-clock``,
+``top-clock``) and ``CLOCK_STAGE=cts``, ``grt`` or ``route``. Each corner
+runs in an OpenROAD session of its own, the arrivals are the mean of the
+early and late clock latency at each register, and the run fails on any
+missed target. At the top it reads the partitions' routed figures.
 
 ``clk_ring`` enters on the south edge, east half, and has a small tree of its
 own in the south strip for the ring node, the ``fault_irq`` flop and the

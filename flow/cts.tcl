@@ -115,6 +115,294 @@ foreach corner $::env(CORNERS) {
   puts "cts: insertion at $corner [format %.1f [mean_clock_arrival $clock $corner]] ps before repair"
 }
 
+# Pad the root up to the common insertion
+# A smaller level reaches its registers before the common target, so buffers go in at the clock pin, where they delay
+# every register alike. The last one is sized to land closest to the target.
+set root_bterm [$block findBTerm $::env(CTS_ROOT_PORT)]
+lassign [$root_bterm getFirstPinLocation] found root_x root_y
+set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set target $::env(CTS_INSERTION)
+set tolerance $::env(CTS_INSERTION_TOLERANCE)
+set insertion [mean_clock_arrival $clock slow]
+set pads 0
+while {$target - $insertion > $tolerance} {
+  insert_buffer -net [[$root_bterm getNet] getName] -buffer_cell [lindex $::env(CTS_PAD_BUFFERS) end] \
+    -location $root_location -buffer_name clkpad_$pads -net_name clkpad_net_$pads
+  foreach iterm [[$root_bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+  }
+  estimate_parasitics -placement
+  set trial [mean_clock_arrival $clock slow]
+
+  # Size the last pad
+  if {$target - $trial <= $tolerance} {
+    set best [[$pad getMaster] getName]
+    foreach master [lrange $::env(CTS_PAD_BUFFERS) 0 end-1] {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set sized [mean_clock_arrival $clock slow]
+      if {abs($target - $sized) < abs($target - $trial)} {
+        lassign [list $master $sized] best trial
+      }
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+  }
+  puts "cts: root pad [$pad getName] ([[$pad getMaster] getName]) adds [format %.1f [expr {$trial - $insertion}]] ps, insertion [format %.1f $trial] ps against $target ps"
+  set insertion $trial
+  incr pads
+}
+foreach corner $::env(CORNERS) {
+  puts "cts: insertion at $corner [format %.1f [mean_clock_arrival $clock $corner]] ps with $pads root pads"
+}
+
+# Restitch the chains in clock tree order
+# Stitched by location, nearly every shift link that needed a hold buffer joined flops on different leaves, where the
+# derate on the unshared part of the two clock paths costs up to 20 ps at FF. A depth-first walk of the tree keeps links
+# within a leaf or between close branches, and branches are taken latest first so that the skew of a link helps hold.
+set arrival [dict create]
+foreach domain_clock [all_clocks] {
+  lassign [::clock_arrival::measure $domain_clock] name pins means
+  dict for {pin corners} $pins {
+    dict set arrival [string map {\\ ""} [get_full_name [$pin instance]]] [dict get $corners slow]
+  }
+}
+
+proc flop_arrival {inst} {
+  global arrival
+  set key [string map {\\ ""} [$inst getName]]
+  return [expr {[dict exists $arrival $key] ? [dict get $arrival $key] : 0.0}]
+}
+
+proc walk_tree {net} {
+  global cursor
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend branches [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Take the leaf's own flops nearest first from the end of the chain so far
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    foreach inst $flops position [lsearch -all $flops *] {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [lindex $cursor 0]) + abs($y - [lindex $cursor 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        lassign [list $position $distance] best best_distance
+      }
+    }
+    set inst [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $inst
+    set cursor [$inst getLocation]
+  }
+
+  # Then each branch, latest first
+  set keyed {}
+  foreach branch $branches {
+    set total 0.0
+    set count 0
+    foreach inst [branch_flops $branch] {
+      set total [expr {$total + [flop_arrival $inst]}]
+      incr count
+    }
+    if {$count} {
+      lappend keyed [list [expr {$total / $count}] $branch]
+    }
+  }
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    lappend order {*}[walk_tree [lindex $item 1]]
+  }
+  return $order
+}
+
+proc branch_flops {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $inst
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[branch_flops [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc nearest_flop {flops bterm skip} {
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set best -1
+  set best_distance 0
+  foreach inst $flops position [lsearch -all $flops *] {
+    if {[$inst getName] in $skip} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      lassign [list $position $distance] best best_distance
+    }
+  }
+  return $best
+}
+
+set old_links {}
+foreach domain [lsort -unique [dict values $::env(SCAN_CHAINS)]] {
+  set chains {}
+  foreach {index chain_domain} $::env(SCAN_CHAINS) {
+    if {$chain_domain eq $domain} {
+      lappend chains $index
+    }
+  }
+
+  # Walk the domain's tree from its port
+  set cursor [[$block findBTerm $domain] getFirstPinLocation]
+  set cursor [lrange $cursor 1 2]
+  set flops [walk_tree [[$block findBTerm $domain] getNet]]
+
+  # Keep each synchronizer's second stage right behind its first
+  set seconds {}
+  set firsts {}
+  foreach inst $flops {
+    if {[regexp {\.stage1(\\?\[[0-9]+\\?\])?_reg$} [$inst getName]]} {
+      set net [[$inst findITerm QN] getNet]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set seconds [$inst getName] $load
+        }
+      }
+      lappend firsts [$inst getName]
+    }
+  }
+  set moved [lmap second [dict values $seconds] {$second getName}]
+  set kept {}
+  foreach inst $flops {
+    if {[$inst getName] in $moved} continue
+    lappend kept $inst
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend kept [dict get $seconds [$inst getName]]
+    }
+  }
+  set flops $kept
+  set synchronizers [concat $firsts $moved]
+
+  # Begin and end each chain at the flops nearest its scan pins
+  set starts [dict create]
+  set ends [dict create]
+  foreach index $chains {
+    set position [nearest_flop $flops [$block findBTerm "scan_out\[$index\]"] $synchronizers]
+    dict set ends $index [lindex $flops $position]
+    set flops [lreplace $flops $position $position]
+    set position [nearest_flop $flops [$block findBTerm "scan_in\[$index\]"] $synchronizers]
+    dict set starts $index [lindex $flops $position]
+    set flops [lreplace $flops $position $position]
+  }
+
+  set count [llength $flops]
+  set start 0
+  foreach index $chains part [lsearch -all $chains *] {
+    set end [expr {($part + 1) * $count / [llength $chains] - 1}]
+    if {[[lindex $flops $end] getName] in $firsts} {
+      incr end
+    }
+    set members [list [dict get $starts $index] {*}[lrange $flops $start $end] [dict get $ends $index]]
+    set start [expr {$end + 1}]
+
+    # Find the net that the scan input reaches the chain on, through the port buffers
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set searching 1
+    while {$searching} {
+      set searching 0
+      foreach iterm [$previous getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+          set previous [[$load findITerm Y] getNet]
+          set searching 1
+          break
+        }
+      }
+    }
+
+    # Find the pin that takes the last flop's output to the scan output
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    set net [$tail getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set tail [$driver findITerm A]
+      set net [$tail getNet]
+    }
+
+    foreach inst $members {
+      set shift_input [$inst findITerm SI]
+      if {[$shift_input getNet] ne "NULL"} {
+        lappend old_links [[$shift_input getNet] getName]
+        $shift_input disconnect
+      }
+      $shift_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    lappend old_links [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $previous
+    puts "cts: chain $index ($domain) restitched in tree order, [llength $members] flops"
+  }
+}
+# Remove the buffers of the old links that nothing reads now
+# They go through the resizer, because cells destroyed in the database stay in its graph and stop repair_design.
+set unread {}
+foreach name [lsort -unique $old_links] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[lsearch -exact $unread [[$iterm getInst] getName]] < 0} {
+        incr readers
+      }
+    }
+    if {$readers || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    lappend unread [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+if {[llength $unread]} {
+  estimate_parasitics -placement
+  remove_buffers {*}$unread
+}
+puts "cts: [llength $unread] buffers of the old links removed"
+estimate_parasitics -placement
+
 # Place the tree buffers
 detailed_placement
 estimate_parasitics -placement

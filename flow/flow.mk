@@ -50,6 +50,11 @@ export CTS_CLUSTER_DIAMETER = 25
 export CTS_MEMORY_CLOCK_PIN = clk
 export CTS_MEMORY_PS_PER_UM = 0.5
 export CTS_MEMORY_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_ROOT_PORT = clk_core
+export CTS_INSERTION = 0
+export CTS_INSERTION_TOLERANCE = 3
+export CTS_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L
 
 # Timing repair after the tree, with both corners loaded
 export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*

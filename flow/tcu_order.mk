@@ -28,3 +28,4 @@ SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
 # Clock tree
 # Each register file has a write and a read clock pin, and both get a buffer of their own.
 CTS_MEMORY_CLOCK_PIN = wclk rclk
+CTS_INSERTION = 350

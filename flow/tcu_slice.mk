@@ -23,3 +23,7 @@ PDN_PIN_LAYER = M5
 
 # Scan
 SCAN_CHAINS = 0 clk_core 1 clk_core
+
+# Clock tree
+# The tree alone reaches the registers at about 264 ps, so the root is padded to the common insertion.
+CTS_INSERTION = 350
