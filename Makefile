@@ -7,7 +7,7 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 LEVELS = tcu_slice tcu_order tcu_top
-STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views
+STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views cts_views
 
 .PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock))
@@ -24,7 +24,7 @@ $(addprefix order-,$(STAGES)): order-%:
 $(addprefix top-,$(STAGES)): top-%:
 	$(FLOW) LEVEL=tcu_top $*
 
-# The top places the partitions by their abstract views, from placed partitions until both are routed
+# The top places the partitions by their abstract views: placed_views, cts_views (with the tree) or views (routed)
 export PARTITION_VIEWS ?= placed_views
 $(addprefix top-,$(filter-out synth,$(STAGES))): slice-$(PARTITION_VIEWS) order-$(PARTITION_VIEWS)
 

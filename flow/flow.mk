@@ -78,7 +78,7 @@ export FINAL_BLOCK_GDS =
 include flow/$(LEVEL).mk
 export
 
-STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views
+STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views cts_views
 DIR = $(BUILD)/$(DESIGN)
 export SYNTH_NETLIST = $(DIR)/synth/synth.v
 export SDC_FUNC = constraints/$(DESIGN).func.sdc
@@ -142,3 +142,9 @@ placed_views: place
 	$(STAGE) --stage placed_views --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
 	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib -- \
 	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=place $(OPENROAD) flow/views.tcl || exit 1; done'
+
+# Views of the partition with its clock tree, for the top's tree and global route while the partition routes
+cts_views: cts
+	$(STAGE) --stage cts_views --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib -- \
+	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=cts $(OPENROAD) flow/views.tcl || exit 1; done'

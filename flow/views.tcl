@@ -2,11 +2,18 @@
 
 set source $::env(VIEWS_FROM)
 set timing_model_views 1
-if {$source eq "route"} {
-  set checkpoint $::env(BUILD)/$::env(DESIGN)/route/final.odb
-  set clock_tree_built 1
-} else {
-  set checkpoint $::env(BUILD)/$::env(DESIGN)/place/place.odb
+switch $source {
+  route {
+    set checkpoint $::env(BUILD)/$::env(DESIGN)/route/final.odb
+    set clock_tree_built 1
+  }
+  cts {
+    set checkpoint $::env(BUILD)/$::env(DESIGN)/cts/cts.odb
+    set clock_tree_built 1
+  }
+  default {
+    set checkpoint $::env(BUILD)/$::env(DESIGN)/place/place.odb
+  }
 }
 source flow/open.tcl
 
@@ -17,6 +24,9 @@ set final $::env(BUILD)/$::env(DESIGN)/final
 if {$source eq "route"} {
   set_propagated_clock [all_clocks]
   read_spef $final/${design}_$corner.spef
+} elseif {$source eq "cts"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }
