@@ -10,7 +10,7 @@ LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views cts_views
 
 .PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
-.PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock))
+.PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock signoff))
 
 all: slice-place order-place
 
@@ -37,6 +37,10 @@ slice-early order-early top-early: %-early:
 	signoff run signoff/tcu_$*.toml --early $(BUILD)/tcu_$*/place/place.odb --out $(BUILD)/signoff/tcu_$*.early
 
 early: slice-early order-early top-early
+
+# Full sign-off run of a routed level; the top's run reads the partitions' runs in the same folder
+slice-signoff order-signoff top-signoff: %-signoff:
+	signoff run signoff/tcu_$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/tcu_$* $(SIGNOFF_ARGS)
 
 # Add a placed or synthesized level to the run table, as make slice-record RUN=slice-2
 slice-record order-record top-record: %-record:
