@@ -1362,6 +1362,120 @@ the top's die grows to about 227 x 342 um. The total is about 155,000 placed cel
 (four slices, ``u_order`` and the top's own logic) against the planned
 118,000.
 
+Logic mapping
+~~~~~~~~~~~~~
+
+ABC maps the logic of each level for its own best delay and is given no
+delay target. It times every path from zero, with the driver and load of the
+synthesis settings, so it cannot see that the 64x28 outputs arrive about
+240 ps into the cycle or that the ``s_axi_`` inputs arrive at 45%. A target
+lets its sizing slow exactly those paths down to the target. Yosys also
+ignores ``abc -D`` when the script is a file without a ``{D}`` field, which
+is why the earlier setting of the period had no effect.
+
+The table compares the flow's mapping with the Kogge-Stone adder map and with
+a target of 722 ps. The target is the 909 ps period less the 27 ps setup
+uncertainty, about 90 ps of flop clock-to-output and setup (74 ps and 16 ps
+on a ``DFFHQNx1_ASAP7_75t_L`` at SS) and a wire allowance of 70 ps. The
+allowance is the 107 ps that the worst path of the top lost from synthesis
+(+53.8 ps) to placement before repair (-53.4 ps, run top-4), less the 37 ps
+of the port buffer that placement adds. Slack is read by ``sta`` on the
+synthesized netlist at SS with ideal clocks, no wires and the functional
+constraints of the level. The partitions are black boxes in the top, so its
+figures leave out the paths to and from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mapping
+     - Cells
+     - Area (um2)
+     - Worst slack (ps)
+     - Worst register to register (ps)
+   * - ``tcu_slice``, flow
+     - 17,012
+     - 2,649.5
+     - +115.6 (output ports)
+     - +233.1
+   * - ``tcu_slice``, adder map
+     - 16,949
+     - 2,648.1
+     - +115.6 (output ports)
+     - +235.0
+   * - ``tcu_slice``, 722 ps target
+     - 17,012
+     - 2,643.7
+     - +97.2 (``u_mmt.entry_open``)
+     - +97.2
+   * - ``tcu_slice``, adder map and target
+     - 16,949
+     - 2,643.1
+     - +78.2 (``u_mmt.entry_valid``)
+     - +78.2
+   * - ``tcu_order``, flow
+     - 64,707
+     - 9,560.8
+     - +44.1 (``tf_araddr``)
+     - +254.5
+   * - ``tcu_order``, adder map
+     - 64,559
+     - 9,492.2
+     - +44.1 (``tf_araddr``)
+     - +200.2
+   * - ``tcu_top``, flow before the changes below
+     - 21,841
+     - 3,082.4
+     - +53.8 (write address decode)
+     - +374.3
+   * - ``tcu_top``, adder map
+     - 21,839
+     - 3,093.9
+     - +16.4 (read address decode)
+     - +344.3
+   * - ``tcu_top``, 722 ps target
+     - 21,841
+     - 3,081.5
+     - -122.2 (write address decode)
+     - +142.0
+   * - ``tcu_top``, adder map and target
+     - 21,839
+     - 3,091.9
+     - -100.7 (write address decode)
+     - +126.0
+   * - ``tcu_top``, port modules mapped alone
+     - 21,618
+     - 3,125.5
+     - +124.3 (``m_axi_rready``)
+     - +339.6
+   * - ``tcu_top``, port modules alone and decode by size
+     - 22,569
+     - 3,229.8
+     - +124.3 (``m_axi_rready``)
+     - +346.6
+
+The flow does not use the adder map. ABC restructures every adder after
+mapping, so the map saves less than 0.4% of the cells, and it moves the worst
+slack by +1.9 ps in the slice, -37.4 ps in the top and -54.3 ps between the
+registers of ``tcu_order``. The target costs the slice 136 ps on the MMT
+paths from the 64x28 outputs and the top 176 ps on the write address decode.
+
+In one ABC run with the rest of the top, the logic between the ``s_axi_`` and
+``m_axi_`` pins and the first flops is far from ABC's critical path and is
+mapped for area. The burst decode, the register slices and the credited
+buffers (``SYNTH_MAP_ALONE``) are therefore mapped in an ABC run each and
+flattened afterwards. The tag-fetch address buffer is the exception
+(``SYNTH_MAP_WITH_TOP``). It holds the address inverted so that each
+``tf_axi_ar`` pin is driven by a flop's inverting output, and mapped alone it
+gained two inverters on every pin, which failed those outputs by 13.7 ps
+after placement. Mapped alone, the decode outputs reach their register
+at +139.8 ps with the size shifter ahead of the adders and at +174.0 ps when
+the last INCR byte is added for each of the eight sizes in parallel and
+picked by size last. Mapped with the rest of the top, the second form gave
++28.7 ps. The decode by size is kept, since the same path lost 107 ps in
+placement in run top-4. The worst input to a register of the top is then
++150.0 ps (``m_axi_wready`` to ``u_w_buffer``). The slice and ``tcu_order``
+netlists are unchanged.
+
 Protocol models
 ---------------
 

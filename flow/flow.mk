@@ -9,7 +9,6 @@ export PYTHON_EXE ?= python3
 # Defaults for every level
 export CORNERS = slow fast
 export SYNTH_VT = LVT RVT SLVT
-export SYNTH_PERIOD = 909
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SYNTH_DRIVER = BUFx2_ASAP7_75t_L
 export SYNTH_LOAD = 3.898
@@ -17,6 +16,11 @@ export SYNTH_TIEHI = TIEHIx1_ASAP7_75t_L H
 export SYNTH_TIELO = TIELOx1_ASAP7_75t_L L
 export SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
 export SYNTH_BLACKBOXES =
+# Logic between the top's pins and its first flops, which ABC maps module by module for each one's own best delay
+# because it sees no input delay. The tag-fetch address buffer stays with the top, where ABC drives the inverted
+# tf_axi_ar pins straight from the flops' inverting outputs.
+export SYNTH_MAP_ALONE = tcu_top_decode tcu_top_skid tcu_top_buffer
+export SYNTH_MAP_WITH_TOP = u_tf_buffer
 export BLOCK_LEFS =
 export BLOCK_LIBS =
 export BLOCK_VIEWS =

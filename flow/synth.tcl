@@ -32,8 +32,20 @@ foreach macro $::env(SYNTH_MACROS) {
   read_liberty -lib $platform/lib/NLDM/$macro.lib
 }
 
-# Read the RTL
+# Find the port modules of this level that are mapped alone
+set map_alone {}
+foreach file [glob {*}$::env(RTL_FILES)] {
+  set module [file rootname [file tail $file]]
+  if {$module in $::env(SYNTH_MAP_ALONE)} {
+    lappend map_alone $module
+  }
+}
+
+# Read the RTL, keeping the hierarchy only where a module is mapped alone
 set slang_args [list --top $design]
+if {[llength $map_alone]} {
+  lappend slang_args --best-effort-hierarchy
+}
 foreach block $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $block
 }
@@ -43,8 +55,14 @@ foreach block $::env(SYNTH_BLACKBOXES) {
   setattr -mod -set blackbox 1 $block
 }
 
-# Elaborate and flatten
-synth -flatten -top $design -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Elaborate and flatten all but the modules mapped alone
+foreach module $map_alone {
+  setattr -mod -set keep_hierarchy 1 $module*
+}
+foreach instance $::env(SYNTH_MAP_WITH_TOP) {
+  setattr -mod -unset keep_hierarchy *.$instance
+}
+synth -flatten -top $design -run :fine
 synth -top $design -run fine: -noabc
 opt -purge
 
@@ -60,7 +78,9 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
-# Map logic for delay at the clock period
+# Map logic for its best delay, one module at a time
+# ABC gets no delay target. It times every path from zero, so a target lets it slow the paths that start at SRAM
+# outputs or input ports, which arrive late in the cycle.
 setundef -zero
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $::env(SYNTH_DRIVER)"
@@ -70,8 +90,11 @@ set lib_args {}
 foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use \
-  -constr $out/abc.constr -D $::env(SYNTH_PERIOD)
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $out/abc.constr
+
+# Flatten the modules mapped alone
+setattr -mod -unset keep_hierarchy
+flatten
 
 # Clean up and tie constants
 splitnets

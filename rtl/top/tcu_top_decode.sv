@@ -35,8 +35,6 @@ module tcu_top_decode (
   logic [11:0] wrap_mask;
   logic [11:0] first_byte;
   logic [11:0] plain_byte;
-  logic [11:0] incr_base;
-  logic [6:0]  low_sum;
   logic [1:0]  mode;
   logic [3:0]  base_above;
   logic [3:0]  base_equal;
@@ -70,14 +68,34 @@ module tcu_top_decode (
   assign plain_last = plain_byte[11:4];
   assign incr = burst_type != BURST_FIXED && burst_type != BURST_WRAP;
 
-  // Add the last INCR byte in two halves, the upper one both ways, so the lane only selects by the carry
-  // The whole 12-bit sum after the shifts does not fit in what the port budget leaves before the register.
-  assign incr_base = offset | size_mask;
-  assign low_sum = {1'b0, incr_base[5:0]} + {1'b0, length_bytes[5:0]};
-  assign sum_low = low_sum[5:4];
-  assign sum_carry = low_sum[6];
-  assign sum_high = incr_base[11:6] + length_bytes[11:6];
-  assign sum_high_carried = incr_base[11:6] + length_bytes[11:6] + 6'd1;
+  // Add the last INCR byte for every size at once and pick by size last, the upper half both ways
+  // The size arrives with the address, and a shifter by size ahead of the adders left too little of the input
+  // budget for the carry. The lane finishes the sum by selecting on the carry.
+  logic [7:0][1:0] size_sum_low;
+  logic [7:0]      size_sum_carry;
+  logic [7:0][5:0] size_sum_high;
+  logic [7:0][5:0] size_sum_high_carried;
+
+  for (genvar step = 0; step < 8; step++) begin : g_size
+    localparam logic [11:0] STEP_MASK = 12'((1 << step) - 1);
+
+    logic [11:0] base;
+    logic [11:0] length;
+    logic [6:0]  low;
+
+    assign base = offset | STEP_MASK;
+    assign length = 12'({4'd0, len} << step);
+    assign low = {1'b0, base[5:0]} + {1'b0, length[5:0]};
+    assign size_sum_low[step] = low[5:4];
+    assign size_sum_carry[step] = low[6];
+    assign size_sum_high[step] = base[11:6] + length[11:6];
+    assign size_sum_high_carried[step] = base[11:6] + length[11:6] + 6'd1;
+  end
+
+  assign sum_low = size_sum_low[size];
+  assign sum_carry = size_sum_carry[size];
+  assign sum_high = size_sum_high[size];
+  assign sum_high_carried = size_sum_high_carried[size];
 
   // Compare the page against the window in two halves, finished by the lane
   // Each half is compared as two 7-bit parts, since a 14-bit compare mapped as one carry chain is too slow here.

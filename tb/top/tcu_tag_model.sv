@@ -155,8 +155,13 @@ module tcu_tag_model (
     end
   endtask
 
+  // Read the maps only under an if, never in a conditional expression. Verilator evaluates both arms of one,
+  // and a read of a missing key adds it with the default value, which is random in a randomized start.
   function automatic int returned_count(input logic [39:0] line);
-    return returned.exists(line) ? returned[line] : 0;
+    if (!returned.exists(line)) begin
+      return 0;
+    end
+    return returned[line];
   endfunction
 
   // Hold every later fetch of the line until it is released
@@ -240,7 +245,10 @@ module tcu_tag_model (
     for (int beat = 0; beat < 4; beat++) begin
       logic [39:0] word;
       word = tf_axi_araddr + 40'(16 * beat);
-      line_data[4 * line_count + beat] = storage.exists(word) ? storage[word] : 128'd0;
+      line_data[4 * line_count + beat] = 128'd0;
+      if (storage.exists(word)) begin
+        line_data[4 * line_count + beat] = storage[word];
+      end
       line_resp[4 * line_count + beat] = 2'd0;
       if (error_response.exists(tf_axi_araddr) && beat == bad_beat) begin
         line_resp[4 * line_count + beat] = error_response[tf_axi_araddr];
