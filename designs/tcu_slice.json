@@ -15,12 +15,14 @@
       "+test=merge",
       "+test=full",
       "+test=race",
-      "+test=lru",
-      "+test=invalidate",
+      "+test=lru,parity_once +atag_flip_set=21 +atag_flip_read=6 +atag_flip_bit=4",
+      "+test=invalidate,parity_once +refetch_way=0 +atag_flip_set=27 +atag_flip_read=6 +atag_flip_bit=13",
       "+test=clear +atag_flip_set=50 +atag_flip_read=3 +atag_flip_bit=4",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=parity_stuck +atag_flip_set=38 +atag_flip_read=1 +atag_flip_count=0 +atag_flip_bit=9",
+      "+test=parity_fill +atag_flip_set=45 +atag_flip_read=10 +atag_flip_bit=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,3 +161,44 @@ run that shows the fix. Bench runs are named by their ``+test`` plusarg.
      - ``tcu_top_tb +test=crossing`` (each reset at its
        minimum, alone and together, started in each cycle of a ring
        handshake)
+   * - (d)
+     - A lookup whose address-tag read had a single parity error fetched its
+       line again while the line was still valid in its way. The install's
+       probe read found that way valid, took the other way as the victim and
+       wrote the line there too, so the line was valid in both ways and the
+       other line of the set was lost.
+     - major
+     - The probe read is compared with the line, and a way that already
+       holds it is rewritten. A way whose word fails parity at the probe is
+       written invalid with the install's first write, and probe errors are
+       counted on ``lkc_parity_error``.
+     - ``tcu_slice_tb +test=parity_once`` (one bad read),
+       ``+test=parity_stuck`` (every read of a set bad) and
+       ``+test=parity_fill`` (bad probe read)
+   * - (e)
+     - Mutant 109, which removes the reset of the E4 hit flag ``e4_hit``,
+       survives every slice testbench run.
+     - none
+     - The mutant has no effect at the slice ports, as shown below, so no
+       test can catch it.
+     - The argument below
+
+Mutant 109 makes ``e4_hit`` take ``e3_lookup && hit`` on a reset edge
+instead of 0. The flag drives nothing but the LRU update of the set of the
+lookup at E4, and the LRU flops reset on the same edge. Because
+``e3_lookup`` itself resets on that edge, the flag is 0 again after a second
+reset edge, so a reset of two cycles or more leaves the same state as the
+design. After a reset of exactly one cycle, a lookup that was hitting at E3
+on the reset edge makes one extra LRU write on the first edge after reset.
+The one-cycle reset 8 cycles into a burst of hits in ``+test=clear``
+reaches this case, and the run still passes with the mutant in place.
+
+That write is never read. The LRU bit of a set is read only by the probe
+read of an install, and only when both ways are valid with good parity. The
+clearing pass that starts with the reset writes every set invalid before any
+lookup or install can run, and after the pass a way becomes valid only
+through an install, whose last write also writes the LRU bit of its set. The
+bit is therefore always written again after the extra write and before it is
+read, and the slice behaves as the design does on every later cycle. The
+proof that the mutant tool runs takes the SRAM outputs as free inputs, so it
+cannot use the clearing pass, and the mutant stays listed as a survivor.

@@ -157,7 +157,10 @@ Lookups may follow an ``lk_invalidate`` at once, without waiting for
 ``lkc_busy`` to fall. They wait in the input FIFO until the clearing pass has
 ended and are then checked against lines fetched after the invalidate.
 ``lkc_parity_error`` pulses once for each address-tag read that finds a parity
-error in either way, so a lookup that reads its set again can count twice.
+error in either way. The reads are a lookup's read at E3, except one that
+sends the lookup to the retry buffer, and the probe read of each install. A
+lookup is therefore counted at most once, and a miss whose line is installed
+into a set with a failing word can be counted again at the probe.
 Each set has one LRU bit, which names the way that was hit or installed last.
 
 ``u_order`` sends ``flt_`` once for each failing burst, when its check

@@ -485,13 +485,32 @@ its MMT entry by a FIFO of entry numbers for each slice. Each slice has two
 512-bit fill buffers and returns a ``fill_credit`` when one is freed.
 
 A line is installed only once all four beats are buffered. The install
-first reads both 64x28 words of the set (the probe read). The victim is an
-invalid or parity-failing way if there is one, and otherwise the least
-recently used way, from one LRU flop for each set, which hits at E4 and
-installs update. The install then writes the four words of the line in
-consecutive cycles. The first write also writes the victim's address tag
-invalid and the fourth writes the new tag valid. Only one line is installed
-at a time.
+first reads both 64x28 words of the set (the probe read) and compares them
+with the line, as a lookup would. The first row of the table below that
+applies gives the victim way. The LRU state is one flop for each set, which
+hits at E4 and installs update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe read
+     - Victim
+     - Other way
+   * - One way holds the line, valid with good parity
+     - That way
+     - Written invalid unless it is valid with good parity
+   * - A way is invalid or fails parity
+     - That way, way 0 if both are
+     - Written invalid unless it is valid with good parity
+   * - Both ways valid with good parity, neither holds the line
+     - The least recently used way
+     - Kept
+
+The install then writes the four words of the line in consecutive cycles.
+The first write also writes the victim's address tag invalid, and the other
+way's where the table says so, and the fourth writes the new tag valid. A
+line is therefore never valid in both ways. Only one line is installed at a
+time.
 
 The entry's waiters are checked against the fill buffer through E5, one per
 cycle, ahead of new lookups and alongside the install. Waiters therefore
@@ -501,8 +520,43 @@ entry are freed together once the install is done, no waiter is left and no
 replay is still in the pipeline.
 
 A fill with an error response is not installed, and its waiters fail with
-cause fetch error. A parity error reads as a miss and is counted on
-``lkc_parity_error``.
+cause fetch error.
+
+Address-tag parity errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice never trusts a 64x28 word whose parity fails. At a lookup's read
+that way misses. The lookup still hits if the other way holds its line, and
+otherwise it merges or allocates like any other miss, so its line is fetched
+again and the lookup is checked against the fill buffer. At the probe read
+of an install, a failing way is taken as the victim, as the table above
+gives. Every read that finds an error is counted on ``lkc_parity_error``, by
+the rule in :doc:`partitions`.
+
+A line fetched again after an error at a lookup's read is often still valid
+in its way, since most errors do not repeat. The probe read finds it there,
+and the install rewrites that way, so the other line of the set stays
+cached. The outcomes you can see at the slice ports are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Outcome
+   * - One read of a lookup fails parity, and the line is cached
+     - One pulse. The line is fetched once more, and the lookup's result
+       comes from the fill buffer. The line is installed in its own way
+       again, and later lookups hit both lines of the set.
+   * - Every read of a set fails parity (a stuck bit)
+     - Every lookup to the set misses and pulses once, and every install in
+       the set pulses once more. Each miss that finds no open MMT entry
+       fetches its line, and back-to-back misses to one line still merge.
+       Every result is correct, and other sets are not affected.
+   * - The probe read of an install fails parity
+     - One pulse. The failing way becomes the victim, way 0 if both fail,
+       and a failing other way is written invalid. The waiters are checked
+       against the fill buffer as usual and the line hits afterwards. A line
+       that a failing way held is fetched again on its next lookup.
 
 Clearing pass and invalidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,11 +13,14 @@ module fakeram7_64x28 (
 
   // Fault injection: +atag_flip_set=S +atag_flip_read=N +atag_flip_bit=B
   // inverts bit B of the N-th read (from 1) of word S in every instance.
-  // Writes are not counted. Without +atag_flip_set nothing changes.
+  // +atag_flip_count=C extends this to C reads from the N-th, and C = 0 to
+  // every read from the N-th on. Writes are not counted. Without
+  // +atag_flip_set nothing changes.
   bit flip_enable;
   int flip_set;
   int flip_read;
   int flip_bit;
+  int flip_count;
   int read_count;
 
   initial begin
@@ -25,12 +28,14 @@ module fakeram7_64x28 (
     flip_set = 0;
     flip_read = 1;
     flip_bit = 0;
+    flip_count = 1;
     read_count = 0;
     if ($value$plusargs("atag_flip_set=%d", flip_set)) begin
       flip_enable = 1'b1;
     end
     void'($value$plusargs("atag_flip_read=%d", flip_read));
     void'($value$plusargs("atag_flip_bit=%d", flip_bit));
+    void'($value$plusargs("atag_flip_count=%d", flip_count));
   end
 
   // Read returns the old word, even when the same cycle writes it
@@ -42,7 +47,7 @@ module fakeram7_64x28 (
       rd_out <= mem[addr_in];
       if (flip_enable && !we_in && int'(addr_in) == flip_set) begin
         read_count <= read_count + 1;
-        if (read_count + 1 == flip_read) begin
+        if (read_count + 1 >= flip_read && (flip_count == 0 || read_count + 1 < flip_read + flip_count)) begin
           rd_out <= mem[addr_in] ^ (28'd1 << flip_bit);
         end
       end

@@ -49,6 +49,7 @@ module tcu_slice #(
   logic         take;
   logic         issue_lookup;
   logic         issue_replay;
+  logic         issue_probe;
 
   logic         e3_lookup;
   logic         e3_replay;
@@ -58,6 +59,8 @@ module tcu_slice #(
   logic [3:0]   e3_ptag;
   logic         probe_usable0;
   logic         probe_usable1;
+  logic         probe_hit0;
+  logic         probe_hit1;
   logic         park;
   logic         allocate;
   logic         retry;
@@ -161,10 +164,13 @@ module tcu_slice #(
     .take                (take),
     .issue_lookup        (issue_lookup),
     .issue_replay        (issue_replay),
+    .issue_probe         (issue_probe),
     .lkc_busy            (lkc_busy),
     .e3_replay           (e3_replay),
     .probe_usable0       (probe_usable0),
     .probe_usable1       (probe_usable1),
+    .probe_hit0          (probe_hit0),
+    .probe_hit1          (probe_hit1),
     .e4_hit              (e4_hit),
     .e4_set              (e4_addr[18:13]),
     .e4_way              (e4_way),
@@ -225,6 +231,7 @@ module tcu_slice #(
     .scan_en           (scan_en),
     .issue_lookup      (issue_lookup),
     .issue_replay      (issue_replay),
+    .issue_probe       (issue_probe),
     .head_entry        (head_entry),
     .head_addr         (head_addr),
     .head_mask         (head_mask),
@@ -248,6 +255,8 @@ module tcu_slice #(
     .e3_ptag           (e3_ptag),
     .probe_usable0     (probe_usable0),
     .probe_usable1     (probe_usable1),
+    .probe_hit0        (probe_hit0),
+    .probe_hit1        (probe_hit1),
     .match_any         (match_any),
     .mmt_full          (mmt_full),
     .waiter_full       (waiter_full),

@@ -10,11 +10,14 @@ module tcu_slice_sequencer (
   output logic         take,
   output logic         issue_lookup,
   output logic         issue_replay,
+  output logic         issue_probe,
   output logic         lkc_busy,
 
   input  logic         e3_replay,
   input  logic         probe_usable0,
   input  logic         probe_usable1,
+  input  logic         probe_hit0,
+  input  logic         probe_hit1,
   input  logic         e4_hit,
   input  logic [5:0]   e4_set,
   input  logic         e4_way,
@@ -61,7 +64,9 @@ module tcu_slice_sequencer (
   logic [2:0]  state;
   logic [1:0]  write_beat;
   logic [4:0]  handle_slot;
+  logic        choice;
   logic        victim;
+  logic        clear_other;
   logic [5:0]  handle_set;
   logic [20:0] handle_tag;
   logic        installing;
@@ -99,6 +104,7 @@ module tcu_slice_sequencer (
   assign take = marker_take || lookup_take;
   assign issue_lookup = lookup_take;
   assign issue_replay = waiter_take;
+  assign issue_probe = state == PROBE;
 
   // Start on a complete line
   // An invalidate at the head goes first, so the line of a closed entry is
@@ -156,16 +162,28 @@ module tcu_slice_sequencer (
   end
 
   // Choose the victim from the probe read
-  // An invalid or parity-failing way goes first, else the LRU way.
+  // A line fetched again after a parity error may still be valid in its
+  // way, so that way is rewritten. Otherwise an invalid or parity-failing
+  // way goes first, else the LRU way. The other way is cleared as well when
+  // its word is not usable, so that a line never stays valid in both ways.
+  always_comb begin
+    if (probe_hit0) begin
+      choice = 1'b0;
+    end else if (probe_hit1) begin
+      choice = 1'b1;
+    end else if (!probe_usable0) begin
+      choice = 1'b0;
+    end else if (!probe_usable1) begin
+      choice = 1'b1;
+    end else begin
+      choice = lru[handle_set];
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (state == WAIT) begin
-      if (!probe_usable0) begin
-        victim <= 1'b0;
-      end else if (!probe_usable1) begin
-        victim <= 1'b1;
-      end else begin
-        victim <= lru[handle_set];
-      end
+      victim <= choice;
+      clear_other <= choice ? !probe_usable0 : !probe_usable1;
     end
   end
 
@@ -232,7 +250,8 @@ module tcu_slice_sequencer (
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       atag_enable[w] = rst_n && (clearing || lookup_take || state == PROBE ||
-                                 ((install_first || install_last) && victim == 1'(w)));
+                                 (install_first && (victim == 1'(w) || clear_other)) ||
+                                 (install_last && victim == 1'(w)));
       atag_write[w] = clearing || state == WRITE;
       line_enable[w] = rst_n && (lookup_take || (state == WRITE && victim == 1'(w)));
       line_write[w] = state == WRITE;

@@ -7,6 +7,7 @@ module tcu_slice_tag_stage (
 
   input  logic         issue_lookup,
   input  logic         issue_replay,
+  input  logic         issue_probe,
   input  logic [4:0]   head_entry,
   input  logic [39:9]  head_addr,
   input  logic [31:0]  head_mask,
@@ -32,6 +33,8 @@ module tcu_slice_tag_stage (
   output logic [3:0]   e3_ptag,
   output logic         probe_usable0,
   output logic         probe_usable1,
+  output logic         probe_hit0,
+  output logic         probe_hit1,
 
   input  logic         match_any,
   input  logic         mmt_full,
@@ -53,6 +56,7 @@ module tcu_slice_tag_stage (
   output logic [127:0] e4_word1
 );
 
+  logic        e3_probe;
   logic        e3_fetch_error;
   logic        parity_good0;
   logic        parity_good1;
@@ -68,14 +72,18 @@ module tcu_slice_tag_stage (
     if (!rst_n) begin
       e3_lookup <= 1'b0;
       e3_replay <= 1'b0;
+      e3_probe <= 1'b0;
     end else begin
       e3_lookup <= issue_lookup;
       e3_replay <= issue_replay;
+      e3_probe <= issue_probe;
     end
   end
 
+  // A probe takes the line of the install, so that the tag compare below
+  // also finds the way that already holds it.
   always_ff @(posedge clk_core) begin
-    if (issue_replay) begin
+    if (issue_replay || issue_probe) begin
       e3_entry <= replay_entry;
       e3_addr <= {replay_line, replay_chunk};
       e3_mask <= replay_mask;
@@ -102,6 +110,8 @@ module tcu_slice_tag_stage (
   // Victim candidates for a fill probe
   assign probe_usable0 = atag_data0[21] && parity_good0;
   assign probe_usable1 = atag_data1[21] && parity_good1;
+  assign probe_hit0 = hit0;
+  assign probe_hit1 = hit1;
 
   // Merge or allocate
   // A miss that finds no waiter, or no entry when it needs one, goes back
@@ -112,12 +122,12 @@ module tcu_slice_tag_stage (
   assign allocate = park && !match_any;
   assign retry = miss && !can_wait;
 
-  // Count one parity error for each lookup that leaves this stage
+  // Count one parity error for each lookup that leaves this stage and for each probe
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       lkc_parity_error <= 1'b0;
     end else begin
-      lkc_parity_error <= e3_lookup && !retry && !(parity_good0 && parity_good1);
+      lkc_parity_error <= ((e3_lookup && !retry) || e3_probe) && !(parity_good0 && parity_good1);
     end
   end
 

@@ -230,7 +230,10 @@ module tcu_slice_tb;
 
   function automatic void store_line(line_t line, logic [511:0] data, bit fetch_error, logic [3:0] base);
     int version;
-    version = line_version.exists(line) ? line_version[line] + 1 : 0;
+    // Read the map under an if, since a conditional evaluates both arms and would add the missing key
+    version = 0;
+    if (line_version.exists(line))
+      version = line_version[line] + 1;
     line_version[line] = version;
     version_data[version_key(line, version)] = data;
     version_error[version_key(line, version)] = fetch_error;
@@ -513,7 +516,10 @@ module tcu_slice_tb;
       request.ambiguous = cycle - epoch_start <= 4;
       requests.push_back(request);
       total_requests++;
-      request_count[line] = request_count.exists(line) ? request_count[line] + 1 : 1;
+      if (request_count.exists(line))
+        request_count[line] = request_count[line] + 1;
+      else
+        request_count[line] = 1;
     end
   end
 
@@ -725,7 +731,9 @@ module tcu_slice_tb;
   endtask
 
   function automatic int requests_of(line_t line);
-    return request_count.exists(line) ? request_count[line] : 0;
+    if (request_count.exists(line))
+      return request_count[line];
+    return 0;
   endfunction
 
   task automatic expect_requests(line_t line, int count, string what);
@@ -1267,6 +1275,255 @@ module tcu_slice_tb;
     end
   endtask
 
+  // Read the address-tag error that the memory model injects
+  task automatic flip_argument(string name, string test, output int value);
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      error($sformatf("%s needs +%s", test, name));
+      value = -1;
+    end
+  endtask
+
+  // Wait for the results of a lookup and count its parity error pulses
+  task automatic lookup_pulses(line_t line, int quarter, logic [31:0] mask, logic [3:0] ptag, output int pulses);
+    pulses = parity_pulses;
+    queue_lookup(line, quarter, mask, ptag);
+    wait_quiet();
+    pulses = parity_pulses - pulses;
+  endtask
+
+  // One bad read of a cached line: the refetch rewrites the line's own way
+  // +refetch_way=W puts the line that meets the bad read in way W (default 1).
+  task automatic test_parity_once();
+    line_t kept;
+    line_t refetched;
+    line_t third;
+    int    flip_set;
+    int    refetch_way;
+    int    pulses;
+    int    base;
+    bit    flipped;
+
+    flip_argument("atag_flip_set", "parity_once", flip_set);
+    if (flip_set < 0) begin
+      return;
+    end
+    kept = make_line(720, flip_set);
+    refetched = make_line(721, flip_set);
+    third = make_line(722, flip_set);
+    store_line(refetched, uniform_line(4'h7), 1'b0, 4'h7);
+    version_data[version_key(refetched, line_version[refetched])][(32 * 2 + 9) * 4 +: 4] = 4'h2;
+    refetch_way = 1;
+    void'($value$plusargs("refetch_way=%d", refetch_way));
+    parity_allowed = 1'b1;
+    base = parity_pulses;
+
+    // Fill an empty set way 0 first, then way 1
+    $display("[%0d] parity_once: cache two lines in set %0d, the one to be refetched in way %0d", cycle, flip_set,
+             refetch_way);
+    if (refetch_way == 0) begin
+      install(refetched);
+      install(kept);
+    end else begin
+      install(kept);
+      install(refetched);
+    end
+    if (parity_pulses != base) begin
+      error("the injected parity error came before both lines were cached, so +atag_flip_read is too early");
+    end
+
+    // Hit the line until the bad read comes, since the number of
+    // reads that a lookup or an install makes is the slice's own.
+    flipped = 1'b0;
+    for (int i = 0; i < 8 && !flipped; i++) begin
+      int earlier;
+      earlier = requests_of(refetched);
+      lookup_pulses(refetched, 2, i % 2 == 0 ? 32'h0000_0300 : 32'h0000_00ff, 4'h7, pulses);
+      if (pulses > 0) begin
+        flipped = 1'b1;
+        $display("[%0d] parity_once: lookup %0d met the bad read, %0d pulses, %0d fetches of the line", cycle, i,
+                 pulses, requests_of(refetched) - earlier);
+        if (pulses != 1) begin
+          error($sformatf("%0d lkc_parity_error pulses for one bad read, expected 1", pulses));
+        end
+        if (requests_of(refetched) != earlier + 1) begin
+          error("a lookup with a parity error in both ways was not fetched again");
+        end
+      end else if (requests_of(refetched) != earlier) begin
+        error($sformatf("lookup %0d missed a cached line with no parity error", i));
+      end
+    end
+    if (!flipped) begin
+      error("no lkc_parity_error pulse with a bad address tag injected");
+    end
+
+    $display("[%0d] parity_once: both lines of the set still hit after the refetch", cycle);
+    lookup_pulses(kept, 1, 32'hffff_ffff, line_base[kept], pulses);
+    lookup_pulses(refetched, 2, 32'h0000_0200, 4'h7, pulses);
+    lookup_pulses(refetched, 0, 32'hffff_ffff, 4'h7, pulses);
+    expect_requests(kept, 1, "line in the other way of a refetched line");
+    expect_requests(refetched, 2, "refetched line");
+    if (parity_pulses - base != 1) begin
+      error($sformatf("%0d lkc_parity_error pulses in all, expected 1", parity_pulses - base));
+    end
+
+    // The refetched line was used last, so a third line replaces the other
+    $display("[%0d] parity_once: a third line replaces the least recently used line only", cycle);
+    install(third);
+    lookup_pulses(refetched, 3, 32'hffff_ffff, 4'h7, pulses);
+    lookup_pulses(third, 1, 32'hffff_ffff, line_base[third], pulses);
+    expect_requests(refetched, 2, "refetched line after a third line");
+    expect_requests(third, 1, "third line");
+    lookup_pulses(kept, 0, 32'hffff_ffff, line_base[kept], pulses);
+    expect_requests(kept, 2, "least recently used line after a third line");
+    parity_allowed = 1'b0;
+  endtask
+
+  // Every read of one set is bad: each miss fetches and is checked from the fill
+  task automatic test_parity_stuck();
+    line_t other;
+    line_t first;
+    line_t second;
+    int    flip_set;
+    int    flip_read;
+    int    flip_count;
+    int    set_lookups;
+    int    set_fetches;
+    int    earlier;
+    int    base;
+
+    flip_argument("atag_flip_set", "parity_stuck", flip_set);
+    flip_argument("atag_flip_read", "parity_stuck", flip_read);
+    flip_argument("atag_flip_count", "parity_stuck", flip_count);
+    if (flip_read != 1 || flip_count != 0) begin
+      error("parity_stuck needs +atag_flip_read=1 and +atag_flip_count=0, so that every read of the set is bad");
+    end
+    if (flip_set < 0) begin
+      return;
+    end
+    other = make_line(730, (flip_set + 1) % 64);
+    first = make_line(731, flip_set);
+    second = make_line(732, flip_set);
+    store_line(first, uniform_line(4'h5), 1'b0, 4'h5);
+    version_data[version_key(first, line_version[first])][(32 * 1 + 4) * 4 +: 4] = 4'ha;
+
+    $display("[%0d] parity_stuck: a line of the next set is cached with no error", cycle);
+    install(other);
+
+    parity_allowed = 1'b1;
+    base = parity_pulses;
+    set_lookups = 0;
+    set_fetches = 0;
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] parity_stuck: round %0d, one lookup and then a 2 KB burst to one line of set %0d", cycle, round, flip_set);
+      earlier = requests_of(first);
+      queue_lookup(first, 1, 32'h0000_00f0, 4'h5);
+      wait_quiet();
+      for (int q = 0; q < 4; q++) begin
+        queue_lookup(first, q, 32'hffff_ffff, 4'h5);
+      end
+      wait_quiet();
+      set_lookups += 5;
+      set_fetches += 2;
+      if (requests_of(first) != earlier + 2) begin
+        error($sformatf("round %0d: %0d fetches for a lookup and a burst that read bad address tags, expected 2",
+                        round, requests_of(first) - earlier));
+      end
+
+      // The other line of the set is no better off
+      earlier = requests_of(second);
+      queue_hit(second, round);
+      queue_hit(second, round + 1);
+      wait_quiet();
+      set_lookups += 2;
+      set_fetches += 1;
+      if (requests_of(second) != earlier + 1) begin
+        error($sformatf("round %0d: %0d fetches for two back-to-back misses, expected 1", round, requests_of(second) - earlier));
+      end
+      queue_hit(other, round);
+      wait_quiet();
+    end
+
+    // Each lookup and each install probe read finds the error
+    $display("[%0d] parity_stuck: %0d lookups and %0d installs in the set, %0d parity error pulses", cycle, set_lookups,
+             set_fetches, parity_pulses - base);
+    if (parity_pulses - base != set_lookups + set_fetches) begin
+      error($sformatf("%0d lkc_parity_error pulses, expected %0d", parity_pulses - base, set_lookups + set_fetches));
+    end
+    expect_requests(other, 1, "line of the next set");
+    parity_allowed = 1'b0;
+  endtask
+
+  // Bad probe read of an install: the line takes a failing way and both are cleared
+  task automatic test_parity_fill();
+    line_t first;
+    line_t second;
+    line_t line;
+    int    flip_set;
+    int    filled;
+    int    pulses;
+    int    base;
+    int    waited;
+
+    flip_argument("atag_flip_set", "parity_fill", flip_set);
+    if (flip_set < 0) begin
+      return;
+    end
+    first = make_line(740, flip_set);
+    second = make_line(741, flip_set);
+    line = make_line(742, flip_set);
+    store_line(line, uniform_line(4'hb), 1'b0, 4'hb);
+    version_data[version_key(line, line_version[line])][(32 * 3 + 30) * 4 +: 4] = 4'h1;
+    parity_allowed = 1'b1;
+    base = parity_pulses;
+
+    $display("[%0d] parity_fill: cache two lines in set %0d, the second one least recently used", cycle, flip_set);
+    install(first);
+    install(second);
+    queue_hit(first, 2);
+    wait_quiet();
+    if (parity_pulses != base) begin
+      error("the injected parity error came before the third line's fill, so +atag_flip_read is too early");
+    end
+
+    $display("[%0d] parity_fill: a 2 KB burst misses a third line, whose install probe read is bad", cycle);
+    filled = lines_filled;
+    for (int q = 0; q < 4; q++) begin
+      queue_lookup(line, q, 32'hc000_0003, 4'hb);
+    end
+    waited = 0;
+    while (lines_filled == filled && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (parity_pulses != base) begin
+      error("the injected parity error hit a lookup, not the install probe read, so +atag_flip_read is too early");
+    end
+    pulses = parity_pulses;
+    wait_quiet();
+    $display("[%0d] parity_fill: %0d parity error pulses during the install", cycle, parity_pulses - pulses);
+    if (parity_pulses - pulses != 1) begin
+      error($sformatf("%0d lkc_parity_error pulses for a bad probe read, expected 1", parity_pulses - pulses));
+    end
+    expect_requests(line, 1, "line whose probe read was bad");
+
+    // The line hits, and both earlier lines are fetched again
+    $display("[%0d] parity_fill: the third line hits and the set holds no other line", cycle);
+    lookup_pulses(line, 3, 32'hffff_ffff, 4'hb, pulses);
+    expect_requests(line, 1, "line installed after a bad probe read");
+    lookup_pulses(second, 0, 32'hffff_ffff, line_base[second], pulses);
+    expect_requests(second, 2, "line in the way that was cleared");
+    lookup_pulses(first, 1, 32'hffff_ffff, line_base[first], pulses);
+    expect_requests(first, 2, "line in the way that was replaced");
+    lookup_pulses(second, 2, 32'hffff_ffff, line_base[second], pulses);
+    lookup_pulses(line, 3, 32'h4000_0000, 4'h1, pulses);
+    expect_requests(second, 2, "line fetched again after the bad probe read");
+    expect_requests(line, 2, "least recently used line after two more installs");
+    if (parity_pulses - base != 1) begin
+      error($sformatf("%0d lkc_parity_error pulses in all, expected 1", parity_pulses - base));
+    end
+    parity_allowed = 1'b0;
+  endtask
+
   // Random traffic
   task automatic test_random();
     line_t pool[$];
@@ -1320,6 +1577,23 @@ module tcu_slice_tb;
     fill_budget = -1;
     wait_quiet(5000);
     $display("[%0d] random: %0d lookups, %0d line requests", cycle, lookups, total_requests);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "merge":        test_merge();
+      "full":         test_full();
+      "race":         test_race();
+      "lru":          test_lru();
+      "invalidate":   test_invalidate();
+      "clear":        test_clear();
+      "random":       test_random();
+      "parity_once":  test_parity_once();
+      "parity_stuck": test_parity_stuck();
+      "parity_fill":  test_parity_fill();
+      default:        error($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // Main sequence
@@ -1392,17 +1666,17 @@ module tcu_slice_tb;
     wait_clear();
     $display("[%0d] %s: clearing pass ended", cycle, test_name);
 
-    case (test_name)
-      "workload":   test_workload();
-      "merge":      test_merge();
-      "full":       test_full();
-      "race":       test_race();
-      "lru":        test_lru();
-      "invalidate": test_invalidate();
-      "clear":      test_clear();
-      "random":     test_random();
-      default:      error($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of a comma-separated list in turn
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
 
     wait_quiet();
     finish_bench();
