@@ -44,10 +44,24 @@ set_output_delay {*}$ring -max 5000 [get_ports fault_irq]
 set_output_delay {*}$ring -min 0 [get_ports fault_irq]
 
 # Scan ports
-set_input_delay {*}$core -max 7000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 7000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core -max 7000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 7000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# Chain 15 holds the ring node's registers and shifts on the ring clock
+set_input_delay {*}$ring -max 7000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 7000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # The resets are asynchronous at the pins and each enters a two-flop synchronizer, so bound them to one core period
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]

@@ -1150,14 +1150,86 @@ is therefore 350 ps at SS. A chain of ``BUFx12`` buffers scales between the
 corners as the tree does, so the padded slice also lands on the order's
 211 ps at FF.
 
-The top's branch point lies in the channel just south of ``u_order``, about
-105 um north of the clock pin. ``u_order``'s pin and the pins of
-``u_slice2`` and ``u_slice3`` face that channel, and the pins of ``u_slice0``
-and ``u_slice1`` face the channel north of ``u_order``, about 150 um further.
-At SS a ``BUFx12`` stage that drives 50 um of M5 or M7 takes about 25 ps, so
-the top can clock all five pins at about 140 ps. Its own registers are then
-padded to about 140 + 350 = 490 ps. These two figures are estimates until
-the top's tree is built on the routed partition views.
+Top tree
+~~~~~~~~
+
+The top's tree starts at the ``clk_core`` pin on the south edge (x 136.9
+um). A ``BUFx12`` beside the pin drives the trunk west along the south strip
+and up the channel between ``u_slice2`` and ``u_slice3``, with a second
+``BUFx12`` halfway, to the branch buffer at (113.5, 104.7) um, where that
+channel meets the channel south of ``u_order``. The branch buffer drives the
+five partition clock pins and the root of the top's own register tree.
+
+Each partition pin has a branch of its own with three ``BUFx12``, the number
+that the longest route needs at one stage for each 100 um, spread evenly
+along its route. The pins of ``u_order``, ``u_slice2`` and ``u_slice3`` face
+the channel south of ``u_order`` and are reached along it. The pins of
+``u_slice0`` and ``u_slice1`` face the channel north of ``u_order``, and
+their branches climb the west and east regions (264 and 295 um of route),
+because clock wires use M4 and M5 and only M7 crosses ``u_order``. Every
+branch has the same cells, so only the wires differ, and the pins stay
+together at both corners. A branch that arrives early gets ``BUFx12`` pads
+beside its pin, the last one sized, until it lies within 3 ps of the latest
+pin at SS.
+
+The register tree is built by the tree builder from the clock pin with the
+partition pins held out, and the branch buffer is then inserted ahead of it.
+It is padded at the branch point with ``BUFx12`` buffers, the last one sized,
+until the mean arrival of the top's registers at SS equals the mean arrival
+at the partition pins plus the common insertion of 350 ps. The pads scale
+between the corners as the partition trees do, so FF needs no pads of its
+own. ``clk_ring`` keeps the tree builder's tree.
+
+The figures below were measured with ``make top-clock`` on the tree stage,
+with the partitions' tree views, before the partitions are routed. A
+partition's registers are its pin arrival plus its own mean register
+arrival, and the range in parentheses is the one that its view gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - Partition pins
+     - 294.5 to 299.0
+     - 179.8 to 193.4
+   * - Partition registers, mean of each
+     - 645.3 to 652.1 (613.4 to 690.6)
+     - 390.2 to 403.7 (378.2 to 457.5)
+   * - Partition registers, from the top's mean
+     - -10.2 to -3.4
+     - -13.1 to +0.5
+   * - Top registers (5,913), mean
+     - 655.5
+     - 403.3
+   * - Top registers, earliest to latest
+     - 558.6 to 715.8 (skew 157.3)
+     - 343.2 to 463.5 (skew 120.4)
+   * - Port registers (1,071), from the mean
+     - -86.9 to +58.0, 278 outside 30
+     - -54.7 to +58.7, 288 outside 30
+   * - ``clk_ring`` registers (106), mean and skew
+     - 72.2, 2.6
+     - 42.0, 2.1
+   * - ``clk_ring`` port registers (51), from the mean
+     - -1.4 to +1.1
+     - -1.1 to +1.0
+
+The partitions meet the top's mean well inside the 30 ps window at both
+corners. The port registers do not, because the tree builder's own register
+tree spreads over 157 ps at SS. Its branches to the channel north of
+``u_order`` cross ``u_order`` and are legalized beside it, and the clock
+gates' subtrees are balanced coarsely against the free registers. The trunk
+and pads lie ahead of every top register, so they add nothing to that
+spread. Until the leaves of the register tree are balanced, the port
+registers miss the 30 ps rule and the ``m_axi_`` and ``s_axi_`` ready inputs
+miss setup by up to 153 ps.
+
+The views of a partition's tree place its registers later than the
+partition's own figures by up to 18 ps at FF (``u_order``, 216.9 ps earliest
+by the view against a mean of 211.1 ps), so the top's timing through the
+views is pessimistic there. Both must be read again on the routed views.
 
 Targets
 ~~~~~~~
@@ -1186,7 +1258,10 @@ or routed database with ``make order-clock`` (or ``slice-clock``,
 ``top-clock``) and ``CLOCK_STAGE=cts``, ``grt`` or ``route``. Each corner
 runs in an OpenROAD session of its own, the arrivals are the mean of the
 early and late clock latency at each register, and the run fails on any
-missed target. At the top it reads the partitions' routed figures.
+missed target. At the top it also measures ``clk_ring`` and adds to each
+partition pin the partition's own mean from the figures of the stage that
+its views were written from (``cts`` for ``PARTITION_VIEWS=cts_views``,
+``route`` for ``views``).
 
 ``clk_ring`` enters on the south edge, east half, and has a small tree of its
 own in the south strip for the ring node, the ``fault_irq`` flop and the

@@ -40,6 +40,9 @@ estimate_parasitics -placement
 set clock [lindex [all_clocks] 0]
 set mean [mean_clock_arrival $clock slow]
 
+# Add the level's own trunk and branches
+if {[file exists flow/$design.cts.tcl]} { source flow/$design.cts.tcl }
+
 # Find the leaf buffers of the ungated tree and their arrival at the slow corner
 proc first_flop {net} {
   foreach iterm [$net getITerms] {

@@ -37,8 +37,14 @@ PDN_SCRIPT_DIGEST := $(shell cat flow/tcu_top.pdn.tcl | sha256sum | cut -c1-16)
 # Legalization: setup is repaired and cells over the partitions are moved to their edges in flow/tcu_top.place.tcl
 DPL_SCRIPT_DIGEST := $(shell cat flow/tcu_top.place.tcl | sha256sum | cut -c1-16)
 
-# Clock tree: each partition's clock pin is held out of the tree and clocked from a leaf of its own, as a memory is
+# Clock tree: the partitions' clock pins are held out of the register tree. flow/tcu_top.cts.tcl clocks them from
+# a branch point south of u_order, each through the same number of BUFx12 stages (one for each 100 um of the
+# longest route), and pads the top's own registers to the pins' time plus the partitions' insertion at SS.
 CTS_MEMORY_CLOCK_PIN = clk_core
+CTS_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BRANCH_SPAN = 100
+CTS_PARTITION_INSERTION = 350
+CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_top.cts.tcl | sha256sum | cut -c1-16)
 
 # Scan
 SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
