@@ -20,7 +20,7 @@ foreach name $::env(REPAIR_SPLIT_NETS) {
     lassign $key column row
     set location [list [expr {($column + 0.5) * $bin / double($dbu)}] [expr {($row + 0.5) * $bin / double($dbu)}]]
     insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -load_pins $pins -location $location \
-      -buffer_name ${name}_split_${column}_${row} -net_name ${name}_split_${column}_${row}
+      -buffer_name ${name}_buffer_${column}_${row} -net_name ${name}_split_${column}_${row}
   }
   set left [llength [[$block findNet $name] getITerms]]
   puts "place: $name split into [dict size $groups] groups, $left pins left on it"
