@@ -9,7 +9,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 LEVELS = tcu_slice tcu_order tcu_top
 STAGES = synth floorplan scan pdn gplace place cts grt route final views placed_views cts_views
 
-.PHONY: all ci ci-model ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift clean
+.PHONY: all ci ci-model ci-scripts ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift signoff clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock signoff))
 
 all: slice-place order-place
@@ -74,6 +74,55 @@ flat:
 	  sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat.$$1.log 2>&1 || { echo "flat: $$1 failed, see $(BUILD)/flat.$$1.log"; exit 1; }; \
 	  grep "^flat:" $(BUILD)/flat.$$1.log' _ {}
 
+# Sign-off of one build folder
+# Every level is built to GDS, the top on the routed partition views, and then judged: signoff on the partitions and
+# then the top, and the project's own checks on the routed databases. A failed step does not stop the others. Each
+# step's log is in $(BUILD)/signoff/logs, and the table at the end marks a step OPEN where signoff gave SIGNOFF OPEN or
+# signoff/pending lists the step's name. Anything but PASS fails the target.
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
+FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
+
+define signoff_step
+	@start=$$SECONDS; \
+	echo "signoff: $(1)"; \
+	( $(2) ) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	status=$${PIPESTATUS[0]}; \
+	result=PASS; \
+	if [ $$status -ne 0 ]; then result=FAIL; fi; \
+	if tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q "^SIGNOFF OPEN"; then result=OPEN; fi; \
+	if [ $$result = FAIL ] && grep -q "^$(1)[[:space:]]" signoff/pending; then result=OPEN; fi; \
+	printf '%-16s %-5s %4d min  %s\n' $(1) $$result $$(( (SECONDS - start + 30) / 60 )) $(SIGNOFF_LOGS)/$(1).log \
+	  >> $(SIGNOFF_LOGS)/summary.txt
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,build,$(MAKE) --no-print-directory top-final PARTITION_VIEWS=views)
+	$(call signoff_step,slice_signoff,$(MAKE) --no-print-directory slice-signoff)
+	$(call signoff_step,order_signoff,$(MAKE) --no-print-directory order-signoff)
+	$(call signoff_step,top_signoff,$(MAKE) --no-print-directory top-signoff)
+	$(call signoff_step,scan_slice,$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/route/final.odb)
+	$(call signoff_step,scan_order,$(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/route/final.odb)
+	$(call signoff_step,scan_top,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/route/final.odb \
+	  --partition tcu_slice=$(BUILD)/tcu_slice/route/final.odb --partition tcu_order=$(BUILD)/tcu_order/route/final.odb)
+	$(call signoff_step,fourstate,tests/fourstate/run.sh)
+	$(call signoff_step,flat,$(MAKE) --no-print-directory flat && $(CHECK_TARGETS) flat $(FLAT_TABLES))
+	$(call signoff_step,clock_slice,$(MAKE) --no-print-directory slice-clock CLOCK_STAGE=route)
+	$(call signoff_step,clock_order,$(MAKE) --no-print-directory order-clock CLOCK_STAGE=route)
+	$(call signoff_step,clock_top,$(MAKE) --no-print-directory top-clock CLOCK_STAGE=route PARTITION_VIEWS=views)
+	$(call signoff_step,floorplan_slice,$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/route/final.odb)
+	$(call signoff_step,floorplan_order,$(PYTHON) scripts/check_floorplan.py tcu_order --odb $(BUILD)/tcu_order/route/final.odb)
+	$(call signoff_step,floorplan_top,$(PYTHON) scripts/check_floorplan.py tcu_top --odb $(BUILD)/tcu_top/route/final.odb)
+	$(call signoff_step,slvt,$(CHECK_TARGETS) slvt $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.v))
+	$(call signoff_step,ir,$(CHECK_TARGETS) ir --top tcu_top=$(BUILD)/signoff/tcu_top/report.json \
+	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
+	$(call signoff_step,hit_latency,$(CHECK_TARGETS) latency $(BUILD)/signoff/tcu_top/report.json)
+	@echo "signoff: summary of $(BUILD)"
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -qv "^\S\+ \+PASS " $(SIGNOFF_LOGS)/summary.txt
+
 # Testbench runs of every level
 bench:
 	for level in $(LEVELS); do \
@@ -85,13 +134,48 @@ model:
 
 # Continuous integration
 # Each step prints its wall time. Mutants wait for the benches and coverage for the mutants, and the flow runs beside them.
-ci: ci-model ci-signoff ci-mutants ci-coverage ci-flow
+ci: ci-model ci-scripts ci-signoff ci-mutants ci-coverage ci-flow
 
 ci-model:
 	@start=$$SECONDS; \
 	echo "ci: reference model tests"; \
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model || exit 1; \
 	echo "ci: model tests took $$((SECONDS - start)) s"
+
+# The project's own sign-off checks on the inputs in tests/cases, which must pass on the good ones and fail on each
+# bad one for the reason shown
+CASES = tests/cases
+CASE_LOG = $(BUILD)/ci_scripts.log
+
+define must_fail
+	@if $(CHECK_TARGETS) $(1) > $(CASE_LOG) 2>&1; then cat $(CASE_LOG); echo "ci: a bad input passed"; exit 1; fi; \
+	if ! grep -q "^FAIL $(2)" $(CASE_LOG); then cat $(CASE_LOG); echo "ci: failed without FAIL $(2)"; exit 1; fi; \
+	grep "^FAIL" $(CASE_LOG)
+endef
+
+ci-scripts:
+	@mkdir -p $(BUILD)
+	@echo "ci: sign-off target checks on good inputs"
+	$(CHECK_TARGETS) slvt tcu_slice=$(CASES)/slvt_netlist.v
+	$(CHECK_TARGETS) ir --top tcu_top=$(CASES)/ir_tcu_top.json \
+	  --partition tcu_slice=$(CASES)/ir_tcu_slice.json --partition tcu_order=$(CASES)/ir_tcu_order.json
+	$(CHECK_TARGETS) flat $(CASES)/flat_func.slow.csv $(CASES)/flat_func.fast.csv $(CASES)/flat_shift.slow.csv \
+	  $(CASES)/flat_shift.fast.csv
+	$(CHECK_TARGETS) latency $(CASES)/ir_tcu_top.json
+	@echo "ci: sign-off target checks on bad inputs, each of which must fail"
+	$(call must_fail,slvt tcu_slice=$(CASES)/slvt_netlist.v --limit 30,slvt tcu_slice: 33.3%)
+	$(call must_fail,slvt tcu_slice=$(CASES)/slvt_truncated.v,slvt tcu_slice: .* 0 ends)
+	$(call must_fail,ir --top tcu_top=$(CASES)/ir_tcu_top.json --partition tcu_order=$(CASES)/ir_tcu_order_over.json,ir tcu_order VDD)
+	$(call must_fail,ir --top tcu_top=$(CASES)/ir_tcu_top.json --partition tcu_order=$(CASES)/ir_tcu_order.json \
+	  --sum-limit 2.5,ir tcu_top and tcu_order VDD)
+	$(call must_fail,ir --top tcu_top=$(CASES)/ir_tcu_top.json --partition tcu_slice=$(CASES)/ir_tcu_slice_cut.json,ir tcu_slice: .* unparsed)
+	$(call must_fail,ir --top tcu_top=$(CASES)/ir_tcu_top.json --partition tcu_slice=$(CASES)/missing.json,ir tcu_slice: .* No such file)
+	$(call must_fail,flat $(CASES)/flat_func.slow.csv $(CASES)/flat_func.fast.hold_miss.csv $(CASES)/flat_shift.slow.csv \
+	  $(CASES)/flat_shift.fast.csv,flat func fast: .* hold -6.7)
+	$(call must_fail,flat $(CASES)/flat_func.slow.csv $(CASES)/flat_func.fast.csv $(CASES)/flat_shift.slow.csv,flat shift fast: no table)
+	$(call must_fail,latency $(CASES)/ir_tcu_top.json --limit 11,hit latency: 12 cycles)
+	$(call must_fail,latency $(CASES)/ir_tcu_slice.json,hit latency: .* no figure)
+	@echo "ci: sign-off target checks passed"
 
 ci-signoff:
 	@for level in $(LEVELS); do \

@@ -149,3 +149,142 @@ ports is the same in both revisions.
 
 Fit the revision that matches your floorplan: the base if the NoC node for
 tag storage lies north of the block, the ECO if it lies to the south.
+
+Sign-off
+--------
+
+The block is signed off when ``make signoff`` passes on one build folder.
+From a clean checkout it builds every level to GDS, the top on the routed
+views of the partitions, and runs ``signoff`` on ``tcu_slice``, then
+``tcu_order``, then ``tcu_top``, because the top's run reads the two
+partition runs in the same folder. It then runs the project's own checks on
+the routed databases. The whole run takes hours, so it is kept out of CI.
+
+.. code-block:: sh
+
+   make signoff BUILD=build
+
+Every step runs even when an earlier one fails. Each step writes its log to
+``$BUILD/signoff/logs/STEP.log``, and the run ends with one line for each
+step:
+
+.. code-block:: text
+
+   build            PASS   212 min  build/signoff/logs/build.log
+   slice_signoff    OPEN    48 min  build/signoff/logs/slice_signoff.log
+   ir               FAIL     0 min  build/signoff/logs/ir.log
+
+A step is OPEN when ``signoff`` ends with SIGNOFF OPEN, or when the step
+failed and its name stands as a key in ``signoff/pending``. The target
+fails unless every step passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+     - Target
+   * - ``build``
+     - ``make top-final PARTITION_VIEWS=views``
+     - Every stage completes
+   * - ``slice_signoff``, ``order_signoff``, ``top_signoff``
+     - ``make slice-signoff`` and the others, into ``$BUILD/signoff/LEVEL``
+     - SIGNOFF PASS, which includes the hit latency check of the top's
+       testbench
+   * - ``scan_slice``, ``scan_order``, ``scan_top``
+     - ``tests/scan/shift.py`` on each ``route/final.odb``, the top with both
+       partitions
+     - SCAN PASS on every chain
+   * - ``fourstate``
+     - ``tests/fourstate/run.sh``
+     - No control output unknown after reset
+   * - ``flat``
+     - ``make flat``, then ``scripts/check_targets.py flat``
+     - Setup and hold slack of at least 0 ps in ``func`` and ``shift`` at SS
+       and FF
+   * - ``clock_slice``, ``clock_order``, ``clock_top``
+     - ``make slice-clock CLOCK_STAGE=route`` and the others
+     - The clock targets of the specification (Clocking, Targets)
+   * - ``floorplan_slice``, ``floorplan_order``, ``floorplan_top``
+     - ``scripts/check_floorplan.py`` on each ``route/final.odb``
+     - The floorplan and scan targets, with a starting utilization of 52%
+       for ``tcu_slice`` and 54% for ``tcu_order`` within 1 point
+   * - ``slvt``
+     - ``scripts/check_targets.py slvt``
+     - At most 35% SLVT cells at each level
+   * - ``ir``
+     - ``scripts/check_targets.py ir``
+     - Static drop of at most 2% on the top grid and 1% in each partition,
+       and at most 3% for the top and any partition together, on each rail
+   * - ``hit_latency``
+     - ``scripts/check_targets.py latency``
+     - A hitting write at most 12 cycles from ``s_axi_`` to ``m_axi_`` AW
+
+Figures of the project's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_targets.py`` reads figures that other tools have written
+and holds them to the specification's limits. It prints a PASS or FAIL line
+for each figure and exits with 1 when any fails or when an input is missing
+or cannot be read.
+
+The SLVT share is counted in the final netlist of each level
+(``$BUILD/LEVEL/final/final.v``, written from the routed database). Every
+ASAP7 standard cell counts, and tap, filler and decap cells, memories and
+the partitions at the top are left out. The limit is in the specification's
+Threshold voltage section.
+
+The static drop of each rail comes from the items ``drop/VDD`` and
+``drop/VSS`` of the ``ir`` check in each level's ``report.json``. The top is
+fed at its M9 bumps and each partition at its own power pins. The figures
+``ir_drop_pct`` and ``ir_drop_mv`` give only the worst rail, so they are not
+used. ``signoff`` states each drop as a share of the supply of its power
+corner, and the shares of two levels are added only when both were taken at
+the same supply. The split of the 3% between the levels is in the
+specification's Power grid and IR drop section.
+
+The hit latency is the figure ``bench_max_hit_latency_cycles`` of the top's
+run. The ordering table must see a hit by edge E10, and two fixed stages
+lead from it to ``m_axi_``, so the limit at the port is 12 cycles.
+
+Checking the checks
+~~~~~~~~~~~~~~~~~~~
+
+``make ci-scripts``, which is part of ``make ci``, runs
+``check_targets.py`` on the hand-made inputs in ``tests/cases`` and needs no
+routed data. Each check must pass on the good input and fail, for the reason
+expected, on each bad one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``slvt``
+     - ``slvt_netlist.v`` (33.3% SLVT) with ``--limit 30``
+     - FAIL at 33.3%
+   * - ``slvt``
+     - ``slvt_truncated.v``, a netlist cut off before ``endmodule``
+     - FAIL, unreadable
+   * - ``ir``
+     - ``ir_tcu_order_over.json``, 1.08% on VDD
+     - FAIL on the partition's 1%
+   * - ``ir``
+     - the good reports with ``--sum-limit 2.5``
+     - FAIL on the sum of 2.55% on VDD
+   * - ``ir``
+     - ``ir_tcu_slice_cut.json``, an ``ir`` item that could not run
+     - FAIL, unparsed
+   * - ``ir``
+     - a report that does not exist
+     - FAIL
+   * - ``flat``
+     - ``flat_func.fast.hold_miss.csv``, -6.7 ps hold
+     - FAIL
+   * - ``flat``
+     - three of the four tables
+     - FAIL, a table is missing
+   * - ``latency``
+     - the good report with ``--limit 11``, and a report without the figure
+     - FAIL
