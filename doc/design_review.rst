@@ -202,3 +202,86 @@ bit is therefore always written again after the extra write and before it is
 read, and the slice behaves as the design does on every later cycle. The
 proof that the mutant tool runs takes the SRAM outputs as free inputs, so it
 cannot use the clearing pass, and the mutant stays listed as a survivor.
+
+
+Review of the trial netlist
+---------------------------
+
+The trial netlist was reviewed after every level had been placed. The table
+gives each finding, what was done and where it is shown. Items that are not
+yet closed say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - Id
+     - Finding
+     - Fix, decision or state
+     - Test or run
+   * - T1
+     - ``tcu_order`` gained 11,400 cells at its tree, 8,490 of them hold
+       buffers, and the slice 4,000.
+     - 6,055 of the order's and 2,107 of the slice's hold buffers served scan
+       shift links between clock leaves. The tree stage now restitches each
+       chain along the tree, which leaves 2,505 and 1,023.
+     - order-6, slice-8, specification (Clocking)
+   * - T2
+     - The ``tf_rdata`` capture registers were read as clocked 39 ps after
+       the mean.
+     - Measured, they are 12.5 ps after the mean at FF and 5 ps at SS, and
+       every port register of both partitions lies within 30 ps at SS and
+       FF. The 39 ps was the 5% derate on both clock paths plus the offset
+       to the reference register. The hold miss of -21 ps at FF on these
+       inputs is open as a port budget item.
+     - ``make order-clock``, ``make slice-clock``, order-6
+   * - T3
+     - The partitions' insertions differed (272 and 349 ps).
+     - Common target of 350 ps at SS and 211 ps at FF, derived in the
+       specification. The top's tree clocks each partition pin early by that
+       insertion from a branch point south of ``u_order``. Its own register
+       tree still spreads over 157 ps, so the top is open.
+     - ``make LEVEL-clock``, top-5
+   * - T4
+     - The synthesized top failed ``+test=entries,seed=3``.
+     - The netlist matched its RTL. The tag model added a missing key when
+       it read its map in a conditional expression, so the run depended on
+       the random start. The reads are now under an ``if`` in the top and
+       slice testbenches, and the run stays in the bench.
+     - ``signoff run --only gatesim`` on the synthesized top
+   * - T5
+     - A transient parity error left a refetched line valid in both ways.
+     - Fixed in the RTL, row (d).
+     - ``tcu_slice_tb +test=parity_once``, ``parity_stuck``, ``parity_fill``
+   * - T6
+     - The top met placement only with a setup repair, on the write address
+       decode.
+     - The decode adds the last byte for each burst size in parallel, and
+       the port logic is mapped in ABC runs of its own. The decode now
+       passes, but 12 endpoints on the path to ``lk_mask`` and ``lk_addr``
+       miss by up to -122.9 ps before the repair, so this stays open.
+     - ``make top-place``, signoff/pending
+   * - T7
+     - The Kogge-Stone adder map was never applied and ABC had no period.
+     - The map and the unused period were removed, with the figures in the
+       specification's Logic mapping section.
+     - synthesis of every level with and without them
+   * - T8
+     - Mutant survivors of the slice and the age matrix, and
+       ``tf_axi_rready``'s rule.
+     - The age matrix's oldest-first bound and ``tf_axi_rready``'s rule are
+       stated in the interface and checked in the order and top benches.
+       Slice mutant 109 is shown to have no effect at the ports, row (e).
+     - ``tcu_order_tb +test=order``, ``tcu_top_tb +test=miss``
+   * - T9
+     - The tag-fetch queues hold line numbers that the slices also hold.
+     - Kept, as the AR back-pressure buffer, with the figures in the
+       specification.
+     - order and top testbench counters
+   * - T10
+     - The top's tag-fetch registers landed wherever the legalizer put them,
+       and ``m_axi_`` had not been timed at 65%.
+     - The registers and port buffers are held in a fence midway between the
+       two pin sites. At 65% the ``m_axi_`` inputs miss by 31.3 ps after
+       placement, which is open.
+     - specification (Late change), top-5

@@ -18,6 +18,11 @@ KINDS = {
 }
 
 
+# Colour of each routing metal, M2 to M9
+METAL_COLOURS = {20: 0x9e9e9e, 30: 0x1f77b4, 40: 0xd62728, 50: 0x2ca02c, 60: 0xff7f0e, 70: 0x9467bd, 80: 0x8c564b,
+                 90: 0xe377c2}
+
+
 def read_sizes(lef_files):
     sizes = {}
     for path in lef_files:
@@ -56,6 +61,11 @@ def draw_gds(args):
     while not node.at_end():
         properties = node.current()
         properties.visible = properties.source_layer in metals and properties.source_datatype == 0
+        if properties.visible:
+            colour = METAL_COLOURS[properties.source_layer]
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = 2
         node.next()
     box = view.active_cellview().cell.dbbox()
     height = int(args.width * box.height() / box.width())

@@ -9,7 +9,7 @@ import re
 import subprocess
 
 COLUMNS = ["run", "level", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "cell_area_um2",
-           "utilization_pct", "cells", "slvt_pct", "minutes", "commit"]
+           "utilization_pct", "cells", "slvt_pct", "threads", "minutes", "commit"]
 STAGES = ["synth", "floorplan", "scan", "pdn", "gplace", "place", "cts", "grt", "route", "final"]
 REPORTED = ["place", "cts", "grt", "route"]
 
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--table", default="runs/runs.csv")
+    parser.add_argument("--threads", default=os.environ.get("THREADS", ""))
     args = parser.parse_args()
     folder = os.path.join(args.build, args.level)
 
@@ -56,6 +57,7 @@ def main():
     row.update(run=args.run, level=args.level, stage=done[-1] if done else "none")
     minutes = sum(json.load(open(os.path.join(folder, stage, "stamp.json"))).get("minutes", 0) for stage in done)
     row["minutes"] = "%.1f" % minutes
+    row["threads"] = args.threads
 
     # Read the figures of the last stage with reports
     reported = [stage for stage in REPORTED if stage in done]

@@ -1,20 +1,23 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,slvt_pct,minutes,commit
-slice-1,tcu_slice,place,-25.5,-36.9,4.0,0.195,,3013.6,51.8,16722,10.0,,1c24b43+changes
-top-1,tcu_top,synth,,,,,,3105.2,,22684,,,1c24b43+changes
-order-1,tcu_order,gplace,,,,0.193,,9852.2,,74947,,,50a7cbb+changes
-order-2,tcu_order,repair,-664.6,-773455.2,,0.193,,,,,,,50a7cbb+changes
-slice-2,tcu_slice,place,-12.1,-45.5,,0.195,,3016.1,51.9,16748,9.9,,9fc150c+changes
-order-3,tcu_order,place,-136.9,-21039.5,,0.194,,10832.8,56.1,65994,8.4,,9fc150c+changes
-ci-1,tcu_slice,gplace,,,,0.195,,,,,,,9fc150c+changes
-top-2,tcu_top,floorplan,,,,,,3524.5,24.6,,,,9fc150c+changes
-ci-2,all,ci,,,,,,,,,,,e71dcf7
-slice-3,tcu_slice,place,-10.5,-13.5,19.5,0.194,,3009.4,51.9,16792,9.8,5.2,124a2e5+changes
-order-4,tcu_order,place,17.2,0.0,18.6,0.195,,10807.3,54.5,64937,12.4,26.0,63c35b6+changes
-top-3,tcu_top,place,-63.8,-1029.0,19.6,0.195,,3725.0,26.0,23249,4.8,11.0,08420a5+changes
-slice-4,tcu_slice,place,35.6,0.0,19.4,0.194,,3009.0,51.9,16788,9.8,3.9,83314f4
-top-4,tcu_top,place,3.5,0.0,19.8,0.194,,3673.2,25.4,22894,7.1,13.4,c8c9e63+changes
-slice-5,tcu_slice,grt,12.1,0.0,3.7,0,,3476.3,60.0,21225,8.3,18.5,55b3e0f
-order-5,tcu_order,cts,-9.0,-89.7,-20.0,,,12067.7,60.9,76363,10.7,11.8,d04f4d0
-ci-3,all,ci,,,,,,,,,,16.8,27b847c
-slice-6,tcu_slice,grt,17.9,0.0,1.9,0,,3477.0,60.0,21234,8.3,10.8,d04f4d0
-ci-4,all,ci,,,,,,,,,,18.7,7bf01a4
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,slvt_pct,threads,minutes,commit
+slice-1,tcu_slice,place,-25.5,-36.9,4.0,0.195,,3013.6,51.8,16722,10.0,,,1c24b43+changes
+top-1,tcu_top,synth,,,,,,3105.2,,22684,,,,1c24b43+changes
+order-1,tcu_order,gplace,,,,0.193,,9852.2,,74947,,,,50a7cbb+changes
+order-2,tcu_order,repair,-664.6,-773455.2,,0.193,,,,,,,,50a7cbb+changes
+slice-2,tcu_slice,place,-12.1,-45.5,,0.195,,3016.1,51.9,16748,9.9,,,9fc150c+changes
+order-3,tcu_order,place,-136.9,-21039.5,,0.194,,10832.8,56.1,65994,8.4,,,9fc150c+changes
+ci-1,tcu_slice,gplace,,,,0.195,,,,,,,,9fc150c+changes
+top-2,tcu_top,floorplan,,,,,,3524.5,24.6,,,,,9fc150c+changes
+ci-2,all,ci,,,,,,,,,,,,e71dcf7
+slice-3,tcu_slice,place,-10.5,-13.5,19.5,0.194,,3009.4,51.9,16792,9.8,,5.2,124a2e5+changes
+order-4,tcu_order,place,17.2,0.0,18.6,0.195,,10807.3,54.5,64937,12.4,,26.0,63c35b6+changes
+top-3,tcu_top,place,-63.8,-1029.0,19.6,0.195,,3725.0,26.0,23249,4.8,,11.0,08420a5+changes
+slice-4,tcu_slice,place,35.6,0.0,19.4,0.194,,3009.0,51.9,16788,9.8,,3.9,83314f4
+top-4,tcu_top,place,3.5,0.0,19.8,0.194,,3673.2,25.4,22894,7.1,,13.4,c8c9e63+changes
+slice-5,tcu_slice,grt,12.1,0.0,3.7,0,,3476.3,60.0,21225,8.3,,18.5,55b3e0f
+order-5,tcu_order,cts,-9.0,-89.7,-20.0,,,12067.7,60.9,76363,10.7,,11.8,d04f4d0
+ci-3,all,ci,,,,,,,,,,,16.8,27b847c
+slice-6,tcu_slice,grt,17.9,0.0,1.9,0,,3477.0,60.0,21234,8.3,,10.8,d04f4d0
+ci-4,all,ci,,,,,,,,,,,18.7,7bf01a4
+slice-8,tcu_slice,final,12.1,0.0,-4.3,0,0,3333.9,57.5,19231,9.2,7,137.9,c9f0521
+order-6,tcu_order,cts,-5.5,-30.4,-21.0,2759,,11635.6,58.7,70417,11.6,7,45.9,b2b4649
+top-5,tcu_top,cts,-286.7,-11817.5,-8.1,0.197,,4265.7,29.4,28293,6.9,3,35.0,705f476
