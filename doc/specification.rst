@@ -213,6 +213,20 @@ emit two lookups in a cycle when they go to different slices. The router
 gives each slice at most one lookup per cycle, round robin between the lanes,
 and holds a credit count (eight) for each slice's input FIFO.
 
+The lanes, the router and the ``lk_`` registers share the E0 to E1 cycle,
+and the ``lk_`` registers of the far slices lie across ``u_order`` from the
+``s_axi_`` registers, so the router decides from signals that come straight
+from flops. Each lane offers a line to the router before it knows whether
+the line has a lookup: a line in a split always, and the lines of a fresh
+burst whenever a table entry is free. The router picks the slot and the
+lookup fields from these offers, and the winner sends only if its line has
+a lookup. A fresh burst that is outside the window, or whose second line it
+does not reach, can therefore hold a slice's slot for that one cycle, and
+the other lane is favoured in the next. The lookup fields of an odd slice
+come from line 1 unless the burst starts in the page's upper line, and those
+of an even slice always from line 0. The credit counter counts each lookup
+at the edge after it is sent.
+
 Edge table
 ~~~~~~~~~~
 
@@ -314,7 +328,7 @@ A line has four chunks, so no burst needs more than four lookups on one line
 and every burst of up to 4 KB reaches its table entry by E10, within the
 10-cycle bound that the cluster sizes its outstanding depth on. The figures
 assume no contention: a lookup can wait at the router when the other lane
-sends to the same slice, and at E2 while a fill or a replay holds the slice's
+is given the same slice, and at E2 while a fill or a replay holds the slice's
 SRAM read (see below).
 
 Fixed stages to the ports
@@ -1365,8 +1379,9 @@ NoC budget
 ~~~~~~~~~~
 
 The ``m_axi_`` paths of the placed top were timed with the base delays and
-with every ``m_axi_`` input and output delay at 65% (591 ps). The fence does
-not change them.
+with every ``m_axi_`` input and output delay at 65% (591 ps), at SS with
+ideal clocks, before and after the setup repair of the placement step, which
+changes none of them.
 
 .. list-table::
    :header-rows: 1
@@ -1374,18 +1389,23 @@ not change them.
    * - ``m_axi_`` paths
      - 60% (ps)
      - 65% (ps)
-   * - Inputs (worst: ``m_axi_awready`` to ``u_aw_buffer.count[2]``)
-     - +13.7
-     - -31.3
+   * - Inputs (worst: ``m_axi_wready`` to the read pointer of ``u_w_buffer``)
+     - +133.0
+     - +88.0
    * - Outputs (worst: ``m_axi_rready``)
-     - +133.8
-     - +88.8
+     - +129.7
+     - +84.7
 
-The ``m_axi_`` stage is therefore not yet closed against 65%. The ready input
-of each credited output buffer steers its count, as ``tf_axi_arready`` does.
-The base must be repaired against the 65% delays, or the ready must be
-registered in the RTL before freeze, since the ECO may add or resize only a
-few hundred cells.
+Each credited output buffer takes the pop of its output register into a flop
+before the pop reaches the count, so the port's ready drives only the output
+register's clock gate, its valid, that flop, the credit flop and the read
+pointer select. The count learns of a pop one edge later. The credit still
+returns at the edge after the handshake, so the buffers keep their depth and
+one beat per cycle. The ``m_axi_`` stage therefore meets the 65% budget in
+the base, and the ECO does not need to repair it. The tag-fetch AR buffer
+also moves its read pointer one edge late, because ``tf_axi_arready``
+arrives over the long unbuffered pin wire. Its ready then drives no select
+but the output register's.
 
 Clock leaves
 ~~~~~~~~~~~~

@@ -467,6 +467,7 @@ module tcu_top (
   );
 
   // Splitter lanes
+  logic [1:0]  read_request_early;
   logic [1:0]  read_request_valid;
   logic [3:0]  read_request_slice;
   logic [61:0] read_request_addr;
@@ -474,6 +475,7 @@ module tcu_top (
   logic [4:0]  read_request_entry;
   logic [3:0]  read_request_ptag;
   logic [1:0]  read_request_grant;
+  logic [1:0]  write_request_early;
   logic [1:0]  write_request_valid;
   logic [3:0]  write_request_slice;
   logic [61:0] write_request_addr;
@@ -523,6 +525,7 @@ module tcu_top (
     .al_ptag               (al_rd_ptag),
     .al_enforce            (al_rd_enforce),
     .al_lookups            (al_rd_lookups),
+    .request_early         (read_request_early),
     .request_valid         (read_request_valid),
     .request_slice         (read_request_slice),
     .request_addr          (read_request_addr),
@@ -573,6 +576,7 @@ module tcu_top (
     .al_ptag               (al_wr_ptag),
     .al_enforce            (al_wr_enforce),
     .al_lookups            (al_wr_lookups),
+    .request_early         (write_request_early),
     .request_valid         (write_request_valid),
     .request_slice         (write_request_slice),
     .request_addr          (write_request_addr),
@@ -586,6 +590,7 @@ module tcu_top (
   tcu_top_router u_router (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .read_early   (read_request_early),
     .read_valid   (read_request_valid),
     .read_slice   (read_request_slice),
     .read_addr    (read_request_addr),
@@ -593,6 +598,7 @@ module tcu_top (
     .read_entry   (read_request_entry),
     .read_ptag    (read_request_ptag),
     .read_grant   (read_request_grant),
+    .write_early  (write_request_early),
     .write_valid  (write_request_valid),
     .write_slice  (write_request_slice),
     .write_addr   (write_request_addr),
@@ -798,7 +804,8 @@ module tcu_top (
 
   tcu_top_buffer #(
     .WIDTH(42),
-    .DEPTH(4)
+    .DEPTH(4),
+    .LATE_POINTER(1'b1)
   ) u_tf_buffer (
     .clk      (clk_core),
     .rst_n    (core_rst_n),

@@ -2,7 +2,8 @@
 
 module tcu_top_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit LATE_POINTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,62 +23,61 @@ module tcu_top_buffer #(
   logic [WIDTH-1:0]   storage [ENTRIES];
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] head_pointer;
   logic [POINTER:0]   count;
-  logic [POINTER:0]   count_next;
+  logic [POINTER:0]   held;
+  logic               popped;
   logic               has_data;
   logic               out_load;
-  logic               bypass;
-  logic               push;
   logic               pop;
 
-  // Send a beat straight to the output register when the storage is empty
-  assign out_load = !out_valid | out_ready;
-  assign bypass = in_valid & out_load & !has_data;
-  assign push = in_valid & !bypass;
-  assign pop = out_load & has_data;
+  // Count the beats in storage, taking the last edge's pop a cycle late
+  // The popped flag stands in for the port's ready, which then reaches no adder.
+  assign held = count - {{POINTER{1'b0}}, popped};
+  assign has_data = held != '0;
 
-  // Work out the next count both ways so that the port ready only selects at the end
-  logic [POINTER:0] count_load;
-  logic [POINTER:0] count_hold;
-
-  always_comb begin
-    count_load = count;
-    if (has_data & !in_valid) begin
-      count_load = count - 1'b1;
-    end
-    count_hold = count;
-    if (in_valid) begin
-      count_hold = count + 1'b1;
-    end
+  // Read storage at the head, or let the read pointer also take the pop a cycle late
+  // The late pointer leaves the ready with no select but the output's, for a port whose ready arrives over a
+  // long unbuffered wire. It costs a second read select on every bit, so other buffers keep the plain pointer.
+  if (LATE_POINTER) begin : g_late
+    assign head_pointer = !popped ? read_pointer
+                        : (read_pointer == POINTER'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+  end else begin : g_plain_pointer
+    assign head_pointer = read_pointer;
   end
 
-  assign count_next = out_load ? count_load : count_hold;
+  // Load the output from storage, or straight from the input when storage is empty
+  assign out_load = !out_valid | out_ready;
+  assign pop = out_load & (has_data | in_valid);
 
   // Pointers, count and output valid
+  // Every input beat is written to storage and counted. A beat that goes straight to the output is popped at
+  // the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
-      has_data      <= 1'b0;
+      popped        <= 1'b0;
       out_valid     <= 1'b0;
       credit        <= 1'b0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_pointer <= (write_pointer == POINTER'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (LATE_POINTER) begin
+        read_pointer <= head_pointer;
+      end else if (pop) begin
         read_pointer <= (read_pointer == POINTER'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count     <= count_next;
-      has_data  <= out_load ? (count_load != '0) : (count_hold != '0);
+      count     <= held + {{POINTER{1'b0}}, in_valid};
+      popped    <= pop;
       out_valid <= out_load ? (has_data | in_valid) : 1'b1;
       credit    <= out_valid & out_ready;
     end
   end
 
-  // Storage entries. The entry at the write pointer is free, so it is written on every input beat, and the
-  // pointer moves only when the beat stays in storage.
+  // Storage entries
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic             write_entry;
     logic [WIDTH-1:0] value;
@@ -120,12 +120,12 @@ module tcu_top_buffer #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data <= has_data ? storage[read_pointer] : in_data;
+      out_data <= has_data ? storage[head_pointer] : in_data;
     end
   end else begin : g_out_plain
     always_ff @(posedge clk) begin
       if (out_load) begin
-        out_data <= has_data ? storage[read_pointer] : in_data;
+        out_data <= has_data ? storage[head_pointer] : in_data;
       end
     end
   end

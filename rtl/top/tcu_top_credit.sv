@@ -13,12 +13,17 @@ module tcu_top_credit #(
   localparam int WIDTH = $clog2(CREDITS + 1);
 
   logic             returned;
+  logic             taken;
   logic [WIDTH-1:0] count;
   logic [WIDTH-1:0] count_next;
+  logic             one_or_more;
+  logic             two_or_more;
 
+  // Count a take at the edge after it, from its flop
+  // The take decision then reaches only a flop, and the flags for both outcomes are ready a cycle ahead.
   always_comb begin
     count_next = count;
-    if (take) begin
+    if (taken) begin
       count_next = count_next - WIDTH'(1);
     end
     if (returned) begin
@@ -26,15 +31,21 @@ module tcu_top_credit #(
     end
   end
 
+  assign available = taken ? two_or_more : one_or_more;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      returned  <= 1'b0;
-      count     <= WIDTH'(CREDITS);
-      available <= 1'b1;
+      returned    <= 1'b0;
+      taken       <= 1'b0;
+      count       <= WIDTH'(CREDITS);
+      one_or_more <= 1'b1;
+      two_or_more <= CREDITS > 1;
     end else begin
-      returned  <= credit_in;
-      count     <= count_next;
-      available <= count_next != '0;
+      returned    <= credit_in;
+      taken       <= take;
+      count       <= count_next;
+      one_or_more <= count_next != '0;
+      two_or_more <= count_next > WIDTH'(1);
     end
   end
 

@@ -23,22 +23,25 @@ module tcu_top_entries (
   logic        several_free;
   logic [31:0] lower_free;
   logic        read_turn;
+  logic [4:0]  read_entry_next;
+  logic [4:0]  write_entry_next;
 
-  // Pick the highest free entry for reads and the lowest for writes
+  // Pick the highest free entry for reads and the lowest for writes, a cycle ahead
+  // The picks are kept in flops, since the entry goes to the router in the cycle that a lane takes its burst.
   always_comb begin
-    read_entry = '0;
+    read_entry_next = '0;
     for (int index = 0; index < 32; index++) begin
-      if (free[index]) begin
-        read_entry = 5'(index);
+      if (free_next[index]) begin
+        read_entry_next = 5'(index);
       end
     end
   end
 
   always_comb begin
-    write_entry = '0;
+    write_entry_next = '0;
     for (int index = 31; index >= 0; index--) begin
-      if (free[index]) begin
-        write_entry = 5'(index);
+      if (free_next[index]) begin
+        write_entry_next = 5'(index);
       end
     end
   end
@@ -77,11 +80,15 @@ module tcu_top_entries (
       any_free     <= 1'b1;
       several_free <= 1'b1;
       read_turn    <= 1'b0;
+      read_entry   <= 5'd31;
+      write_entry  <= 5'd0;
     end else begin
       free         <= free_next;
       any_free     <= |free_next;
       several_free <= |(free_next & lower_free);
       read_turn    <= !read_turn;
+      read_entry   <= read_entry_next;
+      write_entry  <= write_entry_next;
     end
   end
 

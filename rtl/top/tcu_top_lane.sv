@@ -51,6 +51,7 @@ module tcu_top_lane (
   output logic [3:0]   al_lookups,
 
   // Lookup requests, one for each tag line of the burst
+  output logic [1:0]   request_early,
   output logic [1:0]   request_valid,
   output logic [3:0]   request_slice,
   output logic [61:0]  request_addr,
@@ -77,14 +78,14 @@ module tcu_top_lane (
   logic         checked;
   logic [7:0]   burst_last;
   logic         crosses_line;
-  logic [7:0]   last_candidate [3];
-  logic         crosses_candidate [3];
+  logic         ends_in_chunk;
+  logic [31:0]  first_mask;
+  logic [31:0]  last_mask;
 
   // Fresh burst as lookup state
   logic [1:0]   fresh_pending;
   logic [1:0]   fresh_chunk [2];
   logic [1:0]   fresh_last [2];
-  logic [4:0]   fresh_low [2];
   logic [4:0]   fresh_high [2];
   logic [31:0]  fresh_mask [2];
 
@@ -96,24 +97,26 @@ module tcu_top_lane (
   logic [4:0]   current_high [2];
   logic [1:0]   next_pending;
 
-  // Finish the window compare and the last granule of the decode
+  // Finish the window compare
   assign in_window = (burst_window[0] | (burst_window[1] & burst_window[2])) &
                      (burst_window[3] | (burst_window[4] & burst_window[5]));
   assign checked = burst_mode_on & in_window;
 
-  // Work out the last granule for a FIXED or WRAP burst and for both INCR carries, and pick one as late as possible
-  // The carry is the slowest decode result, and the fresh granule masks feed the router in the same cycle.
-  assign last_candidate[0] = burst_plain_last;
-  assign last_candidate[1] = {burst_sum_high, burst_sum_low};
-  assign last_candidate[2] = {burst_sum_high_carried, burst_sum_low};
-
-  for (genvar pick = 0; pick < 3; pick++) begin : g_crosses
-    assign crosses_candidate[pick] = !burst_first[7] & last_candidate[pick][7];
+  // Pick the last granule, then find whether the burst runs into the page's upper line
+  // Every decode result comes from a flop here, so the last granule is picked before the masks are formed. Forming
+  // a mask for each candidate and picking late put the carry and the burst type on a select of every mask bit.
+  always_comb begin
+    if (!burst_incr) begin
+      burst_last = burst_plain_last;
+    end else if (burst_sum_carry) begin
+      burst_last = {burst_sum_high_carried, burst_sum_low};
+    end else begin
+      burst_last = {burst_sum_high, burst_sum_low};
+    end
   end
 
-  assign burst_last = !burst_incr ? last_candidate[0] : burst_sum_carry ? last_candidate[2] : last_candidate[1];
-  assign crosses_line = !burst_incr ? crosses_candidate[0]
-                                    : burst_sum_carry ? crosses_candidate[2] : crosses_candidate[1];
+  assign crosses_line = !burst_first[7] & burst_last[7];
+  assign ends_in_chunk = !crosses_line & (burst_first[6:5] == burst_last[6:5]);
 
   // Take a burst when idle and a table entry is free
   assign burst_take = burst_valid & !busy & entry_ok;
@@ -122,12 +125,16 @@ module tcu_top_lane (
   assign fresh_pending = {crosses_line & checked, checked};
   assign fresh_chunk[0] = burst_first[6:5];
   assign fresh_last[0] = crosses_line ? 2'b11 : burst_last[6:5];
-  assign fresh_low[0] = burst_first[4:0];
   assign fresh_high[0] = crosses_line ? 5'd31 : burst_last[4:0];
   assign fresh_chunk[1] = 2'b00;
   assign fresh_last[1] = burst_last[6:5];
-  assign fresh_low[1] = 5'd0;
   assign fresh_high[1] = burst_last[4:0];
+
+  // Form the granule masks of the first lookup of each line
+  assign first_mask = {32{1'b1}} << burst_first[4:0];
+  assign last_mask = {32{1'b1}} >> (5'd31 - burst_last[4:0]);
+  assign fresh_mask[0] = ends_in_chunk ? (first_mask & last_mask) : first_mask;
+  assign fresh_mask[1] = (burst_last[6:5] == 2'b00) ? last_mask : {32{1'b1}};
 
   // Select the split state or the fresh burst
   assign current_page = busy ? page : burst_addr[39:12];
@@ -139,8 +146,6 @@ module tcu_top_lane (
     logic        line_bit;
     logic        at_last;
     logic        next_at_last;
-    logic [31:0] fresh_low_mask;
-    logic [31:0] candidate_mask [3];
     logic [31:0] high_mask;
 
     assign current_chunk[line] = busy ? chunk[line] : fresh_chunk[line];
@@ -148,33 +153,23 @@ module tcu_top_lane (
     assign current_high[line] = busy ? high[line] : fresh_high[line];
     assign request_valid[line] = busy ? pending[line] : (burst_take & fresh_pending[line]);
 
+    // Offer the line to the router early, before the check decision and the line crossing are known
+    // The offer differs from the request only for a fresh burst, so a line that wins a slot with no lookup holds
+    // it for one cycle at most.
+    assign request_early[line] = busy ? pending[line] : (burst_valid & entry_ok);
+
     // Form the chunk address
     assign line_bit = (line == 0) ? current_first_line : 1'b1;
     assign at_last = current_chunk[line] == current_last[line];
     assign request_slice[2*line +: 2] = {current_page[12], line_bit};
     assign request_addr[31*line +: 31] = {current_page, line_bit, current_chunk[line]};
 
-    // Select the granule mask of a fresh burst or the one held for the split, late
+    // Select the granule mask of a fresh burst or the one held for the split
     // The split state keeps the next chunk's mask in flops, so only one select lies between busy and the router.
-    assign fresh_low_mask = {32{1'b1}} << fresh_low[line];
-
-    for (genvar pick = 0; pick < 3; pick++) begin : g_pick
-      logic        cut;
-      logic [1:0]  last;
-      logic [4:0]  top;
-      logic [31:0] high_part;
-
-      assign cut = (line == 0) & crosses_candidate[pick];
-      assign last = cut ? 2'b11 : last_candidate[pick][6:5];
-      assign top = cut ? 5'd31 : last_candidate[pick][4:0];
-      assign high_part = {32{1'b1}} >> (5'd31 - top);
-      assign candidate_mask[pick] = (fresh_chunk[line] == last) ? (fresh_low_mask & high_part) : fresh_low_mask;
-    end
-
-    assign fresh_mask[line] = !burst_incr ? candidate_mask[0] : burst_sum_carry ? candidate_mask[2] : candidate_mask[1];
     assign request_mask[32*line +: 32] = busy ? state_mask[line] : fresh_mask[line];
 
     // Step to the next chunk when the router takes this one
+    // A grant without a request only changes state that a fresh burst replaces.
     assign next_pending[line] = request_valid[line] & !(request_grant[line] & at_last);
     assign next_at_last = (current_chunk[line] + 2'd1) == current_last[line];
     assign high_mask = {32{1'b1}} >> (5'd31 - current_high[line]);

@@ -5,6 +5,7 @@ module tcu_top_router (
   input  logic         rst_n,
 
   // Read lane requests
+  input  logic [1:0]   read_early,
   input  logic [1:0]   read_valid,
   input  logic [3:0]   read_slice,
   input  logic [61:0]  read_addr,
@@ -14,6 +15,7 @@ module tcu_top_router (
   output logic [1:0]   read_grant,
 
   // Write lane requests
+  input  logic [1:0]   write_early,
   input  logic [1:0]   write_valid,
   input  logic [3:0]   write_slice,
   input  logic [61:0]  write_addr,
@@ -35,45 +37,73 @@ module tcu_top_router (
   input  logic [3:0]   lkc_credit
 );
 
-  logic [3:0] grant_read;
-  logic [3:0] grant_write;
-  logic [1:0] read_hit [4];
-  logic [1:0] write_hit [4];
+  logic [3:0] win_read;
+  logic [3:0] win_write;
+  logic [1:0] read_offer [4];
+  logic [1:0] write_offer [4];
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic        credit_ok;
     logic        pending_invalidate;
     logic        prefer_read;
+    logic [1:0]  read_hit;
+    logic [1:0]  write_hit;
     logic        read_want;
     logic        write_want;
-    logic        choose_read;
+    logic        read_offered;
+    logic        write_offered;
     logic        fields_read;
     logic        send_invalidate;
+    logic        send_read;
+    logic        send_write;
     logic        send;
+    logic        read_upper;
+    logic        write_upper;
     logic [30:0] read_line_addr;
     logic [31:0] read_line_mask;
     logic [30:0] write_line_addr;
     logic [31:0] write_line_mask;
 
-    // Find the lane lines aimed at this slice
+    // Find the lane lines aimed at this slice, offered early and requested
     for (genvar line = 0; line < 2; line++) begin : g_line
-      assign read_hit[slice][line] = read_valid[line] & (read_slice[2*line +: 2] == 2'(slice));
-      assign write_hit[slice][line] = write_valid[line] & (write_slice[2*line +: 2] == 2'(slice));
+      logic read_here;
+      logic write_here;
+
+      assign read_here = read_slice[2*line +: 2] == 2'(slice);
+      assign write_here = write_slice[2*line +: 2] == 2'(slice);
+      assign read_offer[slice][line] = read_early[line] & read_here;
+      assign write_offer[slice][line] = write_early[line] & write_here;
+      assign read_hit[line] = read_valid[line] & read_here;
+      assign write_hit[line] = write_valid[line] & write_here;
     end
 
-    assign read_want = |read_hit[slice];
-    assign write_want = |write_hit[slice];
-    assign read_line_addr = read_hit[slice][1] ? read_addr[61:31] : read_addr[30:0];
-    assign read_line_mask = read_hit[slice][1] ? read_mask[63:32] : read_mask[31:0];
-    assign write_line_addr = write_hit[slice][1] ? write_addr[61:31] : write_addr[30:0];
-    assign write_line_mask = write_hit[slice][1] ? write_mask[63:32] : write_mask[31:0];
+    assign read_offered = |read_offer[slice];
+    assign write_offered = |write_offer[slice];
+    assign read_want = |read_hit;
+    assign write_want = |write_hit;
 
-    // Arbitrate round robin, an invalidate first
-    assign choose_read = read_want & (!write_want | prefer_read);
+    // Pick a lane's line for this slice from its slice bits alone
+    // Only line 0 can reach an even slice. An odd slice gets line 1 unless the burst starts in the page's upper
+    // line, and then line 1 has no lookup, so the fields need not wait for the requests. The page bit is
+    // included although the fields are unused when it differs, so that u_slice1 and u_slice3, which lie on
+    // opposite sides of u_order, share no select.
+    assign read_upper = (slice % 2 == 1) & !read_slice[0] & (read_slice[1] == 1'(slice / 2));
+    assign write_upper = (slice % 2 == 1) & !write_slice[0] & (write_slice[1] == 1'(slice / 2));
+    assign read_line_addr = read_upper ? read_addr[61:31] : read_addr[30:0];
+    assign read_line_mask = read_upper ? read_mask[63:32] : read_mask[31:0];
+    assign write_line_addr = write_upper ? write_addr[61:31] : write_addr[30:0];
+    assign write_line_mask = write_upper ? write_mask[63:32] : write_mask[31:0];
+
+    // Arbitrate round robin between the early offers, an invalidate first
+    // The lanes' early offers come from flops, so the slot and the fields are settled before the check decision
+    // of a fresh burst. The winner sends only if it also requests, and a lane that lost is favoured next.
+    assign fields_read = prefer_read ? read_offered : !write_offered;
     assign send_invalidate = pending_invalidate & credit_ok;
-    assign grant_read[slice] = credit_ok & !pending_invalidate & choose_read;
-    assign grant_write[slice] = credit_ok & !pending_invalidate & write_want & !choose_read;
-    assign send = send_invalidate | grant_read[slice] | grant_write[slice];
+    assign win_read[slice] = credit_ok & !pending_invalidate & read_offered & fields_read;
+    assign win_write[slice] = credit_ok & !pending_invalidate & write_offered & !fields_read;
+    assign send_read = win_read[slice] & read_want;
+    assign send_write = win_write[slice] & write_want;
+    assign send = send_invalidate | send_read | send_write;
 
     tcu_top_credit #(
       .CREDITS(8)
@@ -93,9 +123,9 @@ module tcu_top_router (
         lk_invalidate[slice] <= 1'b0;
       end else begin
         pending_invalidate   <= (pending_invalidate & !credit_ok) | invalidate;
-        if (grant_read[slice]) begin
+        if (win_read[slice]) begin
           prefer_read <= 1'b0;
-        end else if (grant_write[slice]) begin
+        end else if (win_write[slice]) begin
           prefer_read <= 1'b1;
         end
         lk_valid[slice]      <= send;
@@ -103,11 +133,7 @@ module tcu_top_router (
       end
     end
 
-    // Register the lookup fields
-    // Pick the fields by the favoured lane's request alone, or by the other lane's when the favoured one has none.
-    // This agrees with the grant whenever a lookup is sent, and the select waits on one request instead of two.
-    assign fields_read = prefer_read ? read_want : !write_want;
-
+    // Register the lookup fields of the winning lane
     always_ff @(posedge clk) begin
       lk_addr[31*slice +: 31]  <= fields_read ? read_line_addr : write_line_addr;
       lk_mask[32*slice +: 32]  <= fields_read ? read_line_mask : write_line_mask;
@@ -116,12 +142,13 @@ module tcu_top_router (
     end
   end
 
-  // Return the grants to the lane lines
+  // Return the won slots to the lane lines
+  // A line that requests is granted exactly when it sends, and the lanes ignore a grant to a line without a request.
   for (genvar line = 0; line < 2; line++) begin : g_grant
-    assign read_grant[line] = |{grant_read[3] & read_hit[3][line], grant_read[2] & read_hit[2][line],
-                                grant_read[1] & read_hit[1][line], grant_read[0] & read_hit[0][line]};
-    assign write_grant[line] = |{grant_write[3] & write_hit[3][line], grant_write[2] & write_hit[2][line],
-                                 grant_write[1] & write_hit[1][line], grant_write[0] & write_hit[0][line]};
+    assign read_grant[line] = |{win_read[3] & read_offer[3][line], win_read[2] & read_offer[2][line],
+                                win_read[1] & read_offer[1][line], win_read[0] & read_offer[0][line]};
+    assign write_grant[line] = |{win_write[3] & write_offer[3][line], win_write[2] & write_offer[2][line],
+                                 win_write[1] & write_offer[1][line], win_write[0] & write_offer[0][line]};
   end
 
 endmodule

@@ -877,6 +877,9 @@ module tcu_top_tb;
     note($sformatf("workload: window from cycle %0d, %0d cycles: W in %0d, W out %0d, R in %0d, R out %0d",
                    start_cycle, window, w_in, w_out, r_in, r_out));
     $display("FIGURE hit_beat_pct %0d", 100 * lowest / window);
+    if (lowest < window) begin
+      $error("workload: %0d beats in %0d cycles on the slowest channel, below one beat per cycle", lowest, window);
+    end
     wait_idle(20000, "workload");
     if (u_tags.total_fetches != fetches_before) begin
       $error("workload: %0d tag fetches during a run of hits", u_tags.total_fetches - fetches_before);
