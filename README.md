@@ -13,55 +13,68 @@ partition (`tcu_order`, 4 register files).
 
 ## Status
 
-This is the trial netlist of the base revision (README figures as of commit 7bf01a4, CI runs ci-3 and ci-4). Every level is written at
-full size, passes its testbench with mutants and coverage in CI, and is
-placed within the timing target at SS. The clock tree and global route run
-on the partitions, but no level is routed to the end yet, so nothing is
-signed off: `signoff run` has been run only with `--only` and `--early`. The
-known misses stand in `signoff/pending`. Figures come from the run and
-commit named in each row, and each run's record is in `runs/`.
+This is the first full pass of the base revision, not yet at RTL freeze.
+Nothing at the current commit is signed off. The slice's routed database of
+run slice-8, built from the RTL of commit c9f0521, passed every check of a
+full `signoff run` once its stale pending row was dropped (branch commit
+8565be5, reachable from main); the parity fix of f9ceefe changed the slice's
+RTL after that, so the slice must be routed again. `tcu_order` stopped at
+global route on overflow behind its staging memories (order-6), and the top
+has its clock tree on the partitions' tree views but no route (top-5). The
+known misses stand in `signoff/pending`. Each figure names the run and
+commit that made it, and each run's record is in `runs/`.
+
+![tcu_slice routed, run slice-8](runs/tcu_slice.png)
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | ci-3, `tcu_top_tb +test=workload` | 27b847c |
-| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | ci-3, `tcu_slice_tb +test=workload` | 27b847c |
-| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | ci-3, `tcu_top_tb +test=workload` | 27b847c |
-| First access after core reset within 96 cycles (interface) | 71 cycles | ci-3, `tcu_top_tb +test=reset` | 27b847c |
-| Benches pass; mutants 85% of 30 and 70% of 20 | all benches pass (slice 13 runs, order 13, top 16); mutants caught: slice 100% and 95%, order 100% and 100%, top 100% and 100% | ci-3 | 27b847c |
-| Coverage 90% of lines and branches | slice 100% / 100%, order 100% / 100%, top 99.87% / 99.44% | ci-3 | 27b847c |
-| Four-state reset check (no unknown control output) | 12 passed, 0 failed | `tests/fourstate/run.sh` | 27b847c |
-| Scan shift through every chain | SCAN PASS on all 16 chains of run top-4's placed top and partitions; the slice's chains shift in CI on every run, and a cut link fails | `tests/scan/shift.py`, top-4, ci-3 | 27b847c |
-| `tcu_top` own cells, about 10,000 | 21,841 synthesized, 22,894 placed | top-4 | 27b847c |
-| `tcu_slice` cells, about 22,000 each | 17,012 synthesized, 16,788 placed (MMT of 24) | slice-4 | 83314f4 |
-| `tcu_order` cells, about 20,000 | 64,707 synthesized (size check passes at 60,000 logic cells), 64,937 placed | order-4 | 08420a5 |
-| All placed cells, about 118,000, and 20 SRAMs | about 155,000 placed (4 x 16,788 + 64,937 + 22,894), 20 SRAMs | slice-4, order-4, top-4 | 27b847c |
-| Placed worst setup slack at SS at least -45 ps (ideal clocks, 5% OCV, 27 ps uncertainty) | slice +35.6 ps, order +17.2 ps, top +3.5 ps (-53.4 ps from the RTL alone, before an 8-cell setup repair in placement) | slice-4, order-4, top-4 | 27b847c |
-| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 54.0% (51.9% and 54.5% after placement repair) | slice-4, order-4 (top-4 build) | 27b847c |
-| SLVT at most 35% of cells | slice 9.8%, order 12.4%, top 7.1% | slice-4, order-4, top-4 | 27b847c |
-| Setup and hold after the clock tree and global route | slice: +17.9 ps setup at SS, +1.9 ps hold at FF, no overflow (slice-6; slice-5 gave +12.1 and +3.7); order after the tree: -9.0 ps setup, -20.0 ps hold at FF, both on the `tf_rdata` capture registers (order-5) | slice-6, slice-5, order-5 | d04f4d0, 55b3e0f |
-| Routing, GDS, IR drop, DRC, LVS, flat timing, full sign-off | not run to the end | | |
+| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | CI_RUN, `tcu_top_tb +test=workload` | CI_COMMIT |
+| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | CI_RUN; also slice-8's signoff run | CI_COMMIT, c9f0521 |
+| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | CI_RUN, `tcu_top_tb +test=workload` | CI_COMMIT |
+| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | see the CI record CI_RUN (slice 15 runs with the parity runs, order 13, top 16) | CI_RUN | CI_COMMIT |
+| Gate-level runs of the synthesized netlists | pass at every level; the top's old miss was the tag model, not the netlist | top-rtl runs of 9ac4184 (`signoff --only gatesim`) | 9ac4184 |
+| Routed `tcu_slice`: DRC, LVS, equivalence, gate level | 0 violations, pass, pass, 20 of 20 runs | slice-8 | c9f0521 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice: +2.5 ps setup at SS, +3.2 ps hold at FF; order after its tree (placement parasitics): -5.5 ps setup, -21.0 ps hold at FF on `tf_rdata` inputs; top after its tree: -286.7 ps (a scan port timed on the wrong clock, since fixed) | slice-8, order-6, top-5 | c9f0521, b2b4649, 705f476 |
+| Static IR drop, 1% in a partition, 2% at the top, 3% summed | slice 0.85% (VSS, 5.9 mV, typical corner); order and top not routed | slice-8 | c9f0521 |
+| Clock insertion, one target for the partitions | 350 ps at SS and 211 ps at FF; slice 346.3 ps routed, order 349.3 ps after its tree; partition registers within 13 ps of the top's mean, but the top's own registers spread over 157 ps | slice-8, order-6, top-5 | c9f0521, b2b4649, 705f476 |
+| Port registers within 30 ps of the mean | slice and order pass at SS and FF (`make LEVEL-clock`); top: 278 of 1,071 outside at SS | order-6, top-5 | b2b4649, 705f476 |
+| `tcu_top` own cells, about 10,000 | 22,569 synthesized; 28,293 after its tree | top-rtl runs of 9ac4184, top-5 | 9ac4184, 705f476 |
+| `tcu_slice` cells, about 22,000 each | 17,226 synthesized with the parity fix; 19,231 routed (slice-8, before it) | slice-8 | f9ceefe, c9f0521 |
+| `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 64,707 synthesized, 70,417 after its tree | order-6 | b2b4649 |
+| All placed cells, about 118,000, and 20 SRAMs | about 175,600 (4 x 19,231 + 70,417 + 28,293), 20 SRAMs | slice-8, order-6, top-5 | |
+| Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2 (108.11 x 88.56); order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-8 | c9f0521 |
+| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 54.0%; 57.5% and 58.7% after the tree | slice-8, order-6 | c9f0521, b2b4649 |
+| SLVT at most 35% of cells | slice 9.2%, order 11.6%, top 6.9% | slice-8, order-6, top-5 | |
+| Routing time | slice 1 h 49 min of detailed routing on 7 threads, 2.4 to 3.5 CPU hours a pass; the order has not been routed | slice-7, slice-8 | c9f0521 |
 
-Closed: the specification, interface and review table; the reference and
-Murphi models; the RTL of every level; the three testbenches with their
-mutant bars and coverage in CI; placement of every level within the timing
-target; the scan shift simulation and the floorplan check; CI.
+Closed in this pass: the locked limits with die-area goals and fixed
+outlines; the partition trees (hold buffers down from 8,490 to 2,505 in the
+order and 3,007 to 1,023 in the slice, common insertion); the slice's parity
+refetch fix with its three runs; the top's gate-level miss (a bench fault);
+the write decode path; the adder-map decision; the age matrix bound,
+`tf_axi_rready`'s rule and the tag-fetch queue decision; the tag-fetch fence
+for the late change; `make signoff` and the project's own checks with their
+failing inputs in CI; the review table of the trial netlist
+(doc/design_review.rst).
 
-Open: routing and everything after it. The first complete detailed route of
-`tcu_slice` (0 violations after 2.4 hours on 5 threads) was lost when filler
-placement stopped on a missing filler flavour before the database was
-written; the route stage now fills first, and run slice-6 was on its detailed route when this README was written. `tcu_order` after its tree misses
-hold by 20 ps at FF, and its global route needs many extra passes. The clock
-insertion of the partitions differs (272 ps for the slice, 349 ps for the
-order at SS) and must reach one common target before the top's tree.
+Open:
 
-A gate-level run of the bench (`signoff run --only gatesim`) passes on the
-synthesized slice and order netlists, but the synthesized top fails the
-`entries` run on the allocation tag that the fault record holds, while the
-RTL passes it. This is not traced yet.
-
-The top and `tcu_order` are well above their planned cell counts and
-`tcu_slice` below, so the die is larger than planned (see the
-specification's Trial synthesis section).
+- `tcu_order`: global route overflow (2,759 after three iterations) behind
+  the two pairs of staging memories at the west and east edges, where half
+  of the pins stand (order-6). A floorplan with a channel is next, then the
+  route, which at the slice's rate takes several hours on 7 threads.
+- The top: its register tree spreads over 157 ps and 278 port registers lie
+  outside 30 ps of the mean; the `lk_` paths miss by up to -122.9 ps before
+  the placement repair; the `m_axi_` inputs miss by 31.3 ps at the late
+  change's 65% budget; no global or detailed route yet (top-5).
+- Routed databases, GDS and full signoff runs of the order and the top,
+  flat timing on routed data, the summed IR drop, the routed hand-off views
+  of the order and the top, and RTL freeze.
+- The slice must be routed again with the parity fix, and its south pin
+  strips hold a fifth of its router violations (slice-7).
+- IR drop is judged at the typical corner (signoff's default), while the
+  specification states the budget at the slow corner's 0.63 V; this is not
+  settled.
 
 ## Using the repository
 
@@ -73,11 +86,14 @@ the Debian package `rumur`, which its own target installs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench`, mutants and coverage on every level, the flow of `tcu_slice` through global placement with the floorplan check and the scan shift simulation (and a cut chain that must fail it), and `signoff run --early` on every level |
+| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench`, mutants and coverage on every level, the flow of `tcu_slice` through global placement with the floorplan check and the scan shift simulation (and a cut chain that must fail it), `signoff run --early` on every level, and the sign-off target checks on the inputs in `tests/cases` (`make ci-scripts`) |
 | `make bench` | The benches of every level through `signoff` |
+| `make signoff` | Builds every level to GDS, runs `signoff` on the partitions and then the top, and runs the project's own checks (scan shift, four-state, flat timing, clock, floorplan, SLVT, summed IR drop, hit latency) on one build folder, ending with a table of steps (doc/integration.rst, Sign-off) |
+| `make slice-signoff`, `make order-signoff`, `make top-signoff` | One level's full `signoff run` on a build folder |
+| `make slice-clock`, `make order-clock`, `make top-clock` | Insertion, skew and port-register arrival of a level's tree (`CLOCK_STAGE` = cts, grt or route), one session a corner |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
 | `make slice-place`, `make order-place`, `make top-place` | A level through placement, stage by stage under `build/` (the top first writes the partitions' placed views) |
-| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill and GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC) |
+| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill and GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC); `make slice-cts_views` writes views with the clock tree for the top's early work |
 | `make slice-check`, `make order-check`, `make top-check` | Holds a placed level to its floorplan and scan targets |
 | `make scan-shift` | Scan shift simulation through every chain of the placed levels (`SCAN_STAGE` picks another database) |
 | `make flat` | Flat timing of the routed hierarchy at SS and FF, func and shift, one `sta` session each |
