@@ -6,6 +6,15 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 
+# Rename cells that share their name with a net, and save the hand-off database
+# Placement used to name the scan enable split buffers after their nets, which netlist readers reject.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
+write_db $out/final.odb
+
 # Write the netlist, constraints and DEF before extraction touches the wires
 write_verilog $out/final.v
 write_sdc -no_timestamp $out/final.sdc

@@ -127,7 +127,7 @@ route: grt
 
 final: route
 	$(STAGE) --stage final --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
-	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.gds final.v final.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef \
+	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.odb final.gds final.v final.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef \
 	  -- env STAGE=final $(OPENROAD) flow/final.tcl
 
 # Views of the routed partition, one corner a session

@@ -6,7 +6,7 @@ build = "build"
 
 [files]
 synth = "$build/tcu_order/synth/synth.v"
-odb = "$build/tcu_order/route/final.odb"
+odb = "$build/tcu_order/final/final.odb"
 gds = "$build/tcu_order/final/final.gds"
 
 [[macro]]

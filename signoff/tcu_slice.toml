@@ -6,7 +6,7 @@ build = "build"
 
 [files]
 synth = "$build/tcu_slice/synth/synth.v"
-odb = "$build/tcu_slice/route/final.odb"
+odb = "$build/tcu_slice/final/final.odb"
 gds = "$build/tcu_slice/final/final.gds"
 
 [[macro]]

@@ -6,7 +6,7 @@ build = "build"
 
 [files]
 synth = "$build/tcu_top/synth/synth.v"
-odb = "$build/tcu_top/route/final.odb"
+odb = "$build/tcu_top/final/final.odb"
 gds = "$build/tcu_top/final/final.gds"
 
 [[macro]]
