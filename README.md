@@ -28,10 +28,10 @@ commit that made it, and each run's record is in `runs/`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | CI_RUN, `tcu_top_tb +test=workload` | CI_COMMIT |
-| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | CI_RUN; also slice-8's signoff run | CI_COMMIT, c9f0521 |
-| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | CI_RUN, `tcu_top_tb +test=workload` | CI_COMMIT |
-| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | see the CI record CI_RUN (slice 15 runs with the parity runs, order 13, top 16) | CI_RUN | CI_COMMIT |
+| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | ci-5, `tcu_top_tb +test=workload` | 0e45481 |
+| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | ci-5; also slice-8's signoff run | 0e45481, c9f0521 |
+| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | ci-5, `tcu_top_tb +test=workload` | 0e45481 |
+| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs with the parity runs, order 13, top 16); mutants caught: slice 100% and 95%, order 100% and 100%, top 100% and 95% (survivor `install_first` of the slice sequencer in the top's draw, open); coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | ci-5 | 0e45481 |
 | Gate-level runs of the synthesized netlists | pass at every level; the top's old miss was the tag model, not the netlist | top-rtl runs of 9ac4184 (`signoff --only gatesim`) | 9ac4184 |
 | Routed `tcu_slice`: DRC, LVS, equivalence, gate level | 0 violations, pass, pass, 20 of 20 runs | slice-8 | c9f0521 |
 | Setup at SS and hold at FF, func and shift, on extracted parasitics | slice: +2.5 ps setup at SS, +3.2 ps hold at FF; order after its tree (placement parasitics): -5.5 ps setup, -21.0 ps hold at FF on `tf_rdata` inputs; top after its tree: -286.7 ps (a scan port timed on the wrong clock, since fixed) | slice-8, order-6, top-5 | c9f0521, b2b4649, 705f476 |
@@ -72,6 +72,8 @@ Open:
   of the order and the top, and RTL freeze.
 - The slice must be routed again with the parity fix, and its south pin
   strips hold a fifth of its router violations (slice-7).
+- A control mutant of the slice sequencer (``install_first`` stuck at 0)
+  survives the top bench's draw in ci-5 and needs a better test.
 - IR drop is judged at the typical corner (signoff's default), while the
   specification states the budget at the slow corner's 0.63 V; this is not
   settled.
