@@ -72,7 +72,7 @@ Open:
   of the order and the top, and RTL freeze.
 - The slice must be routed again with the parity fix, and its south pin
   strips hold a fifth of its router violations (slice-7).
-- A control mutant of the slice sequencer (``install_first`` stuck at 0)
+- A control mutant of the slice sequencer (`install_first` stuck at 0)
   survives the top bench's draw in ci-5 and needs a better test.
 - IR drop is judged at the typical corner (signoff's default), while the
   specification states the budget at the slow corner's 0.63 V; this is not
