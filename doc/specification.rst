@@ -1062,6 +1062,47 @@ Pins
 The west half of the south edge carries no pin in the base. ``u_order``'s
 ``tf_`` pins are at its west end.
 
+Ordering partition macros and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tcu_order`` has a fixed die of 162.16 x 134.46 um, a 160 x 132.3 um core
+inside a 1.08 um margin. Each staging pair is stacked at mid-height against
+its end of the core, with ``u_low`` below ``u_high``. The write pair is
+mirrored at the west edge and the read pair stands at the east edge, so the
+pins of every register file face the logic. The pairs cover y 32.69 to
+101.95 um, and each macro has a 1.08 um halo.
+
+A ``fakeregfile_128x64`` blocks M1 to M4 over its whole outline, so a net
+from a pin behind it can cross only on M6. The west and east pins are
+therefore kept off the edge behind each pair and its halo. They stand in two
+stretches of each edge, from 3% of the die height to the halo of ``u_low``
+(4.03 to 31.61 um) and from the halo of ``u_high`` to 97% (103.03 to
+130.43 um). The write interfaces take the south stretches and the read
+interfaces the north ones. Each bus stays whole in one stretch, because a
+gated register bank behind a bus split between the stretches gets a clock
+subtree about 100 um long. Within a stretch the pins are spread evenly in the
+order of the table, from south to north, in runs of 24 pins that each get a
+region of their own, because ``place_pins`` otherwise packs a group into the
+slots nearest the middle of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - South stretch
+     - North stretch
+   * - West
+     - ``flt_``, ``fe_``, ``al_wr_``, ``wd_`` (306 pins)
+     - ``rd_``, ``al_rd_``, ``cfg_`` (268 pins)
+   * - East
+     - ``naw_``, ``nb_``, ``nw_`` (227 pins)
+     - ``nr_``, ``nar_`` (209 pins)
+
+On the north edge the ``tf_`` pins take 2% to 30% of the width and the buses
+of slices 0 and 1 with the fill bus take 32% to 98%. On the south edge the
+clock, reset and scan pins take 10% to 40% and the buses of slices 2 and 3
+take 42% to 98%.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -47,6 +47,16 @@ foreach {stage end orientation} {u_write west MY u_read_stage east R0} {
   }
 }
 
+# Find the stretch of the west and east edges that the staging pairs stand against
+set stage_bottom $die_height
+set stage_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set stage_bottom [expr {min($stage_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    set stage_top [expr {max($stage_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+
 # Split the slice buses, slices 0 and 1 to the north and 2 and 3 to the south
 # Each bus is split by its own width, since one pattern can match several buses (mq_valid, mq_line, mq_slot).
 proc slice_bits {patterns slices} {
@@ -71,11 +81,71 @@ proc slice_bits {patterns slices} {
 }
 set slice_buses {res_* mq_* fill_valid* fill_credit*}
 
+# Ordered bits of the ports that match a pattern
+proc port_bits {pattern} {
+  set bits {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    set bit [expr {[regexp {\[(\d+)\]$} $name -> index] ? $index : 0}]
+    lappend bits [list [regsub {\[\d+\]$} $name ""] $bit $name]
+  }
+  set names {}
+  foreach entry [lsort -dictionary -index 0 [lsort -integer -index 1 $bits]] {
+    lappend names [lindex $entry 2]
+  }
+  return $names
+}
+
+# Spread an ordered list of pins evenly from one end of a stretch to the other
+# Each short run of pins gets a region of its own, because place_pins otherwise packs a group at its closest slots.
+proc spread {side from to names length} {
+  set run 24
+  set count [llength $names]
+  set entries {}
+  for {set first 0} {$first < $count} {incr first $run} {
+    set last [expr {min($first + $run, $count)}]
+    set start [expr {$from + ($to - $from) * $first / double($count)}]
+    set end [expr {$from + ($to - $from) * $last / double($count)}]
+    lappend entries $side [expr {$start / $length}] [expr {$end / $length}] [lrange $names $first [expr {$last - 1}]]
+  }
+  return $entries
+}
+
+# Keep the west and east pins off the edge behind the staging pairs
+# Pins there could only route over the macros on M6, which overflowed. The write interfaces take the south stretches and
+# the read interfaces the north ones, so that each bus, and the gated register bank behind it, stays in one stretch.
+# Each list runs from south to north.
+set south_from [expr {0.03 * $die_height}]
+set south_to [expr {$stage_bottom - $halo}]
+set north_from [expr {$stage_top + $halo}]
+set north_to [expr {0.97 * $die_height}]
+set west_south [concat [port_bits flt_*] [port_bits fe_*] [port_bits al_wr_*] [port_bits wd_*]]
+set west_north [concat [port_bits rd_*] [port_bits al_rd_*] [port_bits cfg_*]]
+set east_south [concat [port_bits naw_*] [port_bits nb_*] [port_bits nw_*]]
+set east_north [concat [port_bits nr_*] [port_bits nar_*]]
+
+# Check that the stretches hold every west and east pin once
+foreach {edge patterns listed} [list \
+  west {al_* fe_* wd_* rd_* cfg_* flt_*} [concat $west_south $west_north] \
+  east {naw_* nw_* nb_* nar_* nr_*} [concat $east_south $east_north]] {
+  set ports {}
+  foreach pattern $patterns {
+    set ports [concat $ports [port_bits $pattern]]
+  }
+  if {[lsort $ports] ne [lsort $listed]} {
+    error "the $edge stretches hold [llength $listed] pins of [llength $ports]"
+  }
+  puts "floorplan: [llength $listed] $edge pins in two stretches clear of the staging pair"
+}
+
 # Cluster side to the west, NoC to the east, slices north and south, tag fetch at the west end of the north edge
-set pin_plan [list \
-  left 0.05 0.95 {al_* fe_* wd_* rd_* cfg_* flt_*} \
-  right 0.05 0.95 {naw_* nw_* nb_* nar_* nr_*} \
-  top 0.02 0.30 {tf_*} \
-  top 0.32 0.98 [concat [slice_bits $slice_buses {0 1}] {fill_slot* fill_data* fill_error fill_last}] \
-  bottom 0.10 0.40 {clk_core rst_n scan_*} \
-  bottom 0.42 0.98 [slice_bits $slice_buses {2 3}]]
+set pin_plan [concat \
+  [spread left $south_from $south_to $west_south $die_height] \
+  [spread left $north_from $north_to $west_north $die_height] \
+  [spread right $south_from $south_to $east_south $die_height] \
+  [spread right $north_from $north_to $east_north $die_height] \
+  [list \
+    top 0.02 0.30 {tf_*} \
+    top 0.32 0.98 [concat [slice_bits $slice_buses {0 1}] {fill_slot* fill_data* fill_error fill_last}] \
+    bottom 0.10 0.40 {clk_core rst_n scan_*} \
+    bottom 0.42 0.98 [slice_bits $slice_buses {2 3}]]]
