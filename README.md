@@ -19,7 +19,7 @@ run slice-8, built from the RTL of commit c9f0521, passed every check of a
 full `signoff run` once its stale pending row was dropped (branch commit
 8565be5, reachable from main); the parity fix of f9ceefe changed the slice's
 RTL after that, so the slice must be routed again. `tcu_order` stopped at
-global route on overflow behind its staging memories (order-6), and the top
+global route on overflow (order-6, order-7), and the top
 has its clock tree on the partitions' tree views but no route (top-5). The
 known misses stand in `signoff/pending`. Each figure names the run and
 commit that made it, and each run's record is in `runs/`.
@@ -59,10 +59,14 @@ failing inputs in CI; the review table of the trial netlist
 
 Open:
 
-- `tcu_order`: global route overflow (2,759 after three iterations) behind
-  the two pairs of staging memories at the west and east edges, where half
-  of the pins stand (order-6). A floorplan with a channel is next, then the
-  route, which at the slice's rate takes several hours on 7 threads.
+- `tcu_order`: global route overflow behind the two pairs of staging
+  memories at the west and east edges, where the pin placer had packed every
+  west and east pin (2,759 after three iterations, order-6). With the pins
+  kept off those stretches the same short route leaves 203, in the
+  south-west corner by the write strobe banks, and the flow's global route
+  had not converged when this pass ended (order-7). That tree is 13.5 ps
+  above the common insertion and its skew rose to 66 ps. The route itself,
+  at the slice's rate, takes several hours on 7 threads.
 - The top: its register tree spreads over 157 ps and 278 port registers lie
   outside 30 ps of the mean; the `lk_` paths miss by up to -122.9 ps before
   the placement repair; the `m_axi_` inputs miss by 31.3 ps at the late
