@@ -36,3 +36,10 @@ no run here shows a test that catches it. It stays open for a better test.
 The sign-off target checks (``make ci-scripts``) passed on the good inputs
 and failed on each bad one for the expected reason, and the slice's scan
 shift passed with its chains whole and failed with one link cut.
+
+ci-6
+----
+
+The same run on 3105779, which adds the order's pin stretches (a floorplan
+script that CI does not run), records and documents, passed in 1,038 s with
+the same figures and the same two control survivors.

@@ -23,3 +23,4 @@ order-6,tcu_order,cts,-5.5,-30.4,-21.0,2759,,11635.6,58.7,70417,11.6,7,45.9,b2b4
 top-5,tcu_top,cts,-286.7,-11817.5,-8.1,0.197,,4265.7,29.4,28293,6.9,3,35.0,705f476
 ci-5,all,ci,,,,,,,,,,,17.3,0e45481
 order-7,tcu_order,cts,-9.5,-100.9,-18.0,203,,11665.9,58.9,70603,11.6,5,37.7,cea1ece
+ci-6,all,ci,,,,,,,,,,,17.3,3105779
