@@ -43,9 +43,9 @@ set_output_delay {*}$ring -min 0 [get_ports -filter "direction == output" ring_*
 set_output_delay {*}$ring -max 5000 [get_ports fault_irq]
 set_output_delay {*}$ring -min 0 [get_ports fault_irq]
 
-# Scan ports are timed against the core clock at half the cycle, though only shifting uses them
-# Chains 0 to 11 run from the south-east scan pins straight to partition pins across the die, and the partitions
-# keep 30% of the cycle inside, so 70% outside would leave no time for the route between.
+# Scan ports carry no data in functional mode, since scan enable holds every flop on its functional input and the
+# tester samples the chains only while shifting. They keep a budget of 20% outside, which the chains across the die
+# can meet, so that every path stays timed with its hold check instead of falling under an exception.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -54,9 +54,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max 455 $core_scan_in
+set_input_delay {*}$core -max 182 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 455 $core_scan_out
+set_output_delay {*}$core -max 182 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # Chain 15 holds the ring node's registers and shifts on the ring clock

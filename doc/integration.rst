@@ -106,6 +106,11 @@ in the specification's port budget table: 45% on ``s_axi_``, 60% on
 ``m_axi_`` (65% in the ECO revision), 50% on ``tf_axi_``, and 40% in and 50%
 out of the ring period on ``ring_`` and ``fault_irq``.
 
+The scan ports are timed in both modes. While shifting they keep 70% of the
+10 ns period outside. In functional mode they carry no data, and you only
+need to hold ``scan_en`` low; the block times them there against a budget
+of 20% outside, which its chains meet, rather than under an exception.
+
 Hand-off views
 --------------
 

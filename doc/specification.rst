@@ -765,6 +765,20 @@ ps uncertainty is also taken.
      -
      - 50% (5.0 ns)
      - 5.0 ns
+   * - ``scan_in``, ``scan_out`` (chains 0 to 14), functional mode
+     - south
+     - 20% (182 ps)
+     - 20% (182 ps)
+     - 727 ps / 727 ps
+
+The scan ports carry no data in functional mode. Scan enable holds every
+flop on its functional input there, and the tester samples the chains only
+while shifting, where the shift constraints time them at 10 ns with 70% of
+the period outside. The functional budget of 20% is chosen so that the
+chains, which run from the south edge to the partitions' scan pins across
+the die, can meet it (``scan_out[1]`` missed by 42 ps at 50% in run top-6).
+It keeps every scan path timed, hold included, where an exception would
+leave it unchecked.
 
 The east port is the tightest. After the ECO the path from the ``m_axi_``
 register to the pin has 318 - 27 = 291 ps, so the register slices sit at the

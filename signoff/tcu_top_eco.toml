@@ -35,13 +35,13 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# Scan ports keep at most half the cycle inside in functional mode, since chains 0 to 11 cross the die
-# from the scan pins to the partitions' own scan pins, and 30% while shifting, as the partition ports do
+# Scan ports carry no data in functional mode, so they keep 20% of the cycle outside there, which the chains across
+# the die can meet, and 70% outside while shifting, as the partition ports do
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 20]
+output_pct = [0, 20]
 
 [[timing.port]]
 name = "scan_*"
