@@ -1162,7 +1162,16 @@ power pins. At the 0.63 V slow corner this is 12.6 mV and 6.3 mV.
      -
      - 38.4 mW, about 61 mA at 0.63 V
 
-The power of the cells comes from the activity of the workload run.
+The drop is judged at the SS corner (0.63 V, 100 C) with the activity of
+the top's workload run, which streams hits in both directions through all
+four slices. The drop budget is part of the voltage margin that the slow
+corner's timing relies on, so it is judged where timing is closed, and the
+limit is a share of that corner's 0.63 V. Leakage at 100 C is about seven
+times that of the typical corner, so a typical-corner figure would
+understate the drop where it costs timing. Every level, and the ECO
+revision, uses this corner (``[power]`` in each sign-off configuration),
+and the macros count with the estimates above at every corner. Runs before
+slice-10 judged the drop at the typical corner, and their figures say so.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

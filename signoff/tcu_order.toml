@@ -34,3 +34,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low."
+
+# Static drop is judged at the slow corner, where timing is closed and the budget is counted in mV
+[power]
+corner = "SS"

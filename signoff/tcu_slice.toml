@@ -42,3 +42,7 @@ reason = "Scan flops are swapped in after the floorplan and stitched by location
 module = "tcu_slice_sequencer"
 text = ["default: begin"]
 reason = "Only six of the eight state codes are assigned, and every arm moves to one of the six, so no input reaches the default arm."
+
+# Static drop is judged at the slow corner, where timing is closed and the budget is counted in mV
+[power]
+corner = "SS"

@@ -66,7 +66,9 @@ output_pct = [0, 50]
 
 # Bumps on M9 at a 50 um pitch for each rail, the two rails staggered by 25 um in x and y.
 # Each feed point lies on the M9 strap of its rail nearest the bump's centre.
+# Static drop is judged at the slow corner, where timing is closed and the budget is counted in mV
 [power]
+corner = "SS"
 sources.VDD = [
   ["M9", 19.98, 25.00], ["M9", 73.98, 25.00], ["M9", 127.98, 25.00], ["M9", 171.18, 25.00],
   ["M9", 225.18, 25.00], ["M9", 19.98, 75.00], ["M9", 73.98, 75.00], ["M9", 127.98, 75.00],
