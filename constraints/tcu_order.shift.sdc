@@ -19,6 +19,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 7000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# An input changes no sooner than the clock-to-output of the other level's register, at least 20 ps at FF
+set_input_delay {*}$core -min 20 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 7000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -22,6 +22,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 637 $inputs
-set_input_delay {*}$core -min 0 $inputs
+# An input changes no sooner than the clock-to-output of the other level's register, at least 20 ps at FF
+set_input_delay {*}$core -min 20 $inputs
 set_output_delay {*}$core -max 637 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -720,6 +720,29 @@ The top keeps the rest for the route between the pin and its own flop, and
 for that flop. After 27 ps of setup uncertainty this is 909 - 273 - 27 =
 609 ps.
 
+Every partition input is driven by a register of the other level: a top
+register, or the other partition's port register on the buses between
+partitions. Its data therefore changes no sooner than that register's
+clock-to-output after the reference. The fastest scan flop at FF is
+``SDFHx1`` in SLVT, whose ``QN`` falls 22.9 ps after a clock edge of 5 ps
+slew into the smallest load of its table (ASAP7 Liberty, FF corner), or
+21.8 ps after the 5% early derate. The route between two levels is taken as
+nothing, since a channel is at most 10 um wide. The minimum input delay of
+every partition input is therefore 20 ps. With 0, each input needed about
+30 ps of hold delay at FF, and the RVT buffers that gave it cost up to
+four times their FF delay in setup at SS (run slice-9).
+
+Outputs keep a minimum output delay of 0, so an output must hold only
+until the reference. Every output leaves a register at least 22.9 ps after
+its clock, so no output needs hold delay for it.
+
+The input budget assumes that the launching register is clocked no earlier
+than the receiving partition's reference. The top times each partition by
+its Liberty view, which carries the hold need at every pin, so the top's
+own hold repair covers a launching register that is clocked early. Flat
+timing of the routed hierarchy (``make flat``) must show hold across every
+boundary. It has not been run, since the top is not routed.
+
 Top ports
 ~~~~~~~~~
 
@@ -1221,6 +1244,14 @@ at SS to reach 15,523 registers spread over its whole die. The common target
 is therefore 350 ps at SS. A chain of ``BUFx12`` buffers scales between the
 corners as the tree does, so the padded slice also lands on the order's
 211 ps at FF.
+
+The tree step pads the root on estimated clock wires, and the routed wires
+are faster. In run slice-9 the slice was padded to 351.0 ps and reached its
+registers at 344.3 ps once routed, outside the target's 5 ps. The root is
+therefore padded past the target by what the routed tree gained on the
+estimate in the level's last routed run (``CTS_ROUTED_OFFSET``, 6.7 ps for
+the slice). The order has no routed run yet, so its offset is 0 until one
+measures it.
 
 With the clock pin moved to 41% of the south edge (run order-8), the
 order's tree alone came to 329 to 335 ps at SS, and its root is padded to

@@ -120,11 +120,12 @@ foreach corner $::env(CORNERS) {
 
 # Pad the root up to the common insertion
 # A smaller level reaches its registers before the common target, so buffers go in at the clock pin, where they delay
-# every register alike. The last one is sized to land closest to the target.
+# every register alike. The last one is sized to land closest to the target. The target is raised by what the routed
+# tree gained on this estimate last time.
 set root_bterm [$block findBTerm $::env(CTS_ROOT_PORT)]
 lassign [$root_bterm getFirstPinLocation] found root_x root_y
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
-set target $::env(CTS_INSERTION)
+set target [expr {$::env(CTS_INSERTION) + $::env(CTS_ROUTED_OFFSET)}]
 set tolerance $::env(CTS_INSERTION_TOLERANCE)
 set insertion [mean_clock_arrival $clock slow]
 set pads 0

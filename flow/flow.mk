@@ -57,11 +57,13 @@ export CTS_MEMORY_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ROOT_PORT = clk_core
 export CTS_INSERTION = 0
 export CTS_INSERTION_TOLERANCE = 3
+export CTS_ROUTED_OFFSET = 0
 export CTS_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L
 
 # Timing repair after the tree, with both corners loaded
-export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# RVT buffers are barred because hold repair picked them first, and each cost about twice its FF delay at SS.
+export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_ASAP7_75t_R
 export TIMING_SETUP_MARGIN = 0
 export TIMING_HOLD_MARGIN = 5
 export TIMING_CASE_PORTS = scan_en

@@ -29,6 +29,8 @@ SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
 # Each register file has a write and a read clock pin, and both get a buffer of their own.
 CTS_MEMORY_CLOCK_PIN = wclk rclk
 CTS_INSERTION = 350
+# The order has no routed tree yet to calibrate the root pad on, so it is padded to the target itself.
+CTS_ROUTED_OFFSET = 0
 # flow/tcu_order.cts.tcl takes the double spacing off the gated subtrees and moves each gate's registers towards the
 # mean: one level further up the tree where they are more than CTS_GATE_LIFT ps late, and behind a buffer where they
 # are more than CTS_GATE_DELAY ps early.

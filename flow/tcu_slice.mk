@@ -27,3 +27,11 @@ SCAN_CHAINS = 0 clk_core 1 clk_core
 # Clock tree
 # The tree alone reaches the registers at about 264 ps, so the root is padded to the common insertion.
 CTS_INSERTION = 350
+# The routed tree reached the registers 6.7 ps sooner than the tree step's estimate in run slice-9 (351.0 ps
+# estimated, 344.3 ps routed), so the root is padded that much past the target.
+CTS_ROUTED_OFFSET = 6.7
+
+# Timing repair
+# The flow read setup 9 to 10 ps better than sign-off on one routed database (runs slice-8 and slice-9), so setup is
+# repaired with that margin until the two agree.
+TIMING_SETUP_MARGIN = 10

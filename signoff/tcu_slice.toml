@@ -16,10 +16,11 @@ name = "fakeram_256x128"
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
-# Partition ports keep at most 30% of the cycle on each side
+# Partition ports keep at most 30% of the cycle on each side, and an input changes no sooner than 20 ps
+# (2.2% of the functional cycle) after the reference
 [[timing.port]]
 name = "*"
-input_pct = [0, 70]
+input_pct = [2.25, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
