@@ -1,12 +1,54 @@
 # Late change: detailed route and fill
 
 set checkpoint $::env(BUILD)/$::env(DESIGN)/eco/eco.odb
-set clock_tree_built 1
 source flow/open.tcl
 source flow/eco_ports.tcl
-set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 set metrics [dict create design $design]
+
+# Record the wires of the clock nets
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire length] [$wire getLength]]
+}
+
+# Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
+proc clock_net_names {} {
+  global block
+  set names [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set clock_nets [dict create]
+foreach name [clock_net_names] {
+  dict set clock_nets $name [wire_shape [$block findNet $name]]
+}
 
 # Fill ahead of the router, as the base does
 filler_placement $::env(FILL_CELLS)
@@ -14,10 +56,53 @@ check_placement -verbose
 global_connect
 
 # Route the torn nets
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) of a net that the late change did not tear. That
+# net's wires are stripped too and the route is run again, unless it is a clock net, which is never routed here.
+set named {}
+while 1 {
+  set failed [catch {
+    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
+      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+  } message]
+  if {!$failed} break
+  set handle [open $out/log.txt]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set fresh 0
+  foreach {line pin} $pins {
+    if {$pin in $named} continue
+    lappend named $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: the router named pin $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[dict exists $clock_nets [$net getName]]} {
+      error "eco: the router found no access to clock pin $pin"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr fresh
+  }
+  if {!$fresh} {
+    error "eco: detailed route failed: $message"
+  }
+  puts "eco: router found no access to $fresh more pins, their nets stripped and routed again"
+}
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"
+
+# Check that no clock net was rerouted
+set rewired 0
+dict for {name shape} $clock_nets {
+  if {[wire_shape [$block findNet $name]] ne $shape} {
+    incr rewired
+  }
+}
+dict set metrics clock_nets_rerouted $rewired
+puts "eco: $rewired of [dict size $clock_nets] clock nets rerouted"
 
 # Stop on an antenna violation of the new wires
 # The ASAP7 technology LEF carries no antenna rules, so this normally finds nothing.
@@ -28,9 +113,17 @@ if {[ant::antenna_violation_count] > 0} {
 write_db $out/final.odb
 
 # Time the ports on extracted parasitics at each corner
+# The constraints are read again on the extracted wires, as sign-off reads them, so that the port reference is the
+# register nearest the mean of the routed tree.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/route.spef
+}
+set clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/route.spef
 }

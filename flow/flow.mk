@@ -133,9 +133,11 @@ route: grt
 	  --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- env STAGE=route $(OPENROAD) flow/route.tcl
 
 # Repair what the routed database misses, as an ECO on it
+# With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
+# against that run's own parasitics.
 repair: route
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ --outputs final.odb -- env STAGE=repair $(OPENROAD) flow/repair.tcl
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ PARASITICS_ --outputs final.odb -- env STAGE=repair $(OPENROAD) flow/repair.tcl
 
 final: repair
 	$(STAGE) --stage final --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \

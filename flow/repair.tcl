@@ -1,24 +1,53 @@
 # Timing repair on the routed database
 
-set checkpoint $::env(BUILD)/$::env(DESIGN)/route/final.odb
-set clock_tree_built 1
+# Start from the routed database, or from the one that sign-off judged when its parasitics are given
+set signoff_parasitics [expr {[info exists ::env(PARASITICS_FROM)] && $::env(PARASITICS_FROM) ne ""}]
+set checkpoint $::env(BUILD)/$::env(DESIGN)/[expr {$signoff_parasitics ? "final" : "route"}]/final.odb
 source flow/open.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(TIMING_DONT_USE)
 set out $::env(STAGE_DIR)
 set case_ports [get_ports $::env(TIMING_CASE_PORTS)]
 define_process_corner -ext_model_index 0 X
 
-proc extract {} {
-  global platform out
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/route.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/route.spef
+# Pick the parasitics that judge the routed database
+# PARASITICS_FROM names the parasitics folder of a sign-off run, whose files are named by the kit's corners. Without
+# it the route stage's extraction is read. Extraction in this session rewrites the routed wires and drops the router's
+# patches, and the first version of this stage, which extracted here before its edits, left 898,473 violations
+# to the router, so the stage extracts only after the new routes are saved.
+set spefs [dict create]
+foreach corner $::env(CORNERS) {
+  if {$signoff_parasitics} {
+    dict set spefs $corner $::env(PARASITICS_FROM)/[dict get $corner_names $corner].spef
+  } else {
+    dict set spefs $corner $::env(BUILD)/$design/route/route.spef
+  }
+  if {![file exists [dict get $spefs $corner]]} {
+    error "repair: no parasitics at [dict get $spefs $corner]"
+  }
+  puts "repair: $corner parasitics from [dict get $spefs $corner]"
+}
+
+# Read the wires, then the constraints, whose port references are taken on those wires as in sign-off
+# Each file is read with its own hierarchy divider.
+proc read_wires {spefs} {
+  dict for {corner path} $spefs {
+    set divider /
+    set handle [open $path]
+    while {[gets $handle line] >= 0 && ![regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} {}
+    close $handle
+    sta::set_path_divider $divider
+    read_spef -corner $corner $path
+    sta::set_path_divider /
   }
 }
 
-# Worst setup and hold of each mode, with the extracted wires
+read_wires $spefs
+set clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_wires $spefs
+
+# Worst setup and hold of each mode
 proc worst_slacks {} {
   global case_ports
   set slacks {}
@@ -42,85 +71,232 @@ proc show {label slacks} {
   puts "repair: $label: [join $words {, }]"
 }
 
-extract
 set before [worst_slacks]
 show "routed" $before
 set missed 0
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
-  if {$value < 0} {
+  if {$value < ([string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : 0)} {
     set missed 1
   }
 }
 if {!$missed} {
-  puts "repair: no setup or hold miss, database passed on unchanged"
+  puts "repair: no setup miss within the margin and no hold miss, database passed on unchanged"
   file copy -force $checkpoint $out/final.odb
   set parasitics extracted
   source flow/report.tcl
   return
 }
+set start [clock milliseconds]
 
-# Free the gaps the fillers took, and hold every routed cell in place
+# Record each cell and the pins of each net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return [list [$wire length] [$wire getLength]]
+}
+
+# Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
+proc clock_net_names {} {
+  global block
+  set names [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+foreach name [clock_net_names] {
+  dict set clock_nets $name [wire_shape [$block findNet $name]]
+}
+
+# Hold every cell on a clock net as it is
+# A resized or moved register would leave its clock wire short of the new pin, and clock nets are never routed here.
+set held {}
+dict for {name shape} $clock_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+puts "repair: [llength $held] cells on clock nets held"
+
+# Free the gaps that the fillers took, and follow the edits in the global router
 set count [llength [$block getInsts]]
 remove_fillers
 puts "repair: [expr {$count - [llength [$block getInsts]]}] fillers removed"
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-  lappend masters [$inst getName] [[$inst getMaster] getName]
-}
-set known [dict create {*}$masters]
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
 global_route -start_incremental
 
 # Repair hold in shift mode, then in functional mode, and setup last
-# The resizer estimates the wires of the nets it changes from the global routes, and the extraction below judges them.
+# The resizer estimates the nets that it changes, and the extraction after the new routes judges them.
 set_case_analysis 1 $case_ports
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 set_case_analysis 0 $case_ports
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)
 
-# Place the new cells in the gaps, and release the others
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-
-# Count the new and resized cells, and strip every signal wire
-# The router took the old wires of the unchanged nets for obstacles, and the first pass of a slice repair left 898,473
-# violations, so the whole design is routed again on the new guides.
-set changed 0
+# Place the new and resized cells in the gaps, with every unchanged cell locked
+# Resized cells stay free, since a larger one must be able to move off its neighbours.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $known $name] && [dict get $known $name] eq [[$inst getMaster] getName]} continue
-  incr changed
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-set stripped 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stripped
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+check_placement -verbose
+
+# Count the new, resized and removed cells
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-puts "repair: $changed new or resized cells, wires of $stripped nets stripped"
+set removed 0
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [dict get $masters $name]]} {
+    incr removed
+  }
+}
+puts "repair: $added cells added, $resized resized, $removed removed"
+
+# Strip the wires of every net whose pins changed or moved, and of no other
+set stripped {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  if {[dict exists $clock_nets $name]} {
+    error "repair: clock net $name changed its pins"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend stripped $name
+}
+puts "repair: wires of [llength $stripped] nets with changed pins stripped"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Route and fill again
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+# Route the stripped nets
+# The router can stop on a pin without an access point (DRT-1231) of a net that it was not asked to route. That net's
+# wires are stripped too and the route is run again, unless it is a clock net, which is never routed here.
+set named {}
+while 1 {
+  set failed [catch {
+    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
+      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+  } message]
+  if {!$failed} break
+  set handle [open $out/log.txt]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set fresh 0
+  foreach {line pin} $pins {
+    if {$pin in $named} continue
+    lappend named $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "repair: the router named pin $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[dict exists $clock_nets [$net getName]]} {
+      error "repair: the router found no access to clock pin $pin"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend stripped [$net getName]
+    incr fresh
+  }
+  if {!$fresh} {
+    error "repair: detailed route failed: $message"
+  }
+  puts "repair: router found no access to $fresh more pins, their nets stripped and routed again"
+}
 dict set metrics drc [drt::detailed_route_num_drvs]
+puts "repair: [dict get $metrics drc] violations left by the router"
+
+# Check that no clock net was rerouted
+set rewired 0
+dict for {name shape} $clock_nets {
+  if {[wire_shape [$block findNet $name]] ne $shape} {
+    incr rewired
+  }
+}
+dict set metrics clock_nets_rerouted $rewired
+puts "repair: $rewired of [dict size $clock_nets] clock nets rerouted"
+
+# Fill, save and time on new extraction
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-puts "repair: [dict get $metrics drc] violations left by the router"
 write_db $out/final.odb
-
-# Judge the result on new extraction
-extract
+puts "repair: ECO round took [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/route.spef
+}
 show "repaired" [worst_slacks]
 set parasitics extracted
 source flow/report.tcl

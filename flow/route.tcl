@@ -1,9 +1,7 @@
 # Detailed route and fill
 
 set checkpoint $::env(BUILD)/$::env(DESIGN)/grt/grt.odb
-set clock_tree_built 1
 source flow/open.tcl
-set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 
 # Fill every gap in the rows
@@ -26,6 +24,15 @@ write_db $out/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/route.spef
+}
+
+# Read the constraints again on the extracted wires, as sign-off does, and then the wires for the constraints' loads
+# The port reference is then the register nearest the mean of the extracted tree, not of a tree without wires.
+set clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/route.spef
 }
