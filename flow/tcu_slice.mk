@@ -30,6 +30,8 @@ CTS_INSERTION = 350
 # The routed tree reached the registers 6.7 ps sooner than the tree step's estimate in run slice-9 (351.0 ps
 # estimated, 344.3 ps routed), so the root is padded that much past the target.
 CTS_ROUTED_OFFSET = 6.7
+# flow/tcu_slice.cts.tcl splits the tree nets that reach across a memory.
+CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_slice.cts.tcl | sha256sum | cut -c1-16)
 
 # Timing repair
 # The flow read setup 9 to 10 ps better than sign-off on one routed database (runs slice-8 and slice-9), so setup is
