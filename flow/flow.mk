@@ -57,11 +57,13 @@ export CTS_MEMORY_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ROOT_PORT = clk_core
 export CTS_INSERTION = 0
 export CTS_INSERTION_TOLERANCE = 3
+export CTS_ROUTED_OFFSET = 0
 export CTS_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L
 
 # Timing repair after the tree, with both corners loaded
-export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# RVT buffers are barred because hold repair picked them first, and each cost about twice its FF delay at SS.
+export TIMING_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_ASAP7_75t_R
 export TIMING_SETUP_MARGIN = 0
 export TIMING_HOLD_MARGIN = 5
 export TIMING_CASE_PORTS = scan_en
@@ -131,9 +133,11 @@ route: grt
 	  --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- env STAGE=route $(OPENROAD) flow/route.tcl
 
 # Repair what the routed database misses, as an ECO on it
+# With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
+# against that run's own parasitics.
 repair: route
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ --outputs final.odb -- env STAGE=repair $(OPENROAD) flow/repair.tcl
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ PARASITICS_ --outputs final.odb -- env STAGE=repair $(OPENROAD) flow/repair.tcl
 
 final: repair
 	$(STAGE) --stage final --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
