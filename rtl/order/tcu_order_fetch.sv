@@ -30,6 +30,10 @@ module tcu_order_fetch #(
   output logic [127:0] fill_data,
   output logic         fill_error,
   output logic         fill_last,
+  output logic [4:0]   fill_south_slot,
+  output logic [127:0] fill_south_data,
+  output logic         fill_south_error,
+  output logic         fill_south_last,
   input  logic [3:0]   fill_credit
 );
 
@@ -106,6 +110,7 @@ module tcu_order_fetch #(
   logic                                head_first;
   logic                                forward;
   logic                                fill_clock;
+  logic                                fill_south_clock;
 
   function automatic logic [QUEUE_BITS-1:0] next_index(input logic [QUEUE_BITS-1:0] index);
     return (index == QUEUE_BITS'(MMT_ENTRIES - 1)) ? '0 : index + 1'b1;
@@ -378,6 +383,23 @@ module tcu_order_fetch #(
     fill_data  <= fifo_data[fifo_read];
     fill_error <= fifo_error[fifo_read];
     fill_last  <= fifo_last[fifo_read];
+  end
+
+  // Drive the south copy for slices 2 and 3
+  // The copy has its own gate on the same enable. On a shared gated clock
+  // synthesis merges the two banks, since they have the same D and clock.
+  tcu_clock_gate u_fill_south_gate (
+    .clk       (clk_core),
+    .enable    (forward),
+    .scan_en   (scan_en),
+    .gated_clk (fill_south_clock)
+  );
+
+  always_ff @(posedge fill_south_clock) begin
+    fill_south_slot  <= fifo_slot[fifo_read];
+    fill_south_data  <= fifo_data[fifo_read];
+    fill_south_error <= fifo_error[fifo_read];
+    fill_south_last  <= fifo_last[fifo_read];
   end
 
 endmodule

@@ -163,6 +163,10 @@ module tcu_top (
   logic [127:0] fill_data;
   logic         fill_error;
   logic         fill_last;
+  logic [4:0]   fill_south_slot;
+  logic [127:0] fill_south_data;
+  logic         fill_south_error;
+  logic         fill_south_last;
   logic [3:0]   fill_credit;
 
   logic         al_rd_valid;
@@ -999,10 +1003,10 @@ module tcu_top (
     .mq_line         (mq_line[86:58]),
     .mq_slot         (mq_slot[14:10]),
     .fill_valid      (fill_valid[2]),
-    .fill_slot       (fill_slot),
-    .fill_data       (fill_data),
-    .fill_error      (fill_error),
-    .fill_last       (fill_last),
+    .fill_slot       (fill_south_slot),
+    .fill_data       (fill_south_data),
+    .fill_error      (fill_south_error),
+    .fill_last       (fill_south_last),
     .fill_credit     (fill_credit[2])
   );
 
@@ -1031,10 +1035,10 @@ module tcu_top (
     .mq_line         (mq_line[115:87]),
     .mq_slot         (mq_slot[19:15]),
     .fill_valid      (fill_valid[3]),
-    .fill_slot       (fill_slot),
-    .fill_data       (fill_data),
-    .fill_error      (fill_error),
-    .fill_last       (fill_last),
+    .fill_slot       (fill_south_slot),
+    .fill_data       (fill_south_data),
+    .fill_error      (fill_south_error),
+    .fill_last       (fill_south_last),
     .fill_credit     (fill_credit[3])
   );
 
@@ -1091,6 +1095,10 @@ module tcu_top (
     .fill_data      (fill_data),
     .fill_error     (fill_error),
     .fill_last      (fill_last),
+    .fill_south_slot(fill_south_slot),
+    .fill_south_data(fill_south_data),
+    .fill_south_error(fill_south_error),
+    .fill_south_last(fill_south_last),
     .fill_credit    (fill_credit),
     .wd_valid       (wd_valid),
     .wd_data        (wd_data),
