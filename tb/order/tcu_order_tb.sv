@@ -154,6 +154,10 @@ module tcu_order_tb;
   logic [127:0]  fill_data;
   logic          fill_error;
   logic          fill_last;
+  logic [4:0]    fill_south_slot;
+  logic [127:0]  fill_south_data;
+  logic          fill_south_error;
+  logic          fill_south_last;
   logic [3:0]    fill_credit;
   logic          wd_valid;
   logic [127:0]  wd_data;
@@ -273,6 +277,10 @@ module tcu_order_tb;
     .fill_data       (fill_data),
     .fill_error      (fill_error),
     .fill_last       (fill_last),
+    .fill_south_slot (fill_south_slot),
+    .fill_south_data (fill_south_data),
+    .fill_south_error(fill_south_error),
+    .fill_south_last (fill_south_last),
     .fill_credit     (fill_credit),
     .wd_valid        (wd_valid),
     .wd_data         (wd_data),
@@ -368,6 +376,8 @@ module tcu_order_tb;
   bit        slot_busy[4][32];
   longint    credit_due[4][$];
   int        fill_lines[4];
+  bit        fill_seen;
+  int        south_beats;
 
   int     wd_credits;
   int     naw_used;
@@ -468,6 +478,7 @@ module tcu_order_tb;
              cycle, test_name, most_unissued, most_outstanding);
     $display("[%0d] %s: %0d bursts, %0d reads and %0d writes retired, %0d faults, %0d tag lines filled, %0d errors",
              cycle, test_name, serial_count, retired_reads, retired_writes, faults_seen, lines_filled, errors);
+    $display("[%0d] %s: %0d fill beats to slices 2 and 3 checked on the south copy", cycle, test_name, south_beats);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1621,6 +1632,14 @@ module tcu_order_tb;
           if (fill_data != tag_data(fetch.address, beat) || fill_error != fetch.errors[beat] || fill_last != (beat == 3)) begin
             error($sformatf("fill beat %0d for slice %0d slot %0d: data, error or last differs from tag storage", beat, s, fill_slot));
           end
+          if (s >= 2) begin
+            south_beats++;
+            if (fill_south_slot != fetch.slot || fill_south_data != tag_data(fetch.address, beat)
+                || fill_south_error != fetch.errors[beat] || fill_south_last != (beat == 3)) begin
+              error($sformatf("south fill beat %0d for slice %0d: slot %0d, data, error or last differs from the line request and tag storage",
+                              beat, s, fill_south_slot));
+            end
+          end
           fetches[s][0].beats_filled++;
           if (beat == 3) begin
             slot_busy[s][fetch.slot] = 1'b0;
@@ -1633,6 +1652,21 @@ module tcu_order_tb;
           end
         end
       end
+    end
+  end
+
+  // Compare the south fill copy with the north bank
+  // Both banks load at the same edge from the same beat, so any difference
+  // is a fault. Neither bank is reset, so the compare starts at the first fill.
+  always @(posedge clk) begin
+    if (fill_valid != '0) begin
+      fill_seen = 1'b1;
+    end
+    if (fill_seen && {fill_south_slot, fill_south_data, fill_south_error, fill_south_last}
+                     != {fill_slot, fill_data, fill_error, fill_last}) begin
+      error($sformatf("south fill copy (slot %0d, error %b, last %b) differs from the north bank (slot %0d, error %b, last %b), data bits %h",
+                      fill_south_slot, fill_south_error, fill_south_last, fill_slot, fill_error, fill_last,
+                      fill_south_data ^ fill_data));
     end
   end
 
@@ -2349,6 +2383,8 @@ module tcu_order_tb;
     retired_writes = 0;
     faults_seen = 0;
     lines_filled = 0;
+    fill_seen = 1'b0;
+    south_beats = 0;
     window_start = 0;
     window_end = 0;
     window_wd = 0;
