@@ -1450,6 +1450,36 @@ module tcu_top_tb;
     expect_fetches(line_g, 2, "R8 hit on the new line");
     u_tags.release_all();
     expect_fault_count("R8");
+
+    // Every fill bus bit into each slice
+    // Slices 0 and 1 take their lines from u_order's north fill port and
+    // slices 2 and 3 from its south copy. Lines of tag 5 and tag A give every
+    // data bit of every beat both values, and each 2 KB read checks every
+    // granule, so a stuck or inverted bit on either port fails a burst that
+    // must pass. A third line with an error beat must fail as a fetch error.
+    // The ports of tcu_top cannot show which copy a slice is wired to, since
+    // both carry the same beat.
+    for (int slice = 0; slice < 4; slice++) begin
+      note($sformatf("miss: every fill bit into slice %0d", slice));
+      clear_faults();
+      line_a = line_at(region, slice, 60, 10);
+      line_b = line_at(region, slice, 61, 10);
+      line_c = line_at(region, slice, 62, 10);
+      u_tags.set_line(line_a, 4'h5);
+      u_tags.set_line(line_b, 4'hA);
+      u_tags.set_line(line_c, 4'h5);
+      u_tags.set_error(line_c, SLVERR);
+      read(8'h30, line_a, 8'd127, 3'd4, INCR, 4'h5);
+      read(8'h31, line_b, 8'd127, 3'd4, INCR, 4'hA);
+      read(8'h32, line_c + 40'h200, 8'd0, 3'd4, INCR, 4'h5);
+      wait_idle(3000, "fill bits");
+      expect_fetches(line_a, 1, "fill bits");
+      expect_fetches(line_b, 1, "fill bits");
+      expect_fetches(line_c, 1, "fill bits");
+      expect_fault_count("fill bits");
+      expect_fault(8'h32, 1'b0, 1'b1, 4'h5, 4'h0, line_c + 40'h200, 8'd0, 3'd4, INCR, "fill bits");
+      u_tags.set_error(line_c, OKAY);
+    end
   endtask
 
   task automatic test_order();
