@@ -621,13 +621,70 @@ unchanged.
 
 The tag-fetch master takes line requests from the four slices round robin and
 issues ARLEN 3, ARSIZE 4 and ARBURST INCR with the slice number as ARID. It
-sends each returned beat to its slice on the shared fill bus, with the entry
+sends each returned beat to its slice on the fill bus, with the entry
 number from the head of that slice's FIFO. ``u_order`` lowers ``tf_rready``
 from a flop while any slice has no free fill buffer or its eight-beat return
 buffer holds more than one beat, and accepts every beat that arrives up to
 four cycles later. Its round-robin pick is registered before the line number
 is read, which adds one cycle to each tag fetch, and a fault report leaves
 one cycle after the failing check completes.
+
+Fill bus
+~~~~~~~~
+
+The fill bus leaves ``u_order`` twice. The north port (``fill_slot``,
+``fill_data``, ``fill_error`` and ``fill_last``) serves slices 0 and 1, and
+the south port (``fill_south_slot``, ``fill_south_data``,
+``fill_south_error`` and ``fill_south_last``) serves slices 2 and 3, so
+neither bus crosses ``u_order`` to reach its slices. ``fill_valid[3:0]`` and
+``fill_credit[3:0]`` are not copied, because each of their bits already
+belongs to one slice. Both ports load the same beat at the same edge, and a
+slice sees exactly what a single bus would give it.
+
+Each port has its own 135 registers and its own clock gate, and both gates
+are enabled by the same signal, which forwards the head of the return
+buffer. On one shared gate the two banks would have the same data input and
+the same clock, and Yosys merges them (``opt_merge``) whatever ``keep``
+attribute they carry. The sign-off equivalence check accepts merged
+registers, so only the flop count shows a merge. ``make order-synth`` gives
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``DFFHQNx1``
+     - ``ICGx1``
+     - Cells
+     - Cell area (um2)
+   * - One fill bus (commit 4e3f5ae)
+     - 15,523
+     - 273
+     - 64,707
+     - 9,560.8
+   * - South copy clocked by the north bank's gate
+     - 15,523
+     - 273
+     - 64,862
+     - 9,530.2
+   * - South copy with its own gate (commit 31f66d6)
+     - 15,658
+     - 274
+     - 65,329
+     - 9,575.3
+
+The second row is a local variant of commit 31f66d6 that was synthesized
+once to show the merge. Its south pins are driven through inverters from the
+north bank's flops. With its own gate, every one of the 135 south pins is
+driven by a flop of its own on the copy's gate. The copy costs 135 flops,
+one clock gate and 14.5 um2 of cells, about 0.15% of ``u_order``.
+
+The ordering testbench checks every beat to slices 2 and 3 on the south port
+and, in every cycle after the first fill, that the south port equals the
+north one. The top testbench cannot tell which port a slice is wired to,
+because both carry the same beat. Its ``miss`` run instead sends lines of
+tag 5 and tag A into each slice, so that every data bit of every beat takes
+both values in a checked granule, and one line with a fetch error.
 
 Tag-fetch queues
 ~~~~~~~~~~~~~~~~
@@ -1759,7 +1816,10 @@ mostly the buffers that the partition credits size (the W and R buffers of
 eight 145-bit beats, the 32-entry B queue and the address buffers).
 ``tcu_order`` holds 15,523 flops: the tag-fetch queues of 24 line requests a
 slice (3,072), the write strobes (2,048, since write staging holds data
-only), the entry fields of the table and the read-staging links. The core of
+only), the entry fields of the table and the read-staging links. The south
+fill port later added 135 flops and one clock gate, for 15,658 flops, 274
+clock gates and 65,329 cells (``make order-synth`` at commit 31f66d6, see
+Fill bus). The core of
 ``tcu_order`` is therefore 160 x 132 um at 54% instead of 160 x 44 um, and
 the top's die grows to about 227 x 342 um. The total is about 155,000 placed cells
 (four slices, ``u_order`` and the top's own logic) against the planned
