@@ -134,6 +134,14 @@ CHECK_ECO = $(PYTHON) scripts/check_eco.py
 
 .PHONY: top-eco eco-signoff eco-check
 
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
+
+define floorplan_must_fail
+	@if $(CHECK_FLOORPLAN) $(1) > $(CASE_LOG) 2>&1; then cat $(CASE_LOG); echo "ci: a bad input passed"; exit 1; fi; \
+	if ! grep -q "^FAIL $(2)" $(CASE_LOG); then cat $(CASE_LOG); echo "ci: failed without FAIL $(2)"; exit 1; fi; \
+	grep "^FAIL" $(CASE_LOG)
+endef
+
 define eco_must_fail
 	@if $(CHECK_ECO) $(1) > $(CASE_LOG) 2>&1; then cat $(CASE_LOG); echo "ci: a bad input passed"; exit 1; fi; \
 	if ! grep -q "^FAIL $(2)" $(CASE_LOG); then cat $(CASE_LOG); echo "ci: failed without FAIL $(2)"; exit 1; fi; \
@@ -243,6 +251,12 @@ ci-scripts:
 	$(call eco_must_fail,pins $(CASES)/eco_pins_east.def --base $(CASES)/eco_base.def,tag-fetch pins on the west half of the south edge: 1 of 3)
 	$(call eco_must_fail,count $(CASES)/eco_base.def $(CASES)/eco_moved.def,disturbance: 3 cells)
 	$(call eco_must_fail,latency $(CASES)/eco_base.v $(CASES)/eco_r_stage.v,tag-fetch latency: +2 cycles)
+	@echo "ci: fill port banks of the ordering partition on a good input"
+	$(CHECK_FLOORPLAN) tcu_order --def $(CASES)/order_fill_good.def
+	@echo "ci: fill port banks on bad inputs, each of which must fail"
+	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_shared.def,fill bank south: .* 4 shared)
+	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_far.def,fill bank south: .* 4 flops beyond 30 um)
+	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_gate.def,fill bank south: .* 1 clock gates, 1 shared)
 	@echo "ci: sign-off target checks passed"
 
 ci-signoff:

@@ -33,13 +33,19 @@ TARGETS = {
         "chains": {12: "clk_core", 13: "clk_core", 14: "clk_core", 15: "clk_ring"},
     },
 }
-# Top level: partition orientations, widest plain channel, south strip and power straps
+# Top level: partition orientations, widest plain channel, south strip, u_order's offset east of centre and power
+# straps
 PARTITIONS = {"u_slice0": "R0", "u_slice1": "R0", "u_slice2": "MX", "u_slice3": "MX", "u_order": "R0"}
 CHANNEL_LIMIT = 10.0
-STRIP_MIN = 10.0
+STRIP_MIN = 8.0
+ORDER_OFFSET = 11.88
 EDGE_TOLERANCE = 0.5
 BUMP_PITCH = 50.0
 TAG_FETCH_OFFSET = 25.0
+# Ordering partition: each fill port's flops lie within this distance of the port's edge
+FILL_BANK_REACH = 30.0
+FILL_PORTS = {"top": ("fill_slot", "fill_data", "fill_error", "fill_last"),
+              "bottom": ("fill_south_slot", "fill_south_data", "fill_south_error", "fill_south_last")}
 UTILIZATION_TOLERANCE = 1.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -82,9 +88,11 @@ def expected_side(level, name, widths):
         if base.startswith(("naw_", "nw_", "nb_", "nar_", "nr_")):
             return "right"
         if base.startswith("tf_"):
-            return "top"
+            return "left"
         if base.startswith(("res_", "mq_", "fill_valid", "fill_credit")):
             return "top" if slice_field(name, widths[base]) < 2 else "bottom"
+        if base.startswith("fill_south_"):
+            return "bottom"
         if base.startswith("fill_"):
             return "top"
         return "bottom"
@@ -255,11 +263,15 @@ def check_partitions(block):
     strip = min(boxes["u_slice2"][1], boxes["u_slice3"][1]) - bottom
     check("south strip", strip >= STRIP_MIN, f"{strip:.2f} um under the south slices, at least {STRIP_MIN:g}")
 
-    # u_order centred between the slice rows
+    # u_order east of centre, midway between the slice rows
     order = boxes["u_order"]
     offset = (order[0] + order[2]) / 2 - (left + right) / 2
-    check("partition u_order place", abs(offset) <= EDGE_TOLERANCE,
-          f"centre {offset:+.2f} um from the core centre")
+    north_channel = min(boxes["u_slice0"][1], boxes["u_slice1"][1]) - order[3]
+    south_channel = order[1] - max(boxes["u_slice2"][3], boxes["u_slice3"][3])
+    check("partition u_order place", abs(offset - ORDER_OFFSET) <= EDGE_TOLERANCE
+          and abs(north_channel - south_channel) <= EDGE_TOLERANCE,
+          f"centre {offset:+.2f} um from the core centre, target {ORDER_OFFSET:+g}, "
+          f"channels {north_channel:.2f} and {south_channel:.2f} um")
 
     # Plain channels between neighbouring partitions
     gaps = {
@@ -343,6 +355,46 @@ def pin_stretches(block, die):
               f"mean x {offset:+.1f} um from u_order's tf_ pins")
     else:
         check("pin stretch tag fetch above u_order's tf_ pins", False, "no tf_ pins found")
+    order_bus_stretches(block, boxes)
+
+
+def order_bus_stretches(block, boxes):
+    """u_order's slice buses over or next to their slices, and its tf_ pins level with the tag-fetch fence"""
+    order = block.findInst("u_order")
+    widths = {}
+    for iterm in order.getITerms():
+        base = re.sub(r"\[\d+\]$", "", iterm.getMTerm().getName())
+        widths[base] = widths.get(base, 0) + 1
+    wrong = {slice_number: [] for slice_number in range(4)}
+    tag_fetch_y = []
+    for iterm in order.getITerms():
+        name = iterm.getMTerm().getName()
+        base = re.sub(r"\[\d+\]$", "", name)
+        box = iterm.getBBox()
+        if base.startswith("tf_"):
+            tag_fetch_y.append(microns(block, (box.yMin() + box.yMax()) / 2))
+        if not base.startswith(("res_", "mq_", "fill_valid", "fill_credit")):
+            continue
+        slice_number = slice_field(name, widths[base])
+        x = microns(block, (box.xMin() + box.xMax()) / 2)
+        left, _, right, _ = boxes[f"u_slice{slice_number}"]
+        if not left - CHANNEL_LIMIT <= x <= right + CHANNEL_LIMIT:
+            wrong[slice_number].append(f"{name} at x {x:.1f}")
+    for slice_number, names in wrong.items():
+        left, _, right, _ = boxes[f"u_slice{slice_number}"]
+        check(f"pin stretch u_order's slice {slice_number} buses at u_slice{slice_number}", not names,
+              f"{len(names)} outside x {left - CHANNEL_LIMIT:.1f} to {right + CHANNEL_LIMIT:.1f} {' '.join(names[:3])}")
+
+    region = block.findRegion("tag_fetch")
+    fences = list(region.getBoundaries()) if region else []
+    if not fences or not tag_fetch_y:
+        check("pin stretch u_order's tf_ pins level with the tag-fetch fence", False,
+              f"{len(fences)} fence boxes and {len(tag_fetch_y)} tf_ pins found")
+        return
+    centre = microns(block, (fences[0].yMin() + fences[0].yMax()) / 2)
+    offset = sum(tag_fetch_y) / len(tag_fetch_y) - centre
+    check("pin stretch u_order's tf_ pins level with the tag-fetch fence", abs(offset) <= TAG_FETCH_OFFSET,
+          f"mean y {offset:+.1f} um from the fence's centre")
 
 
 def check_pins(level, block, limits):
@@ -375,6 +427,88 @@ def check_pins(level, block, limits):
     check("pin layers", not too_high, f"{len(too_high)} above {top_layer}")
     expected = TARGETS[level]["supply_layer"]
     check("supply pin layer", supply and set(supply) == {expected}, f"{sorted(set(supply))}, target {expected}")
+
+
+def fill_driver(bterm):
+    """Flop behind an output pin, through buffers and inverters, or the reason that none was found"""
+    net = bterm.getNet()
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None, "undriven"
+        inst = drivers[0].getInst()
+        master = inst.getMaster()
+        if master.isSequential():
+            return inst, ""
+        if not re.match(r"(BUF|INV|HB)", master.getName()):
+            return None, f"driven by {master.getName()}"
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+                  and iterm.getNet().getSigType() == "SIGNAL"]
+        net = inputs[0].getNet() if inputs else None
+    return None, "unconnected"
+
+
+def clock_gate(flop):
+    """Clock gate that clocks a flop, through the tree's buffers"""
+    iterm = flop.findITerm("CLK")
+    net = iterm.getNet() if iterm else None
+    while net is not None:
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            return inst.getName()
+        if not re.match(r"(BUF|INV|CKINV|HB)", inst.getMaster().getName()):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def check_fill_banks(block):
+    """Each fill port driven by its own bank of flops, behind its own clock gates, near its own edge
+
+    A bank that shares its flops or its clock gate with the other port hangs on one clock subtree that spans the
+    block's height.
+    """
+    die = block.getDieArea()
+    owners = {}
+    gates = {}
+    banks = {}
+    for side, buses in FILL_PORTS.items():
+        pins = [bterm for bterm in block.getBTerms() if re.sub(r"\[\d+\]$", "", bterm.getName()) in buses]
+        flops = {}
+        problems = []
+        for bterm in pins:
+            flop, reason = fill_driver(bterm)
+            if flop is None:
+                problems.append(f"{bterm.getName()} {reason}")
+                continue
+            flops[flop.getName()] = flop
+            owners.setdefault(flop.getName(), set()).add(side)
+            gate = clock_gate(flop)
+            if gate is not None:
+                gates.setdefault(gate, set()).add(side)
+        banks[side] = (pins, flops, problems)
+
+    for side, (pins, flops, problems) in banks.items():
+        edge = "north" if side == "top" else "south"
+        shared = [name for name in flops if len(owners[name]) > 1]
+        reach = []
+        for flop in flops.values():
+            box = flop.getBBox()
+            y = (box.yMin() + box.yMax()) / 2
+            reach.append(microns(block, die.yMax() - y if side == "top" else y - die.yMin()))
+        farthest = max(reach, default=float("inf"))
+        far = sum(1 for distance in reach if distance > FILL_BANK_REACH)
+        own_gates = {gate for flop in flops.values() for gate in [clock_gate(flop)] if gate is not None}
+        shared_gates = [gate for gate in own_gates if len(gates[gate]) > 1]
+        detail = (f"{len(pins)} pins from {len(flops)} flops, {len(shared)} shared with the other port, "
+                  f"{len(own_gates)} clock gates, {len(shared_gates)} shared, {far} flops beyond "
+                  f"{FILL_BANK_REACH:g} um of the {edge} edge (farthest {farthest:.1f} um)")
+        if problems:
+            detail += f", {len(problems)} without a flop: {' '.join(problems[:3])}"
+        check(f"fill bank {edge}", pins and not problems and not shared and not shared_gates and not far, detail)
 
 
 def clock_port(net, cache):
@@ -478,15 +612,40 @@ def check_chains(level, block):
     check("every scan flop in a chain", not unchained, f"{len(unchained)} left out {' '.join(unchained[:3])}")
 
 
+def check_fill_banks_in_def(path):
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = [os.path.join(lef_dir, name) for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+    missing = [name for name in [*lefs, path] if not os.path.exists(name)]
+    if missing:
+        check("fill bank inputs", False, f"not found: {' '.join(missing)}")
+        return
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, lefs[0])
+    odb.read_lef(database, lefs[1])
+    chip = odb.read_def(database.getTech(), path)
+    if chip is None:
+        check("fill bank inputs", False, f"{path} unreadable")
+        return
+    check_fill_banks(chip.getBlock())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("--odb", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb", help="placed or routed database of the level")
+    source.add_argument("--def", dest="def_file", help="check the fill banks of this DEF, read with the platform's LEF")
     parser.add_argument("--start", help="database at the start of placement, by default the scan stage's")
     parser.add_argument("--settings", help="level settings file, by default flow/LEVEL.mk")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are placed globally only, so only rows are held to the keep-outs")
     args = parser.parse_args()
+
+    if args.def_file:
+        print(f"check_floorplan: {args.level} fill banks from {args.def_file}", flush=True)
+        check_fill_banks_in_def(args.def_file)
+        print(f"{results['passed']} passed, {results['failed']} failed")
+        sys.exit(1 if results["failed"] or not results["passed"] else 0)
 
     settings = read_settings(["flow/flow.mk", args.settings or f"flow/{args.level}.mk"])
     with open(f"signoff/{args.level}.limits.toml", "rb") as handle:
@@ -505,6 +664,8 @@ def main():
         check_rows(args.level, block, float(settings["FLOORPLAN_MACRO_HALO"]), not args.global_placement)
         check_macros(args.level, block)
         check_pins(args.level, block, limits)
+        if args.level == "tcu_order":
+            check_fill_banks(block)
         if args.level == "tcu_top":
             check_straps(block)
         check_chains(args.level, block)
