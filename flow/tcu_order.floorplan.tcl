@@ -138,21 +138,47 @@ foreach {edge patterns listed} [list \
   puts "floorplan: [llength $listed] $edge pins in two stretches clear of the staging pair"
 }
 
-# Cluster side to the west, NoC to the east, slices north and south, tag fetch at the west end of the north edge
+# Place the slice buses over their own slices at the top
+# At the top u_order stands 11.88 um east of centre, so its north and south edges pass over the western slices from 0% to
+# 40% of the width, over the channel between the slices to 45%, and over the eastern slices beyond. Each slice's result
+# and request pins sit above or below that slice's own res_ and mq_ pins, and each fill port lies between the two
+# slices that it serves.
+set slice_stretches {0 top 0.02 0.20 1 top 0.74 0.98 2 bottom 0.25 0.365 3 bottom 0.74 0.98}
+set fill_ports [dict create \
+  top [concat [port_bits fill_slot*] [port_bits fill_data*] [port_bits fill_error] [port_bits fill_last]] \
+  bottom [concat [port_bits fill_south_slot*] [port_bits fill_south_data*] [port_bits fill_south_error] \
+    [port_bits fill_south_last]]]
+set fill_stretches {top 0.42 0.72 bottom 0.44 0.72}
+
+# Put the tag-fetch pins on the west edge, level with the top's tag-fetch fence
+# The fence stands against u_order's west edge at the top's mid-height, which is 47% of u_order's height, so the tf_
+# nets reach it without crossing a channel. These pins stand behind the write staging pair and cross it on M6 at
+# under 4 nets a micron.
+set tag_fetch_from [expr {0.30 * $die_height}]
+set tag_fetch_to [expr {0.64 * $die_height}]
+
+# Cluster side to the west, NoC to the east, slices north and south
 # The write data bus takes the west part of the south edge. In the west edge's south stretch with the other write
 # interfaces it made 306 pins in 27.6 um, which took most of the horizontal tracks there, and global routing overflowed
 # over the write strobe registers behind them.
-# The clock pin stands at 41% of the south edge, between the test pins and the southern slices' buses, so that the
-# tree reaches the north-east corner in 230 um rather than the 280 um from the south-west corner.
+# The clock pin stands at 41% of the south edge, between the test pins and the fill port, so that the tree reaches
+# the north-east corner in 230 um rather than the 280 um from the south-west corner.
 set pin_plan [concat \
   [spread left $south_from $south_to $west_south $die_height] \
+  [spread left $tag_fetch_from $tag_fetch_to [port_bits tf_*] $die_height] \
   [spread left $north_from $north_to $west_north $die_height] \
   [spread right $south_from $south_to $east_south $die_height] \
   [spread right $north_from $north_to $east_north $die_height] \
-  [spread bottom [expr {0.02 * $die_width}] [expr {0.34 * $die_width}] [port_bits wd_*] $die_width] \
+  [spread bottom [expr {0.02 * $die_width}] [expr {0.24 * $die_width}] [port_bits wd_*] $die_width] \
   [list \
-    top 0.02 0.30 {tf_*} \
-    top 0.32 0.98 [concat [slice_bits $slice_buses {0 1}] {fill_slot* fill_data* fill_error fill_last}] \
-    bottom 0.36 0.39 {rst_n scan_*} \
-    bottom 0.40 0.42 {clk_core} \
-    bottom 0.44 0.98 [slice_bits $slice_buses {2 3}]]]
+    bottom 0.375 0.395 {rst_n scan_*} \
+    bottom 0.40 0.42 {clk_core}]]
+foreach {slice side from to} $slice_stretches {
+  set pin_plan [concat $pin_plan [spread $side [expr {$from * $die_width}] [expr {$to * $die_width}] \
+    [slice_bits $slice_buses $slice] $die_width]]
+}
+foreach {side from to} $fill_stretches {
+  if {[llength [dict get $fill_ports $side]] == 0} continue
+  set pin_plan [concat $pin_plan [spread $side [expr {$from * $die_width}] [expr {$to * $die_width}] \
+    [dict get $fill_ports $side] $die_width]]
+}
