@@ -41,17 +41,38 @@ set south_y [on_row [expr {$core_bottom + $strip}]]
 place_macro -macro_name u_slice2 -location [list $west_x $south_y] -orientation MX
 place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation MX
 
-# Centre u_order between the slice rows, with the top's west and east regions beside it
+# Put u_order midway between the slice rows and east of centre, with the top's west and east regions beside it
+# The west region holds the s_axi_ stage, splitter, routers and tag-fetch registers, and the east region only the
+# m_axi_ stage, so u_order moves east by FLOORPLAN_ORDER_OFFSET to widen the west region.
 lassign [size_of [block_of $block u_order]] order_width order_height
-set order_x [snap [expr {$core_middle - $order_width / 2}] $site_width]
-set order_y [on_row [expr {$south_y + $slice_height + $channel}]]
+set order_x [snap [expr {$core_middle - $order_width / 2 + $::env(FLOORPLAN_ORDER_OFFSET)}] $site_width]
+set south_top [expr {$south_y + $slice_height}]
+set order_y [on_row [expr {($south_top + $north_y - $order_height) / 2}]]
 place_macro -macro_name u_order -location [list $order_x $order_y] -orientation R0
-puts "floorplan: u_order at [format %.2f $order_x] [format %.2f $order_y], channels [format %.2f [expr {$north_y - $order_y - $order_height}]] and [format %.2f [expr {$order_y - $south_y - $slice_height}]] um"
+set order_right [expr {$order_x + $order_width}]
+set order_top [expr {$order_y + $order_height}]
+puts "floorplan: u_order at [format %.2f $order_x] [format %.2f $order_y], channels [format %.2f [expr {$north_y - $order_top}]] and [format %.2f [expr {$order_y - $south_top}]] um"
 
-# Cluster to the west, NoC to the east, tag fetch over u_order's tag-fetch pins, ring and test in the south-east
-set tag_fetch_from [expr {($order_x - $core_left) / ($core_right - $core_left)}]
+# Keep global placement out of the channels between partitions
+# The channels are left to the buses between the partitions. In run top-6 global placement put about 3,500 cells in
+# them, and the south channel then had 934 nets for 311 free horizontal tracks.
+set channels [list \
+  $order_x $order_top $order_right $north_y \
+  $order_x $south_top $order_right $order_y \
+  [expr {$west_x + $slice_width}] $north_y $east_x $core_top \
+  [expr {$west_x + $slice_width}] $south_y $east_x $south_top]
+foreach {left bottom right top} $channels {
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+# Cluster to the west, NoC to the east, tag fetch over the tag-fetch fence at u_order's west edge, ring and test in
+# the south-east
+# The late change moves tf_axi_ to the same x on the south edge, so the stretch stays over the western slices.
+set tag_fetch_x [expr {($order_x - $core_left) / ($core_right - $core_left)}]
 set pin_plan [list \
   left 0.30 0.70 {s_axi_*} \
   right 0.30 0.70 {m_axi_*} \
-  top [format %.3f [expr {$tag_fetch_from - 0.05}]] [format %.3f [expr {$tag_fetch_from + 0.25}]] {tf_axi_*} \
+  top [format %.3f [expr {$tag_fetch_x - 0.15}]] [format %.3f [expr {$tag_fetch_x + 0.15}]] {tf_axi_*} \
   bottom 0.55 0.95 {clk_* rst_* scan_* ring_* fault_irq}]

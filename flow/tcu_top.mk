@@ -18,10 +18,12 @@ BLOCK_LIBS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice_CORNER.lib $(BUILD)
 BLOCK_VIEW_DIGEST := $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(BLOCK_VIEWS)) $(addsuffix /*.lib,$(BLOCK_VIEWS)))) /dev/null | sha256sum | cut -c1-16)
 
 # Floorplan
-# Two slice dies (108.11 um) and one channel give the width. Two slice dies (88.56 um), u_order's die
-# (134.46 um), two channels and the south strip give the height.
+# Two slice dies (108.11 um) and the channel between them give the width. Two slice dies (88.56 um), u_order's die
+# (134.46 um) and the south strip give the height, and the two channels above and below u_order share what is left,
+# 9.99 um each. u_order stands east of centre to widen the west region, which holds most of the top's logic.
 FLOORPLAN_CHANNEL = 8.64
-FLOORPLAN_SOUTH_STRIP = 10.8
+FLOORPLAN_SOUTH_STRIP = 8.10
+FLOORPLAN_ORDER_OFFSET = 11.88
 FLOORPLAN_CORE_WIDTH = 224.86
 FLOORPLAN_CORE_HEIGHT = 339.66
 FLOORPLAN_UTILIZATION = 60

@@ -87,7 +87,7 @@ set region [odb::dbRegion_create $block tag_fetch]
 odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
 set group [odb::dbGroup_create $region tag_fetch]
 
-# Turn the group's row along the channel into a column in the fence, keeping its order
+# Move the group into the fence, keeping its cells' order in x and y
 set xs {}
 set ys {}
 foreach inst [dict keys $tag_fetch] {
@@ -106,8 +106,8 @@ foreach inst [dict keys $tag_fetch] {
   lassign [$inst getLocation] x y
   set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
   set room_y [expr {$fence_height - [[$inst getMaster] getHeight]}]
-  $inst setLocation [expr {$fence_left + round(($y - $from_bottom) * double($room_x) / $from_height)}] \
-    [expr {$fence_bottom + round(($x - $from_left) * double($room_y) / $from_width)}]
+  $inst setLocation [expr {$fence_left + round(($x - $from_left) * double($room_x) / $from_width)}] \
+    [expr {$fence_bottom + round(($y - $from_bottom) * double($room_y) / $from_height)}]
 }
 
 # Put each port buffer on the fence's middle row, level with the register it serves
@@ -133,15 +133,16 @@ puts [format "place: %d tag-fetch cells (%.1f um2) fenced at %.2f %.2f %.2f %.2f
   [dict size $tag_fetch] [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] [expr {$fence_bottom / double($dbu)}] \
   [expr {$fence_right / double($dbu)}] [expr {$fence_top / double($dbu)}] $to_north $to_south]
 
-# Fence each slice's router cells at the west end of the channel that its pins face
+# Fence each slice's router cells in the west region, at the mouth of the channel that its pins face
 # The field selects are fed from the lanes beside the s_axi_ stage with little of the cycle left, while a slice
 # takes its lookup pins from a register with 70% of the cycle outside. Left to global placement, which pulls the
 # four routers towards the four slices, a northern slice's selects landed in the south channel and its lk_addr and
-# lk_mask paths missed setup by up to 123 ps before repair (run top-5).
+# lk_mask paths missed setup by up to 123 ps before repair (run top-5). Fences in the channels themselves left the
+# channels short of tracks (run top-7), so they stand in the west region instead.
 set core [$block getCoreArea]
 set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * $dbu)}]
-set fence_start [dict create north [$core xMin] south [$core xMin]]
 set routers [dict create]
+set groups [dict create]
 foreach slice {0 1 2 3} {
   set partition [$block findInst u_slice$slice]
   set router [dict create]
@@ -187,56 +188,65 @@ foreach slice {0 1 2 3} {
       }
     }
   }
-
-  # Size the fence for the group at 50% in the channel's rows, next to the fences already on that side
   set area 0.0
   foreach inst [dict keys $router] {
     set box [$inst getBBox]
     set area [expr {$area + [$box getDX] * double([$box getDY])}]
   }
-  set partition_box [$partition getBBox]
-  if {$pin_y >= [$order_box yMax]} {
-    set side north
-    set fence_bottom [expr {(([$order_box yMax] + $halo + $row_step - 1) / $row_step) * $row_step}]
-    set fence_top [expr {(([$partition_box yMin] - $halo) / $row_step) * $row_step}]
-  } else {
-    set side south
-    set fence_bottom [expr {(([$partition_box yMax] + $halo + $row_step - 1) / $row_step) * $row_step}]
-    set fence_top [expr {(([$order_box yMin] - $halo) / $row_step) * $row_step}]
-  }
-  set fence_height [expr {$fence_top - $fence_bottom}]
-  set fence_width [expr {int(ceil($area / 0.5 / $fence_height / $site_step)) * $site_step}]
-  set fence_left [dict get $fence_start $side]
-  set fence_right [expr {$fence_left + $fence_width}]
-  dict set fence_start $side $fence_right
-  set region [odb::dbRegion_create $block router$slice]
-  odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
-  set group [odb::dbGroup_create $region router$slice]
+  set side [expr {$pin_y >= [$order_box yMax] ? "north" : "south"}]
+  dict set groups $slice [list $router $area $side]
+}
 
-  # Move the group into the fence, keeping its cells' order in x and y
-  set xs {}
-  set ys {}
-  foreach inst [dict keys $router] {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+# Size a band across the west region for the two routers of each side, at 50%
+# The band lies against the slices that face the channel, and the router of the far slice takes its east end, next
+# to the channel's mouth.
+set region_left [$core xMin]
+set region_right [expr {(([$order_box xMin] - $halo) / $site_step) * $site_step}]
+set region_width [expr {$region_right - $region_left}]
+foreach {side near far} {north 0 1 south 2 3} {
+  set near_area [lindex [dict get $groups $near] 1]
+  set far_area [lindex [dict get $groups $far] 1]
+  set band_height [expr {int(ceil(($near_area + $far_area) / 0.5 / $region_width / $row_step)) * $row_step}]
+  if {$side eq "north"} {
+    set band_top [expr {(([[[$block findInst u_slice$near] getBBox] yMin] - $halo) / $row_step) * $row_step}]
+    set band_bottom [expr {$band_top - $band_height}]
+  } else {
+    set band_bottom [expr {(([[[$block findInst u_slice$near] getBBox] yMax] + $halo + $row_step - 1) / $row_step) * $row_step}]
+    set band_top [expr {$band_bottom + $band_height}]
   }
-  set from_left [tcl::mathfunc::min {*}$xs]
-  set from_width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_left)}]
-  set from_bottom [tcl::mathfunc::min {*}$ys]
-  set from_height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_bottom)}]
-  foreach inst [dict keys $router] {
-    $group addInst $inst
-    dict set routers $inst 1
-    lassign [$inst getLocation] x y
-    set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
-    set room_y [expr {$fence_height - [[$inst getMaster] getHeight]}]
-    $inst setLocation [expr {$fence_left + round(($x - $from_left) * double($room_x) / $from_width)}] \
-      [expr {$fence_bottom + round(($y - $from_bottom) * double($room_y) / $from_height)}]
+  set split [expr {$region_left + round($region_width * $near_area / ($near_area + $far_area) / $site_step) * $site_step}]
+  foreach slice [list $near $far] fence_left [list $region_left $split] fence_right [list $split $region_right] {
+    lassign [dict get $groups $slice] router area
+    set fence_width [expr {$fence_right - $fence_left}]
+    set region [odb::dbRegion_create $block router$slice]
+    odb::dbBox_create $region $fence_left $band_bottom $fence_right $band_top
+    set group [odb::dbGroup_create $region router$slice]
+
+    # Move the group into the fence, keeping its cells' order in x and y
+    set xs {}
+    set ys {}
+    foreach inst [dict keys $router] {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set from_left [tcl::mathfunc::min {*}$xs]
+    set from_width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_left)}]
+    set from_bottom [tcl::mathfunc::min {*}$ys]
+    set from_height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_bottom)}]
+    foreach inst [dict keys $router] {
+      $group addInst $inst
+      dict set routers $inst 1
+      lassign [$inst getLocation] x y
+      set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
+      set room_y [expr {$band_height - [[$inst getMaster] getHeight]}]
+      $inst setLocation [expr {$fence_left + round(($x - $from_left) * double($room_x) / $from_width)}] \
+        [expr {$band_bottom + round(($y - $from_bottom) * double($room_y) / $from_height)}]
+    }
+    puts [format "place: %d router cells of u_slice%d (%.1f um2) fenced at %.2f %.2f %.2f %.2f" [dict size $router] \
+      $slice [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] [expr {$band_bottom / double($dbu)}] \
+      [expr {$fence_right / double($dbu)}] [expr {$band_top / double($dbu)}]]
   }
-  puts [format "place: %d router cells of u_slice%d (%.1f um2) fenced at %.2f %.2f %.2f %.2f" [dict size $router] $slice \
-    [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] [expr {$fence_bottom / double($dbu)}] \
-    [expr {$fence_right / double($dbu)}] [expr {$fence_top / double($dbu)}]]
 }
 
 # Pull the logic that feeds the routers back into the west region, between the fences
