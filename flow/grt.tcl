@@ -7,8 +7,64 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(TIMING_DONT_USE)
 set out $::env(STAGE_DIR)
 
+# Legalize, first moving new cells off any hardened partition named in GRT_PARTITIONS
+# Repairs put buffers along wires that cross a partition, where no row lies within the legalizer's reach, and
+# detailed_placement stopped on such a buffer in run top-6 (DPL-0036). Each is moved to the nearest side of its
+# partition's halo inside the core.
+proc legalize {} {
+  global block
+  set names [expr {[info exists ::env(GRT_PARTITIONS)] ? $::env(GRT_PARTITIONS) : ""}]
+  if {$names ne ""} {
+    set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set partitions {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $names} {
+        set box [$inst getBBox]
+        lappend partitions [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set box [$inst getBBox]
+      foreach partition $partitions {
+        lassign $partition left bottom right top
+        if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
+        set best ""
+        foreach {x y} [list [expr {$left - [$box getDX]}] [$box yMin] $right [$box yMin] \
+          [$box xMin] [expr {$bottom - [$box getDY]}] [$box xMin] $top] {
+          if {$x < [$core xMin] || $x + [$box getDX] > [$core xMax] || $y < [$core yMin] || $y + [$box getDY] > [$core yMax]} continue
+          set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+          }
+        }
+        if {$best ne ""} {
+          $inst setLocation [lindex $best 1] [lindex $best 2]
+          incr moved
+        }
+        break
+      }
+    }
+    puts "grt: $moved cells moved off the partitions"
+  }
+  detailed_placement
+}
+
 # Route with the level's layers and track reserve
+# Where GRT_CAPACITY_LAYER names a layer above the range, the global router also takes that layer, with no
+# capacity. It then counts the top routing layer over a partition whose abstract blocks every layer below, which it
+# treats as full when the range ends there (run top-7). The detailed router never sees that layer, so a guide on it
+# stops the stage.
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+set capacity_layer [expr {[info exists ::env(GRT_CAPACITY_LAYER)] ? $::env(GRT_CAPACITY_LAYER) : ""}]
+if {$capacity_layer ne ""} {
+  set_routing_layers -signal [lindex $::env(ROUTING_LAYERS) 0]-$capacity_layer \
+    -clock [join $::env(ROUTING_CLOCK_LAYERS) -]
+  set_global_routing_layer_adjustment $capacity_layer 1.0
+}
 pin_access
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose
@@ -18,7 +74,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
 # Repair setup in functional mode
@@ -34,7 +90,7 @@ repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env
 set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
 
 # Repair slew once more on the final global routes
@@ -45,7 +101,7 @@ unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
 
 # Repair antennas where the rules find any
@@ -66,7 +122,17 @@ if {[file exists $out/congestion_final.rpt]} {
 dict set metrics overflow $overflow
 puts "grt: $overflow congested edges after repair"
 
+# Stop on any guide on the layer that the detailed router does not have
 write_guides $out/route.guide
+if {$capacity_layer ne ""} {
+  set handle [open $out/route.guide]
+  set guides [regexp -all -line "\\s$capacity_layer\$" [read $handle]]
+  close $handle
+  if {$guides > 0} {
+    error "grt: $guides guides on $capacity_layer, which only the global router has"
+  }
+  puts "grt: no guide on $capacity_layer"
+}
 write_db $out/grt.odb
 
 set parasitics global_routing
