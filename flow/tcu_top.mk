@@ -30,6 +30,7 @@ FLOORPLAN_UTILIZATION = 60
 
 # Routing
 ROUTING_LAYERS = M2 M7
+GRT_PARTITIONS = tcu_slice tcu_order
 
 # Power grid: M5 straps over the top's own rows, and M8 and M9 over the whole die in flow/tcu_top.pdn.tcl
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3
