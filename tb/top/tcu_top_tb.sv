@@ -1451,14 +1451,11 @@ module tcu_top_tb;
     u_tags.release_all();
     expect_fault_count("R8");
 
-    // Every fill bus bit into each slice
-    // Slices 0 and 1 take their lines from u_order's north fill port and
-    // slices 2 and 3 from its south copy. Lines of tag 5 and tag A give every
-    // data bit of every beat both values, and each 2 KB read checks every
-    // granule, so a stuck or inverted bit on either port fails a burst that
-    // must pass. A third line with an error beat must fail as a fetch error.
-    // The ports of tcu_top cannot show which copy a slice is wired to, since
-    // both carry the same beat.
+    // Send every fill bit into each slice
+    // Tags 5 and A give every data bit of every beat both values in a checked
+    // granule, and a third line fails as a fetch error. Slices 2 and 3 take
+    // these beats from u_order's south copy. The top's ports cannot show
+    // which copy a slice is wired to, since both carry the same beat.
     for (int slice = 0; slice < 4; slice++) begin
       note($sformatf("miss: every fill bit into slice %0d", slice));
       clear_faults();
