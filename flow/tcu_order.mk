@@ -29,8 +29,9 @@ SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
 # Each register file has a write and a read clock pin, and both get a buffer of their own.
 CTS_MEMORY_CLOCK_PIN = wclk rclk
 CTS_INSERTION = 350
-# The order has no routed tree yet to calibrate the root pad on, so it is padded to the target itself.
-CTS_ROUTED_OFFSET = 0
+# The order has no routed tree of its own yet, so its root is padded past the target by the slice's routed gain
+# (6.7 ps in run slice-9), the nearest measured figure.
+CTS_ROUTED_OFFSET = 6.7
 # flow/tcu_order.cts.tcl takes the double spacing off the gated subtrees and moves each gate's registers towards the
 # mean: one level further up the tree where they are more than CTS_GATE_LIFT ps late, and behind a buffer where they
 # are more than CTS_GATE_DELAY ps early.
@@ -38,3 +39,8 @@ CTS_GATE_LIFT = 8
 CTS_GATE_DELAY = 20
 CTS_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_order.cts.tcl | sha256sum | cut -c1-16)
+
+# Timing repair
+# The flow read setup 9 to 10 ps better than sign-off on the slice's routed databases (runs slice-8 and slice-9), so
+# the order is repaired with the same margin until the two agree.
+TIMING_SETUP_MARGIN = 10
