@@ -1330,8 +1330,10 @@ are faster. In run slice-9 the slice was padded to 351.0 ps and reached its
 registers at 344.3 ps once routed, outside the target's 5 ps. The root is
 therefore padded past the target by what the routed tree gained on the
 estimate in the level's last routed run (``CTS_ROUTED_OFFSET``, 6.7 ps for
-the slice). The order has no routed run yet, so its offset is 0 until one
-measures it.
+the slice). The order has no routed run yet, so it takes the slice's 6.7 ps
+until one of its own measures it. Both partitions also repair setup with a
+margin of 10 ps, the gap between the flow's slack and sign-off's that runs
+slice-8 and slice-9 measured, until the two agree.
 
 With the clock pin moved to 41% of the south edge (run order-8), the
 order's tree alone came to 329 to 335 ps at SS, and its root is padded to
