@@ -11,7 +11,9 @@ module tcu_order_tb;
   localparam int TF_CREDITS = 4;
   localparam int FILL_BUFFERS = 2;
   localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] EXOKAY = 2'b01;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
   localparam logic [1:0] FIXED = 2'b00;
   localparam logic [1:0] INCR = 2'b01;
   localparam logic [1:0] WRAP = 2'b10;
@@ -37,8 +39,10 @@ module tcu_order_tb;
     int          lookups;
     int          result_low;
     int          result_high;
+    longint      result_at;
     int          w_delay;
     int          b_delay;
+    int          b_code;
     int          entry_hint;
     bit          random_strobes;
     bit          allocated;
@@ -603,8 +607,10 @@ module tcu_order_tb;
     burst.lookups = 0;
     burst.result_low = 4;
     burst.result_high = 8;
+    burst.result_at = 0;
     burst.w_delay = 0;
     burst.b_delay = -1;
+    burst.b_code = -1;
     burst.entry_hint = -1;
     burst.random_strobes = 1'b0;
     burst.allocated = 1'b0;
@@ -702,15 +708,19 @@ module tcu_order_tb;
     return read_ready_cycle(serial) <= at && staged_beats(serial, at) > 0;
   endfunction
 
-  // Dropped writes are left out, since their end in write staging is not seen at the ports
-  function automatic longint write_ready_cycle(int serial);
+  // A dropped write's end in write staging is not seen at the ports, so its
+  // bound leaves that event out and write_ready_cycle gives it NEVER.
+  function automatic longint write_earliest_cycle(int serial);
     burst_t burst;
     longint ready;
     burst = bursts[serial];
-    if (dropped(serial) || !burst.b_seen) begin
-      return NEVER;
+    ready = burst.alloc_cycle + 5;
+    if (!dropped(serial)) begin
+      if (!burst.b_seen) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.b_cycle + 5);
     end
-    ready = later(burst.alloc_cycle + 5, burst.b_cycle + 5);
     if (burst.checked) begin
       if (burst.results_left > 0) begin
         return NEVER;
@@ -730,6 +740,10 @@ module tcu_order_tb;
       ready = later(ready, bursts[burst.previous].retire_cycle + 2);
     end
     return ready;
+  endfunction
+
+  function automatic longint write_ready_cycle(int serial);
+    return dropped(serial) ? NEVER : write_earliest_cycle(serial);
   endfunction
 
   // Plan the lookups of a burst and their results
@@ -767,7 +781,7 @@ module tcu_order_tb;
       chunk = first[39:9] + 31'(c);
       result.serial = serial;
       result.slice = int'(chunk[12:11]);
-      result.due = cycle + random_range(burst.result_low, burst.result_high);
+      result.due = burst.result_at > 0 ? burst.result_at : cycle + random_range(burst.result_low, burst.result_high);
       result.fail = burst.fails && (c == failing || random_range(0, 3) == 0);
       result.fetch_error = result.fail && burst.fetch_error;
       result.addr = {chunk, 5'(random_word())};
@@ -1043,6 +1057,16 @@ module tcu_order_tb;
     end
   end
 
+  // Pick the code of a NoC write error, EXOKAY only for a locked write
+  function automatic logic [1:0] noc_b_error(int serial);
+    int unsigned pick;
+    pick = mix(32'(serial) * 32'h2c1b_3c6d) % 3;
+    if (pick == 2 && bursts[serial].lock) begin
+      return EXOKAY;
+    end
+    return pick == 0 ? SLVERR : DECERR;
+  endfunction
+
   function automatic void respond(int serial);
     response_t response;
     response.serial = serial;
@@ -1051,7 +1075,10 @@ module tcu_order_tb;
     end else begin
       response.due = cycle + random_range(b_latency_low, b_latency_high);
     end
-    response.resp = noc_errors && random_range(0, 7) == 0 ? SLVERR : OKAY;
+    response.resp = noc_errors && random_range(0, 7) == 0 ? noc_b_error(serial) : OKAY;
+    if (bursts[serial].b_code >= 0) begin
+      response.resp = 2'(bursts[serial].b_code);
+    end
     responses.push_back(response);
   endfunction
 
@@ -1109,19 +1136,20 @@ module tcu_order_tb;
     if (others + 1 > most_ready_writes) begin
       most_ready_writes = others + 1;
     end
-    ready = write_ready_cycle(serial);
-    if (ready != NEVER) begin
-      if (ready > cycle) begin
-        error($sformatf("write entry %0d retired %0d cycles before its port events allow", bursts[serial].entry,
-                        ready - cycle));
-      end else begin
-        if (int'(cycle - ready) > longest_write_wait) begin
-          longest_write_wait = int'(cycle - ready);
-        end
-        if (cycle - ready > 31) begin
-          error($sformatf("write entry %0d waited %0d cycles after it was ready, more than 31", bursts[serial].entry,
-                          cycle - ready));
-        end
+    ready = write_earliest_cycle(serial);
+    if (ready == NEVER) begin
+      error($sformatf("write entry %0d retired before its check, fault report, NoC response or predecessor",
+                      bursts[serial].entry));
+    end else if (ready > cycle) begin
+      error($sformatf("write entry %0d retired %0d cycles before its port events allow", bursts[serial].entry,
+                      ready - cycle));
+    end else if (!dropped(serial)) begin
+      if (int'(cycle - ready) > longest_write_wait) begin
+        longest_write_wait = int'(cycle - ready);
+      end
+      if (cycle - ready > 31) begin
+        error($sformatf("write entry %0d waited %0d cycles after it was ready, more than 31", bursts[serial].entry,
+                        cycle - ready));
       end
     end
   endtask
