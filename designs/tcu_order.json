@@ -18,6 +18,7 @@
       "+test=strobes",
       "+test=staging",
       "+test=order",
+      "+test=entries",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -2238,6 +2238,99 @@ module tcu_order_tb;
     end
   endtask
 
+  // Every entry number in each role that the table keeps for it
+  task automatic test_entries();
+    // Four failing bursts finish on the four slices in one cycle, so their
+    // fault reports leave one a cycle and the last one waits three cycles.
+    // Each read has its beats staged and each dropped write its data in
+    // staging long before its check ends, so the fault report decides when
+    // it may retire.
+    $display("[%0d] entries: a failing burst at every entry, four finishing at once", cycle);
+    noc_latency_low = 1;
+    noc_latency_high = 3;
+    for (int round = 0; round < 8; round++) begin
+      bit     write;
+      int     turn;
+      longint start;
+      write = round % 2 == 1;
+      turn = round / 2;
+      start = cycle;
+      for (int e = 0; e < ENTRIES; e++) begin
+        int serial;
+        bit enforce;
+        enforce = write ? turn != 3 : e % 2 == 0;
+        serial = new_burst(write, 8'(8'hA0 + e), {15'h0028, 4'(round), 8'(e), 2'((e + turn) % 4), 11'h0}, 1, 4, INCR,
+                           1'b1, 1'b1, enforce, (e + turn) % 2 == 1);
+        bursts[serial].entry_hint = e;
+        bursts[serial].result_at = start + 48 + 6 * (e / 4);
+        queue_burst(serial);
+      end
+      wait_quiet();
+      $display("[%0d] entries: round %0d of failing %0ss done, %0d faults so far", cycle, round,
+               write ? "write" : "read", faults_seen);
+    end
+
+    // Give each entry every code in turn, so a code left behind in one entry
+    // would show on the next write that retires
+    $display("[%0d] entries: every NoC write response code at every entry", cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        int serial;
+        serial = new_burst(1'b1, 8'(8'hC0 + e), {16'h00B0, 4'(round), 8'(e), 12'h0}, 1, 4, INCR, 1'b0);
+        bursts[serial].entry_hint = e;
+        bursts[serial].b_code = (e + round) % 4;
+        bursts[serial].lock = bursts[serial].b_code == int'(EXOKAY);
+        bursts[serial].b_delay = random_range(2, 40);
+        queue_burst(serial);
+      end
+      wait_quiet();
+    end
+    $display("[%0d] entries: %0d writes retired", cycle, retired_writes);
+
+    // Pair the entries as in a round-robin tournament, 16 disjoint pairs a
+    // round, so that over four passes every entry waits for every other
+    // entry in both directions. The younger burst of each pair is ready long
+    // before the older one and must still retire after it.
+    $display("[%0d] entries: every entry waits for every other entry of its id, reads and writes", cycle);
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int round = 0; round < ENTRIES - 1; round++) begin
+        longint start;
+        start = cycle;
+        for (int pair = 0; pair < ENTRIES / 2; pair++) begin
+          int          first;
+          int          second;
+          int          older;
+          int          younger;
+          bit          write;
+          logic [39:0] address;
+          if (pair == 0) begin
+            first = ENTRIES - 1;
+            second = round;
+          end else begin
+            first = (round + pair) % (ENTRIES - 1);
+            second = (round + ENTRIES - 1 - pair) % (ENTRIES - 1);
+          end
+          write = (pair + pass / 2) % 2 == 1;
+          address = {16'h00C0, 2'(pass), 5'(round), 5'(pair), 12'h0};
+          older = new_burst(write, 8'(8'hD0 + pair), address, 1, 4, INCR, !write);
+          younger = new_burst(write, 8'(8'hD0 + pair), address + 40'h800, 1, 4, INCR, 1'b0);
+          bursts[older].entry_hint = pass % 2 == 0 ? first : second;
+          bursts[younger].entry_hint = pass % 2 == 0 ? second : first;
+          bursts[older].result_at = start + 50;
+          bursts[older].b_delay = 40;
+          bursts[younger].b_delay = 2;
+          queue_burst(older);
+          queue_burst(younger);
+        end
+        wait_quiet();
+      end
+      $display("[%0d] entries: pass %0d of the entry pairs done, %0d reads and %0d writes retired", cycle, pass,
+               retired_reads, retired_writes);
+    end
+    noc_latency_low = 10;
+    noc_latency_high = 90;
+  endtask
+
   // Random traffic
   task automatic test_random();
     int seed;
@@ -2436,6 +2529,7 @@ module tcu_order_tb;
       "strobes":  test_strobes();
       "staging":  test_staging();
       "order":    test_order();
+      "entries":  test_entries();
       "random":   test_random();
       default:    error($sformatf("unknown test %s", test_name));
     endcase
