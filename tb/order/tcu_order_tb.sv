@@ -2327,6 +2327,48 @@ module tcu_order_tb;
       $display("[%0d] entries: pass %0d of the entry pairs done, %0d reads and %0d writes retired", cycle, pass,
                retired_reads, retired_writes);
     end
+
+    // A burst allocated in the cycle in which the youngest entry of its id
+    // retires must not wait for that entry. The ports do not show that
+    // cycle, so the second burst is allocated at every cycle from the
+    // first one's allocation to two cycles after its last response, which
+    // one timed burst gives.
+    $display("[%0d] entries: a burst allocated around the retire of the last one of its id, at every entry", cycle);
+    noc_latency_low = 2;
+    noc_latency_high = 2;
+    for (int direction = 0; direction < 2; direction++) begin
+      bit     write;
+      int     span;
+      int     serial;
+      longint start;
+      write = direction == 1;
+      start = cycle;
+      serial = new_burst(write, 8'hE0, 40'h00_00D0_0000, 1, 4, INCR, 1'b0);
+      bursts[serial].b_delay = 2;
+      queue_burst(serial);
+      wait_quiet();
+      span = int'(bursts[serial].retire_cycle - start) + 2;
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int offset = 1; offset <= span; offset++) begin
+          int          first;
+          int          second;
+          logic [39:0] address;
+          address = {16'h00D1, 1'(direction), 5'(e), 6'(offset), 12'h0};
+          first = new_burst(write, 8'hE1, address, 1, 4, INCR, 1'b0);
+          bursts[first].entry_hint = e;
+          bursts[first].b_delay = 2;
+          queue_burst(first);
+          wait_cycles(offset);
+          second = new_burst(write, 8'hE1, address + 40'h10, 1, 4, INCR, 1'b0);
+          bursts[second].entry_hint = (e + 1) % ENTRIES;
+          bursts[second].b_delay = 2;
+          queue_burst(second);
+          wait_quiet(400);
+        end
+      end
+      $display("[%0d] entries: %0ss allocated up to %0d cycles after the one before, at every entry", cycle,
+               write ? "write" : "read", span);
+    end
     noc_latency_low = 10;
     noc_latency_high = 90;
   endtask
