@@ -11,7 +11,9 @@ module tcu_order_tb;
   localparam int TF_CREDITS = 4;
   localparam int FILL_BUFFERS = 2;
   localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] EXOKAY = 2'b01;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
   localparam logic [1:0] FIXED = 2'b00;
   localparam logic [1:0] INCR = 2'b01;
   localparam logic [1:0] WRAP = 2'b10;
@@ -37,8 +39,10 @@ module tcu_order_tb;
     int          lookups;
     int          result_low;
     int          result_high;
+    longint      result_at;
     int          w_delay;
     int          b_delay;
+    int          b_code;
     int          entry_hint;
     bit          random_strobes;
     bit          allocated;
@@ -603,8 +607,10 @@ module tcu_order_tb;
     burst.lookups = 0;
     burst.result_low = 4;
     burst.result_high = 8;
+    burst.result_at = 0;
     burst.w_delay = 0;
     burst.b_delay = -1;
+    burst.b_code = -1;
     burst.entry_hint = -1;
     burst.random_strobes = 1'b0;
     burst.allocated = 1'b0;
@@ -702,15 +708,19 @@ module tcu_order_tb;
     return read_ready_cycle(serial) <= at && staged_beats(serial, at) > 0;
   endfunction
 
-  // Dropped writes are left out, since their end in write staging is not seen at the ports
-  function automatic longint write_ready_cycle(int serial);
+  // A dropped write's end in write staging is not seen at the ports, so its
+  // bound leaves that event out and write_ready_cycle gives it NEVER.
+  function automatic longint write_earliest_cycle(int serial);
     burst_t burst;
     longint ready;
     burst = bursts[serial];
-    if (dropped(serial) || !burst.b_seen) begin
-      return NEVER;
+    ready = burst.alloc_cycle + 5;
+    if (!dropped(serial)) begin
+      if (!burst.b_seen) begin
+        return NEVER;
+      end
+      ready = later(ready, burst.b_cycle + 5);
     end
-    ready = later(burst.alloc_cycle + 5, burst.b_cycle + 5);
     if (burst.checked) begin
       if (burst.results_left > 0) begin
         return NEVER;
@@ -730,6 +740,10 @@ module tcu_order_tb;
       ready = later(ready, bursts[burst.previous].retire_cycle + 2);
     end
     return ready;
+  endfunction
+
+  function automatic longint write_ready_cycle(int serial);
+    return dropped(serial) ? NEVER : write_earliest_cycle(serial);
   endfunction
 
   // Plan the lookups of a burst and their results
@@ -767,7 +781,7 @@ module tcu_order_tb;
       chunk = first[39:9] + 31'(c);
       result.serial = serial;
       result.slice = int'(chunk[12:11]);
-      result.due = cycle + random_range(burst.result_low, burst.result_high);
+      result.due = burst.result_at > 0 ? burst.result_at : cycle + random_range(burst.result_low, burst.result_high);
       result.fail = burst.fails && (c == failing || random_range(0, 3) == 0);
       result.fetch_error = result.fail && burst.fetch_error;
       result.addr = {chunk, 5'(random_word())};
@@ -1043,6 +1057,16 @@ module tcu_order_tb;
     end
   end
 
+  // Pick the code of a NoC write error, EXOKAY only for a locked write
+  function automatic logic [1:0] noc_b_error(int serial);
+    int unsigned pick;
+    pick = mix(32'(serial) * 32'h2c1b_3c6d) % 3;
+    if (pick == 2 && bursts[serial].lock) begin
+      return EXOKAY;
+    end
+    return pick == 0 ? SLVERR : DECERR;
+  endfunction
+
   function automatic void respond(int serial);
     response_t response;
     response.serial = serial;
@@ -1051,7 +1075,10 @@ module tcu_order_tb;
     end else begin
       response.due = cycle + random_range(b_latency_low, b_latency_high);
     end
-    response.resp = noc_errors && random_range(0, 7) == 0 ? SLVERR : OKAY;
+    response.resp = noc_errors && random_range(0, 7) == 0 ? noc_b_error(serial) : OKAY;
+    if (bursts[serial].b_code >= 0) begin
+      response.resp = 2'(bursts[serial].b_code);
+    end
     responses.push_back(response);
   endfunction
 
@@ -1109,19 +1136,20 @@ module tcu_order_tb;
     if (others + 1 > most_ready_writes) begin
       most_ready_writes = others + 1;
     end
-    ready = write_ready_cycle(serial);
-    if (ready != NEVER) begin
-      if (ready > cycle) begin
-        error($sformatf("write entry %0d retired %0d cycles before its port events allow", bursts[serial].entry,
-                        ready - cycle));
-      end else begin
-        if (int'(cycle - ready) > longest_write_wait) begin
-          longest_write_wait = int'(cycle - ready);
-        end
-        if (cycle - ready > 31) begin
-          error($sformatf("write entry %0d waited %0d cycles after it was ready, more than 31", bursts[serial].entry,
-                          cycle - ready));
-        end
+    ready = write_earliest_cycle(serial);
+    if (ready == NEVER) begin
+      error($sformatf("write entry %0d retired before its check, fault report, NoC response or predecessor",
+                      bursts[serial].entry));
+    end else if (ready > cycle) begin
+      error($sformatf("write entry %0d retired %0d cycles before its port events allow", bursts[serial].entry,
+                      ready - cycle));
+    end else if (!dropped(serial)) begin
+      if (int'(cycle - ready) > longest_write_wait) begin
+        longest_write_wait = int'(cycle - ready);
+      end
+      if (cycle - ready > 31) begin
+        error($sformatf("write entry %0d waited %0d cycles after it was ready, more than 31", bursts[serial].entry,
+                        cycle - ready));
       end
     end
   endtask
@@ -2210,6 +2238,141 @@ module tcu_order_tb;
     end
   endtask
 
+  // Every entry number in each role that the table keeps for it
+  task automatic test_entries();
+    // Four failing bursts finish on the four slices in one cycle, so their
+    // fault reports leave one a cycle and the last one waits three cycles.
+    // Each read has its beats staged and each dropped write its data in
+    // staging long before its check ends, so the fault report decides when
+    // it may retire.
+    $display("[%0d] entries: a failing burst at every entry, four finishing at once", cycle);
+    noc_latency_low = 1;
+    noc_latency_high = 3;
+    for (int round = 0; round < 8; round++) begin
+      bit     write;
+      int     turn;
+      longint start;
+      write = round % 2 == 1;
+      turn = round / 2;
+      start = cycle;
+      for (int e = 0; e < ENTRIES; e++) begin
+        int serial;
+        bit enforce;
+        enforce = write ? turn != 3 : e % 2 == 0;
+        serial = new_burst(write, 8'(8'hA0 + e), {15'h0028, 4'(round), 8'(e), 2'((e + turn) % 4), 11'h0}, 1, 4, INCR,
+                           1'b1, 1'b1, enforce, (e + turn) % 2 == 1);
+        bursts[serial].entry_hint = e;
+        bursts[serial].result_at = start + 48 + 6 * (e / 4);
+        queue_burst(serial);
+      end
+      wait_quiet();
+      $display("[%0d] entries: round %0d of failing %0ss done, %0d faults so far", cycle, round,
+               write ? "write" : "read", faults_seen);
+    end
+
+    // Give each entry every code in turn, so a code left behind in one entry
+    // would show on the next write that retires
+    $display("[%0d] entries: every NoC write response code at every entry", cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        int serial;
+        serial = new_burst(1'b1, 8'(8'hC0 + e), {16'h00B0, 4'(round), 8'(e), 12'h0}, 1, 4, INCR, 1'b0);
+        bursts[serial].entry_hint = e;
+        bursts[serial].b_code = (e + round) % 4;
+        bursts[serial].lock = bursts[serial].b_code == int'(EXOKAY);
+        bursts[serial].b_delay = random_range(2, 40);
+        queue_burst(serial);
+      end
+      wait_quiet();
+    end
+    $display("[%0d] entries: %0d writes retired", cycle, retired_writes);
+
+    // Pair the entries as in a round-robin tournament, 16 disjoint pairs a
+    // round, so that over four passes every entry waits for every other
+    // entry in both directions. The younger burst of each pair is ready long
+    // before the older one and must still retire after it.
+    $display("[%0d] entries: every entry waits for every other entry of its id, reads and writes", cycle);
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int round = 0; round < ENTRIES - 1; round++) begin
+        longint start;
+        start = cycle;
+        for (int pair = 0; pair < ENTRIES / 2; pair++) begin
+          int          first;
+          int          second;
+          int          older;
+          int          younger;
+          bit          write;
+          logic [39:0] address;
+          if (pair == 0) begin
+            first = ENTRIES - 1;
+            second = round;
+          end else begin
+            first = (round + pair) % (ENTRIES - 1);
+            second = (round + ENTRIES - 1 - pair) % (ENTRIES - 1);
+          end
+          write = (pair + pass / 2) % 2 == 1;
+          address = {16'h00C0, 2'(pass), 5'(round), 5'(pair), 12'h0};
+          older = new_burst(write, 8'(8'hD0 + pair), address, 1, 4, INCR, !write);
+          younger = new_burst(write, 8'(8'hD0 + pair), address + 40'h800, 1, 4, INCR, 1'b0);
+          bursts[older].entry_hint = pass % 2 == 0 ? first : second;
+          bursts[younger].entry_hint = pass % 2 == 0 ? second : first;
+          bursts[older].result_at = start + 50;
+          bursts[older].b_delay = 40;
+          bursts[younger].b_delay = 2;
+          queue_burst(older);
+          queue_burst(younger);
+        end
+        wait_quiet();
+      end
+      $display("[%0d] entries: pass %0d of the entry pairs done, %0d reads and %0d writes retired", cycle, pass,
+               retired_reads, retired_writes);
+    end
+
+    // A burst allocated in the cycle in which the youngest entry of its id
+    // retires must not wait for that entry. The ports do not show that
+    // cycle, so the second burst is allocated at every cycle from the
+    // first one's allocation to two cycles after its last response, which
+    // one timed burst gives.
+    $display("[%0d] entries: a burst allocated around the retire of the last one of its id, at every entry", cycle);
+    noc_latency_low = 2;
+    noc_latency_high = 2;
+    for (int direction = 0; direction < 2; direction++) begin
+      bit     write;
+      int     span;
+      int     serial;
+      longint start;
+      write = direction == 1;
+      start = cycle;
+      serial = new_burst(write, 8'hE0, 40'h00_00D0_0000, 1, 4, INCR, 1'b0);
+      bursts[serial].b_delay = 2;
+      queue_burst(serial);
+      wait_quiet();
+      span = int'(bursts[serial].retire_cycle - start) + 2;
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int offset = 1; offset <= span; offset++) begin
+          int          first;
+          int          second;
+          logic [39:0] address;
+          address = {16'h00D1, 1'(direction), 5'(e), 6'(offset), 12'h0};
+          first = new_burst(write, 8'hE1, address, 1, 4, INCR, 1'b0);
+          bursts[first].entry_hint = e;
+          bursts[first].b_delay = 2;
+          queue_burst(first);
+          wait_cycles(offset);
+          second = new_burst(write, 8'hE1, address + 40'h10, 1, 4, INCR, 1'b0);
+          bursts[second].entry_hint = (e + 1) % ENTRIES;
+          bursts[second].b_delay = 2;
+          queue_burst(second);
+          wait_quiet(400);
+        end
+      end
+      $display("[%0d] entries: %0ss allocated up to %0d cycles after the one before, at every entry", cycle,
+               write ? "write" : "read", span);
+    end
+    noc_latency_low = 10;
+    noc_latency_high = 90;
+  endtask
+
   // Random traffic
   task automatic test_random();
     int seed;
@@ -2408,6 +2571,7 @@ module tcu_order_tb;
       "strobes":  test_strobes();
       "staging":  test_staging();
       "order":    test_order();
+      "entries":  test_entries();
       "random":   test_random();
       default:    error($sformatf("unknown test %s", test_name));
     endcase
