@@ -22,6 +22,10 @@ ROUTING_LAYERS = M2 M6
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
 PDN_PIN_LAYER = M6
 
+# Legalization: flow/tcu_order.place.tcl brings each fill port's flops within DPL_FILL_REACH um of its own edge
+DPL_FILL_REACH = 20
+DPL_SCRIPT_DIGEST := $(shell cat flow/tcu_order.place.tcl | sha256sum | cut -c1-16)
+
 # Scan
 SCAN_CHAINS = 0 clk_core 1 clk_core 2 clk_core 3 clk_core
 

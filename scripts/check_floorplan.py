@@ -43,7 +43,7 @@ EDGE_TOLERANCE = 0.5
 BUMP_PITCH = 50.0
 TAG_FETCH_OFFSET = 25.0
 # Ordering partition: each fill port's flops lie within this distance of the port's edge
-FILL_BANK_REACH = 30.0
+FILL_BANK_REACH = 20.0
 FILL_PORTS = {"top": ("fill_slot", "fill_data", "fill_error", "fill_last"),
               "bottom": ("fill_south_slot", "fill_south_data", "fill_south_error", "fill_south_last")}
 UTILIZATION_TOLERANCE = 1.0
@@ -83,7 +83,9 @@ def expected_side(level, name, widths):
     if level == "tcu_slice":
         return "bottom"
     if level == "tcu_order":
-        if base.startswith(("al_", "fe_", "wd_", "rd_", "cfg_", "flt_")):
+        if base.startswith("wd_"):
+            return "bottom"
+        if base.startswith(("al_", "fe_", "rd_", "cfg_", "flt_")):
             return "left"
         if base.startswith(("naw_", "nw_", "nb_", "nar_", "nr_")):
             return "right"
