@@ -235,7 +235,14 @@ completes, and never for a passing one.
        ``fill_last``
      - out
      -
-     - The shared fill bus.
+     - The fill bus of slices 0 and 1, on the north edge.
+   * - ``fill_south_slot[4:0]``, ``fill_south_data[127:0]``,
+       ``fill_south_error``, ``fill_south_last``
+     - out
+     -
+     - The fill bus of slices 2 and 3, on the south edge. It carries the
+       same beat as ``fill_slot`` to ``fill_last`` in the same cycle, from
+       registers and a clock gate of its own.
    * - ``fill_credit[3:0]``
      - in
      -

@@ -43,11 +43,12 @@ place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation 
 
 # Put u_order midway between the slice rows and east of centre, with the top's west and east regions beside it
 # The west region holds the s_axi_ stage, splitter, routers and tag-fetch registers, and the east region only the
-# m_axi_ stage, so u_order moves east by FLOORPLAN_ORDER_OFFSET to widen the west region.
+# m_axi_ stage, so u_order moves east by FLOORPLAN_ORDER_OFFSET to widen the west region. Its y is left off the row
+# grid, because place_macro puts it on track up to 0.03 um away, which made a 9.99 um channel 10.01 um.
 lassign [size_of [block_of $block u_order]] order_width order_height
 set order_x [snap [expr {$core_middle - $order_width / 2 + $::env(FLOORPLAN_ORDER_OFFSET)}] $site_width]
 set south_top [expr {$south_y + $slice_height}]
-set order_y [on_row [expr {($south_top + $north_y - $order_height) / 2}]]
+set order_y [expr {($south_top + $north_y - $order_height) / 2}]
 place_macro -macro_name u_order -location [list $order_x $order_y] -orientation R0
 set order_right [expr {$order_x + $order_width}]
 set order_top [expr {$order_y + $order_height}]
@@ -74,5 +75,5 @@ set tag_fetch_x [expr {($order_x - $core_left) / ($core_right - $core_left)}]
 set pin_plan [list \
   left 0.30 0.70 {s_axi_*} \
   right 0.30 0.70 {m_axi_*} \
-  top [format %.3f [expr {$tag_fetch_x - 0.15}]] [format %.3f [expr {$tag_fetch_x + 0.15}]] {tf_axi_*} \
+  top [format %.3f [expr {$tag_fetch_x - 0.07}]] [format %.3f [expr {$tag_fetch_x + 0.07}]] {tf_axi_*} \
   bottom 0.55 0.95 {clk_* rst_* scan_* ring_* fault_irq}]

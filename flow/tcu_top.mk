@@ -20,9 +20,9 @@ BLOCK_VIEW_DIGEST := $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(BLOCK_VI
 # Floorplan
 # Two slice dies (108.11 um) and the channel between them give the width. Two slice dies (88.56 um), u_order's die
 # (134.46 um) and the south strip give the height, and the two channels above and below u_order share what is left,
-# 9.99 um each. u_order stands east of centre to widen the west region, which holds most of the top's logic.
+# 9.86 um each. u_order stands east of centre to widen the west region, which holds most of the top's logic.
 FLOORPLAN_CHANNEL = 8.64
-FLOORPLAN_SOUTH_STRIP = 8.10
+FLOORPLAN_SOUTH_STRIP = 8.37
 FLOORPLAN_ORDER_OFFSET = 11.88
 FLOORPLAN_CORE_WIDTH = 224.86
 FLOORPLAN_CORE_HEIGHT = 339.66
