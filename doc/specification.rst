@@ -1200,6 +1200,14 @@ are estimated on M4 and M5. Every ``ICGx1`` clock gate is a sink of the tree
 and its registers hang below it. Each memory clock pin gets a ``BUFx12`` of
 its own, fed from the level above the leaf nearest in time and place.
 
+In the slice, a tree net must not reach across an address tag memory. Only
+M5 passes over a memory, and the signal nets fill it there, so the global
+router took one leaf of ``u_waiters.g_waiter[22]`` 191 um around the way 1
+memory (82 ps of wire, 247 ps of slew and -60.5 ps of hold at FF, run
+slice-10). The slice's tree step therefore gives the sinks that lie across a
+memory from their buffer a copy of that buffer, fed from the same net. It
+split 14 nets in run slice-10.
+
 A smaller tree is padded at its root, next to the clock pin, with ``BUFx12``
 buffers, and the last one is sized to land on the target. Padding at the root
 delays every register alike, so it adds no skew.

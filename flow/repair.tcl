@@ -85,7 +85,7 @@ if {!$missed} {
   file copy -force $checkpoint $out/final.odb
   set parasitics extracted
   source flow/report.tcl
-  return
+  exit
 }
 set start [clock milliseconds]
 
