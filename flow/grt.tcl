@@ -66,6 +66,7 @@ if {$capacity_layer ne ""} {
   set_global_routing_layer_adjustment $capacity_layer 1.0
 }
 pin_access
+file delete -force $out/congestion.rpt
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose
 
@@ -112,15 +113,22 @@ if {[ant::antenna_violation_count] > 0} {
   check_placement -verbose
 }
 
-# Count the overflow that the last pass left
+# Add up the planar overflow of the full route
+# The router writes its report only where an edge is congested, and the incremental routes after the repairs write
+# none, so the full route's report is the one that counts. Each entry adds all layers of one direction at one grid
+# edge.
 set overflow 0
-if {[file exists $out/congestion_final.rpt]} {
-  set handle [open $out/congestion_final.rpt]
-  set overflow [regexp -all -line {^violation type:} [read $handle]]
+set edges 0
+if {[file exists $out/congestion.rpt]} {
+  set handle [open $out/congestion.rpt]
+  foreach {match excess} [regexp -all -inline -line {overflow:(-?\d+)} [read $handle]] {
+    incr overflow $excess
+    incr edges
+  }
   close $handle
 }
 dict set metrics overflow $overflow
-puts "grt: $overflow congested edges after repair"
+puts "grt: planar overflow $overflow on $edges grid edges in the full route"
 
 # Stop on any guide on the layer that the detailed router does not have
 write_guides $out/route.guide
