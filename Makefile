@@ -255,7 +255,7 @@ ci-scripts:
 	$(CHECK_FLOORPLAN) tcu_order --def $(CASES)/order_fill_good.def
 	@echo "ci: fill port banks on bad inputs, each of which must fail"
 	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_shared.def,fill bank south: .* 4 shared)
-	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_far.def,fill bank south: .* 4 flops beyond 30 um)
+	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_far.def,fill bank south: .* 4 flops beyond 20 um)
 	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_gate.def,fill bank south: .* 1 clock gates, 1 shared)
 	@echo "ci: sign-off target checks passed"
 
