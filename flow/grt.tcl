@@ -54,17 +54,7 @@ proc legalize {} {
 }
 
 # Route with the level's layers and track reserve
-# Where GRT_CAPACITY_LAYER names a layer above the range, the global router also takes that layer, with no
-# capacity. It then counts the top routing layer over a partition whose abstract blocks every layer below, which it
-# treats as full when the range ends there (run top-7). The detailed router never sees that layer, so a guide on it
-# stops the stage.
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
-set capacity_layer [expr {[info exists ::env(GRT_CAPACITY_LAYER)] ? $::env(GRT_CAPACITY_LAYER) : ""}]
-if {$capacity_layer ne ""} {
-  set_routing_layers -signal [lindex $::env(ROUTING_LAYERS) 0]-$capacity_layer \
-    -clock [join $::env(ROUTING_CLOCK_LAYERS) -]
-  set_global_routing_layer_adjustment $capacity_layer 1.0
-}
 pin_access
 file delete -force $out/congestion.rpt
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
@@ -113,10 +103,10 @@ if {[ant::antenna_violation_count] > 0} {
   check_placement -verbose
 }
 
-# Add up the planar overflow of the full route
-# The router writes its report only where an edge is congested, and the incremental routes after the repairs write
-# none, so the full route's report is the one that counts. Each entry adds all layers of one direction at one grid
-# edge.
+# Add up the planar overflow of the last route that left any
+# The router writes its report only where an edge is congested, and always into the file named at the full route,
+# so an incremental route after the repairs overwrites it only if it leaves congestion of its own. Each entry adds
+# all layers of one direction at one grid edge.
 set overflow 0
 set edges 0
 if {[file exists $out/congestion.rpt]} {
@@ -128,19 +118,9 @@ if {[file exists $out/congestion.rpt]} {
   close $handle
 }
 dict set metrics overflow $overflow
-puts "grt: planar overflow $overflow on $edges grid edges in the full route"
+puts "grt: planar overflow $overflow on $edges grid edges in the last congested route"
 
-# Stop on any guide on the layer that the detailed router does not have
 write_guides $out/route.guide
-if {$capacity_layer ne ""} {
-  set handle [open $out/route.guide]
-  set guides [regexp -all -line "\\s$capacity_layer\$" [read $handle]]
-  close $handle
-  if {$guides > 0} {
-    error "grt: $guides guides on $capacity_layer, which only the global router has"
-  }
-  puts "grt: no guide on $capacity_layer"
-}
 write_db $out/grt.odb
 
 set parasitics global_routing
