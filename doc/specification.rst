@@ -1018,6 +1018,10 @@ the south strip.
 Rows
 ~~~~
 
+The partitions' outlines were sized at their starting utilization on the
+trial netlists and are now fixed: 108.11 x 88.56 um for ``tcu_slice`` and
+162.16 x 134.46 um for ``tcu_order``.
+
 .. list-table::
    :header-rows: 1
 
@@ -1026,30 +1030,62 @@ Rows
      - Height (um)
    * - 1
      - ``u_slice0`` (west) and ``u_slice1`` (east), pins on their south edge
-     - 93
+     - 88.56
    * - channel
      - partition wiring
-     - 7.5
+     - 9.86
    * - 2
-     - west top region (``s_axi_`` stage, splitter, router), ``u_order``,
-       east top region (``m_axi_`` stage)
-     - 44
+     - west top region (``s_axi_`` stage, splitter, routers, tag-fetch
+       registers), ``u_order``, east top region (``m_axi_`` stage)
+     - 134.46
    * - channel
      - partition wiring
-     - 7.5
+     - 9.86
    * - 3
      - ``u_slice2`` and ``u_slice3``, mirrored about the x axis so their pins
        face north
-     - 93
+     - 88.56
    * - 4
      - strip for the ring node, registers, fault record and reset
        synchronizers
-     - 10
+     - 8.37
 
-The die is 105 + 10 + 105 = 220 um wide, with a 10 um channel between the
-slices of a row, and 93 + 7.5 + 44 + 7.5 + 93 + 10 = 255 um high. The top
-regions of row 2 are each (220 - 160) / 2 = 30 um wide, channel included.
-Every plain channel between partitions is at most 10 um wide.
+The core is 108.11 + 8.64 + 108.11 = 224.86 um wide, with an 8.64 um
+channel between the slices of a row, and 88.56 + 9.855 + 134.46 + 9.855 +
+88.56 + 8.37 = 339.66 um high, inside a 1.08 um margin (a 227.07 x 341.82
+um die). Every plain channel between partitions is at most 10 um wide.
+
+The two channels above and below ``u_order`` share the height that the
+slices, ``u_order`` and the strip leave. The strip holds 667 cells
+(101 um2) in run top-8, 6% of its rows, so it gives 2.43 um of its first
+10.8 um to the channels, which widens each from 8.64 to 9.86 um. It stops
+at 31 rows, because ``place_macro`` puts ``u_order`` on track up to
+0.03 um from where it is asked to go, and a channel of 37 rows (9.99 um)
+then measured 10.01 um. Soft placement blockages cover the four channels
+between partitions, so that global placement leaves them to the buses
+between the partitions: run top-6 placed about 3,500 cells there, and the
+south channel then had 934 nets for 311 free horizontal tracks. In run
+top-8 placement left 97 repair buffers in them, and the global route of the
+whole top left no overflow on any layer. Its planar graph kept one edge of
+the south channel one track over, where the layers carry 19 nets for 21.
+
+``u_order`` stands 11.88 um east of the core's centre. The west region,
+between the core's west edge and ``u_order``'s halo, is then 42.2 um wide
+and holds 2,688 um2 of cells (the ``s_axi_`` stage, the splitter, the
+routers and the tag-fetch registers), 47% of its rows. The east region is
+18.4 um wide and holds the ``m_axi_`` stage, 1,047 um2 or 42% of its rows
+(run top-8). With both regions 30.3 um wide (run top-6), the placer spread
+the west region's logic into the channels. In run top-7 the move, with the
+router fences below, lowered the global route's 2D overflow from 16,873
+to 3,797.
+
+Each slice's router group (the registers behind its ``lk_`` pins and the
+logic that feeds only them) is fenced at 50% in a band across the west
+region, against the row of slices that it serves: slices 0 and 1 at its
+north end, slices 2 and 3 at its south end. The far slice's router takes
+the east end of the band, at the mouth of the channel that its ``lk_``
+nets follow. Fenced inside the channels themselves, the routers took the
+tracks that the buses need (run top-7).
 
 Write data runs west to east through row 2 and read data east to west, so
 ``u_order`` sits on the data path. Its write staging pair is at its west end
@@ -1074,15 +1110,15 @@ Pins
    * - ``m_axi_``
      - east, along row 2
    * - ``tf_axi_`` (base)
-     - north, west part, straight above ``u_order``'s ``tf_`` pins, over
-       ``u_slice0``
+     - north, over ``u_slice0``, within 16 um of the x of ``u_order``'s west
+       edge, where the tag-fetch fence stands
    * - ``tf_axi_`` (ECO)
-     - south, west half, straight below ``u_order``'s ``tf_`` pins
+     - south, west half, at the same x
    * - ``ring_``, ``fault_irq``, clocks, resets, scan
      - south, east half
 
 The west half of the south edge carries no pin in the base. ``u_order``'s
-``tf_`` pins are at its west end.
+``tf_`` pins are on its west edge, level with the tag-fetch fence.
 
 Ordering partition macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1127,12 +1163,47 @@ tracks there, and the global route overflowed over the write strobe
 registers behind them (1,631 overflow after three iterations, run order-8).
 On the south edge the same short route had none (order-9).
 
-On the north edge the ``tf_`` pins take 2% to 30% of the width and the buses
-of slices 0 and 1 with the fill bus take 32% to 98%. On the south edge the
-reset and scan pins take 36% to 39%, the clock pin 40% to 42% and the buses
-of slices 2 and 3 44% to 98%. The clock pin stands near the middle so that
-the tree reaches the far corner in about 230 um, against 280 um from the
-south-west corner where it stood before.
+The tag-fetch pins (``tf_``, 179 pins) stand on the west edge from 30% to
+64% of the height, behind the write staging pair and level with the top's
+tag-fetch fence, which stands against ``u_order``'s west edge at the top's
+mid-height (47% of ``u_order``'s height). They cross the staging pair on M6
+at under 4 nets a micron, against the 10 that a register file leaves (run
+order-7). On the north edge their nets had run along the channel north of
+``u_order`` from the fence.
+
+The north and south edges carry the buses of the slices that they face. At
+the top ``u_order`` stands 11.88 um east of centre, so each of these edges
+runs over the western slice up to 40% of its width, over the channel
+between the slices to 45%, and over the eastern slice beyond. Each slice's
+85 pins (``res_``, ``mq_``, ``fill_valid`` and ``fill_credit``) stand over
+that slice, from above its own ``res_`` and ``mq_`` pins, and each fill port
+lies between the fill pins of the two slices that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins from west to east (% of the width)
+   * - North
+     - slice 0 (2 to 20), fill port ``fill_`` (42 to 72), slice 1 (74 to 98)
+   * - South
+     - ``wd_`` (2 to 24), slice 2 (25 to 36.5), ``rst_n`` and scan (37.5 to
+       39.5), ``clk_core`` (40 to 42), fill port ``fill_south_`` (44 to 72),
+       slice 3 (74 to 98)
+
+The clock pin stands near the middle of the south edge so that the tree
+reaches the far corner in about 230 um, against 280 um from the south-west
+corner where it stood before.
+
+Each fill port is driven by 135 flops and a clock gate of its own. After
+global placement, the flops, their output inverters and their port buffers
+are brought within 20 um of their own edge, under their pins, since a flop
+anywhere between the fill FIFO and the pins gives the same wire length and
+placement has no reason to pull it to the edge. They are moved, not fenced,
+because the legalizer keeps every other cell out of a fence. A fence under
+the pins pushed the port buffers 15 to 24 um aside, and a short global
+route of the placed order then overflowed by 2,423 around them. Moved
+cells left none (run top-8).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1263,17 +1334,19 @@ Top tree
 The top's tree starts at the ``clk_core`` pin on the south edge (x 136.9
 um). A ``BUFx12`` beside the pin drives the trunk west along the south strip
 and up the channel between ``u_slice2`` and ``u_slice3``, with a second
-``BUFx12`` halfway, to the branch buffer at (113.5, 104.7) um, where that
+``BUFx12`` halfway, to the branch buffer at (113.5, 103.0) um, where that
 channel meets the channel south of ``u_order``. The branch buffer drives the
 five partition clock pins and the root of the top's own register tree.
 
-Each partition pin has a branch of its own with three ``BUFx12``, the number
+Each partition pin has a branch of its own with four ``BUFx12``, the number
 that the longest route needs at one stage for each 100 um, spread evenly
 along its route. The pins of ``u_order``, ``u_slice2`` and ``u_slice3`` face
 the channel south of ``u_order`` and are reached along it. The pins of
 ``u_slice0`` and ``u_slice1`` face the channel north of ``u_order``, and
-their branches climb the west and east regions (264 and 295 um of route),
-because clock wires use M4 and M5 and only M7 crosses ``u_order``. Every
+their branches climb the west and east regions (254 and 308 um of route),
+because clock wires use M4 and M5 and only M7 crosses ``u_order``. With
+``u_order`` centred the longest route was 295 um and three stages served,
+and the 11.88 um move east lengthened ``u_slice1``'s branch past 300 um. Every
 branch has the same cells, so only the wires differ, and the pins stay
 together at both corners. A branch that arrives early gets ``BUFx12`` pads
 beside its pin, the last one sized, until it lies within 3 ps of the latest
@@ -1287,9 +1360,9 @@ at the partition pins plus the common insertion of 350 ps. The pads scale
 between the corners as the partition trees do, so FF needs no pads of its
 own. ``clk_ring`` keeps the tree builder's tree.
 
-The figures below were measured with ``make top-clock`` on the tree stage,
-with the partitions' tree views, before the partitions are routed. A
-partition's registers are its pin arrival plus its own mean register
+The figures below were measured with ``make top-clock`` on the tree stage of
+run top-8, with the partitions' tree views, before the partitions are routed.
+A partition's registers are its pin arrival plus its own mean register
 arrival, and the range in parentheses is the one that its view gives.
 
 .. list-table::
@@ -1299,39 +1372,34 @@ arrival, and the range in parentheses is the one that its view gives.
      - SS (ps)
      - FF (ps)
    * - Partition pins
-     - 294.5 to 299.0
-     - 179.8 to 193.4
+     - 311.2 to 324.1
+     - 186.8 to 200.5
    * - Partition registers, mean of each
-     - 645.3 to 652.1 (613.4 to 690.6)
-     - 390.2 to 403.7 (378.2 to 457.5)
+     - 662.4 to 675.3 (629.8 to 739.3)
+     - 398.5 to 409.9 (390.7 to 478.6)
    * - Partition registers, from the top's mean
-     - -10.2 to -3.4
-     - -13.1 to +0.5
-   * - Top registers (5,913), mean
-     - 655.5
-     - 403.3
+     - -12.4 to +0.5
+     - -9.0 to +2.3
+   * - Top registers (5,928), mean
+     - 674.8
+     - 407.6
    * - Top registers, earliest to latest
-     - 558.6 to 715.8 (skew 157.3)
-     - 343.2 to 463.5 (skew 120.4)
+     - 643.0 to 697.9 (skew 54.9)
+     - 389.7 to 426.1 (skew 36.4)
    * - Port registers (1,071), from the mean
-     - -86.9 to +58.0, 278 outside 30
-     - -54.7 to +58.7, 288 outside 30
+     - -27.1 to +21.1, none outside 30
+     - -8.4 to +10.5, none outside 30
    * - ``clk_ring`` registers (106), mean and skew
-     - 72.2, 2.6
-     - 42.0, 2.1
+     - 71.3, 0.8
+     - 41.5, 0.9
    * - ``clk_ring`` port registers (51), from the mean
-     - -1.4 to +1.1
-     - -1.1 to +1.0
+     - -0.3 to +0.3
+     - -0.4 to +0.3
 
-The partitions meet the top's mean well inside the 30 ps window at both
-corners. The port registers do not, because the tree builder's own register
-tree spreads over 157 ps at SS. Its branches to the channel north of
-``u_order`` cross ``u_order`` and are legalized beside it, and the clock
-gates' subtrees are balanced coarsely against the free registers. The trunk
-and pads lie ahead of every top register, so they add nothing to that
-spread. Until the leaves of the register tree are balanced, the port
-registers miss the 30 ps rule and the ``m_axi_`` and ``s_axi_`` ready inputs
-miss setup by up to 153 ps.
+The partitions and the port registers meet the 30 ps window at both
+corners, after the tree hook's balancing pads (362 in run top-8). In run
+top-5, before the pads, the tree builder's register tree spread over 157 ps
+at SS and 278 port registers missed the window.
 
 The views of a partition's tree place its registers later than the
 partition's own figures by up to 18 ps at FF (``u_order``, 216.9 ps earliest
@@ -1388,12 +1456,12 @@ moved, and the tag-fetch path may gain at most one cycle.
 Tag-fetch registers
 ~~~~~~~~~~~~~~~~~~~
 
-``u_order``'s ``tf_`` pins lie on its north edge, west part (x 64 to 81 um,
-y 243.5 um). The base ``tf_axi_`` pins stand straight above them on the north
-edge (x 68.8 to 88.3 um), about 98 um away, and the ECO pins take the same
-stretch of the south edge, 243 um away. A register beside ``u_order``'s pins
-would therefore be two and a half times as far from the new pins as from the
-old ones, and the ECO would have to move it.
+In run top-4 ``u_order``'s ``tf_`` pins lay on its north edge, west part (x
+64 to 81 um, y 243.5 um). The base ``tf_axi_`` pins stood straight above them
+on the north edge (x 68.8 to 88.3 um), about 98 um away, and the ECO pins
+take the same stretch of the south edge, 243 um away. A register beside
+``u_order``'s pins would therefore be two and a half times as far from the
+new pins as from the old ones, and the ECO would have to move it.
 
 The placement step of the top instead holds the tag-fetch logic in a fence
 against ``u_order``'s west edge, centred at mid-height, where both pin sites
@@ -1405,6 +1473,11 @@ cells and 167 um2 in all. The fence is 10.8 x 25.65 um at (20.57, 157.95),
 which holds the group at 60%. The port buffers sit on its middle rows, so
 every pin net is as long to the north pins as to the south ones. The pin
 nets are marked dont_touch, so no later repair puts a buffer on them.
+
+Since run top-8 ``u_order``'s ``tf_`` pins stand on its west edge, level
+with the fence, and the ``tf_axi_`` pins within 16 um of the same x, so the
+fence is 183 um from either pin site and next to ``u_order``'s pins. The
+figures below are those of run top-4.
 
 .. list-table::
    :header-rows: 1
