@@ -30,3 +30,5 @@ top-6,tcu_top,cts,-27.4,-633.6,-3.7,36051,,4432.4,30.6,28779,18.2,2,,5ebeb6a+cha
 top-7,tcu_top,grt-probe,,,,19706,,,,,,2,,0c523b3+changes
 slice-9,tcu_slice,repair,8.9,0.0,2.3,0,0,3332.4,57.5,19252,7.2,7,271.8,7e30678
 ci-7,all,ci,,,,,,,,,,2,,93064b2
+top-8,tcu_order,cts,-27.8,-639.9,3.5,,,11775.3,59.4,72307,10.6,5,28.7,00dc3a2
+top-8,tcu_top,grt,-1.0,-1.3,-21.0,1,,4354.0,30.1,28324,17.5,5,30.9,712674a
