@@ -1891,9 +1891,9 @@ Trial synthesis
 
 The first synthesis of each level, with flops that have a scan twin and the
 clock gates of the RTL, set the MMT size and replaced the planned counts.
-The table gives the latest figures of the flow's own synthesis and
-placement, all from one build of commit 83314f4 (run top-4 in ``runs/``,
-which places both partitions before the top).
+The table gives the flow's own synthesis, placement and routing of the
+second pass: runs slice-10, order-10 and top-8 in ``runs/``, with the south
+fill port of ``u_order``. The top was taken to global route only.
 
 .. list-table::
    :header-rows: 1
@@ -1903,21 +1903,25 @@ which places both partitions before the top).
      - Synthesized cells
      - Flops
      - Placed cells
+     - Routed cells
    * - ``tcu_top`` (own logic)
      - 10,000
-     - 21,841
-     - 6,019
-     - 22,894 (run top-4)
+     - 22,517
+     - 6,034
+     - 23,850 (top-8)
+     - 28,324 at global route (top-8)
    * - ``tcu_slice`` (each, MMT of 24)
      - 22,000
-     - 17,012
-     - 4,949
-     - 16,788 (run slice-4)
+     - 17,226
+     - 4,951
+     - 16,977 (slice-10)
+     - 18,949 (slice-10)
    * - ``tcu_order``
      - 20,000
-     - 64,707 (about 59,000 without buffers and ties)
-     - 15,523
-     - 64,937 (run order-4)
+     - 65,329
+     - 15,658
+     - 66,130 (order-10)
+     - 72,240 (order-10)
 
 An earlier synthesis of the slice alone, with the same Yosys mapping but no
 scan flops, gave 15,526 cells with 16 MMT entries and 16,277 with 24. Even
@@ -1935,9 +1939,10 @@ fill port later added 135 flops and one clock gate, for 15,658 flops, 274
 clock gates and 65,329 cells (``make order-synth`` at commit 31f66d6, see
 Fill bus). The core of
 ``tcu_order`` is therefore 160 x 132 um at 54% instead of 160 x 44 um, and
-the top's die grows to about 227 x 342 um. The total is about 155,000 placed cells
-(four slices, ``u_order`` and the top's own logic) against the planned
-118,000.
+the top's die grows to about 227 x 342 um. The total is about 158,000
+placed cells (four slices, ``u_order`` and the top's own logic) against the
+planned 118,000, and about 176,000 after the trees, repairs and routing
+(4 x 18,949 + 72,240 + 28,324 in the table above).
 
 Logic mapping
 ~~~~~~~~~~~~~
