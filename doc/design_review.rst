@@ -293,3 +293,263 @@ yet closed say so.
        patches and checks exist (``make top-eco``), and on the tree database
        with the pins moved no tag-fetch path needed the fallback AR stage.
      - specification (Late change), top-5
+
+
+Review of the top floorplan change
+----------------------------------
+
+The first global routes of the top overflowed over ``u_order``, at its
+edge pins and in the channels beside it (runs top-6 and top-7). The change
+that followed gives ``u_order`` a second fill port on its south edge, moves
+it 11.88 um east, fences the routers at the channel mouths, keeps global
+placement out of the channels and routes the top on M2 to M7. A first
+reading of the change found P1 to P4. The change was then given, with the
+requirements and the specification only, to a reviewer who had no part in
+it, who found F1 to F6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - With M8 in the global router's range at zero capacity, crossing nets
+       are routed over ``u_order`` on M7, where the detailed router has no
+       layer to jog to, and with 2D overflow the layer assignment can put
+       segments on M8, which carries power.
+     - major
+     - The top's global route uses M2 to M7, and the nets that still cross
+       ``u_order`` go round it through the regions. A zero-capacity layer
+       above the range (``GRT_CAPACITY_LAYER``) is allowed only with a stop
+       of the stage on any guide on it.
+     - top-8: no guide over ``u_order``'s interior and none on M8 after the stage; signoff's routing check on a routed top (not yet run)
+   * - P2
+     - ``u_order``'s pins were to be fixed before any route of the changed
+       top. The nearest probes still had 1,820 to 1,846 2D overflow, and
+       after the move slice 2's south-edge buses would lie east of
+       ``u_slice2``, so all of them would run along the channel.
+     - major
+     - Each slice's buses lie on ``u_order``'s edge over or next to that
+       slice, and each fill port lies between the two slices that it
+       serves. The pins were fixed only after the committed global route
+       stage of the whole changed top, on ``u_order``'s new abstract, ended
+       with no overflow.
+     - top-8: no overflow on any layer at the global route stage, one planar edge one track over in the south channel (below)
+   * - P3
+     - The fill register copy has the same inputs as the original bank, so
+       synthesis can merge the two without a message, and equivalence does
+       not see it.
+     - minor
+     - The copy has its own clock gate (F1). The order's floorplan check
+       traces every fill pin to a flop of its own bank within 30 um of its
+       own edge, and fails on a shared bank, a shared gate or a far flop.
+     - ``make order-synth`` (15,658 flops and 274 clock gates, against
+       15,523 and 273), ``make order-check``, the three bad cases of
+       ``make ci-scripts``
+   * - P4
+     - Fixing the order's tag-fetch pins on its north edge sends the late
+       change's tag-fetch bus across ``u_order``.
+     - not taken
+     - The top registers the tag-fetch bus in a fence beside ``u_order``'s
+       west edge, midway between the two pin sites, so the late change
+       reroutes only the nets between that fence and the pins. The order's
+       ``tf_`` pins later moved to its west edge, level with the fence, to
+       free the north channel.
+     - Late change run (not yet on a routed base)
+   * - F1
+     - The copy on the north bank's gated clock is merged by ``opt_merge``
+       into the original bank (128 flops where 256 are needed in a trial of
+       the fill bank alone), and a ``keep`` attribute keeps only the wire.
+     - major
+     - The copy has its own ``tcu_clock_gate`` with the same enable and scan
+       enable. The two gates are Liberty cells, so the banks differ in
+       clock and are kept.
+     - ``make order-synth``: 15,523 flops and 273 gates for one bus and for
+       a copy on the shared gate, 15,658 and 274 with its own gate
+       (specification, Fill bus)
+   * - F2
+     - No order testbench run read the south port, so a copy with an
+       inverted bit or a stuck gate enable passed every run.
+     - major
+     - The order testbench checks every beat to slices 2 and 3 on the south
+       port and, after the first fill, that the south port equals the north
+       one in every cycle. The top's ``miss`` run sends lines of tag 5 and
+       tag A and a fetch error into each slice.
+     - ``tcu_order_tb +test=fetch`` and the random runs fail on copies with
+       an inverted data bit, a gate enable tied 1 or 0, and the error bit
+       tied 0; ``tcu_top_tb +test=miss`` fails on the last
+   * - F3
+     - The south copy is one bus for two slices, so each of its 135 nets
+       spans at least 82 um along the south channel, and slice 2's own
+       buses sat east of ``u_slice2``. About 296 nets crossed the cut
+       between slices 2 and 3, as many as before.
+     - major
+     - Each slice's own buses lie on ``u_order``'s edge over that slice, and
+       each fill port lies between the two slices that it serves, so a
+       fill net runs from the middle of the edge to both slices. The
+       channel load was measured rather than argued.
+     - top-8: 0 overflow on every layer; the router's planar graph keeps
+       one edge at 22 against 21 in the south channel over ``u_slice2``,
+       where the layers carry 19 nets. This is open until the top's
+       detailed route judges it.
+   * - F4
+     - Channels of 9.99 um leave an 8.10 um strip, which failed the
+       floorplan check's 10 um strip.
+     - minor
+     - The channels above and below ``u_order`` are 9.86 um, the strip is
+       8.37 um, and the specification derives the strip's content again
+       for the check's new bound of 8 um.
+     - ``make top-check``
+   * - F5
+     - Moving ``u_order`` east failed the floorplan check's centring rule,
+       and lengthens the clock branch to ``u_slice1`` from 294.5 to 306.5
+       um, which takes every partition branch from three to four
+       ``BUFx12`` stages.
+     - minor
+     - The check holds ``u_order`` 11.88 um east of centre, and the
+       specification gives four ``BUFx12`` stages on every partition branch
+       (``u_slice1``'s is 307.6 um).
+     - top-8: ``make top-clock CLOCK_STAGE=cts`` passes at SS and FF, with
+       the partition pins within 12.9 ps at SS and no port register beyond
+       30 ps
+   * - F6
+     - The valid and credit bits of slices 2 and 3 were already on the
+       south edge, narrowing either 4-bit bus would break both pin scripts,
+       and the pin check expected every ``fill_`` port on the north edge.
+     - minor
+     - ``fill_valid[3:0]`` and ``fill_credit[3:0]`` keep their width, and
+       the pin script and the check place and expect the ``fill_south_``
+       ports on the south edge.
+     - ``make order-check`` (26 of 26 on the placed order)
+
+
+Review of the first full pass
+-----------------------------
+
+The first full pass routed only the slice (runs slice-8 and slice-9) and
+left the order and the top short of a route. Its results were read once
+more before the next pass, and the findings below came out of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - Id
+     - Finding
+     - Fix, decision or state
+     - Test or run
+   * - U1
+     - The repair stage stripped and routed every signal wire again, took
+       2 h 10 min on the slice and left one gated leaf at 158 ps of clock
+       slew at TT (limit 60).
+     - The stage is an ECO round: the edits, detailed placement with the
+       unchanged cells locked, and a new route of only the nets whose pins
+       changed or moved, never of a clock net. The first version read the
+       extraction before the edits and routed on stale guides, which left
+       898,473 violations. A round can read a sign-off run's own
+       parasitics (``PARASITICS_FROM``).
+     - @U1RUN@
+   * - U2
+     - The flow read setup about 10 ps better than sign-off on the same
+       routed slice.
+     - The flow read its constraints before the parasitics, so the port
+       reference was the register nearest the mean of a tree without wires.
+       The route and repair stages now read the constraints after the wires,
+       and the two agree within 0.2 ps at SS and 1.4 ps at FF on the worst
+       input path. Both partitions keep a setup margin of 10 ps for the
+       estimated nets of a repair round.
+     - slice-10
+   * - U3
+     - Partition inputs at a minimum input delay of 0 collected RVT hold
+       buffers, and ``fill_data[102]`` missed setup by 0.5 ps behind four
+       of them.
+     - The minimum input delay is 20 ps, from the fastest scan flop's
+       clock-to-output at FF (specification, Partition port budgets), and
+       RVT buffers are barred from repair. ``fill_data[102]`` now meets
+       setup by 98.6 ps and hold by 14.0 ps. Flat timing of the routed
+       hierarchy has not run, since the top is not routed.
+     - slice-10, order-10
+   * - U4
+     - The root pad was set on placement estimates, and the routed slice
+       reached its registers 6.7 ps sooner (344.3 ps against 350 +/- 5 ps).
+     - The root is padded past the target by the level's last routed gain
+       (``CTS_ROUTED_OFFSET``). The slice reached 350.5 ps routed. The
+       order, padded with the slice's gain, landed at 368.8 ps routed,
+       because its third pad overshot by 11 ps where no pad was closer; the
+       tree step now takes such a pad out again, which takes effect at the
+       order's next build.
+     - slice-10, order-10, ``make LEVEL-clock CLOCK_STAGE=route``
+   * - U5
+     - The top's floorplan overflowed at global route (36,051 in top-6).
+     - See the review of the top floorplan change above.
+     - top-8
+   * - U6
+     - After its tree the top missed setup on ``lk_mask`` (-27.4 ps) and on
+       ``scan_out[1]`` in the functional mode (-42.0 ps), and 5 port
+       registers lay beyond 30 ps of the mean.
+     - The scan ports are timed in the functional mode against 20% outside,
+       a budget the chains meet, with the reason in the specification and
+       the integration notes. On the new floorplan the top's global route
+       stage ends at -1.0 ps setup at SS, with no port register beyond 30
+       ps, and at -21.0 ps hold at FF on six ``m_axi_`` ready paths, which
+       stays open.
+     - top-8, signoff/pending
+   * - U7
+     - IR drop was judged at sign-off's default typical corner, and the
+       requirement gives 3% per rail with no corner.
+     - The drop is judged at SS with the workload's activity at every level
+       (specification, Power grid and IR drop).
+     - slice-10: 1.007% on VDD and 1.048% on VSS at SS (limit 1%), at the
+       way 0 address tag memory, open in signoff/pending
+   * - U8
+     - The specification's trial-synthesis table and the README's picture
+       were stale.
+     - The table gives the synthesis of this pass. The README shows the
+       routed slice and order until the top is routed.
+     - specification (Trial synthesis)
+
+
+Mutant survivors of other draws
+-------------------------------
+
+Sign-off's default draw of ``tcu_order``'s mutants is caught in full. Draws
+with ``--seed 1``, ``2`` and ``3`` found seven survivors. The order
+testbench's ``entries`` run and a stricter retire check now catch five of
+them (seed 1's mutant 13, seed 2's mutants 15, 20, 27 and 98). The other
+three change no output that the interface defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Draw, mutant
+     - Change
+     - Why no test can catch it
+   * - seed 2, 12
+     - ``entry_live[0]`` resets to 1
+     - Entry 0 then looks live and, a cycle later, done, but it is never a
+       predecessor (``youngest[0]`` resets to 0), no read of it can become
+       ready without an ``nr_`` beat naming it, and no write can retire
+       without an ``nb_`` response naming it or a dropped write at entry 0.
+       The NoC and the slices name only allocated entries, and the first
+       allocation of entry 0 reloads every field of the entry. The mutant
+       tool's proof allows responses for entries that were never
+       allocated, so it cannot show this.
+   * - seed 1, 14
+     - The fault fields of entry 29 load whenever the entry has not failed
+     - The first failing result loads the same fields in both designs, and
+       after it ``entry_fail`` blocks further loads until the entry is
+       allocated again. The fields reach only the fault report, and the
+       entry retires only after its report is taken.
+   * - seed 3, 8
+     - Strobe bank 44 is clocked on the falling edge
+     - The bank then loads its value half a cycle early, which shows only
+       when the read pointer is on row 44 while that row is written, that
+       is while write staging is empty and ``nw_valid`` is low. The
+       interface gives ``nw_strb`` no value without ``nw_valid``. A
+       simulation found one such cycle in the ``strobes`` run and one in
+       the first random run, with no other difference on the ``nw_`` ports.
