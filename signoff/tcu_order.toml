@@ -69,3 +69,8 @@ reason = "The table keeps address bits 11:4 of a failing granule. A burst never 
 what = "unread_input"
 names = ["wd_last", "nr_last", "tf_rlast"]
 reason = "Write staging, read staging and the tag-fetch master count the beats of each burst from its length, so the last flags are not read."
+
+[[allow]]
+what = "constant_output"
+names = ["tf_araddr[0]", "tf_araddr[1]", "tf_araddr[2]", "tf_araddr[3]", "tf_araddr[4]", "tf_araddr[5]"]
+reason = "A tag fetch reads one whole 64-byte line, so its address is 64-byte aligned and bits 5:0 are zero."
