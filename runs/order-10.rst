@@ -145,7 +145,42 @@ sign-off run below.
 Signoff
 -------
 
-SIGNOFF_RESULTS
+``signoff run signoff/tcu_order.toml -j 8`` on the final database, from
+main at commit 8fa2b79, took 21 minutes and ended::
+
+   FAIL  structure    4 of 6 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  lvs          7 of 7 items passed, 297 s
+   FAIL  ir           1 of 2 items passed, 816 s
+           fail drop/VSS: 1.2456 % (at most 1), 7.85 mV at u_read_stage.u_stage.u_high (156.892, 84.912)
+   FAIL  gatesim      0 of 22 items passed, 816 s
+   PASS  drc          3 of 3 items passed, 885 s
+   FAIL  clocks       8 of 10 items passed, 1266 s
+           fail slew/func/TT: 64.414 ps (at most 60), nw_data[7]_reg/CLK; 3 of 15658 pins over
+   SIGNOFF FAIL tcu_order (not signed off): 23 passed; failed: gatesim, structure, ir, clocks, record; open: slack; ...
+
+Sign-off's slack equals the flow's: -37.066 ps of setup at SS on 87
+endpoints and -3.05 ps of hold at FF on 15, in both modes. Equivalence with
+the RTL of the south fill port, LVS, DRC, routing, electrical, constraints,
+exceptions, mutants and coverage passed.
+
+- ``structure`` listed six constant outputs (``tf_araddr[5:0]``, zero on a
+  line-aligned fetch) and 123 unread inputs: the slice bits of each
+  ``mq_line``, bits 39:12 of each ``res_addr``, which the fault report takes
+  from the burst's own address, and ``wd_last``, ``nr_last`` and
+  ``tf_rlast``, which beat counts replace. They are now listed under
+  ``[[allow]]`` with those reasons.
+- ``gatesim`` failed in every run from the random starts, on the testbench's
+  new compare of the two fill banks: its flag for the first fill was a
+  bench variable without reset, which the random start sets, so the compare
+  began before either bank had loaded. The flag now clears in reset.
+- ``ir`` fails on VSS at the east register file of read staging. The drop
+  is judged at SS since this pass.
+- ``record`` fails because no full run of the order is recorded yet.
+
+With the bench fix and the ``[[allow]]`` entries,
+``signoff run signoff/tcu_order.toml --only design,bench,gatesim,structure``
+on the same databases gave GATESIM_LINE.
 
 Not done
 --------

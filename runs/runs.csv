@@ -32,3 +32,4 @@ slice-9,tcu_slice,repair,8.9,0.0,2.3,0,0,3332.4,57.5,19252,7.2,7,271.8,7e30678
 ci-7,all,ci,,,,,,,,,,2,,93064b2
 top-8,tcu_order,cts,-27.8,-639.9,3.5,,,11775.3,59.4,72307,10.6,5,28.7,00dc3a2
 top-8,tcu_top,grt,-1.0,-1.3,-21.0,1,,4354.0,30.1,28324,17.5,5,30.9,712674a
+order-10,tcu_order,route,-37.1,-931.3,-3.1,0,0,11792.7,59.5,72240,10.6,8,141.3,e20d373

@@ -1685,16 +1685,21 @@ module tcu_order_tb;
 
   // Compare the south fill copy with the north bank
   // Both banks load at the same edge from the same beat, so any difference
-  // is a fault. Neither bank is reset, so the compare starts at the first fill.
+  // is a fault. Neither bank is reset, so the compare starts at the first fill
+  // after reset, and a start state from before reset never counts.
   always @(posedge clk) begin
-    if (fill_valid != '0) begin
-      fill_seen = 1'b1;
-    end
-    if (fill_seen && {fill_south_slot, fill_south_data, fill_south_error, fill_south_last}
-                     != {fill_slot, fill_data, fill_error, fill_last}) begin
-      error($sformatf("south fill copy (slot %0d, error %b, last %b) differs from the north bank (slot %0d, error %b, last %b), data bits %h",
-                      fill_south_slot, fill_south_error, fill_south_last, fill_slot, fill_error, fill_last,
-                      fill_south_data ^ fill_data));
+    if (!rst_n) begin
+      fill_seen = 1'b0;
+    end else begin
+      if (fill_valid != '0) begin
+        fill_seen = 1'b1;
+      end
+      if (fill_seen && {fill_south_slot, fill_south_data, fill_south_error, fill_south_last}
+                       != {fill_slot, fill_data, fill_error, fill_last}) begin
+        error($sformatf("south fill copy (slot %0d, error %b, last %b) differs from the north bank (slot %0d, error %b, last %b), data bits %h",
+                        fill_south_slot, fill_south_error, fill_south_last, fill_slot, fill_error, fill_last,
+                        fill_south_data ^ fill_data));
+      end
     end
   end
 

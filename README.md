@@ -9,82 +9,89 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top placed with its four slices and u_order as hardened blocks, run top-4](runs/tcu_top.png)
+![tcu_top at global route with its four slices and u_order as hardened blocks, run top-8](runs/top-8.png)
 
 ## Status
 
-This is the first full pass of the base revision, not yet at RTL freeze.
-Nothing at the current commit is signed off. The slice was routed again with
-the parity fix (run slice-9, flow of commit 7e30678): its full `signoff run`
-failed on one setup endpoint at SS by 0.5 ps (`fill_data[102]`, an input
-whose path carries four hold buffers), and `make slice-clock` misses the
-common insertion by 0.7 ps on the routed database. Its clock slew check also
-failed on one gated leaf net (158 ps at TT, limit 60) after the repair stage
-routed the slice again; DRC, LVS, equivalence, gate level, mutants, coverage
-and IR drop passed. `tcu_order`'s
-global route is clean with timing nearly met and its detailed route was
-running when this pass ended (order-9). The top's global route overflows
-(top-6, top-7). The known misses stand in `signoff/pending`. Each figure
-names the run and commit that made it, and each run's record is in `runs/`.
+This is the second full pass of the base revision. RTL freeze is declared
+at commit 31f66d6, the last RTL change (the south fill port of `tcu_order`);
+a later RTL change must name the report, review finding or failing test
+that requires it. Nothing at the current commit is signed off.
 
-![tcu_slice routed, run slice-9](runs/tcu_slice.png)
+- `tcu_slice` was rebuilt and routed (run slice-10). Its full `signoff run`
+  gave SIGNOFF PASS at commit 9538f8f, with static IR drop judged at the
+  typical corner as before. The specification now judges IR drop at SS, and
+  there the slice reads 1.007% on VDD and 1.048% on VSS against 1%
+  (`signoff/pending`).
+- `tcu_order` was routed to 0 violations with its south fill port (run
+  order-10) and judged by `signoff`: DRC, LVS, equivalence, mutants,
+  coverage, routing, electrical and constraints pass; setup misses by
+  37.1 ps at SS and hold by 3.1 ps at FF on the routed database, the clock
+  slew by 4.4 ps at TT on one leaf, IR drop on VSS (1.25% at SS), and its
+  tree lands at 368.8 ps against the common 350 ps. The gate-level runs and
+  the structure check failed on the testbench and on unlisted unread inputs;
+  both are fixed and were run again (see runs/order-10.rst).
+- `tcu_top` reaches global route on the new floorplan with no overflow on
+  any layer (run top-8; 36,051 in top-6), -1.0 ps setup at SS and -21.0 ps
+  hold at FF on six `m_axi_` ready paths. It is not routed.
+
+Each figure names the run and commit that made it, and each run's record is
+in `runs/`. The known misses stand in `signoff/pending`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | ci-5, `tcu_top_tb +test=workload` | 0e45481 |
-| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | ci-5; also slice-8's signoff run | 0e45481, c9f0521 |
-| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, which is the table at E10 plus 2 fixed stages (the bench fails it above 12) | ci-5, `tcu_top_tb +test=workload` | 0e45481 |
-| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs with the parity runs, order 13, top 16); mutants caught: slice 100% and 95%, order 100% and 100%, top 100% and 95% in ci-5 (survivor `install_first` of the slice sequencer in the top's draw; the top's parity run now catches it on hand-made copies of the RTL, and the top's mutant check passed in a CI rehearsal of 93064b2); coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | ci-5 | 0e45481 |
-| Gate-level runs of the synthesized netlists | pass at every level; the top's old miss was the tag model, not the netlist | top-rtl runs of 9ac4184 (`signoff --only gatesim`) | 9ac4184 |
-| Routed `tcu_slice`: DRC, LVS, equivalence, gate level | 0 violations, pass, pass (parity-fixed RTL), 24 of 24 runs | slice-9 | 7e30678 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice: -0.5 ps setup at SS on one input (`fill_data[102]`), +2.3 ps hold at FF, clock slew 158 ps at TT on one leaf net; order after its global route (global-route parasitics): +1.2 ps setup at SS, +1.7 ps hold at FF; top after its tree: -27.4 ps setup at SS (`lk_mask`), -3.7 ps hold at FF | slice-9, order-9, top-6 | 7e30678, 08883af, 5ebeb6a with the top's hooks of 0c523b3 |
-| Static IR drop, 1% in a partition, 2% at the top, 3% summed | slice 0.85% (5.9 mV, typical corner); order and top not routed | slice-9 | 7e30678 |
-| Clock insertion, one target for the partitions | 350 ps at SS and 211 ps at FF; slice 346.3 ps routed (slice-8), order 350.8 / 211.9 ps after its tree (order-9); partition registers within -5.3 to +7.8 ps of the top's mean, the top's own registers spread over 108 ps at SS (top-6) | slice-8, order-9, top-6 | c9f0521, 08883af, 0c523b3 |
-| Port registers within 30 ps of the mean | slice and order pass at SS and FF (`make LEVEL-clock`, order after its tree); top: 5 of 1,071 outside at SS and 1 at FF | slice-8, order-9, top-6 | c9f0521, 08883af, 0c523b3 |
-| `tcu_top` own cells, about 10,000 | 22,569 synthesized; 28,779 after its tree | top-rtl runs of 9ac4184, top-6 | 9ac4184, 0c523b3 |
-| `tcu_slice` cells, about 22,000 each | 17,222 synthesized with the parity fix; 19,252 routed and repaired | slice-9 | 7e30678 |
-| `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 64,707 synthesized, 70,883 after its tree, 71,107 after global route | order-6, order-9 | b2b4649, 08883af |
-| All placed cells, about 118,000, and 20 SRAMs | about 175,600 (4 x 19,231 + 70,417 + 28,293), 20 SRAMs | slice-8, order-6, top-5 | |
-| Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2 (108.11 x 88.56); order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-8 | c9f0521 |
-| Row utilization 52% (slice), 54% (order) at the floorplan | 52.0%, 54.0%; 57.5% and 59.0% after the tree | slice-8, order-9 | c9f0521, 08883af |
-| SLVT at most 35% of cells | slice 9.2%, order 11.5%, top 18.2% | slice-8, order-9, top-6 | |
-| Routing time | slice 1 h 49 min of detailed routing on 7 threads, 2.4 to 3.5 CPU hours a pass; the order's first pass took 45 min on 7 threads and left 30,898 violations (order-9, still routing when this pass ended) | slice-7, slice-8, order-9 | c9f0521, 08883af |
+| One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | `signoff --only bench` of the top, `tcu_top_tb +test=workload` | d21858b |
+| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-10's signoff run | 9538f8f |
+| Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, the table at E10 plus 2 fixed stages (the bench fails it above 12) | `tcu_top_tb +test=workload` | d21858b |
+| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 11, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-10, order-10, `signoff --only mutants,coverage` of the top | 9538f8f, fa17faa, d21858b |
+| Gate-level runs of the synthesized and final netlists | slice 24 of 24 (slice-10); order: GATESIM_ORDER | slice-10, order-10 | 9538f8f, GATESIM_COMMIT |
+| Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +41.1 ps and +3.4 ps; order -37.1 ps and -3.1 ps (routed, not repaired); top at global route -1.0 ps and -21.0 ps | slice-10, order-10, top-8 | 9538f8f, 9ac5c52, 712674a |
+| Flow slack against sign-off's | equal to 0.2 ps at SS on the slice's worst input path (10.6 ps before the flow read its constraints after the wires); equal on the order's worst setup and hold paths | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 1.048% (6.60 mV); order 1.246% (7.85 mV); top not routed | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 350.5 / 209.7 ps routed; order 368.8 / 224.8 ps routed | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| Port registers within 30 ps of the mean | slice passes; order: 12 outside at SS (one 42.3 ps early), 10 at FF; top after its tree: none outside | slice-10, order-10, top-8 | 9538f8f, 9ac5c52, 712674a |
+| Clock slew at TT at most 60 ps | slice 39.9 ps; order 64.4 ps on one leaf | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| `tcu_top` own cells, about 10,000 | 22,517 synthesized, 28,324 at global route | top-8 | 712674a |
+| `tcu_slice` cells, about 22,000 each | 17,226 synthesized, 18,949 routed | slice-10 | 9538f8f |
+| `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,329 synthesized, 72,240 routed | order-10 | 9ac5c52 |
+| All placed cells, about 118,000, and 20 SRAMs | about 176,400 (4 x 18,949 + 72,240 + 28,324), 20 SRAMs | slice-10, order-10, top-8 | |
+| Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-10 | 9538f8f |
+| Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.3% and 59.5% routed | slice-10, order-10 | 9538f8f, 9ac5c52 |
+| SLVT at most 35% of cells | slice 7.3%, order 10.6%, top 17.5% | slice-10, order-10, top-8 | |
+| Routing time | slice 55 min of detailed routing on 7 threads (6 passes); order 91 min on 8 threads (6 passes) | slice-10, order-10 | 9538f8f, 9ac5c52 |
 
-Closed in this pass: the slice routed and repaired with the parity fix
-(slice-9); `tcu_order`'s global route overflow (its write data pins off the
-west edge), its tree at the common insertion with every port register within
-30 ps, and its tag-fetch budget (order-8, order-9); hold repaired by mode;
-the repair stage on the routed database; the late change's scripts,
-constraint patches, sign-off configuration and checks, each failing once in
-CI; the top's port registers beyond 30 ps from 278 to 5 and its router
-fences (top-6); the top bench's parity run, which catches the slice
-sequencer's `install_first` survivor; the cause of the top's global route
-overflow, measured (top-7).
+Closed in this pass: `u_order`'s south fill port with its own registers
+and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
+of doc/design_review.rst) and tested in the order and top benches; the
+top's floorplan (u_order 11.88 um east, 9.86 um channels, router fences,
+soft channel blockages, M2 to M7) with no overflow on any layer at global
+route; the flow's slack equal to sign-off's; the partition inputs' minimum
+delay of 20 ps, which removed the RVT hold buffers; the slice's routed
+insertion on target; the functional-mode budget of the scan ports; the IR
+drop corner; the order's routed database with GDS and a full sign-off run;
+five mutant survivors of other draws now caught in the order bench, and
+three argued unobservable.
 
 Open:
 
-- `tcu_order`: its global route is clean and timing after it nearly met
-  (order-9), after the write data pins left the west edge and the tag-fetch
-  ports got the common 30% budget (order-8); detailed routing was in its
-  second pass when this pass ended, so no extracted figure, GDS or signoff
-  run of the order exists.
-- The top: global route left 36,051 overflow (top-6). Probes place it in
-  the router's view of M7 over `u_order` (no capacity with M8 outside the
-  routing range), the channels' M6, and the 155 nets of the fill bus that
-  cross `u_order` (top-7); the fixes they point to are not in the flow yet.
-  After its tree: -27.4 ps setup on `lk_mask`, -42.0 ps on `scan_out[1]` in
-  the functional mode, and 5 port registers beyond 30 ps. The top must be
-  placed again on order-9's views.
-- The repair stage routes the whole design again (the router took the old
-  wires for obstacles and left 898,473 violations when only the changed
-  nets were stripped), so a repair costs a full detailed route; the late
-  change's route step strips only the changed nets and has the same
-  weakness, untested on a routed top.
+- `tcu_order`: setup and hold on the routed database, which the repair
+  round must fix (it stopped on RSZ-3009 in order-10); its root pad
+  overshoot (the tree step's fix takes effect at its next build, or an ECO
+  on the pad); one clock leaf's slew at TT; IR drop on VSS at SS; a
+  recorded full run. Its pins were fixed on top-8's route, which has one
+  planar edge one track over in the south channel where the layers hold
+  19 nets for 21.
+- `tcu_slice`: IR drop at SS, 0.05% over on both rails at the way 0 address
+  tag memory.
+- The repair stage as an ECO round: REPAIR_STATE
+- The top: hold at FF on the `m_axi_` ready paths after global route, scan
+  chains 14 and 15 ending on a synchronizer's first stage after the tree,
+  its detailed route, GDS and sign-off, and views of the routed order.
 - Flat timing on routed data, the summed IR drop, the routed hand-off views
-  of the order and the top, the late change's run on a routed base, and RTL
-  freeze.
-- IR drop is judged at signoff's default typical corner; the requirement
-  gives 3% per rail with no corner.
+  of the order and the top, and the late change's run on a routed base.
+- The order testbench has no reset in mid-traffic; the top bench covers
+  resets at the unit's ports.
 
 ## Using the repository
 
@@ -103,7 +110,7 @@ the Debian package `rumur`, which its own target installs.
 | `make slice-clock`, `make order-clock`, `make top-clock` | Insertion, skew and port-register arrival of a level's tree (`CLOCK_STAGE` = cts, grt or route), one session a corner |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
 | `make slice-place`, `make order-place`, `make top-place` | A level through placement, stage by stage under `build/` (the top first writes the partitions' placed views) |
-| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill, the repair stage (an ECO on the routed database where setup or hold misses on extracted parasitics), GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC); `make slice-cts_views` writes views with the clock tree for the top's early work |
+| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill, the repair stage (an ECO round on the routed database where setup or hold misses on extracted parasitics, or on a sign-off run's own with `PARASITICS_FROM`), GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC); `make slice-cts_views` writes views with the clock tree for the top's early work |
 | `make top-eco`, `make eco-signoff`, `make eco-check` | The late change on the routed base top (`tf_axi_` pins to the west half of the south edge, `m_axi_` at 65%), its sign-off with `signoff/tcu_top_eco.toml`, and its own checks (NoC budget, pin sites, disturbance against 4%, tag-fetch latency); `make signoff` runs the ECO's steps after the base's |
 | `make slice-check`, `make order-check`, `make top-check` | Holds a placed level to its floorplan and scan targets |
 | `make scan-shift` | Scan shift simulation through every chain of the placed levels (`SCAN_STAGE` picks another database) |
