@@ -152,6 +152,22 @@ while {$target - $insertion > $tolerance} {
     $pad swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
   }
+
+  # Take the pad out again where even its smallest size lands farther from the target than no pad
+  if {abs($target - $trial) >= abs($target - $insertion)} {
+    set pad_net [[$pad findITerm Y] getNet]
+    set root_net [$root_bterm getNet]
+    foreach iterm [$pad_net getITerms] {
+      if {[$iterm getInst] eq $pad} continue
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    puts "cts: root pad [$pad getName] would land at [format %.1f $trial] ps, farther from $target ps than [format %.1f $insertion] ps, so it is taken out"
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    estimate_parasitics -placement
+    break
+  }
   puts "cts: root pad [$pad getName] ([[$pad getMaster] getName]) adds [format %.1f [expr {$trial - $insertion}]] ps, insertion [format %.1f $trial] ps against $target ps"
   set insertion $trial
   incr pads
