@@ -1,9 +1,10 @@
 # Late change: detailed route and fill
 
-set checkpoint $::env(BUILD)/$::env(DESIGN)/eco/eco.odb
+set out $::env(STAGE_DIR)
+set retry [expr {[info exists ::env(ECO_ROUTE_RETRY)] ? $::env(ECO_ROUTE_RETRY) : 0}]
+set checkpoint [expr {$retry ? "$out/retry.odb" : "$::env(BUILD)/$::env(DESIGN)/eco/eco.odb"}]
 source flow/open.tcl
 source flow/eco_ports.tcl
-set out $::env(STAGE_DIR)
 set metrics [dict create design $design]
 
 # Record the wires of the clock nets
@@ -55,23 +56,59 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# Strip the signal nets of the cells around a walled-in pin
+proc strip_around {insts} {
+  global block clock_nets
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {round(1.0 * $dbu)}]
+  set reach_y [expr {round(0.27 * $dbu)}]
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[dict exists $clock_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Route the torn nets
-# The router can stop on a pin without an access point (DRT-1231) of a net that the late change did not tear. That
-# net's wires are stripped too and the route is run again, unless it is a clock net, which is never routed here.
-set named {}
-while 1 {
-  set failed [catch {
-    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
-  } message]
-  if {!$failed} break
+# The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
+# for another try: a second route in the same session started from twice the first one's violations. The nets around
+# each such pin are stripped, unless the pin is on a clock net, and this step runs again in a new session from the
+# saved database, while this one waits.
+if {[catch {
+  detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
+    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+} message]} {
   set handle [open $out/log.txt]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  set fresh 0
+  if {![llength $pins] || $retry >= 3} {
+    error "eco: detailed route failed: $message"
+  }
+  set walled {}
   foreach {line pin} $pins {
-    if {$pin in $named} continue
-    lappend named $pin
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
@@ -81,15 +118,12 @@ while 1 {
     if {[dict exists $clock_nets [$net getName]]} {
       error "eco: the router found no access to clock pin $pin"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr fresh
+    lappend walled $inst
   }
-  if {!$fresh} {
-    error "eco: detailed route failed: $message"
-  }
-  puts "eco: router found no access to $fresh more pins, their nets stripped and routed again"
+  set count [strip_around [lsort -unique $walled]]
+  write_db $out/retry.odb
+  puts "eco: router found no access to [llength [lsort -unique $walled]] pins, $count nets around them stripped, routing again"
+  exit [catch {exec env ECO_ROUTE_RETRY=[expr {$retry + 1}] openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]
 }
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"

@@ -6,6 +6,7 @@ set checkpoint $::env(BUILD)/$::env(DESIGN)/[expr {$signoff_parasitics ? "final"
 source flow/open.tcl
 set_dont_use $::env(TIMING_DONT_USE)
 set out $::env(STAGE_DIR)
+file delete -force $out/eco.odb
 set case_ports [get_ports $::env(TIMING_CASE_PORTS)]
 define_process_corner -ext_model_index 0 X
 
@@ -76,12 +77,12 @@ show "routed" $before
 set missed 0
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
-  if {$value < ([string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : 0)} {
+  if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
     set missed 1
   }
 }
 if {!$missed} {
-  puts "repair: no setup miss within the margin and no hold miss, database passed on unchanged"
+  puts "repair: setup and hold within their margins, database passed on unchanged"
   file copy -force $checkpoint $out/final.odb
   set parasitics extracted
   source flow/report.tcl
@@ -98,14 +99,6 @@ proc net_pins {net} {
       [$inst getOrient]]
   }
   return [lsort $pins]
-}
-
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire length] [$wire getLength]]
 }
 
 # Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
@@ -149,22 +142,8 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 foreach name [clock_net_names] {
-  dict set clock_nets $name [wire_shape [$block findNet $name]]
+  dict set clock_nets $name 1
 }
-
-# Hold every cell on a clock net as it is
-# A resized or moved register would leave its clock wire short of the new pin, and clock nets are never routed here.
-set held {}
-dict for {name shape} $clock_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-}
-puts "repair: [llength $held] cells on clock nets held"
 
 # Free the gaps that the fillers took, and follow the edits in the global router
 set count [llength [$block getInsts]]
@@ -195,9 +174,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 check_placement -verbose
 
 # Count the new, resized and removed cells
@@ -219,8 +195,8 @@ foreach name [dict keys $masters] {
 }
 puts "repair: $added cells added, $resized resized, $removed removed"
 
-# Strip the wires of every net whose pins changed or moved, and of no other
-set stripped {}
+# Strip the wires of every net whose pins changed or moved
+set stripped [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -231,72 +207,15 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend stripped $name
+  dict set stripped $name 1
 }
-puts "repair: wires of [llength $stripped] nets with changed pins stripped"
+puts "repair: wires of [dict size $stripped] nets with changed pins stripped"
+
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Route the stripped nets
-# The router can stop on a pin without an access point (DRT-1231) of a net that it was not asked to route. That net's
-# wires are stripped too and the route is run again, unless it is a clock net, which is never routed here.
-set named {}
-while 1 {
-  set failed [catch {
-    detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
-  } message]
-  if {!$failed} break
-  set handle [open $out/log.txt]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  set fresh 0
-  foreach {line pin} $pins {
-    if {$pin in $named} continue
-    lappend named $pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "repair: the router named pin $pin, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[dict exists $clock_nets [$net getName]]} {
-      error "repair: the router found no access to clock pin $pin"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend stripped [$net getName]
-    incr fresh
-  }
-  if {!$fresh} {
-    error "repair: detailed route failed: $message"
-  }
-  puts "repair: router found no access to $fresh more pins, their nets stripped and routed again"
-}
-dict set metrics drc [drt::detailed_route_num_drvs]
-puts "repair: [dict get $metrics drc] violations left by the router"
-
-# Check that no clock net was rerouted
-set rewired 0
-dict for {name shape} $clock_nets {
-  if {[wire_shape [$block findNet $name]] ne $shape} {
-    incr rewired
-  }
-}
-dict set metrics clock_nets_rerouted $rewired
-puts "repair: $rewired of [dict size $clock_nets] clock nets rerouted"
-
-# Fill, save and time on new extraction
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-write_db $out/final.odb
-puts "repair: ECO round took [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/route.spef
-}
-show "repaired" [worst_slacks]
-set parasitics extracted
-source flow/report.tcl
+# Save the edited database and the clock nets for the route
+set handle [open $out/clock_nets.txt w]
+puts $handle [join [dict keys $clock_nets] \n]
+close $handle
+write_db $out/eco.odb
+puts "repair: edits took [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"

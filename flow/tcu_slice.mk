@@ -34,6 +34,7 @@ CTS_ROUTED_OFFSET = 6.7
 CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_slice.cts.tcl | sha256sum | cut -c1-16)
 
 # Timing repair
-# The flow read setup 9 to 10 ps better than sign-off on one routed database (runs slice-8 and slice-9), so setup is
-# repaired with that margin until the two agree.
+# The flow read setup 9 to 10 ps better than sign-off in runs slice-8 and slice-9, since it took the port reference on
+# a tree without wires. Read after the wires, the two agreed within 0.4 ps in run slice-10, and the margin stays for
+# the estimated nets of a repair round.
 TIMING_SETUP_MARGIN = 10
