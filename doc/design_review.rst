@@ -448,11 +448,13 @@ more before the next pass, and the findings below came out of that reading.
        slew at TT (limit 60).
      - The stage is an ECO round: the edits, detailed placement with the
        unchanged cells locked, and a new route of only the nets whose pins
-       changed or moved, never of a clock net. The first version read the
-       extraction before the edits and routed on stale guides, which left
-       898,473 violations. A round can read a sign-off run's own
-       parasitics (``PARASITICS_FROM``).
-     - @U1RUN@
+       changed or moved. It follows the round of the sign-off tool's
+       notes, routes in sessions of its own and retries a pin that the
+       router cannot reach (DRT-1231) in a new session. A round can read a
+       sign-off run's own parasitics (``PARASITICS_FROM``).
+     - slice-10: a round that added 11 hold buffers routed to 0 violations
+       in 37 min after one retry on DRT-1231, but the router moved all 738
+       clock nets, so a round that leaves clock nets alone is still open
    * - U2
      - The flow read setup about 10 ps better than sign-off on the same
        routed slice.

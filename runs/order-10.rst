@@ -180,7 +180,9 @@ exceptions, mutants and coverage passed.
 
 With the bench fix and the ``[[allow]]`` entries,
 ``signoff run signoff/tcu_order.toml --only design,bench,gatesim,structure``
-on the same databases gave GATESIM_LINE.
+on the same databases passed structure (7 of 7), the benches (14 of 14) and
+gatesim (22 of 22 on the synthesized and the routed netlists, 202 s). The
+other checks were not run again.
 
 Not done
 --------

@@ -44,7 +44,7 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-10's signoff run | 9538f8f |
 | Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, the table at E10 plus 2 fixed stages (the bench fails it above 12) | `tcu_top_tb +test=workload` | d21858b |
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 11, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-10, order-10, `signoff --only mutants,coverage` of the top | 9538f8f, fa17faa, d21858b |
-| Gate-level runs of the synthesized and final netlists | slice 24 of 24 (slice-10); order: GATESIM_ORDER | slice-10, order-10 | 9538f8f, GATESIM_COMMIT |
+| Gate-level runs of the synthesized and final netlists | slice 24 of 24 (slice-10); order 22 of 22 after a testbench fix (in the full run of order-10 every run failed on a testbench flag without reset) | slice-10, order-10 | 9538f8f, e5594fe |
 | Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-10, order-10 | 9538f8f, 9ac5c52 |
 | Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +41.1 ps and +3.4 ps; order -37.1 ps and -3.1 ps (routed, not repaired); top at global route -1.0 ps and -21.0 ps | slice-10, order-10, top-8 | 9538f8f, 9ac5c52, 712674a |
 | Flow slack against sign-off's | equal to 0.2 ps at SS on the slice's worst input path (10.6 ps before the flow read its constraints after the wires); equal on the order's worst setup and hold paths | slice-10, order-10 | 9538f8f, 9ac5c52 |
@@ -84,7 +84,10 @@ Open:
   19 nets for 21.
 - `tcu_slice`: IR drop at SS, 0.05% over on both rails at the way 0 address
   tag memory.
-- The repair stage as an ECO round: REPAIR_STATE
+- The repair stage as an ECO round: on the slice a round that added 11
+  hold buffers routed to 0 violations in 37 minutes after one retry on
+  DRT-1231, but the router moved all 738 clock nets (slice-10), so a round
+  that leaves the clock nets alone is still to come.
 - The top: hold at FF on the `m_axi_` ready paths after global route, scan
   chains 14 and 15 ending on a synchronizer's first stage after the tree,
   its detailed route, GDS and sign-off, and views of the routed order.
