@@ -32,8 +32,9 @@ that requires it. Nothing at the current commit is signed off.
   the structure check failed on the testbench and on unlisted unread inputs;
   both are fixed and were run again (see runs/order-10.rst).
 - `tcu_top` reaches global route on the new floorplan with no overflow on
-  any layer (run top-8; 36,051 in top-6), -1.0 ps setup at SS and -21.0 ps
-  hold at FF on six `m_axi_` ready paths. It is not routed.
+  any layer (run top-8; 36,051 in top-6) and one edge of the router's
+  planar graph one track over in the south channel, -1.0 ps setup at SS and
+  -21.0 ps hold at FF on six `m_axi_` ready paths. It is not routed.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
