@@ -453,8 +453,9 @@ more before the next pass, and the findings below came out of that reading.
        router cannot reach (DRT-1231) in a new session. A round can read a
        sign-off run's own parasitics (``PARASITICS_FROM``).
      - slice-10: a round that added 11 hold buffers routed to 0 violations
-       in 37 min after one retry on DRT-1231, but the router moved all 738
-       clock nets, so a round that leaves clock nets alone is still open
+       in 37 min after one retry on DRT-1231, and sign-off passed on the
+       repaired slice, but 198 of its 738 clock nets changed geometry, so a
+       round that leaves clock nets alone is still open
    * - U2
      - The flow read setup about 10 ps better than sign-off on the same
        routed slice.

@@ -87,8 +87,10 @@ Open:
   tag memory.
 - The repair stage as an ECO round: on the slice a round that added 11
   hold buffers routed to 0 violations in 37 minutes after one retry on
-  DRT-1231, but the router moved all 738 clock nets (slice-10), so a round
-  that leaves the clock nets alone is still to come.
+  DRT-1231, and sign-off passed on the repaired slice (setup +40.7 ps,
+  hold +4.7 ps), but 198 of its 738 clock nets changed geometry in the
+  round (slice-10), so a round that leaves the clock nets alone is still to
+  come.
 - The top: hold at FF on the `m_axi_` ready paths after global route, scan
   chains 14 and 15 ending on a synchronizer's first stage after the tree,
   its detailed route, GDS and sign-off, and views of the routed order.
