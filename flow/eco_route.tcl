@@ -8,14 +8,6 @@ source flow/eco_ports.tcl
 set metrics [dict create design $design]
 
 # Record the wires of the clock nets
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire length] [$wire getLength]]
-}
-
 # Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
 proc clock_net_names {} {
   global block
@@ -48,8 +40,12 @@ proc clock_net_names {} {
 
 set clock_nets [dict create]
 foreach name [clock_net_names] {
-  dict set clock_nets $name [wire_shape [$block findNet $name]]
+  dict set clock_nets $name 1
 }
+set handle [open $out/clock_nets.txt w]
+puts $handle [join [dict keys $clock_nets] \n]
+close $handle
+write_def $out/eco.def
 
 # Fill ahead of the router, as the base does
 filler_placement $::env(FILL_CELLS)
@@ -128,15 +124,13 @@ if {[catch {
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"
 
-# Check that no clock net was rerouted
-set rewired 0
-dict for {name shape} $clock_nets {
-  if {[wire_shape [$block findNet $name]] ne $shape} {
-    incr rewired
-  }
-}
-dict set metrics clock_nets_rerouted $rewired
-puts "eco: $rewired of [dict size $clock_nets] clock nets rerouted"
+# Count the clock nets whose wires the router changed
+# The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
+write_def $out/routed.def
+set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]
+puts $compared
+regexp {(\d+) of \d+ clock nets rewired} $compared -> rewired
+dict set metrics clock_nets_rewired $rewired
 
 # Stop on an antenna violation of the new wires
 # The ASAP7 technology LEF carries no antenna rules, so this normally finds nothing.

@@ -11,20 +11,13 @@ define_process_corner -ext_model_index 0 X
 set start [clock milliseconds]
 
 # Record the wires of the clock nets
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [list [$wire length] [$wire getLength]]
-}
-
 set clock_nets [dict create]
 set handle [open $out/clock_nets.txt]
 foreach name [split [string trim [read $handle]] \n] {
-  dict set clock_nets $name [wire_shape [$block findNet $name]]
+  dict set clock_nets $name 1
 }
 close $handle
+write_def $out/eco.def
 
 # Strip the signal nets of the cells around a walled-in pin
 proc strip_around {insts} {
@@ -97,15 +90,13 @@ if {[catch {
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "repair: [dict get $metrics drc] violations left by the router"
 
-# Check that no clock net was rerouted
-set rewired 0
-dict for {name shape} $clock_nets {
-  if {[wire_shape [$block findNet $name]] ne $shape} {
-    incr rewired
-  }
-}
-dict set metrics clock_nets_rerouted $rewired
-puts "repair: $rewired of [dict size $clock_nets] clock nets rerouted"
+# Count the clock nets whose wires the router changed
+# The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
+write_def $out/routed.def
+set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]
+puts $compared
+regexp {(\d+) of \d+ clock nets rewired} $compared -> rewired
+dict set metrics clock_nets_rewired $rewired
 
 # Fill and save
 filler_placement $::env(FILL_CELLS)

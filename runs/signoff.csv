@@ -1,15 +1,15 @@
 name,figure,value
 tcu_slice,bench_lookup_pct,100
 tcu_slice,bench_slice_hit_cycles,4
-tcu_slice,cell_area_um2,3320.73
+tcu_slice,cell_area_um2,3321.53
 tcu_slice,core_area_um2,9153.91
 tcu_slice,die_area_um2,9574.04
 tcu_slice,excepted_endpoints,0
 tcu_slice,exceptions,2
-tcu_slice,hold_slack_ns,0.003408
+tcu_slice,hold_slack_ns,0.004716
 tcu_slice,period_ns,0.909
-tcu_slice,power_mw,24.7531
-tcu_slice,setup_slack_ns,0.041114
+tcu_slice,power_mw,24.7541
+tcu_slice,setup_slack_ns,0.04072
 tcu_slice,synth_cells,17222
 tcu_slice,timed_endpoints,20810
-tcu_slice,wire_length_um,151988
+tcu_slice,wire_length_um,152054
