@@ -1258,7 +1258,8 @@ are faster. In run slice-9 the slice was padded to 351.0 ps and reached its
 registers at 344.3 ps once routed, outside the target's 5 ps. The root is
 therefore padded past the target by what the routed tree gained on the
 estimate in the level's last routed run (``CTS_ROUTED_OFFSET``, 6.7 ps for
-the slice). The order has no routed run yet, so its offset is 0 until one
+the slice, which reached 350.5 ps at SS and 209.7 ps at FF once routed in
+run slice-10). The order has no routed run yet, so its offset is 0 until one
 measures it.
 
 With the clock pin moved to 41% of the south edge (run order-8), the
