@@ -19,8 +19,9 @@ a later RTL change must name the report, review finding or failing test
 that requires it. Nothing at the current commit is signed off.
 
 - `tcu_slice` was rebuilt and routed (run slice-10). Its full `signoff run`
-  gave SIGNOFF PASS at commit 9538f8f, with static IR drop judged at the
-  typical corner as before. The specification now judges IR drop at SS, and
+  gave SIGNOFF PASS on the routed database at commit 9538f8f and again after
+  a repair round at e1b3d26 (setup +40.7 ps at SS, hold +4.7 ps at FF),
+  both with static IR drop judged at the typical corner as before. The specification now judges IR drop at SS, and
   there the slice reads 1.007% on VDD and 1.048% on VSS against 1%
   (`signoff/pending`).
 - `tcu_order` was routed to 0 violations with its south fill port (run
