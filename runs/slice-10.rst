@@ -266,6 +266,20 @@ Stages
    * - sign-off runs (``-j 7``)
      - 9 each
 
+IR drop at SS
+-------------
+
+These sign-off runs judged the drop at the typical corner, since the
+branch's configuration predated the specification's choice of SS. On the
+routed database of 9538f8f, ``signoff run signoff/tcu_slice.toml --only
+power,ir`` with main's configuration (SS corner) read 24.2 mW and::
+
+   fail drop/VDD: 1.0067 % (at most 1), 6.34 mV at g_way[0].u_atag.u_macro (40.741, 44.448)
+   fail drop/VSS: 1.0484 % (at most 1), 6.6 mV at g_way[0].u_atag.u_macro (40.741, 44.064)
+
+so the slice is not signed off at the landed configuration. The miss is in
+``signoff/pending``.
+
 Not done
 --------
 
