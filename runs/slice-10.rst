@@ -277,8 +277,9 @@ the 20 ps input budget, was not run, since the top is not routed. The
 has no routed calibration yet (``CTS_ROUTED_OFFSET = 0``). The late change's
 route step got the same retry and clock count, but it was not run, since the
 top is not routed. ``make signoff``'s other slice steps (scan shift on the
-routed netlist, floorplan check) were not run on this database, and ``make
-ci`` was not run on the branch; the early sign-off run on this build's
-placed database passed ``sdc`` with the new budget. The repair stage's key
+routed netlist, floorplan check) were not run on this database. Of ``make
+ci``, only ``make ci-flow`` was run on the branch (4d43054, a fresh build
+folder, 4 threads, 7.5 min): it passed, with the early runs of all three
+levels passing ``sdc`` with the new budgets. The repair stage's key
 changed after the round (commit be1ccc6), so the next ``make slice-final``
 runs the round again.
