@@ -729,8 +729,10 @@ slew into the smallest load of its table (ASAP7 Liberty, FF corner), or
 21.8 ps after the 5% early derate. The route between two levels is taken as
 nothing, since a channel is at most 10 um wide. The minimum input delay of
 every partition input is therefore 20 ps. With 0, each input needed about
-30 ps of hold delay at FF, and the RVT buffers that gave it cost up to
-four times their FF delay in setup at SS (run slice-9).
+30 ps of hold delay at FF, and ``fill_data[102]`` carried four RVT buffers
+that cost about 155 ps at SS and missed setup by 0.5 ps (run slice-9). With
+20 ps and the RVT buffers barred from repair, the same input met setup by
+98.6 ps and the worst input held by 10.3 ps at FF (run slice-10).
 
 Outputs keep a minimum output delay of 0, so an output must hold only
 until the reference. Every output leaves a register at least 22.9 ps after
