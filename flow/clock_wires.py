@@ -28,11 +28,18 @@ def shapes(block):
         tokens = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)", statement)
         layer = None
         x = y = None
+        skip = False
         for first, second, word in tokens:
             if word:
-                if layer is None:
+                if skip:
+                    skip = False
+                elif word in ("TAPERRULE", "STYLE", "MASK"):
+                    skip = True
+                elif word in ("TAPER", "RECT", "VIRTUAL"):
+                    pass
+                elif layer is None:
                     layer = word
-                elif word != "RECT":
+                else:
                     vias.add((word, x, y))
                 continue
             next_x = x if first == "*" else int(first)

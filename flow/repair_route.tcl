@@ -55,6 +55,26 @@ proc strip_around {insts} {
   return $count
 }
 
+# Take the tree's non-default rule off the clock nets for the route
+# The router redoes every wire of a net with a rule, and with the rule on it rewired 199 of 738 clock nets of slice-10
+# in 57 min. With it off for the route, no clock net was rewired and the route took 6 min.
+set rules {}
+dict for {name flag} $clock_nets {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "repair: rule taken off [expr {[llength $rules] / 2}] clock nets for the route"
+
+proc restore_rules {} {
+  global rules
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # Route the stripped nets
 # The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
 # for another try: a second route in the same session started from twice the first one's violations. The nets around
@@ -83,6 +103,7 @@ if {[catch {
     lappend walled $inst
   }
   set count [strip_around [lsort -unique $walled]]
+  restore_rules
   write_db $checkpoint
   puts "repair: router found no access to [llength [lsort -unique $walled]] pins, $count nets around them stripped, routing again"
   exit 3
@@ -92,6 +113,7 @@ puts "repair: [dict get $metrics drc] violations left by the router"
 
 # Count the clock nets whose wires the router changed
 # The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
+restore_rules
 write_def $out/routed.def
 set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]
 puts $compared
