@@ -88,6 +88,25 @@ proc strip_around {insts} {
   return $count
 }
 
+# Take the tree's non-default rule off the clock nets for the route
+# The router redoes every wire of a net with a rule: in the slice's repair round it rewired 199 of 738 clock nets with
+# the rule on, and none with it off.
+set rules {}
+dict for {name flag} $clock_nets {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+
+proc restore_rules {} {
+  global rules
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # Route the torn nets
 # The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
 # for another try: a second route in the same session started from twice the first one's violations. The nets around
@@ -117,6 +136,7 @@ if {[catch {
     lappend walled $inst
   }
   set count [strip_around [lsort -unique $walled]]
+  restore_rules
   write_db $out/retry.odb
   puts "eco: router found no access to [llength [lsort -unique $walled]] pins, $count nets around them stripped, routing again"
   exit [catch {exec env ECO_ROUTE_RETRY=[expr {$retry + 1}] openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]
@@ -126,6 +146,7 @@ puts "route: [dict get $metrics drc] violations left by the router"
 
 # Count the clock nets whose wires the router changed
 # The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
+restore_rules
 write_def $out/routed.def
 set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]
 puts $compared
