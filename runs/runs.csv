@@ -30,4 +30,4 @@ top-6,tcu_top,cts,-27.4,-633.6,-3.7,36051,,4432.4,30.6,28779,18.2,2,,5ebeb6a+cha
 top-7,tcu_top,grt-probe,,,,19706,,,,,,2,,0c523b3+changes
 slice-9,tcu_slice,repair,8.9,0.0,2.3,0,0,3332.4,57.5,19252,7.2,7,271.8,7e30678
 ci-7,all,ci,,,,,,,,,,2,,93064b2
-slice-10,tcu_slice,repair,40.7,0.0,4.7,0,0,3321.5,57.3,18960,7.3,7,125.1,e1b3d26
+slice-10,tcu_slice,repair,41.2,0.0,5.1,0,0,3321.5,57.3,18960,7.3,7,76.7,822e7ca

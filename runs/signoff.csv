@@ -6,10 +6,10 @@ tcu_slice,core_area_um2,9153.91
 tcu_slice,die_area_um2,9574.04
 tcu_slice,excepted_endpoints,0
 tcu_slice,exceptions,2
-tcu_slice,hold_slack_ns,0.004716
+tcu_slice,hold_slack_ns,0.00513
 tcu_slice,period_ns,0.909
-tcu_slice,power_mw,24.7541
-tcu_slice,setup_slack_ns,0.04072
+tcu_slice,power_mw,24.7533
+tcu_slice,setup_slack_ns,0.041151
 tcu_slice,synth_cells,17222
 tcu_slice,timed_endpoints,20810
-tcu_slice,wire_length_um,152054
+tcu_slice,wire_length_um,151997

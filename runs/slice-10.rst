@@ -1,5 +1,5 @@
 slice-10: tcu_slice rebuilt with the partition input budget, the calibrated root pad and the ECO repair round
-===============================================================================================================
+=============================================================================================================
 
 .. image:: tcu_slice.png
    :width: 400
@@ -9,7 +9,7 @@ RTL of main at 99c75aa, on 7 pinned threads (``make slice-route THREADS=7``,
 then ``slice-views``). The route used commits bfe07f0 (minimum input delay of
 20 ps, RVT buffers barred from repair, root pad offset, setup margin of
 10 ps), b574673 (constraints read after the wires) and e131c6e (tree nets
-split at the memories), and the repair round the stage of e1b3d26. The
+split at the memories), and the repair round the stage of 3687887. The
 outline, pins and tree settings are those of slice-9. The routed database
 passed sign-off, and so did the database that the repair round made of it,
 which is the slice's database now.
@@ -112,10 +112,10 @@ after the new routes are saved. It also locks only the unchanged cells
 around the legalizer, strips every net whose pins changed or moved, and
 routes in sessions of its own.
 
-The round ran on the signed-off routed database with that run's own
-parasitics (``make slice-repair PARASITICS_FROM=build/signoff/tcu_slice/parasitics``),
-since hold at FF (+3.4 ps on the line memory's ``wd_in`` pins) was under the
-flow's 5 ps hold margin::
+The first round ran on the signed-off routed database with that run's own
+parasitics (``make slice-repair PARASITICS_FROM=build/signoff/tcu_slice/parasitics``,
+stage of e1b3d26), since hold at FF (+3.4 ps on the line memory's ``wd_in``
+pins) was under the flow's 5 ps hold margin::
 
    repair: routed: setup_func_slow 41.1, hold_func_slow 21.8, setup_func_fast 146.0, hold_func_fast 3.4, ...
    repair: 11 cells added, 0 resized, 0 removed
@@ -128,50 +128,60 @@ The first route kept the old wires of the other nets through its first three
 passes (522 and 498 violations) and stopped in the third on DRT-1231. A
 second route in the same session had started from 1,020 violations, so the
 retry runs in a new session from the saved database. It ended at 0 after
-seven passes (784, 499, 504, 15, 8, 8, 0). The 11 hold buffers are
-``BUFx2_ASAP7_75t_L``. Two earlier tries of the round were stopped: one with
-the retry in the same session, and one that also stripped the nets of every
-cell beside a new one (221 nets, 1,527 violations after the first pass and
-the same DRT-1231 stop).
+seven passes (784, 499, 504, 15, 8, 8, 0), 57.0 min for the stage. Two earlier
+tries of this round were stopped: one with the retry in the same session, and
+one that also stripped the nets of every cell beside a new one (221 nets,
+1,527 violations after the first pass and the same DRT-1231 stop).
+
+That round did not leave the clock nets alone. Compared as shapes
+(``flow/clock_wires.py`` on the DEF of each database before extraction), 199
+of the 738 clock nets were rewired, 156 of them among the 165 that carry the
+tree's non-default rule. The router redoes every wire of a net with a rule.
+The route step now takes the rule off the clock nets for the route and puts
+it back before the database is saved (3687887). The round was then run again
+from the routed database on the route stage's parasitics (``make
+slice-views``)::
+
+   repair: rule taken off 165 clock nets for the route
+   repair: 0 violations left by the router
+   repair: route and fill took 6.5 min
+   report: clock_nets_rewired 0
+
+The router left 24 and then 0 violations, and no clock net was rewired. This
+database is the slice's database now. The 11 hold buffers of both rounds are
+``BUFx2_ASAP7_75t_L``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Routed
-     - Repaired, flow
-     - Repaired, sign-off
-   * - Setup at SS
-     - +41.1 ps
-     - +40.7 ps
-     - +40.7 ps
-   * - Hold at FF
-     - +3.4 ps
-     - +4.7 ps
-     - +4.7 ps
-   * - Clock slew at TT
+     - First round, rule on
+     - Second round, rule off
+   * - Setup at SS, flow and sign-off
+     - +41.1, +41.1 ps
+     - +40.7, +40.7 ps
+     - +41.2, +41.2 ps
+   * - Hold at FF, flow and sign-off
+     - +3.4, +3.4 ps
+     - +4.7, +4.7 ps
+     - +5.1, +5.1 ps
+   * - Clock slew at TT (sign-off)
      - 39.9 ps
-     -
      - 40.0 ps
-   * - Cells
-     - 18,949
-     - 18,960
-     - 18,960
+     - 39.9 ps
+   * - Clock nets rewired
+     -
+     - 199 of 738
+     - 0 of 738
+   * - Router passes (violations)
+     -
+     - 522, 498, stop; 784, 499, 504, 15, 8, 8, 0
+     - 24, 0
    * - Minutes
      - 55.4 (route)
-     - 57.0 (0.2 of edits, two routes)
-     -
-
-The round did not leave the clock nets alone. Compared as shapes
-(``flow/clock_wires.py`` on the DEF of each database before extraction), 207
-of the 738 clock nets were rewired, 156 of them among the 165 that carry the
-tree's non-default rule, mostly at pin access vias. Their insertion and skew
-did not move (350.5 ps, 75.7 ps at SS), and every clock check passed, but the
-requirement that a repair never touch a clock net is not met. The router
-rips up nets near its markers from its fourth pass on, and it seems to treat
-the non-default rule nets' old wires as its own to redo. Neither lead (the
-rule taken off before the route, or the clock wires marked ``FIXED``) was
-tried.
+     - 57.0
+     - 8.4 (0.2 of edits, 6.5 of route and fill)
 
 Signoff
 -------
@@ -184,10 +194,12 @@ more. With them dropped, the second run ended::
    PASS  clocks       10 of 10 items passed, 178 s
    SIGNOFF PASS tcu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The repaired database passed too, first in its own folder without
-``--record`` (28 passed, ``record`` within 2% of the routed run's figures)
-and then in ``build/signoff/tcu_slice`` with ``--record`` (27 passed), whose
-figures are now in ``runs/signoff.csv``.
+The first round's database passed too, in its own folder without
+``--record`` (28 passed, ``record`` within 2% of the routed run's figures).
+The second round's database passed in ``build/signoff/tcu_slice`` with
+``--record`` (27 passed), whose figures are now in ``runs/signoff.csv``, and
+``make slice-clock CLOCK_STAGE=route`` passed on it (350.5 ps at SS, 209.7 ps
+at FF, port registers from -12.0 to +6.8 ps of the mean at SS).
 
 .. list-table::
    :header-rows: 1
@@ -203,15 +215,15 @@ figures are now in ``runs/signoff.csv``.
    * - Setup at SS, func
      - -0.5 ps (``fill_data[102]``)
      - +41.1 ps (``u_queue.g_fifo[5].u_gate.u_icg/ENA``)
-     - +40.7 ps
+     - +41.2 ps
    * - Hold at FF
      - +2.3 ps
      - +3.4 ps
-     - +4.7 ps
+     - +5.1 ps
    * - Clock slew at TT (limit 60 ps)
      - 158.4 ps
      - 39.9 ps
-     - 40.0 ps
+     - 39.9 ps
    * - Clock insertion SS, FF
      - 344.3 ps, not recorded
      - 350.5 ps, 209.7 ps
@@ -219,7 +231,7 @@ figures are now in ``runs/signoff.csv``.
    * - Register clock skew, port register skew
      - 88.5 ps (flow), not recorded
      - 75.6 ps, 12.0 ps
-     - 75.7 ps, 12.4 ps
+     - 75.6 ps, 12.0 ps
    * - DRC, LVS, equivalence, gate level
      - 0, pass, pass, 24 of 24
      - 0, pass, pass, 24 of 24
@@ -235,7 +247,7 @@ figures are now in ``runs/signoff.csv``.
    * - Wire, vias
      - 153.5 mm
      - 152.0 mm, 233,003
-     - 152.1 mm, 233,278
+     - 152.0 mm, 233,048
    * - Power in the workload (typical)
      - 24.7 mW
      - 24.8 mW
@@ -259,10 +271,10 @@ Stages
      - 4.5
    * - route (detailed route to 0 violations in 6 passes)
      - 55.4
-   * - repair
-     - 57.0 (edits 0.2, first route stopped in its third pass, second route and fill)
+   * - repair (second round)
+     - 8.4
    * - final, views
-     - 0.5, 0.8
+     - 0.6, 1.0
    * - sign-off runs (``-j 7``)
      - 9 each
 
@@ -275,11 +287,10 @@ routed hierarchy, which must show hold across every partition boundary with
 the 20 ps input budget, was not run, since the top is not routed. The
 ``tcu_order`` budget was changed alike but not built. The order's root pad
 has no routed calibration yet (``CTS_ROUTED_OFFSET = 0``). The late change's
-route step got the same retry and clock count, but it was not run, since the
-top is not routed. ``make signoff``'s other slice steps (scan shift on the
+route step got the same retry, clock net count and rule handling, but it was
+not run, since the top is not routed. ``make signoff``'s other slice steps (scan shift on the
 routed netlist, floorplan check) were not run on this database. Of ``make
 ci``, only ``make ci-flow`` was run on the branch (4d43054, a fresh build
 folder, 4 threads, 7.5 min): it passed, with the early runs of all three
-levels passing ``sdc`` with the new budgets. The repair stage's key
-changed after the round (commit be1ccc6), so the next ``make slice-final``
-runs the round again.
+levels passing ``sdc`` with the new budgets. The late change's route step
+takes the rule off the same way, untested.
