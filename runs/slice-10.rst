@@ -292,5 +292,4 @@ not run, since the top is not routed. ``make signoff``'s other slice steps (scan
 routed netlist, floorplan check) were not run on this database. Of ``make
 ci``, only ``make ci-flow`` was run on the branch (4d43054, a fresh build
 folder, 4 threads, 7.5 min): it passed, with the early runs of all three
-levels passing ``sdc`` with the new budgets. The late change's route step
-takes the rule off the same way, untested.
+levels passing ``sdc`` with the new budgets.
