@@ -453,9 +453,10 @@ more before the next pass, and the findings below came out of that reading.
        router cannot reach (DRT-1231) in a new session. A round can read a
        sign-off run's own parasitics (``PARASITICS_FROM``).
      - slice-10: a round that added 11 hold buffers routed to 0 violations
-       in 37 min after one retry on DRT-1231, and sign-off passed on the
-       repaired slice, but 198 of its 738 clock nets changed geometry, so a
-       round that leaves clock nets alone is still open
+       in 37 min after one retry on DRT-1231 but rewired 199 of 738 clock
+       nets; with the tree's non-default rule off the clock nets for the
+       route, a second round took 8.4 min, rewired none, and passed
+       sign-off
    * - U2
      - The flow read setup about 10 ps better than sign-off on the same
        routed slice.

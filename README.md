@@ -20,7 +20,7 @@ that requires it. Nothing at the current commit is signed off.
 
 - `tcu_slice` was rebuilt and routed (run slice-10). Its full `signoff run`
   gave SIGNOFF PASS on the routed database at commit 9538f8f and again after
-  a repair round at e1b3d26 (setup +40.7 ps at SS, hold +4.7 ps at FF),
+  a repair round at 822e7ca (setup +41.2 ps at SS, hold +5.1 ps at FF),
   both with static IR drop judged at the typical corner as before. The specification now judges IR drop at SS, and
   there the slice reads 1.007% on VDD and 1.048% on VSS against 1%
   (`signoff/pending`).
@@ -86,12 +86,13 @@ Open:
   19 nets for 21.
 - `tcu_slice`: IR drop at SS, 0.05% over on both rails at the way 0 address
   tag memory.
-- The repair stage as an ECO round: on the slice a round that added 11
+- The repair stage as an ECO round, shown on the slice only: a round that added 11
   hold buffers routed to 0 violations in 37 minutes after one retry on
-  DRT-1231, and sign-off passed on the repaired slice (setup +40.7 ps,
-  hold +4.7 ps), but 198 of its 738 clock nets changed geometry in the
-  round (slice-10), so a round that leaves the clock nets alone is still to
-  come.
+  DRT-1231 but changed the geometry of 199 of its 738 clock nets; with the
+  tree's non-default rule taken off the clock nets for the route, a second
+  round took 8.4 minutes, rewired no clock net, and sign-off passed on it
+  at +41.2 ps setup and +5.1 ps hold (slice-10). The late change's route
+  step has the same handling and has not run on a routed top.
 - The top: hold at FF on the `m_axi_` ready paths after global route, scan
   chains 14 and 15 ending on a synchronizer's first stage after the tree,
   its detailed route, GDS and sign-off, and views of the routed order.
