@@ -802,12 +802,14 @@ module tcu_top (
 
   // Tag-fetch address buffer
   // The buffer holds the address inverted, so each port is driven by the scan flop's inverting output with no
-  // inverter between. The north pins stand about 90 um from the nearest row.
+  // inverter between. The north pins stand about 90 um from the nearest row. A tag line is 64 bytes, so address
+  // bits 5:0 are zero: u_order drives them low from no register, and the buffer leaves them out, since a register
+  // here would take them from a partition pin that no clock times.
   logic [1:0]  tf_slice_n;
-  logic [39:0] tf_address_n;
+  logic [39:6] tf_address_n;
 
   tcu_top_buffer #(
-    .WIDTH(42),
+    .WIDTH(36),
     .DEPTH(4),
     .LATE_POINTER(1'b1)
   ) u_tf_buffer (
@@ -815,7 +817,7 @@ module tcu_top (
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .in_valid (tf_arvalid),
-    .in_data  (~{tf_arid, tf_araddr}),
+    .in_data  (~{tf_arid, tf_araddr[39:6]}),
     .credit   (tf_arcredit),
     .out_valid(tf_axi_arvalid),
     .out_ready(tf_axi_arready),
@@ -823,7 +825,7 @@ module tcu_top (
   );
 
   assign tf_axi_arid = {6'd0, ~tf_slice_n};
-  assign tf_axi_araddr = ~tf_address_n;
+  assign tf_axi_araddr = {~tf_address_n, 6'd0};
   assign tf_axi_arlen = 8'd3;
   assign tf_axi_arsize = 3'd4;
   assign tf_axi_arburst = 2'b01;
