@@ -75,6 +75,9 @@ export GRT_LAYER_ADJUSTMENT = 0.25
 export GRT_CONGESTION_ITERATIONS = 50
 # Setup margin of the global route stage's repair, for the wires that the detailed route makes longer than the guides
 export GRT_SETUP_MARGIN = $(TIMING_SETUP_MARGIN)
+# Hold buffers on paths within GRT_TRIM_SETUP ps of the setup margin are taken out where hold no longer needs them
+# (flow/hold_trim.tcl, at global route and in the repair round).
+export GRT_TRIM_SETUP = 10
 # With GRT_LOCK_PLACED = 1 the stage's legalizations move only the cells that its repairs added or resized
 export GRT_LOCK_PLACED = 0
 
@@ -131,7 +134,7 @@ cts: place
 	  --settings $(OPEN_SETTINGS) CTS_ TIMING_ REPAIR_ --outputs cts.odb -- env STAGE=cts $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/report.tcl \
+	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/hold_trim.tcl flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt $(OPENROAD) flow/grt.tcl
 
 route: grt
@@ -144,7 +147,7 @@ export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.
 repair: route
-	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
+	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
 	  sh -c 'env STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
 	  env STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'

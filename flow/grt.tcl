@@ -301,9 +301,13 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
-# Repair setup in functional mode
+# Repair setup in functional mode, after taking out the hold buffers that setup paths pay for and hold no longer needs
+# The tree stage's hold repair buffers the port registers as it clocks them, and the port register moves above can
+# take that need away.
 set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
 estimate_parasitics -global_routing
+source flow/hold_trim.tcl
+trim_hold_buffers grt [get_ports $::env(TIMING_CASE_PORTS)] $out
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 
 # Repair hold in shift mode, then in functional mode

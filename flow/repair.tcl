@@ -48,6 +48,12 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_wires $spefs
 
+# Let the resizer estimate the nets that it changes from their placement, while every other net keeps its extracted
+# wires. Without a source it gave its new nets no wire at all (EST-0027): in run top-10 the round's hold repair put
+# three buffers on the m_axi_awready net that it judged within the setup margin, and the extraction after the route
+# read -34.7 ps behind them, where the round's own last figure was +0.1 ps.
+est::set_parasitics_src placement
+
 # Worst setup and hold of each mode
 proc worst_slacks {} {
   global case_ports
@@ -202,6 +208,7 @@ foreach name $electrical_pins {
 }
 set dbu [$block getDbUnitsPerMicron]
 set split 0
+set repeated {}
 dict for {name net} $split_nets {
   set driver ""
   set loads {}
@@ -218,8 +225,12 @@ dict for {name net} $split_nets {
       set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {$driver eq "" || [llength $loads] < 2} {
-    puts "repair: net $name has no driver or a single load and is not split"
+  if {$driver eq ""} {
+    puts "repair: net $name has no driver and is not changed"
+    continue
+  }
+  if {[llength $loads] < 2} {
+    lappend repeated $net
     continue
   }
   lassign $driver x0 y0
@@ -248,13 +259,59 @@ dict for {name net} $split_nets {
 }
 puts "repair: $split nets split for slew or capacitance"
 
+# A net with one load, or a pin net, gets a repeater midway between its driver and its load
+# The tag-fetch pin nets are kept bare from placement for the late change (dont_touch); a base that leaves one over
+# its slew limit fails sign-off, so the round frees the net and names the repeater pin_repeater_N, which the late
+# change takes out with the pin's move.
+proc terminal_location {net output} {
+  foreach iterm [$net getITerms] {
+    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+      return [pin_location $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+set repeaters 0
+foreach net $repeated {
+  set name [$net getName]
+  set from [terminal_location $net 1]
+  set to [terminal_location $net 0]
+  if {$from eq "" || $to eq ""} {
+    error "repair: net $name has a pin over its limit and no driver or load to place a repeater between"
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  set sta_net [get_nets $name]
+  if {[$net isDoNotTouch]} {
+    unset_dont_touch $sta_net
+  }
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $sta_net -location $location \
+    -buffer_name pin_repeater_$repeaters -net_name pin_repeater_net_$repeaters
+  puts "repair: net $name gets pin_repeater_$repeaters at [format {%.1f %.1f} {*}$location] um,\
+    [format %.1f [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]] um from driver to load"
+  incr repeaters
+}
+puts "repair: $repeaters repeaters on nets of one load"
+
+# Take out hold buffers that a setup path crosses where the hold checks behind them no longer need them
+# In run top-10 the NoC read inputs crossed five to seven hold buffers with 33 to 44 ps of hold slack left at FF,
+# and missed setup by up to 16.9 ps at SS (flow/hold_trim.tcl).
+source flow/hold_trim.tcl
+trim_hold_buffers repair $case_ports $out database
+
 # Repair hold in shift mode, then in functional mode, and setup last
 # The resizer estimates the nets that it changes, and the extraction after the new routes judges them.
 set_case_analysis 1 $case_ports
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 set_case_analysis 0 $case_ports
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
-repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)
+# The resizer's own buffer removal is left out for the reason in flow/hold_trim.tcl.
+repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal
 
 # Place the new and resized cells in the gaps, with every unchanged cell locked
 # Resized cells stay free, since a larger one must be able to move off its neighbours.
@@ -308,6 +365,9 @@ foreach net [$block getNets] {
 puts "repair: wires of [dict size $stripped] nets with changed pins stripped"
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# The round's own view of its result: extracted wires on unchanged nets, placement estimates on changed ones
+show "edited, before the route" [worst_slacks]
 
 # Save the edited database and the clock nets for the route
 set handle [open $out/clock_nets.txt w]
