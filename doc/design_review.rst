@@ -677,6 +677,68 @@ repair round was given the split that order-11 lacked (order-12).
        centroid.
      - order-11's routed database, edit step only: ``net4765`` split 16 of
        32 loads; order-12 had no such pin
+   * - R7
+     - The repair round's resizer had no parasitics source (EST-0027), so
+       the nets that it changed had no wire at all in its view. On top-10
+       its hold repair put three BUFx2 on the ``m_axi_awready`` net, which
+       it judged within the setup margin, and its setup repair ended at
+       +0.1 ps; the extraction after the route read -35.4 ps behind them,
+       and sign-off -34.7 ps.
+     - The round sets the resizer's source to placement once the
+       extracted wires are read (``est::set_parasitics_src``): unchanged
+       nets keep their extracted wires and changed ones get placement
+       estimates. ``repair_design`` then also sees the routed nets. The
+       round runs ``repair_timing -setup`` without buffer removal, whose
+       merge of global routes stopped it with GRT-0703.
+     - top-10's final database with sign-off's parasitics: the three
+       buffers taken out and hold repaired again, the round's view read
+       -16.9 ps setup with hold at +5.0 ps and no new hold buffer (probe);
+       the round itself, run top-10b
+   * - R8
+     - Hold buffers stay where the tree stage put them while the port
+       registers' leaves and the wires change after it. On top-10's final
+       database the NoC read inputs crossed five to seven BUFx2 with 33 to
+       44 ps of hold slack left at FF, and missed setup by up to 16.9 ps.
+     - ``flow/hold_trim.tcl`` takes out each hold buffer on a path within
+       10 ps of the setup margin whose output keeps the hold margin after
+       losing the buffer's slow-corner delay, in both modes, at global
+       route and in the repair round. Its figures come from pin
+       properties, since a report through a pin left that pin in the
+       timer's path filter, where the resizer then refused to remove the
+       buffer (RSZ-0097).
+     - probe on top-10's final database: 101 of 625 candidates removed,
+       worst hold unchanged at +5.0 ps (func) and +5.2 ps (shift); the
+       round itself, run top-10b; the global route stage, run top-11
+   * - R9
+     - The top's M8 straps carried each rail once every 10.8 um, and each
+       channel between partitions (8.37 to 9.86 um) held only one rail
+       over its rows, fed from the channel's far end along M5 and M1. The
+       first IR run of the top read 10.9% on VDD and 16.2% on VSS, at the
+       west ends of the channels below and above ``u_order``.
+     - M8 carries each rail every 5.4 um at 0.8 um width, the same metal
+       as before, so that every channel has both rails.
+     - sign-off ``--only ir`` on top-10 (before); run top-11 (after)
+   * - R10
+     - Sign-off fed each bump at one point of one M9 strap, so the strap
+       next to that point carried the bump's whole current.
+     - Each bump is a 16 um pad: five points along its rail's strap,
+       4 um apart. The rails share bump columns at x = 25 + 50i um, VDD in
+       rows at y = 25 + 50j um and VSS at y = 50 + 50j um, so that both
+       rails have a column over the west region, where most of the top's
+       logic lies.
+     - sign-off ``--only ir`` on top-10's grid: the south strip's VSS drop
+       fell from 33 to 11 mV with the pads; the shared columns, run
+       top-10 ir3
+   * - R11
+     - ``u_order`` drives tag-fetch address bits 5:0 low from no register,
+       and the top registered them in its address buffer. Sign-off took the
+       partition pins for asynchronous sources (24 crossings) and the 18
+       register inputs behind them for unconstrained endpoints.
+     - The top's address buffer leaves bits 5:0 out and drives
+       ``tf_axi_araddr[5:0]`` low (an RTL change named by this finding);
+       the six outputs are listed as constant.
+     - ``signoff run --only lock,design,bench`` passes 16 of 16 bench
+       items; the crossings and constrained checks, run top-11
 
 Review of the order testbench's resets
 --------------------------------------
