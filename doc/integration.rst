@@ -77,7 +77,10 @@ Physical view
 
 The block is a rectangle of about 220 x 255 um until trial synthesis sets its
 size. Signals use M1 to M7, and M8 and M9 carry power. Place bumps on M9 at a
-50 um pitch for each rail. The static drop in the chip grid up to the block's
+50 um pitch for each rail; the block's drop figures assume both rails in
+columns at x = 25 + 50i um from the block's west edge, VDD in rows at
+y = 25 + 50j um and VSS at y = 50 + 50j um, each a 16 um pad on the M9
+straps under it. The static drop in the chip grid up to the block's
 M9 must stay within what the chip allows for its own level, since the block
 takes 2% of the 3% for its top grid and 1% inside each partition.
 

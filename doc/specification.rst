@@ -1290,9 +1290,17 @@ cells left none (run top-8).
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's grid is M8 horizontal and M9 vertical over the whole die, fed from
-bumps on M9 at a 50 um pitch for each rail. Via stacks reach M5 power pins on
-the slices and M6 power pins on ``u_order``. Partitions use M1 and M2 rails
+The top's grid is M8 horizontal and M9 vertical over the whole die, each
+rail every 5.4 um on both layers (M8 1.6 um and M9 2.0 um wide), fed from
+bumps on M9 at a 50 um pitch for each rail. The bumps stand in columns at
+x = 25 + 50i um that both rails share, VDD in rows at y = 25 + 50j um and VSS
+in rows at y = 50 + 50j um; each is a 16 um pad on the M9 straps of its rail
+under it (``scripts/bump_sources.py`` writes them into the sign-off
+configuration). Via stacks reach M5 power pins on the slices and M6 power
+pins on ``u_order``, and M5 straps over the top's own rows. The partitions'
+macro grids keep a halo only on edges that face the core's boundary: a halo
+on an edge that faces a channel kept the M5 straps off the channel's first
+rows, whose rails were then fed along M1 and M2 (run top-10). Partitions use M1 and M2 rails
 with M5 straps, and M6 straps in ``u_order``. The slice's M5 straps start
 1.65 um into the core, so that three straps of each net cross each address
 tag memory clear of its pin edge, where pdngen places no via. The order's

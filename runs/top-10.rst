@@ -257,3 +257,107 @@ Not done
 - The top's stages key on the partitions' views, which order-12's views
   replaced after the top's route started, so the next ``make top-*``
   builds the top again from synthesis.
+
+Repair round on sign-off's parasitics (top-10b)
+-----------------------------------------------
+
+After the sign-off run, the repair round ran once more on top-10's final
+database with that run's parasitics (``PARASITICS_FROM``), with the
+changes of review rows R7 and R8: the resizer estimates the nets that it
+changes from placement while every other net keeps its extracted wires,
+hold buffers that a setup path pays for and hold no longer needs are taken
+out (``flow/hold_trim.tcl``), and pin and single-load nets over their
+slew limit get a repeater. It ran on six threads (cores 0 to 5) beside the
+top's next build::
+
+   repair: routed: setup_func_slow -35.4, hold_func_slow 12.4, setup_func_fast 123.1, hold_func_fast 5.0, ...
+   repair: 12 repeaters on nets of one load
+   repair: 101 of 625 hold buffers on setup paths removed
+   repair: 12 cells added, 3 resized, 101 removed
+   repair: wires of 129 nets with changed pins stripped
+   repair: edited, before the route: setup_func_slow 0.0, hold_func_slow 12.4, setup_func_fast 139.0, hold_func_fast 5.0, ...
+   repair: route and fill took 26.3 min
+
+The router needed seven passes (864, 64, 24, 2, 1, 1, 0 violations). On
+the extracted wires after the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-10 (sign-off run)
+     - top-10b, the round's own view
+     - top-10b, extracted after the route
+   * - Setup at SS
+     - -34.7 ps
+     - 0.0 ps
+     - -1.8 ps
+   * - Hold at SS / FF
+     - +12.4 / +5.0 ps
+     - +12.4 / +5.0 ps
+     - +11.3 / +4.9 ps
+   * - Pins over their slew limit
+     - 9
+     - not counted
+     - 0
+
+The round's view now lies 1.8 ps from its extraction, where the first
+round's lay 35 ps from it. Its first attempt stopped with GRT-0703 in the
+resizer's own buffer removal, which merges the global routes of two nets;
+the round now takes the buffers out by database edits and runs the setup
+repair without buffer removal. The final stage and sign-off were not run
+on top-10b, since its grid misses the IR limit (below).
+
+IR drop of top-10's grid
+------------------------
+
+``signoff run --only constrained,power,ir`` on top-10 with the partitions'
+Liberty named: power passes (159.86 mW), and the constrained check left 18
+register inputs behind ``u_order``'s tag-fetch address bits 5:0 (review row
+R11). IR missed::
+
+   fail drop/VDD: 10.923 % (at most 2), 68.8 mV at lk_mask[66]_reg (2.619, 99.09)
+   fail drop/VSS: 16.182 % (at most 2), 102 mV at lk_mask[4]_reg (2.619, 251.1)
+
+The worst drops lay at the west ends of the channels below and above
+``u_order``, and grew along them from the vertical channel between the
+slices. With each bump as a 16 um pad (five points on its strap) the south
+strip's VSS drop fell from 33 to 11 mV, and with both rails' bumps on
+shared columns the west region's VSS drop fell from about 30 mV to 6 mV
+(``--only ir``: 10.0% and 13.5%, the channels unchanged). The partitions'
+own pins then read 20 to 27 mV on VDD (slices) and 14 to 17 mV (order).
+
+Probes of the grid with OpenROAD's own solver (``analyze_power_grid``) on
+the top's grid database, with each partition at its sign-off power and the
+top's 13 mW spread over its tap cells, gave these worst drops (mV, VDD /
+VSS); the solver's model is not sign-off's and its figures only compare
+grids:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Channel ends
+     - Slices' pins
+     - ``u_order``'s pins
+   * - top-10: M8 1.6 um every 10.8 um for each rail, M9 1.6 um every 10.8 um
+     - 52 / 48
+     - 21 / 16
+     - 14 / 17
+   * - halos off the edges that face a channel
+     - 2 / 2
+     - 22 / 16
+     - 14 / 16
+   * - and M9 4.0 um every 10.8 um
+     - 3 / 3
+     - 16 / 14
+     - 3 / 13
+   * - M8 0.8 um and M9 2.0 um every 5.4 um, pads on every strap under them
+     - 2 / 2
+     - 14 / 12
+     - 3 / 7
+
+The channel ends came from the macro grids' halo: it kept the core's M5
+straps 1.08 um off each partition, and the first rows of a channel lie in
+that band, so their rails met no strap and were fed along M1 and M2 from
+the vertical channel (review row R9).
