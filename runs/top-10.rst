@@ -356,6 +356,10 @@ grids:
      - 2 / 2
      - 14 / 12
      - 3 / 7
+   * - and M8 1.6 um wide (the grid of run top-11)
+     - 2 / 2
+     - 11.2 / 9.1
+     - 2.9 / 7.1
 
 The channel ends came from the macro grids' halo: it kept the core's M5
 straps 1.08 um off each partition, and the first rows of a channel lie in
