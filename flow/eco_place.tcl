@@ -55,6 +55,45 @@ if {$routed} {
   global_route -start_incremental
 }
 
+# Take out the repeaters that the base's repair round put on tag-fetch pin nets
+# A repeater stands midway between a north pin and its cell, so after the move it would pull the net back north.
+# Its other net joins the pin net, and the repair below sees the pin net whole.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match pin_repeater_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set pin_net ""
+  foreach net [list $input $output] {
+    foreach bterm [$net getBTerms] {
+      if {[string match tf_axi_* [$bterm getName]]} {
+        set pin_net $net
+      }
+    }
+  }
+  if {$pin_net eq ""} continue
+  set other [expr {$pin_net eq $input ? $output : $input}]
+  set terms {}
+  foreach iterm [$other getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend terms $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  $pin_net setDoNotTouch 0
+  foreach iterm $terms {
+    $iterm disconnect
+    $iterm connect $pin_net
+  }
+  $pin_net setDoNotTouch 1
+  if {[$other getWire] ne "NULL"} {
+    odb::dbWire_destroy [$other getWire]
+  }
+  odb::dbNet_destroy $other
+  incr bypassed
+}
+puts "eco: $bypassed repeaters taken off tag-fetch pin nets"
+
 # Move the tag-fetch pins from the north edge to the same stretch of the south edge
 # Each pin keeps its x, layer and size, so the bus keeps its order and spacing.
 set die [$block getDieArea]
