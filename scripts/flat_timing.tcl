@@ -47,6 +47,9 @@ read_spef -path u_order [require $build/tcu_order/final/tcu_order_$corner.spef]
 puts "flat: $tag netlists and parasitics read"
 
 # Apply the top's constraints, the memories' derates and the built clock trees
+# The port budgets count from the mean clock arrival only once the tree is marked built; without the mark they
+# counted from the ideal clock, and a first flat run of top-10 read every output 650 ps late.
+set clock_tree_built 1
 read_sdc [require constraints/tcu_top.$mode.sdc]
 foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
@@ -54,13 +57,40 @@ foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64} {
 }
 set_propagated_clock [all_clocks]
 
-# Report slack, the worst paths and unconstrained endpoints
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set setup_tns [total_negative_slack -max]
-set hold_tns [total_negative_slack -min]
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/$tag.setup.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/$tag.hold.txt
+# Report the slack between registers, the worst paths and unconstrained endpoints
+# Flat timing judges the paths between registers, across the partitions' boundaries among them. A port path is
+# judged by each level's sign-off against that level's mean clock arrival; flat, the mean takes in every
+# partition's registers as well, so the port paths are reported beside the figures and not judged here.
+proc register_slack {side} {
+  set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay $side \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set worst ""
+  set total 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set total [expr {$total + $slack}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} {
+    set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      puts "flat: FAIL no $side path between registers"
+      exit 1
+    }
+    set worst [get_property [lindex $ends 0] slack]
+  }
+  return [list $worst $total]
+}
+lassign [register_slack max] setup setup_tns
+lassign [register_slack min] hold hold_tns
+puts [format "flat: %s every path, ports included: setup %.1f ps, hold %.1f ps" $tag [worst_slack -max] [worst_slack -min]]
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max -group_path_count 20 \
+  -endpoint_path_count 1 -digits 1 > $out/$tag.setup.txt
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay min -group_path_count 20 \
+  -endpoint_path_count 1 -digits 1 > $out/$tag.hold.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/$tag.ports_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/$tag.ports_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $out/$tag.electrical.txt
 check_setup -verbose > $out/$tag.check.txt
 set handle [open $out/$tag.csv w]
