@@ -739,6 +739,26 @@ repair round was given the split that order-11 lacked (order-12).
        the six outputs are listed as constant.
      - ``signoff run --only lock,design,bench`` passes 16 of 16 bench
        items; the crossings and constrained checks, run top-11
+   * - R12
+     - The flat timing script read the top's constraints before marking
+       the tree built, so its port budgets counted from the ideal clock:
+       its first run on a routed top (top-10) read every output 650 ps
+       late. Flat, the mean arrival also takes in the partitions'
+       registers, so its port figures differ from each level's by a few
+       picoseconds (-12.6 ps setup and -5.7 ps hold at ports on top-10).
+     - The script marks the tree built first, and judges the paths
+       between registers, across the partitions' boundaries; it reports
+       the port paths beside them, since each level's sign-off judges its
+       ports.
+     - ``make flat`` on top-10 with slice-11 and order-12
+   * - R13
+     - Flat, hold from ``u_order``'s ``rd_data`` registers to the top's
+       read buffer misses by up to 1.8 ps at FF on three endpoints, where
+       the top's sign-off against the order's timing view passes hold.
+     - Open: the top repairs hold at the boundary against the view alone.
+       A hold margin on paths out of the partitions, or flat timing in the
+       top's repair round, would cover the difference.
+     - ``make flat`` on top-10
 
 Review of the order testbench's resets
 --------------------------------------
