@@ -759,6 +759,17 @@ repair round was given the split that order-11 lacked (order-12).
        A hold margin on paths out of the partitions, or flat timing in the
        top's repair round, would cover the difference.
      - ``make flat`` on top-10
+   * - R14
+     - With no macro-grid halo on the edges that face a channel (R9), the
+       top's M5 straps came within 1.2 um of the partitions' M5 signal
+       pins, and top-11's detailed route stalled at 131 violations after
+       17 passes, most on M5.
+     - The channel-facing edges keep a halo of 0.9 um: the straps start
+       2.05 um from the edge and still cross the first row's rails. The
+       M5 cause is likely but not shown: the stopped route wrote no
+       markers.
+     - top-11's route (stopped); the solver probe of the 0.9 um halo; the
+       next route of the top
 
 Review of the order testbench's resets
 --------------------------------------

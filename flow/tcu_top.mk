@@ -44,6 +44,9 @@ GRT_PORT_LEAF_SIZE = 20
 # Power grid: M5 straps over the top's own rows, and M8 and M9 over the whole die in flow/tcu_top.pdn.tcl
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3
 PDN_PIN_LAYER = M9
+# Halo of the partitions' macro grids on edges that face a channel: the M5 straps then start 2.05 um from the edge,
+# below the first row's rails, which begin 2.16 um from it (flow/tcu_top.pdn.tcl)
+PDN_CHANNEL_HALO = 0.9
 PDN_SCRIPT_DIGEST := $(shell cat flow/tcu_top.pdn.tcl | sha256sum | cut -c1-16)
 
 # Legalization: setup is repaired and cells over the partitions are moved to their edges in flow/tcu_top.place.tcl

@@ -16,8 +16,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A macro grid's halo also keeps the core's M5 straps away from the partition, and the first rows of a channel lie
 # inside the halo: in run top-10 the rails of the channel rows next to a partition's edge met no M5 strap, and the
 # drop grew along them to the channels' west ends (63 mV on VDD, 85 mV on VSS). Each edge that faces a channel of
-# rows therefore has no halo, and only the edges that face the core's boundary keep one, where pdngen could not fill
-# the sliver between the partition and the edge (PDN-0179).
+# rows therefore has a halo of PDN_CHANNEL_HALO, small enough that the straps reach the first row's rails, and only
+# the edges that face the core's boundary keep the full halo, where pdngen could not fill the sliver between the
+# partition and the edge (PDN-0179). With no halo at all (run top-11) the straps came within 1.2 um of the
+# partitions' M5 pin edges, and the detailed route stalled at 131 violations, most of them on M5.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set edge_halo $::env(FLOORPLAN_MACRO_HALO)
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
   set halo {}
   foreach {side gap} [list left [expr {[$box xMin] - [$core xMin]}] bottom [expr {[$box yMin] - [$core yMin]}] \
       right [expr {[$core xMax] - [$box xMax]}] top [expr {[$core yMax] - [$box yMax]}]] {
-    lappend halo [expr {$gap < 2 * $edge_halo * $dbu ? $edge_halo : 0}]
+    lappend halo [expr {$gap < 2 * $edge_halo * $dbu ? $edge_halo : $::env(PDN_CHANNEL_HALO)}]
   }
   set name grid_[$inst getName]
   define_pdn_grid -name $name -voltage_domains CORE -macro -instances [$inst getName] -halo $halo
