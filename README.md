@@ -31,19 +31,24 @@ table.
   at SS, clock slew 46.1 ps at TT, 24 of 24 gate-level runs), and
   `make order-clock CLOCK_STAGE=route` passes. The repair round now splits a
   routed net with a pin over its slew limit; order-12's route left none.
-- `tcu_top` is placed, tree-built, routed and streamed to GDS for the
-  first time, on the views of the routed partitions (run top-10). Its
-  global route stage now keeps the tree database's cells locked through
-  its legalizations, gives port registers outside 30 ps a copy of a leaf
-  near the mean, and the placement splits the tie cells. The detailed
-  route reached 0 violations in 17 passes (113 minutes on 6 threads), and
-  after the repair round the top reads -35.4 ps setup at SS, +5.0 ps hold
-  at FF and 12 pins over the slew limit. Scan shift passes all 16 chains
-  and the floorplan check 48 of 48 on the routed database. Its first full
-  `signoff run` (commit b432977) finds setup, slew, constant outputs,
-  unlisted clock domain crossings, unconstrained endpoints, the flipped
-  slices' place in the GDS, and configuration gaps that stopped power and
-  IR; each stands in `signoff/pending` and runs/top-10.rst.
+- `tcu_top` was routed and judged by sign-off for the first time in run
+  top-10 (commit b432977: SIGNOFF FAIL on setup, slew, listings,
+  configuration, and the GDS stream; runs/top-10.rst). Causes found since
+  and fixed in the flow: the repair round's resizer gave the nets that it
+  changed no wire (R7); hold buffers that setup paths paid for and hold no
+  longer needed stayed in (R8); the top's grid left the first rows of each
+  channel without an M5 strap, and fed each bump at a single point (R9,
+  R10); the top registered address bits that `u_order` drives low from no
+  register (R11, an RTL change, commit 39a6f7b). On top-10's database the
+  repair round with these fixes (top-10b) ended at -1.8 ps setup at SS with
+  no pin over its slew limit, where the first round's -35.4 ps had stood.
+  Run top-11 built the top again with all of them, and reached global route
+  with no overflow (-3.3 ps setup at SS, one hold miss of -19.4 ps at FF
+  for the repair round); its detailed route stalled at 131 violations
+  after 17 passes, most on M5 next to the partitions' pin edges, where the
+  new grid's straps came within 1.2 um, and was stopped (R14). The grid now
+  keeps 0.9 um there; no route has been run on it, so the top has no
+  routed database with this session's fixes and no sign-off run of one.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -56,9 +61,10 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-11, order-12, `signoff --only mutants,coverage` of the top | cac5666, 9da94c9, d21858b |
 | Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
 | Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-11, order-12 | cac5666, 9da94c9 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +36.5 ps and +5.2 ps; order +6.6 ps and +4.0 ps; top -34.7 ps (25 endpoints) and hold met | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
-| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: 9 pins over the 320 ps slew limit at SS (403 ps at most) | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top and sum not run | slice-11, order-12 | cac5666, 9da94c9 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +36.5 ps and +5.2 ps; order +6.6 ps and +4.0 ps; top -34.7 ps (25 endpoints) and hold met in sign-off, and -1.8 ps and +4.9 ps on the repair round's own extraction of the same database (top-10b, not judged by sign-off) | slice-11, order-12, top-10, top-10b | cac5666, 9da94c9, b432977, 25b7e3b |
+| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: 9 pins over the 320 ps slew limit at SS (403 ps at most) in sign-off, none on top-10b's own extraction | slice-11, order-12, top-10, top-10b | cac5666, 9da94c9, b432977, 25b7e3b |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 10.0% (VDD) and 13.5% (VSS) on top-10's grid, at the channels' unstrapped first rows; the changed grid's solver probe 1.78% at worst (not sign-off); sum not run | slice-11, order-12, `signoff --only ir` of top-10, runs/top-10.rst | cac5666, 9da94c9, f8bb0d5, caaee5e |
+| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +84.8 ps at SS, hold +12.7 ps at SS and -1.8 ps at FF (`u_order` `rd_data` to `u_r_buffer`, 3 endpoints, -3.8 ps in all); shift: hold +12.7 / +4.9 ps. Port paths, judged by each level's sign-off, read +0.2 ps setup and -4.5 ps hold flat | top-10b with slice-11 and order-12 | 72cc207 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.8 / 208.3 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-11, order-12 | cac5666, 9da94c9 |
 | Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails) | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
 | Clock slew at TT at most 60 ps | slice 37.8 ps; order 46.1 ps | slice-11, order-12 | cac5666, 9da94c9 |
@@ -86,32 +92,38 @@ port registers and data slew (rows V1 to V6, R6); the top's scan restitch
 routes (R1) and its shared tie cells (R3); a mid-traffic reset run in the
 order bench, which catches 13 faulty copies that lose a reset (B1); five
 mutant survivors of other draws now caught in the order bench, and three
-argued unobservable.
+argued unobservable. In this session: the top's 31 constant outputs and
+its ring crossings listed with their reasons (structure passes on top-10,
+and the crossings left only the address bits that R11 removes); the top's
+power check with the partitions' Liberty (159.86 mW on top-10); the repair
+round's model of the nets that it changes (R7) and the removal of hold
+buffers that setup paths pay for and hold no longer needs (R8), which took
+top-10 from -35.4 to -1.8 ps setup in one round (top-10b); the top grid's
+unstrapped channel rows and single-point bumps (R9, R10), whose solver
+probes fell from 52 mV to 11.2 mV at worst; the flat timing script's
+reference clock (R12).
 
 Open:
 
-- The top (run top-10, `signoff/pending`): setup at SS (-34.7 ps on 25
-  endpoints), where the 5% derate on the top's 650 ps insertion costs an
-  input path about 70 ps (R4); 9 slew pins, single-load nets that the
-  repair round's split does not take (R5); 29 port registers outside
-  30 ps at SS; 25 constant outputs to list with their reasons; 1,079
-  clock domain crossings to list; 2,635 unconstrained endpoints; DRC
-  after the stream fix (LVS passes with it, the flow's final stage not run
-  again); power and IR not yet run; the global router's use of M2, M3, M6 and M7 for clock nets
-  (R2); a router fence dense enough to hold the last route violations
-  for five passes.
-- The repair round's slew split was seen on order-11's database before
-  routing only; no routed result of it exists.
-- The slice's and the order's next builds run again from their tree and
-  global route stages, whose scripts changed after slice-11 and order-12
-  (the restitch, and the top's lock and port-register step, both without
-  effect on the partitions). Those rebuilds have not been run.
-- Flat timing on routed data, the summed IR drop, the routed hand-off views
-  of the top, and the late change's run on a routed base.
+- The top: no full sign-off run of a build with this session's fixes yet.
+  top-10's misses stand in `signoff/pending` with their state. The 5%
+  derate on the top's 650 to 700 ps insertion still costs each input path
+  about 70 ps and needs as much hold delay at FF (R4); the global router's
+  use of M2, M3, M6 and M7 for clock nets (R2); port registers outside
+  30 ps of the mean at SS (`make top-clock` fails on top-10); a 1.8 ps hold
+  miss across `u_order`'s boundary that only flat timing sees (R13).
+- The slice's and the order's next builds run again from their synthesis
+  and global route stages, since the flow's scripts changed after slice-11
+  and order-12 (the restitch, the global route stage's hold trim, the
+  repair round). A rebuild of the slice with the current scripts started
+  in a build folder of its own (run slice-13) and was not finished; the
+  order's was not started.
+- The summed IR drop, the routed hand-off views of the top, and the late
+  change's run on a routed base.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. In this pass the order took 88 minutes of detailed
   routing and 49 of repair on 8 threads, and the top's detailed route
-  about 100 minutes on 6.
+  113 minutes on 6 threads (top-10) and more than 95 on 12 (top-11).
 
 ## Using the repository
 
