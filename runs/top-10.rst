@@ -365,3 +365,12 @@ The channel ends came from the macro grids' halo: it kept the core's M5
 straps 1.08 um off each partition, and the first rows of a channel lie in
 that band, so their rails met no strap and were fed along M1 and M2 from
 the vertical channel (review row R9).
+
+The final stage ran on top-10b (2.9 minutes), and ``signoff run --only drc``
+on it was started with one job; sign-off cut the layout into 161 windows and
+checked them one after another at about two minutes each, so the run was
+stopped after 28 windows. Their raw KLayout reports held 33,377 markers,
+most in rules that the partitions' own sign-off runs also meet
+(V5.M6.AUX.2, V4.M5.AUX.2, M4.S.5); sign-off's verdict on them was not
+reached, so DRC on the fixed stream stays unjudged. Flat timing of top-10b
+is in the README.

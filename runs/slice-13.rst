@@ -1,0 +1,49 @@
+slice-13: the slice rebuilt with the current scripts
+====================================================
+
+``tcu_slice`` was built again in a build folder of its own
+(``make -f flow/flow.mk LEVEL=tcu_slice BUILD=<folder> final``), to see that
+the scripts changed since slice-11 (the tree stage's restitch, the global
+route stage's hold trim, the repair round of review rows R7 and R8) still
+build it. Synthesis ran again and gave the same netlist, so the floorplan
+to placement stages of slice-11 stood. The tree and global route stages ran
+on three threads (cores 12 to 14) beside the top's route; the detailed
+route was restarted on eleven (cores 0 to 10) once the top's stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Setup SS
+     - Hold SS / FF
+     - Insertion SS / FF
+   * - cts
+     - 3.6
+     - +52.5 ps
+     - +6.9 / +4.0 ps
+     -
+   * - grt
+     - 12.4
+     - +23.8 ps
+     - +7.9 / +4.5 ps
+     - 368.3 / 220.1 ps
+   * - route (8 passes: 10321, 1500, 1126, 89, 31, 29, 6, 0)
+     - 47.4
+     - +34.3 ps
+     - +22.2 / +1.9 ps
+     - 348.1 / 208.0 ps
+
+The repair round found hold at FF 1.9 ps, under the 5 ps margin, and
+nothing else: no pin over its slew limit, no hold buffer on a setup path.
+It added 19 hold buffers, and its route took 5.6 minutes to 0
+violations::
+
+   repair: routed: setup_func_slow 34.3, hold_func_slow 22.2, setup_func_fast 142.7, hold_func_fast 1.9, ...
+   repair: 0 of 0 hold buffers on setup paths removed
+   repair: 19 cells added, 0 resized, 0 removed
+   repair: 0 violations left by the router
+
+After it: setup +34.2 ps at SS, hold +22.2 ps at SS and +5.0 ps at FF, no
+pin over its slew or capacitance limit, insertion 348.2 ps at SS and
+208.0 ps at FF. The final stage took 0.7 minutes. SLICE13_SIGNOFF
