@@ -46,4 +46,20 @@ violations::
 
 After it: setup +34.2 ps at SS, hold +22.2 ps at SS and +5.0 ps at FF, no
 pin over its slew or capacitance limit, insertion 348.2 ps at SS and
-208.0 ps at FF. The final stage took 0.7 minutes. SLICE13_SIGNOFF
+208.0 ps at FF. The final stage took 0.7 minutes.
+
+
+Sign-off
+--------
+
+``signoff run signoff/tcu_slice.toml -j 12`` on slice-13 (commit 72cc207's
+scripts, without ``--record``) passed 28 checks, among them slack (setup
++34.2 ps, hold +5.0 ps), electrical, clocks, equiv, LVS, power
+(24.28 mW), IR, gatesim (24 of 24), mutants and coverage, and reported
+DRC as an error: the session's stop of another DRC run also killed this
+run's KLayout (SIGTERM in window 4). ``signoff run --only drc -j 14`` on
+the same database then passed 3 of 3 items (36 of 99 windows drawn;
+13,983 markers in 12 rules that stock blocks break too, not judged). So
+every check passed on slice-13, but in two runs, not in one SIGNOFF PASS;
+slice-11 at cac5666 stays the slice's signed-off run, and the next full
+run of slice-13 decides.

@@ -22,9 +22,10 @@ table.
 - `tcu_slice` is signed off: its full `signoff run` gave SIGNOFF PASS at
   commit cac5666 on the database of run slice-11 (setup +36.5 ps at SS, hold
   +5.2 ps at FF, static drop at SS 0.665% on VDD and 0.639% on VSS, clock
-  slew 37.8 ps at TT). The tree stage's scan restitch changed after it
-  (top-9), so the next `make slice-*` builds the slice again from its tree
-  stage; that rebuild has not been run.
+  slew 37.8 ps at TT). Rebuilt with the current scripts in a folder of its
+  own (run slice-13), it routed to 0 violations and passed every sign-off
+  check, though in two runs: the full run's DRC was killed by the session's
+  stop of another run and passed alone (runs/slice-13.rst).
 - `tcu_order` is signed off: rebuilt from its tree stage (run order-12),
   its full `signoff run` gave SIGNOFF PASS at commit 9da94c9 (setup +6.6 ps
   at SS, hold +4.0 ps at FF, no pin over its slew limit, static drop 0.531%
@@ -112,12 +113,10 @@ Open:
   use of M2, M3, M6 and M7 for clock nets (R2); port registers outside
   30 ps of the mean at SS (`make top-clock` fails on top-10); a 1.8 ps hold
   miss across `u_order`'s boundary that only flat timing sees (R13).
-- The slice's and the order's next builds run again from their synthesis
-  and global route stages, since the flow's scripts changed after slice-11
-  and order-12 (the restitch, the global route stage's hold trim, the
-  repair round). A rebuild of the slice with the current scripts started
-  in a build folder of its own (run slice-13) and was not finished; the
-  order's was not started.
+- The order's next build runs again from its global route stage, since
+  the flow's scripts changed after order-12 (the global route stage's hold
+  trim, the repair round); it has not been run. slice-13 needs one full
+  sign-off run with `--record` to replace slice-11.
 - The summed IR drop, the routed hand-off views of the top, and the late
   change's run on a routed base.
 - The release run (`make signoff` from a clean checkout within six hours)
