@@ -63,3 +63,12 @@ the same database then passed 3 of 3 items (36 of 99 windows drawn;
 every check passed on slice-13, but in two runs, not in one SIGNOFF PASS;
 slice-11 at cac5666 stays the slice's signed-off run, and the next full
 run of slice-13 decides.
+
+A full ``signoff run signoff/tcu_slice.toml -j 5 --record`` on slice-13
+(at 3e77145, whose flow scripts are those that built slice-13) then gave
+SIGNOFF PASS in 14.7 minutes on five cores: 28 checks passed, among them
+slack (setup +34.2 ps, hold +5.0 ps), power (24.28 mW), IR, gatesim
+(24 of 24), mutants and DRC (36 of 99 windows drawn). Its figures replace
+slice-11's in runs/signoff.csv, and slice-13 is now the slice's signed-off
+run. Its routed views (``make slice-views``, 1.1 minutes for three
+corners) have the same pins as slice-11's and are the views of top-12.
