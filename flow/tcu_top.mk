@@ -30,13 +30,6 @@ FLOORPLAN_CORE_WIDTH = 224.86
 FLOORPLAN_CORE_HEIGHT = 339.66
 FLOORPLAN_UTILIZATION = 60
 
-# Timing repair margins
-# Flat timing of top-10b (review row R13) read hold 6.7 ps worse on u_order's outputs than the top's own timing on the
-# partition views, so the top repairs hold to 12 ps; its setup repairs keep 5 ps for the route's extraction, which read
-# 1.8 ps below the repair round's own view on top-10b.
-TIMING_HOLD_MARGIN = 12
-TIMING_SETUP_MARGIN = 5
-
 # Routing
 ROUTING_LAYERS = M2 M7
 GRT_PARTITIONS = tcu_slice tcu_order
