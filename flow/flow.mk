@@ -144,10 +144,14 @@ route: grt
 # Repair what the routed database misses, as an ECO on it
 # ECO_SPLIT_BUFFER drives the far half of the loads of a routed net over its slew or capacitance limit.
 export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
+# ECO_FLAT_HOLD names a list of endpoints within the hold margin from flat timing (build/flat/func.fast.hold_ends.txt),
+# each of which gets ECO_HOLD_BUFFER cells ahead of the resizer's hold repair.
+export ECO_FLAT_HOLD ?=
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.
 repair: route
-	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
+	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
 	  sh -c 'env STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
 	  env STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'

@@ -102,7 +102,26 @@ proc electrical_violators {path} {
 set electrical_pins [electrical_violators $out/electrical_routed.txt]
 puts "repair: [llength $electrical_pins] pins over their slew or capacitance limit on the routed wires"
 
-set missed [expr {[llength $electrical_pins] > 0}]
+# Read the endpoints that flat timing of the routed hierarchy holds within the hold margin
+# The top's own timing reads the partitions' Liberty views, and flat timing of top-10b read hold up to 6.7 ps worse
+# at u_order's outputs than they did (review row R13). ECO_FLAT_HOLD names a list that scripts/flat_timing.tcl
+# wrote at FF, a pin and its slack in ps on each line.
+set flat_ends {}
+if {[info exists ::env(ECO_FLAT_HOLD)] && $::env(ECO_FLAT_HOLD) ne ""} {
+  set handle [open $::env(ECO_FLAT_HOLD)]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> pin slack]} {
+      error "repair: unparsed line in $::env(ECO_FLAT_HOLD): $line"
+    }
+    if {$slack < $::env(TIMING_HOLD_MARGIN)} {
+      lappend flat_ends $pin $slack
+    }
+  }
+  close $handle
+  puts "repair: [expr {[llength $flat_ends] / 2}] endpoints within the hold margin in flat timing"
+}
+
+set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0}]
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
   if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
@@ -303,6 +322,25 @@ puts "repair: $repeaters repeaters on nets of one load"
 # and missed setup by up to 16.9 ps at SS (flow/hold_trim.tcl).
 source flow/hold_trim.tcl
 trim_hold_buffers repair $case_ports $out database
+
+# Delay each endpoint that flat timing misses by a buffer for each 10 ps that it lacks of the margin
+# A pin inside a partition is left alone and named, since the partitions are not changed here.
+set delayed 0
+foreach {pin slack} $flat_ends {
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    puts "repair: flat hold endpoint $pin is not a pin of the top, left alone"
+    continue
+  }
+  set count [expr {int(ceil(($::env(TIMING_HOLD_MARGIN) - $slack) / 10.0))}]
+  set location [lmap value [pin_location [sta::sta_to_db_pin [get_pins $pin]]] {expr {$value / double($dbu)}}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $pin] -location $location \
+      -buffer_name flat_hold_$delayed -net_name flat_hold_net_$delayed
+    incr delayed
+  }
+  puts "repair: $pin at [format %.1f $slack] ps in flat timing gets $count hold buffers"
+}
+puts "repair: $delayed hold buffers from flat timing"
 
 # Repair hold in shift mode, then in functional mode, and setup last
 # The resizer estimates the nets that it changes, and the extraction after the new routes judges them.

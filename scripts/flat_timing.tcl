@@ -93,6 +93,18 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/$tag.ports_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $out/$tag.electrical.txt
 check_setup -verbose > $out/$tag.check.txt
+
+# List the endpoints between registers within the hold margin, for the top's repair round (ECO_FLAT_HOLD)
+set margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 5}]
+set listed [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay min \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+set handle [open $out/$tag.hold_ends.txt w]
+foreach path $listed {
+  puts $handle [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $handle
+puts "flat: $tag [llength $listed] endpoints between registers within $margin ps of hold"
+
 set handle [open $out/$tag.csv w]
 puts $handle "mode,corner,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps"
 puts $handle [format "%s,%s,%.1f,%.1f,%.1f,%.1f" $mode $corner $setup $setup_tns $hold $hold_tns]
