@@ -755,10 +755,14 @@ repair round was given the split that order-11 lacked (order-12).
      - Flat, hold from ``u_order``'s ``rd_data`` registers to the top's
        read buffer misses by up to 1.8 ps at FF on three endpoints, where
        the top's sign-off against the order's timing view passes hold.
-     - Open: the top repairs hold at the boundary against the view alone.
-       A hold margin on paths out of the partitions, or flat timing in the
-       top's repair round, would cover the difference.
-     - ``make flat`` on top-10
+     - The repair round reads a list of the endpoints that flat timing
+       holds within the hold margin (``ECO_FLAT_HOLD``, written by
+       scripts/flat_timing.tcl) and gives each a hold buffer for every
+       10 ps that it lacks. A 12 ps hold margin for the whole top, tried
+       first, cost 36 ps of setup on the NoC inputs (runs/top-12.rst), and
+       an early derate on the partitions moved long output arcs by 20 ps.
+     - ``make flat`` on top-10; the flat list's round on top-10's routed
+       database (154 endpoints, edits only)
    * - R14
      - With no macro-grid halo on the edges that face a channel (R9), the
        top's M5 straps came within 1.2 um of the partitions' M5 signal

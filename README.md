@@ -19,13 +19,11 @@ a later RTL change must name the report, review finding or failing test
 that requires it. The figures below come from the commits named in the
 table.
 
-- `tcu_slice` is signed off: its full `signoff run` gave SIGNOFF PASS at
-  commit cac5666 on the database of run slice-11 (setup +36.5 ps at SS, hold
-  +5.2 ps at FF, static drop at SS 0.665% on VDD and 0.639% on VSS, clock
-  slew 37.8 ps at TT). Rebuilt with the current scripts in a folder of its
-  own (run slice-13), it routed to 0 violations and passed every sign-off
-  check, though in two runs: the full run's DRC was killed by the session's
-  stop of another run and passed alone (runs/slice-13.rst).
+- `tcu_slice` is signed off: rebuilt with the current scripts in run
+  slice-13, its full `signoff run` gave SIGNOFF PASS at commit 3e77145
+  (setup +34.2 ps at SS, hold +5.0 ps at FF, power 24.28 mW, 24 of 24
+  gate-level runs; runs/slice-13.rst). It replaces slice-11 (SIGNOFF PASS
+  at cac5666), and its routed views are the top's from run top-12 on.
 - `tcu_order` is signed off: rebuilt from its tree stage (run order-12),
   its full `signoff run` gave SIGNOFF PASS at commit 9da94c9 (setup +6.6 ps
   at SS, hold +4.0 ps at FF, no pin over its slew limit, static drop 0.531%
@@ -57,20 +55,20 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
 | One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | `signoff --only bench` of the top, `tcu_top_tb +test=workload` | d21858b |
-| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-11's signoff run | cac5666 |
+| One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-13's signoff run | 3e77145 |
 | Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, the table at E10 plus 2 fixed stages (the bench fails it above 12) | `tcu_top_tb +test=workload` | d21858b |
-| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-11, order-12, `signoff --only mutants,coverage` of the top | cac5666, 9da94c9, d21858b |
-| Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
-| Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-11, order-12 | cac5666, 9da94c9 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +36.5 ps and +5.2 ps; order +6.6 ps and +4.0 ps; top -34.7 ps (25 endpoints) and hold met in sign-off, and -1.8 ps and +4.9 ps on the repair round's own extraction of the same database (top-10b, not judged by sign-off) | slice-11, order-12, top-10, top-10b | cac5666, 9da94c9, b432977, 25b7e3b |
-| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: 9 pins over the 320 ps slew limit at SS (403 ps at most) in sign-off, none on top-10b's own extraction | slice-11, order-12, top-10, top-10b | cac5666, 9da94c9, b432977, 25b7e3b |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 10.0% (VDD) and 13.5% (VSS) on top-10's grid, at the channels' unstrapped first rows; the changed grid's solver probe 1.78% at worst (not sign-off); sum not run | slice-11, order-12, `signoff --only ir` of top-10, runs/top-10.rst | cac5666, 9da94c9, f8bb0d5, caaee5e |
+| Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-13, order-12, `signoff --only mutants,coverage` of the top | 3e77145, 9da94c9, d21858b |
+| Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
+| Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-13, order-12 | 3e77145, 9da94c9 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top -34.7 ps (25 endpoints) and hold met in sign-off, and -1.8 ps and +4.9 ps on the repair round's own extraction of the same database (top-10b, not judged by sign-off) | slice-13, order-12, top-10, top-10b | 3e77145, 9da94c9, b432977, 25b7e3b |
+| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: 9 pins over the 320 ps slew limit at SS (403 ps at most) in sign-off, none on top-10b's own extraction | slice-13, order-12, top-10, top-10b | 3e77145, 9da94c9, b432977, 25b7e3b |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 10.0% (VDD) and 13.5% (VSS) on top-10's grid, at the channels' unstrapped first rows; the changed grid's solver probe 1.78% at worst (not sign-off); sum not run | slice-13, order-12, `signoff --only ir` of top-10, runs/top-10.rst | 3e77145, 9da94c9, f8bb0d5, caaee5e |
 | Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +84.8 ps at SS, hold +12.7 ps at SS and -1.8 ps at FF (`u_order` `rd_data` to `u_r_buffer`, 3 endpoints, -3.8 ps in all); shift: hold +12.7 / +4.9 ps. Port paths, judged by each level's sign-off, read +0.2 ps setup and -4.5 ps hold flat | top-10b with slice-11 and order-12 | 72cc207 |
-| Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.8 / 208.3 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-11, order-12 | cac5666, 9da94c9 |
-| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails) | slice-11, order-12, top-10 | cac5666, 9da94c9, b432977 |
-| Clock slew at TT at most 60 ps | slice 37.8 ps; order 46.1 ps | slice-11, order-12 | cac5666, 9da94c9 |
+| Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
+| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails) | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
+| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps | slice-13, order-12 | 3e77145, 9da94c9 |
 | `tcu_top` own cells, about 10,000 | 22,517 synthesized, 29,449 at global route | top-10 | 4a8cf4f |
-| `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,101 routed | slice-11 | cac5666 |
+| `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
 | All placed cells, about 118,000, and 20 SRAMs | about 177,369 (4 x 19,101 + 71,516 + 29,449 at global route), 20 SRAMs | slice-11, order-12, top-10 | |
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
