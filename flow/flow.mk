@@ -147,6 +147,8 @@ export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 # ECO_FLAT_HOLD names a list of endpoints within the hold margin from flat timing (build/flat/func.fast.hold_ends.txt),
 # each of which gets ECO_HOLD_BUFFER cells ahead of the resizer's hold repair.
 export ECO_FLAT_HOLD ?=
+# ECO_LOAD_HOLD = 1 adds the top's own hold misses to that list, ahead of the trim of hold buffers on shared nets.
+export ECO_LOAD_HOLD ?= 0
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.

@@ -121,6 +121,23 @@ if {[info exists ::env(ECO_FLAT_HOLD)] && $::env(ECO_FLAT_HOLD) ne ""} {
   puts "repair: [expr {[llength $flat_ends] / 2}] endpoints within the hold margin in flat timing"
 }
 
+# Add the top's own hold misses at FF to the list with ECO_LOAD_HOLD, so that their delay goes on their own D pins
+# The ready inputs of the NoC buffers feed a clock gate that the tree clocks early and flops that need hold delay at
+# FF; the resizer's buffers on the shared net broke the gate's setup, and the trim that takes them out left the flops
+# short (runs/top-12.rst). The trim below runs after these buffers, so it can take the shared ones out.
+if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
+  set own 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(TIMING_HOLD_MARGIN) - 0.01}]] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[string match */D $pin] && ![string match u_slice*/* $pin] && ![string match u_order/* $pin]} {
+      lappend flat_ends $pin [get_property $path slack]
+      incr own
+    }
+  }
+  puts "repair: $own endpoints of the top's own timing within the hold margin get their delay on their D pins"
+}
+
 set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0}]
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
@@ -317,13 +334,7 @@ foreach net $repeated {
 }
 puts "repair: $repeaters repeaters on nets of one load"
 
-# Take out hold buffers that a setup path crosses where the hold checks behind them no longer need them
-# In run top-10 the NoC read inputs crossed five to seven hold buffers with 33 to 44 ps of hold slack left at FF,
-# and missed setup by up to 16.9 ps at SS (flow/hold_trim.tcl).
-source flow/hold_trim.tcl
-trim_hold_buffers repair $case_ports $out database
-
-# Delay each endpoint that flat timing misses by a buffer for each 10 ps that it lacks of the margin
+# Delay each listed endpoint by a buffer for each 10 ps that it lacks of the margin, where its setup slack allows
 # A pin inside a partition is left alone and named, since the partitions are not changed here.
 set delayed 0
 foreach {pin slack} $flat_ends {
@@ -332,15 +343,26 @@ foreach {pin slack} $flat_ends {
     continue
   }
   set count [expr {int(ceil(($::env(TIMING_HOLD_MARGIN) - $slack) / 10.0))}]
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$setup < 30.0 * $count} {
+    puts "repair: $pin at [format %.1f $slack] ps of hold has [format %.1f $setup] ps of setup, too little for $count hold buffers"
+    continue
+  }
   set location [lmap value [pin_location [sta::sta_to_db_pin [get_pins $pin]]] {expr {$value / double($dbu)}}]
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $pin] -location $location \
       -buffer_name flat_hold_$delayed -net_name flat_hold_net_$delayed
     incr delayed
   }
-  puts "repair: $pin at [format %.1f $slack] ps in flat timing gets $count hold buffers"
+  puts "repair: $pin at [format %.1f $slack] ps of hold gets $count hold buffers on its D pin"
 }
-puts "repair: $delayed hold buffers from flat timing"
+puts "repair: $delayed hold buffers on listed D pins"
+
+# Take out hold buffers that a setup path crosses where the hold checks behind them no longer need them
+# In run top-10 the NoC read inputs crossed five to seven hold buffers with 33 to 44 ps of hold slack left at FF,
+# and missed setup by up to 16.9 ps at SS (flow/hold_trim.tcl).
+source flow/hold_trim.tcl
+trim_hold_buffers repair $case_ports $out database
 
 # Repair hold in shift mode, then in functional mode, and setup last
 # The resizer estimates the nets that it changes, and the extraction after the new routes judges them.
