@@ -62,3 +62,116 @@ R13 by 6.9 ps but the ``nar_valid`` paths into ``u_ar_buffer`` by more
 than 20 ps, since a derate scales with each output arc's delay. It was not
 used. The build went back to the flow's margins (hold 5 ps, setup 0), and
 R13 is left to flat timing of the routed top.
+
+Second attempt: the flow's margins
+----------------------------------
+
+With the flow's margins the tree stage read -69.1 ps setup (the core
+reset's distribution) and +4.5 ps hold at FF. The global route stage took
+2 of 154 hold buffers out of setup paths and ended with no overflow, but
+at -61.0 ps setup (TNS -346.6) and -1.6 ps hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Setup SS (TNS)
+     - Hold SS / FF
+     - Slew pins
+   * - cts
+     - 9.2
+     - -69.1 ps (-69.1)
+     - +4.4 / +4.5 ps
+     - 0
+   * - grt (overflow 0)
+     - 25.7
+     - -61.0 ps (-346.6)
+     - +5.7 / -1.6 ps
+     - 6
+   * - route (0 violations)
+     - 189.2
+     - -67.5 ps (-702.0)
+     - +3.9 / -7.6 ps
+     - 11
+
+The global route's misses were of three kinds. ``scan_in[2]`` reaches
+``u_slice1`` over 251 um of wire behind one BUFx16f at the south edge
+(1,620 ps of slew at the pin, -61.0 ps), which the repair round's pin
+repeater serves. ``m_axi_arready`` feeds the clock gate of the AR buffer,
+which the tree clocks 185 ps before the reference pin, through hold
+buffers that the flops on the same net need (-53.7 ps), the class that
+review row R8's trim took out of top-10. The NoC read data inputs carry up
+to nine hold buffers for FF hold (-53.4 ps on ``m_axi_rdata[43]``), the
+conflict of review row R4. Since none of them is a placement or routing
+fault that another global route would change, and the repair round had
+taken the same classes on top-10 from -35.4 to -1.8 ps, the detailed route
+was started outside the 10 ps within which it should start, as a
+deliberate exception to save the session's one route.
+
+The detailed route on ten threads reached 0 violations after 43 passes in
+189 minutes (pass 0 took 27 minutes, pass 1 20 and the last one 11)::
+
+   17224, 5154, 4215, 1211, 595, 425, 279, 195, 178, 152, 79, 66, 56, 56, 28, 28,
+   15, 15, 13, 13, 12, 12, 6, 6, 6, 6, 6, 4, 4, 3, ... 3, 0
+
+From the 23rd pass on, the last violations lay in one spot of the west
+channel between two slices (x 23.0 um, y 102 to 104.5 um): metal spacing,
+end-of-line and one short between signal nets and the grid on M3, M4 and
+M6. Where top-11 stalled at 131 violations on M5 next to the partitions'
+pin edges, the 0.9 um halo left none there (review row R14).
+
+After the route, setup read -67.5 ps on ``m_axi_rdata[43]``, and -48.0 ps
+on the ring crossing from ``ring_addr[2]_reg`` to ``core_read_data[23]_reg``
+(a qualified crossing timed by a one-period maximum delay), which read
++5.2 ps at global route.
+
+Repair round
+------------
+
+The round on the route's own extraction read -67.5 ps setup and -7.6 ps
+hold at FF with 11 pins over their slew limit. It gave the 11 single-load
+nets a repeater (one configuration bus bit, one tag-fetch read data bit and
+nine tag-fetch address pins, 73 to 188 um long), took 74 of 430 hold
+buffers off setup paths, and ended its edits at +0.2 ps setup and -4.3 ps
+hold at FF in its own view. Its route took 22.2 minutes to 0 violations,
+and only two clock nets were rewired::
+
+   repair: 74 of 430 hold buffers on setup paths removed
+   repair: 27 cells added, 8 resized, 74 removed
+   repair: wires of 143 nets with changed pins stripped
+   repair: edited, before the route: setup_func_slow 0.2, ..., hold_func_fast -4.3, ...
+   repair: 0 violations left by the router
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup SS (TNS)
+     - Hold SS / FF
+     - Slew pins
+   * - after the route
+     - -67.5 ps (-702.0)
+     - +3.9 / -7.6 ps
+     - 11
+   * - after the repair round
+     - -15.4 ps (-61.8)
+     - +7.3 / -9.8 ps
+     - 0
+
+What is left after the round::
+
+   -15.4  u_read_lane.busy_reg to lk_addr[80]_reg          setup, SS
+    -9.8  m_axi_arready to the AR buffer's clock gate       setup, SS
+    -9.4  m_axi_awready to the AW buffer's clock gate       setup, SS
+    -1.8  ring_addr[2]_reg to core_read_data[23]_reg        setup, SS (crossing)
+    -9.8  m_axi_awready to u_aw_buffer.out_valid_reg        hold, FF
+    -8.4  m_axi_awready to u_aw_buffer.credit_reg           hold, FF
+
+The ready inputs feed both the buffer's clock gate, which the tree clocks
+185 ps ahead of the reference pin and which needs the fastest path, and the
+buffer's flops, which need hold delay at FF. Hold buffers on the shared
+net serve the second and break the first, and the trim, which takes them
+out for the gate, leaves the flops short. The next round should put the
+hold delay on the flops' own D pins (the load-side buffers that the flat
+hold list already inserts) and leave the gate's branch bare.

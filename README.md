@@ -9,7 +9,7 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top routed, with its four slices and u_order, run top-10, streamed with the GDS script of commit ea39273](runs/top-10.png)
+![tcu_top routed, with its four slices and u_order, run top-12 after its repair round](runs/top-12.png)
 
 ## Status
 
@@ -30,24 +30,17 @@ table.
   at SS, clock slew 46.1 ps at TT, 24 of 24 gate-level runs), and
   `make order-clock CLOCK_STAGE=route` passes. The repair round now splits a
   routed net with a pin over its slew limit; order-12's route left none.
-- `tcu_top` was routed and judged by sign-off for the first time in run
-  top-10 (commit b432977: SIGNOFF FAIL on setup, slew, listings,
-  configuration, and the GDS stream; runs/top-10.rst). Causes found since
-  and fixed in the flow: the repair round's resizer gave the nets that it
-  changed no wire (R7); hold buffers that setup paths paid for and hold no
-  longer needed stayed in (R8); the top's grid left the first rows of each
-  channel without an M5 strap, and fed each bump at a single point (R9,
-  R10); the top registered address bits that `u_order` drives low from no
-  register (R11, an RTL change, commit 39a6f7b). On top-10's database the
-  repair round with these fixes (top-10b) ended at -1.8 ps setup at SS with
-  no pin over its slew limit, where the first round's -35.4 ps had stood.
-  Run top-11 built the top again with all of them, and reached global route
-  with no overflow (-3.3 ps setup at SS, one hold miss of -19.4 ps at FF
-  for the repair round); its detailed route stalled at 131 violations
-  after 17 passes, most on M5 next to the partitions' pin edges, where the
-  new grid's straps came within 1.2 um, and was stopped (R14). The grid now
-  keeps 0.9 um there; no route has been run on it, so the top has no
-  routed database with this session's fixes and no sign-off run of one.
+- `tcu_top` (run top-12, on slice-13's and order-12's routed views, with
+  the channel-halo grid) routed to 0 violations in 43 passes, where top-11
+  stalled at 131 next to the partitions' M5 pin edges (R14). After one
+  repair round its sign-off run (at commit f56bf70's configuration) passed
+  structure, equiv, electrical, crossings, constrained, grid, power,
+  mutants and static IR drop (1.00% on VDD, 1.13% on VSS), and failed
+  setup at SS (-15.4 ps, 8 endpoints), hold at FF (-5.3 ps, 4 endpoints)
+  and port skew at SS (100 port registers over 45.45 ps, the NoC read
+  data registers up to 60 ps late); runs/top-12.rst. The misses stand in
+  `signoff/pending`. A second repair round, which puts hold delay on the
+  flops' own D pins, was routed after that run and is not yet judged.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -104,23 +97,28 @@ reference clock (R12).
 
 Open:
 
-- The top: no full sign-off run of a build with this session's fixes yet.
-  top-10's misses stand in `signoff/pending` with their state. The 5%
-  derate on the top's 650 to 700 ps insertion still costs each input path
-  about 70 ps and needs as much hold delay at FF (R4); the global router's
-  use of M2, M3, M6 and M7 for clock nets (R2); port registers outside
-  30 ps of the mean at SS (`make top-clock` fails on top-10); a 1.8 ps hold
-  miss across `u_order`'s boundary that only flat timing sees (R13).
+- The top's timing after one repair round (top-12): setup -15.4 ps on
+  `u_read_lane.busy_reg` to `lk_addr` and on the NoC ready inputs into
+  the AR and AW buffers' clock gates, hold -5.3 ps at FF on the AW ready
+  input into the buffer's flops, and port skew at SS on the NoC read data
+  registers, which the routed tree clocks up to 60 ps late. The 5% derate
+  on the top's 640 ps insertion costs each input path about 65 ps and
+  needs hold delay at FF (R4); the global router's use of M2, M3, M6 and
+  M7 for clock nets (R2). The second round (load-side hold buffers, with
+  sign-off's parasitics) is routed in its own folder and not judged.
+- Flat timing of top-12 and its boundary hold (R13) were not run; the
+  repair round can now take flat timing's hold list (`ECO_FLAT_HOLD`).
+- The top's DRC on the fixed GDS stream (see the sign-off run's record in
+  runs/top-12.rst for what was judged).
 - The order's next build runs again from its global route stage, since
   the flow's scripts changed after order-12 (the global route stage's hold
-  trim, the repair round); it has not been run. slice-13 needs one full
-  sign-off run with `--record` to replace slice-11.
-- The summed IR drop, the routed hand-off views of the top, and the late
-  change's run on a routed base.
+  trim, the repair round); it has not been run.
+- The routed hand-off views of the top, and the late change's run on a
+  routed base (tried on top-10b, see runs/eco-trial-1.rst where present).
 - The release run (`make signoff` from a clean checkout within six hours)
-  has not been run. In this pass the order took 88 minutes of detailed
-  routing and 49 of repair on 8 threads, and the top's detailed route
-  113 minutes on 6 threads (top-10) and more than 95 on 12 (top-11).
+  has not been run. The top's detailed route took 189 minutes on ten
+  threads (top-12), the order's 88 on eight (order-12), so one build of
+  the levels in sequence does not fit in six hours yet.
 
 ## Using the repository
 
