@@ -175,3 +175,53 @@ net serve the second and break the first, and the trim, which takes them
 out for the gate, leaves the flops short. The next round should put the
 hold delay on the flops' own D pins (the load-side buffers that the flat
 hold list already inserts) and leave the gate's branch bare.
+
+Sign-off run
+------------
+
+``signoff run signoff/tcu_top.toml -j 10`` on top-12's final database (the
+configuration of commit f56bf70, with the pending rows for crossings,
+constrained and electrical taken out beforehand) gave::
+
+   PASS  structure, placement, design, equiv, parasitics, electrical, corners, grid,
+         bench, coverage, macros, gatesim, routing, power, rtl, exceptions,
+         constrained, sdc, mutants, lvs (7 of 7, 1,978 s), crossings (7 of 7)
+   OPEN  slack        setup/func/SS -15.4 ps (8 of 13,772 endpoints, -53.5 ps in all),
+                      hold/func/FF -5.3 ps (4 of 13,765), setup/shift/SS -1.8 ps, hold/shift/FF -5.3 ps
+   FAIL  clocks       port_skew/func/SS/clk_core: 59.8 ps (at most 45.45), nr_data[23]_reg/CLK
+                      at 701 ps, mean 641 ps; 100 of 1,563 port registers over
+   FAIL  ir           nothing fails under the pending row tcu_top:ir: remove the row
+
+The static drop, judged for the first time on the new grid with the bumps
+as 16 um pads, is 1.00% on VDD (6.29 mV) and 1.13% on VSS (7.11 mV), under
+the top's 2%; top-10 read 10.0% and 13.5%. The pending row is removed. The
+crossings and constrained checks pass with R11's RTL change, and
+electrical passes after the round's repeaters.
+
+Sign-off's slack equals the flow's on the same database for setup
+(-15.4 ps on both) and is 4.5 ps kinder for hold at FF (-5.3 against the
+round's -9.8 ps on sign-off's own parasitics).
+
+The port skew is new. The NoC read data registers at the east edge stand
+up to 60 ps after the mean on the routed tree; the global route stage moved
+port registers outside 30 ps to other leaves on its estimate of the clock
+wires, which read the insertion 50 ps above the routed figure (691.7
+against 641.1 ps). The late clock is also why these inputs need so much
+hold delay at FF.
+
+The run ended in 58 minutes with SIGNOFF FAIL: 24 checks passed; slack and
+drc open; ir (the stale row), clocks, levels and record failed. DRC ran on
+161 of the die's 805 windows and failed two rules that stock blocks do not
+break, M6.W.2 (977 markers of M6 wider than 640 nm) and M7.W.2 (154 of
+M7), from (33.78, 165.78) on, which points at the grid's via stacks from
+the M8 straps; the 100,652 other markers lie in 17 rules that stock
+blocks break too. Levels failed because the slice's own sign-off run
+(slice-13's) lies in another build folder than the top's, so no run in
+this folder judged the slice's GDS. Record failed because top-12's figures
+were not written to runs/signoff.csv, which still holds top-10's.
+
+The second repair round (sign-off's parasitics, ``ECO_LOAD_HOLD = 1``) ran
+in a copy of the build folder on six threads. Its edits put 13 buffers on
+D pins and read +0.2 ps setup and -1.8 ps hold at FF before the route; its
+route was at 228 violations after its first pass when it was stopped at
+the session's end, so no database of it exists.

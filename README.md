@@ -53,21 +53,21 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-13, order-12, `signoff --only mutants,coverage` of the top | 3e77145, 9da94c9, d21858b |
 | Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
 | Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-13, order-12 | 3e77145, 9da94c9 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top -34.7 ps (25 endpoints) and hold met in sign-off, and -1.8 ps and +4.9 ps on the repair round's own extraction of the same database (top-10b, not judged by sign-off) | slice-13, order-12, top-10, top-10b | 3e77145, 9da94c9, b432977, 25b7e3b |
-| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: 9 pins over the 320 ps slew limit at SS (403 ps at most) in sign-off, none on top-10b's own extraction | slice-13, order-12, top-10, top-10b | 3e77145, 9da94c9, b432977, 25b7e3b |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 10.0% (VDD) and 13.5% (VSS) on top-10's grid, at the channels' unstrapped first rows; the changed grid's solver probe 1.78% at worst (not sign-off); sum not run | slice-13, order-12, `signoff --only ir` of top-10, runs/top-10.rst | 3e77145, 9da94c9, f8bb0d5, caaee5e |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top -15.4 ps (8 endpoints) and -5.3 ps (4 endpoints) in sign-off after one repair round | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
+| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: no pin over | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.00% (VDD, 6.29 mV) and 1.13% (VSS, 7.11 mV) with bumps as 16 um pads; sum not run | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
 | Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +84.8 ps at SS, hold +12.7 ps at SS and -1.8 ps at FF (`u_order` `rd_data` to `u_r_buffer`, 3 endpoints, -3.8 ps in all); shift: hold +12.7 / +4.9 ps. Port paths, judged by each level's sign-off, read +0.2 ps setup and -4.5 ps hold flat | top-10b with slice-11 and order-12 | 72cc207 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
-| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails) | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
+| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails, top-10); sign-off's port skew on top-12 100 of 1,563 over 45.45 ps at SS (59.8 ps at most) | slice-13, order-12, top-10, top-12 | 3e77145, 9da94c9, b432977, f56bf70 |
 | Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps | slice-13, order-12 | 3e77145, 9da94c9 |
-| `tcu_top` own cells, about 10,000 | 22,517 synthesized, 29,449 at global route | top-10 | 4a8cf4f |
+| `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,925 routed | top-12 | 172143d |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
-| All placed cells, about 118,000, and 20 SRAMs | about 177,369 (4 x 19,101 + 71,516 + 29,449 at global route), 20 SRAMs | slice-11, order-12, top-10 | |
+| All placed cells, about 118,000, and 20 SRAMs | about 178,813 (4 x 19,343 + 71,516 + 29,925, routed), 20 SRAMs | slice-13, order-12, top-12 | |
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
 | Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.5% and 59.2% routed | slice-11, order-12 | 18e36cf, 9da94c9 |
 | SLVT at most 35% of cells | slice 7.3%, order 10.8%, top 16.7% at global route | slice-11, order-12, top-10 | |
-| Routing time | slice 95 min of detailed routing on 5 threads (8 passes) beside the order's on 8; order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 | slice-11, order-12 | 18e36cf, 9da94c9 |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and a repair round of 22 min (top-12); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, slice-13, slice-11, order-12 | 172143d, 72cc207, 18e36cf, 9da94c9 |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -113,8 +113,10 @@ Open:
 - The order's next build runs again from its global route stage, since
   the flow's scripts changed after order-12 (the global route stage's hold
   trim, the repair round); it has not been run.
-- The routed hand-off views of the top, and the late change's run on a
-  routed base (tried on top-10b, see runs/eco-trial-1.rst where present).
+- The routed hand-off views of the top, and the late change on a routed
+  base. A first try of its scripts on top-10b's routed database ran the
+  ECO stage, and its route had not finished; those script changes are on
+  the branch `eco-trial`, not on main.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. The top's detailed route took 189 minutes on ten
   threads (top-12), the order's 88 on eight (order-12), so one build of
