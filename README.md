@@ -38,9 +38,11 @@ table.
   mutants and static IR drop (1.00% on VDD, 1.13% on VSS), and failed
   setup at SS (-15.4 ps, 8 endpoints), hold at FF (-5.3 ps, 4 endpoints)
   and port skew at SS (100 port registers over 45.45 ps, the NoC read
-  data registers up to 60 ps late); runs/top-12.rst. The misses stand in
+  data registers up to 60 ps late), DRC on two rules (M6.W.2 and M7.W.2,
+  at the grid's via stacks), and levels (the slice's own run lies in
+  another build folder); runs/top-12.rst. The misses stand in
   `signoff/pending`. A second repair round, which puts hold delay on the
-  flops' own D pins, was routed after that run and is not yet judged.
+  flops' own D pins, was stopped unrouted at the session's end.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -105,11 +107,11 @@ Open:
   on the top's 640 ps insertion costs each input path about 65 ps and
   needs hold delay at FF (R4); the global router's use of M2, M3, M6 and
   M7 for clock nets (R2). The second round (load-side hold buffers, with
-  sign-off's parasitics) is routed in its own folder and not judged.
+  sign-off's parasitics) has not been routed.
 - Flat timing of top-12 and its boundary hold (R13) were not run; the
   repair round can now take flat timing's hold list (`ECO_FLAT_HOLD`).
-- The top's DRC on the fixed GDS stream (see the sign-off run's record in
-  runs/top-12.rst for what was judged).
+- The top's DRC: M6 and M7 wider than 640 nm at the grid's via stacks
+  (1,131 markers on 161 of 805 windows, top-12).
 - The order's next build runs again from its global route stage, since
   the flow's scripts changed after order-12 (the global route stage's hold
   trim, the repair round); it has not been run.
