@@ -118,7 +118,7 @@ scan: floorplan
 	  --settings $(OPEN_SETTINGS) --outputs scan.odb -- $(OPENROAD) flow/scan.tcl
 
 pdn: scan
-	$(STAGE) --stage pdn --after $(DIR)/scan --inputs $(OPEN_INPUTS) flow/pdn.tcl $(wildcard flow/$(DESIGN).pdn.tcl) \
+	$(STAGE) --stage pdn --after $(DIR)/scan --inputs $(OPEN_INPUTS) flow/pdn.tcl flow/grid_vias.tcl $(wildcard flow/$(DESIGN).pdn.tcl) \
 	  --settings $(OPEN_SETTINGS) PDN_ TAP_ --outputs pdn.odb -- $(OPENROAD) flow/pdn.tcl
 
 gplace: pdn
@@ -134,7 +134,7 @@ cts: place
 	  --settings $(OPEN_SETTINGS) CTS_ TIMING_ REPAIR_ --outputs cts.odb -- env STAGE=cts $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/hold_trim.tcl flow/report.tcl \
+	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt $(OPENROAD) flow/grt.tcl
 
 route: grt
@@ -150,10 +150,13 @@ export ECO_FLAT_HOLD ?=
 # ECO_LOAD_HOLD = 1 adds the top's own hold misses to that list, ahead of the trim of hold buffers on shared nets.
 export ECO_LOAD_HOLD ?= 0
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+# ECO_PORT_WINDOW (ps) moves the port registers that the routed tree clocks further than it from the mean to copies of
+# leaves near the mean (flow/port_registers.tcl), with GRT_PORT_REACH and GRT_PORT_LEAF_SIZE; empty leaves them.
+export ECO_PORT_WINDOW ?=
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.
 repair: route
-	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
+	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/grid_vias.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
 	  sh -c 'env STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
 	  env STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'

@@ -53,6 +53,12 @@ add_pdn_connect -grid memories -layers {M4 M5}
 if {[file exists flow/$design.pdn.tcl]} { source flow/$design.pdn.tcl }
 
 pdngen
+
+# Stop on a via stack whose pad exceeds a layer's maximum width, which pdngen does not know (flow/grid_vias.tcl)
+source flow/grid_vias.tcl
+if {[grid_vias::grid_vias check]} {
+  error "pdn: via stacks over a maximum metal width"
+}
 write_db $::env(STAGE_DIR)/pdn.odb
 
 # Stop on any rail or pin that the grid does not reach

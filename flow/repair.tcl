@@ -138,7 +138,15 @@ if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
   puts "repair: $own endpoints of the top's own timing within the hold margin get their delay on their D pins"
 }
 
-set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0}]
+# Narrow the grid's via stacks whose pads exceed a layer's maximum width (flow/grid_vias.tcl)
+# The copies' metal lies inside the old vias', so no signal wire needs a new route for them.
+source flow/grid_vias.tcl
+set grid_vias [grid_vias::grid_vias fix]
+
+# ECO_PORT_WINDOW moves the port registers that the routed tree clocks further than it from the mean (below)
+set port_window [expr {[info exists ::env(ECO_PORT_WINDOW)] ? $::env(ECO_PORT_WINDOW) : ""}]
+
+set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $grid_vias > 0 || $port_window ne ""}]
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
   if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
@@ -215,6 +223,20 @@ remove_fillers
 puts "repair: [expr {$count - [llength [$block getInsts]]}] fillers removed"
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
 global_route -start_incremental
+
+# Bring the port registers back to the mean of the routed tree (flow/port_registers.tcl)
+# Run top-12's global route stage judged the clock wires 50 ps slower than they routed (691.7 against 641.1 ps of
+# insertion), and the registers that it moved on that estimate came up to 60 ps after the routed mean, where sign-off's
+# port skew allows 45.45 ps, behind a BUFx2 that fed its copies. On the routed wires the buffer above the leaves of the
+# registers outside ECO_PORT_WINDOW is resized, and the registers still outside go to copies of leaves near the mean.
+# The clock nets whose pins these change are the only clock nets that this round routes again.
+set port_clock_nets {}
+if {$port_window ne ""} {
+  source flow/port_registers.tcl
+  set port_clock_nets [port_registers::drive repair $port_window]
+  lappend port_clock_nets {*}[port_registers::move repair $port_window $::env(GRT_PORT_REACH) $::env(GRT_PORT_LEAF_SIZE) eco_]
+  puts "repair: [llength $port_clock_nets] clock nets changed by the port register moves"
+}
 
 # Split each data net with a pin over its limit: the loads beyond the median distance from the driver get a buffer of
 # their own at their centroid, which takes about half the wire and pin load off the driver and shortens both halves.
@@ -414,7 +436,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  if {[dict exists $clock_nets $name]} {
+  if {[dict exists $clock_nets $name] && $name ni $port_clock_nets} {
     error "repair: clock net $name changed its pins"
   }
   if {[$net getWire] ne "NULL"} {
@@ -430,8 +452,14 @@ global_route -end_incremental -congestion_report_file $out/congestion.rpt
 show "edited, before the route" [worst_slacks]
 
 # Save the edited database and the clock nets for the route
+foreach name $port_clock_nets {
+  dict set clock_nets $name 1
+}
 set handle [open $out/clock_nets.txt w]
 puts $handle [join [dict keys $clock_nets] \n]
+close $handle
+set handle [open $out/clock_nets_changed.txt w]
+puts $handle [join $port_clock_nets \n]
 close $handle
 write_db $out/eco.odb
 puts "repair: edits took [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"

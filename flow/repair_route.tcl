@@ -17,6 +17,12 @@ foreach name [split [string trim [read $handle]] \n] {
   dict set clock_nets $name 1
 }
 close $handle
+set changed_clock_nets {}
+if {[file exists $out/clock_nets_changed.txt]} {
+  set handle [open $out/clock_nets_changed.txt]
+  set changed_clock_nets [split [string trim [read $handle]] \n]
+  close $handle
+}
 write_def $out/eco.def
 
 # Strip the signal nets of the cells around a walled-in pin
@@ -57,9 +63,11 @@ proc strip_around {insts} {
 
 # Take the tree's non-default rule off the clock nets for the route
 # The router redoes every wire of a net with a rule, and with the rule on it rewired 199 of 738 clock nets of slice-10
-# in 57 min. With it off for the route, no clock net was rewired and the route took 6 min.
+# in 57 min. With it off for the route, no clock net was rewired and the route took 6 min. A clock net that the round
+# changed on purpose (the port register moves) is routed anew anyway, and keeps its rule.
 set rules {}
 dict for {name flag} $clock_nets {
+  if {$name in $changed_clock_nets} continue
   set net [$block findNet $name]
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend rules $net [$net getNonDefaultRule]
@@ -119,6 +127,7 @@ set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/rout
 puts $compared
 regexp {(\d+) of \d+ clock nets rewired} $compared -> rewired
 dict set metrics clock_nets_rewired $rewired
+puts "repair: [llength $changed_clock_nets] of the clock nets were changed on purpose by the port register moves"
 
 # Fill and save
 filler_placement $::env(FILL_CELLS)

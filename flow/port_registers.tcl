@@ -1,0 +1,290 @@
+# Port registers back to the mean of the clock tree
+#
+# port_registers::move TAG WINDOW REACH LEAF_SIZE PREFIX moves each register on a port path whose clock arrives more
+# than WINDOW ps from the mean of the port registers, at any loaded corner, to a copy of the leaf buffer of the same
+# clock and gate within REACH um, whose registers the present parasitics clock nearest the mean (within half the
+# window). The registers bound for one leaf get a copy of its buffer among them, LEAF_SIZE to a copy, named
+# PREFIXclkbuf_port_N on PREFIXclknet_port_N. It returns the names of the clock nets whose pins it changed: the
+# leaves that the registers left, the nets that feed the copies and the copies' own nets. The caller brackets it with an incremental global route.
+#
+# The global route stage calls it on the global routes' estimate (flow/grt.tcl), and the repair round on the routed
+# database's parasitics (flow/repair.tcl, ECO_PORT_WINDOW): run top-12's global route stage judged the clock wires
+# 50 ps slower than they routed, and its moves left the NoC read data registers up to 60 ps after the routed mean.
+
+namespace eval port_registers {}
+
+proc port_registers::offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    set values {}
+    dict for {corner time} $corners {
+      lappend values [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    dict set offsets [string map {\\ ""} [get_full_name [$pin instance]]] $values
+  }
+  return $offsets
+}
+
+proc port_registers::is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+# Find the registers that a port reaches, or that reach a port, through logic of this level
+proc port_registers::find {} {
+  global block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in $::env(TIMING_CASE_PORTS)} continue
+    set nets [list $net]
+    set visited {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+          if {![$iterm isInputSignal]} continue
+          if {[is_register $inst]} {
+            if {[[$iterm getMTerm] getName] in {D SI}} { dict set found [$inst getName] $inst }
+            continue
+          }
+          if {[string match ICG* [[$inst getMaster] getName]]} continue
+          foreach next [$inst getITerms] {
+            if {[$next isOutputSignal]} { lappend nets [$next getNet] }
+          }
+        } else {
+          if {![$iterm isOutputSignal]} continue
+          if {[is_register $inst]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          foreach next [$inst getITerms] {
+            if {[$next isInputSignal]} { lappend nets [$next getNet] }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Name the gate and the inversions between a leaf and the clock port, so that a register stays on its own clock
+proc port_registers::leaf_source {net} {
+  set inversions 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return "[$driver getName] $inversions" }
+    if {[string match INV* $master]} { incr inversions }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "[[lindex [$net getBTerms] 0] getName] $inversions"
+}
+
+proc port_registers::move {tag window reach_um leaf_size prefix} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set clock [lindex [all_clocks] 0]
+  set offsets [offsets $clock]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $offsets $name] || [$inst findITerm CLK] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $name
+  }
+
+  set moved 0
+  set moves [dict create]
+  set changed [dict create]
+  dict for {name inst} [find] {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $offsets $key] || [$inst findITerm CLK] eq "NULL"} continue
+    set own [tcl::mathfunc::max {*}[lmap value [dict get $offsets $key] {expr {abs($value)}}]]
+    if {$own <= $window} continue
+    set own_net [[$inst findITerm CLK] getNet]
+    set source [leaf_source $own_net]
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {leaf members} $leaves {
+      if {$leaf eq [$own_net getName]} continue
+      set net [$block findNet $leaf]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $reach || [leaf_source $net] ne $source} continue
+      set score 0.0
+      foreach corner [lsearch -all [dict get $offsets [lindex $members 0]] *] {
+        set total 0.0
+        foreach member $members {
+          set total [expr {$total + [lindex [dict get $offsets $member] $corner]}]
+        }
+        set score [expr {max($score, abs($total / [llength $members]))}]
+      }
+      if {$score > $window / 2.0} continue
+      if {$best eq "" || $score < [lindex $best 0] || ($score == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $score $distance $net]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "$tag: port register %s at %s ps from the mean, no leaf within reach" $name [join [lmap value [dict get $offsets $key] {format %+.1f $value}] /]]
+      continue
+    }
+    lassign $best score distance net
+    dict lappend moves [$net getName] $inst
+    dict set changed [$own_net getName] 1
+    incr moved
+    puts [format "$tag: port register %s at %s ps from the mean goes to a copy of the driver of %s, %.1f um away, whose registers average within %.1f ps" \
+      $name [join [lmap value [dict get $offsets $key] {format %+.1f $value}] /] [$net getName] \
+      [expr {$distance / double($dbu)}] $score]
+  }
+
+  # Give the registers bound for each leaf a copy of its buffer among them, up to LEAF_SIZE to a copy
+  # Joined to the leaf itself, the 45 tag-fetch read registers of run top-10 all went to one leaf 45 um away, which then
+  # drove 65 registers. A copy fed from the leaf buffer's own input keeps the leaf's arrival on a short net.
+  set copies 0
+  dict for {leaf members} $moves {
+    set net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]] || [$driver findITerm A] eq "NULL"} {
+      foreach inst $members {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+      }
+      puts "$tag: [llength $members] port registers joined $leaf, whose driver is a gate"
+      dict set changed $leaf 1
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    dict set changed [$source getName] 1
+    set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+    for {set first 0} {$first < [llength $members]} {incr first $leaf_size} {
+      set group [lrange $members $first [expr {$first + $leaf_size - 1}]]
+      set copy [odb::dbInst_create $block $master ${prefix}clkbuf_port_$copies]
+      set copy_net [odb::dbNet_create $block ${prefix}clknet_port_$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach inst $group {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $copy_net
+      }
+      set count [llength $group]
+      $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $copy setPlacementStatus PLACED
+      dict set changed [$copy_net getName] 1
+      puts [format "$tag: %d port registers on %s, a copy of %s (%s) at %.1f %.1f um" $count [$copy getName] \
+        [$driver getName] [$master getName] [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+      incr copies
+    }
+  }
+  puts "$tag: $moved port registers moved to $copies copies of leaves within [expr {$window / 2.0}] ps of the mean"
+  return [dict keys $changed]
+}
+
+# Resize the buffers one level above the leaves of the port registers outside the window
+#
+# port_registers::drive TAG WINDOW tries each buffer of the driver's threshold voltage in place of the buffer that
+# feeds the leaf of a port register outside WINDOW ps, and keeps the one that brings the port registers' largest
+# offset from the mean, at any loaded corner, lowest. It returns the names of the clock nets on the resized buffers'
+# pins. The move above hangs copies of a leaf buffer on the net that feeds the leaf, whose driver was sized for the
+# leaves alone: on run top-12 a BUFx2 balance buffer drove five such copies and two leaves (17 fF) with 113 ps of slew
+# and 62 ps of delay at SS, and the 125 port registers below it came up to 57 ps after the mean.
+proc port_registers::worst {clock ports} {
+  set offsets [offsets $clock]
+  set worst 0.0
+  set where ""
+  dict for {name inst} $ports {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $offsets $key]} continue
+    foreach value [dict get $offsets $key] {
+      if {abs($value) > $worst} {
+        set worst [expr {abs($value)}]
+        set where $key
+      }
+    }
+  }
+  return [list $worst $where]
+}
+
+proc port_registers::drive {tag window} {
+  global block
+  set clock [lindex [all_clocks] 0]
+  set offsets [offsets $clock]
+  set ports [find]
+  set drivers [dict create]
+  dict for {name inst} $ports {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $offsets $key] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[tcl::mathfunc::max {*}[lmap value [dict get $offsets $key] {expr {abs($value)}}]] <= $window} continue
+    set leaf ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+    set feed [[$leaf findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend drivers [[$iterm getInst] getName] $key
+      }
+    }
+  }
+  set changed {}
+  dict for {name keys} $drivers {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $original -> vt]} continue
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp "^BUFx\\d+f?_ASAP7_75t_$vt\$" [$master getName]]} { lappend candidates [$master getName] }
+      }
+    }
+    set best [list {*}[worst $clock $ports] $original]
+    set before [lindex $best 0]
+    foreach master [lsort -unique $candidates] {
+      if {$master eq $original} continue
+      replace_cell $name $master
+      lassign [worst $clock $ports] value where
+      if {$value < [lindex $best 0]} {
+        set best [list $value $where $master]
+      }
+    }
+    lassign $best value where master
+    replace_cell $name $master
+    puts [format "$tag: %s (%s) feeds the leaves of %d port registers outside %s ps; as %s the port registers' largest offset is %.1f ps (%s), against %.1f ps" \
+      $name $original [llength $keys] $window $master $value $where $before]
+    if {$master ne $original} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+          lappend changed [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $changed]
+}
