@@ -13,6 +13,12 @@ foreach inst [$block getInsts] {
     $inst rename [$inst getName]_cell
   }
 }
+
+# Bring the grid's via stacks within the maximum metal widths (flow/grid_vias.tcl)
+# The new metal lies inside the old, so no signal wire needs a new route. A database built on the current grid
+# script has none to mend.
+source flow/grid_vias.tcl
+grid_vias::grid_vias fix
 write_db $out/final.odb
 
 # Write the netlist, constraints and DEF before extraction touches the wires

@@ -209,17 +209,15 @@ proc port_registers::move {tag window reach_um leaf_size prefix} {
 # Resize the buffers one level above the leaves of the port registers outside the window
 #
 # port_registers::drive TAG WINDOW tries each buffer of the driver's threshold voltage in place of the buffer that
-# feeds the leaf of a port register outside WINDOW ps, and keeps the one that brings the port registers' largest
-# offset from the mean, at any loaded corner, lowest. It returns the names of the clock nets on the resized buffers'
+# feeds the leaf of a port register outside WINDOW ps, and keeps the one that brings the largest offset from the mean
+# of the port registers below it, at any loaded corner, lowest. Registers still outside are left to the moves. It returns the names of the clock nets on the resized buffers'
 # pins. The move above hangs copies of a leaf buffer on the net that feeds the leaf, whose driver was sized for the
 # leaves alone: on run top-12 a BUFx2 balance buffer drove five such copies and two leaves (17 fF) with 113 ps of slew
 # and 62 ps of delay at SS, and the 125 port registers below it came up to 57 ps after the mean.
-proc port_registers::worst {clock ports} {
-  set offsets [offsets $clock]
+proc port_registers::worst {offsets keys} {
   set worst 0.0
   set where ""
-  dict for {name inst} $ports {
-    set key [string map {\\ ""} $name]
+  foreach key $keys {
     if {![dict exists $offsets $key]} continue
     foreach value [dict get $offsets $key] {
       if {abs($value) > $worst} {
@@ -236,11 +234,12 @@ proc port_registers::drive {tag window} {
   set clock [lindex [all_clocks] 0]
   set offsets [offsets $clock]
   set ports [find]
-  set drivers [dict create]
+  set groups [dict create]
+  set outside [dict create]
   dict for {name inst} $ports {
     set key [string map {\\ ""} $name]
     if {![dict exists $offsets $key] || [$inst findITerm CLK] eq "NULL"} continue
-    if {[tcl::mathfunc::max {*}[lmap value [dict get $offsets $key] {expr {abs($value)}}]] <= $window} continue
+    set late [expr {[tcl::mathfunc::max {*}[lmap value [dict get $offsets $key] {expr {abs($value)}}]] > $window}]
     set leaf ""
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
@@ -249,12 +248,14 @@ proc port_registers::drive {tag window} {
     set feed [[$leaf findITerm A] getNet]
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        dict lappend drivers [[$iterm getInst] getName] $key
+        dict lappend groups [[$iterm getInst] getName] $key
+        if {$late} { dict set outside [[$iterm getInst] getName] 1 }
       }
     }
   }
   set changed {}
-  dict for {name keys} $drivers {
+  dict for {name keys} $groups {
+    if {![dict exists $outside $name]} continue
     set inst [$block findInst $name]
     set original [[$inst getMaster] getName]
     if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $original -> vt]} continue
@@ -264,20 +265,19 @@ proc port_registers::drive {tag window} {
         if {[regexp "^BUFx\\d+f?_ASAP7_75t_$vt\$" [$master getName]]} { lappend candidates [$master getName] }
       }
     }
-    set best [list {*}[worst $clock $ports] $original]
-    set before [lindex $best 0]
-    foreach master [lsort -unique $candidates] {
-      if {$master eq $original} continue
+    set port_keys [lmap port [dict keys $ports] {string map {\\ ""} $port}]
+    set trials {}
+    foreach master [lsort -unique [concat $original $candidates]] {
       replace_cell $name $master
-      lassign [worst $clock $ports] value where
-      if {$value < [lindex $best 0]} {
-        set best [list $value $where $master]
-      }
+      set offsets [offsets $clock]
+      lappend trials [list {*}[worst $offsets $keys] {*}[worst $offsets $port_keys] $master]
     }
-    lassign $best value where master
+    set before [lsearch -inline -index 4 $trials $original]
+    set best [lindex [lsort -real -index 0 $trials] 0]
+    lassign $best own own_where value where master
     replace_cell $name $master
-    puts [format "$tag: %s (%s) feeds the leaves of %d port registers outside %s ps; as %s the port registers' largest offset is %.1f ps (%s), against %.1f ps" \
-      $name $original [llength $keys] $window $master $value $where $before]
+    puts [format "$tag: %s (%s) feeds the leaves of %d port registers, some outside %s ps; as %s they lie within %.1f ps of the mean (%s), against %.1f ps, and every port register within %.1f ps (%s), against %.1f ps" \
+      $name $original [llength $keys] $window $master $own $own_where [lindex $before 0] $value $where [lindex $before 2]]
     if {$master ne $original} {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {

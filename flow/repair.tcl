@@ -138,15 +138,10 @@ if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
   puts "repair: $own endpoints of the top's own timing within the hold margin get their delay on their D pins"
 }
 
-# Narrow the grid's via stacks whose pads exceed a layer's maximum width (flow/grid_vias.tcl)
-# The copies' metal lies inside the old vias', so no signal wire needs a new route for them.
-source flow/grid_vias.tcl
-set grid_vias [grid_vias::grid_vias fix]
-
 # ECO_PORT_WINDOW moves the port registers that the routed tree clocks further than it from the mean (below)
 set port_window [expr {[info exists ::env(ECO_PORT_WINDOW)] ? $::env(ECO_PORT_WINDOW) : ""}]
 
-set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $grid_vias > 0 || $port_window ne ""}]
+set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $port_window ne ""}]
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
   if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
@@ -235,6 +230,7 @@ if {$port_window ne ""} {
   source flow/port_registers.tcl
   set port_clock_nets [port_registers::drive repair $port_window]
   lappend port_clock_nets {*}[port_registers::move repair $port_window $::env(GRT_PORT_REACH) $::env(GRT_PORT_LEAF_SIZE) eco_]
+  set port_clock_nets [lsort -unique $port_clock_nets]
   puts "repair: [llength $port_clock_nets] clock nets changed by the port register moves"
 }
 
