@@ -762,7 +762,9 @@ repair round was given the split that order-11 lacked (order-12).
        first, cost 36 ps of setup on the NoC inputs (runs/top-12.rst), and
        an early derate on the partitions moved long output arcs by 20 ps.
      - ``make flat`` on top-10; the flat list's round on top-10's routed
-       database (154 endpoints, edits only)
+       database (154 endpoints, edits only); ``make flat`` on top-12 (hold
+       +0.1 ps at FF) and on top-12r (+4.0 ps), with round 2 of top-12r
+       given top-12's list
    * - R14
      - With no macro-grid halo on the edges that face a channel (R9), the
        top's M5 straps came within 1.2 um of the partitions' M5 signal
@@ -774,6 +776,44 @@ repair round was given the split that order-11 lacked (order-12).
        markers.
      - top-11's route (stopped); the solver probe of the 0.9 um halo; the
        next route of the top
+   * - R15
+     - The top's grid failed two maximum-width rules in sign-off's DRC
+       (top-12): M6.W.2 (977 markers) and M7.W.2 (154). A stacked via
+       from a 0.12 um M5 strap to a 1.6 um M8 strap left an M6 pad
+       1.536 um tall, across M6's direction, and the stacks from
+       ``u_order``'s M6 pins to the 2.0 um M9 straps left M7 pads
+       1.998 um wide. pdngen does not know the limit of 640 nm.
+     - ``flow/grid_vias.tcl`` finds every placed grid via, and every grid
+       rectangle, over its layer's maximum width. The pdn stage stops on
+       one, and the top's grid limits its M5 to M8 stacks to six cut rows
+       and the order's M6 to M9 stacks to four columns. On a routed
+       database the final stage replaces such vias with copies of fewer
+       rows or columns at the same origin, gives the vias above them in
+       the stack the same cut array (else their end cuts lose M7
+       enclosure, V7.M7.EN.1), and clips pdngen's fill rectangles in the
+       stacks to the pads. The new metal lies inside the old.
+     - the check on top-12's final database (10,596 vias of 4 kinds and
+       3,823 rectangles over) and after the mend (0); the pdn stage on
+       top-12's floorplan (0); sign-off of top-12r, run a (vias only:
+       M6.W.2 977, V7.M7.EN.1 151) and run b (DRC passes)
+   * - R16
+     - The port registers that the global route stage moves go to copies
+       of a leaf buffer, which hang on the net that feeds the leaf. On
+       top-12 five such copies and two leaves hung on a BUFx2 balance
+       buffer (17 fF), whose 113 ps of slew and 62 ps of delay at SS put
+       the 122 port registers below it up to 59.8 ps after the mean,
+       against the 45.45 ps that sign-off allows. The global route stage
+       had moved them on estimated wires and never measured the result.
+     - ``port_registers::drive`` tries each buffer of the driver's
+       threshold voltage in place of the one that feeds the leaves of the
+       port registers still outside the window, and keeps the one that
+       brings the largest offset lowest. The global route stage runs it
+       after its moves, and the repair round runs moves and resize on the
+       routed parasitics (``ECO_PORT_WINDOW``).
+     - probe on top-12 with sign-off's parasitics: BUFx5, largest offset
+       59.8 to 35.0 ps; the global route stage on top-12's tree: BUFx12f,
+       64.8 to 25.7 ps, and setup -53.7 ps (TNS -100.5) against -61.0 ps
+       (TNS -346.6); the repair round and sign-off of run top-12r
 
 Review of the order testbench's resets
 --------------------------------------

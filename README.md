@@ -9,7 +9,7 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top routed, with its four slices and u_order, run top-12 after its repair round](runs/top-12.png)
+![tcu_top routed, with its four slices and u_order, run top-12r after its third repair round](runs/top-12r.png)
 
 ## Status
 
@@ -30,19 +30,19 @@ table.
   at SS, clock slew 46.1 ps at TT, 24 of 24 gate-level runs), and
   `make order-clock CLOCK_STAGE=route` passes. The repair round now splits a
   routed net with a pin over its slew limit; order-12's route left none.
-- `tcu_top` (run top-12, on slice-13's and order-12's routed views, with
-  the channel-halo grid) routed to 0 violations in 43 passes, where top-11
-  stalled at 131 next to the partitions' M5 pin edges (R14). After one
-  repair round its sign-off run (at commit f56bf70's configuration) passed
-  structure, equiv, electrical, crossings, constrained, grid, power,
-  mutants and static IR drop (1.00% on VDD, 1.13% on VSS), and failed
-  setup at SS (-15.4 ps, 8 endpoints), hold at FF (-5.3 ps, 4 endpoints)
-  and port skew at SS (100 port registers over 45.45 ps, the NoC read
-  data registers up to 60 ps late), DRC on two rules (M6.W.2 and M7.W.2,
-  at the grid's via stacks), and levels (the slice's own run lies in
-  another build folder); runs/top-12.rst. The misses stand in
-  `signoff/pending`. A second repair round, which puts hold delay on the
-  flops' own D pins, was stopped unrouted at the session's end.
+- `tcu_top` (run top-12r: top-12's routed database, on slice-13's and
+  order-12's routed views, after three repair rounds and the final stage's
+  mend of the grid's via stacks) passed every check of its full `signoff
+  run` but levels (run b, at commit d73b2d3's scripts): setup +0.2 ps at
+  SS, hold +2.9 ps at FF, port skew 35.6 ps against 45.45, DRC (258 rules,
+  no class beyond a stock block's), LVS, static IR drop 1.05% on VDD and
+  1.52% on VSS; runs/top-12r.rst. Levels failed because the slice's own
+  run named no GDS among its inputs; that run was repeated on `build/`
+  (SIGNOFF PASS) and the top's run is being repeated. Flat timing, the
+  top's scan shift, floorplan, SLVT share, summed IR drop and hit latency
+  pass on the same folder. The project's own port-register window (30 ps,
+  `make top-clock`) fails on 22 registers at SS (35.6 ps at most) and
+  stands in `signoff/pending`.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -55,21 +55,21 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-13, order-12, `signoff --only mutants,coverage` of the top | 3e77145, 9da94c9, d21858b |
 | Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
 | Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-13, order-12 | 3e77145, 9da94c9 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top -15.4 ps (8 endpoints) and -5.3 ps (4 endpoints) in sign-off after one repair round | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
-| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: no pin over | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.00% (VDD, 6.29 mV) and 1.13% (VSS, 7.11 mV) with bumps as 16 um pads; sum not run | slice-13, order-12, top-12 | 3e77145, 9da94c9, f56bf70 |
-| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +84.8 ps at SS, hold +12.7 ps at SS and -1.8 ps at FF (`u_order` `rd_data` to `u_r_buffer`, 3 endpoints, -3.8 ps in all); shift: hold +12.7 / +4.9 ps. Port paths, judged by each level's sign-off, read +0.2 ps setup and -4.5 ps hold flat | top-10b with slice-11 and order-12 | 72cc207 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top +0.2 ps and +2.9 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
+| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: no pin over (318.4 ps at most, against 320) | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.053% (VDD, 6.63 mV) and 1.524% (VSS, 9.60 mV) with bumps as 16 um pads; summed 1.718% / 2.163% (top and slice), 1.561% / 2.055% (top and order) | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
+| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r with slice-13 and order-12 | d73b2d3 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
-| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 29 outside at SS (-39.5 to +36.3 ps) and 1 at FF (`make top-clock` fails, top-10); sign-off's port skew on top-12 100 of 1,563 over 45.45 ps at SS (59.8 ps at most) | slice-13, order-12, top-10, top-12 | 3e77145, 9da94c9, b432977, f56bf70 |
-| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps | slice-13, order-12 | 3e77145, 9da94c9 |
-| `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,925 routed | top-12 | 172143d |
+| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
+| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
+| `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | d73b2d3 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
-| All placed cells, about 118,000, and 20 SRAMs | about 178,813 (4 x 19,343 + 71,516 + 29,925, routed), 20 SRAMs | slice-13, order-12, top-12 | |
+| All placed cells, about 118,000, and 20 SRAMs | about 178,755 (4 x 19,343 + 71,516 + 29,867, routed), 20 SRAMs | slice-13, order-12, top-12r | |
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
 | Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.5% and 59.2% routed | slice-11, order-12 | 18e36cf, 9da94c9 |
 | SLVT at most 35% of cells | slice 7.3%, order 10.8%, top 16.7% at global route | slice-11, order-12, top-10 | |
-| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and a repair round of 22 min (top-12); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, slice-13, slice-11, order-12 | 172143d, 72cc207, 18e36cf, 9da94c9 |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, top-12r, slice-13, slice-11, order-12 | 172143d, c1d9e08, 72cc207, 18e36cf, 9da94c9 |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -86,39 +86,39 @@ port registers and data slew (rows V1 to V6, R6); the top's scan restitch
 routes (R1) and its shared tie cells (R3); a mid-traffic reset run in the
 order bench, which catches 13 faulty copies that lose a reset (B1); five
 mutant survivors of other draws now caught in the order bench, and three
-argued unobservable. In this session: the top's 31 constant outputs and
-its ring crossings listed with their reasons (structure passes on top-10,
-and the crossings left only the address bits that R11 removes); the top's
-power check with the partitions' Liberty (159.86 mW on top-10); the repair
-round's model of the nets that it changes (R7) and the removal of hold
-buffers that setup paths pay for and hold no longer needs (R8), which took
-top-10 from -35.4 to -1.8 ps setup in one round (top-10b); the top grid's
-unstrapped channel rows and single-point bumps (R9, R10), whose solver
-probes fell from 52 mV to 11.2 mV at worst; the flat timing script's
-reference clock (R12).
+argued unobservable; the top's 31 constant outputs and its ring
+crossings listed with their reasons; the repair round's model of the nets
+that it changes (R7) and the removal of hold buffers that setup paths pay
+for and hold no longer needs (R8); the top grid's unstrapped channel rows
+and single-point bumps (R9, R10); the flat timing script's reference
+clock (R12); flat hold across the partitions' boundaries (R13, +4.0 ps at
+FF on top-12r); the grid's via stacks over the M6 and M7 maximum widths
+(R15, DRC passes on top-12r); the port registers that the routed tree
+clocked 60 ps late behind an overloaded feed buffer (R16, sign-off's port
+skew passes at 35.6 ps).
 
 Open:
 
-- The top's timing after one repair round (top-12): setup -15.4 ps on
-  `u_read_lane.busy_reg` to `lk_addr` and on the NoC ready inputs into
-  the AR and AW buffers' clock gates, hold -5.3 ps at FF on the AW ready
-  input into the buffer's flops, and port skew at SS on the NoC read data
-  registers, which the routed tree clocks up to 60 ps late. The 5% derate
-  on the top's 640 ps insertion costs each input path about 65 ps and
-  needs hold delay at FF (R4); the global router's use of M2, M3, M6 and
-  M7 for clock nets (R2). The second round (load-side hold buffers, with
-  sign-off's parasitics) has not been routed.
-- Flat timing of top-12 and its boundary hold (R13) were not run; the
-  repair round can now take flat timing's hold list (`ECO_FLAT_HOLD`).
-- The top's DRC: M6 and M7 wider than 640 nm at the grid's via stacks
-  (1,131 markers on 161 of 805 windows, top-12).
-- The order's next build runs again from its global route stage, since
-  the flow's scripts changed after order-12 (the global route stage's hold
-  trim, the repair round); it has not been run.
+- The top's port registers against the specification's 30 ps window
+  (`make top-clock`): 22 outside at SS on top-12r. The repair round's
+  register moves (`ECO_PORT_WINDOW`) crash OpenROAD's parasitics
+  estimator after they edit the tree (runs/top-12r.rst); the global route
+  stage now resizes the feed of the leaves that its moves load (R16),
+  which took its own estimate from 64.8 to 25.7 ps on top-12's tree.
+- The top's hold at FF is +2.9 ps and setup at SS +0.2 ps: the 5% derate
+  on the top's 640 ps insertion still costs each input path about 65 ps
+  and needs hold delay at FF (R4), and the global router still takes
+  clock nets onto M2, M3, M6 and M7 (R2).
+- top-12r's database was built by the scripts of several commits (the
+  route of top-12 at 172143d, rounds 2 and 3 at c1d9e08, the final stage
+  at d73b2d3). A build of the top on the current scripts starts again
+  from its grid stage, whose via stacks now stay within the maximum
+  widths (R15); it has not been run.
+- The order's next build runs again from its grid stage, since the flow's
+  scripts changed after order-12; it has not been run.
 - The routed hand-off views of the top, and the late change on a routed
-  base. A first try of its scripts on top-10b's routed database ran the
-  ECO stage, and its route had not finished; those script changes are on
-  the branch `eco-trial`, not on main.
+  base. A first try of its scripts on top-10b's routed database is on the
+  branch `eco-trial`, not on main.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. The top's detailed route took 189 minutes on ten
   threads (top-12), the order's 88 on eight (order-12), so one build of
