@@ -6,7 +6,7 @@ ECO_START ?= $(BUILD)/$(DESIGN)/final/final.odb
 ECO_SDC = $(ECO_BUILD)/constraints
 ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO_DIR)
 
-# Repairs after the pins move, and the congestion passes of a start without routing
+# Repairs after the pins move, and the congestion passes of the global route
 export ECO_REPAIR ?= design setup hold
 export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
 
@@ -30,10 +30,12 @@ eco: eco_constraints
 	  --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
 	  env ECO_START=$(ECO_START) $(OPENROAD) flow/eco_place.tcl
 
+# The route step ends with status 3 when it must run again in a new session
 eco_route: eco
-	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
-	  env BUILD=$(ECO_BUILD) STAGE=route $(OPENROAD) flow/eco_route.tcl
+	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/clock_wires.py \
+	  flow/report.tcl --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
+	  sh -c 'for retry in 0 1 2 3; do env BUILD=$(ECO_BUILD) STAGE=route ECO_ROUTE_RETRY=$$retry $(OPENROAD) flow/eco_route.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
 # The base's final step, run on the ECO's routed database
 eco_final: eco_route

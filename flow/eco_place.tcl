@@ -9,11 +9,19 @@ set_dont_use $::env(TIMING_DONT_USE)
 set out $::env(STAGE_DIR)
 set metrics [dict create design $design]
 
-# Record the start placement and connections
+# Record the start placement and the pins of each net, with each pin's footprint, place and orientation
+# The kit draws each cell alike in every threshold voltage, so a swap of flavour in place leaves the wires connected.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] [$inst getLocation] \
+      [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -21,13 +29,17 @@ proc net_pins {net} {
 set start [dict create]
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} continue
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [footprint $inst]]
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+  if {![$net isSpecial]} {
     dict set start_nets [$net getName] [net_pins $net]
   }
+}
+set clock_nets [dict create]
+foreach name [clock_net_names $block] {
+  dict set clock_nets $name 1
 }
 
 # Hold every clock cell where it is
@@ -37,7 +49,7 @@ foreach name [dict keys $clock_start] {
 }
 puts "eco: [dict size $clock_start] clock cells held"
 
-# Open a routed start for incremental work
+# Open a routed start
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -47,12 +59,36 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   # Time the base with the new budgets on its own extracted parasitics
+  # The constraints are read again on the extracted wires, as sign-off reads them, so that the port reference is the
+  # register nearest the mean of the routed tree.
+  set spefs {}
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file dirname $checkpoint]/${design}_$corner.spef
+    set spef [file dirname $checkpoint]/${design}_$corner.spef
+    if {![file exists $spef]} {
+      error "eco: no parasitics of the routed start at $spef"
+    }
+    lappend spefs $corner $spef
   }
+  foreach {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  foreach {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+
+  # Let the resizer estimate the nets that it changes from their placement
+  # Every other net keeps its extracted wires. Without a source the resizer gives a changed net no wire at all
+  # (EST-0027), as the repair round found on top-10.
+  est::set_parasitics_src placement
   report_port_slacks base
+  unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
+  set base_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
+  puts "base: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps with the new budgets,\
+    worst hold [format %.1f $base_hold] ps in both modes"
   remove_fillers
-  global_route -start_incremental
 }
 
 # Take out the repeaters that the base's repair round put on tag-fetch pin nets
@@ -81,11 +117,11 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   $pin_net setDoNotTouch 0
+  $other setDoNotTouch 0
   foreach iterm $terms {
     $iterm disconnect
     $iterm connect $pin_net
   }
-  $pin_net setDoNotTouch 1
   if {[$other getWire] ne "NULL"} {
     odb::dbWire_destroy [$other getWire]
   }
@@ -118,9 +154,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $moved tf_axi_ pins moved to the south edge"
 
-# Tear up the pin nets and reconnect them, so that the incremental router takes them again
-# The pin nets are dont_touch from placement, and odb refuses to reconnect a dont_touch net, so the mark is lifted
-# around the reconnection.
+# Tear up the pin nets and reconnect them, so that the global router takes them again
+# The pin nets are dont_touch from placement, which kept them bare for this move, and odb refuses to reconnect a
+# dont_touch net. The mark stays off, so that the repairs below can buffer each pin net along its new route, as the
+# base's repair round did along the old one.
 foreach net $pin_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -130,21 +167,45 @@ foreach net $pin_nets {
     $bterm disconnect
     $bterm connect $net
   }
-  $net setDoNotTouch 1
 }
 
 # Route an unrouted start whole, and time the moved pins with the new budgets on its routes
-# On a routed start the repair times against the base's parasitics, which the moved pin nets keep until they are
-# routed again. The fence holds their cells equally far from both pin sites, so those parasitics stand close.
+# On a routed start the repair times every unchanged net on the base's parasitics, and the moved pin nets on their
+# placement, from their cells at the tag-fetch fence to the new pins. The resizer estimates those nets only when it
+# first repairs, so a report here would time them with no wire (top-10b read -108 ps of hold).
 if {!$routed} {
   set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
   global_route -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/congestion_start.rpt
   estimate_parasitics -global_routing
   report_port_slacks eco
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# Hold the registers and macros on the clock nets through the design and setup repairs, so that neither resizes a
+# clock sink and moves a clock pin
+# Hold repair is left to buffer the sinks' data pins, which it can't do on a dont_touch cell (RSZ-3009).
+set held_sinks {}
+foreach name [dict keys $clock_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_sinks $inst
+    }
+  }
+}
+puts "eco: [llength $held_sinks] clock sinks held"
+
+# Repair hold to the flow's margin, or to the base's own worst hold where the base was closed to less
+# The late change answers for the paths that it changes. Lifting a whole base to a newer margin (top-10b was closed
+# to 4.9 ps, and 625 endpoints lay under the flow's 12 ps) would spend the disturbance limit on the base.
+set hold_margin $::env(TIMING_HOLD_MARGIN)
+if {$routed && $base_hold < $hold_margin} {
+  set hold_margin [expr {max(0.0, floor($base_hold * 10) / 10)}]
+}
+puts "eco: hold repaired to $hold_margin ps"
 
 # Repair what fails, setup in functional mode and hold with the scan enable free
 foreach step $::env(ECO_REPAIR) {
@@ -155,14 +216,19 @@ foreach step $::env(ECO_REPAIR) {
       set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
     }
     setup {
+      # The resizer's own buffer removal stops a routed start with GRT-0703, as in the repair round.
       if {[sta::worst_slack_cmd max] < 0} {
-        repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN)
+        repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal
       }
     }
     hold {
+      foreach inst $held_sinks {
+        $inst setDoNotTouch 0
+      }
+      set held_sinks {}
       unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
-      if {[sta::worst_slack_cmd min] < 0} {
-        repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
+      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(TIMING_SETUP_MARGIN)
       }
       set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
     }
@@ -171,16 +237,22 @@ foreach step $::env(ECO_REPAIR) {
     }
   }
 }
+foreach inst $held_sinks {
+  $inst setDoNotTouch 0
+}
+report_port_slacks repaired
+puts "repaired: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Legalize the new and resized cells alone
-# Every start cell is locked, so that the legalizer cannot shift its neighbours to make room.
+# Every start cell of its own footprint is locked, so that the legalizer cannot shift its neighbours to make room.
 if {!$routed} {
   global_route -start_incremental
 }
 set status [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 2] eq [footprint $inst]} {
     dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -191,29 +263,42 @@ dict for {name value} $status {
 }
 check_placement -verbose
 
-# Tear up every net whose pins changed, so that the router takes it whole
+# Tear up every net whose pins changed or moved, so that the router takes it whole
 # A repair leaves pieces of the old wire at a new or resized cell, which the router can't join to the new pin shapes.
+# A clock net keeps its wires, and a change to its pins stops the stage.
 set torn 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-      set changed 1
-    }
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+  if {[dict exists $clock_nets $name] || [$net getSigType] eq "CLOCK"} {
+    error "eco: clock net $name changed its pins"
   }
-  if {$changed} {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr torn
   }
 }
 puts "eco: $torn nets with changed pins torn up"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 
-# Count the overflow that the incremental route left
+# Route the nets without wires
+# On a routed start the global router takes every net that has no wire, around the wires of the others. Its
+# incremental mode sent 30 of the moved pin nets of top-10b east round slice 2 through the channel, and the detailed
+# route then left tag-fetch inputs at -433 ps and 1,371 ps of slew. A plain route sent none that way, though it still
+# took 33 down the 1.1 um margin west of the slice (runs/eco-trial-1.rst).
+file delete -force $out/congestion.rpt
+if {$routed} {
+  set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+  global_route -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion \
+    -congestion_report_file $out/congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+}
+
+# Count the congested edges that the route left
+# The router writes its report only when it leaves congestion. Its incremental mode wrote none on top-10b even where
+# it warned of congestion (GRT-0115), so on a start without routing that warning in the log is the measure.
 set overflow 0
 if {[file exists $out/congestion.rpt]} {
   set handle [open $out/congestion.rpt]
@@ -221,7 +306,7 @@ if {[file exists $out/congestion.rpt]} {
   close $handle
 }
 dict set metrics overflow $overflow
-puts "eco: $overflow congested edges after the incremental route"
+puts "eco: $overflow congested edges after the global route"
 
 # Check that the clock trees are as they were
 set clock_end [clock_cells $block]

@@ -1,4 +1,4 @@
-# Late change: port path slack and clock cells
+# Late change: port path slack and clock trees
 
 # Print the worst setup slack of each group of port paths at the slow corner, and keep it in metrics
 proc report_port_slacks {stage} {
@@ -63,4 +63,33 @@ proc clock_cells {block} {
     }
   }
   return $cells
+}
+
+# Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
+proc clock_net_names {block} {
+  set names [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $names]
 }

@@ -8,49 +8,24 @@ source flow/eco_ports.tcl
 set metrics [dict create design $design]
 
 # Record the wires of the clock nets
-# Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
-proc clock_net_names {} {
-  global block
-  set names [dict create]
-  set nets {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
-    }
-  }
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $names [$net getName]]} continue
-    dict set names [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $names]
-}
-
+# A second try keeps the first one's record and starts from the filled database that the first one saved.
 set clock_nets [dict create]
-foreach name [clock_net_names] {
+foreach name [clock_net_names $block] {
   dict set clock_nets $name 1
 }
-set handle [open $out/clock_nets.txt w]
-puts $handle [join [dict keys $clock_nets] \n]
-close $handle
-write_def $out/eco.def
+if {!$retry} {
+  set handle [open $out/clock_nets.txt w]
+  puts $handle [join [dict keys $clock_nets] \n]
+  close $handle
+  write_def $out/eco.def
+}
 
 # Fill ahead of the router, as the base does
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+if {!$retry} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
 
 # Strip the signal nets of the cells around a walled-in pin
 proc strip_around {insts} {
@@ -110,8 +85,8 @@ proc restore_rules {} {
 # Route the torn nets
 # The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
 # for another try: a second route in the same session started from twice the first one's violations. The nets around
-# each such pin are stripped, unless the pin is on a clock net, and this step runs again in a new session from the
-# saved database, while this one waits.
+# each such pin are stripped, unless the pin is on a clock net, and the stage runs this step again in a new session
+# from the saved database (status 3), as the repair round does.
 if {[catch {
   detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
     -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
@@ -119,7 +94,7 @@ if {[catch {
   set handle [open $out/log.txt]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  if {![llength $pins] || $retry >= 3} {
+  if {![llength $pins]} {
     error "eco: detailed route failed: $message"
   }
   set walled {}
@@ -139,7 +114,7 @@ if {[catch {
   restore_rules
   write_db $out/retry.odb
   puts "eco: router found no access to [llength [lsort -unique $walled]] pins, $count nets around them stripped, routing again"
-  exit [catch {exec env ECO_ROUTE_RETRY=[expr {$retry + 1}] openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr}]
+  exit 3
 }
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"

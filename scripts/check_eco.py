@@ -252,6 +252,87 @@ def check_count(arguments):
           f"{count} cells, {share:.2f}% of {len(base)}, at most {arguments.limit:g}%")
 
 
+def routed_clock_nets(path):
+    """Wire shapes of each routed clock net of a DEF file, as merged segments and vias"""
+    with open(path) as handle:
+        text = handle.read()
+    if not re.search(r"^\s*END DESIGN\b", text, re.M):
+        raise Unreadable(f"{path}: no END DESIGN, the file is cut off")
+    found = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS\b", text, re.S | re.M)
+    if not found:
+        raise Unreadable(f"{path}: no NETS section")
+    nets = {}
+    for entry in re.split(r"\n\s*-\s+", found.group(1))[1:]:
+        if not re.search(r"\+\s*USE\s+CLOCK\b", entry) or "+ ROUTED" not in entry:
+            continue
+        name = entry.split()[0].replace("\\", "")
+        body = re.split(r"\+\s*ROUTED\b", entry, 1)[1]
+        body = re.split(r"\+\s*(?:USE|SOURCE|WEIGHT|PROPERTY)\b|;", body, 1)[0]
+        nets[name] = wire_shapes(body)
+    return nets
+
+
+def wire_shapes(body):
+    """Segments merged along each track, and vias, so that two encodings of one wire compare equal"""
+    spans = {}
+    vias = set()
+    for statement in re.split(r"\bNEW\b", body):
+        layer = None
+        x = y = None
+        skip = False
+        for first, second, word in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)", statement):
+            if word:
+                if skip:
+                    skip = False
+                elif word in ("TAPERRULE", "STYLE", "MASK"):
+                    skip = True
+                elif word in ("TAPER", "RECT", "VIRTUAL"):
+                    pass
+                elif layer is None:
+                    layer = word
+                else:
+                    vias.add((word, x, y))
+                continue
+            next_x = x if first == "*" else int(first)
+            next_y = y if second == "*" else int(second)
+            if x is not None and (next_x, next_y) != (x, y):
+                if next_y == y:
+                    spans.setdefault((layer, "h", y), []).append(tuple(sorted((x, next_x))))
+                else:
+                    spans.setdefault((layer, "v", x), []).append(tuple(sorted((y, next_y))))
+            x, y = next_x, next_y
+    merged = set()
+    for key, pieces in spans.items():
+        pieces.sort()
+        low, high = pieces[0]
+        for start, end in pieces[1:]:
+            if start <= high:
+                high = max(high, end)
+            else:
+                merged.add((key, low, high))
+                low, high = start, end
+        merged.add((key, low, high))
+    return frozenset(merged), frozenset(vias)
+
+
+def check_clock(arguments):
+    """Wires of the base's clock nets, unchanged in the ECO"""
+    print(f"check_eco: clock wires from {arguments.base} to {arguments.def_file}", flush=True)
+    try:
+        base = routed_clock_nets(arguments.base)
+        eco = routed_clock_nets(arguments.def_file)
+    except (OSError, Unreadable) as error:
+        check("clock wires", False, f"unreadable ({error})")
+        return
+    if not base:
+        check("clock wires", False, f"no routed clock net in {arguments.base}")
+        return
+    rewired = sorted(name for name in base if eco.get(name) != base[name])
+    for name in rewired[:8]:
+        print(f"check_eco: clock net {name} rewired", flush=True)
+    check("clock wires", not rewired, f"{len(rewired)} of {len(base)} clock nets rewired")
+
+
 def net_names(expression):
     """Nets of a connection, one for each bit that it names"""
     expression = expression.strip().strip("{}")
@@ -386,6 +467,11 @@ def main():
     count.add_argument("def_file", metavar="DEF")
     count.add_argument("--limit", type=float, default=DISTURBANCE_LIMIT_PCT)
     count.set_defaults(run=check_count)
+
+    clock = commands.add_parser("clock", help="wires of the clock nets, base's DEF against the ECO's")
+    clock.add_argument("base", metavar="BASE_DEF")
+    clock.add_argument("def_file", metavar="DEF")
+    clock.set_defaults(run=check_clock)
 
     latency = commands.add_parser("latency", help="registers on the tag-fetch channels, base against ECO")
     latency.add_argument("base", metavar="BASE_NETLIST")

@@ -125,11 +125,58 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "Both resets are asynchronous at the pins and enter two-flop synchronizers of their own domain. rst_core_n also reaches the ring node through its synchronizer."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_request_reg", "core_ack_reg", "irq_level_reg"]
+modes = ["func"]
+reason = "The ring node and the register block meet by a four-phase handshake: the node's request level enters a two-flop synchronizer on clk_core and the block's acknowledge level one on clk_ring. The fault interrupt level enters the ring node's synchronizer and leaves from a ring flop."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_addr[*]_reg", "ring_data[*]_reg", "ring_write_reg"]
+modes = ["func"]
+reason = "The ring node holds the request's address, data and direction from before it raises the request until the acknowledge has fallen. The register block reads them only on the cycle that the synchronized request starts an access (start: armed, request synchronized, no acknowledge up), through that enable and the clock gates that it drives."
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data[*]_reg", "core_error_reg"]
+modes = ["func"]
+reason = "The register block holds the answer's read data and error from the start of an access until the request falls. The ring node takes them into its output packet only when the synchronized acknowledge answers its request."
+
+[[crossing]]
+scheme = "other"
+from = ["ring_addr[*]_reg", "ring_data[*]_reg", "ring_write_reg"]
+to = ["u_regs.u_check_base_gate.u_icg.ENA", "u_regs.u_check_limit_gate.u_icg.ENA", "u_regs.u_count_gate.u_icg.ENA", "u_regs.u_master_mode_gate.u_icg.ENA", "u_regs.u_parity_gate.u_icg.ENA", "u_regs.u_record_gate.u_icg.ENA", "u_regs.u_tag_base_gate.u_icg.ENA"]
+modes = ["shift"]
+reason = "In shift mode scan_en holds every clock gate open through its SE pin, so the held ring request that reaches these gates' enables reaches no clock and no register."
+
+# The partitions by the views that make writes from their routed databases
 [[macro]]
 name = "tcu_slice"
+lef = "$build/tcu_slice/views/tcu_slice.lef"
+gds = "$build/tcu_slice/views/tcu_slice.gds"
+lib = { SS = "$build/tcu_slice/views/tcu_slice_slow.lib", FF = "$build/tcu_slice/views/tcu_slice_fast.lib", TT = "$build/tcu_slice/views/tcu_slice_typical.lib" }
 
 [[macro]]
 name = "tcu_order"
+lef = "$build/tcu_order/views/tcu_order.lef"
+gds = "$build/tcu_order/views/tcu_order.gds"
+lib = { SS = "$build/tcu_order/views/tcu_order_slow.lib", FF = "$build/tcu_order/views/tcu_order_fast.lib", TT = "$build/tcu_order/views/tcu_order_typical.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid[5]", "m_axi_arid[6]", "m_axi_arid[7]", "m_axi_awid[5]", "m_axi_awid[6]", "m_axi_awid[7]"]
+reason = "A NoC burst carries its entry number in ID bits 4:0 and bits 7:5 are zero (doc/interface.rst, NoC master port)."
+
+[[allow]]
+what = "constant_output"
+names = ["tf_axi_arid[2]", "tf_axi_arid[3]", "tf_axi_arid[4]", "tf_axi_arid[5]", "tf_axi_arid[6]", "tf_axi_arid[7]"]
+reason = "A tag fetch carries the slice number, 0 to 3, in ARID bits 1:0 and bits 7:2 are zero (doc/interface.rst, tag-fetch master port)."
+
+[[allow]]
+what = "constant_output"
+names = ["tf_axi_araddr[0]", "tf_axi_araddr[1]", "tf_axi_araddr[2]", "tf_axi_araddr[3]", "tf_axi_araddr[4]", "tf_axi_araddr[5]", "tf_axi_arlen[0]", "tf_axi_arlen[1]", "tf_axi_arlen[2]", "tf_axi_arlen[3]", "tf_axi_arlen[4]", "tf_axi_arlen[5]", "tf_axi_arlen[6]", "tf_axi_arlen[7]", "tf_axi_arsize[0]", "tf_axi_arsize[1]", "tf_axi_arsize[2]", "tf_axi_arburst[0]", "tf_axi_arburst[1]"]
+reason = "Every tag fetch reads one aligned 64-byte line as four 16-byte beats: ARADDR bits 5:0 are zero, and ARLEN 3, ARSIZE 4 and ARBURST INCR are fixed (doc/interface.rst, tag-fetch master port)."
 
 [[allow]]
 what = "unread_input"
@@ -140,8 +187,3 @@ reason = "The NoC returns the entry number in ID bits 4:0 and the unit drives bi
 what = "unread_input"
 names = ["tf_axi_rid[2]", "tf_axi_rid[3]", "tf_axi_rid[4]", "tf_axi_rid[5]", "tf_axi_rid[6]", "tf_axi_rid[7]"]
 reason = "Tag fetches carry the slice number in ARID bits 1:0 and the upper bits zero, so only bits 1:0 are read."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
-reason = "The chains of the top's own logic are not stitched yet, so their scan inputs drive nothing until the scan stage of the top runs."
