@@ -27,7 +27,7 @@ eco_final: FINAL_FROM = route
 
 eco: eco_constraints
 	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl \
-	  --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
+	  flow/spef_merge.py --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
 	  env ECO_START=$(ECO_START) $(OPENROAD) flow/eco_place.tcl
 
 # The route step ends with status 3 when it must run again in a new session

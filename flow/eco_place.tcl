@@ -308,6 +308,34 @@ if {[file exists $out/congestion.rpt]} {
 dict set metrics overflow $overflow
 puts "eco: $overflow congested edges after the global route"
 
+# Time a routed start with its new nets on their global routes and every other net on the base's extraction
+# This is the step's measure of the route that the detailed router will follow. The global route leaves the nets that
+# it did not route, the clock nets among them, without parasitics, and the timer prefers any extraction that it has
+# read over the resizer's estimates, so the routed nets' estimates replace theirs in a copy of the base's extraction.
+# On top-10b's trial database this read 36 ps better than sign-off on the tag-fetch inputs, and within 10 ps of it on
+# the NoC inputs and hold (runs/eco-trial-2.rst).
+if {$routed} {
+  estimate_parasitics -global_routing -spef_file $out/global_route.spef
+  foreach {corner spef} $spefs {
+    puts [exec $::env(PYTHON_EXE) flow/spef_merge.py $spef $out/global_route_$corner.spef $out/merged_$corner.spef]
+    read_spef -corner $corner $out/merged_$corner.spef
+  }
+  foreach {corner spef} $spefs {
+    file delete $out/merged_$corner.spef $out/global_route_$corner.spef
+  }
+  report_port_slacks routed
+  write_port_paths $out
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $out/hold_ends.txt
+  report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+  set handle [open $out/electrical.txt]
+  set violators [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+  close $handle
+  dict set metrics electrical_violators $violators
+  puts "routed: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    $violators pins over their slew or capacitance limit"
+}
+
 # Check that the clock trees are as they were
 set clock_end [clock_cells $block]
 set changed {}
