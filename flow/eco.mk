@@ -10,6 +10,17 @@ ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO_DIR)
 export ECO_REPAIR ?= design setup hold
 export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
 
+# Layer adjustments of the ECO's global route, as pairs of layer range and share of tracks withheld
+# M6 and M7 are the only layers that cross the slices, and the top has almost nothing else there (75 of 1,690 M7
+# tracks over the middle of slice 2 carry a wire in top-10b). With the base's 0.25 on them, the moved pin nets went
+# down the slice's west edge on M3 instead, where the slice's abstract leaves 0.67 um free of obstruction on M1 to
+# M5, and back along the south strip on M2 (runs/eco-trial-2.rst).
+export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
+
+# Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl)
+export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
+export ECO_PIN_GAP ?= 3
+
 .PHONY: eco_constraints eco eco_route eco_final
 
 # Patch copies of the base's constraints, and share the base's partitions

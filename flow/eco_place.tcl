@@ -169,12 +169,77 @@ foreach net $pin_nets {
   }
 }
 
+# Put a repeater on each moved pin net beyond the far edge of the partition over the pins
+# A moved pin net runs from the tag-fetch fence, across slice 2 and down to the south edge, about 170 um. Unbuffered,
+# top-10b's ECO missed setup on the tag-fetch inputs by 146 ps and slew on 38 pins (runs/eco-trial-1.rst). The
+# repeaters stand in a row as wide as the pins' own, in the pins' order, ECO_PIN_GAP um past the partition and
+# shifted west until it is clear of the partitions and channels, so that each drives about half the route and the
+# part over the slice runs straight down to the pins.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set blocks {}
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend obstacles [$blockage getBBox]
+}
+
+# Order the driven pin nets along the edge
+set driven {}
+foreach net $pin_nets {
+  if {[llength [$net getITerms]] == 0} continue
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  lappend driven [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $net]
+}
+set driven [lsort -real -index 0 $driven]
+set pin_left [lindex $driven 0 0]
+set pin_right [lindex $driven end 0]
+
+# Find the partition over the pins and the row past it
+set over ""
+foreach box $blocks {
+  if {[$box xMin] <= $pin_left && $pin_left <= [$box xMax] && ($over eq "" || [$box yMin] < [$over yMin])} {
+    set over $box
+  }
+}
+if {$over eq ""} {
+  error "eco: no partition over the tag-fetch pins"
+}
+set gap [expr {round($::env(ECO_PIN_GAP) * $dbu)}]
+set row_y [expr {[$over yMax] + $gap}]
+set shift 0
+foreach box $obstacles {
+  if {[$box xMin] <= $pin_right + $shift && $pin_right + $shift <= [$box xMax] && [$box yMin] <= $row_y &&
+      $row_y <= [$box yMax]} {
+    set shift [expr {min($shift, [$box xMin] - $gap - $pin_right)}]
+  }
+}
+set shift [expr {max($shift, [$core xMin] + $gap - $pin_left)}]
+
+set repeaters 0
+foreach entry $driven {
+  lassign $entry pin_x net
+  insert_buffer -buffer_cell $::env(ECO_PIN_REPEATER) -net [get_nets [$net getName]] \
+    -location [list [expr {($pin_x + $shift) / $dbu}] [expr {$row_y / double($dbu)}]] \
+    -buffer_name eco_pin_repeater_$repeaters -net_name eco_pin_net_$repeaters
+  incr repeaters
+}
+puts "eco: $repeaters moved pin nets get a repeater at y [format %.1f [expr {$row_y / double($dbu)}]] um, x\
+  [format %.1f [expr {($pin_left + $shift) / $dbu}]] to [format %.1f [expr {($pin_right + $shift) / $dbu}]] um"
+
 # Route an unrouted start whole, and time the moved pins with the new budgets on its routes
 # On a routed start the repair times every unchanged net on the base's parasitics, and the moved pin nets on their
 # placement, from their cells at the tag-fetch fence to the new pins. The resizer estimates those nets only when it
 # first repairs, so a report here would time them with no wire (top-10b read -108 ps of hold).
 if {!$routed} {
-  set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+  foreach {layers adjustment} $::env(ECO_GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   global_route -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/congestion_start.rpt
   estimate_parasitics -global_routing
@@ -285,11 +350,13 @@ puts "eco: $torn nets with changed pins torn up"
 # Route the nets without wires
 # On a routed start the global router takes every net that has no wire, around the wires of the others. Its
 # incremental mode sent 30 of the moved pin nets of top-10b east round slice 2 through the channel, and the detailed
-# route then left tag-fetch inputs at -433 ps and 1,371 ps of slew. A plain route sent none that way, though it still
-# took 33 down the 1.1 um margin west of the slice (runs/eco-trial-1.rst).
+# route then left tag-fetch inputs at -433 ps and 1,371 ps of slew. A plain route sent none that way, though with the
+# base's adjustment on M6 and M7 it still took 33 down the margin west of the slice (ECO_GRT_ADJUSTMENTS).
 file delete -force $out/congestion.rpt
 if {$routed} {
-  set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+  foreach {layers adjustment} $::env(ECO_GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   global_route -congestion_iterations $::env(ECO_GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/congestion.rpt
 } else {
