@@ -21,6 +21,19 @@ export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
 export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
 export ECO_PIN_GAP ?= 3
 
+# Hold buffers that each flop may get on its D pin when the hold delay moves off a failing clock gate's enable
+export ECO_GATE_HOLD_LIMIT ?= 8
+
+# Hold buffers on paths from these input ports within ECO_TRIM_SETUP ps of setup go where FF hold keeps
+# ECO_TRIM_HOLD_GUARD ps over the margin without them
+export ECO_TRIM_PORTS ?= m_axi_*
+export ECO_TRIM_SETUP ?= 30
+export ECO_TRIM_HOLD_GUARD ?= 5
+
+# Extra FF hold for the registers behind the moved input pins, where their SS setup keeps ECO_PIN_HOLD_SETUP ps
+export ECO_PIN_HOLD_GUARD ?= 25
+export ECO_PIN_HOLD_SETUP ?= 30
+
 .PHONY: eco_constraints eco eco_route eco_final
 
 # Patch copies of the base's constraints, and share the base's partitions
@@ -37,7 +50,7 @@ eco eco_route eco_final: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
 eco_final: FINAL_FROM = route
 
 eco: eco_constraints
-	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl \
+	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl flow/hold_trim.tcl \
 	  flow/spef_merge.py --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
 	  env ECO_START=$(ECO_START) $(OPENROAD) flow/eco_place.tcl
 

@@ -248,6 +248,166 @@ if {!$routed} {
   report_worst_slack -min -digits 1
 }
 
+# Repair hold to the flow's margin, or to the base's own worst hold where the base was closed to less
+# The late change answers for the paths that it changes. Lifting a whole base to a newer margin (top-10b was closed
+# to 4.9 ps, and 625 endpoints lay under the flow's 12 ps) would spend the disturbance limit on the base.
+set hold_margin $::env(TIMING_HOLD_MARGIN)
+if {$routed && $base_hold < $hold_margin} {
+  set hold_margin [expr {max(0.0, floor($base_hold * 10) / 10)}]
+}
+puts "eco: hold repaired to $hold_margin ps"
+
+# Move the hold delay off the enables of clock gates that miss setup, onto the flops' own D pins
+# The NoC ready inputs feed a clock gate, which the frozen tree clocks about 170 ps before the port registers, and
+# flops that it clocks late at FF. The base's hold buffers on the shared net serve the flops, and at the 65% budget
+# they cost the gate its enable's setup (m_axi_awready, -46.8 ps on top-10b). Each hold buffer on a failing enable's
+# path is taken out, unless another clock gate behind it would then miss hold, and each flop behind it that then
+# misses the hold margin at FF gets hold buffers on its own D pin.
+source flow/hold_trim.tcl
+
+proc endpoints_behind {inst} {
+  set found {}
+  set seen [dict create]
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend found $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc early_delay {inst} {
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  return [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+    [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+}
+
+set moved_buffers 0
+set gate_buffers 0
+set enables {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(TIMING_SETUP_MARGIN)] {
+  set pin [get_property $path endpoint]
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend enables [get_full_name $pin]
+  }
+}
+# Each edit below leaves earlier timing paths stale, so every path is found again
+foreach name $enables {
+  set enable [get_pins $name]
+  set path [lindex [find_timing_paths -to $enable -path_delay max -scenes slow] 0]
+  set before [get_property $path slack]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]] &&
+        [string match BUF* [get_property $cell ref_name]] && [get_full_name $cell] ni $buffers} {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  foreach buffer $buffers {
+    set cell [get_cells $buffer]
+    set delay [early_delay $cell]
+    set ends [endpoints_behind [sta::sta_to_db_inst $cell]]
+    set keep 0
+    foreach iterm $ends {
+      set pin [get_pins [pin_name $iterm]]
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] &&
+          [get_full_name $pin] ne [get_full_name $enable] && [get_property $pin slack_min] - $delay < $hold_margin} {
+        set keep 1
+      }
+    }
+    if {$keep || ![unbuffer $cell]} {
+      puts "eco: hold buffer $buffer kept on the enable path of [get_full_name $enable]"
+      continue
+    }
+    incr moved_buffers
+    foreach iterm $ends {
+      set pin [get_pins [pin_name $iterm]]
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set location [lmap value [pin_location $iterm] {expr {$value / double($dbu)}}]
+      set count 0
+      while {[get_property $pin slack_min] < $hold_margin && $count < $::env(ECO_GATE_HOLD_LIMIT)} {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location $location \
+          -buffer_name eco_hold_$gate_buffers -net_name eco_hold_net_$gate_buffers
+        incr gate_buffers
+        incr count
+      }
+    }
+  }
+  set after [get_property [lindex [find_timing_paths -to $enable -path_delay max -scenes slow] 0] slack]
+  puts "eco: [get_full_name $enable] setup [format %.1f $before] ps, [format %.1f $after] ps with [llength $buffers]\
+    hold buffers off its path"
+}
+puts "eco: $moved_buffers hold buffers taken off failing clock gate enables,\
+  $gate_buffers put on the D pins behind them"
+
+# Take hold buffers off the port input paths within ECO_TRIM_SETUP ps of setup where FF hold no longer needs them
+# The frozen tree clocks the NoC port registers 60 to 110 ps before the port reference at SS and up to 85 ps after
+# it at FF, so the base put up to seven hold buffers on each of these paths, and the 65% budget takes 45 ps of their
+# setup. A buffer goes where the worst hold slack at its output, with the scan enable free, keeps the hold margin and
+# ECO_TRIM_HOLD_GUARD ps after losing the buffer's FF delay. The flow's own trim counts the slow corner's delay
+# there, about twice as much, and would leave every NoC data path of top-10b as it was. This runs ahead of the
+# repairs, while every net on these paths still has the base's extraction: after the setup repair the resizer's
+# estimates of the nets that it had changed read up to 20 ps better than their global routes.
+unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
+set trim_ports [get_ports -filter "direction == input" $::env(ECO_TRIM_PORTS)]
+set trim_names {}
+foreach path [find_timing_paths -from $trim_ports -path_delay max -scenes slow -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_TRIM_SETUP)] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]] &&
+        [string match BUF* [get_property $cell ref_name]]} {
+      lappend trim_names [get_full_name $cell]
+    }
+  }
+}
+set trimmed 0
+set trim_names [lsort -unique $trim_names]
+foreach name $trim_names {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} continue
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $output slack_max] >= $::env(ECO_TRIM_SETUP)} continue
+  if {[get_property $output slack_min] - [early_delay $cell] < $hold_margin + $::env(ECO_TRIM_HOLD_GUARD)} continue
+  if {[unbuffer $cell]} {
+    incr trimmed
+  }
+}
+set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
+puts "eco: $trimmed of [llength $trim_names] hold buffers on port input paths within $::env(ECO_TRIM_SETUP) ps\
+  of setup taken off"
+
 # Hold the registers and macros on the clock nets through the design and setup repairs, so that neither resizes a
 # clock sink and moves a clock pin
 # Hold repair is left to buffer the sinks' data pins, which it can't do on a dont_touch cell (RSZ-3009).
@@ -262,15 +422,6 @@ foreach name [dict keys $clock_nets] {
   }
 }
 puts "eco: [llength $held_sinks] clock sinks held"
-
-# Repair hold to the flow's margin, or to the base's own worst hold where the base was closed to less
-# The late change answers for the paths that it changes. Lifting a whole base to a newer margin (top-10b was closed
-# to 4.9 ps, and 625 endpoints lay under the flow's 12 ps) would spend the disturbance limit on the base.
-set hold_margin $::env(TIMING_HOLD_MARGIN)
-if {$routed && $base_hold < $hold_margin} {
-  set hold_margin [expr {max(0.0, floor($base_hold * 10) / 10)}]
-}
-puts "eco: hold repaired to $hold_margin ps"
 
 # Repair what fails, setup in functional mode and hold with the scan enable free
 foreach step $::env(ECO_REPAIR) {
@@ -305,6 +456,33 @@ foreach step $::env(ECO_REPAIR) {
 foreach inst $held_sinks {
   $inst setDoNotTouch 0
 }
+
+# Give the registers behind the moved input pins ECO_PIN_HOLD_GUARD ps more hold at FF on their own D pins
+# The resizer times the moved pin nets on their placement with the average wire of the kit, while the global route
+# puts them on M7, which has 40% of that resistance, so FF hold on these registers read up to 20 ps worse after the
+# global route of top-10b's ECO than the hold repair had left it.
+set guarded 0
+set guard_margin [expr {$hold_margin + $::env(ECO_PIN_HOLD_GUARD)}]
+set pin_inputs [get_ports -filter "direction == input" tf_axi_*]
+set guard_ends {}
+foreach path [find_timing_paths -from $pin_inputs -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $guard_margin] {
+  lappend guard_ends [get_full_name [get_property $path endpoint]]
+}
+foreach name $guard_ends {
+  set pin [get_pins $name]
+  set location [lmap value [pin_location [sta::sta_to_db_pin $pin]] {expr {$value / double($dbu)}}]
+  set count 0
+  while {[get_property $pin slack_min] < $guard_margin && [get_property $pin slack_max] > $::env(ECO_PIN_HOLD_SETUP) &&
+      $count < $::env(ECO_GATE_HOLD_LIMIT)} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location $location \
+      -buffer_name eco_pin_hold_$guarded -net_name eco_pin_hold_net_$guarded
+    incr guarded
+    incr count
+  }
+}
+puts "eco: $guarded hold buffers on [llength $guard_ends] registers behind the moved input pins"
+
 report_port_slacks repaired
 puts "repaired: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
