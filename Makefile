@@ -152,12 +152,13 @@ top-eco:
 	$(ECO_FLOW) eco_final
 
 # Late change targets of the built ECO: NoC budget in the constraints as sign-off read them, tag-fetch pins,
-# the cells disturbed from the base and the registers on the tag-fetch channels
+# the cells disturbed from the base, the wires of the frozen clock nets and the registers on the tag-fetch channels
 eco-check:
 	$(CHECK_ECO) budget $(ECO_BUILD)/tcu_top/final/final.def $(ECO_SIGNOFF)/timing/func/SS/effective.sdc \
 	  $(ECO_SIGNOFF)/timing/shift/SS/effective.sdc
 	$(CHECK_ECO) pins $(ECO_BUILD)/tcu_top/final/final.def --base $(BUILD)/tcu_top/final/final.def
 	$(CHECK_ECO) count $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def
+	$(CHECK_ECO) clock $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def
 	$(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v
 
 # Sign-off steps of the ECO revision, run after the base's in the same build folder
@@ -172,6 +173,7 @@ define eco_signoff_steps
 	  $(ECO_SIGNOFF)/timing/func/SS/effective.sdc $(ECO_SIGNOFF)/timing/shift/SS/effective.sdc)
 	$(call signoff_step,eco_pins,$(CHECK_ECO) pins $(ECO_BUILD)/tcu_top/final/final.def --base $(BUILD)/tcu_top/final/final.def)
 	$(call signoff_step,eco_disturbance,$(CHECK_ECO) count $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
+	$(call signoff_step,eco_clock_wires,$(CHECK_ECO) clock $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
 	$(call signoff_step,eco_latency,$(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v)
 	$(call signoff_step,eco_slvt,$(CHECK_TARGETS) slvt tcu_top=$(ECO_BUILD)/tcu_top/final/final.v)
 	$(call signoff_step,eco_ir,$(CHECK_TARGETS) ir --top tcu_top=$(ECO_SIGNOFF)/report.json \
@@ -245,11 +247,14 @@ ci-scripts:
 	$(CHECK_ECO) budget $(CASES)/eco_good.def $(CASES)/eco_func.sdc $(CASES)/eco_shift.sdc
 	$(CHECK_ECO) pins $(CASES)/eco_good.def --base $(CASES)/eco_base.def
 	$(CHECK_ECO) count $(CASES)/eco_base.def $(CASES)/eco_good.def
+	$(CHECK_ECO) clock $(CASES)/eco_clock_base.def $(CASES)/eco_clock_good.def
 	$(CHECK_ECO) latency $(CASES)/eco_base.v $(CASES)/eco_ar_stage.v
 	@echo "ci: late change checks on bad inputs, each of which must fail"
 	$(call eco_must_fail,budget $(CASES)/eco_good.def $(CASES)/eco_func_60.sdc,noc budget .*m_axi_wready input 60.1%)
 	$(call eco_must_fail,pins $(CASES)/eco_pins_east.def --base $(CASES)/eco_base.def,tag-fetch pins on the west half of the south edge: 1 of 3)
 	$(call eco_must_fail,count $(CASES)/eco_base.def $(CASES)/eco_moved.def,disturbance: 3 cells)
+	$(call eco_must_fail,clock $(CASES)/eco_clock_base.def $(CASES)/eco_clock_rewired.def,clock wires: 1 of 2 clock nets rewired)
+	$(call eco_must_fail,clock $(CASES)/eco_clock_base.def $(CASES)/eco_base.def,clock wires: unreadable .* no NETS section)
 	$(call eco_must_fail,latency $(CASES)/eco_base.v $(CASES)/eco_r_stage.v,tag-fetch latency: +2 cycles)
 	@echo "ci: fill port banks of the ordering partition on a good input"
 	$(CHECK_FLOORPLAN) tcu_order --def $(CASES)/order_fill_good.def
