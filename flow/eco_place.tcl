@@ -459,8 +459,8 @@ foreach inst $held_sinks {
 
 # Give the registers behind the moved input pins ECO_PIN_HOLD_GUARD ps more hold at FF on their own D pins
 # The resizer times the moved pin nets on their placement with the average wire of the kit, while the global route
-# puts them on M7, which has 40% of that resistance, so FF hold on these registers read up to 20 ps worse after the
-# global route of top-10b's ECO than the hold repair had left it.
+# puts them on M7, which has 40% of that resistance, so FF hold on one of these registers read more than 20 ps worse
+# after the global route of top-10b's ECO than the hold repair had left it.
 set guarded 0
 set guard_margin [expr {$hold_margin + $::env(ECO_PIN_HOLD_GUARD)}]
 set pin_inputs [get_ports -filter "direction == input" tf_axi_*]
