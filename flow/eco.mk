@@ -6,9 +6,33 @@ ECO_START ?= $(BUILD)/$(DESIGN)/final/final.odb
 ECO_SDC = $(ECO_BUILD)/constraints
 ECO_STAGE = $(PYTHON) flow/stage.py --build $(ECO_DIR)
 
-# Repairs after the pins move, and the congestion passes of a start without routing
+# Repairs after the pins move, and the congestion passes of the global route
 export ECO_REPAIR ?= design setup hold
 export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
+
+# Layer adjustments of the ECO's global route, as pairs of layer range and share of tracks withheld
+# M6 and M7 are the only layers that cross the slices, and the top has almost nothing else there (75 of 1,690 M7
+# tracks over the middle of slice 2 carry a wire in top-10b). With the base's 0.25 on them, the moved pin nets went
+# down the slice's west edge on M3 instead, where the slice's abstract leaves 0.67 um free of obstruction on M1 to
+# M5, and back along the south strip on M2 (runs/eco-trial-2.rst).
+export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
+
+# Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl)
+export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
+export ECO_PIN_GAP ?= 3
+
+# Hold buffers that each flop may get on its D pin when the hold delay moves off a failing clock gate's enable
+export ECO_GATE_HOLD_LIMIT ?= 8
+
+# Hold buffers on paths from these input ports within ECO_TRIM_SETUP ps of setup go where FF hold keeps
+# ECO_TRIM_HOLD_GUARD ps over the margin without them
+export ECO_TRIM_PORTS ?= m_axi_*
+export ECO_TRIM_SETUP ?= 30
+export ECO_TRIM_HOLD_GUARD ?= 5
+
+# Extra FF hold for the registers behind the moved input pins, where their SS setup keeps ECO_PIN_HOLD_SETUP ps
+export ECO_PIN_HOLD_GUARD ?= 25
+export ECO_PIN_HOLD_SETUP ?= 30
 
 .PHONY: eco_constraints eco eco_route eco_final
 
@@ -26,14 +50,16 @@ eco eco_route eco_final: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
 eco_final: FINAL_FROM = route
 
 eco: eco_constraints
-	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl \
-	  --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
+	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl flow/hold_trim.tcl \
+	  flow/spef_merge.py --settings $(OPEN_SETTINGS) ECO_ TIMING_ REPAIR_ GRT_ --outputs eco.odb -- \
 	  env ECO_START=$(ECO_START) $(OPENROAD) flow/eco_place.tcl
 
+# The route step ends with status 3 when it must run again in a new session
 eco_route: eco
-	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
-	  env BUILD=$(ECO_BUILD) STAGE=route $(OPENROAD) flow/eco_route.tcl
+	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/clock_wires.py \
+	  flow/report.tcl --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
+	  sh -c 'for retry in 0 1 2 3; do env BUILD=$(ECO_BUILD) STAGE=route ECO_ROUTE_RETRY=$$retry $(OPENROAD) flow/eco_route.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
 # The base's final step, run on the ECO's routed database
 eco_final: eco_route
