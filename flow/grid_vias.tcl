@@ -8,10 +8,10 @@
 # connections (flow/tcu_top.pdn.tcl), and grid_vias finds and, on a routed database, mends any stack that is over.
 #
 # grid_vias check: lists each via and rectangle over its limit and returns how many there are.
-# grid_vias fix: gives each such via a copy with as many cut rows or columns as fit under the limit, placed at the
-# same origin, gives the other vias of its stack the same cut array, and clips each rectangle over the limit (pdngen
-# fills a stack's middle layers with one) to the stack's pads. The new metal lies inside the old, so no signal wire
-# comes nearer the grid than it was.
+# grid_vias fix: replaces each stack that holds such a via by as many arrays of the narrowed cut array as fit in the
+# old pad, every via of the stack on a limited layer alike, and cuts each rectangle over the limit (pdngen fills a
+# stack's middle layers with one) into pieces over the arrays' pads. The new metal lies inside the old, so no signal
+# wire comes nearer the grid than it was.
 
 namespace eval grid_vias {
   # The deck's maximum widths across each layer's routing direction, in nm (rules M4.W.2, M5.W.2, M6.W.2, M7.W.2)
@@ -53,90 +53,115 @@ proc grid_vias::wide {sbox} {
   return {}
 }
 
+# The via that a narrowed copy was made from, or the via itself
+proc grid_vias::original {via} {
+  if {[regsub {_r\d+_c\d+$} [$via getName] "" base]} {
+    set found [[ord::get_db_block] findVia $base]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return $via
+}
+
+# Extent of a via's boxes on a layer, across the given axis
+proc grid_vias::extent {via layer axis} {
+  set low ""
+  set high ""
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+    set lo [expr {$axis eq "y" ? [$box yMin] : [$box xMin]}]
+    set hi [expr {$axis eq "y" ? [$box yMax] : [$box xMax]}]
+    if {$low eq "" || $lo < $low} { set low $lo }
+    if {$high eq "" || $hi > $high} { set high $hi }
+  }
+  return [expr {$low eq "" ? 0 : $high - $low}]
+}
+
 proc grid_vias::grid_vias {mode} {
+  variable limits
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Find the vias and rectangles over a limit
-  set bad [dict create]
-  set placed [dict create]
-  set rectangles {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"} {
-          dict set placed [[$sbox getBlockVia] getName] [$sbox getBlockVia]
-        } elseif {![$sbox isVia] && [llength [wide $sbox]]} {
-          lappend rectangles $sbox
-        }
-      }
-    }
-  }
-  dict for {name via} $placed {
-    set overs [overs $via]
-    if {[llength $overs]} {
-      dict set bad $name $overs
-    }
-  }
+  # Find the vias and rectangles over a limit, and the stacks that hold them
+  # A stack is seeded by a via over a limit, or by a copy that an earlier mend narrowed from one.
   set count 0
-  set replaced [dict create]
-  set stacks [dict create]
+  set kinds [dict create]
+  set rectangles {}
+  set seeds [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
-        set via [$sbox getBlockVia]
-        if {![dict exists $bad [$via getName]]} continue
-        incr count
-        if {$mode ne "fix"} continue
-        if {![dict exists $replaced [$via getName]]} {
-          dict set replaced [$via getName] [narrow $via]
+        if {![$sbox isVia]} {
+          if {[llength [wide $sbox]]} { lappend rectangles $sbox }
+          continue
         }
-        set copy [dict get $replaced [$via getName]]
-        lassign [$sbox getViaXY] x y
-        set type [$sbox getWireShapeType]
-        odb::dbSBox_destroy $sbox
-        odb::dbSBox_create $swire $copy $x $y $type
-        dict set stacks "$swire $x $y" [list [[$copy getViaParams] getNumCutRows] [[$copy getViaParams] getNumCutCols]]
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} continue
+        if {[llength [overs $via]]} {
+          incr count
+          dict set kinds [$via getName] [overs $via]
+        }
+        set original [original $via]
+        if {[llength [overs $original]]} {
+          lassign [$sbox getViaXY] x y
+          dict lappend seeds "$swire $x $y" $original
+        }
       }
     }
   }
-  dict for {name overs} $bad {
+  dict for {name overs} $kinds {
     foreach over $overs {
       lassign $over layer extent limit
       puts [format "grid_vias: %s leaves %.3f um of %s across its direction, at most %.3f" $name \
         [expr {double($extent) / $dbu}] $layer [expr {double($limit) / $dbu}]]
     }
   }
-  puts "grid_vias: $count placed vias over a maximum width, [dict size $bad] via kinds[expr {$mode eq "fix" ? ", replaced" : ""}]"
-  puts "grid_vias: [llength $rectangles] rectangles over a maximum width[expr {$mode eq "fix" ? ", clipped" : ""}]"
+  puts "grid_vias: $count placed vias over a maximum width, [dict size $kinds] via kinds"
+  puts "grid_vias: [llength $rectangles] rectangles over a maximum width"
   if {$mode ne "fix"} {
     return [expr {$count + [llength $rectangles]}]
   }
 
-  # Give the vias above a narrowed one in its stack the same cut rows or columns
-  # A via whose cuts sit on a narrowed pad kept them where the pad no longer encloses them (V7.M7.EN.1). A narrowed
-  # copy from an earlier round is known by its name.
-  variable limits
-  set partners 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
-        if {![regexp {_r(\d+)_c(\d+)$} [[$sbox getBlockVia] getName] -> rows cols]} continue
-        lassign [$sbox getViaXY] x y
-        if {[dict exists $stacks "$swire $x $y"]} {
-          lassign [dict get $stacks "$swire $x $y"] known_rows known_cols
-          set rows [expr {min($rows, $known_rows)}]
-          set cols [expr {min($cols, $known_cols)}]
+  # Lay out each stack as one or more narrowed arrays within the old pad
+  # One centred array of six rows cut the slices' supply stacks from 14 cuts to 6, and the top's drop at the slices'
+  # pins rose over its limit. As many narrowed arrays as fit, 0.1 um apart, keep most of the cuts.
+  set gap [expr {round(0.1 * $dbu)}]
+  set stacks [dict create]
+  dict for {key originals} $seeds {
+    set rows ""
+    set cols ""
+    set offsets ""
+    set bottom ""
+    foreach original [lsort -unique $originals] {
+      set level [[[$original getViaParams] getBottomLayer] getRoutingLevel]
+      set bottom [expr {$bottom eq "" ? $level : min($bottom, $level)}]
+      set narrowed [narrow $original]
+      set params [$narrowed getViaParams]
+      set rows [expr {$rows eq "" ? [$params getNumCutRows] : min($rows, [$params getNumCutRows])}]
+      set cols [expr {$cols eq "" ? [$params getNumCutCols] : min($cols, [$params getNumCutCols])}]
+      if {$offsets ne ""} continue
+      lassign [lindex [overs $original] 0] layer old limit direction
+      set axis [expr {$direction eq "HORIZONTAL" ? "y" : "x"}]
+      set new [extent $narrowed $layer $axis]
+      set copies [expr {max(1, ($old + $gap) / ($new + $gap))}]
+      set offsets 0
+      if {$copies > 1} {
+        set offsets {}
+        for {set index 0} {$index < $copies} {incr index} {
+          lappend offsets [expr {round(-($old - $new) / 2.0 + $index * double($old - $new) / ($copies - 1))}]
         }
-        dict set stacks "$swire $x $y" [list $rows $cols]
       }
     }
+    dict set stacks $key [list $rows $cols $axis $offsets $bottom]
   }
+
+  # Replace every via of those stacks from the lowest narrowed layer up to the last layer with a limit, so that each
+# cut keeps its enclosure
+  set replaced 0
+  set added 0
+  set pads [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
@@ -144,54 +169,84 @@ proc grid_vias::grid_vias {mode} {
         if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
         lassign [$sbox getViaXY] x y
         if {![dict exists $stacks "$swire $x $y"]} continue
-        lassign [dict get $stacks "$swire $x $y"] rows cols
-        set via [$sbox getBlockVia]
-        if {![$via hasParams] || ![dict exists $limits [[[$via getViaParams] getBottomLayer] getName]]} continue
-        set params [$via getViaParams]
-        if {[$params getNumCutRows] <= $rows && [$params getNumCutCols] <= $cols} continue
-        set copy [cut_array $via [expr {min($rows, [$params getNumCutRows])}] [expr {min($cols, [$params getNumCutCols])}]]
+        set original [original [$sbox getBlockVia]]
+        if {![$original hasParams] || ![dict exists $limits [[[$original getViaParams] getBottomLayer] getName]]} continue
+        lassign [dict get $stacks "$swire $x $y"] rows cols axis offsets bottom
+        if {[[[$original getViaParams] getBottomLayer] getRoutingLevel] < $bottom} continue
+        set params [$original getViaParams]
+        set copy [cut_array $original [expr {min($rows, [$params getNumCutRows])}] [expr {min($cols, [$params getNumCutCols])}]]
+        foreach box [$copy getBoxes] {
+          if {[$box getTechLayer] eq "NULL"} continue
+          set pad_layer [[$box getTechLayer] getName]
+          set half [expr {[extent $copy $pad_layer $axis] / 2}]
+          if {![dict exists $pads "$swire $x $y" $pad_layer] || [dict get $pads "$swire $x $y" $pad_layer] < $half} {
+            dict set pads "$swire $x $y" $pad_layer $half
+          }
+        }
         set type [$sbox getWireShapeType]
         odb::dbSBox_destroy $sbox
-        odb::dbSBox_create $swire $copy $x $y $type
-        incr partners
+        foreach offset $offsets {
+          if {$axis eq "y"} {
+            odb::dbSBox_create $swire $copy $x [expr {$y + $offset}] $type
+          } else {
+            odb::dbSBox_create $swire $copy [expr {$x + $offset}] $y $type
+          }
+          incr added
+        }
+        incr replaced
       }
     }
   }
-  puts "grid_vias: $partners vias of the same stacks given the same cut array"
+  puts "grid_vias: $replaced vias of [dict size $stacks] stacks replaced by $added narrowed arrays"
 
-  # Clip each rectangle to the largest pad of the vias that stand in it
+  # Cut each rectangle over a limit into pieces that cover the arrays' pads
+  set locations [dict create]
+  dict for {key value} $stacks {
+    lassign $key swire x y
+    dict lappend locations $swire [list $x $y]
+  }
+  set pieces 0
   foreach sbox $rectangles {
     lassign [wide $sbox] layer extent limit direction
     set swire [$sbox getSWire]
-    set reach 0
-    foreach other [$swire getWires] {
-      if {![$other isVia] || [$other getBlockVia] eq "NULL"} continue
-      lassign [$other getViaXY] x y
-      if {$x < [$sbox xMin] || $x > [$sbox xMax] || $y < [$sbox yMin] || $y > [$sbox yMax]} continue
-      foreach box [[$other getBlockVia] getBoxes] {
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
-        set half [expr {$direction eq "HORIZONTAL" ? max(abs([$box yMin]), abs([$box yMax])) : max(abs([$box xMin]), abs([$box xMax]))}]
-        set reach [expr {max($reach, $half)}]
-      }
-    }
-    if {$reach == 0 || 2 * $reach > $limit} {
-      set reach [expr {$limit / 2}]
-    }
-    set center_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-    set center_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
     set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-    if {$direction eq "HORIZONTAL"} {
-      lset box 1 [expr {$center_y - $reach}]
-      lset box 3 [expr {$center_y + $reach}]
-    } else {
-      lset box 0 [expr {$center_x - $reach}]
-      lset box 2 [expr {$center_x + $reach}]
-    }
     set type [$sbox getWireShapeType]
     set tech_layer [$sbox getTechLayer]
+    set center_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    set center_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    set axis [expr {$direction eq "HORIZONTAL" ? "y" : "x"}]
+    set offsets 0
+    set half [expr {$limit / 2}]
+    set candidates [expr {[dict exists $locations $swire] ? [dict get $locations $swire] : {}}]
+    foreach location $candidates {
+      lassign $location x y
+      if {$x < [lindex $box 0] || $x > [lindex $box 2] || $y < [lindex $box 1] || $y > [lindex $box 3]} continue
+      set key "$swire $x $y"
+      lassign [dict get $stacks $key] rows cols axis offsets bottom
+      set center_x $x
+      set center_y $y
+      set reach 0
+      if {[dict exists $pads $key $layer]} {
+        set reach [dict get $pads $key $layer]
+      }
+      if {$reach > 0 && $reach <= $half} { set half $reach }
+      break
+    }
     odb::dbSBox_destroy $sbox
-    odb::dbSBox_create $swire $tech_layer {*}$box $type
+    foreach offset $offsets {
+      set piece $box
+      if {$axis eq "y"} {
+        lset piece 1 [expr {$center_y + $offset - $half}]
+        lset piece 3 [expr {$center_y + $offset + $half}]
+      } else {
+        lset piece 0 [expr {$center_x + $offset - $half}]
+        lset piece 2 [expr {$center_x + $offset + $half}]
+      }
+      odb::dbSBox_create $swire $tech_layer {*}$piece $type
+      incr pieces
+    }
   }
+  puts "grid_vias: [llength $rectangles] rectangles cut into $pieces pieces over the arrays' pads"
   return $count
 }
 
