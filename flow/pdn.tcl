@@ -54,8 +54,10 @@ if {[file exists flow/$design.pdn.tcl]} { source flow/$design.pdn.tcl }
 
 pdngen
 
-# Stop on a via stack whose pad exceeds a layer's maximum width, which pdngen does not know (flow/grid_vias.tcl)
+# Split the via stacks whose pads exceed a layer's maximum width, which pdngen does not know (flow/grid_vias.tcl)
+# pdngen's own row and column limits leave one array a stack, too few cuts for the partitions' supply (top-12r).
 source flow/grid_vias.tcl
+grid_vias::grid_vias fix
 if {[grid_vias::grid_vias check]} {
   error "pdn: via stacks over a maximum metal width"
 }

@@ -9,10 +9,9 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2
 
 # Stack vias from the M5 straps over the top's own rows
 # pdngen's default via arrays break the V6 and V8 spacing rules, so every connection above M5 sets a cut pitch.
-# A stack from an M5 strap to an M8 strap leaves an M6 pad as tall as the M8 strap is wide, and M6 may be at most
-# 0.64 um across its direction (rule M6.W.2): top-12's 14 cut rows left pads 1.536 um tall (977 markers). Six rows at
-# 0.114 um leave 0.624 um. flow/grid_vias.tcl checks every stack after pdngen.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 6
+# A stack from an M5 strap to an M8 strap leaves an M6 pad as tall as the M8 strap is wide, over M6's maximum width
+# (rule M6.W.2); the pdn stage splits each such stack into narrower arrays (flow/grid_vias.tcl).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' power pins to the top's straps
@@ -38,13 +37,11 @@ foreach inst [$block getInsts] {
   set name grid_[$inst getName]
   define_pdn_grid -name $name -voltage_domains CORE -macro -instances [$inst getName] -halo $halo
   if {$master eq "tcu_slice"} {
-    # The slices' M5 pins join M8, with the M6 pads of the core's stacks
-    add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.114 -max_rows 6
+    # The slices' M5 pins join M8
+    add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.114
   } else {
     # The ordering partition's M6 pins join M9, since they run parallel to M8
-    # The stack's M7 pad is as wide as the 2.0 um M9 strap unless its columns are limited, and M7 may be at most
-    # 0.64 um across its direction (rule M7.W.2, 154 markers on top-12): four columns leave 0.63 um.
-    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
+    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch 0.114
   }
   puts "pdn: [$inst getName] halo $halo um (left bottom right top)"
 }
