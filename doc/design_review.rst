@@ -787,15 +787,21 @@ repair round was given the split that order-11 lacked (order-12).
        rectangle, over its layer's maximum width. The pdn stage stops on
        one, and the top's grid limits its M5 to M8 stacks to six cut rows
        and the order's M6 to M9 stacks to four columns. On a routed
-       database the final stage replaces such vias with copies of fewer
-       rows or columns at the same origin, gives the vias above them in
-       the stack the same cut array (else their end cuts lose M7
-       enclosure, V7.M7.EN.1), and clips pdngen's fill rectangles in the
-       stacks to the pads. The new metal lies inside the old.
+       database the final stage replaces each such stack by as many
+       arrays of the narrowed cut array as fit in the old pad, 0.1 um
+       apart, every via of the stack from the narrowed layer up alike
+       (else the end cuts above lose M7 enclosure, V7.M7.EN.1), and cuts
+       pdngen's fill rectangles in the stacks into pieces over the
+       arrays' pads. The new metal lies inside the old. One centred array
+       a stack left the slices' supply stacks 6 of 14 cuts, and the top's
+       drop with the slices' power rose to 2.33%.
      - the check on top-12's final database (10,596 vias of 4 kinds and
        3,823 rectangles over) and after the mend (0); the pdn stage on
        top-12's floorplan (0); sign-off of top-12r, run a (vias only:
-       M6.W.2 977, V7.M7.EN.1 151) and run b (DRC passes)
+       M6.W.2 977, V7.M7.EN.1 151), run b (DRC passes), run c (IR 2.33%
+       with one array a stack) and run d (as many arrays as fit: DRC
+       passes, IR 1.88%, SIGNOFF PASS); the pdn stage with the split on
+       top-12's floorplan (0 over)
    * - R16
      - The port registers that the global route stage moves go to copies
        of a leaf buffer, which hang on the net that feeds the leaf. On

@@ -38,4 +38,4 @@ slice-11,tcu_slice,repair,36.5,0.0,5.2,6,0,3332.3,57.5,19101,7.3,5,126.7,18e36cf
 order-11,tcu_order,repair,7.2,0.0,2.7,0,0,11740.1,59.2,71513,10.8,8,200.0,a728785
 slice-13,tcu_slice,final,34.2,0.0,5.0,1,0,3349.8,57.8,19343,7.2,11,67.9,72cc207
 top-12,tcu_top,repair,-15.4,-53.5,-5.3,0,0,4491.8,31.0,29925,17.6,10,234.1,172143d
-top-12r,tcu_top,repair,0.2,0.0,2.9,0,0,4487.9,31.0,29867,17.7,10,62.9,d73b2d3
+top-12r,tcu_top,repair,0.2,0.0,2.9,0,0,4487.9,31.0,29867,17.7,10,62.9,a6710a9

@@ -38,7 +38,7 @@ tcu_top,exceptions,14
 tcu_top,hold_slack_ns,0.002899
 tcu_top,max_delays_ns,0.909
 tcu_top,period_ns,0.909
-tcu_top,power_mw,62.9381
+tcu_top,power_mw,160.059
 tcu_top,setup_slack_ns,0.000198
 tcu_top,synth_cells,22443
 tcu_top,timed_endpoints,28638

@@ -154,9 +154,10 @@ its route was not taken as a miss.
 Sign-off runs
 -------------
 
-Three full runs of ``signoff run signoff/tcu_top.toml -j 10`` judged the
-folder (cores 0 to 9), with ``signoff/pending`` emptied beforehand, since
-every listed top miss was expected to pass.
+Four full runs of ``signoff run signoff/tcu_top.toml -j 10`` judged the
+folder (cores 0 to 9), with the top's rows taken out of
+``signoff/pending`` beforehand, since every listed top miss was expected
+to pass.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +169,14 @@ every listed top miss was expected to pass.
      - round 3, final stage of commit c1d9e08
      - SIGNOFF FAIL, 27 passed: drc (M6.W.2 977, V7.M7.EN.1 151) and levels
    * - b
-     - round 3, final stage of commit d73b2d3 (the grid mend)
+     - round 3, final stage of commit d73b2d3 (one narrowed array a stack)
      - SIGNOFF FAIL, 28 passed: levels
    * - c
      - the same
-     - (pending)
+     - stopped after its IR check failed: 2.33 % on VDD, 2.08 % on VSS
+   * - d
+     - round 3, final stage of commit a6710a9 (as many arrays as fit)
+     - SIGNOFF PASS, 29 passed, with ``--record`` (57 min, DRC 51 min of it)
 
 Run b passed DRC (258 rules, no class beyond a stock block's), LVS,
 slack, clocks and the rest. Its figures::
@@ -185,15 +189,39 @@ slack, clocks and the rest. Its figures::
    ir       VDD 1.053 % (6.63 mV), VSS 1.524 % (9.60 mV), at most 2 %
    power    62.9 mW
 
-The VSS drop rose from 1.13 % (top-12) to 1.52 %, at ``u_order``'s pins,
-whose stacks to M9 lost 12 of 16 cut columns. Levels failed since the
-slice's own run (slice-13's) had been made with its build folder outside
-the repository, so its report named no GDS among its inputs. The slice's
-run was repeated on ``build/`` with ``build/tcu_slice`` linked to
-slice-13's folder (SIGNOFF PASS, 29 passed, the same figures), alongside
-run b, whose levels check had already read the folder before that run
-ended. ``signoff run --only levels`` then passed both partitions, and run c
-repeats the whole run.
+Levels failed because the slice's own run (slice-13's) had been made with
+its build folder outside the repository, so its report named no GDS among
+its inputs. The slice's run was repeated on ``build/`` with
+``build/tcu_slice`` linked to slice-13's folder (SIGNOFF PASS, 29 passed,
+the same figures), alongside run b, whose levels check had read the
+folder before that run ended. ``signoff run --only levels`` then passed
+both partitions.
+
+Run c, the same database with the slice's run in place, failed IR::
+
+   FAIL  ir  drop/VDD: 2.3256 % (at most 2), 14.7 mV at u_slice0 (55.31, 296.46)
+             drop/VSS: 2.0754 % (at most 2), 13.1 mV at u_slice2 (55.136, 53.73)
+
+With the slice's run found, each slice draws its own run's power (24.3 mW),
+so the grid carried 160 mW where runs a and b, and top-12's run, had left
+the slices out. The worst points are the slices' supply pins, whose M5 to
+M8 stacks the mend had cut from 14 cuts to 6. The mend now places as many
+narrowed arrays as fit in each old pad, 0.1 um apart, which gives the
+slices' stacks 12 cuts and ``u_order``'s stacks two arrays of four
+columns::
+
+   grid_vias: 14419 vias of 5298 stacks replaced by 28838 narrowed arrays
+   grid_vias: 3823 rectangles cut into 7646 pieces over the arrays' pads
+
+Run c was stopped during its DRC, and run d judges that database. Its IR
+check passed with the slices' power::
+
+   PASS  ir  drop/VDD 1.88 % (11.9 mV) at u_slice0 (55.31, 296.46), drop/VSS 1.60 % (10.1 mV) at u_slice2
+
+Run d passed every check, levels and DRC included, with the figures of
+run b but for IR and power, which now counts the partitions (160.06 mW).
+The drop that top-12 would have read with the slices' power was not
+measured. The picture is of run d's database.
 
 Project checks
 --------------
@@ -213,8 +241,8 @@ On the same folder, with slice-13 and order-12:
      - PASS
    * - SLVT share
      - PASS: slice 7.2 %, order 10.8 %, top 17.7 %
-   * - summed IR drop (``check_targets.py ir``)
-     - PASS: top and slice 1.718 % (VDD) and 2.163 % (VSS), top and order 1.561 % and 2.055 %, at most 3 %
+   * - summed IR drop (``check_targets.py ir``, run d's report)
+     - PASS: top and slice 2.549 % (VDD) and 2.244 % (VSS), top and order 2.392 % and 2.135 %, at most 3 %
    * - hit latency
      - PASS: 12 cycles, at most 12
    * - ``make top-clock CLOCK_STAGE=route``
@@ -234,6 +262,12 @@ which resized without moving, estimated its nets normally. The cause
 inside the estimator was not found, so the round was not routed, and the
 miss stands in ``signoff/pending``.
 
-Not run on this folder: the four-state run, the scan shift and floorplan
-checks of the partitions and their clock figures were run again unchanged
-(their databases are slice-13's and order-12's), and the late change.
+The four-state run, the partitions' scan shift (slice 12 and order 22
+checks) and floorplan checks, and their clock figures (``make
+slice-clock`` and ``order-clock`` at ``CLOCK_STAGE=route``) pass on the
+same folder. The project checks ran on round 3's database before the
+second grid mend, which changed only grid vias and rectangles. The top's
+routed views (``make ... views``: LEF, Liberty at SS, FF and TT, GDS,
+netlist, SPEF, SDC) were written in 1.8 minutes from the first mend's
+database, and were not written again. The late change was not run on
+this base.

@@ -9,7 +9,7 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top routed, with its four slices and u_order, run top-12r after its third repair round](runs/top-12r.png)
+![tcu_top routed, with its four slices and u_order, run top-12r, the signed-off base](runs/top-12r.png)
 
 ## Status
 
@@ -30,19 +30,19 @@ table.
   at SS, clock slew 46.1 ps at TT, 24 of 24 gate-level runs), and
   `make order-clock CLOCK_STAGE=route` passes. The repair round now splits a
   routed net with a pin over its slew limit; order-12's route left none.
-- `tcu_top` (run top-12r: top-12's routed database, on slice-13's and
-  order-12's routed views, after three repair rounds and the final stage's
-  mend of the grid's via stacks) passed every check of its full `signoff
-  run` but levels (run b, at commit d73b2d3's scripts): setup +0.2 ps at
-  SS, hold +2.9 ps at FF, port skew 35.6 ps against 45.45, DRC (258 rules,
-  no class beyond a stock block's), LVS, static IR drop 1.05% on VDD and
-  1.52% on VSS; runs/top-12r.rst. Levels failed because the slice's own
-  run named no GDS among its inputs; that run was repeated on `build/`
-  (SIGNOFF PASS) and the top's run is being repeated. Flat timing, the
-  top's scan shift, floorplan, SLVT share, summed IR drop and hit latency
-  pass on the same folder. The project's own port-register window (30 ps,
-  `make top-clock`) fails on 22 registers at SS (35.6 ps at most) and
-  stands in `signoff/pending`.
+- `tcu_top` is signed off: run top-12r (top-12's routed database, on
+  slice-13's and order-12's routed views, after three repair rounds and
+  the final stage's mend of the grid's via stacks) gave SIGNOFF PASS in
+  its full `signoff run` with `--record` (run d, at commit a6710a9's
+  final stage): setup +0.2 ps at SS, hold +2.9 ps at FF, port skew
+  35.6 ps against 45.45, DRC with no class beyond a stock block's, LVS,
+  static IR drop 1.88% on VDD and 1.60% on VSS with the partitions' own
+  power, 160.06 mW; runs/top-12r.rst. Flat timing, scan shift, floorplan,
+  SLVT share, four-state, summed IR drop and hit latency pass on the same
+  folder. The project's own port-register window (30 ps, `make
+  top-clock`) fails on 22 registers at SS (35.6 ps at most) and stands in
+  `signoff/pending`. The database was built by the scripts of several
+  commits, so a build on the current scripts has not yet shown the same.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -55,14 +55,14 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-13, order-12, `signoff --only mutants,coverage` of the top | 3e77145, 9da94c9, d21858b |
 | Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-10 | 3e77145, 9da94c9, b432977 |
 | Routed partitions: DRC, LVS, equivalence | slice and order: 0 violations, pass, pass | slice-13, order-12 | 3e77145, 9da94c9 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top +0.2 ps and +2.9 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
-| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: no pin over (318.4 ps at most, against 320) | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.053% (VDD, 6.63 mV) and 1.524% (VSS, 9.60 mV) with bumps as 16 um pads; summed 1.718% / 2.163% (top and slice), 1.561% / 2.055% (top and order) | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
-| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r with slice-13 and order-12 | d73b2d3 |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +34.2 ps and +5.0 ps; order +6.6 ps and +4.0 ps; top +0.2 ps and +2.9 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Data slew, capacitance and fanout | slice: no pin over; order: no pin over; top: no pin over (318.4 ps at most, against 320) | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.88% (VDD, 11.9 mV) and 1.60% (VSS, 10.1 mV) with bumps as 16 um pads and the partitions' own power; summed 2.549% / 2.244% (top and slice), 2.392% / 2.135% (top and order) | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r (round 3) with slice-13 and order-12 | c1d9e08 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
-| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
-| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps | slice-13, order-12, top-12r | 3e77145, 9da94c9, d73b2d3 |
-| `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | d73b2d3 |
+| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | c1d9e08 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
 | All placed cells, about 118,000, and 20 SRAMs | about 178,755 (4 x 19,343 + 71,516 + 29,867, routed), 20 SRAMs | slice-13, order-12, top-12r | |
@@ -111,14 +111,19 @@ Open:
   clock nets onto M2, M3, M6 and M7 (R2).
 - top-12r's database was built by the scripts of several commits (the
   route of top-12 at 172143d, rounds 2 and 3 at c1d9e08, the final stage
-  at d73b2d3). A build of the top on the current scripts starts again
-  from its grid stage, whose via stacks now stay within the maximum
-  widths (R15); it has not been run.
+  at d73b2d3 and a6710a9). A build of the top on the current scripts
+  starts again from its grid stage, which now splits the over-wide via
+  stacks itself (R15); it has not been run.
 - The order's next build runs again from its grid stage, since the flow's
   scripts changed after order-12; it has not been run.
-- The routed hand-off views of the top, and the late change on a routed
-  base. A first try of its scripts on top-10b's routed database is on the
-  branch `eco-trial`, not on main.
+- The late change on the routed base. Its scripts (tag-fetch pin
+  repeaters past slice 2, the ECO step's own timing on a merged
+  extraction, NoC hold delay on the flops' D pins, the clock-wire check in
+  `make eco-check`) were judged at global route on top-10b only
+  (runs/eco-trial-2.rst): tag-fetch inputs +22.0 ps and outputs +23.0 ps,
+  NoC inputs -13.9 ps and hold -1.8 ps. Four NoC endpoints have no window
+  between setup and hold while the tree is frozen. The top's routed views
+  were written once from top-12r (first mend), and not for the ECO.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. The top's detailed route took 189 minutes on ten
   threads (top-12), the order's 88 on eight (order-12), so one build of
