@@ -268,6 +268,5 @@ slice-clock`` and ``order-clock`` at ``CLOCK_STAGE=route``) pass on the
 same folder. The project checks ran on round 3's database before the
 second grid mend, which changed only grid vias and rectangles. The top's
 routed views (``make ... views``: LEF, Liberty at SS, FF and TT, GDS,
-netlist, SPEF, SDC) were written in 1.8 minutes from the first mend's
-database, and were not written again. The late change was not run on
+netlist, SPEF, SDC) were written in 1.7 minutes from run d's database. The late change was not run on
 this base.

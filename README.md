@@ -123,7 +123,7 @@ Open:
   (runs/eco-trial-2.rst): tag-fetch inputs +22.0 ps and outputs +23.0 ps,
   NoC inputs -13.9 ps and hold -1.8 ps. Four NoC endpoints have no window
   between setup and hold while the tree is frozen. The top's routed views
-  were written once from top-12r (first mend), and not for the ECO.
+  were written from top-12r (run d's database), and not for the ECO.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. The top's detailed route took 189 minutes on ten
   threads (top-12), the order's 88 on eight (order-12), so one build of
