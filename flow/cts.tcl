@@ -470,7 +470,9 @@ repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env
 set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 
-# Legalize
+# Legalize, first moving the repairs' cells off any hardened partition (flow/partitions.tcl)
+source flow/partitions.tcl
+move_off_partitions cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,6 +36,8 @@ export TAP_DISTANCE = 25
 export PDN_MACRO_CELLS =
 export PDN_MACRO_STRAPS =
 export GPL_DENSITY = 0.62
+# Sites kept free on each side of every cell in global and detailed placement (flow/open.tcl, flow/gplace.tcl)
+export PAD_SITES = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_BAND = 5.4
@@ -72,6 +74,8 @@ export TIMING_CASE_PORTS = scan_en
 
 # Global route
 export GRT_LAYER_ADJUSTMENT = 0.25
+# Layers whose share of tracks withheld differs from GRT_LAYER_ADJUSTMENT, as pairs of layer range and share
+export GRT_LAYER_ADJUSTMENTS =
 export GRT_CONGESTION_ITERATIONS = 50
 # Setup margin of the global route stage's repair, for the wires that the detailed route makes longer than the guides
 export GRT_SETUP_MARGIN = $(TIMING_SETUP_MARGIN)
@@ -101,7 +105,7 @@ export SDC_FUNC = constraints/$(DESIGN).func.sdc
 STAGE = $(PYTHON) flow/stage.py --build $(DIR)
 OPENROAD = openroad -no_init -no_splash -exit
 OPEN_INPUTS = flow/open.tcl $(SDC_FUNC) constraints/tcu_environment.sdc
-OPEN_SETTINGS = DESIGN CORNERS SYNTH_VT SYNTH_MACROS BLOCK_ ROUTING_
+OPEN_SETTINGS = DESIGN CORNERS SYNTH_VT SYNTH_MACROS BLOCK_ ROUTING_ PAD_
 
 .PHONY: $(STAGES)
 
@@ -130,11 +134,11 @@ place: gplace
 	  --settings $(OPEN_SETTINGS) PLACE_ DPL_ REPAIR_ --outputs place.odb -- env STAGE=place CORNERS="$(PLACE_CORNERS)" $(OPENROAD) flow/place.tcl
 
 cts: place
-	$(STAGE) --stage cts --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/cts.tcl flow/report.tcl \
+	$(STAGE) --stage cts --after $(DIR)/place --inputs $(OPEN_INPUTS) flow/cts.tcl flow/partitions.tcl flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) CTS_ TIMING_ REPAIR_ --outputs cts.odb -- env STAGE=cts $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/report.tcl \
+	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/partitions.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt $(OPENROAD) flow/grt.tcl
 
 route: grt

@@ -11,6 +11,9 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
+if {$::env(PAD_SITES) > 0} {
+  lappend options -pad_left $::env(PAD_SITES) -pad_right $::env(PAD_SITES)
+}
 global_placement -density $::env(GPL_DENSITY) {*}$options
 
 # Stitch the scan chains by location

@@ -17,50 +17,11 @@ foreach inst [$block getInsts] {
   dict set placed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Legalize, first moving new cells off any hardened partition named in GRT_PARTITIONS
-# Repairs put buffers along wires that cross a partition, where no row lies within the legalizer's reach, and
-# detailed_placement stopped on such a buffer in run top-6 (DPL-0036). Each is moved to the nearest side of its
-# partition's halo inside the core.
+# Legalize, first moving new cells off any hardened partition (flow/partitions.tcl)
+source flow/partitions.tcl
 proc legalize {} {
-  global block
-  set names [expr {[info exists ::env(GRT_PARTITIONS)] ? $::env(GRT_PARTITIONS) : ""}]
-  if {$names ne ""} {
-    set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-    set core [$block getCoreArea]
-    set partitions {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] in $names} {
-        set box [$inst getBBox]
-        lappend partitions [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      }
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-      set box [$inst getBBox]
-      foreach partition $partitions {
-        lassign $partition left bottom right top
-        if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
-        set best ""
-        foreach {x y} [list [expr {$left - [$box getDX]}] [$box yMin] $right [$box yMin] \
-          [$box xMin] [expr {$bottom - [$box getDY]}] [$box xMin] $top] {
-          if {$x < [$core xMin] || $x + [$box getDX] > [$core xMax] || $y < [$core yMin] || $y + [$box getDY] > [$core yMax]} continue
-          set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x $y]
-          }
-        }
-        if {$best ne ""} {
-          $inst setLocation [lindex $best 1] [lindex $best 2]
-          incr moved
-        }
-        break
-      }
-    }
-    puts "grt: $moved cells moved off the partitions"
-  }
-  global placed_masters
+  move_off_partitions grt
+  global block placed_masters
   set locked {}
   if {$::env(GRT_LOCK_PLACED)} {
     foreach inst [$block getInsts] {
@@ -80,6 +41,9 @@ proc legalize {} {
 
 # Route with the level's layers and track reserve
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 file delete -force $out/congestion.rpt
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \

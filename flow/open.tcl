@@ -50,3 +50,8 @@ if {[info exists checkpoint]} {
   set_routing_layers -signal [join $::env(ROUTING_LAYERS) -] -clock [join $::env(ROUTING_CLOCK_LAYERS) -]
 }
 set block [ord::get_db_block]
+
+# Keep PAD_SITES sites free on each side of every cell in each legalization of this session
+if {$::env(PAD_SITES) > 0} {
+  set_placement_padding -global -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+}

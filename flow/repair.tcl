@@ -217,6 +217,9 @@ set count [llength [$block getInsts]]
 remove_fillers
 puts "repair: [expr {$count - [llength [$block getInsts]]}] fillers removed"
 set_global_routing_layer_adjustment [join $::env(ROUTING_LAYERS) -] $::env(GRT_LAYER_ADJUSTMENT)
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
 # Bring the port registers back to the mean of the routed tree (flow/port_registers.tcl)

@@ -32,7 +32,16 @@ FLOORPLAN_UTILIZATION = 60
 
 # Routing
 ROUTING_LAYERS = M2 M7
-GRT_PARTITIONS = tcu_slice tcu_order
+# Padding and track reserve for the detailed route
+# Run top-12's detailed route took 189 minutes on ten threads: passes 0 to 10 (100 minutes) took 17,224 violations to
+# 79, and passes 11 to 43 (85 minutes) spent themselves on a few in one 1 x 7 um spot of the west region (22.5 to 23.5,
+# 102 to 109 um), shorts and spacing on M2 to M4 against the M5 strap's vias at x 23.1, where the placed rows were full.
+# At top-12's placement, 42 bins of 5 um held cell area over 80% of their rows, most in the west region's fences and
+# bands, against 32% over the whole top; the global route used 30% of M2 to M5 and 7% of M6 and M7. One site each side
+# of every cell keeps a gap between neighbours, and more reserve on M2 and M3 keeps guides off the crowded pins there.
+PAD_SITES = 1
+GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M6-M7 0.1
+BLOCK_MASTERS = tcu_slice tcu_order
 # The global route stage keeps the tree database's cells in place, so that its incremental routes leave the clock
 # nets as its repairs timed them (flow/grt.tcl)
 GRT_LOCK_PLACED = 1

@@ -67,7 +67,8 @@ while {[llength $queue] > 0} {
 }
 
 # Fence the group against u_order's west edge, centred between the north pins and the south edge
-# The fence is sized for the group at 60% and lies as near the pins' x as the west region allows.
+# The fence is sized for the group at 45% and lies as near the pins' x as the west region allows. At 60% (run top-12) the
+# fence's cells, grown by the repairs, filled its rows.
 set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set area 0.0
@@ -76,7 +77,7 @@ foreach inst [dict keys $tag_fetch] {
   set area [expr {$area + [$box getDX] * double([$box getDY])}]
 }
 set fence_width [expr {round(10.8 * $dbu / $site_step) * $site_step}]
-set fence_height [expr {round($area / 0.6 / $fence_width / $row_step) * $row_step}]
+set fence_height [expr {round($area / 0.45 / $fence_width / $row_step) * $row_step}]
 set order_box [[$block findInst u_order] getBBox]
 set fence_right [expr {(([$order_box xMin] - round($::env(FLOORPLAN_MACRO_HALO) * $dbu)) / $site_step) * $site_step}]
 set fence_left [expr {$fence_right - $fence_width}]
@@ -197,7 +198,9 @@ foreach slice {0 1 2 3} {
   dict set groups $slice [list $router $area $side]
 }
 
-# Size a band across the west region for the two routers of each side, at 50%
+# Size a band across the west region for the two routers of each side, at 35%
+# At 50% (run top-12) the repairs filled u_slice3's band, and its detailed route spent 85 minutes on the last
+# violations there.
 # The band lies against the slices that face the channel, and the router of the far slice takes its east end, next
 # to the channel's mouth.
 set region_left [$core xMin]
@@ -206,7 +209,7 @@ set region_width [expr {$region_right - $region_left}]
 foreach {side near far} {north 0 1 south 2 3} {
   set near_area [lindex [dict get $groups $near] 1]
   set far_area [lindex [dict get $groups $far] 1]
-  set band_height [expr {int(ceil(($near_area + $far_area) / 0.5 / $region_width / $row_step)) * $row_step}]
+  set band_height [expr {int(ceil(($near_area + $far_area) / 0.35 / $region_width / $row_step)) * $row_step}]
   if {$side eq "north"} {
     set band_top [expr {(([[[$block findInst u_slice$near] getBBox] yMin] - $halo) / $row_step) * $row_step}]
     set band_bottom [expr {$band_top - $band_height}]
