@@ -74,52 +74,94 @@ flat:
 	  sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat.$$1.log 2>&1 || { echo "flat: $$1 failed, see $(BUILD)/flat.$$1.log"; exit 1; }; \
 	  grep "^flat:" $(BUILD)/flat.$$1.log' _ {}
 
-# Sign-off of one build folder
-# Every level is built to GDS, the top on the routed partition views, and then judged: signoff on the partitions and
-# then the top, and the project's own checks on the routed databases. A failed step does not stop the others. Each
-# step's log is in $(BUILD)/signoff/logs, and the table at the end marks a step OPEN where signoff gave SIGNOFF OPEN or
-# signoff/pending lists the step's name. Anything but PASS fails the target.
+# Sign-off of one build folder (the release run)
+# Every level is built to GDS, the top on the routed partition views, and then judged: signoff on each level, and the
+# project's own checks on the routed databases. The steps form a graph that make runs side by side: the slice and the
+# order build at once, each partition's sign-off starts when its own build ends, the top builds once both partitions'
+# views are written, and the late change starts from the routed base while the base's sign-off runs. Each build has
+# its own pinned thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
+# A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end marks
+# a step OPEN where signoff gave SIGNOFF OPEN or signoff/pending lists the step's name. Anything but PASS fails the
+# target.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
 FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
+SLICE_THREADS ?= 5
+ORDER_THREADS ?= 10
+TOP_THREADS ?= 10
+SIGNOFF_JOBS ?= 5
+RELEASE_JOBS ?= 4
+SUB_MAKE = $(MAKE) --no-print-directory
 
 define signoff_step
 	@start=$$SECONDS; \
-	echo "signoff: $(1)"; \
-	( $(2) ) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
-	status=$${PIPESTATUS[0]}; \
+	echo "signoff: $(1) started"; \
+	( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	status=$$?; \
 	result=PASS; \
 	if [ $$status -ne 0 ]; then result=FAIL; fi; \
 	if tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q "^SIGNOFF OPEN"; then result=OPEN; fi; \
 	if [ $$result = FAIL ] && grep -q "^$(1)[[:space:]]" signoff/pending; then result=OPEN; fi; \
-	printf '%-16s %-5s %4d min  %s\n' $(1) $$result $$(( (SECONDS - start + 30) / 60 )) $(SIGNOFF_LOGS)/$(1).log \
-	  >> $(SIGNOFF_LOGS)/summary.txt
+	line=$$(printf '%-16s %-5s %4d min  %s' $(1) $$result $$(( (SECONDS - start + 30) / 60 )) $(SIGNOFF_LOGS)/$(1).log); \
+	echo "signoff: $$line"; \
+	echo "$$line" >> $(SIGNOFF_LOGS)/summary.txt
 endef
+
+# Steps of the base revision, each with the steps whose results it reads
+SIGNOFF_STEPS = slice_build order_build build slice_signoff order_signoff top_signoff scan_slice scan_order scan_top \
+  fourstate flat clock_slice clock_order clock_top floorplan_slice floorplan_order floorplan_top slvt ir hit_latency
+STEP = signoff-step-
+.PHONY: signoff-steps $(addprefix $(STEP),$(SIGNOFF_STEPS))
+
+$(STEP)slice_build:
+	$(call signoff_step,slice_build,$(SUB_MAKE) slice-views THREADS=$(SLICE_THREADS))
+$(STEP)order_build:
+	$(call signoff_step,order_build,$(SUB_MAKE) order-views THREADS=$(ORDER_THREADS))
+$(STEP)build: $(STEP)slice_build $(STEP)order_build
+	$(call signoff_step,build,$(SUB_MAKE) top-final PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
+$(STEP)slice_signoff: $(STEP)slice_build
+	$(call signoff_step,slice_signoff,$(SUB_MAKE) slice-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+$(STEP)order_signoff: $(STEP)order_build
+	$(call signoff_step,order_signoff,$(SUB_MAKE) order-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+$(STEP)top_signoff: $(STEP)build $(STEP)slice_signoff $(STEP)order_signoff
+	$(call signoff_step,top_signoff,$(SUB_MAKE) top-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+$(STEP)scan_slice: $(STEP)slice_build
+	$(call signoff_step,scan_slice,$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
+$(STEP)scan_order: $(STEP)order_build
+	$(call signoff_step,scan_order,$(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
+$(STEP)scan_top: $(STEP)build
+	$(call signoff_step,scan_top,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/final/final.odb \
+	  --partition tcu_slice=$(BUILD)/tcu_slice/final/final.odb --partition tcu_order=$(BUILD)/tcu_order/final/final.odb)
+$(STEP)fourstate:
+	$(call signoff_step,fourstate,tests/fourstate/run.sh)
+$(STEP)flat: $(STEP)build
+	$(call signoff_step,flat,$(SUB_MAKE) flat && $(CHECK_TARGETS) flat $(FLAT_TABLES))
+$(STEP)clock_slice: $(STEP)slice_build
+	$(call signoff_step,clock_slice,$(SUB_MAKE) slice-clock CLOCK_STAGE=route)
+$(STEP)clock_order: $(STEP)order_build
+	$(call signoff_step,clock_order,$(SUB_MAKE) order-clock CLOCK_STAGE=route)
+$(STEP)clock_top: $(STEP)build
+	$(call signoff_step,clock_top,$(SUB_MAKE) top-clock CLOCK_STAGE=route PARTITION_VIEWS=views)
+$(STEP)floorplan_slice: $(STEP)slice_build
+	$(call signoff_step,floorplan_slice,$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
+$(STEP)floorplan_order: $(STEP)order_build
+	$(call signoff_step,floorplan_order,$(PYTHON) scripts/check_floorplan.py tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
+$(STEP)floorplan_top: $(STEP)build
+	$(call signoff_step,floorplan_top,$(PYTHON) scripts/check_floorplan.py tcu_top --odb $(BUILD)/tcu_top/final/final.odb)
+$(STEP)slvt: $(STEP)build
+	$(call signoff_step,slvt,$(CHECK_TARGETS) slvt $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.v))
+$(STEP)ir: $(STEP)top_signoff
+	$(call signoff_step,ir,$(CHECK_TARGETS) ir --top tcu_top=$(BUILD)/signoff/tcu_top/report.json \
+	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
+$(STEP)hit_latency: $(STEP)top_signoff
+	$(call signoff_step,hit_latency,$(CHECK_TARGETS) latency $(BUILD)/signoff/tcu_top/report.json)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,build,$(MAKE) --no-print-directory top-final PARTITION_VIEWS=views)
-	$(call signoff_step,slice_signoff,$(MAKE) --no-print-directory slice-signoff)
-	$(call signoff_step,order_signoff,$(MAKE) --no-print-directory order-signoff)
-	$(call signoff_step,top_signoff,$(MAKE) --no-print-directory top-signoff)
-	$(call signoff_step,scan_slice,$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
-	$(call signoff_step,scan_order,$(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
-	$(call signoff_step,scan_top,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/final/final.odb \
-	  --partition tcu_slice=$(BUILD)/tcu_slice/final/final.odb --partition tcu_order=$(BUILD)/tcu_order/final/final.odb)
-	$(call signoff_step,fourstate,tests/fourstate/run.sh)
-	$(call signoff_step,flat,$(MAKE) --no-print-directory flat && $(CHECK_TARGETS) flat $(FLAT_TABLES))
-	$(call signoff_step,clock_slice,$(MAKE) --no-print-directory slice-clock CLOCK_STAGE=route)
-	$(call signoff_step,clock_order,$(MAKE) --no-print-directory order-clock CLOCK_STAGE=route)
-	$(call signoff_step,clock_top,$(MAKE) --no-print-directory top-clock CLOCK_STAGE=route PARTITION_VIEWS=views)
-	$(call signoff_step,floorplan_slice,$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
-	$(call signoff_step,floorplan_order,$(PYTHON) scripts/check_floorplan.py tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
-	$(call signoff_step,floorplan_top,$(PYTHON) scripts/check_floorplan.py tcu_top --odb $(BUILD)/tcu_top/final/final.odb)
-	$(call signoff_step,slvt,$(CHECK_TARGETS) slvt $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.v))
-	$(call signoff_step,ir,$(CHECK_TARGETS) ir --top tcu_top=$(BUILD)/signoff/tcu_top/report.json \
-	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
-	$(call signoff_step,hit_latency,$(CHECK_TARGETS) latency $(BUILD)/signoff/tcu_top/report.json)
-	$(eco_signoff_steps)
+	@start=$$SECONDS; \
+	$(SUB_MAKE) -j $(RELEASE_JOBS) signoff-steps; \
+	echo "signoff: release run of $(BUILD) took $$(( (SECONDS - start + 30) / 60 )) min"
 	@echo "signoff: summary of $(BUILD)"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -qv "^\S\+ \+PASS " $(SIGNOFF_LOGS)/summary.txt
@@ -162,34 +204,60 @@ eco-check:
 	$(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v
 
 # Sign-off steps of the ECO revision, run after the base's in the same build folder
-define eco_signoff_steps
-	$(call signoff_step,eco_build,$(MAKE) --no-print-directory top-eco)
-	$(call signoff_step,eco_signoff,signoff run signoff/tcu_top_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS))
+# In the release run the ECO starts when the base is routed, and its sign-off when the partitions' runs exist; make
+# eco-signoff runs the same steps alone on a folder whose base is already built and judged (ECO_ALONE = 1).
+ECO_SIGNOFF_STEPS = eco_build eco_signoff eco_scan eco_clock eco_budget eco_pins eco_disturbance eco_clock_wires \
+  eco_latency eco_slvt eco_ir eco_hit_latency
+ifeq ($(ECO_ALONE),1)
+ECO_AFTER_BASE =
+ECO_AFTER_PARTITIONS =
+else
+ECO_AFTER_BASE = $(STEP)build
+ECO_AFTER_PARTITIONS = $(STEP)slice_signoff $(STEP)order_signoff
+endif
+.PHONY: $(addprefix $(STEP),$(ECO_SIGNOFF_STEPS))
+
+$(STEP)eco_build: $(ECO_AFTER_BASE)
+	$(call signoff_step,eco_build,$(SUB_MAKE) top-eco THREADS=$(TOP_THREADS))
+$(STEP)eco_signoff: $(STEP)eco_build $(ECO_AFTER_PARTITIONS)
+	$(call signoff_step,eco_signoff,signoff run signoff/tcu_top_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
+$(STEP)eco_scan: $(STEP)eco_build
 	$(call signoff_step,eco_scan,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(ECO_BUILD)/tcu_top/final/final.odb \
 	  --build $(ECO_BUILD)/scan_sim/tcu_top --partition tcu_slice=$(BUILD)/tcu_slice/final/final.odb \
 	  --partition tcu_order=$(BUILD)/tcu_order/final/final.odb)
-	$(call signoff_step,eco_clock,$(MAKE) --no-print-directory top-clock BUILD=$(ECO_BUILD) CLOCK_STAGE=route PARTITION_VIEWS=views)
+$(STEP)eco_clock: $(STEP)eco_build
+	$(call signoff_step,eco_clock,$(SUB_MAKE) top-clock BUILD=$(ECO_BUILD) CLOCK_STAGE=route PARTITION_VIEWS=views)
+$(STEP)eco_budget: $(STEP)eco_signoff
 	$(call signoff_step,eco_budget,$(CHECK_ECO) budget $(ECO_BUILD)/tcu_top/final/final.def \
 	  $(ECO_SIGNOFF)/timing/func/SS/effective.sdc $(ECO_SIGNOFF)/timing/shift/SS/effective.sdc)
+$(STEP)eco_pins: $(STEP)eco_build
 	$(call signoff_step,eco_pins,$(CHECK_ECO) pins $(ECO_BUILD)/tcu_top/final/final.def --base $(BUILD)/tcu_top/final/final.def)
+$(STEP)eco_disturbance: $(STEP)eco_build
 	$(call signoff_step,eco_disturbance,$(CHECK_ECO) count $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
+$(STEP)eco_clock_wires: $(STEP)eco_build
 	$(call signoff_step,eco_clock_wires,$(CHECK_ECO) clock $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
+$(STEP)eco_latency: $(STEP)eco_build
 	$(call signoff_step,eco_latency,$(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v)
+$(STEP)eco_slvt: $(STEP)eco_build
 	$(call signoff_step,eco_slvt,$(CHECK_TARGETS) slvt tcu_top=$(ECO_BUILD)/tcu_top/final/final.v)
+$(STEP)eco_ir: $(STEP)eco_signoff
 	$(call signoff_step,eco_ir,$(CHECK_TARGETS) ir --top tcu_top=$(ECO_SIGNOFF)/report.json \
 	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
+$(STEP)eco_hit_latency: $(STEP)eco_signoff
 	$(call signoff_step,eco_hit_latency,$(CHECK_TARGETS) latency $(ECO_SIGNOFF)/report.json)
-endef
+
+# Every step of the release run
+signoff-steps: $(addprefix $(STEP),$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
 
 # The ECO alone, with a summary of its own
-eco-signoff: SIGNOFF_LOGS = $(BUILD)/signoff/eco_logs
 eco-signoff:
-	@rm -rf $(SIGNOFF_LOGS)
-	@mkdir -p $(SIGNOFF_LOGS)
-	$(eco_signoff_steps)
+	@rm -rf $(BUILD)/signoff/eco_logs
+	@mkdir -p $(BUILD)/signoff/eco_logs
+	$(SUB_MAKE) -j $(RELEASE_JOBS) $(addprefix $(STEP),$(ECO_SIGNOFF_STEPS)) ECO_ALONE=1 SIGNOFF_LOGS=$(BUILD)/signoff/eco_logs
 	@echo "signoff: summary of the ECO in $(BUILD)"
-	@cat $(SIGNOFF_LOGS)/summary.txt
-	@! grep -qv "^\S\+ \+PASS " $(SIGNOFF_LOGS)/summary.txt
+	@cat $(BUILD)/signoff/eco_logs/summary.txt
+	@! grep -qv "^\S\+ \+PASS " $(BUILD)/signoff/eco_logs/summary.txt
 
 # Testbench runs of every level
 bench:

@@ -163,22 +163,30 @@ Sign-off
 
 The block is signed off when ``make signoff`` passes on one build folder.
 From a clean checkout it builds every level to GDS, the top on the routed
-views of the partitions, and runs ``signoff`` on ``tcu_slice``, then
-``tcu_order``, then ``tcu_top``, because the top's run reads the two
-partition runs in the same folder. It then runs the project's own checks on
-the routed databases. The whole run takes hours, so it is kept out of CI.
+views of the partitions, the late change from the routed base, runs
+``signoff`` on every level and revision, and runs the project's own checks
+on the routed databases. The whole run takes hours, so it is kept out of CI.
 
 .. code-block:: sh
 
    make signoff BUILD=build
 
-Every step runs even when an earlier one fails. Each step writes its log to
-``$BUILD/signoff/logs/STEP.log``, and the run ends with one line for each
-step:
+The steps form a graph that make runs side by side (``RELEASE_JOBS``, 4):
+the slice and the order build at once, each partition's ``signoff`` starts
+when its own build ends, the top builds once both partitions' routed views
+are written, its ``signoff`` once both partitions' runs exist (the top's run
+reads them in the same folder), and the late change builds from the routed
+base while the base's ``signoff`` runs. Each build runs at a pinned thread
+count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and ``TOP_THREADS``
+(10), so that the builds together keep fifteen cores busy and repeat
+exactly; each ``signoff`` run takes ``SIGNOFF_JOBS`` (5) jobs. Every step
+runs even when an earlier one fails. Each step writes its log to
+``$BUILD/signoff/logs/STEP.log``, and the run ends with its wall time and
+one line for each step, in the order the steps ended:
 
 .. code-block:: text
 
-   build            PASS   212 min  build/signoff/logs/build.log
+   slice_build      PASS    95 min  build/signoff/logs/slice_build.log
    slice_signoff    OPEN    48 min  build/signoff/logs/slice_signoff.log
    ir               FAIL     0 min  build/signoff/logs/ir.log
 
@@ -192,6 +200,9 @@ fails unless every step passes.
    * - Step
      - What it runs
      - Target
+   * - ``slice_build``, ``order_build``
+     - ``make slice-views`` and ``make order-views``
+     - Every stage completes
    * - ``build``
      - ``make top-final PARTITION_VIEWS=views``
      - Every stage completes
@@ -227,6 +238,24 @@ fails unless every step passes.
    * - ``hit_latency``
      - ``scripts/check_targets.py latency``
      - A hitting write at most 12 cycles from ``s_axi_`` to ``m_axi_`` AW
+   * - ``eco_build``
+     - ``make top-eco``, the late change on the routed base, under
+       ``$BUILD/eco``
+     - Every stage completes
+   * - ``eco_signoff``
+     - ``signoff run signoff/tcu_top_eco.toml`` into
+       ``$BUILD/signoff/tcu_top_eco``
+     - SIGNOFF PASS, with the ``[frozen]`` figures against the base
+   * - ``eco_scan``, ``eco_clock``, ``eco_slvt``, ``eco_ir``,
+       ``eco_hit_latency``
+     - The base's steps of the same name on the ECO revision
+     - As for the base
+   * - ``eco_budget``, ``eco_pins``, ``eco_disturbance``,
+       ``eco_clock_wires``, ``eco_latency``
+     - ``scripts/check_eco.py`` (``make eco-check``)
+     - NoC budget at 65%, tag-fetch pins on the west half of the south edge,
+       at most 4% of the top's cells added or moved, no clock net rewired,
+       the tag-fetch path at most one cycle longer
 
 Figures of the project's checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

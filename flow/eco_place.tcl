@@ -427,9 +427,25 @@ puts "eco: [llength $held_sinks] clock sinks held"
 foreach step $::env(ECO_REPAIR) {
   switch $step {
     design {
+      # The design repair can't buffer a net with a held load (RSZ-3006 on top-12r's ECO), so it runs with the sinks
+      # free, and any sink that it resized gets its own master back.
+      set sink_masters [dict create]
+      foreach inst $held_sinks {
+        $inst setDoNotTouch 0
+        dict set sink_masters $inst [$inst getMaster]
+      }
       unset_case_analysis [get_ports $::env(TIMING_CASE_PORTS)]
       repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
       set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
+      set restored 0
+      dict for {inst master} $sink_masters {
+        if {[$inst getMaster] ne $master} {
+          replace_cell [$inst getName] [$master getName]
+          incr restored
+        }
+        $inst setDoNotTouch 1
+      }
+      puts "eco: design repaired, $restored resized clock sinks given their masters back"
     }
     setup {
       # The resizer's own buffer removal stops a routed start with GRT-0703, as in the repair round.
