@@ -34,7 +34,7 @@ export ECO_TRIM_HOLD_GUARD ?= 5
 export ECO_PIN_HOLD_GUARD ?= 25
 export ECO_PIN_HOLD_SETUP ?= 30
 
-.PHONY: eco_constraints eco eco_route eco_final
+.PHONY: eco_constraints eco eco_route eco_repair eco_final
 
 # Patch copies of the base's constraints, and share the base's partitions
 $(ECO_SDC)/%.sdc: constraints/%.sdc eco/%.sdc.patch
@@ -46,8 +46,7 @@ eco_constraints: $(ECO_SDC)/$(DESIGN).func.sdc $(ECO_SDC)/$(DESIGN).shift.sdc
 	ln -sfn ../tcu_slice $(ECO_BUILD)/tcu_slice
 	ln -sfn ../tcu_order $(ECO_BUILD)/tcu_order
 
-eco eco_route eco_final: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
-eco_final: FINAL_FROM = route
+eco eco_route eco_repair eco_final: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
 
 eco: eco_constraints
 	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl flow/hold_trim.tcl \
@@ -56,13 +55,24 @@ eco: eco_constraints
 
 # The route step ends with status 3 when it must run again in a new session
 eco_route: eco
-	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/clock_wires.py \
+	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/hold_wires.tcl flow/clock_wires.py \
 	  flow/report.tcl --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
 	  sh -c 'for retry in 0 1 2 3; do env BUILD=$(ECO_BUILD) STAGE=route ECO_ROUTE_RETRY=$$retry $(OPENROAD) flow/eco_route.tcl; \
 	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
-# The base's final step, run on the ECO's routed database
-eco_final: eco_route
-	$(ECO_STAGE) --stage final --after $(ECO_DIR)/route --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
+# The base's repair round on the ECO's routed database, against the ECO's own extraction and constraints
+# It changes no clock net: every clock net's wires are held through its route (flow/hold_wires.tcl), and a change to a
+# clock net's pins stops it.
+eco_repair: eco_route
+	$(ECO_STAGE) --stage repair --after $(ECO_DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl \
+	  flow/hold_trim.tcl flow/repair_route.tcl flow/hold_wires.tcl flow/clock_wires.py flow/report.tcl \
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
+	  sh -c 'env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
+	  env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	  done; exit 1'
+
+# The base's final step, run on the ECO's repaired database
+eco_final: eco_repair
+	$(ECO_STAGE) --stage final --after $(ECO_DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
 	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.odb final.gds final.v final.sdc final.def $(DESIGN)_slow.spef \
 	  $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- env BUILD=$(ECO_BUILD) STAGE=final $(OPENROAD) flow/final.tcl
