@@ -55,17 +55,17 @@ eco: eco_constraints
 
 # The route step ends with status 3 when it must run again in a new session
 eco_route: eco
-	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/hold_wires.tcl flow/clock_wires.py \
+	$(ECO_STAGE) --stage route --after $(ECO_DIR)/eco --inputs $(OPEN_INPUTS) flow/eco_route.tcl flow/eco_ports.tcl flow/clock_wires.py \
 	  flow/report.tcl --settings $(OPEN_SETTINGS) DRT_ FILL_ TIMING_ --outputs final.odb -- \
 	  sh -c 'for retry in 0 1 2 3; do env BUILD=$(ECO_BUILD) STAGE=route ECO_ROUTE_RETRY=$$retry $(OPENROAD) flow/eco_route.tcl; \
 	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
 # The base's repair round on the ECO's routed database, against the ECO's own extraction and constraints
-# It changes no clock net: every clock net's wires are held through its route (flow/hold_wires.tcl), and a change to a
-# clock net's pins stops it.
+# A change to a clock net's pins stops it; its router may still rewire clock nets that it does not change, which
+# make eco-check counts.
 eco_repair: eco_route
 	$(ECO_STAGE) --stage repair --after $(ECO_DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl \
-	  flow/hold_trim.tcl flow/repair_route.tcl flow/hold_wires.tcl flow/clock_wires.py flow/report.tcl \
+	  flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
 	  sh -c 'env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
 	  env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \

@@ -82,10 +82,6 @@ proc restore_rules {} {
   }
 }
 
-# Hold every clock net's wires for the route (flow/hold_wires.tcl)
-source flow/hold_wires.tcl
-puts "eco: [hold_wires::hold $block [dict keys $clock_nets]] clock nets held as fixed shapes for the route"
-
 # Route the torn nets
 # The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
 # for another try: a second route in the same session started from twice the first one's violations. The nets around
@@ -114,7 +110,6 @@ if {[catch {
     }
     lappend walled $inst
   }
-  hold_wires::release
   set count [strip_around [lsort -unique $walled]]
   restore_rules
   write_db $out/retry.odb
@@ -126,7 +121,6 @@ puts "route: [dict get $metrics drc] violations left by the router"
 
 # Count the clock nets whose wires the router changed
 # The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
-hold_wires::release
 restore_rules
 write_def $out/routed.def
 set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]

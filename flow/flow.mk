@@ -156,7 +156,7 @@ export ECO_PORT_WINDOW ?=
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.
 repair: route
-	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/hold_wires.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
+	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
 	  sh -c 'env STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
 	  env STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'

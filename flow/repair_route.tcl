@@ -83,16 +83,6 @@ proc restore_rules {} {
   }
 }
 
-# Hold the wires of every clock net that the round did not change on purpose for the route (flow/hold_wires.tcl)
-source flow/hold_wires.tcl
-set holding {}
-dict for {name flag} $clock_nets {
-  if {$name ni $changed_clock_nets} {
-    lappend holding $name
-  }
-}
-puts "repair: [hold_wires::hold $block $holding] clock nets held as fixed shapes for the route"
-
 # Route the stripped nets
 # The router can stop on a pin without an access point (DRT-1231) that old wires wall in, and its session is then unfit
 # for another try: a second route in the same session started from twice the first one's violations. The nets around
@@ -120,7 +110,6 @@ if {[catch {
     }
     lappend walled $inst
   }
-  hold_wires::release
   set count [strip_around [lsort -unique $walled]]
   restore_rules
   write_db $checkpoint
@@ -132,7 +121,6 @@ puts "repair: [dict get $metrics drc] violations left by the router"
 
 # Count the clock nets whose wires the router changed
 # The router writes every wire back in its own encoding, so the wires are compared as shapes in DEF.
-hold_wires::release
 restore_rules
 write_def $out/routed.def
 set compared [exec $::env(PYTHON_EXE) flow/clock_wires.py $out/eco.def $out/routed.def $out/clock_nets.txt]
