@@ -820,6 +820,59 @@ repair round was given the split that order-11 lacked (order-12).
        59.8 to 35.0 ps; the global route stage on top-12's tree: BUFx12f,
        64.8 to 25.7 ps, and setup -53.7 ps (TNS -100.5) against -61.0 ps
        (TNS -346.6); the repair round and sign-off of run top-12r
+   * - R17
+     - The top's detailed route took 189 minutes on ten threads (top-12),
+       too long for a release run of six hours. Its last 85 minutes went
+       to a few violations in one 1 x 7 um spot of ``u_slice3``'s router
+       band, against the vias of an M5 strap, where the band's cells,
+       sized at 50% and grown by the repairs, filled the rows. 42 bins of
+       5 um held cell area over 80% of their rows at placement, against
+       32% for the whole top.
+     - One site of padding each side of every cell (``PAD_SITES``), a
+       graded track reserve (M2 0.45, M3 0.35, M6 and M7 0.1, the rest
+       0.25), the tag-fetch fence at 45% and the router bands at 35%.
+       Open: the routed setup got worse (-99.8 against -67.5 ps), on the
+       NoC read data inputs (R4) and on west-region register paths whose
+       capture register the new tree clocks 92 ps early; the changes'
+       shares in gain and cost were not separated.
+     - top-13 through detailed route: 95.5 minutes on seven threads,
+       9.6 CPU hours against 17.3, 11,826 violations after pass 0 against
+       17,224, and 26 passes after pass 3 against 39 (runs/top-13.rst)
+   * - R18
+     - Design repair puts long-wire buffers on
+       nets that cross a partition. The global route stage moved them off
+       before legalizing, the tree stage did not, and with the padding of
+       R17 its legalization stopped on one (DPL-0036, ``wire4469``).
+     - ``flow/partitions.tcl`` holds the move, and both stages run it
+       ahead of their last legalization. The masters that count as
+       partitions are ``BLOCK_MASTERS``, a setting that every stage's key
+       reads.
+     - top-13's tree stage, second try
+   * - R19
+     - The late change's design repair stopped on its first run on the
+       routed base (top-12r): ``repair_design`` cannot buffer a net one of
+       whose loads is a held clock sink (RSZ-3006 on ``net902``, whose
+       load ``u_read_lane.page[25]_reg`` was dont_touch).
+     - The design repair runs with the sinks free, and any sink that it
+       resizes gets its own master back; setup repair keeps them held.
+     - the late change's step on top-12r: 27 buffers in 62 nets and 20
+       cells resized, no clock sink among them
+   * - R20
+     - The late change's route rewired 17 of 1,252 clock nets, whose wires
+       the router rips up with any window that it works on, although the
+       change moves no clock pin. The specification allows no rerouted
+       clock net in the late change.
+     - Open. Holding the clock nets as special nets with special-wire
+       copies of their shapes was tried: on top-12r's late change the
+       router reached 0 violations in 72 minutes and then died with
+       signal 11 in ``dbITerm::setAccessPoint`` as it wrote access points
+       back, and on slice-13's routed database the same hold stopped it at
+       pin access (DRT-1231 on a scan input beside a held clock wire). The
+       hold was taken out again. A route in a separate session from the
+       DEF, with the held nets as special nets there, is the next attempt.
+     - the late change's route on top-12r (17 rewired), the held route on
+       top-12r (signal 11), the held route on slice-13 (DRT-1231);
+       ``make eco-check`` counts the rewired nets
 
 Review of the order testbench's resets
 --------------------------------------

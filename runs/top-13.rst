@@ -1,0 +1,144 @@
+top-13: the top on the current scripts, with the route-time changes
+====================================================================
+
+``tcu_top`` was built from synthesis through detailed route on the
+current scripts at commit 72bb226, on slice-13's and order-12's routed
+views (``make -f flow/flow.mk LEVEL=tcu_top PARTITION_VIEWS=views
+THREADS=7 route`` on cores 8 to 14, beside the late change's runs on
+cores 0 to 7). It is the first build of the top with the grid stage's own
+via mend and the global route stage's feed resize, and it carries four
+changes aimed at the detailed route's time. It was not repaired, streamed
+or signed off: the run answers whether the route's time has a cause in the
+design that the flow can remove.
+
+.. image:: top-13.png
+   :alt: tcu_top placed and routed, run top-13
+
+Cause
+-----
+
+Run top-12's detailed route took 189 minutes on ten threads (17.3 CPU
+hours, 43 passes). Passes 0 to 10 took 100 minutes and the violations
+from 17,224 to 79; passes 11 to 43 took 85 minutes on a few, every one of
+them in one spot of the west region, 22.5 to 23.5 um by 102 to 109 um:
+shorts and spacing on M2 to M4 between signal wires and the vias of the M5
+strap at x = 23.1 um (``drc.rpt-20`` to ``drc.rpt-40`` of the route
+stage). That spot is the band that ``flow/tcu_top.place.tcl`` reserves for
+``u_slice3``'s router cells, sized for them at 50%; the rows there held
+42 um2 of cells in a 3.5 x 9.5 um window. In 5 um bins by cell centres,
+42 bins of top-12's placement held cell area over 80% of their rows, most
+of them in the router bands and the tag-fetch fence, while the top as a
+whole was at 32%. The global route used 30% of M2 to M5 and 7% of M6 and
+M7 (reserve 0.25 on every layer).
+
+Changes
+-------
+
+- ``PAD_SITES = 1`` for the top: one site kept free each side of every
+  cell in global placement and in every legalization (``flow/open.tcl``,
+  ``flow/gplace.tcl``).
+- Graded track reserve, ``GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M6-M7
+  0.1`` over the flat 0.25 (``flow/grt.tcl``, ``flow/repair.tcl``).
+- The tag-fetch fence sized at 45% and the router bands at 35% (60% and
+  50% before).
+- The tree stage moves repair cells off the partitions before its last
+  legalization, as the global route stage does (``flow/partitions.tcl``).
+  The first try of this run stopped there with DPL-0036 on ``wire4469``,
+  a long-wire buffer that ``repair_design`` had put over a partition.
+
+At placement, 32 bins held cell area over 80% of their rows (42 in
+top-12); the hottest bins are still the fence and the bands.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes (7 threads)
+     - Setup SS (TNS)
+     - Hold SS / FF
+     - top-12 (10 threads)
+   * - cts
+     - 9.5
+     - -20.7 ps (-90.1)
+     - -4.9 / -13.4 ps
+     - 9.2 min, -69.1 ps, hold FF +4.5 ps
+   * - grt (overflow 0)
+     - 15.4
+     - -80.8 ps (-851.7)
+     - +5.2 / +0.9 ps
+     - 25.7 min, -61.0 ps (-346.6), hold FF -1.6 ps
+   * - route (0 violations)
+     - 95.5
+     - -99.8 ps (-1,683.4)
+     - +16.0 / -3.9 ps
+     - 189.2 min, -67.5 ps (-702.0), hold FF -7.6 ps
+
+The global route used 36% of M2, 34% of M3, 31% of M4 and M5, and 10% and
+8% of M6 and M7. The route stage's extraction finds two pins over their
+slew limit (321.3 ps against 320 on ``_24966_/Y``).
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-12: violations, CPU, wall (10 threads)
+     - top-13: violations, CPU, wall (7 threads)
+   * - 0
+     - 17,224, 2:44 h, 19.0 min
+     - 11,826, 2:12 h, 19.7 min
+   * - 1
+     - 5,154, 3:25 h, 23.3 min
+     - 2,256, 2:58 h, 26.3 min
+   * - 2
+     - 4,215, 1:48 h, 14.4 min
+     - 1,678, 1:36 h, 15.1 min
+   * - 3
+     - 1,211, 1:25 h, 14.8 min
+     - 89, 0:57 h, 9.7 min
+   * - 4 to the end
+     - 595 down to 0 in 39 passes, 104 min
+     - 26 down to 0 in 26 passes, 24 min (a stubborn pass of 11.7 min
+       among them)
+   * - Whole route
+     - 17:16 CPU hours, 184 min
+     - 9:35 CPU hours, 93 min
+
+The route took half the wall time on 70% of the threads, 44% less CPU.
+Its wires are 4% longer (446,951 against 428,276 um) with 3% fewer vias.
+
+Timing
+------
+
+Setup at SS is worse than top-12's at every stage after the tree. The
+misses at the route are of two kinds:
+
+- The NoC read data inputs (``m_axi_rdata`` to ``nr_data``), up to
+  -99.8 ps (top-12: -67.5 ps), each behind up to nine hold buffers that FF
+  hold asks for and SS setup pays for, the class of review row R4. On the
+  worst path at global route (-80.8 ps) the capture clock arrives at 682.8 ps against the reference
+  register's 731.7 ps, with the 5% derates taken early and late. The
+  global route stage had moved 48 port registers to copies of leaves near
+  the mean, 37 of them ``nr_data`` registers, the worst ones among them.
+- Register paths in the west region, ``u_read_lane.busy_reg`` to
+  ``u_read_lane.chunk`` (-51.5 ps) and ``state_mask`` (-34.6 ps), and
+  ``u_router.g_slice[*].prefer_read_reg`` to ``state_mask`` (-25.1 ps).
+  On the worst one the capture register is clocked 92 ps before the launch
+  register, across 870 ps of logic with two nets of 39 and 55 loads. These
+  paths met timing in top-12; the taller bands and the padding moved the
+  west region's cells and its tree.
+
+Not done
+--------
+
+The route's time is judged; the timing it gave is not closed. No repair
+round, final stage, port-register check or sign-off run was made on this
+database. Which of the four changes gives how much of the gain was not
+separated, nor was the cost in timing of each. The next build of the top
+should keep the graded reserve and the padding, and give the bands back
+some of their density where the register paths above lost timing.
