@@ -124,6 +124,15 @@ proc grid_vias::grid_vias {mode} {
     return [expr {$count + [llength $rectangles]}]
   }
 
+  # Leave a grid with nothing over a limit as it is
+  # The stacks below are found by the via that each copy was made from, so a grid that was mended already would be
+  # mended again: the late change's final stage on top-12r's mended grid laid 28,838 arrays out as 57,676, whose new
+  # pads lay across the signal wires routed since (1,400 spacing and short markers on M6, M7 and V6 in sign-off).
+  if {$count == 0 && [llength $rectangles] == 0} {
+    puts "grid_vias: nothing over a maximum width, grid left as it is"
+    return 0
+  }
+
   # Lay out each stack as one or more narrowed arrays within the old pad
   # One centred array of six rows cut the slices' supply stacks from 14 cuts to 6, and the top's drop at the slices'
   # pins rose over its limit. As many narrowed arrays as fit, 0.1 um apart, keep most of the cuts.
