@@ -80,6 +80,9 @@ flat:
 # order build at once, each partition's sign-off starts when its own build ends, the top builds once both partitions'
 # views are written, and the late change starts from the routed base while the base's sign-off runs. Each build has
 # its own pinned thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
+# Memory bounds the counts: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 16.5 GB for
+# the slice on eleven (slice-13) and 22.9 GB for the top on seven (top-13), and an order route beside the late
+# change's sign-off and a CI run was killed for memory on this 47 GB machine (order-13).
 # A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end marks
 # a step OPEN where signoff gave SIGNOFF OPEN or signoff/pending lists the step's name. Anything but PASS fails the
 # target.
@@ -87,7 +90,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff/logs
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
 FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
 SLICE_THREADS ?= 5
-ORDER_THREADS ?= 10
+ORDER_THREADS ?= 8
 TOP_THREADS ?= 10
 SIGNOFF_JOBS ?= 5
 RELEASE_JOBS ?= 4

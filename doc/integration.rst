@@ -118,11 +118,13 @@ Hand-off views
 --------------
 
 Both revisions are delivered. Each has the same set of views, built from a
-clean checkout by ``make`` at the repository root. In this trial netlist only
-the partitions' placement views exist (``make slice-views`` and ``make
-order-views``: LEF and Liberty from the placed database, used by the top's
-floorplan). The routed views, GDS, SPEF and the ECO revision are not built
-yet.
+clean checkout by ``make`` at the repository root: ``make slice-views``,
+``make order-views`` and ``make top-views`` write each level's routed views
+into ``$BUILD/LEVEL/views`` (Liberty one corner a session). The base
+revision's views were written from slice-13, order-12 and top-12r, the
+signed-off databases. The ECO revision has been routed and repaired on the
+base (run eco-1) but is not signed off, and its views have not been
+written.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,8 @@ The base revision is the design as frozen. The ECO revision adds the two late
 changes on the routed base database: the NoC budget of 65% and the tag-fetch
 port on the west half of the south edge. The partitions and the clock tree
 are the same in both. The ECO may add one register stage on the tag-fetch AR
-channel, which adds one cycle to each tag fetch. Everything seen at the other
+channel, which adds one cycle to each tag fetch; run eco-1 needed none, and
+its netlist keeps the base's tag-fetch latency. Everything seen at the other
 ports is the same in both revisions.
 
 Fit the revision that matches your floorplan: the base if the NoC node for
@@ -177,9 +180,14 @@ when its own build ends, the top builds once both partitions' routed views
 are written, its ``signoff`` once both partitions' runs exist (the top's run
 reads them in the same folder), and the late change builds from the routed
 base while the base's ``signoff`` runs. Each build runs at a pinned thread
-count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and ``TOP_THREADS``
-(10), so that the builds together keep fifteen cores busy and repeat
-exactly; each ``signoff`` run takes ``SIGNOFF_JOBS`` (5) jobs. Every step
+count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (8) and ``TOP_THREADS``
+(10), so that the builds repeat exactly; each ``signoff`` run takes
+``SIGNOFF_JOBS`` (5) jobs. Memory bounds the counts more than cores do: the
+detailed route peaked at 27.8 GB for the order on eight threads
+(order-12), 16.5 GB for the slice on eleven (slice-13) and 22.9 GB for the
+top on seven (top-13), and an order route that ran beside a ``signoff``
+run and a CI run was killed for memory on the 47 GB machine (order-13).
+The graph never routes the top beside the order. Every step
 runs even when an earlier one fails. Each step writes its log to
 ``$BUILD/signoff/logs/STEP.log``, and the run ends with its wall time and
 one line for each step, in the order the steps ended:

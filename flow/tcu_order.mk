@@ -19,7 +19,8 @@ PIN_HORIZONTAL_LAYERS = M4 M6
 ROUTING_LAYERS = M2 M6
 # Track reserve for the detailed route: run order-12's global route used 62% of M2 and 59% of M3 against 36% of M5
 # and M6, and its detailed route took 88 minutes on eight threads, 66 of them in the first three passes, which began
-# with 40,307 violations.
+# with 40,307 violations. With this reserve its first pass left 31,675 for 14% less CPU (order-13, stopped in its
+# second pass for memory).
 GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.35
 
 # Power grid: layer, width, spacing, pitch and offset of each strap layer

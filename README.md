@@ -42,7 +42,15 @@ table.
   folder. The project's own port-register window (30 ps, `make
   top-clock`) fails on 22 registers at SS (35.6 ps at most) and stands in
   `signoff/pending`. The database was built by the scripts of several
-  commits, so a build on the current scripts has not yet shown the same.
+  commits, so a build on the current scripts has not yet shown the same:
+  top-13, the top on the current scripts with settings that halve the
+  detailed route's time, is routed with setup -99.8 ps at SS and not yet
+  repaired (runs/top-13.rst).
+- The late change (ECO revision) ran on the routed base for the first time
+  (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
+  with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
+  latency and SLVT share passing, and setup, hold, the clock wires and the
+  port-register window open. It is not signed off.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -69,7 +77,7 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
 | Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.5% and 59.2% routed | slice-11, order-12 | 18e36cf, 9da94c9 |
 | SLVT at most 35% of cells | slice 7.3%, order 10.8%, top 16.7% at global route | slice-11, order-12, top-10 | |
-| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, top-12r, slice-13, slice-11, order-12 | 172143d, c1d9e08, 72cc207, 18e36cf, 9da94c9 |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9 |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -111,23 +119,38 @@ Open:
   clock nets onto M2, M3, M6 and M7 (R2).
 - top-12r's database was built by the scripts of several commits (the
   route of top-12 at 172143d, rounds 2 and 3 at c1d9e08, the final stage
-  at d73b2d3 and a6710a9). A build of the top on the current scripts
-  starts again from its grid stage, which now splits the over-wide via
-  stacks itself (R15); it has not been run.
+  at d73b2d3 and a6710a9), and without the route-time settings below. The
+  build of the top on the current scripts (top-13, commit 72bb226) is
+  routed but not repaired or signed off: its setup at the route is
+  -99.8 ps at SS (R17).
+- The top's detailed route: top-13's padding, graded track reserve and
+  roomier router fences and bands took it from 189 minutes on ten threads
+  (top-12) to 95.5 on seven, 9.6 CPU hours against 17.3, and cost setup
+  at every stage after the tree (runs/top-13.rst). The share of each
+  change was not separated.
 - The order's next build runs again from its grid stage, since the flow's
-  scripts changed after order-12; it has not been run.
-- The late change on the routed base. Its scripts (tag-fetch pin
-  repeaters past slice 2, the ECO step's own timing on a merged
-  extraction, NoC hold delay on the flops' D pins, the clock-wire check in
-  `make eco-check`) were judged at global route on top-10b only
-  (runs/eco-trial-2.rst): tag-fetch inputs +22.0 ps and outputs +23.0 ps,
-  NoC inputs -13.9 ps and hold -1.8 ps. Four NoC endpoints have no window
-  between setup and hold while the tree is frozen. The top's routed views
-  were written from top-12r (run d's database), and not for the ECO.
+  scripts changed after order-12; it has not been run. A route with a
+  graded reserve (M2 0.4, M3 0.35) from order-12's tree database left 21%
+  fewer violations after its first pass for 14% less CPU, and was then
+  killed for memory at 27.7 GB beside other runs (runs/order-13.rst). The
+  order's settings keep that reserve on the strength of its first pass; a
+  whole route with it has not been measured.
+- The late change on the routed base (run eco-1, runs/eco-1.rst): routed
+  and repaired on top-12r, pins, disturbance (1.73%), tag-fetch latency
+  and SLVT pass; its route rewired 17 clock nets (R20, `eco_clock_wires`
+  fails), setup misses by 7.7 ps at SS on `m_axi_arready` and hold by
+  2.7 ps at FF on the NoC ready inputs, which have no window between setup
+  and hold with the tree frozen, and its tree keeps the base's port
+  registers outside 30 ps (`eco_clock`). Holding the clock wires through
+  the route as special wires crashed the router (R20). The ECO revision's
+  views are not written.
 - The release run (`make signoff` from a clean checkout within six hours)
-  has not been run. The top's detailed route took 189 minutes on ten
-  threads (top-12), the order's 88 on eight (order-12), so one build of
-  the levels in sequence does not fit in six hours yet.
+  has not been run. It is now a graph that make runs side by side
+  (doc/integration.rst, Sign-off): the slice and the order build at once,
+  each sign-off after its own build, the late change beside the base's
+  sign-off. With the order's route at 88 minutes plus a repair round of
+  49, the top's route at 95 and the late change's route at 55, it does not
+  yet fit in six hours.
 
 ## Using the repository
 
