@@ -245,7 +245,7 @@ $(STEP)eco_latency: $(STEP)eco_build
 $(STEP)eco_slvt: $(STEP)eco_build
 	$(call signoff_step,eco_slvt,$(CHECK_TARGETS) slvt tcu_top=$(ECO_BUILD)/tcu_top/final/final.v)
 $(STEP)eco_ir: $(STEP)eco_signoff
-	$(call signoff_step,eco_ir,$(CHECK_TARGETS) ir --top tcu_top=$(ECO_SIGNOFF)/report.json \
+	$(call signoff_step,eco_ir,$(CHECK_TARGETS) ir --top tcu_top_eco=$(ECO_SIGNOFF)/report.json \
 	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
 $(STEP)eco_hit_latency: $(STEP)eco_signoff
 	$(call signoff_step,eco_hit_latency,$(CHECK_TARGETS) latency $(ECO_SIGNOFF)/report.json)

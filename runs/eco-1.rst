@@ -10,6 +10,9 @@ final stage were run by hand on the route's database, as described below.
 Its full ``signoff run`` with ``signoff/tcu_top_eco.toml`` is in the last
 section.
 
+.. image:: eco-1.png
+   :alt: tcu_top after the late change, run eco-1 (final stage of run b)
+
 ECO step (``flow/eco_place.tcl``, commit 642921f, 4.0 min)
 ------------------------------------------------------------
 
@@ -126,3 +129,79 @@ steps with ``ECO_ALONE=1`` on the same folder:
 
 The equivalence proof of the ECO netlist against the base RTL is part of
 the sign-off run.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/tcu_top_eco.toml`` (run a) found two
+faults of the flow, not of the change, and was stopped: sign-off's
+routing check found about 1,400 spacing and short markers between signal
+wires and the grid on M6, M7 and V6, and its drop check read no VDD wire
+at one feed point and 6.27% on VSS. The final stage's grid mend had laid
+top-12r's already mended arrays out again (28,838 arrays as 57,676) across
+the wires routed since, and the ECO's configuration still named the single
+bump points of an older grid plan. The mend now leaves a grid with nothing
+over a limit as it is, and the ECO's configuration takes the base's 16 um
+bump pads (commit aef64f8). The final stage was run again and the steps of
+the late change with it (run b, ``-j 7``, at aef64f8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run b
+   * - slack
+     - FAIL, 27 of 30: setup -10.2 ps at SS (``m_axi_arready`` to
+       ``u_ar_buffer.head_pointer[1]_reg``, 23 endpoints, 42.0 ps in
+       all), hold -4.1 ps at FF in both modes (``m_axi_wready`` to
+       ``u_w_buffer.credit_reg``, 5 endpoints)
+   * - frozen
+     - PASS, 4 of 4 (ports, clock tree, outline and logic against
+       top-12r's final database)
+   * - equiv
+     - PASS, 6 of 6: the ECO netlist against the base RTL, since the
+       change adds no register stage
+   * - routing, lvs
+     - PASS
+   * - ir
+     - PASS: 1.88% on VDD (11.9 mV) and 1.60% on VSS (10.1 mV), at the
+       525 and 450 feed points of the base
+   * - design, bench, mutants, coverage, gatesim (24 of 24), rtl,
+       structure, crossings, grid, placement, power, clocks, exceptions,
+       constrained, sdc, macros, electrical, parasitics, corners, size
+     - PASS
+   * - drc
+     - PASS, 3 of 3: the deck on 161 of the die's 805 windows, as sign-off
+       draws them; 94,913 markers in 17 rules that stock blocks break too
+       are not judged
+   * - levels, goals
+     - PASS (the partitions' runs of slice-13 and order-12)
+   * - record
+     - ERROR: ``runs/signoff.csv`` has no row for ``tcu_top_eco``; the
+       first run with ``--record`` writes it
+
+The run ended ``SIGNOFF FAIL tcu_top_eco (not signed off): 29 passed;
+failed: slack, record`` in 63 minutes. Its slack stands in
+``signoff/pending``. The late change's own steps, run on the same folder
+(``make signoff-step-eco_* ECO_ALONE=1``):
+
+.. code-block:: text
+
+   eco_pins         PASS     0 min
+   eco_disturbance  PASS     0 min
+   eco_clock_wires  FAIL     0 min
+   eco_latency      PASS     0 min
+   eco_slvt         PASS     0 min
+   eco_clock        OPEN     2 min
+   eco_scan         PASS     4 min  (16 chains, 6,010 own flops)
+   eco_signoff      FAIL    63 min
+   eco_hit_latency  PASS     0 min
+   eco_budget       PASS     0 min  (450 m_axi_ ports at 65%, both modes)
+   eco_ir           PASS     0 min  (1.884% / 1.604%, summed at most 2.549%)
+
+``eco_ir`` first failed because its step named the top ``tcu_top`` while
+the report is ``tcu_top_eco``'s; the step now names it so.
+
+Not done: a second repair round on the NoC ready inputs, the clock wires
+held through the route (R20), a run with ``--record``, the ECO
+revision's views, and release 1.0.

@@ -7,8 +7,8 @@ views (``make -f flow/flow.mk LEVEL=tcu_top PARTITION_VIEWS=views
 THREADS=7 route`` on cores 8 to 14, beside the late change's runs on
 cores 0 to 7). It is the first build of the top with the grid stage's own
 via mend and the global route stage's feed resize, and it carries four
-changes aimed at the detailed route's time. It was not repaired, streamed
-or signed off: the run answers whether the route's time has a cause in the
+changes aimed at the detailed route's time. It had one repair round and
+was not streamed or signed off: the run answers whether the route's time has a cause in the
 design that the flow can remove.
 
 .. image:: top-13.png
@@ -133,12 +133,34 @@ misses at the route are of two kinds:
   paths met timing in top-12; the taller bands and the padding moved the
   west region's cells and its tree.
 
+Repair round
+------------
+
+One repair round ran on the routed database at the end of the session,
+at commit 79d6ab8 on three threads (cores 12 to 14), beside the late
+change's sign-off run (``make -f flow/flow.mk LEVEL=tcu_top THREADS=3 -o
+... -o route repair``)::
+
+   repair: routed: setup_func_slow -99.8, hold_func_slow 16.0, setup_func_fast 121.3, hold_func_fast -3.9, ...
+   repair: 2 repeaters on nets of one load
+   repair: 27 of 400 hold buffers on setup paths removed
+   repair: 37 cells added, 34 resized, 27 removed
+   repair: edited, before the route: setup_func_slow 0.1, hold_func_slow 16.0, setup_func_fast 139.7, hold_func_fast 3.7, ...
+   repair: 0 violations left by the router
+   repair: route and fill took 58.7 min
+
+On the round's new extraction setup is -11.1 ps at SS (TNS -97.7), hold
++4.5 ps at FF and +15.3 ps at SS, no pin over its slew or capacitance
+limit, and no clock net rewired. The round took 63.7 minutes; its route
+ran on three threads.
+
 Not done
 --------
 
-The route's time is judged; the timing it gave is not closed. No repair
-round, final stage, port-register check or sign-off run was made on this
-database. Which of the four changes gives how much of the gain was not
-separated, nor was the cost in timing of each. The next build of the top
-should keep the graded reserve and the padding, and give the bands back
-some of their density where the register paths above lost timing.
+The route's time is judged; the timing it gave is not closed. One repair
+round was run; no further round, final stage, port-register check or
+sign-off run was made on this database. Which of the four changes gives
+how much of the gain was not separated, nor was the cost in timing of
+each. The next rounds start from this repair database; a build of the top
+may give the bands back some of their density where the register paths
+above lost timing.

@@ -44,13 +44,20 @@ table.
   `signoff/pending`. The database was built by the scripts of several
   commits, so a build on the current scripts has not yet shown the same:
   top-13, the top on the current scripts with settings that halve the
-  detailed route's time, is routed with setup -99.8 ps at SS and not yet
-  repaired (runs/top-13.rst).
+  detailed route's time, is routed with setup -99.8 ps at SS, and one
+  repair round took it to -11.1 ps with hold +4.5 ps at FF
+  (runs/top-13.rst).
 - The late change (ECO revision) ran on the routed base for the first time
   (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
   with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
   latency and SLVT share passing, and setup, hold, the clock wires and the
-  port-register window open. It is not signed off.
+  port-register window open. Its `signoff run` with
+  `signoff/tcu_top_eco.toml` (run b, at aef64f8) gave SIGNOFF FAIL with
+  29 checks passed (`[frozen]`, equivalence against the base RTL, DRC,
+  LVS, IR drop, routing, levels and 24 gate-level runs among them) and two
+  failed: slack (setup -10.2 ps, hold -4.1 ps on the NoC ready inputs) and
+  record (no row for `tcu_top_eco` in runs/signoff.csv until a run with
+  `--record`). It is not signed off.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -77,6 +84,10 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
 | Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.5% and 59.2% routed | slice-11, order-12 | 18e36cf, 9da94c9 |
 | SLVT at most 35% of cells | slice 7.3%, order 10.8%, top 16.7% at global route | slice-11, order-12, top-10 | |
+| Late change: tag-fetch pins on the west half of the south edge, NoC budget 65% in and out | 204 pins moved, order and spacing kept (`eco_pins` passes); setup -10.2 ps at SS and hold -4.1 ps at FF on the NoC ready inputs after one repair round (open, `signoff/pending`) | eco-1, sign-off run b | 642921f to aef64f8 |
+| Late change: at most 4% of the top's cells added or moved, clock tree frozen, partitions untouched | 1.73% (257 added, 183 removed, 76 resized, 0 moved); `[frozen]` ports, clock tree, outline and logic pass; 17 of 1,245 clock nets rewired by its route (`eco_clock_wires` fails, open) | eco-1, sign-off run b | 642921f to aef64f8 |
+| Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-1, sign-off run b | aef64f8 |
+| Late change: static IR drop, LVS, DRC | 1.88% (VDD) and 1.60% (VSS) at the base's bump pads; LVS and DRC (161 of 805 windows, as sign-off draws them) pass; summed with each partition at most 2.549% | eco-1, sign-off run b | aef64f8 |
 | Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9 |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
@@ -121,8 +132,8 @@ Open:
   route of top-12 at 172143d, rounds 2 and 3 at c1d9e08, the final stage
   at d73b2d3 and a6710a9), and without the route-time settings below. The
   build of the top on the current scripts (top-13, commit 72bb226) is
-  routed but not repaired or signed off: its setup at the route is
-  -99.8 ps at SS (R17).
+  routed and has had one repair round (setup -11.1 ps at SS, hold +4.5 ps
+  at FF); it is not signed off (R17).
 - The top's detailed route: top-13's padding, graded track reserve and
   roomier router fences and bands took it from 189 minutes on ten threads
   (top-12) to 95.5 on seven, 9.6 CPU hours against 17.3, and cost setup
@@ -138,12 +149,13 @@ Open:
 - The late change on the routed base (run eco-1, runs/eco-1.rst): routed
   and repaired on top-12r, pins, disturbance (1.73%), tag-fetch latency
   and SLVT pass; its route rewired 17 clock nets (R20, `eco_clock_wires`
-  fails), setup misses by 7.7 ps at SS on `m_axi_arready` and hold by
-  2.7 ps at FF on the NoC ready inputs, which have no window between setup
-  and hold with the tree frozen, and its tree keeps the base's port
-  registers outside 30 ps (`eco_clock`). Holding the clock wires through
-  the route as special wires crashed the router (R20). The ECO revision's
-  views are not written.
+  fails), sign-off's setup misses by 10.2 ps at SS on `m_axi_arready` and
+  hold by 4.1 ps at FF on `m_axi_wready`, NoC ready inputs that have no
+  window between setup and hold with the tree frozen (one repair round so
+  far), and its tree keeps the base's port registers outside 30 ps
+  (`eco_clock`). Holding the clock wires through the route as special
+  wires crashed the router (R20). The ECO revision's views are not
+  written, and release 1.0 is not declared.
 - The release run (`make signoff` from a clean checkout within six hours)
   has not been run. It is now a graph that make runs side by side
   (doc/integration.rst, Sign-off): the slice and the order build at once,
