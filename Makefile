@@ -112,7 +112,8 @@ endef
 
 # Steps of the base revision, each with the steps whose results it reads
 SIGNOFF_STEPS = slice_build order_build build slice_signoff order_signoff top_signoff scan_slice scan_order scan_top \
-  fourstate flat clock_slice clock_order clock_top floorplan_slice floorplan_order floorplan_top slvt ir hit_latency
+  fourstate flat clock_slice clock_order clock_top floorplan_slice floorplan_order floorplan_top slvt ir hit_latency \
+  top_views
 STEP = signoff-step-
 .PHONY: signoff-steps $(addprefix $(STEP),$(SIGNOFF_STEPS))
 
@@ -122,6 +123,8 @@ $(STEP)order_build:
 	$(call signoff_step,order_build,$(SUB_MAKE) order-views THREADS=$(ORDER_THREADS))
 $(STEP)build: $(STEP)slice_build $(STEP)order_build
 	$(call signoff_step,build,$(SUB_MAKE) top-final PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
+$(STEP)top_views: $(STEP)build
+	$(call signoff_step,top_views,$(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views THREADS=$(TOP_THREADS))
 $(STEP)slice_signoff: $(STEP)slice_build
 	$(call signoff_step,slice_signoff,$(SUB_MAKE) slice-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
 $(STEP)order_signoff: $(STEP)order_build
@@ -177,7 +180,7 @@ ECO_BUILD = $(BUILD)/eco
 ECO_SIGNOFF = $(BUILD)/signoff/tcu_top_eco
 CHECK_ECO = $(PYTHON) scripts/check_eco.py
 
-.PHONY: top-eco eco-signoff eco-check
+.PHONY: top-eco eco-views views eco-signoff eco-check
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 
@@ -196,6 +199,13 @@ endef
 top-eco:
 	$(ECO_FLOW) eco_final
 
+eco-views:
+	$(ECO_FLOW) eco_views
+
+# Hand-off views of both revisions at every level
+views: slice-views order-views eco-views
+	$(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views
+
 # Late change targets of the built ECO: NoC budget in the constraints as sign-off read them, tag-fetch pins,
 # the cells disturbed from the base, the wires of the frozen clock nets and the registers on the tag-fetch channels
 eco-check:
@@ -210,7 +220,7 @@ eco-check:
 # In the release run the ECO starts when the base is routed, and its sign-off when the partitions' runs exist; make
 # eco-signoff runs the same steps alone on a folder whose base is already built and judged (ECO_ALONE = 1).
 ECO_SIGNOFF_STEPS = eco_build eco_signoff eco_scan eco_clock eco_budget eco_pins eco_disturbance eco_clock_wires \
-  eco_latency eco_slvt eco_ir eco_hit_latency
+  eco_latency eco_slvt eco_ir eco_hit_latency eco_views
 ifeq ($(ECO_ALONE),1)
 ECO_AFTER_BASE =
 ECO_AFTER_PARTITIONS =
@@ -222,6 +232,8 @@ endif
 
 $(STEP)eco_build: $(ECO_AFTER_BASE)
 	$(call signoff_step,eco_build,$(SUB_MAKE) top-eco THREADS=$(TOP_THREADS))
+$(STEP)eco_views: $(STEP)eco_build
+	$(call signoff_step,eco_views,$(SUB_MAKE) eco-views THREADS=$(TOP_THREADS))
 $(STEP)eco_signoff: $(STEP)eco_build $(ECO_AFTER_PARTITIONS)
 	$(call signoff_step,eco_signoff,signoff run signoff/tcu_top_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))

@@ -118,13 +118,15 @@ Hand-off views
 --------------
 
 Both revisions are delivered. Each has the same set of views, built from a
-clean checkout by ``make`` at the repository root: ``make slice-views``,
-``make order-views`` and ``make top-views`` write each level's routed views
-into ``$BUILD/LEVEL/views`` (Liberty one corner a session). The base
-revision's views were written from slice-13, order-12 and top-12r, the
-signed-off databases. The ECO revision has been routed and repaired on the
-base (run eco-1) but is not signed off, and its views have not been
-written.
+clean checkout by ``make views`` at the repository root, which writes each
+level's routed views into ``$BUILD/LEVEL/views`` and the ECO revision's
+into ``$BUILD/eco/tcu_top/views`` (Liberty one corner a session). ``make
+slice-views``, ``make order-views``, ``make top-views
+PARTITION_VIEWS=views`` and ``make eco-views`` write one level's each, and
+the release run writes them all. The base revision's views were written
+from slice-13, order-12 and top-12r, the signed-off databases. The ECO
+revision's views were written from run eco-1, which is routed and repaired
+on the base but not signed off (2.2 minutes for its three corners).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +248,9 @@ fails unless every step passes.
    * - ``hit_latency``
      - ``scripts/check_targets.py latency``
      - A hitting write at most 12 cycles from ``s_axi_`` to ``m_axi_`` AW
+   * - ``top_views``, ``eco_views``
+     - ``make top-views PARTITION_VIEWS=views`` and ``make eco-views``
+     - The hand-off views of each revision are written
    * - ``eco_build``
      - ``make top-eco``, the late change on the routed base, under
        ``$BUILD/eco``

@@ -34,7 +34,7 @@ export ECO_TRIM_HOLD_GUARD ?= 5
 export ECO_PIN_HOLD_GUARD ?= 25
 export ECO_PIN_HOLD_SETUP ?= 30
 
-.PHONY: eco_constraints eco eco_route eco_repair eco_final
+.PHONY: eco_constraints eco eco_route eco_repair eco_final eco_views
 
 # Patch copies of the base's constraints, and share the base's partitions
 $(ECO_SDC)/%.sdc: constraints/%.sdc eco/%.sdc.patch
@@ -46,7 +46,7 @@ eco_constraints: $(ECO_SDC)/$(DESIGN).func.sdc $(ECO_SDC)/$(DESIGN).shift.sdc
 	ln -sfn ../tcu_slice $(ECO_BUILD)/tcu_slice
 	ln -sfn ../tcu_order $(ECO_BUILD)/tcu_order
 
-eco eco_route eco_repair eco_final: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
+eco eco_route eco_repair eco_final eco_views: SDC_FUNC = $(ECO_SDC)/$(DESIGN).func.sdc
 
 eco: eco_constraints
 	$(ECO_STAGE) --stage eco --inputs $(ECO_START) $(OPEN_INPUTS) flow/eco_place.tcl flow/eco_ports.tcl flow/hold_trim.tcl \
@@ -76,3 +76,10 @@ eco_final: eco_repair
 	$(ECO_STAGE) --stage final --after $(ECO_DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
 	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.odb final.gds final.v final.sdc final.def $(DESIGN)_slow.spef \
 	  $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- env BUILD=$(ECO_BUILD) STAGE=final $(OPENROAD) flow/final.tcl
+
+# Hand-off views of the ECO revision, one corner a session, as the base's views stage writes them
+eco_views: eco_final
+	$(ECO_STAGE) --stage views --after $(ECO_DIR)/final --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib $(DESIGN).gds $(DESIGN).v $(DESIGN).sdc \
+	  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
+	  sh -c 'for corner in slow fast typical; do env BUILD=$(ECO_BUILD) CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done'
