@@ -66,10 +66,8 @@ eco_route: eco
 eco_repair: eco_route
 	$(ECO_STAGE) --stage repair --after $(ECO_DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl \
 	  flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
-	  sh -c 'env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
-	  env BUILD=$(ECO_BUILD) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
-	  done; exit 1'
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
+eco_repair: REPAIR_ENV = BUILD=$(ECO_BUILD)
 
 # The base's final step, run on the ECO's repaired database
 eco_final: eco_repair

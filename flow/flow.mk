@@ -159,11 +159,17 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_PORT_WINDOW ?=
 # With PARASITICS_FROM set to a sign-off run's parasitics folder, the round repairs the database that the run judged,
 # against that run's own parasitics. The route step ends with status 3 when it must run again in a new session.
+# The stage runs up to ECO_ROUNDS rounds, each on the last one's routed and extracted database, and stops at the
+# first round that finds nothing to repair.
+export ECO_ROUNDS ?= 1
+REPAIR_COMMAND = sh -c 'for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  env $(REPAIR_ENV) STAGE=repair REPAIR_ROUND=$$round $(OPENROAD) flow/repair.tcl || exit 1; \
+	  [ -f "$$STAGE_DIR/eco.odb" ] || exit 0; \
+	  for attempt in 1 2 3 4; do env $(REPAIR_ENV) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; \
+	  [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; done'
 repair: route
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- \
-	  sh -c 'env STAGE=repair $(OPENROAD) flow/repair.tcl || exit 1; for attempt in 1 2 3 4; do \
-	  env STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
 
 final: repair
 	$(STAGE) --stage final --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/grid_vias.tcl flow/stream_gds.py flow/layout_image.py \

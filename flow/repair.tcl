@@ -1,8 +1,15 @@
 # Timing repair on the routed database
 
 # Start from the routed database, or from the one that sign-off judged when its parasitics are given
+# A later round of the stage (REPAIR_ROUND above 1, up to ECO_ROUNDS) repairs the last round's routed database on
+# that round's own extraction.
 set signoff_parasitics [expr {[info exists ::env(PARASITICS_FROM)] && $::env(PARASITICS_FROM) ne ""}]
+set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 set checkpoint $::env(BUILD)/$::env(DESIGN)/[expr {$signoff_parasitics ? "final" : "route"}]/final.odb
+if {$round > 1} {
+  set checkpoint $::env(STAGE_DIR)/final.odb
+}
+puts "repair: round $round from $checkpoint"
 source flow/open.tcl
 set_dont_use $::env(TIMING_DONT_USE)
 set out $::env(STAGE_DIR)
@@ -17,7 +24,9 @@ define_process_corner -ext_model_index 0 X
 # to the router, so the stage extracts only after the new routes are saved.
 set spefs [dict create]
 foreach corner $::env(CORNERS) {
-  if {$signoff_parasitics} {
+  if {$round > 1} {
+    dict set spefs $corner $::env(STAGE_DIR)/route.spef
+  } elseif {$signoff_parasitics} {
     dict set spefs $corner $::env(PARASITICS_FROM)/[dict get $corner_names $corner].spef
   } else {
     dict set spefs $corner $::env(BUILD)/$design/route/route.spef
@@ -150,7 +159,9 @@ dict for {key value} $before {
 }
 if {!$missed} {
   puts "repair: setup and hold within their margins and no pin over its limit, database passed on unchanged"
-  file copy -force $checkpoint $out/final.odb
+  if {$checkpoint ne "$out/final.odb"} {
+    file copy -force $checkpoint $out/final.odb
+  }
   set parasitics extracted
   source flow/report.tcl
   exit
