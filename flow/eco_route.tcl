@@ -89,7 +89,7 @@ proc restore_rules {} {
 # from the saved database (status 3), as the repair round does.
 if {[catch {
   detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 } message]} {
   set handle [open $out/log.txt]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]

@@ -89,7 +89,7 @@ proc restore_rules {} {
 # each such pin are stripped, unless the pin is on a clock net, and the stage runs this step again in a new session.
 if {[catch {
   detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 } message]} {
   set handle [open $out/log.txt]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]

@@ -13,7 +13,7 @@ global_connect
 
 # Route
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 dict set metrics drc [drt::detailed_route_num_drvs]
 puts "route: [dict get $metrics drc] violations left by the router"
 
