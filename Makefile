@@ -80,9 +80,12 @@ flat:
 # order build at once, each partition's sign-off starts when its own build ends, the top builds once both partitions'
 # views are written, and the late change starts from the routed base while the base's sign-off runs. Each build has
 # its own pinned thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
-# Memory bounds the counts: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 16.5 GB for
-# the slice on eleven (slice-13) and 22.9 GB for the top on seven (top-13), and an order route beside the late
-# change's sign-off and a CI run was killed for memory on this 47 GB machine (order-13).
+# Memory bounds the counts: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 9.5 GB for
+# the slice on five (release-1) and 22.9 GB for the top on seven (top-13), and an order route beside the late
+# change's sign-off and a CI run was killed for memory on this 47 GB machine (order-13). The router's memory hardly
+# grows with its threads.
+# The order's build, the top's build, the late change and the late change's sign-off follow each other and set the
+# run's length, so every other step runs at a lower priority (SIDE) and takes only the cores that they leave idle.
 # A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end marks
 # a step OPEN where signoff gave SIGNOFF OPEN or signoff/pending lists the step's name. Anything but PASS fails the
 # target.
@@ -90,10 +93,12 @@ SIGNOFF_LOGS = $(BUILD)/signoff/logs
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
 FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
 SLICE_THREADS ?= 5
-ORDER_THREADS ?= 8
-TOP_THREADS ?= 10
+ORDER_THREADS ?= 10
+TOP_THREADS ?= 14
 SIGNOFF_JOBS ?= 5
-RELEASE_JOBS ?= 4
+ECO_SIGNOFF_JOBS ?= 10
+RELEASE_JOBS ?= 6
+SIDE = nice -n 10
 SUB_MAKE = $(MAKE) --no-print-directory
 
 define signoff_step
@@ -118,49 +123,49 @@ STEP = signoff-step-
 .PHONY: signoff-steps $(addprefix $(STEP),$(SIGNOFF_STEPS))
 
 $(STEP)slice_build:
-	$(call signoff_step,slice_build,$(SUB_MAKE) slice-views THREADS=$(SLICE_THREADS))
+	$(call signoff_step,slice_build,$(SIDE) $(SUB_MAKE) slice-views THREADS=$(SLICE_THREADS))
 $(STEP)order_build:
 	$(call signoff_step,order_build,$(SUB_MAKE) order-views THREADS=$(ORDER_THREADS))
 $(STEP)build: $(STEP)slice_build $(STEP)order_build
 	$(call signoff_step,build,$(SUB_MAKE) top-final PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
 $(STEP)top_views: $(STEP)build
-	$(call signoff_step,top_views,$(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views THREADS=$(TOP_THREADS))
+	$(call signoff_step,top_views,$(SIDE) $(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views THREADS=$(TOP_THREADS))
 $(STEP)slice_signoff: $(STEP)slice_build
-	$(call signoff_step,slice_signoff,$(SUB_MAKE) slice-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+	$(call signoff_step,slice_signoff,$(SIDE) $(SUB_MAKE) slice-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
 $(STEP)order_signoff: $(STEP)order_build
-	$(call signoff_step,order_signoff,$(SUB_MAKE) order-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+	$(call signoff_step,order_signoff,$(SIDE) $(SUB_MAKE) order-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
 $(STEP)top_signoff: $(STEP)build $(STEP)slice_signoff $(STEP)order_signoff
-	$(call signoff_step,top_signoff,$(SUB_MAKE) top-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
+	$(call signoff_step,top_signoff,$(SIDE) $(SUB_MAKE) top-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)")
 $(STEP)scan_slice: $(STEP)slice_build
-	$(call signoff_step,scan_slice,$(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
+	$(call signoff_step,scan_slice,$(SIDE) $(PYTHON) tests/scan/shift.py --level tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
 $(STEP)scan_order: $(STEP)order_build
-	$(call signoff_step,scan_order,$(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
+	$(call signoff_step,scan_order,$(SIDE) $(PYTHON) tests/scan/shift.py --level tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
 $(STEP)scan_top: $(STEP)build
-	$(call signoff_step,scan_top,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/final/final.odb \
+	$(call signoff_step,scan_top,$(SIDE) $(PYTHON) tests/scan/shift.py --level tcu_top --odb $(BUILD)/tcu_top/final/final.odb \
 	  --partition tcu_slice=$(BUILD)/tcu_slice/final/final.odb --partition tcu_order=$(BUILD)/tcu_order/final/final.odb)
 $(STEP)fourstate:
-	$(call signoff_step,fourstate,tests/fourstate/run.sh)
+	$(call signoff_step,fourstate,$(SIDE) tests/fourstate/run.sh)
 $(STEP)flat: $(STEP)build
-	$(call signoff_step,flat,$(SUB_MAKE) flat && $(CHECK_TARGETS) flat $(FLAT_TABLES))
+	$(call signoff_step,flat,$(SIDE) $(SUB_MAKE) flat && $(CHECK_TARGETS) flat $(FLAT_TABLES))
 $(STEP)clock_slice: $(STEP)slice_build
-	$(call signoff_step,clock_slice,$(SUB_MAKE) slice-clock CLOCK_STAGE=route)
+	$(call signoff_step,clock_slice,$(SIDE) $(SUB_MAKE) slice-clock CLOCK_STAGE=route)
 $(STEP)clock_order: $(STEP)order_build
-	$(call signoff_step,clock_order,$(SUB_MAKE) order-clock CLOCK_STAGE=route)
+	$(call signoff_step,clock_order,$(SIDE) $(SUB_MAKE) order-clock CLOCK_STAGE=route)
 $(STEP)clock_top: $(STEP)build
-	$(call signoff_step,clock_top,$(SUB_MAKE) top-clock CLOCK_STAGE=route PARTITION_VIEWS=views)
+	$(call signoff_step,clock_top,$(SIDE) $(SUB_MAKE) top-clock CLOCK_STAGE=route PARTITION_VIEWS=views)
 $(STEP)floorplan_slice: $(STEP)slice_build
-	$(call signoff_step,floorplan_slice,$(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
+	$(call signoff_step,floorplan_slice,$(SIDE) $(PYTHON) scripts/check_floorplan.py tcu_slice --odb $(BUILD)/tcu_slice/final/final.odb)
 $(STEP)floorplan_order: $(STEP)order_build
-	$(call signoff_step,floorplan_order,$(PYTHON) scripts/check_floorplan.py tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
+	$(call signoff_step,floorplan_order,$(SIDE) $(PYTHON) scripts/check_floorplan.py tcu_order --odb $(BUILD)/tcu_order/final/final.odb)
 $(STEP)floorplan_top: $(STEP)build
-	$(call signoff_step,floorplan_top,$(PYTHON) scripts/check_floorplan.py tcu_top --odb $(BUILD)/tcu_top/final/final.odb)
+	$(call signoff_step,floorplan_top,$(SIDE) $(PYTHON) scripts/check_floorplan.py tcu_top --odb $(BUILD)/tcu_top/final/final.odb)
 $(STEP)slvt: $(STEP)build
-	$(call signoff_step,slvt,$(CHECK_TARGETS) slvt $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.v))
+	$(call signoff_step,slvt,$(SIDE) $(CHECK_TARGETS) slvt $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.v))
 $(STEP)ir: $(STEP)top_signoff
-	$(call signoff_step,ir,$(CHECK_TARGETS) ir --top tcu_top=$(BUILD)/signoff/tcu_top/report.json \
+	$(call signoff_step,ir,$(SIDE) $(CHECK_TARGETS) ir --top tcu_top=$(BUILD)/signoff/tcu_top/report.json \
 	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
 $(STEP)hit_latency: $(STEP)top_signoff
-	$(call signoff_step,hit_latency,$(CHECK_TARGETS) latency $(BUILD)/signoff/tcu_top/report.json)
+	$(call signoff_step,hit_latency,$(SIDE) $(CHECK_TARGETS) latency $(BUILD)/signoff/tcu_top/report.json)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -233,37 +238,38 @@ endif
 $(STEP)eco_build: $(ECO_AFTER_BASE)
 	$(call signoff_step,eco_build,$(SUB_MAKE) top-eco THREADS=$(TOP_THREADS))
 $(STEP)eco_views: $(STEP)eco_build
-	$(call signoff_step,eco_views,$(SUB_MAKE) eco-views THREADS=$(TOP_THREADS))
+	$(call signoff_step,eco_views,$(SIDE) $(SUB_MAKE) eco-views THREADS=$(TOP_THREADS))
 $(STEP)eco_signoff: $(STEP)eco_build $(ECO_AFTER_PARTITIONS)
 	$(call signoff_step,eco_signoff,signoff run signoff/tcu_top_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF) \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
+	  -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 $(STEP)eco_scan: $(STEP)eco_build
-	$(call signoff_step,eco_scan,$(PYTHON) tests/scan/shift.py --level tcu_top --odb $(ECO_BUILD)/tcu_top/final/final.odb \
+	$(call signoff_step,eco_scan,$(SIDE) $(PYTHON) tests/scan/shift.py --level tcu_top --odb $(ECO_BUILD)/tcu_top/final/final.odb \
 	  --build $(ECO_BUILD)/scan_sim/tcu_top --partition tcu_slice=$(BUILD)/tcu_slice/final/final.odb \
 	  --partition tcu_order=$(BUILD)/tcu_order/final/final.odb)
 $(STEP)eco_clock: $(STEP)eco_build
-	$(call signoff_step,eco_clock,$(SUB_MAKE) top-clock BUILD=$(ECO_BUILD) CLOCK_STAGE=route PARTITION_VIEWS=views)
+	$(call signoff_step,eco_clock,$(SIDE) $(SUB_MAKE) top-clock BUILD=$(ECO_BUILD) CLOCK_STAGE=route PARTITION_VIEWS=views)
 $(STEP)eco_budget: $(STEP)eco_signoff
-	$(call signoff_step,eco_budget,$(CHECK_ECO) budget $(ECO_BUILD)/tcu_top/final/final.def \
+	$(call signoff_step,eco_budget,$(SIDE) $(CHECK_ECO) budget $(ECO_BUILD)/tcu_top/final/final.def \
 	  $(ECO_SIGNOFF)/timing/func/SS/effective.sdc $(ECO_SIGNOFF)/timing/shift/SS/effective.sdc)
 $(STEP)eco_pins: $(STEP)eco_build
-	$(call signoff_step,eco_pins,$(CHECK_ECO) pins $(ECO_BUILD)/tcu_top/final/final.def --base $(BUILD)/tcu_top/final/final.def)
+	$(call signoff_step,eco_pins,$(SIDE) $(CHECK_ECO) pins $(ECO_BUILD)/tcu_top/final/final.def --base $(BUILD)/tcu_top/final/final.def)
 $(STEP)eco_disturbance: $(STEP)eco_build
-	$(call signoff_step,eco_disturbance,$(CHECK_ECO) count $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
+	$(call signoff_step,eco_disturbance,$(SIDE) $(CHECK_ECO) count $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
 $(STEP)eco_clock_wires: $(STEP)eco_build
-	$(call signoff_step,eco_clock_wires,$(CHECK_ECO) clock $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
+	$(call signoff_step,eco_clock_wires,$(SIDE) $(CHECK_ECO) clock $(BUILD)/tcu_top/final/final.def $(ECO_BUILD)/tcu_top/final/final.def)
 $(STEP)eco_latency: $(STEP)eco_build
-	$(call signoff_step,eco_latency,$(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v)
+	$(call signoff_step,eco_latency,$(SIDE) $(CHECK_ECO) latency $(BUILD)/tcu_top/final/final.v $(ECO_BUILD)/tcu_top/final/final.v)
 $(STEP)eco_slvt: $(STEP)eco_build
-	$(call signoff_step,eco_slvt,$(CHECK_TARGETS) slvt tcu_top=$(ECO_BUILD)/tcu_top/final/final.v)
+	$(call signoff_step,eco_slvt,$(SIDE) $(CHECK_TARGETS) slvt tcu_top=$(ECO_BUILD)/tcu_top/final/final.v)
 $(STEP)eco_ir: $(STEP)eco_signoff
-	$(call signoff_step,eco_ir,$(CHECK_TARGETS) ir --top tcu_top_eco=$(ECO_SIGNOFF)/report.json \
+	$(call signoff_step,eco_ir,$(SIDE) $(CHECK_TARGETS) ir --top tcu_top_eco=$(ECO_SIGNOFF)/report.json \
 	  --partition tcu_slice=$(BUILD)/signoff/tcu_slice/report.json --partition tcu_order=$(BUILD)/signoff/tcu_order/report.json)
 $(STEP)eco_hit_latency: $(STEP)eco_signoff
-	$(call signoff_step,eco_hit_latency,$(CHECK_TARGETS) latency $(ECO_SIGNOFF)/report.json)
+	$(call signoff_step,eco_hit_latency,$(SIDE) $(CHECK_TARGETS) latency $(ECO_SIGNOFF)/report.json)
 
-# Every step of the release run
-signoff-steps: $(addprefix $(STEP),$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
+# Every step of the release run, those that set its length first, since make starts ready steps in this order
+CRITICAL_STEPS = order_build build eco_build eco_signoff
+signoff-steps: $(addprefix $(STEP),$(CRITICAL_STEPS) $(filter-out $(CRITICAL_STEPS),$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)))
 
 # The ECO alone, with a summary of its own
 eco-signoff:

@@ -176,20 +176,25 @@ on the routed databases. The whole run takes hours, so it is kept out of CI.
 
    make signoff BUILD=build
 
-The steps form a graph that make runs side by side (``RELEASE_JOBS``, 4):
+The steps form a graph that make runs side by side (``RELEASE_JOBS``, 6):
 the slice and the order build at once, each partition's ``signoff`` starts
 when its own build ends, the top builds once both partitions' routed views
 are written, its ``signoff`` once both partitions' runs exist (the top's run
 reads them in the same folder), and the late change builds from the routed
-base while the base's ``signoff`` runs. Each build runs at a pinned thread
-count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (8) and ``TOP_THREADS``
-(10), so that the builds repeat exactly; each ``signoff`` run takes
-``SIGNOFF_JOBS`` (5) jobs. Memory bounds the counts more than cores do: the
-detailed route peaked at 27.8 GB for the order on eight threads
-(order-12), 16.5 GB for the slice on eleven (slice-13) and 22.9 GB for the
+base while the base's ``signoff`` runs. The order's build, the top's build,
+the late change and its ``signoff`` follow each other and set the run's
+length, so every other step runs under ``nice`` and takes only the cores
+that those four leave idle. Each build runs at a pinned thread count,
+``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and ``TOP_THREADS`` (14, the
+late change too), so that the builds repeat exactly. Each ``signoff`` run
+takes ``SIGNOFF_JOBS`` (5) jobs, and the late change's, which runs last,
+``ECO_SIGNOFF_JOBS`` (10). Memory bounds the counts more than cores do:
+the detailed route peaked at 27.8 GB for the order on eight threads
+(order-12), 9.5 GB for the slice on five (release-1) and 22.9 GB for the
 top on seven (top-13), and an order route that ran beside a ``signoff``
 run and a CI run was killed for memory on the 47 GB machine (order-13).
-The graph never routes the top beside the order. Every step
+The router's memory hardly grows with its threads, and the graph never
+routes the top beside the order. Every step
 runs even when an earlier one fails. Each step writes its log to
 ``$BUILD/signoff/logs/STEP.log``, and the run ends with its wall time and
 one line for each step, in the order the steps ended:
