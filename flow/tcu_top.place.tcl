@@ -66,62 +66,6 @@ while {[llength $queue] > 0} {
   }
 }
 
-# Spread a fenced group evenly over its fence's rows, by each cell's rank in y and then in x within its row
-# Scaling the group's own bounding box into the fence kept the global placement's skew. In run top-13 the tag-fetch
-# fence's lower rows held 84 to 89% of cell width against its 45% sizing and the router bands' ends 99 to 102%
-# against 35%, and the detailed route spent its last passes in such rows. Rows listed in reserved already hold that
-# much width.
-proc spread_group {insts left bottom right top row_step reserved} {
-  set width [expr {$right - $left}]
-  set rows [expr {int(($top - $bottom) / $row_step)}]
-  set total 0.0
-  set cells {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend cells [list $y $x $inst]
-    set total [expr {$total + [[$inst getMaster] getWidth]}]
-  }
-  dict for {row used} $reserved {
-    set total [expr {$total + $used}]
-  }
-  set limit [expr {$total / $rows}]
-
-  # Fill the rows from the bottom in order of y, each cell in the row whose share of the free width holds its middle
-  set row 0
-  set bound [expr {$limit - ([dict exists $reserved 0] ? [dict get $reserved 0] : 0)}]
-  set filled 0.0
-  set members [dict create]
-  foreach cell [lsort -real -index 0 [lsort -real -index 1 $cells]] {
-    set inst [lindex $cell 2]
-    set cell_width [[$inst getMaster] getWidth]
-    while {$filled + $cell_width / 2.0 > $bound && $row < $rows - 1} {
-      incr row
-      set bound [expr {$bound + $limit - ([dict exists $reserved $row] ? [dict get $reserved $row] : 0)}]
-    }
-    dict lappend members $row [list [lindex $cell 1] $inst $cell_width]
-    set filled [expr {$filled + $cell_width}]
-  }
-
-  # Space each row's cells evenly in order of x
-  set fullest 0.0
-  dict for {row list} $members {
-    set widths 0
-    foreach member $list {
-      set widths [expr {$widths + [lindex $member 2]}]
-    }
-    set gap [expr {max(0.0, ($width - $widths) / double([llength $list] + 1))}]
-    set x [expr {$left + $gap}]
-    foreach member [lsort -real -index 0 $list] {
-      lassign $member from inst cell_width
-      [lindex $member 1] setLocation [expr {int(round($x))}] [expr {$bottom + $row * $row_step}]
-      set x [expr {$x + $cell_width + $gap}]
-    }
-    set taken [expr {$widths + ([dict exists $reserved $row] ? [dict get $reserved $row] : 0)}]
-    set fullest [expr {max($fullest, $taken / double($width))}]
-  }
-  return [list [expr {$limit / $width}] $fullest]
-}
-
 # Fence the group against u_order's west edge, centred between the north pins and the south edge
 # The fence is sized for the group at 45% and lies as near the pins' x as the west region allows. At 60% (run top-12) the
 # fence's cells, grown by the repairs, filled its rows.
@@ -144,47 +88,32 @@ set region [odb::dbRegion_create $block tag_fetch]
 odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
 set group [odb::dbGroup_create $region tag_fetch]
 
-# Give the port buffers the rows nearest the fence's middle, filled to the fence's sizing
-# Both pin sites lie at the same x, so every cell on the middle rows is about equally far from the north and south pins.
-set fence_rows [expr {int($fence_height / $row_step)}]
-set middle_index [expr {min($fence_rows - 1, max(0, int(round(($middle - $fence_bottom) / double($row_step)))))}]
-set order_rows {}
-for {set step 0} {$step < $fence_rows} {incr step} {
-  foreach index [list [expr {$middle_index + $step}] [expr {$middle_index - $step}]] {
-    if {$index >= 0 && $index < $fence_rows && $index ni $order_rows} {
-      lappend order_rows $index
-    }
-  }
+# Move the group into the fence, keeping its cells' order in x and y
+set xs {}
+set ys {}
+foreach inst [dict keys $tag_fetch] {
+  if {[dict exists $pin_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
 }
-set row_limit [expr {0.45 * $fence_width}]
-set reserved [dict create]
-set buffer_rows [dict create]
-set position 0
-dict for {inst port_iterm} $pin_cells {
-  set cell_width [[$inst getMaster] getWidth]
-  set index [lindex $order_rows $position]
-  while {[dict exists $reserved $index] && [dict get $reserved $index] + $cell_width > $row_limit &&
-         $position < [llength $order_rows] - 1} {
-    incr position
-    set index [lindex $order_rows $position]
-  }
-  dict incr reserved $index $cell_width
-  dict set buffer_rows $inst $index
-}
-
-# Spread the rest of the group over the fence, keeping its cells' order in x and y
-set members {}
+set from_left [tcl::mathfunc::min {*}$xs]
+set from_width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_left)}]
+set from_bottom [tcl::mathfunc::min {*}$ys]
+set from_height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_bottom)}]
 foreach inst [dict keys $tag_fetch] {
   $group addInst $inst
-  if {![dict exists $pin_cells $inst]} {
-    lappend members $inst
-  }
+  if {[dict exists $pin_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
+  set room_y [expr {$fence_height - [[$inst getMaster] getHeight]}]
+  $inst setLocation [expr {$fence_left + round(($x - $from_left) * double($room_x) / $from_width)}] \
+    [expr {$fence_bottom + round(($y - $from_bottom) * double($room_y) / $from_height)}]
 }
-lassign [spread_group $members $fence_left $fence_bottom $fence_right $fence_top $row_step $reserved] mean fullest
-puts [format "place: tag-fetch fence rows filled to %.0f%% of their width on average and %.0f%% at most" \
-  [expr {100 * $mean}] [expr {100 * $fullest}]]
 
-# Put each port buffer level with the register that it serves, on its own row
+# Put each port buffer on the fence's middle row, level with the register it serves
+# Both pin sites lie at the same x, so every cell on that row is equally far from the north and south pins.
+set middle_row [expr {round($middle / double($row_step)) * $row_step}]
 dict for {inst port_iterm} $pin_cells {
   set x [expr {($fence_left + $fence_right) / 2}]
   foreach iterm [$inst getITerms] {
@@ -195,8 +124,7 @@ dict for {inst port_iterm} $pin_cells {
       }
     }
   }
-  set x [expr {min(max($x, $fence_left), $fence_right - [[$inst getMaster] getWidth])}]
-  $inst setLocation $x [expr {$fence_bottom + [dict get $buffer_rows $inst] * $row_step}]
+  $inst setLocation $x $middle_row
 }
 set centre_x [expr {($fence_left + $fence_right) / 2.0}]
 set centre_y [expr {($fence_bottom + $fence_top) / 2.0}]
@@ -297,16 +225,30 @@ foreach {side near far} {north 0 1 south 2 3} {
     odb::dbBox_create $region $fence_left $band_bottom $fence_right $band_top
     set group [odb::dbGroup_create $region router$slice]
 
-    # Spread the group over the fence, keeping its cells' order in x and y
+    # Move the group into the fence, keeping its cells' order in x and y
+    set xs {}
+    set ys {}
+    foreach inst [dict keys $router] {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set from_left [tcl::mathfunc::min {*}$xs]
+    set from_width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_left)}]
+    set from_bottom [tcl::mathfunc::min {*}$ys]
+    set from_height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_bottom)}]
     foreach inst [dict keys $router] {
       $group addInst $inst
       dict set routers $inst 1
+      lassign [$inst getLocation] x y
+      set room_x [expr {$fence_width - [[$inst getMaster] getWidth]}]
+      set room_y [expr {$band_height - [[$inst getMaster] getHeight]}]
+      $inst setLocation [expr {$fence_left + round(($x - $from_left) * double($room_x) / $from_width)}] \
+        [expr {$band_bottom + round(($y - $from_bottom) * double($room_y) / $from_height)}]
     }
-    lassign [spread_group [dict keys $router] $fence_left $band_bottom $fence_right $band_top $row_step {}] mean fullest
-    puts [format "place: %d router cells of u_slice%d (%.1f um2) fenced at %.2f %.2f %.2f %.2f, rows at %.0f%% and %.0f%% at most" \
-      [dict size $router] $slice [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] \
-      [expr {$band_bottom / double($dbu)}] [expr {$fence_right / double($dbu)}] [expr {$band_top / double($dbu)}] \
-      [expr {100 * $mean}] [expr {100 * $fullest}]]
+    puts [format "place: %d router cells of u_slice%d (%.1f um2) fenced at %.2f %.2f %.2f %.2f" [dict size $router] \
+      $slice [expr {$area / $dbu / $dbu}] [expr {$fence_left / double($dbu)}] [expr {$band_bottom / double($dbu)}] \
+      [expr {$fence_right / double($dbu)}] [expr {$band_top / double($dbu)}]]
   }
 }
 
