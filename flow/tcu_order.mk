@@ -66,3 +66,8 @@ TIMING_SETUP_MARGIN = 10
 # (u_retire.write_ready[10] to waiting[12]: +19.0 ps at that stage, -37.1 ps routed, the same tree), mostly in the
 # wire load of small gates with a fanout of 4 to 9. The stage's setup repair therefore aims 40 ps above zero.
 GRT_SETUP_MARGIN = 40
+
+# Repair rounds on the routed database
+# The first round of release-1 read +11.1 ps before its route and -26.3 ps at SS after it: it sized up the port
+# buffer of nw_data[9], whose rerouted input wire then took 138.9 ps where it had taken 95.0.
+ECO_ROUNDS = 2

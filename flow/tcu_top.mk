@@ -76,3 +76,8 @@ CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_top.cts.tcl | sha256sum | cut -c1-16)
 
 # Scan
 SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
+
+# Repair rounds on the routed database
+# One round read +0.1 ps before its route and -11.1 ps at SS after it on top-13, where the resizer's placement
+# estimate missed the new wires of the nets that it changed; a second round on that extraction ended at +0.3 ps.
+ECO_ROUNDS = 2
