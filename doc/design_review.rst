@@ -873,6 +873,29 @@ repair round was given the split that order-11 lacked (order-12).
      - the late change's route on top-12r (17 rewired), the held route on
        top-12r (signal 11), the held route on slice-13 (DRT-1231);
        ``make eco-check`` counts the rewired nets
+   * - R21
+     - A repair round judges the nets that it changes by their placement,
+       and the route then gives them longer wires. Its figure before the
+       route was better than the extraction after it by 11.2 ps on top-13
+       (+0.1 against -11.1 ps), 7.8 ps on the late change (eco-1) and
+       37.4 ps on release-1's order (+11.1 against -26.3 ps, where the
+       round sized up the port buffer of ``nw_data[9]`` and its rerouted
+       input wire took 138.9 ps instead of 95.0).
+     - The repair stage runs up to ``ECO_ROUNDS`` rounds, each on the last
+       one's routed database and extraction, and stops at the first that
+       finds nothing to repair. The top, the order and the late change run
+       two.
+     - top-13's second round (+0.3 ps before and after its route, hold
+       +4.8 ps at FF); slice-13's repaired database passed through a second
+       round unchanged
+   * - R22
+     - The order rebuilt from a clean checkout (release-1) clocks 18
+       ``nw_data`` port registers up to 38.0 ps after the mean at FF and
+       37.4 ps at SS, where order-12, built on order-11's placement, kept
+       every port register within -27.1 and +23.8 ps.
+     - Open. The tree stage pads early port registers (``CTS_PORT_WINDOW``)
+       but does not move late ones.
+     - ``make order-clock CLOCK_STAGE=route`` on release-1 (fails)
 
 Review of the order testbench's resets
 --------------------------------------
