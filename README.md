@@ -181,11 +181,13 @@ the Debian package `rumur`, which its own target installs.
 | `make slice-clock`, `make order-clock`, `make top-clock` | Insertion, skew and port-register arrival of a level's tree (`CLOCK_STAGE` = cts, grt or route), one session a corner |
 | `make model` | The two Murphi models and their broken variants (outside CI) |
 | `make slice-place`, `make order-place`, `make top-place` | A level through placement, stage by stage under `build/` (the top first writes the partitions' placed views) |
-| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill, the repair stage (an ECO round on the routed database where setup or hold misses on extracted parasitics, or on a sign-off run's own with `PARASITICS_FROM`), GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC); `make slice-cts_views` writes views with the clock tree for the top's early work |
+| `make slice-final`, `make order-final`, `make slice-views` | A partition through the clock tree, global and detailed route, fill, the repair stage (up to `ECO_ROUNDS` ECO rounds on the routed database, each where setup or hold misses on the last extraction, the first on a sign-off run's own parasitics with `PARASITICS_FROM`; two at the top and the order), GDS, and its routed hand-off views (LEF, Liberty a corner, GDS, netlist, SPEF, SDC); `make slice-cts_views` writes views with the clock tree for the top's early work |
+| `make views`, `make eco-views` | The hand-off views of both revisions at every level (LEF, Liberty a corner, GDS, netlist, SPEF, SDC), or of the late change alone |
 | `make top-eco`, `make eco-signoff`, `make eco-check` | The late change on the routed base top (`tf_axi_` pins to the west half of the south edge, `m_axi_` at 65%), its sign-off with `signoff/tcu_top_eco.toml`, and its own checks (NoC budget, pin sites, disturbance against 4%, tag-fetch latency); `make signoff` runs the ECO's steps after the base's |
 | `make slice-check`, `make order-check`, `make top-check` | Holds a placed level to its floorplan and scan targets |
 | `make scan-shift` | Scan shift simulation through every chain of the placed levels (`SCAN_STAGE` picks another database) |
 | `make flat` | Flat timing of the routed hierarchy at SS and FF, func and shift, one `sta` session each |
+| `ODB=... openroad -exit scripts/row_density.tcl` | Cell width against row width in 5 um bins of a placed database, with the bins over 80% |
 | `python3 model/make_cases.py` | Regenerates the reference-model cases in `tests/cases` |
 | `tests/fourstate/run.sh` | Four-state reset simulation under Icarus |
 
