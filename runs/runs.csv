@@ -40,4 +40,8 @@ slice-13,tcu_slice,final,34.2,0.0,5.0,1,0,3349.8,57.8,19343,7.2,11,67.9,72cc207
 top-12,tcu_top,repair,-15.4,-53.5,-5.3,0,0,4491.8,31.0,29925,17.6,10,234.1,172143d
 top-12r,tcu_top,repair,0.2,0.0,2.9,0,0,4487.9,31.0,29867,17.7,10,62.9,a6710a9
 top-13,tcu_top,route,-99.8,-1683.4,-3.9,0,0,4479.1,30.9,29560,17.6,7,127.7,72bb226
+top-13,tcu_top,repair,-11.1,-97.7,4.5,0,0,4480.1,30.9,29570,17.7,3,63.7,79d6ab8
 top-14,tcu_top,cts,-23.1,-173.8,-2.7,,,4393.7,30.3,28573,18.1,3,12.4,6dc8a63
+top-13r2,tcu_top,repair,0.4,0.0,5.0,0,0,4480.6,30.9,29574,17.8,8,19.9,268a55c
+release-1,tcu_slice,repair,36.5,0.0,5.2,0,0,3332.3,57.5,19101,7.3,5,119,08e3a2f
+release-1,tcu_order,repair,-26.3,-26.3,5.0,0,0,11772.2,59.4,71826,10.9,8,170,08e3a2f

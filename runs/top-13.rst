@@ -154,13 +154,68 @@ On the round's new extraction setup is -11.1 ps at SS (TNS -97.7), hold
 limit, and no clock net rewired. The round took 63.7 minutes; its route
 ran on three threads.
 
+Second repair round, final stage and sign-off (top-13r2)
+--------------------------------------------------------
+
+A second round ran on the first round's routed database and extraction, in
+a copy of the build folder, with the stage's own commands and
+``REPAIR_ROUND=2`` on 8 threads (commit 1c977f3's scripts, the round that
+``ECO_ROUNDS = 2`` now runs), beside release-1's top build::
+
+   repair: round 2 from .../build_top13r2/tcu_top/repair/final.odb
+   repair: routed: setup_func_slow -11.1, hold_func_slow 15.3, setup_func_fast 141.4, hold_func_fast 4.5, ...
+   repair: 0 of 362 hold buffers on setup paths removed
+   repair: 4 cells added, 25 resized, 0 removed
+   repair: edited, before the route: setup_func_slow 0.3, hold_func_slow 15.3, setup_func_fast 141.4, hold_func_fast 5.0, ...
+   repair: 0 violations left by the router
+   repair: route and fill took 17.9 min
+
+On its new extraction setup was +0.3 ps at SS and hold +4.8 ps at FF, no
+pin over its limit and no clock net rewired. The final stage took 1.3
+minutes. ``signoff run signoff/tcu_top.toml -j 4`` on that folder (at
+commit 268a55c, without ``--record``, 76 minutes beside the release run)
+ended::
+
+   fail port_skew/func/SS/clk_core: 0.048236 ns (at most 0.04545), u_ar_buffer.credit_reg/CLK at 0.6936, mean 0.6454; 17 of 1563 port registers over
+   fail wire_length_um: 4.47e+05, recorded as 4.2728e+05 (within 8.55e+03)
+   SIGNOFF FAIL tcu_top (not signed off): 28 passed; failed: clocks, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12r (sign-off run d)
+     - top-13r2
+   * - Setup at SS, hold at FF
+     - +0.2 ps, +2.9 ps
+     - +0.4 ps, +5.0 ps
+   * - Port skew at SS (at most 45.45 ps)
+     - 35.6 ps
+     - 48.2 ps, 17 registers over
+   * - Port registers outside 30 ps (``make top-clock``), SS / FF
+     - 22 / 1
+     - 41 / 43 (+48.1 / +45.9 ps)
+   * - Static drop, VDD
+     - 1.88%
+     - 1.88%
+   * - Power
+     - 160.06 mW
+     - 160.43 mW
+   * - DRC, LVS, gate-level runs
+     - pass, pass, 24 of 24
+     - pass, pass, 24 of 24
+
+The record check compares the figures with top-12r's row and fails on the
+wire length, 4.6% longer, as the route-time settings made it. The port
+skew miss is the class of ``clock_top``. The late registers are the NoC
+read data registers and the AR buffer's, 37 of which the global route stage
+had moved to copies of leaves it judged within 15 ps of the mean. After
+the detailed route they lie 46 to 48 ps after it, so the stage's estimate
+of those copies' wires is off by 30 ps or more.
+
 Not done
 --------
 
-The route's time is judged; the timing it gave is not closed. One repair
-round was run; no further round, final stage, port-register check or
-sign-off run was made on this database. Which of the four changes gives
-how much of the gain was not separated, nor was the cost in timing of
-each. The next rounds start from this repair database; a build of the top
-may give the bands back some of their density where the register paths
-above lost timing.
+top-13r2 is not signed off, so top-12r stays the base revision. Flat
+timing, scan shift and the late change were not run on it. Which of the
+four route-time changes gives how much of the gain was not separated.
