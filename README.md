@@ -42,11 +42,23 @@ table.
   folder. The project's own port-register window (30 ps, `make
   top-clock`) fails on 22 registers at SS (35.6 ps at most) and stands in
   `signoff/pending`. The database was built by the scripts of several
-  commits, so a build on the current scripts has not yet shown the same:
+  commits, so a build on the current scripts has not yet shown the same.
   top-13, the top on the current scripts with settings that halve the
-  detailed route's time, is routed with setup -99.8 ps at SS, and one
-  repair round took it to -11.1 ps with hold +4.5 ps at FF
-  (runs/top-13.rst).
+  detailed route's time, was routed with setup -99.8 ps at SS; two repair
+  rounds took it to +0.3 ps with hold +4.8 ps at FF (top-13r2), and its
+  full `signoff run` at 268a55c gave SIGNOFF FAIL with 28 checks passed
+  (setup +0.4 ps, hold +5.0 ps, DRC, LVS, IR 1.88%) and the port skew at
+  48.2 ps against 45.45 failed, with the record (runs/top-13.rst). The
+  repair stage now runs two rounds at the top and the order
+  (`ECO_ROUNDS`, review row R21).
+- The release run was run once from a clean checkout (release-1, commit
+  08e3a2f, runs/release-1.rst) and had not ended when the session closed.
+  The slice gave SIGNOFF PASS (build 119 min, sign-off 11 min). The order
+  built in 170 min, its route in 76.0 min with the graded reserve, and
+  gave SIGNOFF FAIL on one output path (-26.3 ps at SS after a single
+  repair round) with its own clock step failing on 18 port registers
+  (R22). The top's build, sign-off and the late change were still
+  running. The schedule has changed since (commit 8f72c54).
 - The late change (ECO revision) ran on the routed base for the first time
   (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
   with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
@@ -57,7 +69,8 @@ table.
   LVS, IR drop, routing, levels and 24 gate-level runs among them) and two
   failed: slack (setup -10.2 ps, hold -4.1 ps on the NoC ready inputs) and
   record (no row for `tcu_top_eco` in runs/signoff.csv until a run with
-  `--record`). It is not signed off.
+  `--record`). It is not signed off. Its hand-off views are written by
+  `make eco-views` (from eco-1, 2.2 min).
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. The known misses stand in `signoff/pending`.
@@ -88,7 +101,8 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Late change: at most 4% of the top's cells added or moved, clock tree frozen, partitions untouched | 1.73% (257 added, 183 removed, 76 resized, 0 moved); `[frozen]` ports, clock tree, outline and logic pass; 17 of 1,245 clock nets rewired by its route (`eco_clock_wires` fails, open) | eco-1, sign-off run b | 642921f to aef64f8 |
 | Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-1, sign-off run b | aef64f8 |
 | Late change: static IR drop, LVS, DRC | 1.88% (VDD) and 1.60% (VSS) at the base's bump pads; LVS and DRC (161 of 805 windows, as sign-off draws them) pass; summed with each partition at most 2.549% | eco-1, sign-off run b | aef64f8 |
-| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9 |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3 |
+| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top, late change and their sign-off not ended within the session | release-1 | 08e3a2f |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -154,15 +168,29 @@ Open:
   window between setup and hold with the tree frozen (one repair round so
   far), and its tree keeps the base's port registers outside 30 ps
   (`eco_clock`). Holding the clock wires through the route as special
-  wires crashed the router (R20). The ECO revision's views are not
-  written, and release 1.0 is not declared.
+  wires crashed the router (R20). The ECO revision's views are written
+  from eco-1 (`make eco-views`); release 1.0 is not declared.
 - The release run (`make signoff` from a clean checkout within six hours)
-  has not been run. It is now a graph that make runs side by side
-  (doc/integration.rst, Sign-off): the slice and the order build at once,
-  each sign-off after its own build, the late change beside the base's
-  sign-off. With the order's route at 88 minutes plus a repair round of
-  49, the top's route at 95 and the late change's route at 55, it does not
-  yet fit in six hours.
+  ran once (release-1) and did not end within the session: the order's
+  build alone took 170 minutes, the first 56 of them mostly on one thread.
+  The schedule now puts the order on 10 threads, the top and the late
+  change on 14, and every step off their path under `nice`
+  (doc/integration.rst, Sign-off); it has not been run so. Each repair
+  round's route costs 18 to 30 minutes whatever its size, since the router
+  sweeps the whole die twice, and the top, the order and the late change
+  now run two rounds.
+- The order built from a clean checkout misses where order-12 passed:
+  one output path by 26.3 ps after one repair round (now two), and 18
+  `nw_data` port registers up to 38.0 ps from the mean (R22,
+  `clock_order` in `signoff/pending`).
+- The top's port skew on the current scripts: top-13r2's NoC read data
+  and AR buffer registers, which the global route stage moves to copies of
+  leaves near the mean, lie up to 48.2 ps after it once routed (45.45
+  allowed).
+- An even spread of the top's fenced groups (run top-14) cut the bins over
+  80% at placement from 13 to 3, but the global route stage then needed
+  644 more hold buffers and stalled in congestion; it was taken out
+  again, and the route tails in the fences' full rows remain.
 
 ## Using the repository
 
