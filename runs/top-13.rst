@@ -157,6 +157,9 @@ ran on three threads.
 Second repair round, final stage and sign-off (top-13r2)
 --------------------------------------------------------
 
+.. image:: top-13r2.png
+   :width: 400
+
 A second round ran on the first round's routed database and extraction, in
 a copy of the build folder, with the stage's own commands and
 ``REPAIR_ROUND=2`` on 8 threads (commit 1c977f3's scripts, the round that
