@@ -14,6 +14,11 @@ FLOORPLAN_CORE_WIDTH = 160
 FLOORPLAN_CORE_HEIGHT = 132.30
 FLOORPLAN_STAGE_CHANNEL = 4
 PIN_HORIZONTAL_LAYERS = M4 M6
+# Three tracks between pins on a layer: with two, M6's end-of-line keep-out reached the next pin's track, and the
+# top's detailed routes of top-12, top-13 and release-1 each spent their last passes on shorts at u_order's west pins
+# (tf_rdata[22] against tf_rdata[71], rd_id[0] against rd_data[77] and al_rd_addr[4]). At two tracks 371 of the west
+# edge's 383 M6 pins stood 0.128 um from the next; at three none stands closer than 0.192 um.
+PIN_MIN_DISTANCE = 3
 
 # Routing
 ROUTING_LAYERS = M2 M6
