@@ -76,6 +76,47 @@ port registers lie up to +38.0 ps from the mean at FF and +37.4 ps at SS
 At global route the same group read -34.5 to +20.5 ps at SS, so the route
 moves these registers' clock by tens of picoseconds.
 
+Top
+---
+
+The top built on this run's routed partition views from 15:42, on 10
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Setup SS (TNS)
+     - Hold SS / FF
+   * - synth to place
+     - 8.5
+     -
+     -
+   * - cts
+     - 7.3
+     - -17.2 ps (-72.8)
+     - +0.8 / +0.8 ps
+   * - grt (overflow 0)
+     - 11.1
+     - -12.0 ps (-71.2)
+     - +5.6 / +3.4 ps
+   * - route (0 violations, 29 passes)
+     - 79.1
+     - -33.9 ps (-188.5)
+     - -1.8 / -4.9 ps
+
+The router took 77.3 minutes and 8.4 CPU hours (top-13: 93 minutes on 7
+threads, 9.6 CPU hours) and peaked at 19.0 GB. Its passes left 12,022,
+2,696, 1,802, 247 and 64 violations. After pass 10, 10 of its 12 markers,
+and after pass 20 all 10, stood at ``u_order``'s west edge: shorts and
+end-of-line keep-outs on M6 between ``rd_id[0]``, ``rd_data[77]`` and
+``al_rd_addr[4]`` at x 44.35 um, where the partition's pins stand two
+tracks apart. top-12's and top-13's tails
+stood at the same edge, so the order's pins now keep three tracks apart
+(commit 0fa4e78). The route's extraction finds 11 pins over their slew
+limit.
+
 Where the time went
 -------------------
 
