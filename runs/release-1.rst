@@ -3,14 +3,14 @@ release-1: the first release run from a clean checkout
 
 ``make signoff`` ran once from a fresh clone of commit 08e3a2f into an empty
 build folder, as the release run must (started 12:49 UTC, on the 15-core,
-47 GB machine). Beside it ran only the experiments top-14 and top-13's
-second repair round, each on 3 to 8 threads. The graph was the one of that
+47 GB machine). Beside it ran the experiments top-14 and top-13r2 (3 to 8
+threads), top-13r2's sign-off run (4 jobs) and two CI rehearsals (4 cores). The graph was the one of that
 commit: the slice on 5 threads and the order on 8 at once, the top on 10,
 each ``signoff`` with 5 jobs and 4 steps at once.
 
 The session ended before the run did, so this record holds the steps that
-ended before it closed. The top's build, its sign-off and the late change
-were still running; their figures are not known.
+ended before it closed. The top's sign-off and the late change (started
+17:47) were still running; their figures are not known.
 
 Partitions
 ----------
@@ -117,6 +117,21 @@ stood at the same edge, so the order's pins now keep three tracks apart
 (commit 0fa4e78). The route's extraction finds 11 pins over their slew
 limit.
 
+Its single repair round (17.0 minutes, 14.0 of them routing) read +0.7 ps
+before its route and -14.6 ps at SS after it (TNS -15.0), with hold +4.6 ps
+at FF, one pin over its slew limit and 2 clock nets rewired; the build
+step ended at 125 minutes (17:47). The project's steps on it then ended::
+
+   clock_top        OPEN     1 min
+   floorplan_top    PASS     0 min
+   slvt             PASS     0 min
+   scan_top         PASS     3 min
+   flat             FAIL     4 min
+
+Flat timing failed at SS in ``func`` (setup -14.6 ps, TNS -27.3) and at FF
+(hold -0.4 ps); ``shift`` passed at both corners. This is the fourth case
+of review row R21, and the reason the top now runs two rounds.
+
 Where the time went
 -------------------
 
@@ -132,8 +147,10 @@ sweeps the whole die twice before it works on the changed nets.
 Not run
 -------
 
-The top's build on the routed views of this run, the top's sign-off, flat
-timing, the top's clock and scan steps, the late change, its sign-off and
-the ECO's own checks had not ended when the session closed. The next
+The top's sign-off, the steps that read it (summed IR drop, hit latency,
+the top's views), the late change, its sign-off and the ECO's own checks
+had not ended when the session closed, so the run's wall time is not
+known. It was more than 4 hours 58 minutes, the time at which the late
+change's build began. The next
 release run starts from the schedule and the two repair rounds of the
 later commits.

@@ -57,8 +57,10 @@ table.
   built in 170 min, its route in 76.0 min with the graded reserve, and
   gave SIGNOFF FAIL on one output path (-26.3 ps at SS after a single
   repair round) with its own clock step failing on 18 port registers
-  (R22). The top's build, sign-off and the late change were still
-  running. The schedule has changed since (commit 8f72c54).
+  (R22). The top built in 125 min to setup -14.6 ps at SS after one
+  repair round (flat timing fails), and its sign-off and the late change
+  were still running at the session's end. The schedule has changed since
+  (commit 8f72c54).
 - The late change (ECO revision) ran on the routed base for the first time
   (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
   with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
@@ -102,7 +104,7 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-1, sign-off run b | aef64f8 |
 | Late change: static IR drop, LVS, DRC | 1.88% (VDD) and 1.60% (VSS) at the base's bump pads; LVS and DRC (161 of 805 windows, as sign-off draws them) pass; summed with each partition at most 2.549% | eco-1, sign-off run b | aef64f8 |
 | Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3 |
-| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top, late change and their sign-off not ended within the session | release-1 | 08e3a2f |
+| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top built in 125 min with setup -14.6 ps after one repair round, flat timing failing; the top's sign-off and the late change (started after 4 h 58 min) not ended within the session | release-1 | 08e3a2f |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
