@@ -24,9 +24,16 @@ $(addprefix order-,$(STAGES)): order-%:
 $(addprefix top-,$(STAGES)): top-%:
 	$(FLOW) LEVEL=tcu_top $*
 
-# The top places the partitions by their abstract views: placed_views, cts_views (with the tree) or views (routed)
+# The top places the partitions by their abstract views: placed_views, cts_views (with the tree) or views (routed).
+# Its stages up to the route read SLICE_EARLY_VIEWS and ORDER_EARLY_VIEWS, and its repair and final stages
+# PARTITION_VIEWS (flow/tcu_top.mk).
 export PARTITION_VIEWS ?= placed_views
-$(addprefix top-,$(filter-out synth,$(STAGES))): slice-$(PARTITION_VIEWS) order-$(PARTITION_VIEWS)
+SLICE_EARLY_VIEWS ?= $(PARTITION_VIEWS)
+ORDER_EARLY_VIEWS ?= $(if $(filter views,$(PARTITION_VIEWS)),cts_views,$(PARTITION_VIEWS))
+TOP_EARLY_STAGES = floorplan scan pdn gplace place cts grt route
+$(addprefix top-,$(TOP_EARLY_STAGES)): slice-$(SLICE_EARLY_VIEWS) order-$(ORDER_EARLY_VIEWS)
+$(addprefix top-,$(filter-out synth $(TOP_EARLY_STAGES),$(STAGES))): slice-$(SLICE_EARLY_VIEWS) order-$(ORDER_EARLY_VIEWS) \
+  slice-$(PARTITION_VIEWS) order-$(PARTITION_VIEWS)
 
 # Floorplan and scan targets of a placed level
 slice-check order-check top-check: %-check:
@@ -75,20 +82,23 @@ flat:
 	  grep "^flat:" $(BUILD)/flat.$$1.log' _ {}
 
 # Sign-off of one build folder (the release run)
-# Every level is built to GDS, the top on the routed partition views, and then judged: signoff on each level, and the
-# project's own checks on the routed databases. The steps form a graph that make runs side by side: the slice and the
-# order build at once, each partition's sign-off starts when its own build ends, the top builds once both partitions'
-# views are written, and the late change starts from the routed base while the base's sign-off runs. Each build has
-# its own pinned thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
-# Memory bounds the counts: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 9.5 GB for
-# the slice on five (release-1) and 22.9 GB for the top on seven (top-13), and an order route beside the late
+# Every level is built to GDS and then judged: signoff on each level, and the project's own checks on the routed
+# databases. The steps form a graph that make runs side by side: the slice and the order build at once, each
+# partition's sign-off starts when its own build ends, and the late change starts from the routed base while the
+# base's sign-off runs. The top is placed, clocked and routed on the routed slice's views and the order's tree views
+# while the order routes and repairs (the order's abstract is the same at its tree stage as routed, which the top's
+# repair stage checks), and it is repaired and finished on the order's routed views. Each build has its own pinned
+# thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
+# Memory bounds the overlap: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 9.5 GB
+# for the slice on five (release-1) and 22.9 GB for the top on seven (top-13), and an order route beside the late
 # change's sign-off and a CI run was killed for memory on this 47 GB machine (order-13). The router's memory hardly
-# grows with its threads.
-# The order's build, the top's build, the late change and the late change's sign-off follow each other and set the
-# run's length, so every other step runs at a lower priority (SIDE) and takes only the cores that they leave idle.
-# A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end marks
-# a step OPEN where signoff gave SIGNOFF OPEN or signoff/pending lists the step's name. Anything but PASS fails the
-# target.
+# grows with its threads. The top's route therefore waits for the order's first route and runs beside the order's
+# repair rounds, whose route sessions took 24.5 GB (order-12).
+# The order's build, the top's route and repair, the late change and the late change's sign-off follow each other and
+# set the run's length, so every other step runs at a lower priority (SIDE) and takes only the cores that they leave
+# idle. A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end
+# marks a step OPEN where signoff gave SIGNOFF OPEN or signoff/pending lists the step's name. Anything but PASS fails
+# the target.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
 FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
@@ -116,7 +126,7 @@ define signoff_step
 endef
 
 # Steps of the base revision, each with the steps whose results it reads
-SIGNOFF_STEPS = slice_build order_build build slice_signoff order_signoff top_signoff scan_slice scan_order scan_top \
+SIGNOFF_STEPS = slice_build order_cts order_cts_views order_route order_build top_place top_route build slice_signoff order_signoff top_signoff scan_slice scan_order scan_top \
   fourstate flat clock_slice clock_order clock_top floorplan_slice floorplan_order floorplan_top slvt ir hit_latency \
   top_views
 STEP = signoff-step-
@@ -124,9 +134,19 @@ STEP = signoff-step-
 
 $(STEP)slice_build:
 	$(call signoff_step,slice_build,$(SIDE) $(SUB_MAKE) slice-views THREADS=$(SLICE_THREADS))
-$(STEP)order_build:
+$(STEP)order_cts:
+	$(call signoff_step,order_cts,$(SUB_MAKE) order-cts THREADS=$(ORDER_THREADS))
+$(STEP)order_cts_views: $(STEP)order_cts
+	$(call signoff_step,order_cts_views,$(SUB_MAKE) order-cts_views THREADS=$(ORDER_THREADS))
+$(STEP)order_route: $(STEP)order_cts
+	$(call signoff_step,order_route,$(SUB_MAKE) order-route THREADS=$(ORDER_THREADS))
+$(STEP)order_build: $(STEP)order_route
 	$(call signoff_step,order_build,$(SUB_MAKE) order-views THREADS=$(ORDER_THREADS))
-$(STEP)build: $(STEP)slice_build $(STEP)order_build
+$(STEP)top_place: $(STEP)slice_build $(STEP)order_cts_views
+	$(call signoff_step,top_place,$(SUB_MAKE) top-grt PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
+$(STEP)top_route: $(STEP)top_place $(STEP)order_route
+	$(call signoff_step,top_route,$(SUB_MAKE) top-route PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
+$(STEP)build: $(STEP)top_route $(STEP)order_build
 	$(call signoff_step,build,$(SUB_MAKE) top-final PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
 $(STEP)top_views: $(STEP)build
 	$(call signoff_step,top_views,$(SIDE) $(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views THREADS=$(TOP_THREADS))
@@ -195,6 +215,14 @@ define floorplan_must_fail
 	grep "^FAIL" $(CASE_LOG)
 endef
 
+SAME_ABSTRACTS = $(PYTHON) flow/same_abstracts.py
+
+define abstracts_must_fail
+	@if $(SAME_ABSTRACTS) $(1) > $(CASE_LOG) 2>&1; then cat $(CASE_LOG); echo "ci: a bad input passed"; exit 1; fi; \
+	if ! grep -q "^abstracts: FAIL $(2)" $(CASE_LOG); then cat $(CASE_LOG); echo "ci: failed without FAIL $(2)"; exit 1; fi; \
+	grep "FAIL" $(CASE_LOG)
+endef
+
 define eco_must_fail
 	@if $(CHECK_ECO) $(1) > $(CASE_LOG) 2>&1; then cat $(CASE_LOG); echo "ci: a bad input passed"; exit 1; fi; \
 	if ! grep -q "^FAIL $(2)" $(CASE_LOG); then cat $(CASE_LOG); echo "ci: failed without FAIL $(2)"; exit 1; fi; \
@@ -208,7 +236,7 @@ eco-views:
 	$(ECO_FLOW) eco_views
 
 # Hand-off views of both revisions at every level
-views: slice-views order-views eco-views
+views: slice-views order-views order-cts_views eco-views
 	$(FLOW) LEVEL=tcu_top PARTITION_VIEWS=views views
 
 # Late change targets of the built ECO: NoC budget in the constraints as sign-off read them, tag-fetch pins,
@@ -268,7 +296,7 @@ $(STEP)eco_hit_latency: $(STEP)eco_signoff
 	$(call signoff_step,eco_hit_latency,$(SIDE) $(CHECK_TARGETS) latency $(ECO_SIGNOFF)/report.json)
 
 # Every step of the release run, those that set its length first, since make starts ready steps in this order
-CRITICAL_STEPS = order_build build eco_build eco_signoff
+CRITICAL_STEPS = order_cts order_route order_build top_place top_route build eco_build eco_signoff
 signoff-steps: $(addprefix $(STEP),$(CRITICAL_STEPS) $(filter-out $(CRITICAL_STEPS),$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)))
 
 # The ECO alone, with a summary of its own
@@ -351,6 +379,12 @@ ci-scripts:
 	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_shared.def,fill bank south: .* 4 shared)
 	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_far.def,fill bank south: .* 4 flops beyond 20 um)
 	$(call floorplan_must_fail,tcu_order --def $(CASES)/order_fill_gate.def,fill bank south: .* 1 clock gates, 1 shared)
+	@echo "ci: early and final partition abstracts on a good input"
+	$(SAME_ABSTRACTS) $(CASES)/abstract_early.lef -- $(CASES)/abstract_final.lef
+	@echo "ci: early and final partition abstracts on bad inputs, each of which must fail"
+	$(call abstracts_must_fail,$(CASES)/abstract_early.lef -- $(CASES)/abstract_grown.lef,.* differ at content line 26)
+	$(call abstracts_must_fail,$(CASES)/abstract_early.lef -- $(CASES)/missing.lef,.* No such file)
+	$(call abstracts_must_fail,$(CASES)/eco_func.sdc -- $(CASES)/abstract_final.lef,.* holds no macro)
 	@echo "ci: sign-off target checks passed"
 
 ci-signoff:

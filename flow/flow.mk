@@ -167,7 +167,9 @@ REPAIR_COMMAND = sh -c 'for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  [ -f "$$STAGE_DIR/eco.odb" ] || exit 0; \
 	  for attempt in 1 2 3 4; do env $(REPAIR_ENV) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; \
 	  [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; done'
+# REPAIR_VIEWS_CHECK, where a level sets it, runs before the stage (flow/tcu_top.mk)
 repair: route
+	$(REPAIR_VIEWS_CHECK)
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
 

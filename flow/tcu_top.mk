@@ -8,16 +8,34 @@ SYNTH_MACROS = fakeram_256x128 fakeram7_64x28 fakeregfile_128x64
 SYNTH_BLACKBOXES = tcu_slice tcu_order
 
 # Partitions, placed and abstracted
+# The stages up to the route read SLICE_EARLY_VIEWS and ORDER_EARLY_VIEWS of the partitions, and the repair, final
+# and views stages read PARTITION_VIEWS, so that the release run can place, clock and route the top on the order's
+# tree views while the order routes, and time and repair it on the routed views. The floorplan loads the partitions'
+# abstracts into the database, so the repair stage first proves that the early abstracts are the routed ones
+# (flow/same_abstracts.py); the order's abstract covers its whole die on M1 to M6 and has its pins from the floorplan.
 PARTITION_VIEWS ?= placed_views
-BLOCK_VIEWS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS) $(BUILD)/tcu_order/$(PARTITION_VIEWS)
-BLOCK_LEFS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.lef $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order.lef
-BLOCK_LIBS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice_CORNER.lib $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order_CORNER.lib
-# The GDS stream merges the partitions' layouts, which only the routed views have
-FINAL_BLOCK_GDS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.gds $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order.gds
-
+SLICE_EARLY_VIEWS ?= $(PARTITION_VIEWS)
+ORDER_EARLY_VIEWS ?= $(if $(filter views,$(PARTITION_VIEWS)),cts_views,$(PARTITION_VIEWS))
+block_views = $(BUILD)/tcu_slice/$(1) $(BUILD)/tcu_order/$(2)
+block_lefs = $(BUILD)/tcu_slice/$(1)/tcu_slice.lef $(BUILD)/tcu_order/$(2)/tcu_order.lef
+block_libs = $(BUILD)/tcu_slice/$(1)/tcu_slice_CORNER.lib $(BUILD)/tcu_order/$(2)/tcu_order_CORNER.lib
 # Every stage reads the partitions' Liberty, but only the floorplan keys on the views,
 # so their digest is a setting of all stages
-BLOCK_VIEW_DIGEST := $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(BLOCK_VIEWS)) $(addsuffix /*.lib,$(BLOCK_VIEWS)))) /dev/null | sha256sum | cut -c1-16)
+view_digest = $(shell cat $(sort $(wildcard $(addsuffix /*.lef,$(1)) $(addsuffix /*.lib,$(1)))) /dev/null | sha256sum | cut -c1-16)
+BLOCK_VIEWS = $(call block_views,$(PARTITION_VIEWS),$(PARTITION_VIEWS))
+BLOCK_LEFS = $(call block_lefs,$(PARTITION_VIEWS),$(PARTITION_VIEWS))
+BLOCK_LIBS = $(call block_libs,$(PARTITION_VIEWS),$(PARTITION_VIEWS))
+BLOCK_VIEW_DIGEST := $(call view_digest,$(BLOCK_VIEWS))
+EARLY_BLOCK_VIEWS = $(call block_views,$(SLICE_EARLY_VIEWS),$(ORDER_EARLY_VIEWS))
+EARLY_BLOCK_LEFS = $(call block_lefs,$(SLICE_EARLY_VIEWS),$(ORDER_EARLY_VIEWS))
+EARLY_VIEW_DIGEST := $(call view_digest,$(EARLY_BLOCK_VIEWS))
+synth floorplan scan pdn gplace place cts grt route: BLOCK_VIEWS = $(EARLY_BLOCK_VIEWS)
+synth floorplan scan pdn gplace place cts grt route: BLOCK_LEFS = $(EARLY_BLOCK_LEFS)
+synth floorplan scan pdn gplace place cts grt route: BLOCK_LIBS = $(call block_libs,$(SLICE_EARLY_VIEWS),$(ORDER_EARLY_VIEWS))
+synth floorplan scan pdn gplace place cts grt route: BLOCK_VIEW_DIGEST = $(EARLY_VIEW_DIGEST)
+REPAIR_VIEWS_CHECK = $(PYTHON) flow/same_abstracts.py $(EARLY_BLOCK_LEFS) -- $(BLOCK_LEFS)
+# The GDS stream merges the partitions' layouts, which only the routed views have
+FINAL_BLOCK_GDS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.gds $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order.gds
 
 # Floorplan
 # Two slice dies (108.11 um) and the channel between them give the width. Two slice dies (88.56 um), u_order's die
