@@ -104,7 +104,9 @@ export SYNTH_NETLIST = $(DIR)/synth/synth.v
 export SDC_FUNC = constraints/$(DESIGN).func.sdc
 STAGE = $(PYTHON) flow/stage.py --build $(DIR)
 OPENROAD = openroad -no_init -no_splash -exit
-OPEN_INPUTS = flow/open.tcl $(SDC_FUNC) constraints/tcu_environment.sdc
+# SDC_INPUTS names the files that a level's SDC_FUNC sources, so that they key its stages too
+export SDC_INPUTS ?=
+OPEN_INPUTS = flow/open.tcl $(SDC_FUNC) constraints/tcu_environment.sdc $(SDC_INPUTS)
 OPEN_SETTINGS = DESIGN CORNERS SYNTH_VT SYNTH_MACROS BLOCK_ ROUTING_ PAD_
 
 .PHONY: $(STAGES)

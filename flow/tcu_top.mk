@@ -37,6 +37,13 @@ REPAIR_VIEWS_CHECK = $(PYTHON) flow/same_abstracts.py $(EARLY_BLOCK_LEFS) -- $(B
 # The GDS stream merges the partitions' layouts, which only the routed views have
 FINAL_BLOCK_GDS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.gds $(BUILD)/tcu_order/$(PARTITION_VIEWS)/tcu_order.gds
 
+# Timing closure
+# The stages from the floorplan to the repair rounds close the NoC master's port stage against the late change's 65%
+# budget as well as the base's 60% (constraints/tcu_top.closure.sdc), as the plan for the late change has it; the
+# final stage writes the hand-off constraints from the specification's file.
+floorplan scan pdn gplace place cts grt route repair: SDC_FUNC = constraints/tcu_top.closure.sdc
+SDC_INPUTS = constraints/tcu_top.func.sdc
+
 # Floorplan
 # Two slice dies (108.11 um) and the channel between them give the width. Two slice dies (88.56 um), u_order's die
 # (134.46 um) and the south strip give the height, and the two channels above and below u_order share what is left,
