@@ -229,6 +229,18 @@ proc port_registers::worst {offsets keys} {
   return [list $worst $where]
 }
 
+# port_registers::outside WINDOW counts the port registers whose clock arrives more than WINDOW ps from the mean of
+# the port registers at any loaded corner, so that a repair round with nothing else to do can pass its database on.
+proc port_registers::outside {window} {
+  set offsets [offsets [lindex [all_clocks] 0]]
+  set count 0
+  dict for {name inst} [find] {
+    set key [string map {\\ ""} $name]
+    if {[lindex [worst $offsets [list $key]] 0] > $window} { incr count }
+  }
+  return $count
+}
+
 proc port_registers::drive {tag window} {
   global block
   set clock [lindex [all_clocks] 0]

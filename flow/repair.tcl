@@ -150,7 +150,13 @@ if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
 # ECO_PORT_WINDOW moves the port registers that the routed tree clocks further than it from the mean (below)
 set port_window [expr {[info exists ::env(ECO_PORT_WINDOW)] ? $::env(ECO_PORT_WINDOW) : ""}]
 
-set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $port_window ne ""}]
+set ports_outside 0
+if {$port_window ne ""} {
+  source flow/port_registers.tcl
+  set ports_outside [port_registers::outside $port_window]
+  puts "repair: $ports_outside port registers outside $port_window ps of the mean on the routed parasitics"
+}
+set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $ports_outside > 0}]
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
   if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
@@ -240,8 +246,7 @@ global_route -start_incremental
 # registers outside ECO_PORT_WINDOW is resized, and the registers still outside go to copies of leaves near the mean.
 # The clock nets whose pins these change are the only clock nets that this round routes again.
 set port_clock_nets {}
-if {$port_window ne ""} {
-  source flow/port_registers.tcl
+if {$ports_outside > 0} {
   set port_clock_nets [port_registers::drive repair $port_window]
   lappend port_clock_nets {*}[port_registers::move repair $port_window $::env(GRT_PORT_REACH) $::env(GRT_PORT_LEAF_SIZE) eco_]
   set port_clock_nets [lsort -unique $port_clock_nets]

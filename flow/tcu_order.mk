@@ -76,3 +76,11 @@ GRT_SETUP_MARGIN = 40
 # The first round of release-1 read +11.1 ps before its route and -26.3 ps at SS after it: it sized up the port
 # buffer of nw_data[9], whose rerouted input wire then took 138.9 ps where it had taken 95.0.
 ECO_ROUNDS = 2
+# The tree stage pads only early port registers. On release-1's routed tree the 18 nw_data port registers below
+# clkbuf_4_9_0_u_write.data_clock came 36.3 to 38.0 ps after the mean, where the global route stage's estimate had
+# every nw_data register within +20.5 ps of its own mean, so the first round resizes that leaf's feed and moves the
+# registers still outside 30 ps to a copy of a leaf near the mean within 40 um (flow/port_registers.tcl), judged on the
+# routed parasitics. A round with every port register inside and nothing else to repair passes its database on.
+ECO_PORT_WINDOW = 30
+GRT_PORT_REACH = 40
+GRT_PORT_LEAF_SIZE = 20
