@@ -158,7 +158,21 @@ proc spread_of {offsets} {
 # A lift is undone where it left the registers further from the mean than before.
 set offsets [gate_offsets $gates]
 puts [format "cts: %d clock gates, registers up to %.1f ps from the mean" [dict size $offsets] [spread_of $offsets]]
+# The delay buffers go in first: a lift edits the database behind the parasitics estimator, and insert_buffer after
+# such an edit stops with EST-0104 (inconsistent parasitics state), as it did on the order's tree at ten threads.
 set moves {}
+foreach inst $gates {
+  set name [$inst getName]
+  if {![dict exists $offsets $name]} continue
+  set offset [dict get $offsets $name]
+  if {$offset >= -$::env(CTS_GATE_DELAY)} continue
+  set feed [[$inst findITerm CLK] getNet]
+  set safe [string map {\\ "" [ "" ] "" . _} $name]
+  insert_buffer -net [$feed getName] -load_pins [get_pins $name/CLK] -buffer_cell $::env(CTS_GATE_DELAY_BUFFER) \
+    -buffer_name clkdelay_$safe -net_name clkdelay_net_$safe
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  lappend moves $inst delay $feed $offset
+}
 foreach inst $gates {
   set name [$inst getName]
   if {![dict exists $offsets $name]} continue
@@ -171,12 +185,6 @@ foreach inst $gates {
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     lappend moves $inst lift $feed $offset
-  } elseif {$offset < -$::env(CTS_GATE_DELAY)} {
-    set safe [string map {\\ "" [ "" ] "" . _} $name]
-    insert_buffer -net [$feed getName] -load_pins [get_pins $name/CLK] -buffer_cell $::env(CTS_GATE_DELAY_BUFFER) \
-      -buffer_name clkdelay_$safe -net_name clkdelay_net_$safe
-    [[$inst findITerm CLK] getNet] setSigType CLOCK
-    lappend moves $inst delay $feed $offset
   }
 }
 set offsets [gate_offsets $gates]
