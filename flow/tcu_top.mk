@@ -106,3 +106,8 @@ SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
 # One round read +0.1 ps before its route and -11.1 ps at SS after it on top-13, where the resizer's placement
 # estimate missed the new wires of the nets that it changed; a second round on that extraction ended at +0.3 ps.
 ECO_ROUNDS = 2
+# The global route stage's register moves (GRT_PORT_WINDOW) judge the clock wires on the global routes, and top-13r2's
+# moved NoC read data and AR buffer registers came 46 to 48 ps after the routed mean; each round therefore resizes
+# the feed and moves the port registers outside 30 ps again on the routed parasitics, as the order's rounds do. The
+# late change's rounds do not (flow/eco.mk).
+ECO_PORT_WINDOW = 30
