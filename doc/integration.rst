@@ -167,34 +167,43 @@ Sign-off
 --------
 
 The block is signed off when ``make signoff`` passes on one build folder.
-From a clean checkout it builds every level to GDS, the top on the routed
-views of the partitions, the late change from the routed base, runs
-``signoff`` on every level and revision, and runs the project's own checks
-on the routed databases. The whole run takes hours, so it is kept out of CI.
+From a clean checkout it builds every level to GDS, the late change from
+the routed base, runs ``signoff`` on every level and revision, and runs the
+project's own checks on the routed databases. The whole run takes hours, so
+it is kept out of CI.
 
 .. code-block:: sh
 
    make signoff BUILD=build
 
 The steps form a graph that make runs side by side (``RELEASE_JOBS``, 6):
-the slice and the order build at once, each partition's ``signoff`` starts
-when its own build ends, the top builds once both partitions' routed views
-are written, its ``signoff`` once both partitions' runs exist (the top's run
-reads them in the same folder), and the late change builds from the routed
-base while the base's ``signoff`` runs. The order's build, the top's build,
-the late change and its ``signoff`` follow each other and set the run's
-length, so every other step runs under ``nice`` and takes only the cores
-that those four leave idle. Each build runs at a pinned thread count,
-``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and ``TOP_THREADS`` (14, the
-late change too), so that the builds repeat exactly. Each ``signoff`` run
-takes ``SIGNOFF_JOBS`` (5) jobs, and the late change's, which runs last,
-``ECO_SIGNOFF_JOBS`` (10). Memory bounds the counts more than cores do:
-the detailed route peaked at 27.8 GB for the order on eight threads
-(order-12), 9.5 GB for the slice on five (release-1) and 22.9 GB for the
-top on seven (top-13), and an order route that ran beside a ``signoff``
-run and a CI run was killed for memory on the 47 GB machine (order-13).
-The router's memory hardly grows with its threads, and the graph never
-routes the top beside the order. Every step
+the slice and the order build at once, and each partition's ``signoff``
+starts when its own build ends. The top is floorplanned, placed, clocked
+and routed on the routed slice's views and the order's views of its tree
+stage (``order_cts_views``), while the order routes and runs its repair
+rounds; the order's abstract is the same at its tree stage as routed (its
+blockages cover its whole die on M1 to M6 and its pins are placed at its
+floorplan), and the top's repair stage first proves the two abstracts the
+same (``flow/same_abstracts.py``). The top's repair rounds and final stage
+then time it on the order's routed views. The top's ``signoff`` starts once
+both partitions' runs exist (the top's run reads them in the same folder),
+and the late change builds from the routed base while the base's
+``signoff`` runs. The order's tree stage and route, the order's repair
+rounds, the top's route and repair, the late change and its ``signoff``
+follow each other and set the run's length, so every other step runs under
+``nice`` and takes only the cores that they leave idle. Each build runs at
+a pinned thread count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and
+``TOP_THREADS`` (14, the late change too), so that the builds repeat
+exactly. Each ``signoff`` run takes ``SIGNOFF_JOBS`` (5) jobs, and the late
+change's, which runs last, ``ECO_SIGNOFF_JOBS`` (10). Memory bounds the
+overlap more than cores do: the detailed route peaked at 27.8 GB for the
+order on eight threads (order-12), 9.5 GB for the slice on five
+(release-1) and 22.9 GB for the top on seven (top-13), and an order route
+that ran beside a ``signoff`` run and a CI run was killed for memory on the
+47 GB machine (order-13). The router's memory hardly grows with its
+threads, so the top's route waits for the order's first route and runs
+beside the order's repair rounds, whose route sessions took 24.5 GB
+(order-12). Every step
 runs even when an earlier one fails. Each step writes its log to
 ``$BUILD/signoff/logs/STEP.log``, and the run ends with its wall time and
 one line for each step, in the order the steps ended:
@@ -215,12 +224,19 @@ fails unless every step passes.
    * - Step
      - What it runs
      - Target
-   * - ``slice_build``, ``order_build``
-     - ``make slice-views`` and ``make order-views``
+   * - ``slice_build``
+     - ``make slice-views``
      - Every stage completes
-   * - ``build``
-     - ``make top-final PARTITION_VIEWS=views``
+   * - ``order_cts``, ``order_cts_views``, ``order_route``, ``order_build``
+     - ``make order-cts``, ``make order-cts_views``, ``make order-route``
+       and ``make order-views``
      - Every stage completes
+   * - ``top_place``, ``top_route``, ``build``
+     - ``make top-grt``, ``make top-route`` and ``make top-final``, each
+       with ``PARTITION_VIEWS=views``, which reads the order's tree views
+       up to the route (``ORDER_EARLY_VIEWS=cts_views``)
+     - Every stage completes, and the early and routed abstracts are the
+       same
    * - ``slice_signoff``, ``order_signoff``, ``top_signoff``
      - ``make slice-signoff`` and the others, into ``$BUILD/signoff/LEVEL``
      - SIGNOFF PASS, which includes the hit latency check of the top's
