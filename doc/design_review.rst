@@ -893,9 +893,39 @@ repair round was given the split that order-11 lacked (order-12).
        ``nw_data`` port registers up to 38.0 ps after the mean at FF and
        37.4 ps at SS, where order-12, built on order-11's placement, kept
        every port register within -27.1 and +23.8 ps.
-     - Open. The tree stage pads early port registers (``CTS_PORT_WINDOW``)
-       but does not move late ones.
-     - ``make order-clock CLOCK_STAGE=route`` on release-1 (fails)
+     - The order's repair rounds resize the feed and move the port
+       registers outside 30 ps of the routed mean to a copy of a leaf near
+       it (``ECO_PORT_WINDOW = 30``, within 40 um), on the routed
+       parasitics; a round with every port register inside and nothing
+       else to repair passes its database on. A round on release-1's
+       routed order (probe, one round on five threads, 36.5 min) moved the
+       18 registers to one copy, and the port registers then lay within
+       -28.3 and +23.3 ps at SS and -19.9 and +23.3 ps at FF, with setup
+       +0.8 ps at SS and hold +5.0 ps at FF in the flow's figures.
+     - ``make order-clock CLOCK_STAGE=route`` on release-1 (fails) and on
+       the probe's round (passes); a full build with the setting is run
+       order-14
+   * - R23
+     - On ten threads the tree builder gave the order another tree than on
+       eight, and the tree stage's gate moves then stopped with EST-0104
+       (inconsistent parasitics state): a lift's database edit left the
+       estimator's state stale when the next gate's delay buffer went in
+       with ``insert_buffer``.
+     - The delay buffers now go in before any lift; the edits are the same.
+     - order-14's tree stage on ten threads
+   * - R24
+     - The top's stages load the partitions' abstracts at the floorplan.
+       Placing and routing the top on the order's tree views while the
+       order routes is sound only if the order's routed abstract is the
+       same; the slice's is not, since a routed wire at its north edge
+       raised its blockages by 0.127 um (release-1).
+     - The top's stages to the route read ``SLICE_EARLY_VIEWS`` (routed)
+       and ``ORDER_EARLY_VIEWS`` (tree), and its repair stage runs
+       ``flow/same_abstracts.py`` on the early and routed abstracts first.
+       Release-1's order abstracts at placement, tree and route were the
+       same (14,582 content lines).
+     - ``make ci-scripts`` (the check fails on a grown blockage, a missing
+       file and a file without a macro); the schedule's rehearsal top-15
 
 Review of the order testbench's resets
 --------------------------------------
