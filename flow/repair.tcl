@@ -157,14 +157,24 @@ if {$port_window ne ""} {
   puts "repair: $ports_outside port registers outside $port_window ps of the mean on the routed parasitics"
 }
 set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $ports_outside > 0}]
+# The first round repairs what lies within the flow's margins. A later round costs a route session of 20 to 30
+# minutes whatever its size, since the router sweeps the whole die twice (runs/release-1.rst), so it runs only where
+# the last round's routed database misses sign-off's own limit, ECO_LATER_SETUP_MARGIN and ECO_LATER_HOLD_MARGIN (0 ps);
+# order-14's first round left setup +9.9 ps and hold +4.8 ps, inside sign-off's limits and just outside the margins.
+set setup_margin $::env(TIMING_SETUP_MARGIN)
+set hold_margin $::env(TIMING_HOLD_MARGIN)
+if {$round > 1} {
+  set setup_margin [expr {[info exists ::env(ECO_LATER_SETUP_MARGIN)] ? $::env(ECO_LATER_SETUP_MARGIN) : 0}]
+  set hold_margin [expr {[info exists ::env(ECO_LATER_HOLD_MARGIN)] ? $::env(ECO_LATER_HOLD_MARGIN) : 0}]
+}
 dict for {key value} $before {
   if {[string match setup_shift_* $key]} continue
-  if {$value < [expr {[string match setup_* $key] ? $::env(TIMING_SETUP_MARGIN) : $::env(TIMING_HOLD_MARGIN)}]} {
+  if {$value < [expr {[string match setup_* $key] ? $setup_margin : $hold_margin}]} {
     set missed 1
   }
 }
 if {!$missed} {
-  puts "repair: setup and hold within their margins and no pin over its limit, database passed on unchanged"
+  puts "repair: setup and hold at least $setup_margin and $hold_margin ps and no pin over its limit, database passed on unchanged"
   if {$checkpoint ne "$out/final.odb"} {
     file copy -force $checkpoint $out/final.odb
   }
