@@ -85,15 +85,17 @@ flat:
 # Every level is built to GDS and then judged: signoff on each level, and the project's own checks on the routed
 # databases. The steps form a graph that make runs side by side: the slice and the order build at once, each
 # partition's sign-off starts when its own build ends, and the late change starts from the routed base while the
-# base's sign-off runs. The top is placed, clocked and routed on the routed slice's views and the order's tree views
-# while the order routes and repairs (the order's abstract is the same at its tree stage as routed, which the top's
-# repair stage checks), and it is repaired and finished on the order's routed views. Each build has its own pinned
+# base's sign-off runs. The top is placed and clocked on the routed slice's views and the order's tree views while
+# the order routes, and routed on them once the order is built (the order's abstract is the same at its tree stage as
+# routed, which the top's repair stage checks); it is repaired and finished on the order's routed views. Each build has its own pinned
 # thread count (SLICE_THREADS, ORDER_THREADS, TOP_THREADS), and each signoff run SIGNOFF_JOBS jobs.
 # Memory bounds the overlap: the detailed route peaked at 27.8 GB for the order on eight threads (order-12), 9.5 GB
 # for the slice on five (release-1) and 22.9 GB for the top on seven (top-13), and an order route beside the late
 # change's sign-off and a CI run was killed for memory on this 47 GB machine (order-13). The router's memory hardly
-# grows with its threads. The top's route therefore waits for the order's first route and runs beside the order's
-# repair rounds, whose route sessions took 24.5 GB (order-12).
+# grows with its threads. The top's route therefore waits for the order's whole build: beside the order's repair
+# rounds (28.3 GB) it took the machine to 47,986 of 48,327 MB (rehearsal top-15). The slice, whose views the top's
+# placement waits for, runs on 7 threads, so that it ends about when the order does (release-1's slice took 119
+# minutes on 5, the order's build about 110 on 10 in the rehearsal).
 # The order's build, the top's route and repair, the late change and the late change's sign-off follow each other and
 # set the run's length, so every other step runs at a lower priority (SIDE) and takes only the cores that they leave
 # idle. A failed step does not stop the others. Each step's log is in $(BUILD)/signoff/logs, and the table at the end
@@ -102,7 +104,7 @@ flat:
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
 FLAT_TABLES = $(foreach run,func.slow func.fast shift.slow shift.fast,$(BUILD)/flat/$(run).csv)
-SLICE_THREADS ?= 5
+SLICE_THREADS ?= 7
 ORDER_THREADS ?= 10
 TOP_THREADS ?= 14
 SIGNOFF_JOBS ?= 5
@@ -144,7 +146,7 @@ $(STEP)order_build: $(STEP)order_route
 	$(call signoff_step,order_build,$(SUB_MAKE) order-views THREADS=$(ORDER_THREADS))
 $(STEP)top_place: $(STEP)slice_build $(STEP)order_cts_views
 	$(call signoff_step,top_place,$(SUB_MAKE) top-grt PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
-$(STEP)top_route: $(STEP)top_place $(STEP)order_route
+$(STEP)top_route: $(STEP)top_place $(STEP)order_build
 	$(call signoff_step,top_route,$(SUB_MAKE) top-route PARTITION_VIEWS=views THREADS=$(TOP_THREADS))
 $(STEP)build: $(STEP)top_route $(STEP)order_build
 	$(call signoff_step,build,$(SUB_MAKE) top-final PARTITION_VIEWS=views THREADS=$(TOP_THREADS))

@@ -178,21 +178,21 @@ it is kept out of CI.
 
 The steps form a graph that make runs side by side (``RELEASE_JOBS``, 6):
 the slice and the order build at once, and each partition's ``signoff``
-starts when its own build ends. The top is floorplanned, placed, clocked
-and routed on the routed slice's views and the order's views of its tree
-stage (``order_cts_views``), while the order routes and runs its repair
-rounds; the order's abstract is the same at its tree stage as routed (its
+starts when its own build ends. The top is floorplanned, placed and clocked
+on the routed slice's views and the order's views of its tree stage
+(``order_cts_views``) while the order routes, and routed on the same views
+once the order is built; the order's abstract is the same at its tree stage as routed (its
 blockages cover its whole die on M1 to M6 and its pins are placed at its
 floorplan), and the top's repair stage first proves the two abstracts the
 same (``flow/same_abstracts.py``). The top's repair rounds and final stage
 then time it on the order's routed views. The top's ``signoff`` starts once
 both partitions' runs exist (the top's run reads them in the same folder),
 and the late change builds from the routed base while the base's
-``signoff`` runs. The order's tree stage and route, the order's repair
-rounds, the top's route and repair, the late change and its ``signoff``
+``signoff`` runs. The order's build, the top's route and repair, the
+late change and its ``signoff``
 follow each other and set the run's length, so every other step runs under
 ``nice`` and takes only the cores that they leave idle. Each build runs at
-a pinned thread count, ``SLICE_THREADS`` (5), ``ORDER_THREADS`` (10) and
+a pinned thread count, ``SLICE_THREADS`` (7), ``ORDER_THREADS`` (10) and
 ``TOP_THREADS`` (14, the late change too), so that the builds repeat
 exactly. Each ``signoff`` run takes ``SIGNOFF_JOBS`` (5) jobs, and the late
 change's, which runs last, ``ECO_SIGNOFF_JOBS`` (10). Memory bounds the
@@ -201,9 +201,9 @@ order on eight threads (order-12), 9.5 GB for the slice on five
 (release-1) and 22.9 GB for the top on seven (top-13), and an order route
 that ran beside a ``signoff`` run and a CI run was killed for memory on the
 47 GB machine (order-13). The router's memory hardly grows with its
-threads, so the top's route waits for the order's first route and runs
-beside the order's repair rounds, whose route sessions took 24.5 GB
-(order-12). Every step
+threads, so the top's route waits for the order's whole build: beside the
+order's repair rounds (28.3 GB) it took the machine to 47,986 of 48,327 MB
+in the rehearsal top-15. Every step
 runs even when an earlier one fails. Each step writes its log to
 ``$BUILD/signoff/logs/STEP.log``, and the run ends with its wall time and
 one line for each step, in the order the steps ended:
