@@ -149,6 +149,13 @@ if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
 
 # ECO_PORT_WINDOW moves the port registers that the routed tree clocks further than it from the mean (below)
 set port_window [expr {[info exists ::env(ECO_PORT_WINDOW)] ? $::env(ECO_PORT_WINDOW) : ""}]
+# Only the first round moves port registers. A later round's edits of the tree (feed resized, registers moved) were
+# followed by signal 11 in est::EstimateParasitics::computeAverageCutResistance at the next estimate twice, on top-12r's
+# third round and on top-15's second, where the first rounds' edits estimated normally; and top-15's second round
+# found no leaf within reach for the registers still outside.
+if {$round > 1} {
+  set port_window ""
+}
 
 set ports_outside 0
 if {$port_window ne ""} {
