@@ -45,3 +45,5 @@ top-14,tcu_top,cts,-23.1,-173.8,-2.7,,,4393.7,30.3,28573,18.1,3,12.4,6dc8a63
 top-13r2,tcu_top,repair,0.4,0.0,5.0,0,0,4480.6,30.9,29574,17.8,8,19.9,268a55c
 release-1,tcu_slice,repair,36.5,0.0,5.2,0,0,3332.3,57.5,19101,7.3,5,119,08e3a2f
 release-1,tcu_order,repair,-26.3,-26.3,5.0,0,0,11772.2,59.4,71826,10.9,8,170,08e3a2f
+order-14,tcu_order,route,-15.2,-41.8,2.2,0,0,11734.0,59.2,71243,10.7,10,43.6,3730cf3
+order-14,tcu_order,repair,10.1,0.0,5.0,0,0,11738.8,59.2,71304,10.7,10,59.0,3730cf3
