@@ -106,8 +106,8 @@ SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
 # One round read +0.1 ps before its route and -11.1 ps at SS after it on top-13, where the resizer's placement
 # estimate missed the new wires of the nets that it changed; a second round on that extraction ended at +0.3 ps.
 ECO_ROUNDS = 2
-# The global route stage's register moves (GRT_PORT_WINDOW) judge the clock wires on the global routes, and top-13r2's
-# moved NoC read data and AR buffer registers came 46 to 48 ps after the routed mean; each round therefore resizes
-# the feed and moves the port registers outside 30 ps again on the routed parasitics, as the order's rounds do. The
-# late change's rounds do not (flow/eco.mk).
-ECO_PORT_WINDOW = 30
+# The rounds move no port register (ECO_PORT_WINDOW empty). On top-15 a first round that did (window 30 ps) took the
+# feed of 128 NoC read data leaves from BUFx16f to BUFx3 and hung five registers on a copy below a BUFx2 balance
+# buffer, which it judged within 4.6 ps of the mean; once routed, that buffer took 103.5 ps, the moved registers
+# came 145 ps late, and hold fell from +3.1 ps (its estimate) to -33.4 ps at SS and -14.6 ps at FF (runs/top-15.rst).
+ECO_PORT_WINDOW =
