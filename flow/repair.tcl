@@ -55,6 +55,11 @@ read_wires $spefs
 set clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+# One full estimate before the wires are read again, so that the parasitics estimator knows the block: its
+# single-net estimate (est::estimate_parasitic_net, flow/hold_trim.tcl) reads the block's routing layers, and in a
+# session where no resizer command had run before it, it stopped OpenROAD with signal 11 in
+# est::EstimateParasitics::computeAverageCutResistance (top-12r's third round, top-15's second, twice).
+estimate_parasitics -placement
 read_wires $spefs
 
 # Let the resizer estimate the nets that it changes from their placement, while every other net keeps its extracted
@@ -149,10 +154,8 @@ if {[info exists ::env(ECO_LOAD_HOLD)] && $::env(ECO_LOAD_HOLD)} {
 
 # ECO_PORT_WINDOW moves the port registers that the routed tree clocks further than it from the mean (below)
 set port_window [expr {[info exists ::env(ECO_PORT_WINDOW)] ? $::env(ECO_PORT_WINDOW) : ""}]
-# Only the first round moves port registers. A later round's edits of the tree (feed resized, registers moved) were
-# followed by signal 11 in est::EstimateParasitics::computeAverageCutResistance at the next estimate twice, on top-12r's
-# third round and on top-15's second, where the first rounds' edits estimated normally; and top-15's second round
-# found no leaf within reach for the registers still outside.
+# Only the first round moves port registers: top-15's second round found no leaf within reach for the registers
+# still outside, and a later round's moves would be judged on its own placement estimate again.
 if {$round > 1} {
   set port_window ""
 }
