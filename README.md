@@ -52,15 +52,34 @@ table.
   repair stage now runs two rounds at the top and the order
   (`ECO_ROUNDS`, review row R21).
 - The release run was run once from a clean checkout (release-1, commit
-  08e3a2f, runs/release-1.rst) and had not ended when the session closed.
-  The slice gave SIGNOFF PASS (build 119 min, sign-off 11 min). The order
-  built in 170 min, its route in 76.0 min with the graded reserve, and
-  gave SIGNOFF FAIL on one output path (-26.3 ps at SS after a single
-  repair round) with its own clock step failing on 18 port registers
-  (R22). The top built in 125 min to setup -14.6 ps at SS after one
-  repair round (flat timing fails), and its sign-off and the late change
-  were still running at the session's end. The schedule has changed since
-  (commit 8f72c54).
+  08e3a2f, runs/release-1.rst) and had not ended when the session closed:
+  slice SIGNOFF PASS (build 119 min), order SIGNOFF FAIL on one path
+  (build 170 min), top built in 125 min with setup -14.6 ps. The release
+  graph has changed since: the top is placed, clocked and routed on the
+  order's tree views while the order builds, and repaired and finished on
+  its routed views, after `flow/same_abstracts.py` has shown the two
+  abstracts the same (R24); the top's route waits for the order's whole
+  build; the slice runs on 7 threads; a repair round after the first runs
+  only where sign-off's own limits are missed. The new critical path was
+  rehearsed in one fresh folder (runs order-14 and top-15, commit 3730cf3
+  for the stages up to the routes): the order built in 137 min on 10
+  threads (synth to global route 30.8, route 43.6, two repair rounds 59.0;
+  one round under the new rule), the top's stages to its global route
+  took 18.8 min beside it, and the top's route 52.5 min on 14 threads with
+  no tail on the order's pins three tracks apart. The top's route beside
+  the order's repair route took the machine to 47,986 of 48,327 MB, which
+  is why the top's route now waits. A whole `make signoff` on the new
+  graph has not been run.
+- `tcu_order` from a clean checkout on the current scripts (run order-14,
+  runs/order-14.rst) gave SIGNOFF FAIL on clock slew alone: 66.7 ps at TT
+  (60 allowed) on three sinks of one gated leaf net, whose tree came out
+  differently on ten threads. Setup +10.1 ps at SS, hold +4.6 ps at FF,
+  static drop 0.894%, port skew 24.5 ps, and `make order-clock` passes
+  (port registers within -19.6 and +24.5 ps). Its tree stage on ten
+  threads had first stopped with EST-0104 (R23, fixed). The repair rounds
+  now move port registers outside 30 ps of the routed mean (R22); on
+  release-1's routed order one round brought its 18 late registers in
+  (-28.3 to +23.3 ps at SS). order-12 stays the signed-off order.
 - The late change (ECO revision) ran on the routed base for the first time
   (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
   with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
@@ -90,8 +109,8 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (4.19 mV); order 0.531% (3.35 mV); top 1.88% (VDD, 11.9 mV) and 1.60% (VSS, 10.1 mV) with bumps as 16 um pads and the partitions' own power; summed 2.549% / 2.244% (top and slice), 2.392% / 2.135% (top and order) | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
 | Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r (round 3) with slice-13 and order-12 | c1d9e08 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
-| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
-| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS; order-14 from a clean checkout -19.6 to +24.5 ps); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
+| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps; the order from a clean checkout on ten threads 66.7 ps on 3 sinks of one gated leaf net (fails) | slice-13, order-12, top-12r (sign-off run d), order-14 | 3e77145, 9da94c9, a6710a9, 2f0982a |
 | `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | c1d9e08 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
@@ -103,8 +122,8 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Late change: at most 4% of the top's cells added or moved, clock tree frozen, partitions untouched | 1.73% (257 added, 183 removed, 76 resized, 0 moved); `[frozen]` ports, clock tree, outline and logic pass; 17 of 1,245 clock nets rewired by its route (`eco_clock_wires` fails, open) | eco-1, sign-off run b | 642921f to aef64f8 |
 | Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-1, sign-off run b | aef64f8 |
 | Late change: static IR drop, LVS, DRC | 1.88% (VDD) and 1.60% (VSS) at the base's bump pads; LVS and DRC (161 of 805 windows, as sign-off draws them) pass; summed with each partition at most 2.549% | eco-1, sign-off run b | aef64f8 |
-| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3 |
-| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top built in 125 min with setup -14.6 ps after one repair round, flat timing failing; the top's sign-off and the late change (started after 4 h 58 min) not ended within the session | release-1 | 08e3a2f |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2); order 43.6 min on 10 threads (6 passes) and repair rounds of 22.7 and 20.4 min, top 52.5 min on 14 threads (7 passes, no tail) and repair route sessions of 12.0 min, in the schedule's rehearsal (order-14, top-15) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2, order-14, top-15 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3, 3730cf3 |
+| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top built in 125 min with setup -14.6 ps after one repair round, flat timing failing; the top's sign-off and the late change (started after 4 h 58 min) not ended within the session; rehearsal of the new graph's critical path in one fresh folder: order built in 137 min (one repair round fewer under the current rule), the top's stages to its route beside it and its route in 52.5 min after the order's route; a whole run on the new graph not yet made | release-1, order-14, top-15 | 08e3a2f, 3730cf3 |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -135,11 +154,14 @@ skew passes at 35.6 ps).
 Open:
 
 - The top's port registers against the specification's 30 ps window
-  (`make top-clock`): 22 outside at SS on top-12r. The repair round's
-  register moves (`ECO_PORT_WINDOW`) crash OpenROAD's parasitics
-  estimator after they edit the tree (runs/top-12r.rst); the global route
-  stage now resizes the feed of the leaves that its moves load (R16),
-  which took its own estimate from 64.8 to 25.7 ps on top-12's tree.
+  (`make top-clock`): 22 outside at SS on top-12r. The estimator crash
+  that stopped the repair round's register moves on top-12r was traced on
+  top-15 to the estimator not knowing the block in a session where no
+  resizer command had run, and the round now makes a full estimate first
+  (commit 2e4f814); the moves themselves, judged on their own estimate,
+  left top-15's registers 145 ps late once routed, so the top's rounds make
+  none. The global route stage resizes the feed of the leaves that its
+  moves load (R16).
 - The top's hold at FF is +2.9 ps and setup at SS +0.2 ps: the 5% derate
   on the top's 640 ps insertion still costs each input path about 65 ps
   and needs hold delay at FF (R4), and the global router still takes
@@ -155,13 +177,11 @@ Open:
   (top-12) to 95.5 on seven, 9.6 CPU hours against 17.3, and cost setup
   at every stage after the tree (runs/top-13.rst). The share of each
   change was not separated.
-- The order's next build runs again from its grid stage, since the flow's
-  scripts changed after order-12; it has not been run. A route with a
-  graded reserve (M2 0.4, M3 0.35) from order-12's tree database left 21%
-  fewer violations after its first pass for 14% less CPU, and was then
-  killed for memory at 27.7 GB beside other runs (runs/order-13.rst). The
-  order's settings keep that reserve on the strength of its first pass; a
-  whole route with it has not been measured.
+- The order's clock slew at TT on a clean build (order-14, 66.7 ps on one
+  gated leaf net of the write strobes, 60 allowed): a BUFx12 leaf with
+  22.6 ps at its output and 21.1 ps of wire to its farthest of 8 sinks,
+  20 by 32 um apart. The tree stage's far-sink split (40 um) does not reach
+  it and no stage of the flow times clock slew at TT. Not yet attempted.
 - The late change on the routed base (run eco-1, runs/eco-1.rst): routed
   and repaired on top-12r, pins, disturbance (1.73%), tag-fetch latency
   and SLVT pass; its route rewired 17 clock nets (R20, `eco_clock_wires`
@@ -173,22 +193,27 @@ Open:
   wires crashed the router (R20). The ECO revision's views are written
   from eco-1 (`make eco-views`); release 1.0 is not declared.
 - The release run (`make signoff` from a clean checkout within six hours)
-  ran once (release-1) and did not end within the session: the order's
-  build alone took 170 minutes, the first 56 of them mostly on one thread.
-  The schedule now puts the order on 10 threads, the top and the late
-  change on 14, and every step off their path under `nice`
-  (doc/integration.rst, Sign-off); it has not been run so. Each repair
-  round's route costs 18 to 30 minutes whatever its size, since the router
-  sweeps the whole die twice, and the top, the order and the late change
-  now run two rounds.
-- The order built from a clean checkout misses where order-12 passed:
-  one output path by 26.3 ps after one repair round (now two), and 18
-  `nw_data` port registers up to 38.0 ps from the mean (R22,
-  `clock_order` in `signoff/pending`).
+  has not run on the new graph. From the rehearsal (order-14, top-15) and
+  release-1 the critical path is about: slice on 7 threads about 95 min
+  (119 on 5 in release-1, not measured on 7), the top's placement 19 min,
+  its route 52 min, its repair 30 to 40 min, the late change about 75 min
+  and its sign-off about 40 min, or 5.2 to 5.5 hours; these are estimates
+  from separate runs, not a measurement.
+- The order from a clean checkout (order-14) now meets setup, hold and
+  the port-register window (R22's miss answered by the repair rounds' moves,
+  shown on release-1's order); only its clock slew fails (above).
 - The top's port skew on the current scripts: top-13r2's NoC read data
   and AR buffer registers, which the global route stage moves to copies of
   leaves near the mean, lie up to 48.2 ps after it once routed (45.45
-  allowed).
+  allowed). On top-15 the 36 `tf_address_n` registers under the gated
+  tag-fetch clock came 51 ps late at SS with no leaf of their gate within
+  reach, and repair-round moves judged on their own estimate made things
+  worse (runs/top-15.rst); the rounds move none at the top.
+- The base now closes the NoC master's port stage against the late
+  change's 65% as well as 60% in every stage up to its repair
+  (`constraints/tcu_top.closure.sdc`, from the plan), so that the change
+  needs no repair on the NoC ready inputs; its effect on the late change
+  has not been measured.
 - An even spread of the top's fenced groups (run top-14) cut the bins over
   80% at placement from 13 to 3, but the global route stage then needed
   644 more hold buffers and stalled in congestion; it was taken out
