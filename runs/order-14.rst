@@ -129,6 +129,11 @@ The clock slew miss is one gated leaf net: ``clkbuf_1_0__f_u_write.g_strobe[84].
 (BUFx12_ASAP7_75t_L) drives 8 flops spread over 20 by 32 um, with 22.6 ps of slew at its output and
 66.7 ps at the farthest sink after 21.1 ps of wire at TT. The tree stage's far-sink split
 (``CTS_SPLIT_REACH``, 40 um) does not reach it, and no stage of the flow times the clock slew at TT.
-Release-1's and order-12's trees (eight threads) stayed within 60 ps (order-12: 46.1 ps). This is open.
+Release-1's and order-12's trees (eight threads) stayed within 60 ps (order-12: 46.1 ps). A probe on the
+routed database (STA of the final netlist with each corner's extraction) counted 66 clock pins over
+45 ps at TT, the three write-strobe sinks over 60 (66.7, 66.3 and 63.6 ps) and the clock pins of the
+slice-3 fetch row gates next at 59.2 ps; at SS those gates lead with 78.2 ps, and the write-strobe
+sinks lie below 76.7 ps, so a fix judged at the flow's SS corner would not single them out. This is
+open; no attempt has been made.
 
 Not run: the order's own scan shift, floorplan check and SLVT share on this build.
