@@ -55,11 +55,6 @@ read_wires $spefs
 set clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-# One full estimate before the wires are read again, so that the parasitics estimator knows the block: its
-# single-net estimate (est::estimate_parasitic_net, flow/hold_trim.tcl) reads the block's routing layers, and in a
-# session where no resizer command had run before it, it stopped OpenROAD with signal 11 in
-# est::EstimateParasitics::computeAverageCutResistance (top-12r's third round, top-15's second, twice).
-estimate_parasitics -placement
 read_wires $spefs
 
 # Let the resizer estimate the nets that it changes from their placement, while every other net keeps its extracted
@@ -418,6 +413,21 @@ puts "repair: $delayed hold buffers on listed D pins"
 # Take out hold buffers that a setup path crosses where the hold checks behind them no longer need them
 # In run top-10 the NoC read inputs crossed five to seven hold buffers with 33 to 44 ps of hold slack left at FF,
 # and missed setup by up to 16.9 ps at SS (flow/hold_trim.tcl).
+# The hold trim's single-net estimate (est::estimate_parasitic_net) reads the block's routing layers, which the
+# parasitics estimator learns only when a resizer command or a full estimate runs: in a session where none had, it
+# stopped OpenROAD with signal 11 in est::EstimateParasitics::computeAverageCutResistance (top-12r's third round,
+# top-15's second, twice). A full estimate made at the start of the round instead left the filler removal's edits
+# pending in the estimator, and the first insert_buffer then stopped with EST-0104 (top-15). So where this round has
+# inserted no buffer yet, one full estimate runs here, the extracted wires are read again, and the clock nets that the
+# port register moves changed are estimated again on their own.
+if {$split == 0 && $repeaters == 0 && $delayed == 0} {
+  estimate_parasitics -placement
+  read_wires $spefs
+  foreach name $port_clock_nets {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  puts "repair: no buffer inserted yet, so one full estimate and the extracted wires again before the hold trim"
+}
 source flow/hold_trim.tcl
 trim_hold_buffers repair $case_ports $out database
 
