@@ -94,6 +94,10 @@ Its second round stopped OpenROAD with signal 11 in
 ``est::EstimateParasitics::computeAverageCutResistance``, at the hold trim's single-net estimate. A run
 of the stage with port moves in the first round only stopped the same way in its second round, after
 no tree edit at all. The estimator reads the block's routing layers there, and it learns the block only
-when a resizer command or a full estimate runs first; in a second round nothing had. The repair round
-now makes one full placement estimate before it reads the extracted wires again (commit 2e4f814). This
-is the crash of top-12r's third round, whose cause had not been found.
+when a resizer command or a full estimate runs first; in a second round nothing had. A third attempt made
+one full placement estimate at the round's start, before the extracted wires were read again (commit
+2e4f814): the estimator then tracked the filler removal's database edits, and the round's first
+``insert_buffer`` stopped with ``[ERROR EST-0104] inconsistent parasitics state``. The full estimate now
+runs just before the hold trim and only where the round has inserted no buffer yet, followed by the
+extracted wires again and a single-net estimate of any clock net that the port moves changed (commit
+4a2c2d6). This is also the crash of top-12r's third round, whose cause had not been found.
