@@ -47,3 +47,5 @@ release-1,tcu_slice,repair,36.5,0.0,5.2,0,0,3332.3,57.5,19101,7.3,5,119,08e3a2f
 release-1,tcu_order,repair,-26.3,-26.3,5.0,0,0,11772.2,59.4,71826,10.9,8,170,08e3a2f
 order-14,tcu_order,route,-15.2,-41.8,2.2,0,0,11734.0,59.2,71243,10.7,10,43.6,3730cf3
 order-14,tcu_order,repair,10.1,0.0,5.0,0,0,11738.8,59.2,71304,10.7,10,59.0,3730cf3
+top-15,tcu_top,route,-11.5,-173.1,-4.3,0,0,4358.7,30.1,28317,18.5,14,52.5,3730cf3
+top-15,tcu_top,repair,-0.5,-0.5,1.0,0,0,4380.0,30.2,28603,18.5,14,46.6,4a2c2d6

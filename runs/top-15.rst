@@ -101,3 +101,56 @@ one full placement estimate at the round's start, before the extracted wires wer
 runs just before the hold trim and only where the round has inserted no buffer yet, followed by the
 extracted wires again and a single-net estimate of any clock net that the port moves changed (commit
 4a2c2d6). This is also the crash of top-12r's third round, whose cause had not been found.
+
+The fourth attempt (commit 4a2c2d6) ran through: two rounds in 46.6 min on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed before (closure constraints)
+     - Edits
+     - Estimate before its route
+     - Route session
+   * - 1
+     - setup -11.5 ps at SS, hold -16.9 ps at SS and -16.1 ps at FF, 16 pins over a limit
+     - 258 cells added, 41 resized (0.9 min)
+     - setup +0.3 ps, hold +0.2 ps at FF
+     - 14.6 min, 0 violations
+   * - 2
+     - setup -3.9 ps at SS, hold +0.9 ps at FF
+     - 28 cells added, 17 resized (1.5 min), after the full estimate before the hold trim
+     - setup +0.1 ps, hold +0.9 ps
+     - two sessions: DRT-1231 on ``u_aw_buffer.g_entry[1].value[10]_reg/D`` in the first, 23 nets stripped
+       and routed again
+
+The repaired database read setup -0.5 ps at SS and hold +1.0 ps at FF in the flow, against the closure
+constraints (the NoC master at 65%). The final stage took 1.8 min, so the top's repair and final ended
+at 22:48, 128 minutes after the order's views and 4 h 35 min after the rehearsal began, including 66
+minutes of failed repair attempts.
+
+Sign-off and the project's checks
+---------------------------------
+
+``make top-signoff SIGNOFF_ARGS="-j 10"`` on this folder (commit 2c29c26), with order-14's sign-off run
+and release-1's slice run beside it:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 109 s
+           fail setup/func/SS: -0.002414 ns (at least 0), s_axi_araddr[8] to u_ar_slice.out_data[4]_reg/D; 6 of 13772 endpoints miss, by 0.008731 ns in all
+   FAIL  clocks       15 of 16 items passed, 350 s
+           fail port_skew/func/SS/clk_core: 0.051824 ns (at most 0.04545), tf_address_n[30]_reg/CLK at 0.7019, mean 0.6501; 36 of 1563 port registers over
+
+The project's checks on the same folder: flat timing fails (func: hold -5.2 ps at SS and FF, from
+``u_order/rd_data`` registers into ``u_r_buffer`` entries, 656 endpoints between registers within 5 ps
+of hold at FF; shift: hold -0.8 ps at FF; setup +8.0 ps at SS); ``make top-clock`` fails (110 port
+registers outside 30 ps at SS, from -31.4 to +51.8 ps); the floorplan check, the SLVT share and scan
+shift through every chain pass.
+
+So the top on the current scripts is not signed off. Its misses: setup -2.4 ps on six ``s_axi_`` input
+paths into the AR slice; port skew 51.8 ps from the 36 ``tf_address_n`` registers under the gated
+tag-fetch clock, which no stage moves (no leaf of their gate within reach, and the rounds move none at
+the top); and flat hold across u_order's read data boundary, where the top's own timing on the order's
+views read hold +1.0 ps. The flow has a means for the last (``ECO_FLAT_HOLD``, a round fed with flat
+timing's hold ends) that was not run here. The late change was not run on this base.
