@@ -142,6 +142,13 @@ and release-1's slice run beside it:
    FAIL  clocks       15 of 16 items passed, 350 s
            fail port_skew/func/SS/clk_core: 0.051824 ns (at most 0.04545), tf_address_n[30]_reg/CLK at 0.7019, mean 0.6501; 36 of 1563 port registers over
 
+The run ended with ``SIGNOFF FAIL tcu_top (not signed off): 25 passed; failed: slack, clocks, levels,
+record``. Levels failed because order-14's run failed (clock slew), and record because the run was not
+made with ``--record`` and its figures differ from top-12r's rows (cell area 4,380 against 4,487.9 um2).
+Its figures: setup -2.4 ps at SS, hold +0.04 ps at FF, port skew 51.8 ps, clock slew 33.3 ps at TT,
+static IR drop 1.88%, 159.88 mW, DRC 0 in the 161 windows drawn, LVS, equivalence and 24 of 24
+gate-level runs pass.
+
 The project's checks on the same folder: flat timing fails (func: hold -5.2 ps at SS and FF, from
 ``u_order/rd_data`` registers into ``u_r_buffer`` entries, 656 endpoints between registers within 5 ps
 of hold at FF; shift: hold -0.8 ps at FF; setup +8.0 ps at SS); ``make top-clock`` fails (110 port

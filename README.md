@@ -71,10 +71,12 @@ table.
   is why the top's route now waits. The top's repair on order-14's routed
   views (two rounds, 46.6 min) ran through on the fourth attempt, after
   three repair-stage faults were found and fixed (runs/top-15.rst), and
-  its `signoff run` (commit 2c29c26) fails on setup (-2.4 ps at SS on six
-  `s_axi_` input paths) and port skew (51.8 ps against 45.45, the
-  `tf_address_n` registers under the gated tag-fetch clock), and flat
-  timing on hold (-5.2 ps across u_order's read data). The late change was
+  its `signoff run` (commit 2c29c26) gave SIGNOFF FAIL with 25 checks
+  passed (hold +0.04 ps at FF, DRC, LVS, IR 1.88%, 159.88 mW) and setup
+  (-2.4 ps at SS on six `s_axi_` input paths), port skew (51.8 ps against
+  45.45, the `tf_address_n` registers under the gated tag-fetch clock),
+  levels (order-14) and record failing; flat timing fails on hold
+  (-5.2 ps across u_order's read data). The late change was
   not run on it. A whole `make signoff` on the new graph has not been run.
 - `tcu_order` from a clean checkout on the current scripts (run order-14,
   runs/order-14.rst) gave SIGNOFF FAIL on clock slew alone: 66.7 ps at TT
