@@ -84,6 +84,10 @@ export GRT_SETUP_MARGIN = $(TIMING_SETUP_MARGIN)
 export GRT_TRIM_SETUP = 10
 # With GRT_LOCK_PLACED = 1 the stage's legalizations move only the cells that its repairs added or resized
 export GRT_LOCK_PLACED = 0
+# With GRT_CLOCK_SLEW (ps) set, the stage times the typical corner as well and splits the clock nets whose pins the
+# global routes give more slew than that there (flow/clock_slew.tcl); GRT_CORNERS are the corners of its session.
+export GRT_CLOCK_SLEW ?=
+export GRT_CORNERS = $(CORNERS)$(if $(GRT_CLOCK_SLEW), typical)
 
 # Detailed route and fill
 export DRT_END_ITERATION = 64
@@ -140,8 +144,8 @@ cts: place
 	  --settings $(OPEN_SETTINGS) CTS_ TIMING_ REPAIR_ --outputs cts.odb -- env STAGE=cts $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/partitions.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt $(OPENROAD) flow/grt.tcl
+	$(STAGE) --stage grt --after $(DIR)/cts --inputs $(OPEN_INPUTS) flow/grt.tcl flow/partitions.tcl flow/port_registers.tcl flow/clock_slew.tcl flow/hold_trim.tcl flow/report.tcl \
+	  --settings $(OPEN_SETTINGS) GRT_ TIMING_ REPAIR_ --outputs grt.odb -- env STAGE=grt CORNERS="$(GRT_CORNERS)" $(OPENROAD) flow/grt.tcl
 
 route: grt
 	$(STAGE) --stage route --after $(DIR)/grt --inputs $(OPEN_INPUTS) flow/route.tcl flow/report.tcl \

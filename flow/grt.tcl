@@ -49,6 +49,23 @@ file delete -force $out/congestion.rpt
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
   -congestion_report_file $out/congestion.rpt -verbose
 
+# Split the clock nets whose pins the global routes give more than GRT_CLOCK_SLEW ps of slew at the typical corner
+# (flow/clock_slew.tcl), at most three times, ahead of the port register moves, which then time the new tree
+if {[info exists ::env(GRT_CLOCK_SLEW)] && $::env(GRT_CLOCK_SLEW) ne ""} {
+  source flow/clock_slew.tcl
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set copies [clock_slew::split grt $::env(GRT_CLOCK_SLEW) typical]
+    if {$copies} {
+      legalize
+    }
+    global_route -end_incremental -congestion_report_file $out/congestion_clock_slew.rpt
+    if {!$copies} break
+  }
+  estimate_parasitics -placement
+}
+
 # Bring the port registers back to the mean of the routed tree
 # The tree stage balances its registers on placement estimates, but the router takes parts of the long tree nets onto
 # M2 and M3 and round u_order. On run top-8's tree, the leaf of the NoC master's ready registers, at the end of a 185 um
@@ -119,6 +136,12 @@ set_case_analysis 0 [get_ports $::env(TIMING_CASE_PORTS)]
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+
+# The clock pins' worst slew at the typical corner on the final global routes
+if {[info exists ::env(GRT_CLOCK_SLEW)] && $::env(GRT_CLOCK_SLEW) ne ""} {
+  estimate_parasitics -global_routing
+  dict set metrics clock_slew_typical [format %.1f [clock_slew::report grt typical]]
+}
 
 # Repair antennas where the rules find any
 # The ASAP7 technology LEF carries no antenna rules, so this normally finds nothing.

@@ -71,6 +71,11 @@ TIMING_SETUP_MARGIN = 10
 # (u_retire.write_ready[10] to waiting[12]: +19.0 ps at that stage, -37.1 ps routed, the same tree), mostly in the
 # wire load of small gates with a fanout of 4 to 9. The stage's setup repair therefore aims 40 ps above zero.
 GRT_SETUP_MARGIN = 40
+# Clock pins at the typical corner
+# Sign-off allows 60 ps there. Order-14's routed tree had three write strobe registers over it (66.7 ps) and 66 clock
+# pins over 45 ps; the global route's estimate was within 7 ps of the routed figures on every net over 50 ps at TT, so
+# the global route stage splits the clock nets over 50 ps there (flow/clock_slew.tcl).
+GRT_CLOCK_SLEW = 50
 
 # Repair rounds on the routed database
 # The first round of release-1 read +11.1 ps before its route and -26.3 ps at SS after it: it sized up the port
