@@ -926,6 +926,76 @@ repair round was given the split that order-11 lacked (order-12).
        same (14,582 content lines).
      - ``make ci-scripts`` (the check fails on a grown blockage, a missing
        file and a file without a macro); the schedule's rehearsal top-15
+   * - R25
+     - Sign-off limits clock pin slew at the typical corner (60 ps), and no
+       stage of the flow timed that corner. Order-14's routed tree had three
+       write strobe registers at up to 66.7 ps there, at the end of a BUFx12
+       leaf of eight registers over 20 by 32 um that the router laid as one
+       chain; the tree stage's placement estimate read under 40 ps at those
+       pins and the global route's 59.9 ps, and the global route's estimate
+       named every net that the routed tree had over 50 ps.
+     - The order's global route stage times the typical corner as well
+       (``GRT_CORNERS``) and gives each clock net with a pin over
+       ``GRT_CLOCK_SLEW`` (50 ps) a parallel copy of its buffer for the half
+       of its sinks away from it, up to three passes, before the port
+       register moves (``flow/clock_slew.tcl``); the stage's metrics give the
+       worst clock pin slew at TT on its last global routes.
+     - probe order-15 (the global route stage on order-14's tree database):
+       9 nets split in two passes, worst 48.7 ps at TT at the stage's end,
+       setup +40.1 ps at SS and hold +5.4 ps at FF, and 4 grid edges over by
+       one track each; not routed
+   * - R26
+     - On top-15 the 36 ``tf_address_n`` port registers below the tag-fetch
+       buffer's output gate came 51.8 ps after the mean at SS once routed
+       (sign-off's port skew allows 45.45 ps). The gate has no other leaf,
+       so no move to another leaf can take them, and above the gate stand
+       five BUFx2 balance pads of the tree stage.
+     - The top's first repair round takes pads out of the chain nearest
+       each port register that the routed tree clocks late at every corner
+       and by more than 30 ps at one, as many as bring the port registers
+       below the chain nearest the mean at every corner on the routed
+       parasitics (``ECO_PORT_PADS``, ``port_registers::unpad``). Taken at
+       the global route stage instead, the same rule used the global
+       routes' estimate, which put ``u_r_buffer.out_valid_reg`` 42 ps late
+       where the route clocked it 5.6 ps early, so it is not used there.
+       The late change takes out no pad.
+     - probe top-16: on top-15's routed database and parasitics the round
+       took out two pads and predicted the 36 registers within 8.4 ps of
+       the mean, and left a chain of 122 registers alone; not routed
+   * - R27
+     - top-15 missed setup by 2.4 ps at SS in sign-off on six ``s_axi_``
+       input paths, where its repair rounds had left -0.5 ps in the flow
+       with a margin of 0. Flat timing read hold -5.2 ps at SS and FF from
+       ``u_order``'s ``rd_data`` registers into ``u_r_buffer``, where the
+       top on the order's timing views read +1.0 ps: a view has one arc a
+       pin (about 296 ps from ``clk_core`` to ``rd_data`` at FF).
+     - The top's stages repair setup 5 ps above zero
+       (``TIMING_SETUP_MARGIN``), and the closure constraints give the
+       partitions' arcs a 3% earlier delay than sign-off's derate
+       (``set_timing_derate -early -cell_delay 0.92`` on ``u_order`` and
+       ``u_slice*``, about 8.9 ps on that arc at FF); sign-off and the
+       hand-off constraints keep the specification's derates.
+     - probe top-16: on top-15's routed database the closure constraints
+       read hold -24.5 ps at FF and -31.0 ps at SS against -16.1 and -16.9
+       without the derate, and on sign-off's parasitics -4.9 ps at FF,
+       where flat timing had read -5.2; the round's edits ran through (not
+       routed, so the effect on flat timing is not measured)
+   * - R28
+     - A repair round that inserts no buffer before its hold trim makes a
+       full estimate first (R23's sequel). On top-15's database on
+       sign-off's parasitics with the new margins, the trim then took out
+       one hold buffer and the first resizer command stopped with EST-0104;
+       with the estimate made again after the removal, the setup repair
+       stopped with RSZ-0074 on a clock gate's enable net whose global
+       route reached one of its two pins. A global route of the changed
+       nets between the hold and setup repairs, tried against the second,
+       turned three clock branch buffers from R180 to MX, which the round's
+       clock check stopped on.
+     - A round that made the full estimate keeps its hold buffers (no trim);
+       the global route between the repairs was taken out again. RSZ-0074
+       stands for rounds on a sign-off run's parasitics
+       (``PARASITICS_FROM``), which the release run does not use.
+     - probe top-16 (five sessions of the first round's edits)
 
 Review of the order testbench's resets
 --------------------------------------

@@ -68,8 +68,9 @@ eco_repair: eco_route
 	  flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
 eco_repair: REPAIR_ENV = BUILD=$(ECO_BUILD)
-# The clock tree is frozen, so the round moves no port register
+# The clock tree is frozen, so the round moves no port register and takes out no balance pad
 eco_repair: ECO_PORT_WINDOW =
+eco_repair: ECO_PORT_PADS =
 
 # The base's final step, run on the ECO's repaired database
 eco_final: eco_repair

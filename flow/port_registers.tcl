@@ -300,3 +300,129 @@ proc port_registers::drive {tag window} {
   }
   return [lsort -unique $changed]
 }
+
+# Take balance pads out above port registers that arrive late
+#
+# port_registers::unpad TAG WINDOW PATTERN ?APPLY? looks, above each port register whose clock arrives after the mean of the
+# port registers at every loaded corner and more than WINDOW ps after it at one, for the nearest chain of buffers named PATTERN (the tree
+# stage's balance pads) on its clock path. It removes from the bottom of that chain the number of pads that brings the
+# port registers below it, at every loaded corner, nearest the mean, counting each pad's delay from the present
+# parasitics, and keeps none where none helps. It returns the names of the clock nets whose pins it changed, or with
+# APPLY 0 changes nothing and returns the names of the pads that it would remove. A move to
+# another leaf cannot take such a register where its gate has no other leaf: on run top-15, the 36 tf_address_n
+# registers below the tag-fetch buffer's output gate came 51.8 ps late at SS once routed, with five BUFx2 pads above
+# their gate (runs/top-15.rst). The repair round calls it on the routed parasitics (ECO_PORT_PADS).
+proc port_registers::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc port_registers::pad_delays {pad clock} {
+  set name [$pad getName]
+  set in [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/A] vertices] 0] rise 1] [get_name $clock]]
+  set out [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/Y] vertices] 0] rise 1] [get_name $clock]]
+  set delays {}
+  dict for {corner time} $out {
+    lappend delays [sta::time_sta_ui [expr {$time - [dict get $in $corner]}]]
+  }
+  return $delays
+}
+
+proc port_registers::unpad {tag window pattern {apply 1}} {
+  global block
+  set clock [lindex [all_clocks] 0]
+  set offsets [offsets $clock]
+  set chains [dict create]
+  set below [dict create]
+  set late [dict create]
+  dict for {name inst} [find] {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $offsets $key] || [$inst findITerm CLK] eq "NULL"} continue
+    # Walk up the clock path through buffers and gates to the port, gathering each chain of pads on the way
+    set net [[$inst findITerm CLK] getNet]
+    set chain {}
+    set found {}
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match $pattern [$driver getName]] && [string match BUF* $master]} {
+        lappend chain $driver
+      } else {
+        if {[llength $chain]} { lappend found $chain }
+        set chain {}
+        if {![regexp {^(BUF|INV|HB|ICG)} $master]} break
+      }
+      set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {[llength $chain]} { lappend found $chain }
+    foreach chain $found {
+      set bottom [[lindex $chain 0] getName]
+      dict set chains $bottom $chain
+      dict lappend below $bottom $key
+    }
+    # A register late at every corner and outside the window at one acts on the chain nearest it
+    set values [dict get $offsets $key]
+    if {[llength $found] && [tcl::mathfunc::min {*}$values] > 0 && [tcl::mathfunc::max {*}$values] > $window} {
+      dict set late [[lindex $found 0 0] getName] 1
+    }
+  }
+  set changed {}
+  set removed 0
+  dict for {bottom keys} $below {
+    if {![dict exists $late $bottom]} continue
+    set chain [dict get $chains $bottom]
+    # Try each count of pads from the bottom of the chain on every port register below it
+    set shift [lrepeat [llength [dict get $offsets [lindex $keys 0]]] 0.0]
+    set trials [list [list [lindex [worst $offsets $keys] 0] 0]]
+    set count 0
+    foreach pad $chain {
+      incr count
+      set shift [lmap total $shift delay [pad_delays $pad $clock] {expr {$total + $delay}}]
+      set worst 0.0
+      foreach key $keys {
+        foreach value [dict get $offsets $key] delay $shift {
+          set worst [expr {max($worst, abs($value - $delay))}]
+        }
+      }
+      lappend trials [list $worst $count]
+    }
+    lassign [lindex [lsort -real -index 0 $trials] 0] best take
+    if {!$apply} {
+      lappend changed {*}[lmap pad [lrange $chain 0 [expr {$take - 1}]] {$pad getName}]
+      continue
+    }
+    puts [format "$tag: %d port registers below %s, %d pads in its chain, up to %.1f ps from the mean; without %d of the pads %.1f ps" \
+      [llength $keys] $bottom [llength $chain] [lindex $trials 0 0] $take $best]
+    foreach pad [lrange $chain 0 [expr {$take - 1}]] {
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      lappend changed [$input getName]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  if {!$apply} {
+    return $changed
+  }
+  puts "$tag: $removed balance pads removed above late port registers"
+  # A net that fed a removed pad above another removed pad is gone
+  set kept {}
+  foreach name [lsort -unique $changed] {
+    if {[$block findNet $name] ne "NULL"} { lappend kept $name }
+  }
+  return $kept
+}

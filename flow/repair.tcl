@@ -161,7 +161,15 @@ if {$port_window ne ""} {
   set ports_outside [port_registers::outside $port_window]
   puts "repair: $ports_outside port registers outside $port_window ps of the mean on the routed parasitics"
 }
-set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $ports_outside > 0}]
+# ECO_PORT_PADS (a name pattern) takes the tree stage's balance pads out above late port registers, in the first round
+set port_pads [expr {[info exists ::env(ECO_PORT_PADS)] && $round == 1 ? $::env(ECO_PORT_PADS) : ""}]
+set pads_out {}
+if {$port_pads ne ""} {
+  source flow/port_registers.tcl
+  set pads_out [port_registers::unpad repair $::env(GRT_PORT_WINDOW) $port_pads 0]
+  puts "repair: [llength $pads_out] balance pads to take out above late port registers on the routed parasitics"
+}
+set missed [expr {[llength $electrical_pins] > 0 || [llength $flat_ends] > 0 || $ports_outside > 0 || [llength $pads_out] > 0}]
 # The first round repairs what lies within the flow's margins. A later round costs a route session of 20 to 30
 # minutes whatever its size, since the router sweeps the whole die twice (runs/release-1.rst), so it runs only where
 # the last round's routed database misses sign-off's own limit, ECO_LATER_SETUP_MARGIN and ECO_LATER_HOLD_MARGIN (0 ps);
@@ -261,11 +269,16 @@ global_route -start_incremental
 # registers outside ECO_PORT_WINDOW is resized, and the registers still outside go to copies of leaves near the mean.
 # The clock nets whose pins these change are the only clock nets that this round routes again.
 set port_clock_nets {}
+if {[llength $pads_out]} {
+  lappend port_clock_nets {*}[port_registers::unpad repair $::env(GRT_PORT_WINDOW) $port_pads]
+}
 if {$ports_outside > 0} {
   set port_clock_nets [port_registers::drive repair $port_window]
   lappend port_clock_nets {*}[port_registers::move repair $port_window $::env(GRT_PORT_REACH) $::env(GRT_PORT_LEAF_SIZE) eco_]
+}
+if {[llength $port_clock_nets]} {
   set port_clock_nets [lsort -unique $port_clock_nets]
-  puts "repair: [llength $port_clock_nets] clock nets changed by the port register moves"
+  puts "repair: [llength $port_clock_nets] clock nets changed by the port register moves and pad removals"
 }
 
 # Split each data net with a pin over its limit: the loads beyond the median distance from the driver get a buffer of
@@ -420,6 +433,7 @@ puts "repair: $delayed hold buffers on listed D pins"
 # pending in the estimator, and the first insert_buffer then stopped with EST-0104 (top-15). So where this round has
 # inserted no buffer yet, one full estimate runs here, the extracted wires are read again, and the clock nets that the
 # port register moves changed are estimated again on their own.
+set trim 1
 if {$split == 0 && $repeaters == 0 && $delayed == 0} {
   estimate_parasitics -placement
   read_wires $spefs
@@ -427,9 +441,17 @@ if {$split == 0 && $repeaters == 0 && $delayed == 0} {
     est::estimate_parasitic_net [get_nets $name]
   }
   puts "repair: no buffer inserted yet, so one full estimate and the extracted wires again before the hold trim"
+  # A hold buffer taken out after this estimate left the estimator stale: the first resizer command stopped with
+  # EST-0104, and with the estimate, the wires and the changed net's estimate made again after the removal, the hold
+  # repair stopped with RSZ-0074 on that net's stale global route (top-15's database on sign-off's parasitics with
+  # the closure constraints' derate, one buffer removed). Such a round keeps its hold buffers.
+  set trim 0
+  puts "repair: the hold trim is left out in this round"
 }
-source flow/hold_trim.tcl
-trim_hold_buffers repair $case_ports $out database
+if {$trim} {
+  source flow/hold_trim.tcl
+  trim_hold_buffers repair $case_ports $out database
+}
 
 # Repair hold in shift mode, then in functional mode, and setup last
 # The resizer estimates the nets that it changes, and the extraction after the new routes judges them.
@@ -482,6 +504,10 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
   if {[dict exists $clock_nets $name] && $name ni $port_clock_nets} {
+    set was [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+    set now [net_pins $net]
+    foreach pin $was { if {$pin ni $now} { puts "repair: $name had $pin" } }
+    foreach pin $now { if {$pin ni $was} { puts "repair: $name has $pin" } }
     error "repair: clock net $name changed its pins"
   }
   if {[$net getWire] ne "NULL"} {

@@ -42,6 +42,9 @@ FINAL_BLOCK_GDS = $(BUILD)/tcu_slice/$(PARTITION_VIEWS)/tcu_slice.gds $(BUILD)/t
 # budget as well as the base's 60% (constraints/tcu_top.closure.sdc), as the plan for the late change has it; the
 # final stage writes the hand-off constraints from the specification's file.
 floorplan scan pdn gplace place cts grt route repair: SDC_FUNC = constraints/tcu_top.closure.sdc
+# Setup is repaired 5 ps above zero: top-15's repair rounds left -0.5 ps at SS in the flow and sign-off read -2.4 ps
+# on the same paths (s_axi_araddr to the AR slice).
+TIMING_SETUP_MARGIN = 5
 SDC_INPUTS = constraints/tcu_top.func.sdc
 
 # Floorplan
@@ -111,3 +114,9 @@ ECO_ROUNDS = 2
 # buffer, which it judged within 4.6 ps of the mean; once routed, that buffer took 103.5 ps, the moved registers
 # came 145 ps late, and hold fell from +3.1 ps (its estimate) to -33.4 ps at SS and -14.6 ps at FF (runs/top-15.rst).
 ECO_PORT_WINDOW =
+# The first round takes balance pads out above port registers that the routed tree clocks late, at every corner and
+# by more than GRT_PORT_WINDOW at one (flow/port_registers.tcl): on top-15 the 36 tf_address_n registers below the
+# tag-fetch buffer's output gate, which has no other leaf, came 51.8 ps late at SS below five BUFx2 pads, and on its
+# routed parasitics two pads fewer put them 8.4 ps from the mean. The global route's estimate is no guide for this:
+# on the same tree it put u_r_buffer.out_valid_reg 42 ps late, which the route clocked 5.6 ps early.
+ECO_PORT_PADS = clkbalance_*
