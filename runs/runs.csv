@@ -49,3 +49,10 @@ order-14,tcu_order,route,-15.2,-41.8,2.2,0,0,11734.0,59.2,71243,10.7,10,43.6,373
 order-14,tcu_order,repair,10.1,0.0,5.0,0,0,11738.8,59.2,71304,10.7,10,59.0,3730cf3
 top-15,tcu_top,route,-11.5,-173.1,-4.3,0,0,4358.7,30.1,28317,18.5,14,52.5,3730cf3
 top-15,tcu_top,repair,-0.5,-0.5,1.0,0,0,4380.0,30.2,28603,18.5,14,46.6,4a2c2d6
+release-2,tcu_slice,route,34.3,0.0,1.9,1,0,3349.8,57.8,19343,7.2,7,78.8,cab132e
+release-2,tcu_slice,repair,34.2,0.0,5.0,1,0,3351.2,57.8,19362,7.2,7,10.0,cab132e
+release-2,tcu_order,route,-15.3,-55.7,2.3,0,0,11734.0,59.2,71243,10.7,10,54.3,cab132e
+release-2,tcu_order,repair,10.3,0.0,4.3,0,0,11737.6,59.2,71289,10.7,10,41.8,cab132e
+release-2,tcu_top,route,-83.8,-1479.5,-15.3,0,1,4472.4,30.9,29801,17.5,14,72.9,cab132e
+order-15,tcu_order,grt,40.1,0.0,5.4,4,,11730.3,59.2,71209,10.7,4,24.4,36a9d40
+top-16,tcu_top,grt,-7.3,-17.7,-6.5,0,,4371.9,30.2,28487,18.5,4,10.3,36a9d40+changes

@@ -4,8 +4,8 @@ top-16: the top's global route stage and first repair round with the closure mar
 Probes of the top's changes for its three misses on top-15 (runs/top-15.rst): port skew 51.8 ps from the
 ``tf_address_n`` registers, setup -2.4 ps at SS on ``s_axi_`` inputs, and flat hold -5.2 ps across
 ``u_order``'s read data. Each probe ran at four threads at the lowest priority beside the release run,
-on top-15's databases in the rehearsal folder, with the scripts as they stand at the commit that adds
-this record (review rows R26 to R28). None of the probes was routed, so no figure here is a routed or
+on top-15's databases in the rehearsal folder (review rows R26 to R28). The fourth run of the repair
+round below ran the scripts of commit b21f6b1; the others ran the intermediate versions that they name. None of the probes was routed, so no figure here is a routed or
 sign-off figure.
 
 The tree and global route stages
@@ -13,7 +13,8 @@ The tree and global route stages
 
 The tree stage and the global route stage from top-15's placement, with the closure constraints' 3%
 early derate on the partitions' arcs and a setup margin of 5 ps (R27), and a first version of the pad
-removal at the global route stage:
+removal at the global route stage, which commit b21f6b1 does not keep (the scripts of 36a9d40 with those
+changes; runs.csv names them so):
 
 .. list-table::
    :header-rows: 1

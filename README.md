@@ -24,6 +24,8 @@ table.
   (setup +34.2 ps at SS, hold +5.0 ps at FF, power 24.28 mW, 24 of 24
   gate-level runs; runs/slice-13.rst). It replaces slice-11 (SIGNOFF PASS
   at cac5666), and its routed views are the top's from run top-12 on.
+  Rebuilt again from a clean checkout on 7 threads in the release run
+  release-2 (commit cab132e), it gave SIGNOFF PASS with the same figures.
 - `tcu_order` is signed off: rebuilt from its tree stage (run order-12),
   its full `signoff run` gave SIGNOFF PASS at commit 9da94c9 (setup +6.6 ps
   at SS, hold +4.0 ps at FF, no pin over its slew limit, static drop 0.531%
@@ -51,33 +53,25 @@ table.
   48.2 ps against 45.45 failed, with the record (runs/top-13.rst). The
   repair stage now runs two rounds at the top and the order
   (`ECO_ROUNDS`, review row R21).
-- The release run was run once from a clean checkout (release-1, commit
-  08e3a2f, runs/release-1.rst) and had not ended when the session closed:
-  slice SIGNOFF PASS (build 119 min), order SIGNOFF FAIL on one path
-  (build 170 min), top built in 125 min with setup -14.6 ps. The release
-  graph has changed since: the top is placed, clocked and routed on the
-  order's tree views while the order builds, and repaired and finished on
-  its routed views, after `flow/same_abstracts.py` has shown the two
-  abstracts the same (R24); the top's route waits for the order's whole
-  build; the slice runs on 7 threads; a repair round after the first runs
-  only where sign-off's own limits are missed. The new critical path was
-  rehearsed in one fresh folder (runs order-14 and top-15, commit 3730cf3
-  for the stages up to the routes): the order built in 137 min on 10
-  threads (synth to global route 30.8, route 43.6, two repair rounds 59.0;
-  one round under the new rule), the top's stages to its global route
-  took 18.8 min beside it, and the top's route 52.5 min on 14 threads with
-  no tail on the order's pins three tracks apart. The top's route beside
-  the order's repair route took the machine to 47,986 of 48,327 MB, which
-  is why the top's route now waits. The top's repair on order-14's routed
-  views (two rounds, 46.6 min) ran through on the fourth attempt, after
-  three repair-stage faults were found and fixed (runs/top-15.rst), and
-  its `signoff run` (commit 2c29c26) gave SIGNOFF FAIL with 25 checks
-  passed (hold +0.04 ps at FF, DRC, LVS, IR 1.88%, 159.88 mW) and setup
-  (-2.4 ps at SS on six `s_axi_` input paths), port skew (51.8 ps against
-  45.45, the `tf_address_n` registers under the gated tag-fetch clock),
-  levels (order-14) and record failing; flat timing fails on hold
-  (-5.2 ps across u_order's read data). The late change was
-  not run on it. A whole `make signoff` on the new graph has not been run.
+- The release run on the new graph ran once from a clean checkout
+  (release-2, commit cab132e, runs/release-2.rst), started at the session's
+  start: the slice built in 100 min on 7 threads and signed off; the order
+  built in 137 min on 10 threads and gave SIGNOFF FAIL on clock slew alone
+  (66.2 ps at TT, as order-14); the top, whose tree came out differently on
+  this run's slice views, routed in 73 min at setup -83.8 ps and hold
+  -15.3 ps (the 128 NoC read data registers 60 ps early against the
+  mean from which their 591 ps budget counts), and its two repair rounds
+  left it failing: its sign-off run, not ended at 04:45, had failed slack
+  (hold -11.9 ps at FF on `m_axi_awready`; setup passes), electrical (ten
+  clock pins over the Liberty slew limit on one long leaf feed) and
+  routing (one short on M6 at u_order's `tf_rdata[31]` pin), and flat
+  timing failed on hold (-4.0 ps across u_order's read data, as on top-15). At its pace the whole run needs about 6.4
+  hours, over the six allowed; its wall time, the top's sign-off and the
+  late change had not ended when this README was written. Before it,
+  release-1 (08e3a2f, the old graph) and the rehearsal order-14 and top-15
+  (3730cf3) ran parts of it: the top on release-1's slice views routed at
+  setup -11.5 ps in 52.5 min, repaired to -2.4 ps at sign-off
+  (runs/top-15.rst).
 - `tcu_order` from a clean checkout on the current scripts (run order-14,
   runs/order-14.rst) gave SIGNOFF FAIL on clock slew alone: 66.7 ps at TT
   (60 allowed) on three sinks of one gated leaf net, whose tree came out
@@ -118,7 +112,7 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r (round 3) with slice-13 and order-12 | c1d9e08 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
 | Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS; order-14 from a clean checkout -19.6 to +24.5 ps); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
-| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps; the order from a clean checkout on ten threads 66.7 ps on 3 sinks of one gated leaf net (fails) | slice-13, order-12, top-12r (sign-off run d), order-14 | 3e77145, 9da94c9, a6710a9, 2f0982a |
+| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps; the order from a clean checkout on ten threads 66.7 ps and 66.2 ps on 3 sinks of one gated leaf net (fails; the global route stage's split at TT, probe order-15, read 48.7 ps on its own estimate, not routed) | slice-13 and release-2, order-12, top-12r (sign-off run d), order-14, release-2, order-15 | 3e77145 and cab132e, 9da94c9, a6710a9, 2f0982a, cab132e, 36a9d40 |
 | `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | c1d9e08 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
@@ -130,8 +124,8 @@ in `runs/`. The known misses stand in `signoff/pending`.
 | Late change: at most 4% of the top's cells added or moved, clock tree frozen, partitions untouched | 1.73% (257 added, 183 removed, 76 resized, 0 moved); `[frozen]` ports, clock tree, outline and logic pass; 17 of 1,245 clock nets rewired by its route (`eco_clock_wires` fails, open) | eco-1, sign-off run b | 642921f to aef64f8 |
 | Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-1, sign-off run b | aef64f8 |
 | Late change: static IR drop, LVS, DRC | 1.88% (VDD) and 1.60% (VSS) at the base's bump pads; LVS and DRC (161 of 805 windows, as sign-off draws them) pass; summed with each partition at most 2.549% | eco-1, sign-off run b | aef64f8 |
-| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2); order 43.6 min on 10 threads (6 passes) and repair rounds of 22.7 and 20.4 min, top 52.5 min on 14 threads (7 passes, no tail) and repair route sessions of 12.0 min, in the schedule's rehearsal (order-14, top-15) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2, order-14, top-15 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3, 3730cf3 |
-| Release run within six hours, SIGNOFF PASS at every level | slice SIGNOFF PASS (build 119 min, sign-off 11); order SIGNOFF FAIL on one path at -26.3 ps (build 170 min, sign-off 25); top built in 125 min with setup -14.6 ps after one repair round, flat timing failing; the top's sign-off and the late change (started after 4 h 58 min) not ended within the session; rehearsal of the new graph's critical path in one fresh folder: order built in 137 min (one repair round fewer under the current rule), the top's stages to its route beside it and its route in 52.5 min after the order's route; a whole run on the new graph not yet made | release-1, order-14, top-15 | 08e3a2f, 3730cf3 |
+| Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2); order 43.6 min on 10 threads (6 passes) and repair rounds of 22.7 and 20.4 min, top 52.5 min on 14 threads (7 passes, no tail) and repair route sessions of 12.0 min, in the schedule's rehearsal (order-14, top-15); in the release run, slice 78.8 min on 7 threads (15.4 GB peak), order 54.3 min on 10 (28.5 GB) and a repair round of 41.8 min, top 72.9 min on 14 (60 stubborn-tile passes, one short left on M6 at u_order's `tf_rdata[31]` pin) (release-2) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2, order-14, top-15, release-2 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3, 3730cf3, cab132e |
+| Release run within six hours, SIGNOFF PASS at every level | release-2 (the new graph, from a clean checkout): slice SIGNOFF PASS (build 100 min, sign-off 20); order SIGNOFF FAIL on clock slew at TT (build 137 min, sign-off 71); top routed 73 min after the order's build, setup -83.8 ps routed; its sign-off (not ended) failing hold by 11.9 ps, clock-pin slew on one leaf feed and one short; about 6.4 h to the late change's sign-off at this pace (over six), wall time not yet measured; release-1 (old graph): slice PASS, order FAIL on one path, top not signed off | release-2, release-1 | cab132e, 08e3a2f |
 
 Closed in this pass: `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
@@ -186,10 +180,24 @@ Open:
   at every stage after the tree (runs/top-13.rst). The share of each
   change was not separated.
 - The order's clock slew at TT on a clean build (order-14, 66.7 ps on one
-  gated leaf net of the write strobes, 60 allowed): a BUFx12 leaf with
-  22.6 ps at its output and 21.1 ps of wire to its farthest of 8 sinks,
-  20 by 32 um apart. The tree stage's far-sink split (40 um) does not reach
-  it and no stage of the flow times clock slew at TT. Not yet attempted.
+  gated leaf net of the write strobes, 60 allowed): the global route's
+  estimate foresaw every net over 50 ps at TT where the tree stage's did
+  not, so the order's global route stage now times TT and splits those
+  nets (`GRT_CLOCK_SLEW`, R25, commit 36a9d40). Its probe on order-14's
+  tree (order-15) ended the stage at 48.7 ps, with setup and hold where
+  order-14's were and 4 grid edges over by one track; it is not routed,
+  and no build from a clean checkout has run it yet.
+- The top's misses on top-15 have each a change judged only on probes
+  (top-16, R26 to R28, commit b21f6b1), none of them routed: the first
+  repair round takes balance pads out above late port registers on the
+  routed parasitics (the 36 `tf_address_n` registers predicted within
+  8.4 ps of the mean, from 51.8); setup is repaired 5 ps above zero; and
+  the closure constraints derate the partitions' arcs 3% earlier, which
+  on top-15 read the hold at FF that flat timing read (-4.9 against
+  -5.2 ps). A round that made its full estimate now skips the hold trim
+  (EST-0104 after a removal), and on a sign-off run's parasitics
+  (`PARASITICS_FROM`) the round's setup repair stops with RSZ-0074 on a
+  clock gate's enable; the release run does not use that mode.
 - The late change on the routed base (run eco-1, runs/eco-1.rst): routed
   and repaired on top-12r, pins, disturbance (1.73%), tag-fetch latency
   and SLVT pass; its route rewired 17 clock nets (R20, `eco_clock_wires`
@@ -200,13 +208,22 @@ Open:
   (`eco_clock`). Holding the clock wires through the route as special
   wires crashed the router (R20). The ECO revision's views are written
   from eco-1 (`make eco-views`); release 1.0 is not declared.
-- The release run (`make signoff` from a clean checkout within six hours)
-  has not run on the new graph. From the rehearsal (order-14, top-15) and
-  release-1 the critical path is about: slice on 7 threads about 95 min
-  (119 on 5 in release-1, not measured on 7), the top's placement 19 min,
-  its route 52 min, its repair 30 to 40 min, the late change about 75 min
-  and its sign-off about 40 min, or 5.2 to 5.5 hours; these are estimates
-  from separate runs, not a measurement.
+- The release run (`make signoff` from a clean checkout within six hours):
+  release-2 ran the new graph from a clean checkout; its critical path to
+  the top's repair took 210 min (the order's build 137, the top's route
+  73), and with the top's repair (about 45), the late change (about 75)
+  and its sign-off (about 40) it comes to about 6.4 hours beside the
+  session's probes, over the six allowed. The top's route waits for the
+  order's whole build for memory (the two routes together reached 47,986
+  MB in top-15), and the late change's build and sign-off follow the
+  top's final stage one after the other. Not yet changed.
+- The top on the release run's slice views: the 128 `nr_data` port
+  registers are clocked about 60 ps before the mean at SS once routed
+  (39 to 44 ps at the global route, no leaf within reach), so the NoC read
+  data inputs, budgeted from the mean at 65% by the closure constraints,
+  need six hold buffers each and miss setup by up to 83.8 ps (release-2).
+  No stage adds delay above early port registers on the routed tree; the
+  first round's pad removal (R26) works only the other way.
 - The order from a clean checkout (order-14) now meets setup, hold and
   the port-register window (R22's miss answered by the repair rounds' moves,
   shown on release-1's order); only its clock slew fails (above).
