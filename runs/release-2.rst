@@ -129,6 +129,9 @@ Results
 - The late change started from this base at 03:47 (its placement step took 5.5 min) and was routing
   at 04:45.
 
+.. image:: release-2.png
+   :alt: tcu_top of release-2 after its repair rounds, drawn by the final stage (flow/layout_image.py)
+
 Not in this record, since they had not ended at 04:45: the top's DRC and the end of its sign-off run,
 the summed IR drop and hit latency (which wait for it), the late change's route, repair, sign-off and
 checks, and the run's wall time. This record was closed with the run still going.
