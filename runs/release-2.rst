@@ -4,7 +4,7 @@ release-2: the whole release run on the new graph, from a clean checkout
 ``make signoff`` ran once from a fresh clone of commit cab132e into an empty build folder, with the
 release graph of doc/integration.rst (slice on 7 threads, order on 10, top on 14, sign-off runs on 5
 jobs, six steps at once). It started at 23:33 and had not ended when this record was written
-(04:45); the late change and the top's sign-off were still to come. The commits after cab132e
+(05:00); the late change and the top's sign-off were still to come. The commits after cab132e
 (36a9d40 and b21f6b1: the order's clock slew split at TT, the top's pad removal, setup margin and
 boundary derate) were written beside it and are not in it. Beside it ran, at the lowest priority, the
 probes order-15 and top-16 (four threads each at most, under 6 GB) and one CI rehearsal on cores 11
@@ -72,7 +72,7 @@ From the run's own table (``build/signoff/logs/summary.txt``), with start times 
      - FAIL (hold -4.0 ps at FF in func, -1.7 ps in shift)
    * - top_signoff, eco_build
      - 03:47
-     - not ended at 04:45
+     - not ended at 05:00
      -
 
 The critical path to the top's repair: the order's build, 137 minutes (23:33 to 01:50, against 137 in the
@@ -118,7 +118,7 @@ Results
   ``u_order/rd_data[120]_reg`` into ``u_r_buffer`` entries (661 endpoints within the hold margin), shift
   hold -1.7 ps at FF, the same boundary that top-15 missed by 5.2 ps. Scan shift through all 16 chains,
   the floorplan check and the SLVT share pass.
-- The top's ``signoff run`` (5 jobs, beside the late change), as far as it had run at 04:45:
+- The top's ``signoff run`` (5 jobs, beside the late change), as far as it had run at 05:00:
   slack fails on hold alone, -11.9 ps at FF from ``m_axi_awready`` to ``u_aw_buffer.out_valid_reg`` (31
   endpoints; setup passes against the specification's 60%); clocks pass (port skew within 45.45 ps);
   electrical fails on ten clock pins over the Liberty slew limit, the inputs of nine leaf buffers on
@@ -126,12 +126,17 @@ Results
   (355.3 ps at SS, 320 allowed); routing fails on the router's one short on M6 between ``u_order`` and
   ``tf_rdata[31]`` at 44.37, 184.72 um; IR drop, LVS, equivalence, gate-level runs (24 of 24) and the
   rest pass; DRC was still running.
-- The late change started from this base at 03:47 (its placement step took 5.5 min) and was routing
-  at 04:45.
+- The late change started from this base at 03:47: its placement step took 5.5 min (252 cells added,
+  30 removed, 52 resized, 142 nets torn up, 1,807 clock cells unchanged) and its route 34.0 min. Routed,
+  it read setup -565.9 ps at SS and hold -18.7 ps at FF, with one routing violation and one clock net
+  rewired: the moved tag-fetch outputs, such as ``tf_address_n[29]_reg`` to ``tf_axi_araddr[29]``, run
+  through their output buffer (BUFx4, 86.4 fF) and one pin repeater, which take 50.7 and 727.3 ps to the
+  west half of the south edge. On eco-1 (top-12r's base) the same change read no such path. Its first
+  repair round was running at 05:00.
 
 .. image:: release-2.png
    :alt: tcu_top of release-2 after its repair rounds, drawn by the final stage (flow/layout_image.py)
 
-Not in this record, since they had not ended at 04:45: the top's DRC and the end of its sign-off run,
-the summed IR drop and hit latency (which wait for it), the late change's route, repair, sign-off and
-checks, and the run's wall time. This record was closed with the run still going.
+Not in this record, since they had not ended at 05:00: the top's DRC and the end of its sign-off run,
+the summed IR drop and hit latency (which wait for it), the late change's repair, sign-off and checks,
+and the run's wall time. This record was closed with the run still going.

@@ -61,7 +61,7 @@ table.
   this run's slice views, routed in 73 min at setup -83.8 ps and hold
   -15.3 ps (the 128 NoC read data registers 60 ps early against the
   mean from which their 591 ps budget counts), and its two repair rounds
-  left it failing: its sign-off run, not ended at 04:45, had failed slack
+  left it failing: its sign-off run, not ended at 05:00, had failed slack
   (hold -11.9 ps at FF on `m_axi_awready`; setup passes), electrical (ten
   clock pins over the Liberty slew limit on one long leaf feed) and
   routing (one short on M6 at u_order's `tf_rdata[31]` pin), and flat
@@ -82,6 +82,12 @@ table.
   now move port registers outside 30 ps of the routed mean (R22); on
   release-1's routed order one round brought its 18 late registers in
   (-28.3 to +23.3 ps at SS). order-12 stays the signed-off order.
+- The late change on release-2's base (the top built by the release run,
+  not signed off) routed in 34.0 min at setup -565.9 ps at SS: the moved
+  tag-fetch outputs reach the west half of the south edge through their
+  output buffer and one pin repeater (727.3 ps on one net); its repair
+  rounds and sign-off had not ended when this README was written
+  (runs/release-2.rst).
 - The late change (ECO revision) ran on the routed base for the first time
   (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
   with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
