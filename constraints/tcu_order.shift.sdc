@@ -5,7 +5,7 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Scan enable is held low in scan shift
+# Scan enable is held high in scan shift
 set_case_analysis 1 [get_ports scan_en]
 
 # Environment

@@ -79,8 +79,9 @@ eco_final: eco_repair
 	  $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- env BUILD=$(ECO_BUILD) STAGE=final $(OPENROAD) flow/final.tcl
 
 # Hand-off views of the ECO revision, one corner a session, as the base's views stage writes them
-eco_views: eco_final
-	$(ECO_STAGE) --stage views --after $(ECO_DIR)/final --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+eco_views: eco_final $(ECO_SDC)/$(DESIGN).shift.sdc
+	$(ECO_STAGE) --stage views --after $(ECO_DIR)/final --inputs $(OPEN_INPUTS) $(ECO_SDC)/$(DESIGN).shift.sdc flow/views.tcl --settings $(OPEN_SETTINGS) \
 	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib $(DESIGN).gds $(DESIGN).v $(DESIGN).sdc \
-	  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
-	  sh -c 'for corner in slow fast typical; do env BUILD=$(ECO_BUILD) CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done'
+	  $(DESIGN).shift.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
+	  sh -c 'for corner in slow fast typical; do env BUILD=$(ECO_BUILD) CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done; \
+	  env BUILD=$(ECO_BUILD) SDC_FUNC=$(ECO_SDC)/$(DESIGN).shift.sdc VIEWS_MODE=shift CORNERS=slow VIEWS_FROM=route $(OPENROAD) flow/views.tcl'

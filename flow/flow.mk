@@ -106,6 +106,7 @@ STAGES = synth floorplan scan pdn gplace place cts grt route repair final views 
 DIR = $(BUILD)/$(DESIGN)
 export SYNTH_NETLIST = $(DIR)/synth/synth.v
 export SDC_FUNC = constraints/$(DESIGN).func.sdc
+SDC_SHIFT = constraints/$(DESIGN).shift.sdc
 STAGE = $(PYTHON) flow/stage.py --build $(DIR)
 OPENROAD = openroad -no_init -no_splash -exit
 # SDC_INPUTS names the files that a level's SDC_FUNC sources, so that they key its stages too
@@ -186,10 +187,11 @@ final: repair
 
 # Views of the routed partition, one corner a session
 views: final
-	$(STAGE) --stage views --after $(DIR)/final --inputs $(OPEN_INPUTS) flow/views.tcl --settings $(OPEN_SETTINGS) \
+	$(STAGE) --stage views --after $(DIR)/final --inputs $(OPEN_INPUTS) $(SDC_SHIFT) flow/views.tcl --settings $(OPEN_SETTINGS) \
 	  --outputs $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib $(DESIGN).gds $(DESIGN).v $(DESIGN).sdc \
-	  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
-	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done'
+	  $(DESIGN).shift.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef -- \
+	  sh -c 'for corner in slow fast typical; do CORNERS=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl || exit 1; done; \
+	  SDC_FUNC=$(SDC_SHIFT) VIEWS_MODE=shift CORNERS=slow VIEWS_FROM=route $(OPENROAD) flow/views.tcl'
 
 # Views of the placed partition, for early work at the top
 placed_views: place

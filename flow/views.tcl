@@ -1,6 +1,18 @@
 # Abstract views of a partition
 
 set source $::env(VIEWS_FROM)
+
+# Write the shift-mode constraints of the routed database, with the ports' drivers, as the final stage writes the functional ones
+if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) eq "shift"} {
+  set checkpoint $::env(BUILD)/$::env(DESIGN)/final/final.odb
+  set clock_tree_built 1
+  source flow/open.tcl
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $::env(STAGE_DIR)/$design.shift.sdc
+  puts "views: $design shift-mode constraints from $::env(SDC_FUNC)"
+  exit
+}
+
 set timing_model_views 1
 switch $source {
   route {
