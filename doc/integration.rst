@@ -123,10 +123,15 @@ level's routed views into ``$BUILD/LEVEL/views`` and the ECO revision's
 into ``$BUILD/eco/tcu_top/views`` (Liberty one corner a session). ``make
 slice-views``, ``make order-views``, ``make top-views
 PARTITION_VIEWS=views`` and ``make eco-views`` write one level's each, and
-the release run writes them all. The base revision's views were written
-from slice-13, order-12 and top-12r, the signed-off databases. The ECO
+the release run writes them all. The design is not signed off (see the
+README's status and ``signoff/pending``): the last build from a clean
+checkout, release-2, failed sign-off at ``tcu_order`` (clock slew at TT)
+and ``tcu_top`` (hold at FF, clock-pin slew, one short). The base
+revision's views were written from slice-13, which is signed off, and from
+order-12 and top-12r, the best routed databases, which passed their own
+sign-off runs but were assembled by hand and are not signed off. The ECO
 revision's views were written from run eco-1, which is routed and repaired
-on the base but not signed off (2.2 minutes for its three corners).
+on top-12r but not signed off (2.2 minutes for its three corners).
 
 .. list-table::
    :header-rows: 1

@@ -9,100 +9,40 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top routed, with its four slices and u_order, run top-12r, the signed-off base](runs/top-12r.png)
+![tcu_top routed, with its four slices and u_order, run top-12r, the best routed base (not signed off)](runs/top-12r.png)
 
 ## Status
 
-This is the second full pass of the base revision. RTL freeze is declared
-at commit 31f66d6, the last RTL change (the south fill port of `tcu_order`);
-a later RTL change must name the report, review finding or failing test
-that requires it. The figures below come from the commits named in the
-table.
+The design is not signed off. It is signed off when one `make signoff` run
+from a clean checkout gives SIGNOFF PASS at every level and the project's
+own checks pass. The last such run is release-2 (commit cab132e,
+runs/release-2.rst), and each of its misses stands in `signoff/pending`
+with its figure.
 
-- `tcu_slice` is signed off: rebuilt with the current scripts in run
-  slice-13, its full `signoff run` gave SIGNOFF PASS at commit 3e77145
-  (setup +34.2 ps at SS, hold +5.0 ps at FF, power 24.28 mW, 24 of 24
-  gate-level runs; runs/slice-13.rst). It replaces slice-11 (SIGNOFF PASS
-  at cac5666), and its routed views are the top's from run top-12 on.
-  Rebuilt again from a clean checkout on 7 threads in the release run
-  release-2 (commit cab132e), it gave SIGNOFF PASS with the same figures.
-- `tcu_order` is signed off: rebuilt from its tree stage (run order-12),
-  its full `signoff run` gave SIGNOFF PASS at commit 9da94c9 (setup +6.6 ps
-  at SS, hold +4.0 ps at FF, no pin over its slew limit, static drop 0.531%
-  at SS, clock slew 46.1 ps at TT, 24 of 24 gate-level runs), and
-  `make order-clock CLOCK_STAGE=route` passes. The repair round now splits a
-  routed net with a pin over its slew limit; order-12's route left none.
-- `tcu_top` is signed off: run top-12r (top-12's routed database, on
-  slice-13's and order-12's routed views, after three repair rounds and
-  the final stage's mend of the grid's via stacks) gave SIGNOFF PASS in
-  its full `signoff run` with `--record` (run d, at commit a6710a9's
-  final stage): setup +0.2 ps at SS, hold +2.9 ps at FF, port skew
-  35.6 ps against 45.45, DRC with no class beyond a stock block's, LVS,
-  static IR drop 1.88% on VDD and 1.60% on VSS with the partitions' own
-  power, 160.06 mW; runs/top-12r.rst. Flat timing, scan shift, floorplan,
-  SLVT share, four-state, summed IR drop and hit latency pass on the same
-  folder. The project's own port-register window (30 ps, `make
-  top-clock`) fails on 22 registers at SS (35.6 ps at most) and stands in
-  `signoff/pending`. The database was built by the scripts of several
-  commits, so a build on the current scripts has not yet shown the same.
-  top-13, the top on the current scripts with settings that halve the
-  detailed route's time, was routed with setup -99.8 ps at SS; two repair
-  rounds took it to +0.3 ps with hold +4.8 ps at FF (top-13r2), and its
-  full `signoff run` at 268a55c gave SIGNOFF FAIL with 28 checks passed
-  (setup +0.4 ps, hold +5.0 ps, DRC, LVS, IR 1.88%) and the port skew at
-  48.2 ps against 45.45 failed, with the record (runs/top-13.rst). The
-  repair stage now runs two rounds at the top and the order
-  (`ECO_ROUNDS`, review row R21).
-- The release run on the new graph ran once from a clean checkout
-  (release-2, commit cab132e, runs/release-2.rst), started at the session's
-  start: the slice built in 100 min on 7 threads and signed off; the order
-  built in 137 min on 10 threads and gave SIGNOFF FAIL on clock slew alone
-  (66.2 ps at TT, as order-14); the top, whose tree came out differently on
-  this run's slice views, routed in 73 min at setup -83.8 ps and hold
-  -15.3 ps (the 128 NoC read data registers 60 ps early against the
-  mean from which their 591 ps budget counts), and its two repair rounds
-  left it failing: its sign-off run, not ended at 05:00, had failed slack
-  (hold -11.9 ps at FF on `m_axi_awready`; setup passes), electrical (ten
-  clock pins over the Liberty slew limit on one long leaf feed) and
-  routing (one short on M6 at u_order's `tf_rdata[31]` pin), and flat
-  timing failed on hold (-4.0 ps across u_order's read data, as on top-15). At its pace the whole run needs about 6.4
-  hours, over the six allowed; its wall time, the top's sign-off and the
-  late change had not ended when this README was written. Before it,
-  release-1 (08e3a2f, the old graph) and the rehearsal order-14 and top-15
-  (3730cf3) ran parts of it: the top on release-1's slice views routed at
-  setup -11.5 ps in 52.5 min, repaired to -2.4 ps at sign-off
-  (runs/top-15.rst).
-- `tcu_order` from a clean checkout on the current scripts (run order-14,
-  runs/order-14.rst) gave SIGNOFF FAIL on clock slew alone: 66.7 ps at TT
-  (60 allowed) on three sinks of one gated leaf net, whose tree came out
-  differently on ten threads. Setup +10.1 ps at SS, hold +4.6 ps at FF,
-  static drop 0.894%, port skew 24.5 ps, and `make order-clock` passes
-  (port registers within -19.6 and +24.5 ps). Its tree stage on ten
-  threads had first stopped with EST-0104 (R23, fixed). The repair rounds
-  now move port registers outside 30 ps of the routed mean (R22); on
-  release-1's routed order one round brought its 18 late registers in
-  (-28.3 to +23.3 ps at SS). order-12 stays the signed-off order.
-- The late change on release-2's base (the top built by the release run,
-  not signed off) routed in 34.0 min at setup -565.9 ps at SS: the moved
-  tag-fetch outputs reach the west half of the south edge through their
-  output buffer and one pin repeater (727.3 ps on one net); its repair
-  rounds and sign-off had not ended when this README was written
-  (runs/release-2.rst).
-- The late change (ECO revision) ran on the routed base for the first time
-  (run eco-1, runs/eco-1.rst): routed, repaired and streamed on top-12r,
-  with tag-fetch pins, disturbance (1.73% of the top's cells), tag-fetch
-  latency and SLVT share passing, and setup, hold, the clock wires and the
-  port-register window open. Its `signoff run` with
-  `signoff/tcu_top_eco.toml` (run b, at aef64f8) gave SIGNOFF FAIL with
-  29 checks passed (`[frozen]`, equivalence against the base RTL, DRC,
-  LVS, IR drop, routing, levels and 24 gate-level runs among them) and two
-  failed: slack (setup -10.2 ps, hold -4.1 ps on the NoC ready inputs) and
-  record (no row for `tcu_top_eco` in runs/signoff.csv until a run with
-  `--record`). It is not signed off. Its hand-off views are written by
-  `make eco-views` (from eco-1, 2.2 min).
+| Level | release-2 (clean checkout, cab132e) | Misses |
+|---|---|---|
+| `tcu_slice` | SIGNOFF PASS: setup +34.2 ps at SS, hold +5.0 ps at FF, clock slew 48.0 ps at TT, 24.28 mW | none |
+| `tcu_order` | SIGNOFF FAIL: setup +10.3 ps, hold +3.7 ps, port skew 24.7 ps, static drop 0.894% | clock slew 66.2 ps at TT on 3 sinks of one gated leaf net (60 allowed) |
+| `tcu_top` | SIGNOFF FAIL, run stopped before its DRC ended: setup passes, clocks, IR drop, LVS, equivalence and 24 gate-level runs pass | hold -11.9 ps at FF on `m_axi_awready`; ten clock pins at 355.3 ps on one leaf feed (320 allowed); one M6 short at u_order's `tf_rdata[31]` pin; DRC not judged |
+| Own checks | scan shift, floorplan, SLVT share and the views pass | flat hold -4.0 ps at FF (func) and -1.7 ps (shift) across u_order's read data; port registers -31.5 to +41.3 ps of the mean at SS (`make top-clock`, 30 ps window) |
+| Late change | routed on release-2's base at setup -565.9 ps at SS | repair and sign-off not run to the end |
+
+The best routed databases are slice-13 (SIGNOFF PASS at 3e77145,
+runs/slice-13.rst), order-12 and top-12r. order-12 and top-12r gave
+SIGNOFF PASS in their own sign-off runs (at 9da94c9 and a6710a9), but they
+were assembled by hand and are not signed off: order-12 was rebuilt from
+its tree stage on order-11's synthesis, floorplan, grid and placement with
+its repair started by hand (runs/order-12.rst), and top-12r's database was
+built by the scripts of several commits, with the project's own
+port-register window failing on 22 registers (runs/top-12r.rst). No build
+from a clean checkout on the current scripts has repeated either. The late
+change's best database, eco-1 on top-12r, gave SIGNOFF FAIL on setup
+(-10.2 ps) and hold (-4.1 ps) at the NoC ready inputs (runs/eco-1.rst).
 
 Each figure names the run and commit that made it, and each run's record is
-in `runs/`. The known misses stand in `signoff/pending`.
+in `runs/`. Figures of order-12 and top-12r come from the hand-assembled
+databases, which are not signed off. The known misses stand in
+`signoff/pending`.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -140,10 +80,10 @@ top's floorplan (u_order 11.88 um east, 9.86 um channels, router fences,
 soft channel blockages, M2 to M7) with no overflow on any layer at global
 route; the flow's slack equal to sign-off's; the partition inputs' minimum
 delay of 20 ps; the functional-mode budget of the scan ports; the IR drop
-corner; the slice's sign-off, with its drop at SS; the order's sign-off,
-with its setup after routing (its cause was wire load, not skew, and the
-global route stage now repairs to +40 ps), clock slew, tree insertion,
-port registers and data slew (rows V1 to V6, R6); the top's scan restitch
+corner; the slice's sign-off, with its drop at SS; the order's setup
+after routing (its cause was wire load, not skew, and the global route
+stage now repairs to +40 ps), tree insertion, port registers and data
+slew (rows V1 to V6, R6); the top's scan restitch
 (V7); the top's clock moving under its global route stage's incremental
 routes (R1) and its shared tie cells (R3); a mid-traffic reset run in the
 order bench, which catches 13 faulty copies that lose a reset (B1); five
@@ -153,102 +93,44 @@ crossings listed with their reasons; the repair round's model of the nets
 that it changes (R7) and the removal of hold buffers that setup paths pay
 for and hold no longer needs (R8); the top grid's unstrapped channel rows
 and single-point bumps (R9, R10); the flat timing script's reference
-clock (R12); flat hold across the partitions' boundaries (R13, +4.0 ps at
-FF on top-12r); the grid's via stacks over the M6 and M7 maximum widths
+clock (R12); the grid's via stacks over the M6 and M7 maximum widths
 (R15, DRC passes on top-12r); the port registers that the routed tree
 clocked 60 ps late behind an overloaded feed buffer (R16, sign-off's port
 skew passes at 35.6 ps).
 
 Open:
 
+- The order's clock slew at TT on a clean build (66.2 ps, 60 allowed). The
+  global route stage now times TT and splits the clock nets whose pins
+  exceed 50 ps there (`GRT_CLOCK_SLEW`, R25); on order-14's tree (probe
+  order-15) it ended the stage at 48.7 ps with 4 grid edges over by one
+  track. No clean build has routed it yet.
+- The top on the current scripts misses hold at FF on the NoC ready inputs,
+  the Liberty slew on one long clock leaf feed that no stage after the tree
+  repairs, and leaves one short at u_order's west pins. Its 128 `nr_data`
+  port registers came out about 60 ps before the mean at SS (release-2), and
+  no stage adds delay above early port registers on the routed tree. The
+  first repair round's removal of balance pads above late port registers,
+  the setup margin of 5 ps and the 3% earlier derate of the partitions'
+  arcs in the closure constraints (R26 to R28) were judged on probes only
+  (top-16).
+- Flat hold across u_order's read data into `u_r_buffer` (-4.0 ps at FF on
+  release-2, -5.2 ps on top-15), which the top's own timing on the
+  partition's views reads a few ps better.
 - The top's port registers against the specification's 30 ps window
-  (`make top-clock`): 22 outside at SS on top-12r. The estimator crash
-  that stopped the repair round's register moves on top-12r was traced on
-  top-15 to the estimator not knowing the block in a session where no
-  resizer command had run, and the round now makes a full estimate first
-  (commit 2e4f814); the moves themselves, judged on their own estimate,
-  left top-15's registers 145 ps late once routed, so the top's rounds make
-  none. The global route stage resizes the feed of the leaves that its
-  moves load (R16).
-- The top's hold at FF is +2.9 ps and setup at SS +0.2 ps: the 5% derate
-  on the top's 640 ps insertion still costs each input path about 65 ps
-  and needs hold delay at FF (R4), and the global router still takes
-  clock nets onto M2, M3, M6 and M7 (R2).
-- top-12r's database was built by the scripts of several commits (the
-  route of top-12 at 172143d, rounds 2 and 3 at c1d9e08, the final stage
-  at d73b2d3 and a6710a9), and without the route-time settings below. The
-  build of the top on the current scripts (top-13, commit 72bb226) is
-  routed and has had one repair round (setup -11.1 ps at SS, hold +4.5 ps
-  at FF); it is not signed off (R17).
-- The top's detailed route: top-13's padding, graded track reserve and
-  roomier router fences and bands took it from 189 minutes on ten threads
-  (top-12) to 95.5 on seven, 9.6 CPU hours against 17.3, and cost setup
-  at every stage after the tree (runs/top-13.rst). The share of each
-  change was not separated.
-- The order's clock slew at TT on a clean build (order-14, 66.7 ps on one
-  gated leaf net of the write strobes, 60 allowed): the global route's
-  estimate foresaw every net over 50 ps at TT where the tree stage's did
-  not, so the order's global route stage now times TT and splits those
-  nets (`GRT_CLOCK_SLEW`, R25, commit 36a9d40). Its probe on order-14's
-  tree (order-15) ended the stage at 48.7 ps, with setup and hold where
-  order-14's were and 4 grid edges over by one track; it is not routed,
-  and no build from a clean checkout has run it yet.
-- The top's misses on top-15 have each a change judged only on probes
-  (top-16, R26 to R28, commit b21f6b1), none of them routed: the first
-  repair round takes balance pads out above late port registers on the
-  routed parasitics (the 36 `tf_address_n` registers predicted within
-  8.4 ps of the mean, from 51.8); setup is repaired 5 ps above zero; and
-  the closure constraints derate the partitions' arcs 3% earlier, which
-  on top-15 read the hold at FF that flat timing read (-4.9 against
-  -5.2 ps). A round that made its full estimate now skips the hold trim
-  (EST-0104 after a removal), and on a sign-off run's parasitics
-  (`PARASITICS_FROM`) the round's setup repair stops with RSZ-0074 on a
-  clock gate's enable; the release run does not use that mode.
-- The late change on the routed base (run eco-1, runs/eco-1.rst): routed
-  and repaired on top-12r, pins, disturbance (1.73%), tag-fetch latency
-  and SLVT pass; its route rewired 17 clock nets (R20, `eco_clock_wires`
-  fails), sign-off's setup misses by 10.2 ps at SS on `m_axi_arready` and
-  hold by 4.1 ps at FF on `m_axi_wready`, NoC ready inputs that have no
-  window between setup and hold with the tree frozen (one repair round so
-  far), and its tree keeps the base's port registers outside 30 ps
-  (`eco_clock`). Holding the clock wires through the route as special
-  wires crashed the router (R20). The ECO revision's views are written
-  from eco-1 (`make eco-views`); release 1.0 is not declared.
-- The release run (`make signoff` from a clean checkout within six hours):
-  release-2 ran the new graph from a clean checkout; its critical path to
-  the top's repair took 210 min (the order's build 137, the top's route
-  73), and with the top's repair (about 45), the late change (about 75)
-  and its sign-off (about 40) it comes to about 6.4 hours beside the
-  session's probes, over the six allowed. The top's route waits for the
-  order's whole build for memory (the two routes together reached 47,986
-  MB in top-15), and the late change's build and sign-off follow the
-  top's final stage one after the other. Not yet changed.
-- The top on the release run's slice views: the 128 `nr_data` port
-  registers are clocked about 60 ps before the mean at SS once routed
-  (39 to 44 ps at the global route, no leaf within reach), so the NoC read
-  data inputs, budgeted from the mean at 65% by the closure constraints,
-  need six hold buffers each and miss setup by up to 83.8 ps (release-2).
-  No stage adds delay above early port registers on the routed tree; the
-  first round's pad removal (R26) works only the other way.
-- The order from a clean checkout (order-14) now meets setup, hold and
-  the port-register window (R22's miss answered by the repair rounds' moves,
-  shown on release-1's order); only its clock slew fails (above).
-- The top's port skew on the current scripts: top-13r2's NoC read data
-  and AR buffer registers, which the global route stage moves to copies of
-  leaves near the mean, lie up to 48.2 ps after it once routed (45.45
-  allowed). On top-15 the 36 `tf_address_n` registers under the gated
-  tag-fetch clock came 51 ps late at SS with no leaf of their gate within
-  reach, and repair-round moves judged on their own estimate made things
-  worse (runs/top-15.rst); the rounds move none at the top.
-- The base now closes the NoC master's port stage against the late
-  change's 65% as well as 60% in every stage up to its repair
-  (`constraints/tcu_top.closure.sdc`, from the plan), so that the change
-  needs no repair on the NoC ready inputs; its effect on the late change
-  has not been measured.
-- An even spread of the top's fenced groups (run top-14) cut the bins over
-  80% at placement from 13 to 3, but the global route stage then needed
-  644 more hold buffers and stalled in congestion; it was taken out
-  again, and the route tails in the fences' full rows remain.
+  (`make top-clock`, `clock_top` in `signoff/pending`).
+- The late change: on release-2's base its moved tag-fetch outputs run
+  through one pin repeater (setup -565.9 ps routed); on eco-1 its setup
+  and hold miss at the NoC ready inputs with the tree frozen, its route
+  rewires clock nets (R20, `eco_clock_wires`) and its port registers stay
+  outside 30 ps (`eco_clock`). Release 1.0 is not declared.
+- The release run's length: release-2 would have needed about 6.4 hours at
+  its pace, over the six allowed. The top's route waits for the order's
+  whole build for memory, and the late change's build and sign-off follow
+  the top's final stage one after the other.
+- The route tails in the top's fenced full rows: an even spread of the
+  fenced groups (run top-14) cut the bins over 80% but cost 644 hold
+  buffers and stalled the global route, and was taken out.
 
 ## Using the repository
 
