@@ -75,8 +75,7 @@ cycles, while every slice clears its address tags.
 Physical view
 ~~~~~~~~~~~~~
 
-The block is a rectangle of about 220 x 255 um until trial synthesis sets its
-size. Signals use M1 to M7, and M8 and M9 carry power. Place bumps on M9 at a
+The block is a rectangle of 227.07 x 341.82 um. Signals use M1 to M7, and M8 and M9 carry power. Place bumps on M9 at a
 50 um pitch for each rail; the block's drop figures assume both rails in
 columns at x = 25 + 50i um from the block's west edge, VDD in rows at
 y = 25 + 50j um and VSS at y = 50 + 50j um, each a 16 um pad on the M9

@@ -74,7 +74,7 @@ pass ends, since no request is outstanding. Every transfer in flight is
 lost, and the far ends of all three AXI4 interfaces must be reset with
 ``rst_core_n``. Tag lines cached before the reset are never used after it.
 
-From the fourth ``clk_ring`` edge after ``rst_ring_n`` falls until its
+From the fifth ``clk_ring`` edge after ``rst_ring_n`` falls until its
 release has passed the same pipeline, ``ring_out_valid`` is low and packets on the
 ring input are dropped. The ``clk_core`` side is not disturbed by a ring
 reset. A register write whose packet was held in the node when the ring reset
@@ -159,7 +159,7 @@ AXI4 read channels only, 128-bit data.
 
 Each request fetches one 64-byte tag line: ``arlen`` 3, ``arsize`` 4,
 ``arburst`` INCR, ``araddr`` = ``TAG_BASE`` + 64 x L for line number
-L = address[39:11]. ``arid`` is the number of the slice that asked for the
+L = address[39:11], the sum taken modulo 2^40. ``arid`` is the number of the slice that asked for the
 line (0 to 3), so the lines of one slice return whole and in request order.
 Lines of different slices may interleave beat by beat. Beat k of a line holds
 bytes 16k to 16k+15 of the line. A line with any beat whose ``rresp`` is not
@@ -217,7 +217,8 @@ Register ring (``ring_``) and interrupt
      - out
      - High while ``FAULT_STATUS.VALID`` and ``CONTROL.IRQ_ENABLE`` are set.
        Driven by a ``clk_ring`` flop, so it follows the register by two to
-       three ``clk_ring`` cycles.
+       three ``clk_ring`` cycles. A ring reset holds it low over the same
+       edges as ``ring_out_valid``.
 
 A node forwards every packet that is not a request for it to ``ring_out_*``
 one ``clk_ring`` cycle later, unchanged. A request for it (``valid``, ``done``
@@ -230,11 +231,16 @@ one. A packet that arrives while the node holds one is dropped.
 
 The node answers with ``error`` = 1, zero data and no effect when the address
 is not in the register map, and when ``clk_core`` is in reset (the node sees
-this within three ``clk_ring`` cycles of ``rst_core_n`` falling). An access
-that meets a core reset either takes effect once and answers without error,
-or answers with error and has no effect. An answer takes at most 3
-``clk_ring`` cycles plus 8 ``clk_core`` cycles when ``clk_core`` is running
-and out of reset.
+this within three ``clk_ring`` cycles of ``rst_core_n`` falling, and answers
+normally again within three ``clk_ring`` cycles of ``rst_core_n`` rising). An
+access that meets a core reset either takes effect once and answers without
+error, or answers with error and has no effect. When ``clk_core`` is running
+and out of reset, an answer takes at most 3 ``clk_ring`` cycles plus 8
+``clk_core`` cycles, counted from the ``clk_ring`` edge that takes the request
+to the edge that launches the answer. A request that arrives in the
+``clk_ring`` cycle right after the node's previous answer takes one
+``clk_ring`` cycle more, because the node raises its request to the core only
+once its synchronized acknowledge of the previous one is low.
 
 Registers
 ---------
@@ -452,7 +458,10 @@ the response became ready.
        the read, and the beats already in the 8-beat R buffer
 
 A burst holds its table entry until the cluster takes its B response or last
-R beat, and the table holds 32 bursts, which gives the B bound. Reads are
+R beat, and the table holds 32 bursts, which gives the B bound. The AW and AR
+register slices take an address whatever the table holds, and each keeps up
+to two bursts that wait there for an entry, so at most 34 bursts of one
+direction and 36 in all are accepted before a response is taken. Reads are
 issued to the NoC in acceptance order, and a sub-burst only once read staging
 has room for all its beats. When a read has a beat in staging, every older
 read has therefore been issued, and the older reads' beats that have not yet
@@ -478,7 +487,8 @@ Writes
 
 A write is issued to the NoC, whole, once its check has passed and every
 older write has been issued. Its data is then forwarded from write staging.
-The unit holds 128 beats of write data, so a write longer than 128 beats keeps
+The unit takes 130 beats of a write whose check is pending (128 in write
+staging and 2 in the W register slice), so a write longer than that keeps
 ``s_axi_wready`` low until its check has passed and staging drains to the NoC.
 A write whose check is still pending never blocks the NoC.
 

@@ -132,8 +132,11 @@ uses address bits 39:12 alone.
 Transactions
 ------------
 
-A burst is accepted only when ``u_order`` has a free entry in its 32-entry
-transaction table. The top chooses the entry and sends it with the address
+A burst leaves the AW or AR register slice only when ``u_order`` has a free
+entry in its 32-entry transaction table. The AW and AR register slices take an address
+whatever the table holds, and each keeps up to two bursts that wait there for
+an entry, so the slave port accepts at most 34 bursts of one direction and 36
+in all before a response is taken. The top chooses the entry and sends it with the address
 fields on ``al_rd_`` or ``al_wr_``. The entry records the ID, direction,
 master mode, number of lookups (0 to 8) and the check result.
 
@@ -145,8 +148,9 @@ carries no ID. W beats enter write staging, a 128-beat FIFO, as they arrive.
 When every lookup of the oldest unissued write has passed, its AW goes to the
 NoC and its beats stream out of staging. A failing write in enforce mode is
 not issued. Its beats are read out of staging and discarded, and it returns
-SLVERR. A burst longer than 128 beats keeps the cluster waiting on W until its
-check passes and staging drains.
+SLVERR. A burst longer than 130 beats (128 in staging and 2 in the W register
+slice) keeps the cluster waiting on W until its check passes and staging
+drains.
 
 Reads
 ~~~~~
@@ -336,8 +340,8 @@ Fixed stages to the ports
 
 From the table to the ports, every path crosses one partition boundary (one
 edge) and then one top buffer, whose output register is both the top's side
-of the partition port and the port register (one edge). The figures below
-are design targets. The top testbench's workload run measures the first one
+of the partition port and the port register (one edge). The rows below count
+the registers as built. The top testbench's workload run measures the first one
 end to end (``hit_latency_cycles``): a one-beat hitting write shows its AW on
 ``m_axi_`` 9 cycles after its handshake on ``s_axi_``, and a 4 KB hitting
 write 12, so the 4 KB write's check completes at E10, on the bound. The bench
@@ -349,33 +353,33 @@ one.
 
    * - Path
      - Registers after the first event
-     - Cycles (target)
+     - Cycles
    * - Table entry of a hitting write updated, to ``m_axi_awvalid``
      - ``naw_`` output in ``u_order``, ``m_axi_`` AW buffer output
      - 2
    * - ``m_axi_awvalid`` to the write's first ``m_axi_wvalid``
-     - The first beat is read from staging at the edge that loads ``naw_``,
-       and the staging read adds one edge before ``nw_``.
-     - 1
+     - staging read of the first beat, ``nw_`` output, ``m_axi_`` W buffer
+       output (the staging read starts at the edge that loads ``naw_``)
+     - 2
    * - ``s_axi_`` AR handshake to ``m_axi_arvalid``
-     - top ``al_rd_`` output, ``u_order`` input, ``nar_`` output,
-       ``m_axi_`` AR buffer output
-     - 4
-   * - ``m_axi_`` R handshake of a beat to its ``s_axi_rvalid``, check done
-     - ``u_order`` ``nr_`` input, staging write, staging read, the beat's
-       stage at the west end of ``u_order``, ``rd_`` output, ``s_axi_`` R
-       buffer output
+     - top ``al_rd_`` output, ``u_order`` input, read queue, issue register,
+       ``nar_`` output, ``m_axi_`` AR buffer output
      - 6
+   * - ``m_axi_`` R handshake of a beat to its ``s_axi_rvalid``, check done
+     - top ``nr_`` register, ``u_order`` ``nr_`` input, staging write,
+       staging read, the beat's stage at the west end of ``u_order``,
+       ``rd_`` output, ``s_axi_`` R buffer output
+     - 7
    * - Table entry of a read updated, to its first ``s_axi_rvalid``, beat
        already in staging
-     - retire pick and staging read, the beat's stage at the west end,
-       ``rd_`` output, ``s_axi_`` R buffer output
-     - 4
+     - retire's read-ready flag, read pick, staging read, the beat's stage
+       at the west end, ``rd_`` output, ``s_axi_`` R buffer output
+     - 6
    * - ``m_axi_`` B handshake to ``s_axi_bvalid``, write at the head of its
        ID
-     - ``nb_`` input, table update, ``fe_`` output, ``s_axi_`` B queue
-       output
-     - 4
+     - top ``nb_`` register, ``u_order`` ``nb_`` input, table update,
+       ``fe_`` output, ``s_axi_`` B queue output
+     - 5
 
 A 2 KB write whose lookups all hit therefore shows its AW on ``m_axi_`` 12
 cycles after its AW handshake on ``s_axi_`` (E10 plus 2).
@@ -399,20 +403,20 @@ the loop are:
      - ``nar_`` output (slots reserved), ``m_axi_`` AR buffer output
      - 2
    * - R
-     - ``m_axi_`` R slice, ``nr_`` input, staging write, staging read (the
-       slot returns to the free list)
-     - 4
+     - ``m_axi_`` R slice, top ``nr_`` register, ``u_order`` ``nr_`` input,
+       staging write, staging read (the slot returns to the free list)
+     - 5
 
-The first beat of a sub-burst therefore frees its slot 6 + L cycles after
+The first beat of a sub-burst therefore frees its slot 7 + L cycles after
 the sub-burst reserved it, and its last beat 31 cycles later. At one beat per
 cycle a sub-burst is issued every 32 cycles, and sub-burst j + 4 reuses the
 slots of sub-burst j, 4 x 32 = 128 cycles later. One beat per cycle holds as
 long as
 
-  6 + L + 31 <= 128, that is L <= 91 cycles.
+  7 + L + 31 <= 128, that is L <= 90 cycles.
 
 The workload run of the top testbench sets its NoC model to 90 cycles, within
-this latency. Beyond it, read throughput falls to 128 beats per (37 + L)
+this latency. Beyond it, read throughput falls to 128 beats per (38 + L)
 cycles.
 
 Tag-cache slice
@@ -800,7 +804,8 @@ than the receiving partition's reference. The top times each partition by
 its Liberty view, which carries the hold need at every pin, so the top's
 own hold repair covers a launching register that is clocked early. Flat
 timing of the routed hierarchy (``make flat``) must show hold across every
-boundary. It has not been run, since the top is not routed.
+boundary. Its results for each routed top are in the run records
+(runs/top-12r.rst, runs/release-2.rst).
 
 Top ports
 ~~~~~~~~~
@@ -1430,9 +1435,9 @@ registers at 344.3 ps once routed, outside the target's 5 ps. The root is
 therefore padded past the target by what the routed tree gained on the
 estimate in the level's last routed run (``CTS_ROUTED_OFFSET``, 6.7 ps for
 the slice, which reached 350.5 ps at SS and 209.7 ps at FF once routed in
-run slice-10). The order has no routed run of its own on a correct pad yet,
-so it takes the slice's 6.7 ps until one measures it; in run order-10 its
-tree routed no faster than its estimate. Both partitions also repair setup
+run slice-10). The order uses -0.7 ps, since in run order-10 its routed
+tree reached the registers 0.7 ps later than the tree step's estimate
+(368.1 ps estimated, 368.8 ps routed). Both partitions also repair setup
 with a margin of 10 ps for the estimated nets of a repair round.
 
 With the clock pin moved to 41% of the south edge (run order-8), the
@@ -1853,9 +1858,9 @@ unchanged. The steps are as follows:
 #. Write the hand-off views with the base's final step: ``final.odb``,
    GDS, netlist, SDC, DEF and the SPEF of each corner.
 
-The steps before detailed routing were run on the tree database above. The
-ECO has not yet run on a routed base, so the incremental route, the router's
-handling of a routed database and the final views are untried.
+The ECO has run on routed bases (runs/eco-1.rst on top-12r, and
+runs/release-2.rst), where the steps above, the incremental route and the
+final views ran through. Its sign-off results are in those records.
 
 Disturbance count
 ~~~~~~~~~~~~~~~~~
