@@ -8,9 +8,11 @@
 #
 # clock_slew::sinks returns the clock pins of the level's own registers, clock gates and memories, each as
 # {iterm pin}. clock_slew::worst PIN SCENE returns the larger of the rising and falling slew at the pin in SCENE (ps).
-# clock_slew::split TAG TARGET SCENE gives each clock net with a sink over TARGET ps in SCENE a parallel copy of its
+# clock_slew::split TAG TARGET SCENE ?KIND? gives each clock net with a sink over TARGET ps in SCENE a parallel copy of its
 # buffer, fed from the buffer's own input net, for the half of its sinks that lies away from the buffer along the
-# longer side of their bounding box, placed at their centre. The caller brackets it with an incremental global route
+# longer side of their bounding box, placed at their centre. KIND tree takes every input pin on the clock nets as a
+# sink, the inputs of the tree's own buffers and gates too, except on the nets that reach a hardened partition
+# (BLOCK_MASTERS), whose branches the tree stage balances. The caller brackets it with an incremental global route
 # and a legalization. It returns the number of copies. clock_slew::report TAG SCENE prints the worst sink and returns
 # its slew.
 
@@ -34,6 +36,61 @@ proc clock_slew::sinks {} {
       set iterm [$inst findITerm $name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       lappend found [list $iterm [get_pins [$inst getName]/$name]]
+    }
+  }
+  return $found
+}
+
+# Find the nets of the clock trees, from each clock port through buffers, inverters and clock gates
+proc clock_slew::nets {} {
+  global block
+  set names [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Return every input pin on the clock nets that reach no hardened partition, each as {iterm pin}
+proc clock_slew::tree_pins {} {
+  global block
+  set partitions [expr {[info exists ::env(BLOCK_MASTERS)] ? $::env(BLOCK_MASTERS) : ""}]
+  set found {}
+  foreach name [nets] {
+    set net [$block findNet $name]
+    set pins {}
+    set reaches 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $partitions} {
+        set reaches 1
+        break
+      }
+      lappend pins [list $iterm [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {!$reaches} {
+      lappend found {*}$pins
     }
   }
   return $found
@@ -73,12 +130,17 @@ proc clock_slew::report {tag scene} {
   return $worst
 }
 
-proc clock_slew::split {tag target scene} {
+proc clock_slew::split {tag target scene {kind sinks}} {
   global block
   variable serial
   set handle [sta::find_scene $scene]
   set over [dict create]
-  foreach sink [sinks] {
+  if {$kind eq "tree"} {
+    set pins [tree_pins]
+  } else {
+    set pins [sinks]
+  }
+  foreach sink $pins {
     lassign $sink iterm pin
     set slew [worst $pin $handle]
     if {$slew > $target} {
@@ -96,7 +158,7 @@ proc clock_slew::split {tag target scene} {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      } elseif {$kind eq "tree" ? [$iterm isInputSignal] : ([$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]])} {
         lappend sinks $iterm
       }
     }

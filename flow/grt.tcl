@@ -88,6 +88,35 @@ if {[info exists ::env(GRT_PORT_WINDOW)] && $::env(GRT_PORT_WINDOW) ne ""} {
   legalize
   global_route -end_incremental -congestion_report_file $out/congestion_port_drivers.rpt
 
+  # Pad the leaves of port registers that are still early, where GRT_PORT_PADS names the pad, the longest chain and
+  # one pad's delay at each corner
+  if {[info exists ::env(GRT_PORT_PADS)] && $::env(GRT_PORT_PADS) ne ""} {
+    lassign $::env(GRT_PORT_PADS) pad_buffer pad_limit
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    port_registers::pad grt $::env(GRT_PORT_WINDOW) $pad_buffer $pad_limit [lrange $::env(GRT_PORT_PADS) 2 end]
+    legalize
+    global_route -end_incremental -congestion_report_file $out/congestion_port_pads.rpt
+  }
+
+  # Split the clock nets whose pins, leaf buffers' inputs as well as sinks, the global routes give more than
+  # GRT_CLOCK_TREE_SLEW ps of slew at the slow corner, at most three times
+  # On run release-2 one feed of leaf buffers at the top, a BUFx16f 90 to 120 um from its leaves, routed at 355 ps,
+  # over the library's 320 ps, and no stage after the tree changes a clock net for slew.
+  if {[info exists ::env(GRT_CLOCK_TREE_SLEW)] && $::env(GRT_CLOCK_TREE_SLEW) ne ""} {
+    source flow/clock_slew.tcl
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+      set copies [clock_slew::split grt $::env(GRT_CLOCK_TREE_SLEW) slow tree]
+      if {$copies} {
+        legalize
+      }
+      global_route -end_incremental -congestion_report_file $out/congestion_clock_tree_slew.rpt
+      if {!$copies} break
+    }
+  }
+
   # Estimate once from placement to clear the nets that the moves left marked, which stop the repairs (EST-0104)
   estimate_parasitics -placement
 

@@ -426,3 +426,104 @@ proc port_registers::unpad {tag window pattern {apply 1}} {
   }
   return $kept
 }
+
+# Pad the clock of port registers that arrive early
+#
+# port_registers::pad TAG WINDOW BUFFER LIMIT STEPS takes the port registers whose clock arrives before the mean of the
+# port registers at every loaded corner and more than WINDOW ps before it at one, leaf by leaf, behind a chain of up
+# to LIMIT BUFFER pads fed from the leaf's own input. STEPS gives one pad's delay at each corner of CORNERS (ps), and
+# the chain takes the number of pads that brings the leaf's early registers nearest the mean. Where the early
+# registers are all the leaf's loads, the chain goes ahead of the leaf buffer; otherwise they move to a copy of the
+# leaf buffer among them, behind the chain. It returns the names of the clock nets whose pins it changed. On run
+# release-2 the top's 128 NoC read data registers came 39 to 44 ps early on the global routes with no leaf within
+# reach, and 60 ps early once routed, where their input budget counts from the mean (runs/release-2.rst).
+proc port_registers::pad {tag window buffer limit steps} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set clock [lindex [all_clocks] 0]
+  set offsets [offsets $clock]
+  set early [dict create]
+  dict for {name inst} [find] {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $offsets $key] || [$inst findITerm CLK] eq "NULL"} continue
+    set values [dict get $offsets $key]
+    if {[tcl::mathfunc::max {*}$values] < 0 && [tcl::mathfunc::min {*}$values] < -$window} {
+      dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  set changed {}
+  set chains 0
+  set pads 0
+  dict for {leaf members} $early {
+    set net [$block findNet $leaf]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      puts "$tag: [llength $members] early port registers on $leaf, whose driver is no buffer, left"
+      continue
+    }
+    set keys [lmap inst $members {string map {\\ ""} [$inst getName]}]
+    # Try each length of chain on the leaf's early registers
+    set trials {}
+    for {set count 0} {$count <= $limit} {incr count} {
+      set worst 0.0
+      foreach key $keys {
+        foreach value [dict get $offsets $key] step $steps {
+          set worst [expr {max($worst, abs($value + $count * $step))}]
+        }
+      }
+      lappend trials [list $worst $count]
+    }
+    lassign [lindex [lsort -real -index 0 $trials] 0] best take
+    if {$take == 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set source [[$driver findITerm A] getNet]
+    lappend changed [$source getName]
+    # Pick the buffer that the chain feeds: the leaf itself, or a copy of it among the early registers
+    if {[llength $loads] == [llength $members]} {
+      set target $driver
+    } else {
+      set target [odb::dbInst_create $block [$driver getMaster] clkbuf_pad_$chains]
+      set target_net [odb::dbNet_create $block clknet_pad_$chains]
+      $target_net setSigType CLOCK
+      [$target findITerm Y] connect $target_net
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $target_net
+      }
+      $target setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $target setPlacementStatus PLACED
+      lappend changed $leaf [$target_net getName]
+    }
+    # Chain the pads from the leaf's input to the buffer, at the leaf buffer's place
+    [$target findITerm A] disconnect
+    set feed $source
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $take} {incr index} {
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clkpad_port_${chains}_$index]
+      set pad_net [odb::dbNet_create $block clknet_pad_${chains}_$index]
+      $pad_net setSigType CLOCK
+      [$pad findITerm A] connect $feed
+      [$pad findITerm Y] connect $pad_net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      lappend changed [$pad_net getName]
+      set feed $pad_net
+      incr pads
+    }
+    [$target findITerm A] connect $feed
+    puts [format "$tag: %d early port registers on %s (%d loads), up to %.1f ps from the mean; %d pads %s %s, %.1f ps estimated" \
+      [llength $members] $leaf [llength $loads] [lindex $trials 0 0] $take \
+      [expr {$target eq $driver ? "ahead of" : "ahead of a copy of"}] [$driver getName] $best]
+    incr chains
+  }
+  puts "$tag: $pads pads in $chains chains above early port registers"
+  return [lsort -unique $changed]
+}

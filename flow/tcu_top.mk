@@ -77,6 +77,13 @@ GRT_LOCK_PLACED = 1
 GRT_PORT_WINDOW = 30
 GRT_PORT_REACH = 80
 GRT_PORT_LEAF_SIZE = 20
+# Port registers still early after the moves get up to four BUFx2 pads (about 18 ps at SS and 11 ps at FF each) above
+# their leaf: release-2's 128 NoC read data registers came 39 to 44 ps early at the global route and 60 ps once routed,
+# with no leaf within reach, and missed setup by up to 83.8 ps at SS
+GRT_PORT_PADS = BUFx2_ASAP7_75t_L 4 18 11
+# Clock nets whose pins, tree buffers' inputs included, read over 250 ps at SS on the global routes are split: one
+# leaf feed of release-2 routed at 355 ps against the library's 320 ps
+GRT_CLOCK_TREE_SLEW = 250
 
 # Power grid: M5 straps over the top's own rows, and M8 and M9 over the whole die in flow/tcu_top.pdn.tcl
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3
