@@ -68,6 +68,9 @@ ROUTING_LAYERS = M2 M7
 # bands, against 32% over the whole top; the global route used 30% of M2 to M5 and 7% of M6 and M7. One site each side
 # of every cell keeps a gap between neighbours, and more reserve on M2 and M3 keeps guides off the crowded pins there.
 PAD_SITES = 1
+# The detailed route stops after 30 passes: release-2's route spent 60 stubborn-tile passes on one M6 short at
+# u_order's west pins and still left it, where top-15's ended clean after 7
+DRT_END_ITERATION = 30
 GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M6-M7 0.1
 BLOCK_MASTERS = tcu_slice tcu_order
 # The global route stage keeps the tree database's cells in place, so that its incremental routes leave the clock
