@@ -496,6 +496,11 @@ Throughput and latency
 ----------------------
 
 On hits, with a ready NoC, the unit carries one 128-bit beat per cycle in each
-direction at once. A burst of up to 4 KB whose lookups all hit reaches its
+direction at once, and one-beat bursts at one burst per cycle in either
+direction. One-beat reads and writes offered together in every cycle reach
+about 0.87 bursts per cycle each, because a one-beat read holds its table
+entry about 17 cycles and a write about 20 (NoC latency 1), which needs more
+than the table's 32 entries. Two lanes whose bursts go to the same slice in
+the same cycles share that slice's lookups. A burst of up to 4 KB whose lookups all hit reaches its
 table entry at most 10 cycles after its address handshake. The fixed latency
 from the ports to the NoC and back is in :doc:`specification`.

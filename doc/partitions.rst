@@ -14,9 +14,10 @@ Rules for every partition port
   partition output and the flop that receives it, apart from the fill bus
   and the reset pipeline.
 - Flow control across a boundary uses credits, never a ready. The sender
-  holds a counter that resets to the receiver's buffer depth (column
-  Credits), takes one for each transfer and gets one back for each cycle in
-  which the receiver's ``*_credit`` output is high.
+  holds a counter that resets to the number of places that the receiver
+  keeps for the port (column Credits), takes one for each transfer and gets
+  one back for each cycle in which the receiver's ``*_credit`` output is
+  high. Each port's loop is given under Credit loops below.
 - ``rst_n`` is synchronous and active low. It comes from the top's reset
   pipeline and reaches every control register of the partition through one
   more flop inside the partition.
@@ -274,7 +275,8 @@ completes, and never for a passing one.
    * - ``naw_credit``
      - in
      -
-     - One slot of the top's AW buffer freed.
+     - One place of the top's AW buffer freed, when a beat enters the
+       buffer's output register.
    * - ``nw_valid``, ``nw_data[127:0]``, ``nw_strb[15:0]``, ``nw_last``
      - out
      - 8
@@ -297,7 +299,8 @@ completes, and never for a passing one.
    * - ``nar_credit``
      - in
      -
-     - One slot of the top's AR buffer freed.
+     - One place of the top's AR buffer freed, when a beat enters the
+       buffer's output register.
    * - ``nr_valid``, ``nr_id[4:0]``, ``nr_data[127:0]``, ``nr_resp[1:0]``,
        ``nr_last``
      - in
@@ -387,6 +390,74 @@ A ``fill_credit`` or a ``tf_rvalid`` beat counts from the edge after the one
 that takes it. Each edge loads ``tf_rready`` high exactly when, after the
 edge before, every slice held a credit and the return buffer held at most
 one beat.
+
+Credit loops
+------------
+
+A credit's loop runs from the edge at which the sender takes it to the first
+edge at which the sender can take it again, with the far port always ready
+and the receiver not stalled. A port carries one transfer every cycle only
+while its loop is no longer than its credits. The top's AW and AR buffers
+return a credit when a beat enters their output register, so they hold five
+places for four credits. Every other buffer of the top returns its credit
+at the port handshake. The loops below were counted in the RTL and measured
+at the partition ports in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Credits
+     - Credit returned
+     - Loop (edges)
+     - Transfers a cycle, at most
+   * - ``lk_valid``, each slice
+     - 8
+     - The lookup leaves the slice's input register or FIFO
+     - 5
+     - 1
+   * - ``wd_valid``
+     - 128
+     - The beat leaves write staging
+     - 11 at the least, since a beat waits in staging for its write's check
+     - 1
+   * - ``naw_valid``
+     - 4
+     - The address enters the AW buffer's output register
+     - 4
+     - 1
+   * - ``nw_valid``
+     - 8
+     - ``m_axi_`` W handshake
+     - 6
+     - 1
+   * - ``nar_valid``
+     - 4
+     - The address enters the AR buffer's output register
+     - 4
+     - 1
+   * - ``rd_valid``
+     - 8
+     - ``s_axi_`` R handshake
+     - 8
+     - 1
+   * - ``tf_arvalid``
+     - 4
+     - ``tf_axi_`` AR handshake
+     - 7
+     - 4 in 7 cycles
+   * - ``fill_valid``, each slice
+     - 2 lines
+     - The slice frees a fill buffer
+     - 16 for a line without waiters
+     - One line in 8 cycles
+
+The ``rd_`` loop equals its credits, so a register added on it would cost
+read throughput. The tag-fetch and fill loops serve misses, which have no
+rate target. A tag line takes four beats on ``tf_axi_`` R, so fetches are
+limited to one line in four cycles there in any case. A slice frees a fill
+buffer only after it has replayed the line's waiters, so the fill loop grows
+with them.
 
 Memories
 --------

@@ -140,6 +140,15 @@ in all before a response is taken. The top chooses the entry and sends it with t
 fields on ``al_rd_`` or ``al_wr_``. The entry records the ID, direction,
 master mode, number of lookups (0 to 8) and the check result.
 
+The read lane takes the highest free entry and the write lane the lowest, so
+both lanes can take one in the same cycle while two or more are free. An
+entry is free again from the edge after the handshake of its write response
+or of its read's last beat. When one entry is left, it goes to the lane that
+holds the turn. The turn passes to the other lane when its holder takes the
+last entry, and in every cycle in which its holder has no burst waiting. A
+burst that waits for an entry therefore gets, at the latest, the second
+entry freed after it reaches its lane, however the frees are spaced.
+
 Writes
 ~~~~~~
 

@@ -458,6 +458,8 @@ module tcu_top (
   tcu_top_entries u_entries (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .read_waiting       (ar_valid),
+    .write_waiting      (aw_valid),
     .read_allocate      (ar_take),
     .write_allocate     (aw_take),
     .read_ok            (read_entry_ok),
@@ -723,12 +725,16 @@ module tcu_top (
   end
 
   // NoC write address, write data and read address buffers
+  // The address buffers return a credit when a beat enters the output register. u_order holds four address
+  // credits, and a credit returned at the handshake would come back five cycles after its issue, one more than a
+  // burst every cycle allows. The output register is the fifth place.
   logic [4:0] m_awid;
   logic [4:0] m_arid;
 
   tcu_top_buffer #(
     .WIDTH(70),
-    .DEPTH(4)
+    .DEPTH(5),
+    .CREDIT_ON_LOAD(1'b1)
   ) u_aw_buffer (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -759,7 +765,8 @@ module tcu_top (
 
   tcu_top_buffer #(
     .WIDTH(70),
-    .DEPTH(4)
+    .DEPTH(5),
+    .CREDIT_ON_LOAD(1'b1)
   ) u_ar_buffer (
     .clk      (clk_core),
     .rst_n    (core_rst_n),

@@ -3,7 +3,8 @@
 module tcu_top_buffer #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit LATE_POINTER = 1'b0
+  parameter bit LATE_POINTER = 1'b0,
+  parameter bit CREDIT_ON_LOAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,6 +31,7 @@ module tcu_top_buffer #(
   logic               has_data;
   logic               out_load;
   logic               pop;
+  logic               credit_next;
 
   // Count the beats in storage, taking the last edge's pop a cycle late
   // The popped flag stands in for the port's ready, which then reaches no adder.
@@ -49,6 +51,15 @@ module tcu_top_buffer #(
   // Load the output from storage, or straight from the input when storage is empty
   assign out_load = !out_valid | out_ready;
   assign pop = out_load & (has_data | in_valid);
+
+  // Return a credit as a beat leaves the port, or as it enters the output register
+  // Credits returned on load cover the storage places alone, so the sender holds DEPTH - 1 of them and the loop
+  // is one cycle shorter.
+  if (CREDIT_ON_LOAD) begin : g_credit_on_load
+    assign credit_next = pop;
+  end else begin : g_credit_on_handshake
+    assign credit_next = out_valid & out_ready;
+  end
 
   // Pointers, count and output valid
   // Every input beat is written to storage and counted. A beat that goes straight to the output is popped at
@@ -73,7 +84,7 @@ module tcu_top_buffer #(
       count     <= held + {{POINTER{1'b0}}, in_valid};
       popped    <= pop;
       out_valid <= out_load ? (has_data | in_valid) : 1'b1;
-      credit    <= out_valid & out_ready;
+      credit    <= credit_next;
     end
   end
 

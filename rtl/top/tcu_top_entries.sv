@@ -4,6 +4,8 @@ module tcu_top_entries (
   input  logic       clk,
   input  logic       rst_n,
 
+  input  logic       read_waiting,
+  input  logic       write_waiting,
   input  logic       read_allocate,
   input  logic       write_allocate,
   output logic       read_ok,
@@ -22,7 +24,9 @@ module tcu_top_entries (
   logic        any_free;
   logic        several_free;
   logic [31:0] lower_free;
+  logic        last_free;
   logic        read_turn;
+  logic        read_turn_next;
   logic [4:0]  read_entry_next;
   logic [4:0]  write_entry_next;
 
@@ -46,10 +50,22 @@ module tcu_top_entries (
     end
   end
 
-  // Share a last free entry between the lanes on alternate cycles. Both flags are kept in flops, because the
-  // lanes' take decision feeds the router in the same cycle.
+  // Offer a last free entry only to the lane that holds the turn
+  // Both flags are kept in flops, because the lanes' take decision feeds the router in the same cycle.
   assign read_ok = any_free & (several_free | read_turn);
   assign write_ok = any_free & (several_free | !read_turn);
+
+  // Pass the turn when its lane takes the last free entry or has no burst waiting
+  // The turn stays with a waiting lane until it is served, so entries freed at any spacing reach both lanes.
+  assign last_free = any_free & !several_free;
+
+  always_comb begin
+    if (read_turn) begin
+      read_turn_next = !((read_allocate & last_free) | !read_waiting);
+    end else begin
+      read_turn_next = (write_allocate & last_free) | !write_waiting;
+    end
+  end
 
   always_comb begin
     free_next = free;
@@ -86,7 +102,7 @@ module tcu_top_entries (
       free         <= free_next;
       any_free     <= |free_next;
       several_free <= |(free_next & lower_free);
-      read_turn    <= !read_turn;
+      read_turn    <= read_turn_next;
       read_entry   <= read_entry_next;
       write_entry  <= write_entry_next;
     end

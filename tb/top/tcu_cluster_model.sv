@@ -58,6 +58,11 @@ module tcu_cluster_model (
   int b_stall_pct = 0;
   bit trace = 1'b0;
 
+  // Ready pattern of R and B: 0 for random stalls, -1 held low, N high one cycle in every N, from ready_phase
+  int r_every = 0;
+  int b_every = 0;
+  int ready_phase = 0;
+
   initial begin
     trace = $test$plusargs("cluster_trace");
   end
@@ -116,6 +121,16 @@ module tcu_cluster_model (
 
   function automatic bit chance(input int pct);
     return (random_word() % 100) < pct;
+  endfunction
+
+  function automatic bit ready_pattern(input int every, input int stall_pct);
+    if (every < 0) begin
+      return 1'b0;
+    end
+    if (every > 0) begin
+      return (cycle + longint'(ready_phase)) % longint'(every) == 0;
+    end
+    return !chance(stall_pct);
   endfunction
 
   task automatic set_seed(input int unsigned seed);
@@ -352,7 +367,7 @@ module tcu_cluster_model (
           complete(serial);
         end
       end
-      s_axi_bready <= !chance(b_stall_pct);
+      s_axi_bready <= ready_pattern(b_every, b_stall_pct);
     end
   end
 
@@ -456,7 +471,7 @@ module tcu_cluster_model (
           end
         end
       end
-      s_axi_rready <= !chance(r_stall_pct);
+      s_axi_rready <= ready_pattern(r_every, r_stall_pct);
     end
   end
 

@@ -83,6 +83,10 @@ module tcu_noc_model (
   int ready_stall_pct = 0;
   int r_gap_pct = 0;
 
+  // Hold the address readies low
+  bit ar_hold = 1'b0;
+  bit aw_hold = 1'b0;
+
   // Reads accepted from the cluster
   logic [39:0] read_addr [int];
   logic [7:0]  read_len [int];
@@ -566,8 +570,8 @@ module tcu_noc_model (
       end
 
       // Stall the address and write data channels
-      m_axi_arready <= !chance(ready_stall_pct);
-      m_axi_awready <= !chance(ready_stall_pct);
+      m_axi_arready <= !chance(ready_stall_pct) && !ar_hold;
+      m_axi_awready <= !chance(ready_stall_pct) && !aw_hold;
       m_axi_wready <= !chance(ready_stall_pct);
     end
   end

@@ -35,6 +35,16 @@ module tcu_top_tb;
   localparam realtime CORE_RESET_NS = 60.0;
   localparam realtime RING_RESET_NS = 40.0;
 
+  // Shared last entry: response spacing, stream length and the longest wait of the other lane
+  localparam int LANE_SPACING = 20;
+  localparam int LANE_STREAM = 60;
+  localparam int LANE_WAIT_LIMIT = 100;
+
+  // One-beat burst rate: bursts queued, warm-up and window in cycles
+  localparam int RATE_BURSTS = 800;
+  localparam int RATE_WARMUP = 100;
+  localparam int RATE_WINDOW = 512;
+
   // Clocks, resets and straps
   logic        clk_core = 1'b0;
   logic        clk_ring = 1'b0;
@@ -226,6 +236,10 @@ module tcu_top_tb;
   longint w_out_beats = 0;
   longint r_in_beats = 0;
   longint r_out_beats = 0;
+  longint s_ar_bursts = 0;
+  longint s_aw_bursts = 0;
+  longint m_ar_bursts = 0;
+  longint m_aw_bursts = 0;
   longint s_aw_cycle = 0;
   longint s_ar_cycle = 0;
   longint m_aw_cycle = 0;
@@ -271,9 +285,17 @@ module tcu_top_tb;
     end
     if (s_axi_awvalid && s_axi_awready) begin
       s_aw_cycle = core_cycles;
+      s_aw_bursts++;
     end
     if (s_axi_arvalid && s_axi_arready) begin
       s_ar_cycle = core_cycles;
+      s_ar_bursts++;
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      m_aw_bursts++;
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      m_ar_bursts++;
     end
     if (m_axi_awvalid && m_aw_armed) begin
       m_aw_cycle = core_cycles;
@@ -2062,6 +2084,339 @@ module tcu_top_tb;
     clear_faults();
   endtask
 
+  // One-beat hit of 16 bytes, k-th of a stream over eight cached lines
+  task automatic lane_burst(input bit writing, input logic [39:0] area, input int k, input logic [7:0] id);
+    logic [39:0] address;
+    address = area + 40'(2048 * (k % 8)) + 40'(16 * (k / 8 % 128));
+    if (writing) begin
+      write(id, address, 8'd0, 3'd4, INCR, 4'hD, .data_delay(-1));
+    end else begin
+      read(id, address, 8'd0, 3'd4, INCR, 4'hD);
+    end
+  endtask
+
+  // Fill the table with one lane's hits while their responses are held, offer one burst of the other lane, then
+  // take one response every LANE_SPACING cycles and time the burst from its address handshake to its response
+  task automatic starve_lane(input bit write_stream, input int phase, input logic [39:0] area, output int waited);
+    string  stream;
+    string  other;
+    longint accepted;
+    int     serial;
+    int     cycles;
+
+    stream = write_stream ? "write" : "read";
+    other = write_stream ? "read" : "write";
+    u_cluster.ready_phase = phase;
+    if (write_stream) begin
+      u_cluster.b_every = -1;
+    end else begin
+      u_cluster.r_every = -1;
+    end
+
+    // Fill the table and both places of the address register slice
+    accepted = write_stream ? s_aw_bursts : s_ar_bursts;
+    for (int k = 0; k < 40; k++) begin
+      lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
+    end
+    wait_cycles(100);
+    accepted = (write_stream ? s_aw_bursts : s_ar_bursts) - accepted;
+    if (accepted != 34) begin
+      $error("lanes: %0d %ss accepted with the table full, expected 32 entries and 2 in the register slice",
+             accepted, stream);
+    end
+
+    // Offer the other lane's burst behind the full table
+    lane_burst(!write_stream, area, 40, 8'h2F);
+    serial = last_serial;
+    cycles = 0;
+    while (!u_cluster.burst_accepted[serial] && cycles < 50) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!u_cluster.burst_accepted[serial]) begin
+      $error("lanes: the %s was not accepted into its address register slice", other);
+    end
+
+    // Keep the stream waiting for entries and free one every LANE_SPACING cycles
+    for (int k = 41; k < 41 + LANE_STREAM; k++) begin
+      lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
+    end
+    if (write_stream) begin
+      u_cluster.b_every = LANE_SPACING;
+    end else begin
+      u_cluster.r_every = LANE_SPACING;
+    end
+    cycles = 0;
+    while (!u_cluster.finished(serial) && cycles < LANE_SPACING * LANE_STREAM) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (u_cluster.finished(serial)) begin
+      waited = int'(u_cluster.burst_done_cycle[serial] - u_cluster.burst_accept_cycle[serial]);
+      note($sformatf("lanes: %0d %ss held, %s answered %0d cycles after its handshake (phase %0d)", accepted, stream,
+                     other, waited, phase));
+    end else begin
+      waited = cycles;
+      note($sformatf("lanes: %0d %ss held, %s still waiting %0d cycles after its handshake (phase %0d)", accepted,
+                     stream, other, cycles, phase));
+    end
+    if (waited > LANE_WAIT_LIMIT) begin
+      $error("lanes: the %s waited %0d cycles or more behind a stream of %ss, limit %0d", other, waited, stream,
+             LANE_WAIT_LIMIT);
+    end
+
+    // Release the responses and drain
+    u_cluster.r_every = 0;
+    u_cluster.b_every = 0;
+    wait_idle(5000, "lanes");
+  endtask
+
+  // Free three entries behind a lane's held responses, so that its two waiting bursts take two and one stays
+  // free with no burst of that lane waiting, then offer one burst of the other lane and time it
+  task automatic lone_entry(input bit write_stream, input logic [39:0] area, output int waited);
+    string stream;
+    string other;
+    int    done;
+    int    serial;
+    int    cycles;
+
+    stream = write_stream ? "write" : "read";
+    other = write_stream ? "read" : "write";
+    if (write_stream) begin
+      u_cluster.b_every = -1;
+    end else begin
+      u_cluster.r_every = -1;
+    end
+    for (int k = 0; k < 34; k++) begin
+      lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
+    end
+    wait_cycles(100);
+
+    // Take three responses
+    done = write_stream ? u_cluster.writes_done : u_cluster.reads_done;
+    if (write_stream) begin
+      u_cluster.b_every = LANE_SPACING;
+    end else begin
+      u_cluster.r_every = LANE_SPACING;
+    end
+    cycles = 0;
+    while ((write_stream ? u_cluster.writes_done : u_cluster.reads_done) < done + 3 && cycles < 200) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    u_cluster.r_every = write_stream ? 0 : -1;
+    u_cluster.b_every = write_stream ? -1 : 0;
+    wait_cycles(60);
+
+    // Offer the other lane's burst
+    lane_burst(!write_stream, area, 40, 8'h2F);
+    serial = last_serial;
+    cycles = 0;
+    while (!u_cluster.finished(serial) && cycles < 4 * LANE_WAIT_LIMIT) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (u_cluster.finished(serial)) begin
+      waited = int'(u_cluster.burst_done_cycle[serial] - u_cluster.burst_accept_cycle[serial]);
+    end else begin
+      waited = cycles;
+    end
+    note($sformatf("lanes: one entry free behind held %ss and none waiting, %s answered after %0d cycles", stream,
+                   other, waited));
+    if (waited > LANE_WAIT_LIMIT) begin
+      $error("lanes: the %s waited %0d cycles or more for the last free entry with no %s waiting, limit %0d",
+             other, waited, stream, LANE_WAIT_LIMIT);
+    end
+    u_cluster.r_every = 0;
+    u_cluster.b_every = 0;
+    wait_idle(5000, "lanes");
+  endtask
+
+  // A read stream, then a write stream, each with the table full and an entry freed at an even spacing, then a
+  // last free entry that the other lane does not want
+  // Both phases of the spacing are run, so that a last entry shared by the cycle's parity starves a lane in one.
+  task automatic test_lanes();
+    logic [39:0] area;
+    int          waited;
+    int          longest;
+
+    area = DATA + 40'h50_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    set_lines(area, 8, 4'hD);
+    u_noc.set_timing(1, 1, 0, 0);
+    u_tags.set_timing(2, 8, 0, 0);
+    u_cluster.r_stall_pct = 0;
+    u_cluster.b_stall_pct = 0;
+    u_cluster.w_gap_pct = 0;
+    for (int line = 0; line < 8; line++) begin
+      read(8'h10, area + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'hD);
+    end
+    wait_idle(2000, "lanes fetch");
+
+    longest = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      note($sformatf("lanes: reads fill the table, one write waits, a read response every %0d cycles",
+                     LANE_SPACING));
+      starve_lane(1'b0, phase, area, waited);
+      longest = waited > longest ? waited : longest;
+      note($sformatf("lanes: writes fill the table, one read waits, a write response every %0d cycles",
+                     LANE_SPACING));
+      starve_lane(1'b1, phase, area, waited);
+      longest = waited > longest ? waited : longest;
+    end
+    note("lanes: reads hold all but one entry, one write waits");
+    lone_entry(1'b0, area, waited);
+    longest = waited > longest ? waited : longest;
+    note("lanes: writes hold all but one entry, one read waits");
+    lone_entry(1'b1, area, waited);
+    longest = waited > longest ? waited : longest;
+    $display("FIGURE last_entry_wait_cycles %0d", longest);
+    expect_fault_count("lanes");
+  endtask
+
+  // Line k of a stream that keeps to some slices, over the four cached lines of each
+  function automatic logic [39:0] rate_address(input logic [39:0] area, input logic [3:0] slices, input int k);
+    int allowed[$];
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slices[slice]) begin
+        allowed.push_back(slice);
+      end
+    end
+    return area + 40'(2048 * (4 * (k / allowed.size() % 4) + allowed[k % allowed.size()])) +
+           40'(16 * (k / 16 % 128));
+  endfunction
+
+  // Offer one-beat hits on AR and AW, each every cycle, every few cycles or not at all, and count the address
+  // handshakes of both ports in a window after the warm-up
+  task automatic burst_rate(input int read_every, input logic [3:0] read_slices, input int write_every,
+                            input logic [3:0] write_slices, input logic [39:0] area, input string what,
+                            inout int lowest_pct);
+    longint s_ar;
+    longint s_aw;
+    longint m_ar;
+    longint m_aw;
+    longint start_cycle;
+    int     pct;
+
+    // Queue the bursts a few a cycle, far ahead of the ports
+    m_ar = m_ar_bursts;
+    m_aw = m_aw_bursts;
+    for (int k = 0; k < RATE_BURSTS; k++) begin
+      if (read_every > 0 && k < RATE_BURSTS / read_every) begin
+        read(8'h10 + 8'(k % 16), rate_address(area, read_slices, k), 8'd0, 3'd4, INCR, 4'hB, 4'b0011,
+             read_every - 1);
+      end
+      if (write_every > 0 && k < RATE_BURSTS / write_every) begin
+        write(8'h30 + 8'(k % 16), rate_address(area, write_slices, k), 8'd0, 3'd4, INCR, 4'hB, 4'b0011,
+              write_every - 1, .data_delay(-1));
+      end
+      if (k % 16 == 15) begin
+        @(posedge clk_core);
+      end
+    end
+
+    // Count handshakes in the window
+    while ((read_every > 0 && m_ar_bursts == m_ar) || (write_every > 0 && m_aw_bursts == m_aw)) begin
+      @(negedge clk_core);
+    end
+    repeat (RATE_WARMUP) @(negedge clk_core);
+    start_cycle = core_cycles;
+    s_ar = s_ar_bursts;
+    s_aw = s_aw_bursts;
+    m_ar = m_ar_bursts;
+    m_aw = m_aw_bursts;
+    repeat (RATE_WINDOW) @(negedge clk_core);
+    s_ar = s_ar_bursts - s_ar;
+    s_aw = s_aw_bursts - s_aw;
+    m_ar = m_ar_bursts - m_ar;
+    m_aw = m_aw_bursts - m_aw;
+    note($sformatf("rate: %s, %0d cycles from cycle %0d: s_axi AR %0d AW %0d, m_axi AR %0d AW %0d", what,
+                   RATE_WINDOW, start_cycle, s_ar, s_aw, m_ar, m_aw));
+
+    // Compare each lane with the rate it was offered, allowing one burst for the phase of a slower lane
+    if (read_every > 0) begin
+      pct = int'(100 * (s_ar < m_ar ? s_ar : m_ar) * read_every / RATE_WINDOW);
+      lowest_pct = pct < lowest_pct ? pct : lowest_pct;
+      if ((s_ar < m_ar ? s_ar : m_ar) < RATE_WINDOW / read_every - int'(read_every > 1)) begin
+        $error("rate: %s, %0d reads accepted and %0d issued in %0d cycles, offered one every %0d", what, s_ar, m_ar,
+               RATE_WINDOW, read_every);
+      end
+    end
+    if (write_every > 0) begin
+      pct = int'(100 * (s_aw < m_aw ? s_aw : m_aw) * write_every / RATE_WINDOW);
+      lowest_pct = pct < lowest_pct ? pct : lowest_pct;
+      if ((s_aw < m_aw ? s_aw : m_aw) < RATE_WINDOW / write_every - int'(write_every > 1)) begin
+        $error("rate: %s, %0d writes accepted and %0d issued in %0d cycles, offered one every %0d", what, s_aw,
+               m_aw, RATE_WINDOW, write_every);
+      end
+    end
+    wait_idle(5000, what);
+  endtask
+
+  // Stream one-beat hits both ways and hold the NoC's AR and AW readies low for a while, so that the address
+  // buffers fill to their last place, then check every burst through the models
+  task automatic address_hold(input logic [39:0] area);
+    for (int k = 0; k < 200; k++) begin
+      read(8'h10 + 8'(k % 16), rate_address(area, 4'b1111, k), 8'd0, 3'd4, INCR, 4'hB);
+      write(8'h30 + 8'(k % 16), rate_address(area, 4'b1111, k), 8'd0, 3'd4, INCR, 4'hB, .data_delay(-1));
+      if (k % 16 == 15) begin
+        @(posedge clk_core);
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(20);
+      u_noc.ar_hold = 1'b1;
+      u_noc.aw_hold = 1'b1;
+      wait_cycles(40);
+      u_noc.ar_hold = 1'b0;
+      u_noc.aw_hold = 1'b0;
+      note($sformatf("rate: AR and AW readies held low for 40 cycles, round %0d", round));
+    end
+    wait_idle(5000, "address hold");
+  endtask
+
+  // One-beat hitting bursts with a NoC that is always ready and answers reads after one cycle
+  // Each mix runs one lane at full rate and the other at a quarter, on the other pair of slices. A read and a
+  // write in every cycle would hold about 37 table entries at this latency, more than the table's 32. Lanes that
+  // share a slice lose slots to each other, because a fresh burst offers the router both slices of its page half.
+  task automatic test_rate();
+    logic [39:0] area;
+    int          lowest_pct;
+
+    area = DATA + 40'h58_0000;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    set_lines(area, 16, 4'hB);
+    u_noc.set_timing(0, 0, 0, 0);
+    u_tags.set_timing(2, 8, 0, 0);
+    u_cluster.r_stall_pct = 0;
+    u_cluster.b_stall_pct = 0;
+    u_cluster.w_gap_pct = 0;
+    for (int line = 0; line < 16; line++) begin
+      read(8'h10, area + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'hB);
+    end
+    wait_idle(2000, "rate fetch");
+
+    lowest_pct = 100;
+    note("rate: one-beat reads every cycle");
+    burst_rate(1, 4'b1111, 0, 4'b0000, area, "reads", lowest_pct);
+    note("rate: one-beat writes every cycle");
+    burst_rate(0, 4'b0000, 1, 4'b1111, area, "writes", lowest_pct);
+    note("rate: one-beat reads every cycle to slices 0 and 1, writes every fourth to slices 2 and 3");
+    burst_rate(1, 4'b0011, 4, 4'b1100, area, "reads with writes", lowest_pct);
+    note("rate: one-beat writes every cycle to slices 0 and 1, reads every fourth to slices 2 and 3");
+    burst_rate(4, 4'b1100, 1, 4'b0011, area, "writes with reads", lowest_pct);
+    note("rate: one-beat reads every cycle, all to slice 1");
+    burst_rate(1, 4'b0010, 0, 4'b0000, area, "reads to slice 1", lowest_pct);
+    note("rate: one-beat writes every cycle, all to slice 2");
+    burst_rate(0, 4'b0000, 1, 4'b0100, area, "writes to slice 2", lowest_pct);
+    note("rate: one-beat reads and writes with the NoC's address readies held low");
+    address_hold(area);
+    $display("FIGURE one_beat_burst_pct %0d", lowest_pct);
+    expect_fault_count("rate");
+  endtask
+
   // Address-tag parity errors from the injection plusargs of the 64x28 model
   // Every 64x28 counts its own reads of the flipped set, and the two of a
   // slice count alike, so every slice runs the same sequence. Lines A and B
@@ -2193,6 +2548,7 @@ module tcu_top_tb;
   // Each test runs in a process of its own, so that Verilator compiles it
   // as a separate function rather than one inlined body of every test
   int selected = -1;
+  int plan[$];
   bit test_done = 1'b0;
 
   initial begin
@@ -2256,6 +2612,18 @@ module tcu_top_tb;
   end
 
   initial begin
+    wait (selected == 10);
+    test_lanes();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_rate();
+    test_done = 1'b1;
+  end
+
+  initial begin
     realtime limit;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -2282,23 +2650,30 @@ module tcu_top_tb;
       end
     join_none
 
+    // The entries run goes on to the shared last entry and the one-beat burst rate
     case (test)
-      "workload": selected = 0;
-      "model": selected = 1;
-      "window": selected = 2;
-      "miss": selected = 3;
-      "order": selected = 4;
-      "random": selected = 5;
-      "reset": selected = 6;
-      "crossing": selected = 7;
-      "entries": selected = 8;
-      "parity": selected = 9;
+      "workload": plan = '{0};
+      "model": plan = '{1};
+      "window": plan = '{2};
+      "miss": plan = '{3};
+      "order": plan = '{4};
+      "random": plan = '{5};
+      "reset": plan = '{6};
+      "crossing": plan = '{7};
+      "entries": plan = '{8, 10, 11};
+      "parity": plan = '{9};
+      "lanes": plan = '{10};
+      "rate": plan = '{11};
       default: begin
         $error("unknown test %s", test);
         $finish;
       end
     endcase
-    wait (test_done);
+    foreach (plan[index]) begin
+      test_done = 1'b0;
+      selected = plan[index];
+      wait (test_done);
+    end
     finish_run();
   end
 
