@@ -81,12 +81,15 @@ if {[info exists ::env(GRT_PORT_WINDOW)] && $::env(GRT_PORT_WINDOW) ne ""} {
   port_registers::move grt $::env(GRT_PORT_WINDOW) $::env(GRT_PORT_REACH) $::env(GRT_PORT_LEAF_SIZE) ""
   global_route -end_incremental -congestion_report_file $out/congestion_port_registers.rpt
 
-  # The copies load the nets that feed their leaves: resize those nets' drivers where port registers are still outside
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  port_registers::drive grt $::env(GRT_PORT_WINDOW)
-  legalize
-  global_route -end_incremental -congestion_report_file $out/congestion_port_drivers.rpt
+  # The copies load the nets that feed their leaves: resize those nets' drivers where port registers are still outside,
+  # unless GRT_PORT_DRIVE is 0
+  if {![info exists ::env(GRT_PORT_DRIVE)] || $::env(GRT_PORT_DRIVE)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    port_registers::drive grt $::env(GRT_PORT_WINDOW)
+    legalize
+    global_route -end_incremental -congestion_report_file $out/congestion_port_drivers.rpt
+  }
 
   # Pad the leaves of port registers that are still early, where GRT_PORT_PADS names the pad, the longest chain and
   # one pad's delay at each corner

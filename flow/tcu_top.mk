@@ -80,6 +80,11 @@ GRT_LOCK_PLACED = 1
 GRT_PORT_WINDOW = 30
 GRT_PORT_REACH = 80
 GRT_PORT_LEAF_SIZE = 20
+# The feeds of the port registers' leaves keep their size (GRT_PORT_DRIVE 0): on the first top built on the current
+# RTL, the resizes, each judged on its own registers against a mean that the others moved, took the NoC read data
+# feed from BUFx16f to BUFx2 (264 ps of slew at SS on its leaves) and four balance pads to BUFx24, and left the port
+# registers within 86.6 ps of the mean against 82.9 before, with setup at -95.9 ps inside the top.
+GRT_PORT_DRIVE = 0
 # Port registers still early after the moves get up to four BUFx2 pads (about 18 ps at SS and 11 ps at FF each) above
 # their leaf: release-2's 128 NoC read data registers came 39 to 44 ps early at the global route and 60 ps once routed,
 # with no leaf within reach, and missed setup by up to 83.8 ps at SS
