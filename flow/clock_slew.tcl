@@ -8,11 +8,16 @@
 #
 # clock_slew::sinks returns the clock pins of the level's own registers, clock gates and memories, each as
 # {iterm pin}. clock_slew::worst PIN SCENE returns the larger of the rising and falling slew at the pin in SCENE (ps).
-# clock_slew::split TAG TARGET SCENE ?KIND? gives each clock net with a sink over TARGET ps in SCENE a parallel copy of its
+# clock_slew::split TAG TARGET SCENE gives each clock net with a sink over TARGET ps in SCENE a parallel copy of its
 # buffer, fed from the buffer's own input net, for the half of its sinks that lies away from the buffer along the
-# longer side of their bounding box, placed at their centre. KIND tree takes every input pin on the clock nets as a
-# sink, the inputs of the tree's own buffers and gates too, except on the nets that reach a hardened partition
-# (BLOCK_MASTERS), whose branches the tree stage balances. The caller brackets it with an incremental global route
+# longer side of their bounding box, placed at their centre.
+#
+# clock_slew::repeat TAG TARGET SCENE gives each clock net on which any input pin, a tree buffer's too, reads over
+# TARGET ps in SCENE a repeater, a copy of its buffer midway between the buffer and the centre of its loads, which
+# then drives all the loads; with APPLY 0 it only prints the nets over TARGET. Nets that reach a hardened partition (BLOCK_MASTERS) are left, since the tree stage
+# balances those branches. It returns the number of repeaters. A parallel copy does not serve such a net: on the
+# top's tree of run top-17 a BUFx16f 120 um from its eight leaf buffers gave them 264 ps at SS, and copies at the
+# leaves moved the long wire to their own inputs, which then read 533 ps. The caller brackets it with an incremental global route
 # and a legalization. It returns the number of copies. clock_slew::report TAG SCENE prints the worst sink and returns
 # its slew.
 
@@ -130,17 +135,12 @@ proc clock_slew::report {tag scene} {
   return $worst
 }
 
-proc clock_slew::split {tag target scene {kind sinks}} {
+proc clock_slew::split {tag target scene} {
   global block
   variable serial
   set handle [sta::find_scene $scene]
   set over [dict create]
-  if {$kind eq "tree"} {
-    set pins [tree_pins]
-  } else {
-    set pins [sinks]
-  }
-  foreach sink $pins {
+  foreach sink [sinks] {
     lassign $sink iterm pin
     set slew [worst $pin $handle]
     if {$slew > $target} {
@@ -158,7 +158,7 @@ proc clock_slew::split {tag target scene {kind sinks}} {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {$kind eq "tree" ? [$iterm isInputSignal] : ([$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]])} {
+      } elseif {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
         lappend sinks $iterm
       }
     }
@@ -216,4 +216,76 @@ proc clock_slew::split {tag target scene {kind sinks}} {
   }
   puts "$tag: [dict size $over] clock nets with a pin over $target ps in $scene, $copies buffers copied"
   return $copies
+}
+
+proc clock_slew::repeat {tag target scene {apply 1}} {
+  global block
+  variable serial
+  set handle [sta::find_scene $scene]
+  set over [dict create]
+  foreach entry [tree_pins] {
+    lassign $entry iterm pin
+    set slew [worst $pin $handle]
+    if {$slew > $target} {
+      set name [[$iterm getNet] getName]
+      if {![dict exists $over $name] || [dict get $over $name] < $slew} {
+        dict set over $name $slew
+      }
+    }
+  }
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set repeaters 0
+  dict for {name worst} $over {
+    if {!$apply} {
+      puts [format "$tag: %s at %.1f ps in %s" $name $worst $scene]
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "$tag: %s (%.1f ps in %s) has no buffer to repeat, left" $name $worst $scene]
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    while {[$block findInst clkbuf_repeat_$serial] ne "NULL" || [$block findNet clknet_repeat_$serial] ne "NULL"} {
+      incr serial
+    }
+    set repeater [odb::dbInst_create $block [$driver getMaster] clkbuf_repeat_$serial]
+    set repeater_net [odb::dbNet_create $block clknet_repeat_$serial]
+    $repeater_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    set x [expr {round(($driver_x + $centre_x) / 2 - [[$repeater getMaster] getWidth] / 2)}]
+    set y [expr {round(($driver_y + $centre_y) / 2)}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "$tag: %s (%.1f ps in %s, %d loads, their centre %.1f um from %s): %s at %.1f %.1f um drives them" \
+      $name $worst $scene [llength $loads] [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}] \
+      [$driver getName] [$repeater getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr repeaters
+    incr serial
+  }
+  puts "$tag: [dict size $over] clock nets with a pin over $target ps in $scene, $repeaters repeaters"
+  return $repeaters
 }

@@ -87,8 +87,8 @@ export GRT_LOCK_PLACED = 0
 # With GRT_CLOCK_SLEW (ps) set, the stage times the typical corner as well and splits the clock nets whose pins the
 # global routes give more slew than that there (flow/clock_slew.tcl); GRT_CORNERS are the corners of its session.
 export GRT_CLOCK_SLEW ?=
-# GRT_CLOCK_TREE_SLEW (ps) splits the clock nets on which any pin, a tree buffer's input too, reads more slew than that at
-# the slow corner, and GRT_PORT_PADS (pad cell, longest chain, one pad's delay at each corner) pads the leaves of port
+# GRT_CLOCK_TREE_SLEW (ps) repeats the clock nets on which any pin, a tree buffer's input too, reads more slew than that
+# at the slow corner, and GRT_PORT_PADS (pad cell, longest chain, one pad's delay at each corner) pads the leaves of port
 # registers that the moves leave early (flow/port_registers.tcl)
 export GRT_CLOCK_TREE_SLEW ?=
 export GRT_PORT_PADS ?=

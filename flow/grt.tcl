@@ -66,6 +66,23 @@ if {[info exists ::env(GRT_CLOCK_SLEW)] && $::env(GRT_CLOCK_SLEW) ne ""} {
   estimate_parasitics -placement
 }
 
+# Repeat the clock nets whose pins, tree buffers' inputs as well as sinks, the global routes give more than
+# GRT_CLOCK_TREE_SLEW ps of slew at the slow corner, once, ahead of the port register moves
+# On run release-2 one feed of leaf buffers at the top, a BUFx16f 90 to 120 um from its leaves, routed at 355 ps, over
+# the library's 320 ps, and no stage after the tree changes a clock net for slew. The slew that follows is printed.
+if {[info exists ::env(GRT_CLOCK_TREE_SLEW)] && $::env(GRT_CLOCK_TREE_SLEW) ne ""} {
+  source flow/clock_slew.tcl
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[clock_slew::repeat grt $::env(GRT_CLOCK_TREE_SLEW) slow]} {
+    legalize
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion_clock_tree_slew.rpt
+  estimate_parasitics -global_routing
+  clock_slew::repeat grt_check $::env(GRT_CLOCK_TREE_SLEW) slow 0
+  estimate_parasitics -placement
+}
+
 # Bring the port registers back to the mean of the routed tree
 # The tree stage balances its registers on placement estimates, but the router takes parts of the long tree nets onto
 # M2 and M3 and round u_order. On run top-8's tree, the leaf of the NoC master's ready registers, at the end of a 185 um
@@ -100,24 +117,6 @@ if {[info exists ::env(GRT_PORT_WINDOW)] && $::env(GRT_PORT_WINDOW) ne ""} {
     port_registers::pad grt $::env(GRT_PORT_WINDOW) $pad_buffer $pad_limit [lrange $::env(GRT_PORT_PADS) 2 end]
     legalize
     global_route -end_incremental -congestion_report_file $out/congestion_port_pads.rpt
-  }
-
-  # Split the clock nets whose pins, leaf buffers' inputs as well as sinks, the global routes give more than
-  # GRT_CLOCK_TREE_SLEW ps of slew at the slow corner, at most three times
-  # On run release-2 one feed of leaf buffers at the top, a BUFx16f 90 to 120 um from its leaves, routed at 355 ps,
-  # over the library's 320 ps, and no stage after the tree changes a clock net for slew.
-  if {[info exists ::env(GRT_CLOCK_TREE_SLEW)] && $::env(GRT_CLOCK_TREE_SLEW) ne ""} {
-    source flow/clock_slew.tcl
-    for {set pass 1} {$pass <= 3} {incr pass} {
-      estimate_parasitics -global_routing
-      global_route -start_incremental
-      set copies [clock_slew::split grt $::env(GRT_CLOCK_TREE_SLEW) slow tree]
-      if {$copies} {
-        legalize
-      }
-      global_route -end_incremental -congestion_report_file $out/congestion_clock_tree_slew.rpt
-      if {!$copies} break
-    }
   }
 
   # Estimate once from placement to clear the nets that the moves left marked, which stop the repairs (EST-0104)

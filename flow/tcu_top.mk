@@ -89,9 +89,9 @@ GRT_PORT_DRIVE = 0
 # their leaf: release-2's 128 NoC read data registers came 39 to 44 ps early at the global route and 60 ps once routed,
 # with no leaf within reach, and missed setup by up to 83.8 ps at SS
 GRT_PORT_PADS = BUFx2_ASAP7_75t_L 4 18 11
-# Clock nets whose pins, tree buffers' inputs included, read over 250 ps at SS on the global routes are split: one
-# leaf feed of release-2 routed at 355 ps against the library's 320 ps
-GRT_CLOCK_TREE_SLEW = 250
+# Clock nets whose pins, tree buffers' inputs included, read over 200 ps at SS on the global routes get a repeater
+# midway to their loads: one leaf feed of release-2 routed at 355 ps against the library's 320 ps
+GRT_CLOCK_TREE_SLEW = 200
 
 # Power grid: M5 straps over the top's own rows, and M8 and M9 over the whole die in flow/tcu_top.pdn.tcl
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3
