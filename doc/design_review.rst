@@ -997,6 +997,73 @@ repair round was given the split that order-11 lacked (order-12).
        (``PARASITICS_FROM``), which the release run does not use.
      - probe top-16 (five sessions of the first round's edits)
 
+Review of the top's table sharing and credit loops
+--------------------------------------------------
+
+Two throughput faults were found at the ports of ``tcu_top`` and mended in
+the top's RTL, each with a run of the top testbench that fails on the RTL
+before the change. The partitions' RTL and ports are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - Id
+     - Finding
+     - Fix, decision or state
+     - Test or run
+   * - T1
+     - With the table full, the last free entry went to the lane that held
+       a turn which flipped at every edge, and an entry is freed a fixed
+       number of edges after a response handshake. Responses taken at an
+       even spacing therefore always freed an entry in the same phase, and
+       one lane took every freed entry while a burst of the other waited
+       without bound.
+     - The turn passes only when its lane takes the last entry or has no
+       burst waiting in its address register slice
+       (``tcu_top_entries``). The specification's Transactions section
+       states the rule.
+     - ``tcu_top_tb +test=lanes`` (inside the ``entries`` run): each
+       direction behind the other at both phases of a 20-cycle spacing and
+       a single free entry with the holder idle, bound 100 cycles; the
+       RTL before the change was still waiting after 1,200 cycles, after
+       it the longest wait is 56 cycles
+   * - T2
+     - One-beat hitting bursts ran at 0.800 per cycle in each direction.
+       A credit taken by ``u_order`` at an AR or AW issue came back five
+       edges later (``nar_valid`` register, the buffer's output register,
+       its credit register, ``u_order``'s return register, the counter)
+       against four credits. The other credited ports were counted in the
+       RTL and measured at the partition ports: each is at least as deep
+       as its loop where the throughput targets need it (``rd_`` exactly),
+       and the tag-fetch and fill ports, which serve misses, are not.
+     - ``u_ar_buffer`` and ``u_aw_buffer`` return the credit as a beat
+       enters the output register (``CREDIT_ON_LOAD``) and hold five
+       places, so ``u_order``'s four credits cover a loop of four edges.
+       doc/partitions.rst gives every port's loop.
+     - ``tcu_top_tb +test=rate`` (inside the ``entries`` run): reads,
+       writes, mixes and one slice over 512 cycles; before the change 409
+       of 512, after it 512 of 512 (``bench_one_beat_burst_pct`` 100)
+   * - T3
+     - One-beat reads and writes offered together in every cycle reach
+       about 0.87 bursts a cycle each: a one-beat read holds its entry
+       about 17 cycles and a write about 20 at NoC latency 1, which needs
+       about 37 entries against 32. Two lanes whose bursts reach one slice
+       in the same cycles also share its lookups (0.67 each on the same
+       lines, 0.79 and 0.82 on random addresses).
+     - Open. Mending either needs a larger table in ``u_order`` or a
+       change of the router; the interface states the limits.
+     - measured with a probe bench outside the repository; the ``rate``
+       run keeps the lanes of its mixes on different slices
+   * - T4
+     - The hand-off views carried one SDC, the functional constraints
+       written by the final stage.
+     - The views stage writes each level's and each revision's shift-mode
+       constraints as well (``DESIGN.shift.sdc``, in a session of its own
+       with the ports' drivers).
+     - slice-14 and order-16 views; the top's and the late change's views
+       of top-17
+
 Review of the order testbench's resets
 --------------------------------------
 
