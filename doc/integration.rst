@@ -148,7 +148,8 @@ on top-12r but not signed off (2.2 minutes for its three corners).
    * - SPEF
      - Extracted parasitics of each level
    * - SDC
-     - Constraints of each mode (``func`` and ``shift``)
+     - Constraints of each mode, ``LEVEL.sdc`` for ``func`` and
+       ``LEVEL.shift.sdc`` for ``shift``
 
 The figures that go with each revision (timing, IR drop and ECO disturbance
 for every level) are in ``runs/`` and in the README's table of targets.
