@@ -47,6 +47,8 @@ databases, which are not signed off. The known misses stand in
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
 | One 128-bit beat per cycle each way on hits (`bench_hit_beat_pct` at least 100) | 100 | `signoff --only bench` of the top, `tcu_top_tb +test=workload` | d21858b |
+| One burst per cycle in each direction with one-beat hitting bursts (goal `bench_min_one_beat_burst_pct` at least 100) | 100 (512 of 512 in each case; 0.87 each way with one-beat reads and writes both offered every cycle, review row T3, open) | `signoff --only bench` of the top, `tcu_top_tb +test=rate` | 158ba0a |
+| A burst waiting for the last free table entry is served (goal `bench_max_last_entry_wait_cycles` at most 100) | 56 cycles at most | `signoff --only bench` of the top | 158ba0a |
 | One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-13's signoff run | 3e77145 |
 | Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, the table at E10 plus 2 fixed stages (the bench fails it above 12) | `tcu_top_tb +test=workload` | d21858b |
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.43% | slice-13, order-12, `signoff --only mutants,coverage` of the top | 3e77145, 9da94c9, d21858b |
