@@ -56,3 +56,5 @@ release-2,tcu_order,repair,10.3,0.0,4.3,0,0,11737.6,59.2,71289,10.7,10,41.8,cab1
 release-2,tcu_top,route,-83.8,-1479.5,-15.3,0,1,4472.4,30.9,29801,17.5,14,72.9,cab132e
 order-15,tcu_order,grt,40.1,0.0,5.4,4,,11730.3,59.2,71209,10.7,4,24.4,36a9d40
 top-16,tcu_top,grt,-7.3,-17.7,-6.5,0,,4371.9,30.2,28487,18.5,4,10.3,36a9d40+changes
+slice-14,tcu_slice,final,36.8,0.0,1.8,6,0,3329.9,57.5,19068,7.3,7,98.3,5edbf04
+order-16,tcu_order,final,-6.4,-13.5,2.2,0,0,11736.0,59.2,71236,10.7,10,109.4,5edbf04
