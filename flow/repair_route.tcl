@@ -69,6 +69,8 @@ set rules {}
 dict for {name flag} $clock_nets {
   if {$name in $changed_clock_nets} continue
   set net [$block findNet $name]
+  # A pad's output net that the round removed is gone
+  if {$net eq "NULL"} continue
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend rules $net [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
