@@ -996,6 +996,63 @@ repair round was given the split that order-11 lacked (order-12).
        stands for rounds on a sign-off run's parasitics
        (``PARASITICS_FROM``), which the release run does not use.
      - probe top-16 (five sessions of the first round's edits)
+   * - R29
+     - release-2's 128 NoC read data registers came 39 to 44 ps before the
+       port registers' mean at the global route, with no leaf within
+       reach, and 60 ps before it once routed, so their inputs missed setup
+       by up to 83.8 ps.
+     - The global route stage gives each leaf of port registers that are
+       early at every corner and over 30 ps early at one a chain of BUFx2
+       pads from its input, ahead of the leaf buffer or of a copy of it
+       among the early registers (``GRT_PORT_PADS``,
+       ``port_registers::pad``). Open: on top-17 the stage put 19 pads in
+       10 chains and estimated the registers within 16 ps, but the routed
+       tree clocked ``nr_data`` about 97 ps before the reference register
+       at SS, the global routes' estimate again no guide for the clock
+       (R26). A pad on the routed parasitics, in the repair round, is the
+       next step.
+     - top-17 (global route stage and route)
+   * - R30
+     - On the current RTL the global route stage's resizes of the port
+       registers' leaf feeds, each judged on its own registers against a
+       mean that the others moved, took the NoC read data feed from
+       BUFx16f to BUFx2 (264 ps of slew at SS on its leaves) and three
+       balance pads to BUFx24, widened the port registers' spread from
+       82.9 to 86.6 ps and left -95.9 ps of setup inside the top.
+     - The top keeps its leaf feeds' size (``GRT_PORT_DRIVE`` 0); the
+       partitions do not use the resize at the global route.
+     - top-17's first global route stage, stopped
+   * - R31
+     - One feed of leaf buffers at the top, a CTS wire buffer (BUFx16f)
+       about 120 um from its eight leaves, read 264 ps at SS on the global
+       routes and routed at 355 ps in release-2 (320 allowed), and no
+       stage after the tree changes a clock net for slew. Parallel copies
+       of the buffer at the leaves, tried first, moved the long wire to
+       their own inputs (533 ps) and clocked ``u_aw_buffer`` 114 ps after
+       the mean at FF.
+     - The global route stage gives each clock net with a pin over
+       ``GRT_CLOCK_TREE_SLEW`` (200 ps at SS), a tree buffer's input too,
+       one repeater midway between its buffer and the centre of its loads
+       (``clock_slew::repeat``), ahead of the port register moves. The
+       slew printed after it is read without a new timing update and is
+       not a measurement.
+     - top-17: two nets repeated (the 120 um feed and a 77 um one); the
+       routed top read no clock pin over the slew limit in its route
+       stage's report
+   * - R32
+     - release-2's top route spent 60 stubborn-tile passes, about 20
+       minutes, on one short that it still left.
+     - The top's detailed route stops after 30 passes
+       (``DRT_END_ITERATION``).
+     - top-17: the route ended clean after 5 passes in 39.3 minutes, so
+       the bound was not reached
+   * - R33
+     - The first repair round's pad removal (R26), never routed before,
+       stopped the round's route with "invalid command name NULL": the
+       output net of a removed pad was still on the list of clock nets
+       whose rule the route takes off.
+     - The route skips clock nets that the round removed.
+     - top-17's repair stage, run again
 
 Review of the top's table sharing and credit loops
 --------------------------------------------------
