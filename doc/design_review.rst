@@ -1005,13 +1005,19 @@ repair round was given the split that order-11 lacked (order-12).
        early at every corner and over 30 ps early at one a chain of BUFx2
        pads from its input, ahead of the leaf buffer or of a copy of it
        among the early registers (``GRT_PORT_PADS``,
-       ``port_registers::pad``). Open: on top-17 the stage put 19 pads in
-       10 chains and estimated the registers within 16 ps, but the routed
-       tree clocked ``nr_data`` about 97 ps before the reference register
-       at SS, the global routes' estimate again no guide for the clock
-       (R26). A pad on the routed parasitics, in the repair round, is the
-       next step.
-     - top-17 (global route stage and route)
+       ``port_registers::pad``, ``APPLY`` 0 only prints). On top-17 the
+       stage put 19 pads in 10 chains and estimated the registers within
+       16 ps; on the routed parasitics the 128 ``nr_data`` registers lie
+       from -35.2 to +6.1 ps of the port registers' mean at SS, one leaf
+       of 20 still 35 ps early, for which a dry run of the same rule on
+       the routed parasitics gives two more pads and 8.3 ps. The route
+       stage's report read setup -31.3 ps on ``m_axi_rdata[58]``, counted
+       from the reference register that the global route had put nearest
+       the mean and the route clocked about 63 ps after it; the repair
+       rounds take the references again on the routed wires. Open: the
+       pad is not yet applied in the repair round.
+     - top-17 (global route stage and route), and a probe of
+       ``port_registers::pad`` with ``APPLY`` 0 on its routed database
    * - R30
      - On the current RTL the global route stage's resizes of the port
        registers' leaf feeds, each judged on its own registers against a

@@ -432,12 +432,13 @@ proc port_registers::unpad {tag window pattern {apply 1}} {
 # port_registers::pad TAG WINDOW BUFFER LIMIT STEPS takes the port registers whose clock arrives before the mean of the
 # port registers at every loaded corner and more than WINDOW ps before it at one, leaf by leaf, behind a chain of up
 # to LIMIT BUFFER pads fed from the leaf's own input. STEPS gives one pad's delay at each corner of CORNERS (ps), and
-# the chain takes the number of pads that brings the leaf's early registers nearest the mean. Where the early
+# the chain takes the number of pads that brings the leaf's early registers nearest the mean (APPLY 0 only prints
+# it). Where the early
 # registers are all the leaf's loads, the chain goes ahead of the leaf buffer; otherwise they move to a copy of the
 # leaf buffer among them, behind the chain. It returns the names of the clock nets whose pins it changed. On run
 # release-2 the top's 128 NoC read data registers came 39 to 44 ps early on the global routes with no leaf within
 # reach, and 60 ps early once routed, where their input budget counts from the mean (runs/release-2.rst).
-proc port_registers::pad {tag window buffer limit steps} {
+proc port_registers::pad {tag window buffer limit steps {apply 1}} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   set clock [lindex [all_clocks] 0]
@@ -475,6 +476,13 @@ proc port_registers::pad {tag window buffer limit steps} {
     }
     lassign [lindex [lsort -real -index 0 $trials] 0] best take
     if {$take == 0} continue
+    if {!$apply} {
+      puts [format "$tag: %d early port registers on %s, up to %.1f ps from the mean; %d pads would bring them within %.1f ps" \
+        [llength $members] $leaf [lindex $trials 0 0] $take $best]
+      incr chains
+      incr pads $take
+      continue
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
