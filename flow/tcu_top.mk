@@ -123,7 +123,9 @@ SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
 # Repair rounds on the routed database
 # One round read +0.1 ps before its route and -11.1 ps at SS after it on top-13, where the resizer's placement
 # estimate missed the new wires of the nets that it changed; a second round on that extraction ended at +0.3 ps.
-ECO_ROUNDS = 2
+# On top-17 the second round's setup repair stopped with RSZ-0074 on u_aw_buffer's output gate enable, whose global
+# route reached one of its two pins, so the top runs one round until that is mended.
+ECO_ROUNDS = 1
 # The rounds move no port register (ECO_PORT_WINDOW empty). On top-15 a first round that did (window 30 ps) took the
 # feed of 128 NoC read data leaves from BUFx16f to BUFx3 and hung five registers on a copy below a BUFx2 balance
 # buffer, which it judged within 4.6 ps of the mean; once routed, that buffer took 103.5 ps, the moved registers
