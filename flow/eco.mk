@@ -66,8 +66,8 @@ eco_route: eco
 eco_repair: eco_route
 	$(ECO_STAGE) --stage repair --after $(ECO_DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl \
 	  flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
-eco_repair: REPAIR_ENV = BUILD=$(ECO_BUILD)
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(ROUNDS_COMMAND)
+eco_repair: ROUNDS_ENV = BUILD=$(ECO_BUILD)
 # The clock tree is frozen, so the round moves no port register and takes out no balance pad
 eco_repair: ECO_PORT_WINDOW =
 eco_repair: ECO_PORT_PADS =

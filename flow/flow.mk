@@ -174,16 +174,18 @@ export ECO_PORT_WINDOW ?=
 # The stage runs up to ECO_ROUNDS rounds, each on the last one's routed and extracted database, and stops at the
 # first round that finds nothing to repair.
 export ECO_ROUNDS ?= 1
-REPAIR_COMMAND = sh -c 'for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  env $(REPAIR_ENV) STAGE=repair REPAIR_ROUND=$$round $(OPENROAD) flow/repair.tcl || exit 1; \
+# The command's name lies outside every stage's setting prefixes: make exports it, and as REPAIR_COMMAND it keyed the
+# place, tree and global route stages on the round count, so that a change of ECO_ROUNDS rebuilt the top from its tree.
+ROUNDS_COMMAND = sh -c 'for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  env $(ROUNDS_ENV) STAGE=repair REPAIR_ROUND=$$round $(OPENROAD) flow/repair.tcl || exit 1; \
 	  [ -f "$$STAGE_DIR/eco.odb" ] || exit 0; \
-	  for attempt in 1 2 3 4; do env $(REPAIR_ENV) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; \
+	  for attempt in 1 2 3 4; do env $(ROUNDS_ENV) STAGE=repair $(OPENROAD) flow/repair_route.tcl; status=$$?; \
 	  [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; done'
 # REPAIR_VIEWS_CHECK, where a level sets it, runs before the stage (flow/tcu_top.mk)
 repair: route
 	$(REPAIR_VIEWS_CHECK)
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
-	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(REPAIR_COMMAND)
+	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(ROUNDS_COMMAND)
 
 final: repair
 	$(STAGE) --stage final --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/grid_vias.tcl flow/stream_gds.py flow/layout_image.py \
