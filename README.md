@@ -15,29 +15,40 @@ partition (`tcu_order`, 4 register files).
 
 The design is not signed off. It is signed off when one `make signoff` run
 from a clean checkout gives SIGNOFF PASS at every level and the project's
-own checks pass. The last such run is release-2 (commit cab132e,
-runs/release-2.rst), and each of its misses stands in `signoff/pending`
-with its figure.
+own checks pass. No such run has yet passed every level. The newest builds
+of every level from a clean checkout are slice-14 and order-16 (commit
+5edbf04, runs/order-16.rst) and top-17 on them (the top's RTL and flow of
+commit 8508e0d with the repair route's fix of 1fe89cf, runs/top-17.rst),
+run by the release run's steps rather than by one `make signoff`. Each
+miss stands in `signoff/pending` with its figure.
 
-| Level | release-2 (clean checkout, cab132e) | Misses |
+| Level | Newest build from a clean checkout | Misses |
 |---|---|---|
-| `tcu_slice` | SIGNOFF PASS: setup +34.2 ps at SS, hold +5.0 ps at FF, clock slew 48.0 ps at TT, 24.28 mW | none |
-| `tcu_order` | SIGNOFF FAIL: setup +10.3 ps, hold +3.7 ps, port skew 24.7 ps, static drop 0.894% | clock slew 66.2 ps at TT on 3 sinks of one gated leaf net (60 allowed) |
-| `tcu_top` | SIGNOFF FAIL, run stopped before its DRC ended: setup passes, clocks, IR drop, LVS, equivalence and 24 gate-level runs pass | hold -11.9 ps at FF on `m_axi_awready`; ten clock pins at 355.3 ps on one leaf feed (320 allowed); one M6 short at u_order's `tf_rdata[31]` pin; DRC not judged |
-| Own checks | scan shift, floorplan, SLVT share and the views pass | flat hold -4.0 ps at FF (func) and -1.7 ps (shift) across u_order's read data; port registers -31.5 to +41.3 ps of the mean at SS (`make top-clock`, 30 ps window) |
-| Late change | routed on release-2's base at setup -565.9 ps at SS | repair and sign-off not run to the end |
+| `tcu_slice` | slice-14: SIGNOFF PASS, setup +36.5 ps at SS, hold +5.2 ps at FF, clock slew 37.8 ps at TT, 24.27 mW | none |
+| `tcu_order` | order-16: SIGNOFF PASS, setup +9.9 ps, hold +4.9 ps, clock slew 52.4 ps at TT (60 allowed), port skew 23.7 ps, static drop 0.895%, 50.42 mW | none |
+| `tcu_top` | top-17 on the RTL of 158ba0a: routed clean in 39.3 min at setup -31.3 ps at SS and hold -14.4 ps at FF; its repair stage did not end (the second round stopped with RSZ-0074), so no sign-off run judged it | not judged; the last top that sign-off judged, release-2 (cab132e, earlier RTL), failed hold (-11.9 ps at FF on `m_axi_awready`), the Liberty slew on ten clock pins of one leaf feed and one M6 short, with DRC not ended |
+| Own checks | slice-14 and order-16: scan shift, clock and floorplan pass; the top's were not run on top-17 | release-2: flat hold -4.0 ps at FF (func) and -1.7 ps (shift) across u_order's read data; top port registers -31.5 to +41.3 ps of the mean at SS (`make top-clock`, 30 ps window) |
+| Late change | not run on top-17; on release-2's base routed at setup -565.9 ps at SS | repair and sign-off not run to the end |
 
-The best routed databases are slice-13 (SIGNOFF PASS at 3e77145,
-runs/slice-13.rst), order-12 and top-12r. order-12 and top-12r gave
-SIGNOFF PASS in their own sign-off runs (at 9da94c9 and a6710a9), but they
-were assembled by hand and are not signed off: order-12 was rebuilt from
-its tree stage on order-11's synthesis, floorplan, grid and placement with
-its repair started by hand (runs/order-12.rst), and top-12r's database was
-built by the scripts of several commits, with the project's own
-port-register window failing on 22 registers (runs/top-12r.rst). No build
-from a clean checkout on the current scripts has repeated either. The late
-change's best database, eco-1 on top-12r, gave SIGNOFF FAIL on setup
-(-10.2 ps) and hold (-4.1 ps) at the NoC ready inputs (runs/eco-1.rst).
+The CI rehearsals of this pass failed twice in the slice's mutant run with
+"Text file busy" from the sign-off command's launcher, both under a load
+of about 30 threads on 15 cores; the same run alone passed. The landed
+CI runs have not shown it.
+
+The top's RTL changed after the freeze at commit 158ba0a for review rows T1
+and T2 (the last free table entry's turn, and the NoC address buffers'
+credit loop), each with a testbench run that fails before the change
+(`lanes` and `rate`). The partitions' RTL is unchanged.
+
+The earlier databases order-12 and top-12r gave SIGNOFF PASS in their own
+sign-off runs (at 9da94c9 and a6710a9), but they were assembled by hand
+and are not signed off: order-12 was rebuilt from its tree stage on
+order-11's earlier stages with its repair started by hand
+(runs/order-12.rst), and top-12r's database was built by the scripts of
+several commits (runs/top-12r.rst). top-12r is on the RTL before 158ba0a.
+The last whole `make signoff` run, release-2 (cab132e, runs/release-2.rst),
+passed the slice and failed the order on clock slew at TT and the top on
+hold, clock-pin slew and one short.
 
 Each figure names the run and commit that made it, and each run's record is
 in `runs/`. Figures of order-12 and top-12r come from the hand-assembled
@@ -60,7 +71,7 @@ databases, which are not signed off. The known misses stand in
 | Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +10.9 ps at SS, hold +8.0 ps at SS and +4.0 ps at FF; shift: hold +8.0 / +5.2 ps | top-12r (round 3) with slice-13 and order-12 | c1d9e08 |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
 | Port registers within 30 ps of the mean | slice: none outside; order: none outside (-27.1 to +23.8 ps at SS; order-14 from a clean checkout -19.6 to +24.5 ps); top routed: 22 outside at SS (-27.4 to +35.6 ps) and 1 at FF (`make top-clock` fails); sign-off's port skew 35.6 ps at SS, within its 45.45 ps | slice-13, order-12, top-12r (sign-off run d) | 3e77145, 9da94c9, a6710a9 |
-| Clock slew at TT at most 60 ps | slice 48.0 ps; order 46.1 ps; top 37.0 ps; the order from a clean checkout on ten threads 66.7 ps and 66.2 ps on 3 sinks of one gated leaf net (fails; the global route stage's split at TT, probe order-15, read 48.7 ps on its own estimate, not routed) | slice-13 and release-2, order-12, top-12r (sign-off run d), order-14, release-2, order-15 | 3e77145 and cab132e, 9da94c9, a6710a9, 2f0982a, cab132e, 36a9d40 |
+| Clock slew at TT at most 60 ps | slice 37.8 ps and order 52.4 ps from a clean checkout (the order's global route stage splits clock nets over 50 ps at TT, R25); top 37.0 ps on top-12r; release-2's order 66.2 ps (failed, before the split) | slice-14, order-16, top-12r (sign-off run d), release-2 | 5edbf04, a6710a9, cab132e |
 | `tcu_top` own cells, about 10,000 | 22,512 synthesized, 29,867 routed | top-12r | c1d9e08 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized, 19,343 routed | slice-13 | 72cc207 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized, 71,516 routed | order-12 | 9da94c9 |
@@ -75,7 +86,10 @@ databases, which are not signed off. The known misses stand in
 | Routing time | top 189 min of detailed routing on 10 threads (43 passes) and repair rounds of 22 to 24 min (top-12, top-12r); top 95.5 min on 7 threads (31 passes) with the route-time settings (top-13); the late change's route 55.5 min on 8 threads and its repair round's 21.8 min (eco-1); slice 47 min on 11 threads (slice-13), 95 min on 5 threads (8 passes) beside the order's on 8 (slice-11); order 88 min on 8 threads (7 passes) and a repair round of 49 min, beside the top's route on 6 (order-12); from a clean checkout, slice 88.5 min on 5 threads and order 76.0 min on 8 with the graded reserve, repair rounds of 13.0 and 30.1 min (release-1); top-13's second round 17.9 min on 8 (top-13r2); order 43.6 min on 10 threads (6 passes) and repair rounds of 22.7 and 20.4 min, top 52.5 min on 14 threads (7 passes, no tail) and repair route sessions of 12.0 min, in the schedule's rehearsal (order-14, top-15); in the release run, slice 78.8 min on 7 threads (15.4 GB peak), order 54.3 min on 10 (28.5 GB) and a repair round of 41.8 min, top 72.9 min on 14 (60 stubborn-tile passes, one short left on M6 at u_order's `tf_rdata[31]` pin) (release-2) | top-12, top-12r, top-13, eco-1, slice-13, slice-11, order-12, release-1, top-13r2, order-14, top-15, release-2 | 172143d, c1d9e08, 72bb226, 642921f and 1cb3383, 72cc207, 18e36cf, 9da94c9, 08e3a2f, 1c977f3, 3730cf3, cab132e |
 | Release run within six hours, SIGNOFF PASS at every level | release-2 (the new graph, from a clean checkout): slice SIGNOFF PASS (build 100 min, sign-off 20); order SIGNOFF FAIL on clock slew at TT (build 137 min, sign-off 71); top routed 73 min after the order's build, setup -83.8 ps routed; its sign-off (not ended) failing hold by 11.9 ps, clock-pin slew on one leaf feed and one short; about 6.4 h to the late change's sign-off at this pace (over six), wall time not yet measured; release-1 (old graph): slice PASS, order FAIL on one path, top not signed off | release-2, release-1 | cab132e, 08e3a2f |
 
-Closed in this pass: `u_order`'s south fill port with its own registers
+Closed in this pass: the order's clock slew at TT from a clean checkout
+(R25, order-16); the last free table entry's turn and the NoC address
+buffers' credit loop (T1, T2); the shift-mode constraints in the views
+(T4); `u_order`'s south fill port with its own registers
 and clock gate, reviewed before the RTL change (rows P1 to P4 and F1 to F6
 of doc/design_review.rst) and tested in the order and top benches; the
 top's floorplan (u_order 11.88 um east, 9.86 um channels, router fences,
@@ -102,12 +116,16 @@ skew passes at 35.6 ps).
 
 Open:
 
-- The order's clock slew at TT on a clean build (66.2 ps, 60 allowed). The
-  global route stage now times TT and splits the clock nets whose pins
-  exceed 50 ps there (`GRT_CLOCK_SLEW`, R25); on order-14's tree (probe
-  order-15) it ended the stage at 48.7 ps with 4 grid edges over by one
-  track. No clean build has routed it yet.
-- The top on the current scripts misses hold at FF on the NoC ready inputs,
+- The top on the RTL of 158ba0a (top-17) has no finished build: its second
+  repair round stops with RSZ-0074 on `u_aw_buffer`'s output gate enable
+  (the top now runs one round, untried to its end), its first round's
+  route left setup -45.7 ps at SS and hold -26.0 ps at FF, and the NoC
+  ready inputs' registers are clocked about 45 ps after the port
+  registers' mean with no leaf within reach. The pads above early port
+  registers (R29) are applied at the global route only, whose estimate of
+  the clock is no guide; one leaf of 20 `nr_data` registers stayed 35 ps
+  early once routed.
+- The top on the earlier scripts (release-2) missed hold at FF on the NoC ready inputs,
   the Liberty slew on one long clock leaf feed that no stage after the tree
   repairs, and leaves one short at u_order's west pins. Its 128 `nr_data`
   port registers came out about 60 ps before the mean at SS (release-2), and
@@ -126,6 +144,9 @@ Open:
   and hold miss at the NoC ready inputs with the tree frozen, its route
   rewires clock nets (R20, `eco_clock_wires`) and its port registers stay
   outside 30 ps (`eco_clock`). Release 1.0 is not declared.
+- One-beat reads and writes offered together every cycle reach about 0.87
+  bursts a cycle each (32 table entries), and two lanes on one slice
+  share its lookups (review row T3).
 - The release run's length: release-2 would have needed about 6.4 hours at
   its pace, over the six allowed. The top's route waits for the order's
   whole build for memory, and the late change's build and sign-off follow
