@@ -123,12 +123,14 @@ into ``$BUILD/eco/tcu_top/views`` (Liberty one corner a session). ``make
 slice-views``, ``make order-views``, ``make top-views
 PARTITION_VIEWS=views`` and ``make eco-views`` write one level's each, and
 the release run writes them all. The design is not signed off (see the
-README's status and ``signoff/pending``): the last build from a clean
-checkout, release-2, failed sign-off at ``tcu_order`` (clock slew at TT)
-and ``tcu_top`` (hold at FF, clock-pin slew, one short). The base
-revision's views were written from slice-13, which is signed off, and from
-order-12 and top-12r, the best routed databases, which passed their own
-sign-off runs but were assembled by hand and are not signed off. The ECO
+README's status and ``signoff/pending``): the newest partitions from a
+clean checkout, slice-14 and order-16, give SIGNOFF PASS, and no top built
+from a clean checkout has passed (release-2's failed hold at FF, clock-pin
+slew and one short, and top-17, on the current RTL, has not been judged).
+The base revision's views were written from slice-13, and from order-12
+and top-12r, the best routed databases, which passed their own sign-off
+runs but were assembled by hand and are not signed off. top-12r is on the
+top's RTL before the change of its table sharing and address credits. The ECO
 revision's views were written from run eco-1, which is routed and repaired
 on top-12r but not signed off (2.2 minutes for its three corners).
 
