@@ -58,7 +58,11 @@ pad out above each of two late groups of port registers (4 registers up to 62.7 
 18.3 ps after, and 36 up to 49.1 ps, predicted 22.2 ps),
 put repeaters on 10 nets of one load, and read setup -6.8 ps and hold -14.4 ps at FF before its route. Its
 route first stopped on the output net of a removed pad (R33, mended in 1fe89cf); run again, it routed clean
-in 12.3 min, but the routed database read setup -45.7 ps at SS and hold -26.0 ps at FF. The second round's
+in 12.3 min, but the routed database read setup -45.7 ps at SS and hold -26.0 ps at FF. Its worst paths after that route were again the NoC read
+data inputs (-45.7 ps on ``nr_data[70]``, the reference register clocked at 705.1 ps and ``nr_data`` at
+606.8 ps) and, inside the top, ``u_aw_slice.out_valid_reg`` to ``u_router.g_slice[1].u_credit.taken_reg``
+(-30.6 ps), launched at 742.4 ps and captured at 585.0 ps: the register tree spreads over about 160 ps at
+SS, and the NoC master's registers alone over about 100 ps. The second round's
 setup repair then stopped with RSZ-0074 on ``u_aw_buffer``'s output gate enable, whose global route reached
 one of its two pins. The top now runs one round (336da60). Changing the round count started the top's tree
 stage again, because the repair command was an exported ``REPAIR_`` variable and so a setting of the earlier
