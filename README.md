@@ -32,8 +32,9 @@ miss stands in `signoff/pending` with its figure.
 
 The CI rehearsals of this pass failed twice in the slice's mutant run with
 "Text file busy" from the sign-off command's launcher, both under a load
-of about 30 threads on 15 cores; the same run alone passed. The landed
-CI runs have not shown it.
+of about 30 threads on 15 cores; the same run alone passed, and a whole rehearsal of
+`.ci/run` from a fresh clone on the idle machine passed in 601 s. The
+landed CI runs have not shown it.
 
 The top's RTL changed after the freeze at commit 158ba0a for review rows T1
 and T2 (the last free table entry's turn, and the NoC address buffers'
