@@ -33,7 +33,7 @@ miss stands in `signoff/pending` with its figure.
 The CI rehearsals of this pass failed twice in the slice's mutant run with
 "Text file busy" from the sign-off command's launcher, both under a load
 of about 30 threads on 15 cores; the same run alone passed, and a whole rehearsal of
-`.ci/run` from a fresh clone on the idle machine passed in 601 s. The
+`.ci/run` from a fresh clone of e451f87 on the idle machine passed in 601 s. The
 landed CI runs have not shown it.
 
 The top's RTL changed after the freeze at commit 158ba0a for review rows T1
