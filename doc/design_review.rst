@@ -1122,7 +1122,7 @@ repair round was given the split that order-11 lacked (order-12).
 Review of the top's table sharing and credit loops
 --------------------------------------------------
 
-Two throughput faults were found at the ports of ``tcu_top`` and mended in
+Three throughput faults were found at the ports of ``tcu_top`` and mended in
 the top's RTL, each with a run of the top testbench that fails on the RTL
 before the change. The partitions' RTL and ports are unchanged.
 
@@ -1148,8 +1148,9 @@ before the change. The partitions' RTL and ports are unchanged.
      - ``tcu_top_tb +test=lanes`` (inside the ``entries`` run): each
        direction behind the other at both phases of a 20-cycle spacing and
        a single free entry with the holder idle, bound 100 cycles; the
-       RTL before the change was still waiting after 1,200 cycles, after
-       it the longest wait is 56 cycles
+       RTL before the change was still waiting after 1,200 cycles. The run
+       now times the waiting burst to its address on ``m_axi`` and fills
+       the table with both lanes (T5); the longest wait is 44 cycles
    * - T2
      - One-beat hitting bursts ran at 0.800 per cycle in each direction.
        A credit taken by ``u_order`` at an AR or AW issue came back five
@@ -1185,6 +1186,32 @@ before the change. The partitions' RTL and ports are unchanged.
        with the ports' drivers).
      - slice-14 and order-16 views; the top's and the late change's views
        of top-17
+   * - T5
+     - Either lane took any free table entry while two or more were free.
+       Bursts that wait in the table for something other than an entry,
+       reads for read staging at a NoC read latency over 90 cycles or
+       writes for their W data, then filled it, and the other lane got
+       about every other freed entry: with 32-beat hits on both lanes,
+       writes ran at 0.90 beats a cycle beside reads at a latency of 120
+       cycles, and reads at 0.54 beside writes whose W data came on half
+       of the cycles.
+     - A lane holds at most 27 entries, and the turn passes from a lane at
+       that limit (``LANE_LIMIT`` in ``tcu_top_entries``), which leaves the
+       other lane five. The specification's Transactions section states
+       the rule and the bound on a waiting burst, and the interface's
+       figures follow it: 29 bursts of one direction accepted with no
+       response taken (34 before), a ready B response behind at most 26
+       others (31). A limit of 28 left reads at 0.91 beats a cycle in the
+       second case.
+     - ``tcu_top_tb +test=share`` (inside the ``entries`` run), 8,000
+       cycles after 1,500: before the change W 7,210 of 8,000 beats and R
+       4,304 of 8,000; after it W 8,000 beside R 6,470 (128 per 158
+       cycles) and R 8,000 beside W about 4,000. The ``lanes`` run checks
+       the limit of each lane (34 accepted before the change, 29 after),
+       and the ``entries`` run reaches entries 27 to 31 with writes and 4
+       to 0 with reads while the other lane holds the far end. The
+       ``miss`` run's merging lookups are writes, since its rounds held
+       32 reads
 
 Review of the order testbench's resets
 --------------------------------------

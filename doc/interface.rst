@@ -452,16 +452,17 @@ the response became ready.
    * - Channel
      - A ready response leaves after at most
    * - B
-     - 31 B responses
+     - 26 B responses
    * - R
      - 127 beats of reads accepted before it, counted over all the beats of
        the read, and the beats already in the 8-beat R buffer
 
 A burst holds its table entry until the cluster takes its B response or last
-R beat, and the table holds 32 bursts, which gives the B bound. The AW and AR
-register slices take an address whatever the table holds, and each keeps up
-to two bursts that wait there for an entry, so at most 34 bursts of one
-direction and 36 in all are accepted before a response is taken. Reads are
+R beat, and the table holds 32 bursts, of which one lane holds at most 27,
+which gives the B bound. The AW and AR register slices take an address
+whatever the table holds, and each keeps up to two bursts that wait there for
+an entry, so at most 29 bursts of one direction and 36 in all are accepted
+before a response is taken. Reads are
 issued to the NoC in acceptance order, and a sub-burst only once read staging
 has room for all its beats. When a read has a beat in staging, every older
 read has therefore been issued, and the older reads' beats that have not yet
@@ -497,7 +498,10 @@ Throughput and latency
 
 On hits, with a ready NoC, the unit carries one 128-bit beat per cycle in each
 direction at once, and one-beat bursts at one burst per cycle in either
-direction. One-beat reads and writes offered together in every cycle reach
+direction. A direction keeps its beat per cycle while the other direction's
+bursts wait in the transaction table for something other than an entry, such
+as reads for read staging at a NoC read latency over 90 cycles or writes for
+their W data, because a lane holds at most 27 of the table's 32 entries. One-beat reads and writes offered together in every cycle reach
 about 0.87 bursts per cycle each, because a one-beat read holds its table
 entry about 17 cycles and a write about 20 (NoC latency 1), which needs more
 than the table's 32 entries. Two lanes whose bursts go to the same slice in

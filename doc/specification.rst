@@ -133,9 +133,10 @@ Transactions
 ------------
 
 A burst leaves the AW or AR register slice only when ``u_order`` has a free
-entry in its 32-entry transaction table. The AW and AR register slices take an address
-whatever the table holds, and each keeps up to two bursts that wait there for
-an entry, so the slave port accepts at most 34 bursts of one direction and 36
+entry in its 32-entry transaction table that the burst's lane may take. The
+AW and AR register slices take an address whatever the table holds, and each
+keeps up to two bursts that wait there for an entry. A lane holds at most 27
+entries, so the slave port accepts at most 29 bursts of one direction and 36
 in all before a response is taken. The top chooses the entry and sends it with the address
 fields on ``al_rd_`` or ``al_wr_``. The entry records the ID, direction,
 master mode, number of lookups (0 to 8) and the check result.
@@ -143,11 +144,21 @@ master mode, number of lookups (0 to 8) and the check result.
 The read lane takes the highest free entry and the write lane the lowest, so
 both lanes can take one in the same cycle while two or more are free. An
 entry is free again from the edge after the handshake of its write response
-or of its read's last beat. When one entry is left, it goes to the lane that
-holds the turn. The turn passes to the other lane when its holder takes the
-last entry, and in every cycle in which its holder has no burst waiting. A
-burst that waits for an entry therefore gets, at the latest, the second
-entry freed after it reaches its lane, however the frees are spaced.
+or of its read's last beat. A lane that holds 27 entries takes no other until
+one of its own is freed, so the other lane always has at least five. Bursts
+that wait in the table for something other than an entry, reads for read
+staging beyond a NoC read latency of 90 cycles or writes for their W data,
+therefore never hold more than 27 entries, and five carry 32-beat hitting
+bursts of the other direction at one beat per cycle (the ``share`` test of
+the top testbench).
+When one entry is left, it goes to the lane that holds the turn. The turn
+passes to the other lane when its holder takes the last entry, and in every
+cycle in which its holder has no burst waiting or holds 27 entries. A burst
+that waits for an entry while its lane holds fewer than 27 therefore gets,
+at the latest, the second entry freed after it reaches its lane, however the
+frees are spaced. A burst whose lane holds 27 gets, at the latest, the
+second entry freed counting from the first of its lane's own entries to be
+freed.
 
 Writes
 ~~~~~~
@@ -426,7 +437,8 @@ long as
 
 The workload run of the top testbench sets its NoC model to 90 cycles, within
 this latency. Beyond it, read throughput falls to 128 beats per (38 + L)
-cycles.
+cycles, and writes keep one beat per cycle beside it, since the reads that
+wait for staging hold at most 27 table entries (see Transactions).
 
 Tag-cache slice
 ---------------

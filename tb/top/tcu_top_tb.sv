@@ -35,6 +35,9 @@ module tcu_top_tb;
   localparam realtime CORE_RESET_NS = 60.0;
   localparam realtime RING_RESET_NS = 40.0;
 
+  // Entries that one lane may hold in the 32-entry transaction table
+  localparam int LANE_ENTRIES = 27;
+
   // Shared last entry: response spacing, stream length and the longest wait of the other lane
   localparam int LANE_SPACING = 20;
   localparam int LANE_STREAM = 60;
@@ -44,6 +47,10 @@ module tcu_top_tb;
   localparam int RATE_BURSTS = 800;
   localparam int RATE_WARMUP = 100;
   localparam int RATE_WINDOW = 512;
+
+  // 32-beat bursts of both lanes at once: warm-up and window in cycles
+  localparam int SHARE_WARMUP = 1500;
+  localparam int SHARE_WINDOW = 8000;
 
   // Clocks, resets and straps
   logic        clk_core = 1'b0;
@@ -1386,7 +1393,8 @@ module tcu_top_tb;
     // Merge into every miss-merge entry while the table still has room
     // A round holds the lines of the entries below its eight, one lookup
     // each, then two lookups for each of its own lines, the second of which
-    // must merge. The 32 waiters limit a round to eight entries.
+    // must merge. The 32 waiters limit a round to eight entries. The second
+    // lookups are writes, since a lane holds at most LANE_ENTRIES entries.
     for (int slice = 0; slice < 4; slice++) begin
       note($sformatf("miss: a merge into each of the %0d miss-merge entries of slice %0d", table_size, slice));
       for (int round = 0; round * 8 < table_size; round++) begin
@@ -1396,7 +1404,7 @@ module tcu_top_tb;
           u_tags.hold(lines[index], 1'b1);
           read(8'h40 + 8'(index % 16), lines[index] + 40'h30, 8'd0, 3'd4, INCR, 4'(index));
           if (index >= round * 8) begin
-            read(8'h50 + 8'(index % 16), lines[index] + 40'h430, 8'd0, 3'd4, INCR, 4'(index));
+            write(8'h50 + 8'(index % 16), lines[index] + 40'h430, 8'd0, 3'd4, INCR, 4'(index), .data_delay(-1));
           end
         end
         wait_fetches(lines[round * 8 + 7 < table_size ? round * 8 + 7 : table_size - 1], 1, 2000, "merge");
@@ -1947,7 +1955,8 @@ module tcu_top_tb;
   endtask
 
   // Issue a failing one-beat burst that takes a known table entry, and check the record it leaves
-  // The burst keeps out of the slice of a held line, because a slice's fetches return in order.
+  // The burst keeps out of the slice of a held line (held_slice, or -2 for slices 0 and 1), because a slice's
+  // fetches return in order.
   task automatic entry_fault(input bit writing, input int entry, input bit complement, input logic [7:0] id,
                              input int held_slice);
     logic [23:0] pattern;
@@ -1958,7 +1967,9 @@ module tcu_top_tb;
     pattern = 24'(entry * 24'h2B_7E15) ^ 24'h5A_5A5A;
     address = complement ? {4'hC, ~pattern, 12'd0} : {4'h3, pattern, 12'd0};
     address += 40'(16 * random_below(256));
-    if (int'(address[12:11]) == held_slice) begin
+    if (held_slice == -2) begin
+      address[12] = 1'b1;
+    end else if (int'(address[12:11]) == held_slice) begin
       address[11] = !address[11];
     end
     ptag = 4'(1 + random_below(15));
@@ -1971,6 +1982,60 @@ module tcu_top_tb;
     expect_fault_count(what);
     expect_fault(id, writing, 1'b0, ptag, 4'h0, address, 8'd0, 3'd4, INCR, what);
     clear_faults();
+  endtask
+
+  // Held one-beat bursts of a lane to a line, with IDs from a base
+  task automatic held_bursts(input bit writing, input logic [39:0] line, input int count, input logic [7:0] id);
+    for (int k = 0; k < count; k++) begin
+      if (writing) begin
+        write(id + 8'(k % 16), line + 40'(16 * k), 8'd0, 3'd4, INCR, 4'h6, .data_delay(-1));
+      end else begin
+        read(id + 8'(k % 16), line + 40'(16 * k), 8'd0, 3'd4, INCR, 4'h6);
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Failing bursts of a lane at the five entries beyond those that it takes alone (27 to 31 for writes, which take
+  // the lowest free entry, 4 to 0 for reads), with the other lane holding entries at the lane's own end. Lines A
+  // and B of slice 0 and C and D of slice 1 are held: A gives the lane entries 0 to 4 (writes) or 31 to 27 (reads),
+  // B the next 22 up to its limit, C the other lane's five at the far end. A's release frees the lane's first five
+  // entries, which D gives the other lane; C's release frees the far five, and the failing bursts take them one by
+  // one, each waiting behind a held burst of B with its ID, so that none retires before the check of the next.
+  task automatic far_entries(input bit writing, input logic [39:0] base);
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] line_c;
+    logic [39:0] line_d;
+    int          entry;
+
+    line_a = base;
+    line_b = base + 40'h2000;
+    line_c = base + 40'h0800;
+    line_d = base + 40'h2800;
+    u_tags.set_line(line_a, 4'h6);
+    u_tags.set_line(line_b, 4'h6);
+    u_tags.set_line(line_c, 4'h6);
+    u_tags.set_line(line_d, 4'h6);
+    u_tags.hold(line_a, 1'b1);
+    u_tags.hold(line_b, 1'b1);
+    u_tags.hold(line_c, 1'b1);
+    u_tags.hold(line_d, 1'b1);
+    held_bursts(writing, line_a, 32 - LANE_ENTRIES, 8'h50);
+    held_bursts(writing, line_b, 2 * LANE_ENTRIES - 32, 8'h60);
+    held_bursts(!writing, line_c, 32 - LANE_ENTRIES, 8'h70);
+    u_tags.hold(line_a, 1'b0);
+    wait_cycles(100);
+    held_bursts(!writing, line_d, 32 - LANE_ENTRIES, 8'h78);
+    u_tags.hold(line_c, 1'b0);
+    wait_cycles(100);
+    for (int k = 0; k < 32 - LANE_ENTRIES; k++) begin
+      entry = writing ? LANE_ENTRIES + k : 31 - LANE_ENTRIES - k;
+      entry_fault(writing, entry, !writing, 8'h60, -2);
+    end
+    u_tags.hold(line_b, 1'b0);
+    u_tags.hold(line_d, 1'b0);
+    wait_idle(10000, "entries");
   endtask
 
   task automatic test_entries();
@@ -1996,7 +2061,7 @@ module tcu_top_tb;
     entry_fault(1'b1, 0, 1'b0, 8'h41, -1);
     entry_fault(1'b0, 31, 1'b1, 8'h42, -1);
 
-    // Fill the table behind one held line
+    // Fill a lane's share of the table behind one held line
     // Burst k of a pass takes entry k if it is a write and 31 - k if it is a
     // read. Every passing burst waits for the held line and is followed by a
     // failing one of its ID, which must wait for it to retire.
@@ -2015,7 +2080,7 @@ module tcu_top_tb;
       end else begin
         read(pair_id, hold_line, 8'd0, 3'd4, INCR, 4'h6);
       end
-      for (int k = 1; k < 32; k++) begin
+      for (int k = 1; k < LANE_ENTRIES; k++) begin
         entry = writing ? k : 31 - k;
         if ((k + pass) % 2 == 1) begin
           pair_id = {4'(4 + k / 2 % 12), 4'(k)};
@@ -2032,6 +2097,12 @@ module tcu_top_tb;
       u_tags.hold(hold_line, 1'b0);
       wait_idle(10000, "entries");
     end
+
+    // The five entries at the far end of each lane
+    note($sformatf("entries: failing writes at entries %0d to 31", LANE_ENTRIES));
+    far_entries(1'b1, DATA + 40'h61_0000);
+    note($sformatf("entries: failing reads at entries %0d to 0", 31 - LANE_ENTRIES));
+    far_entries(1'b0, DATA + 40'h62_0000);
 
     // Sweep a fault report across a FAULT_STATUS clear, one clk_core cycle at
     // a time. A fault before the clear leaves the record empty. One in the
@@ -2095,14 +2166,60 @@ module tcu_top_tb;
     end
   endtask
 
-  // Fill the table with one lane's hits while their responses are held, offer one burst of the other lane, then
-  // take one response every LANE_SPACING cycles and time the burst from its address handshake to its response
+  // Give a lane a number of entries with hits whose responses the cluster holds
+  task automatic fill_lane(input bit writing, input logic [39:0] area, input int count);
+    longint accepted;
+    string  lane;
+    lane = writing ? "write" : "read";
+    if (writing) begin
+      u_cluster.b_every = -1;
+    end else begin
+      u_cluster.r_every = -1;
+    end
+    accepted = writing ? s_aw_bursts : s_ar_bursts;
+    for (int k = 0; k < count; k++) begin
+      lane_burst(writing, area, 60 + k, 8'h20 + 8'(k));
+    end
+    wait_cycles(100);
+    accepted = (writing ? s_aw_bursts : s_ar_bursts) - accepted;
+    if (accepted != count) begin
+      $error("lanes: %0d of %0d %ss accepted", accepted, count, lane);
+    end
+  endtask
+
+  // Cycles from the handshake of a burst on s_axi to its address on m_axi, which it reaches once it has its entry
+  // and has passed its check; the count of m_axi addresses of its direction is taken before it is offered
+  task automatic time_issue(input bit writing, input int serial, input longint issued, input int limit,
+                            output int waited, output bit done);
+    int cycles;
+    cycles = 0;
+    while (!u_cluster.burst_accepted[serial] && cycles < 50) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!u_cluster.burst_accepted[serial]) begin
+      $error("lanes: the %s was not accepted into its address register slice", writing ? "write" : "read");
+    end
+    cycles = 0;
+    while ((writing ? m_aw_bursts : m_ar_bursts) == issued && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    done = (writing ? m_aw_bursts : m_ar_bursts) != issued;
+    waited = cycles;
+  endtask
+
+  // Give one lane six entries and fill the rest of the table with the other lane's hits, which stays below its
+  // limit, while the responses of both are held, offer one more burst of the first lane, then take one response of
+  // the second every LANE_SPACING cycles and time the burst from its address handshake to its address on m_axi
+  // The turn then decides each freed entry, since both lanes wait and may take one.
   task automatic starve_lane(input bit write_stream, input int phase, input logic [39:0] area, output int waited);
     string  stream;
     string  other;
     longint accepted;
+    longint issued;
     int     serial;
-    int     cycles;
+    bit     done;
 
     stream = write_stream ? "write" : "read";
     other = write_stream ? "read" : "write";
@@ -2113,31 +2230,24 @@ module tcu_top_tb;
       u_cluster.r_every = -1;
     end
 
-    // Fill the table and both places of the address register slice
+    // Fill the table and both places of the stream's address register slice
+    fill_lane(!write_stream, area, 33 - LANE_ENTRIES);
     accepted = write_stream ? s_aw_bursts : s_ar_bursts;
     for (int k = 0; k < 40; k++) begin
       lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
     end
     wait_cycles(100);
     accepted = (write_stream ? s_aw_bursts : s_ar_bursts) - accepted;
-    if (accepted != 34) begin
-      $error("lanes: %0d %ss accepted with the table full, expected 32 entries and 2 in the register slice",
-             accepted, stream);
+    if (accepted != LANE_ENTRIES + 1) begin
+      $error("lanes: %0d %ss accepted with the table full, expected %0d entries and 2 in the register slice",
+             accepted, stream, LANE_ENTRIES - 1);
     end
 
-    // Offer the other lane's burst behind the full table
+    // Offer the other lane's burst behind the full table, keep the stream waiting for entries and free one of its
+    // entries every LANE_SPACING cycles
+    issued = write_stream ? m_ar_bursts : m_aw_bursts;
     lane_burst(!write_stream, area, 40, 8'h2F);
     serial = last_serial;
-    cycles = 0;
-    while (!u_cluster.burst_accepted[serial] && cycles < 50) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    if (!u_cluster.burst_accepted[serial]) begin
-      $error("lanes: the %s was not accepted into its address register slice", other);
-    end
-
-    // Keep the stream waiting for entries and free one every LANE_SPACING cycles
     for (int k = 41; k < 41 + LANE_STREAM; k++) begin
       lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
     end
@@ -2146,19 +2256,13 @@ module tcu_top_tb;
     end else begin
       u_cluster.r_every = LANE_SPACING;
     end
-    cycles = 0;
-    while (!u_cluster.finished(serial) && cycles < LANE_SPACING * LANE_STREAM) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    if (u_cluster.finished(serial)) begin
-      waited = int'(u_cluster.burst_done_cycle[serial] - u_cluster.burst_accept_cycle[serial]);
-      note($sformatf("lanes: %0d %ss held, %s answered %0d cycles after its handshake (phase %0d)", accepted, stream,
+    time_issue(!write_stream, serial, issued, LANE_SPACING * LANE_STREAM, waited, done);
+    if (done) begin
+      note($sformatf("lanes: %0d %ss held, %s issued %0d cycles after its handshake (phase %0d)", accepted, stream,
                      other, waited, phase));
     end else begin
-      waited = cycles;
       note($sformatf("lanes: %0d %ss held, %s still waiting %0d cycles after its handshake (phase %0d)", accepted,
-                     stream, other, cycles, phase));
+                     stream, other, waited, phase));
     end
     if (waited > LANE_WAIT_LIMIT) begin
       $error("lanes: the %s waited %0d cycles or more behind a stream of %ss, limit %0d", other, waited, stream,
@@ -2171,14 +2275,17 @@ module tcu_top_tb;
     wait_idle(5000, "lanes");
   endtask
 
-  // Free three entries behind a lane's held responses, so that its two waiting bursts take two and one stays
-  // free with no burst of that lane waiting, then offer one burst of the other lane and time it
+  // Give a lane its limit of entries and the other lane the rest, while the responses of both are held, free three
+  // entries behind the first lane's responses, so that its two waiting bursts take two and one stays free with no
+  // burst of that lane waiting, then offer one burst of the other lane and time it to its address on m_axi
   task automatic lone_entry(input bit write_stream, input logic [39:0] area, output int waited);
-    string stream;
-    string other;
-    int    done;
-    int    serial;
-    int    cycles;
+    string  stream;
+    string  other;
+    int     done_count;
+    longint issued;
+    int     serial;
+    int     cycles;
+    bit     done;
 
     stream = write_stream ? "write" : "read";
     other = write_stream ? "read" : "write";
@@ -2187,46 +2294,68 @@ module tcu_top_tb;
     end else begin
       u_cluster.r_every = -1;
     end
-    for (int k = 0; k < 34; k++) begin
+    for (int k = 0; k < LANE_ENTRIES + 2; k++) begin
       lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
     end
     wait_cycles(100);
+    fill_lane(!write_stream, area, 32 - LANE_ENTRIES);
 
     // Take three responses
-    done = write_stream ? u_cluster.writes_done : u_cluster.reads_done;
+    done_count = write_stream ? u_cluster.writes_done : u_cluster.reads_done;
     if (write_stream) begin
       u_cluster.b_every = LANE_SPACING;
     end else begin
       u_cluster.r_every = LANE_SPACING;
     end
     cycles = 0;
-    while ((write_stream ? u_cluster.writes_done : u_cluster.reads_done) < done + 3 && cycles < 200) begin
+    while ((write_stream ? u_cluster.writes_done : u_cluster.reads_done) < done_count + 3 && cycles < 200) begin
       @(posedge clk_core);
       cycles++;
     end
-    u_cluster.r_every = write_stream ? 0 : -1;
-    u_cluster.b_every = write_stream ? -1 : 0;
+    u_cluster.r_every = -1;
+    u_cluster.b_every = -1;
     wait_cycles(60);
 
     // Offer the other lane's burst
+    issued = write_stream ? m_ar_bursts : m_aw_bursts;
     lane_burst(!write_stream, area, 40, 8'h2F);
     serial = last_serial;
-    cycles = 0;
-    while (!u_cluster.finished(serial) && cycles < 4 * LANE_WAIT_LIMIT) begin
-      @(posedge clk_core);
-      cycles++;
-    end
-    if (u_cluster.finished(serial)) begin
-      waited = int'(u_cluster.burst_done_cycle[serial] - u_cluster.burst_accept_cycle[serial]);
-    end else begin
-      waited = cycles;
-    end
-    note($sformatf("lanes: one entry free behind held %ss and none waiting, %s answered after %0d cycles", stream,
+    time_issue(!write_stream, serial, issued, 4 * LANE_WAIT_LIMIT, waited, done);
+    note($sformatf("lanes: one entry free behind held %ss and none waiting, %s issued after %0d cycles", stream,
                    other, waited));
     if (waited > LANE_WAIT_LIMIT) begin
       $error("lanes: the %s waited %0d cycles or more for the last free entry with no %s waiting, limit %0d",
              other, waited, stream, LANE_WAIT_LIMIT);
     end
+    u_cluster.r_every = 0;
+    u_cluster.b_every = 0;
+    wait_idle(5000, "lanes");
+  endtask
+
+  // Offer a stream of one lane's hits while their responses are held: the lane takes LANE_ENTRIES entries and the
+  // two places of its register slice, and the other lane then still gets the rest of the table and its own two
+  // places, with its responses held too
+  task automatic lane_limit(input bit write_stream, input logic [39:0] area);
+    longint accepted;
+    string  stream;
+    stream = write_stream ? "write" : "read";
+    if (write_stream) begin
+      u_cluster.b_every = -1;
+    end else begin
+      u_cluster.r_every = -1;
+    end
+    accepted = write_stream ? s_aw_bursts : s_ar_bursts;
+    for (int k = 0; k < 40; k++) begin
+      lane_burst(write_stream, area, k, 8'h10 + 8'(k % 16));
+    end
+    wait_cycles(100);
+    accepted = (write_stream ? s_aw_bursts : s_ar_bursts) - accepted;
+    note($sformatf("lanes: %0d %ss accepted with no response taken", accepted, stream));
+    if (accepted != LANE_ENTRIES + 2) begin
+      $error("lanes: %0d %ss accepted with no response taken, expected %0d entries and 2 in the register slice",
+             accepted, stream, LANE_ENTRIES);
+    end
+    fill_lane(!write_stream, area, 34 - LANE_ENTRIES);
     u_cluster.r_every = 0;
     u_cluster.b_every = 0;
     wait_idle(5000, "lanes");
@@ -2254,6 +2383,9 @@ module tcu_top_tb;
     end
     wait_idle(2000, "lanes fetch");
 
+    note($sformatf("lanes: a stream of reads, then of writes, each lane at its limit of %0d entries", LANE_ENTRIES));
+    lane_limit(1'b0, area);
+    lane_limit(1'b1, area);
     longest = 0;
     for (int phase = 0; phase < 2; phase++) begin
       note($sformatf("lanes: reads fill the table, one write waits, a read response every %0d cycles",
@@ -2415,6 +2547,97 @@ module tcu_top_tb;
     address_hold(area);
     $display("FIGURE one_beat_burst_pct %0d", lowest_pct);
     expect_fault_count("rate");
+  endtask
+
+  // Reads take the first eight cached lines of the area and writes the last eight
+  bit          share_feeding = 1'b0;
+  logic [39:0] share_area;
+  int          share_reads = 0;
+  int          share_writes = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (share_feeding) begin
+        if (u_cluster.ar_pending.size() < 3) begin
+          read(8'h10 + 8'(share_reads % 16), share_area + 40'(512 * (share_reads % 32)), 8'd31, 3'd4, INCR, 4'hC);
+          share_reads++;
+        end
+        if (u_cluster.aw_pending.size() < 3) begin
+          write(8'h30 + 8'(share_writes % 16), share_area + 40'h4000 + 40'(512 * (share_writes % 32)), 8'd31, 3'd4,
+                INCR, 4'hC, .data_delay(-1));
+          share_writes++;
+        end
+      end
+    end
+  end
+
+  // Keep three 32-beat hitting reads and three writes offered on AR and AW, at 512-byte aligned addresses in the
+  // 16 cached lines of the area, count the beats of s_axi R and W in a window after a warm-up, and compare each
+  // direction with its floor (one burst of 32 beats below it is allowed for the phase of the window)
+  task automatic share_rate(input string what, input longint r_floor, input longint w_floor);
+    longint start_cycle;
+    longint r_beats;
+    longint w_beats;
+
+    share_feeding = 1'b1;
+    repeat (SHARE_WARMUP) @(negedge clk_core);
+    start_cycle = core_cycles;
+    r_beats = r_out_beats;
+    w_beats = w_in_beats;
+    repeat (SHARE_WINDOW) @(negedge clk_core);
+    r_beats = r_out_beats - r_beats;
+    w_beats = w_in_beats - w_beats;
+    share_feeding = 1'b0;
+    note($sformatf("share: %s, %0d cycles from cycle %0d: s_axi R %0d beats (floor %0d), W %0d beats (floor %0d)",
+                   what, SHARE_WINDOW, start_cycle, r_beats, r_floor, w_beats, w_floor));
+    if (r_beats < r_floor - 32) begin
+      $error("share: %s, %0d R beats in %0d cycles, below %0d", what, r_beats, SHARE_WINDOW, r_floor);
+    end
+    if (w_beats < w_floor - 32) begin
+      $error("share: %s, %0d W beats in %0d cycles, below %0d", what, w_beats, SHARE_WINDOW, w_floor);
+    end
+    wait_idle(20000, what);
+  endtask
+
+  // 32-beat hitting reads and writes offered together, each lane with bursts that wait in the table for something
+  // other than an entry while the other lane runs at its full rate. First the reads wait for read staging (NoC read
+  // latency 120 cycles, beyond the 90 at which reads keep one beat per cycle, so R carries 128 beats per 158 cycles)
+  // while writes must keep one beat per cycle. Then the writes wait for W data, which the cluster offers on about
+  // half of the cycles, while reads at a latency of 90 cycles must keep one beat per cycle.
+  task automatic test_share();
+    logic [39:0] area;
+
+    area = DATA + 40'h68_0000;
+    share_area = area;
+    power_up();
+    configure(TAG_BASE, DATA, DATA_END, MODES);
+    set_lines(area, 16, 4'hC);
+    u_noc.set_timing(1, 1, 0, 0);
+    u_tags.set_timing(2, 8, 0, 0);
+    u_cluster.r_stall_pct = 0;
+    u_cluster.b_stall_pct = 0;
+    u_cluster.w_gap_pct = 0;
+    for (int line = 0; line < 16; line++) begin
+      read(8'h10, area + 40'(2048 * line), 8'd0, 3'd4, INCR, 4'hC);
+    end
+    wait_idle(2000, "share fetch");
+
+    // The model presents a read's first beat one edge after its latency, and B 2 to 6 cycles after the last W beat
+    note("share: reads behind read staging at a NoC read latency of 120 cycles, writes at one beat per cycle");
+    u_noc.read_latency_min = 119;
+    u_noc.read_latency_max = 119;
+    u_noc.write_latency_min = 2;
+    u_noc.write_latency_max = 6;
+    share_rate("reads at latency 120", longint'(SHARE_WINDOW) * 128 / 158, longint'(SHARE_WINDOW));
+
+    note("share: writes behind W data on half of the cycles, reads at a NoC read latency of 90 cycles");
+    u_noc.read_latency_min = 89;
+    u_noc.read_latency_max = 89;
+    u_cluster.w_gap_pct = 50;
+    share_rate("writes waiting for W data", longint'(SHARE_WINDOW), longint'(SHARE_WINDOW) * 4 / 10);
+    u_cluster.w_gap_pct = 0;
+    expect_fault_count("share");
   endtask
 
   // Address-tag parity errors from the injection plusargs of the 64x28 model
@@ -2624,6 +2847,12 @@ module tcu_top_tb;
   end
 
   initial begin
+    wait (selected == 12);
+    test_share();
+    test_done = 1'b1;
+  end
+
+  initial begin
     realtime limit;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -2660,10 +2889,11 @@ module tcu_top_tb;
       "random": plan = '{5};
       "reset": plan = '{6};
       "crossing": plan = '{7};
-      "entries": plan = '{8, 10, 11};
+      "entries": plan = '{8, 10, 11, 12};
       "parity": plan = '{9};
       "lanes": plan = '{10};
       "rate": plan = '{11};
+      "share": plan = '{12};
       default: begin
         $error("unknown test %s", test);
         $finish;
