@@ -1391,10 +1391,14 @@ module tcu_top_tb;
     end
 
     // Merge into every miss-merge entry while the table still has room
-    // A round holds the lines of the entries below its eight, one lookup
-    // each, then two lookups for each of its own lines, the second of which
-    // must merge. The 32 waiters limit a round to eight entries. The second
-    // lookups are writes, since a lane holds at most LANE_ENTRIES entries.
+    // A round holds the lines of the entries below its eight and its own
+    // eight, one lookup each, then looks up each of its own lines again, and
+    // that lookup must merge. From the second round on, the first line is
+    // filled before the second lookups, so that its entry is free and a
+    // lookup that failed to merge would fetch its line again, even in the
+    // last round, which takes every entry. The 32 waiters limit a round to
+    // eight entries. The second lookups are writes, since a lane holds at
+    // most LANE_ENTRIES entries.
     for (int slice = 0; slice < 4; slice++) begin
       note($sformatf("miss: a merge into each of the %0d miss-merge entries of slice %0d", table_size, slice));
       for (int round = 0; round * 8 < table_size; round++) begin
@@ -1403,17 +1407,24 @@ module tcu_top_tb;
           u_tags.set_line(lines[index], 4'(index));
           u_tags.hold(lines[index], 1'b1);
           read(8'h40 + 8'(index % 16), lines[index] + 40'h30, 8'd0, 3'd4, INCR, 4'(index));
-          if (index >= round * 8) begin
-            write(8'h50 + 8'(index % 16), lines[index] + 40'h430, 8'd0, 3'd4, INCR, 4'(index), .data_delay(-1));
-          end
         end
         wait_fetches(lines[round * 8 + 7 < table_size ? round * 8 + 7 : table_size - 1], 1, 2000, "merge");
-        wait_cycles(40);
+        if (round > 0) begin
+          u_tags.release_one(lines[0]);
+          wait_cycles(60);
+        end
+        for (int index = round * 8; index < round * 8 + 8 && index < table_size; index++) begin
+          write(8'h50 + 8'(index % 16), lines[index] + 40'h430, 8'd0, 3'd4, INCR, 4'(index), .data_delay(-1));
+        end
+        wait_cycles(60);
         for (int index = 0; index < round * 8 + 8 && index < table_size; index++) begin
           expect_fetches(lines[index], 1, "merge");
         end
         u_tags.release_all();
         wait_idle(5000, "merge");
+        for (int index = 0; index < round * 8 + 8 && index < table_size; index++) begin
+          expect_fetches(lines[index], 1, "merge after the fills");
+        end
       end
     end
 
