@@ -126,11 +126,13 @@ CTS_SCRIPT_DIGEST := $(shell cat flow/tcu_top.cts.tcl | sha256sum | cut -c1-16)
 SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
 
 # Repair rounds on the routed database
-# One round read +0.1 ps before its route and -11.1 ps at SS after it on top-13, where the resizer's placement
-# estimate missed the new wires of the nets that it changed; a second round on that extraction ended at +0.3 ps.
-# On top-17 the second round's setup repair stopped with RSZ-0074 on u_aw_buffer's output gate enable, whose global
-# route reached one of its two pins, so the top runs one round until that is mended.
-ECO_ROUNDS = 1
+# A round's resizer judges its edits on placement estimates, which miss the new wires of the nets that it changes, so
+# a second round repairs on the first one's extraction: one round left -11.1 ps of setup at SS on top-13 and -6.2 ps
+# of hold at FF on top-19 (tf_axi_rdata[108]), where it had read +0.1 and -2.3 ps before its route. The second round
+# runs only where the first leaves a miss. On top-17 a second round's setup repair stopped with RSZ-0074 on
+# u_aw_buffer's output gate enable, whose global route reached one of its two pins (a stage that stops so is run again
+# with one round, and the miss stands).
+ECO_ROUNDS = 2
 # The round also gives the top's own hold endpoints within the margin their delay on their D pins, where setup allows:
 # on top-18 the resizer's hold repair stopped at +0.5 ps on the u_regs fault report registers, and flat timing read
 # -0.7 ps on u_regs.report_addr[10]_reg
