@@ -128,11 +128,12 @@ SCAN_CHAINS = 12 clk_core 13 clk_core 14 clk_core 15 clk_ring
 # Repair rounds on the routed database
 # A round's resizer judges its edits on placement estimates, which miss the new wires of the nets that it changes, so
 # a second round repairs on the first one's extraction: one round left -11.1 ps of setup at SS on top-13 and -6.2 ps
-# of hold at FF on top-19 (tf_axi_rdata[108]), where it had read +0.1 and -2.3 ps before its route. The second round
-# runs only where the first leaves a miss. On top-17 a second round's setup repair stopped with RSZ-0074 on
-# u_aw_buffer's output gate enable, whose global route reached one of its two pins (a stage that stops so is run again
-# with one round, and the miss stands).
-ECO_ROUNDS = 2
+# of hold at FF on top-19 (tf_axi_rdata[108]), where it had read +0.1 and -2.3 ps before its route. A later round
+# runs only where the last one leaves a miss or a pin over its limit: top-19's second round (setup +7.8 ps, hold +5.0
+# ps) routed the bare pin net of the constant output tf_axi_arlen[6] to 321.3 ps of slew at SS against 320, which the
+# third round repeats. On top-17 a second round's setup repair stopped with RSZ-0074 on u_aw_buffer's output gate
+# enable, whose global route reached one of its two pins.
+ECO_ROUNDS = 3
 # The round also gives the top's own hold endpoints within the margin their delay on their D pins, where setup allows:
 # on top-18 the resizer's hold repair stopped at +0.5 ps on the u_regs fault report registers, and flat timing read
 # -0.7 ps on u_regs.report_addr[10]_reg
