@@ -883,8 +883,9 @@ repair round was given the split that order-11 lacked (order-12).
        input wire took 138.9 ps instead of 95.0).
      - The repair stage runs up to ``ECO_ROUNDS`` rounds, each on the last
        one's routed database and extraction, and stops at the first that
-       finds nothing to repair. The top, the order and the late change run
-       two.
+       finds nothing to repair. The order and the late change run up to
+       two, the top up to three (a third repeated a pin net that top-19's
+       second round had routed 1.3 ps over the slew limit).
      - top-13's second round (+0.3 ps before and after its route, hold
        +4.8 ps at FF); slice-13's repaired database passed through a second
        round unchanged

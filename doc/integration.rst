@@ -125,11 +125,11 @@ PARTITION_VIEWS=views`` and ``make eco-views`` write one level's each, and
 the release run writes them all. The design is not signed off (see the
 README's status and ``signoff/pending``). The newest views of the base
 revision are those of slice-14 and order-16, built from a clean checkout,
-and of top-18 on them, which was built from its tree stage in the clone of
-an earlier top: all three give SIGNOFF PASS. The ECO revision's newest views
-are those of eco-3, built on top-18 by ``make``'s own steps (the ECO step
-and route of eco-2, and the repair stage's two rounds), which gives SIGNOFF
-PASS.
+and of top-19 on them, built from synthesis on the current RTL: all three
+give SIGNOFF PASS, and top-19's own port-register clock check misses by
+0.5 ps at FF (``clock_top``). The ECO revision has no views on top-19 yet;
+its newest judged views are those of eco-3, built on top-18, the RTL before
+the transaction table's lane limit, which gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

@@ -62,3 +62,5 @@ top-17,tcu_top,route,-31.3,-584.8,-14.4,0,0,4497.8,31.1,29257,16.7,14,64.2,8508e
 top-18,tcu_top,final,5.1,0.0,4.1,0,0,4540.3,31.3,29805,16.7,14,71.0,64cf900
 eco-2,tcu_top,final,-7.8,-10.6,4.9,0,0,4565.4,31.5,30035,16.7,8,87.3,64cf900
 eco-3,tcu_top,final,4.5,0.0,4.9,0,0,4565.4,31.5,30034,16.7,8,113.2,5f106f1
+top-19,tcu_top,route,-26.5,-210.5,-14.1,0,0,4576.9,31.6,29925,16.7,14,52.8,6b48ac6
+top-19,tcu_top,final,7.8,0.0,5.2,0,0,4594.2,31.7,30144,16.7,14,125.0,2143340

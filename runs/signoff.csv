@@ -30,21 +30,21 @@ tcu_top,bench_cycles,8224
 tcu_top,bench_hit_beat_pct,100
 tcu_top,bench_hit_latency_cycles,12
 tcu_top,bench_hit_read_latency_cycles,16
-tcu_top,bench_last_entry_wait_cycles,56
+tcu_top,bench_last_entry_wait_cycles,44
 tcu_top,bench_one_beat_burst_pct,100
-tcu_top,cell_area_um2,4540.31
+tcu_top,cell_area_um2,4594.2
 tcu_top,core_area_um2,76392.9
 tcu_top,die_area_um2,77617.1
 tcu_top,excepted_endpoints,948
 tcu_top,exceptions,14
-tcu_top,hold_slack_ns,0.00405
+tcu_top,hold_slack_ns,0.005196
 tcu_top,max_delays_ns,0.909
 tcu_top,period_ns,0.909
-tcu_top,power_mw,160.222
-tcu_top,setup_slack_ns,0.005022
-tcu_top,synth_cells,23022
-tcu_top,timed_endpoints,29194
-tcu_top,wire_length_um,433789
+tcu_top,power_mw,160.093
+tcu_top,setup_slack_ns,0.007808
+tcu_top,synth_cells,23223
+tcu_top,timed_endpoints,29250
+tcu_top,wire_length_um,431074
 tcu_top_eco,bench_cycles,8224
 tcu_top_eco,bench_hit_beat_pct,100
 tcu_top_eco,bench_hit_latency_cycles,12
