@@ -7,7 +7,7 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 LEVELS = tcu_slice tcu_order tcu_top
-STAGES = synth floorplan scan pdn gplace place cts grt route repair final views placed_views cts_views
+STAGES = synth floorplan scan pdn gplace place cts grt route repair trim final views placed_views cts_views
 
 .PHONY: all ci ci-model ci-scripts ci-signoff ci-mutants ci-coverage ci-flow early bench model flat scan-shift signoff clean
 .PHONY: $(foreach level,slice order top,$(addprefix $(level)-,$(STAGES) check early record clock signoff))

@@ -81,6 +81,9 @@ eco_repair: ECO_PORT_PADS =
 eco_repair: private ECO_ROUNDS = 2
 
 # The base's final step, run on the ECO's repaired database
+# The change takes no trim stage of its own: its clock tree is the base's, trim included, and make eco-check holds
+# each clock cell to the base's.
+eco_final: FINAL_FROM = repair
 eco_final: eco_repair
 	$(ECO_STAGE) --stage final --after $(ECO_DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/stream_gds.py flow/layout_image.py \
 	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.odb final.gds final.v final.sdc final.def $(DESIGN)_slow.spef \

@@ -99,15 +99,17 @@ export DRT_END_ITERATION = 64
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
-# GDS, from the repaired database (the late change takes its own routed one)
+# GDS, from the repaired database (the late change takes its own routed one), or from the trim stage's (below)
 export FINAL_FROM = repair
+# Window (ps) of the trim stage: empty passes the repaired database on unchanged
+export TRIM_WINDOW =
 export FINAL_EMPTY_CELLS = fake.*
 export FINAL_BLOCK_GDS =
 
 include flow/$(LEVEL).mk
 export
 
-STAGES = synth floorplan scan pdn gplace place cts grt route repair final views placed_views cts_views
+STAGES = synth floorplan scan pdn gplace place cts grt route repair trim final views placed_views cts_views
 DIR = $(BUILD)/$(DESIGN)
 export SYNTH_NETLIST = $(DIR)/synth/synth.v
 export SDC_FUNC = constraints/$(DESIGN).func.sdc
@@ -189,8 +191,14 @@ repair: route
 	$(STAGE) --stage repair --after $(DIR)/route --inputs $(OPEN_INPUTS) flow/repair.tcl flow/port_registers.tcl flow/hold_trim.tcl flow/repair_route.tcl flow/clock_wires.py flow/report.tcl $(ECO_FLAT_HOLD) \
 	  --settings $(OPEN_SETTINGS) GRT_ DRT_ FILL_ TIMING_ ECO_ PARASITICS_ --outputs final.odb -- $(ROUNDS_COMMAND)
 
-final: repair
-	$(STAGE) --stage final --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/final.tcl flow/grid_vias.tcl flow/stream_gds.py flow/layout_image.py \
+# Threshold-voltage trim of the clock leaves above port registers outside TRIM_WINDOW ps of the mean (flow/clock_trim.tcl),
+# for a level whose FINAL_FROM names it
+trim: repair
+	$(STAGE) --stage trim --after $(DIR)/repair --inputs $(OPEN_INPUTS) flow/clock_trim.tcl flow/port_registers.tcl \
+	  --settings $(OPEN_SETTINGS) TRIM_ TIMING_ --outputs final.odb trim.txt -- env STAGE=trim $(OPENROAD) flow/clock_trim.tcl
+
+final: $(FINAL_FROM)
+	$(STAGE) --stage final --after $(DIR)/$(FINAL_FROM) --inputs $(OPEN_INPUTS) flow/final.tcl flow/grid_vias.tcl flow/stream_gds.py flow/layout_image.py \
 	  --settings $(OPEN_SETTINGS) FINAL_ --outputs final.odb final.gds final.v final.sdc $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_typical.spef \
 	  -- env STAGE=final $(OPENROAD) flow/final.tcl
 

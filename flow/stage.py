@@ -82,7 +82,7 @@ def main():
         for line in process.stdout:
             log.write(line)
             if line.startswith(("floorplan:", "scan:", "pdn:", "place:", "synth:", "cts:", "grt:", "route:", "final:",
-                                "views:", "stream:", "image:", "report:", "repair:", "eco:", "Error", "ERROR", "[ERROR")):
+                                "views:", "stream:", "image:", "report:", "repair:", "trim:", "eco:", "Error", "ERROR", "[ERROR")):
                 print(f"  {line.rstrip()}", flush=True)
         status = process.wait()
     minutes = (time.time() - start) / 60

@@ -153,3 +153,10 @@ ECO_PORT_WINDOW =
 # routed parasitics two pads fewer put them 8.4 ps from the mean. The global route's estimate is no guide for this:
 # on the same tree it put u_r_buffer.out_valid_reg 42 ps late, which the route clocked 5.6 ps early.
 ECO_PORT_PADS = clkbalance_*
+# The later rounds' routes move the clock leaves' timing again, and no round after the first takes pads out: on top-19
+# the third round left u_r_buffer.out_valid_reg (s_axi_rvalid) 30.5 ps after the mean at FF, where the port registers'
+# clock check allows 30. The trim stage (flow/clock_trim.tcl) swaps the leaf buffer of a port register outside
+# TRIM_WINDOW ps to a faster or slower flavor on the routed database, which changes no wire, and the final stage
+# reads its database.
+TRIM_WINDOW = 27
+FINAL_FROM = trim
