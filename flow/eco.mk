@@ -79,6 +79,10 @@ eco_repair: ECO_PORT_PADS =
 # round did. A later round runs only where the last one's extraction leaves something to repair (flow/repair.tcl).
 # Private, so that the change's own placement and route stages keep their settings.
 eco_repair: private ECO_ROUNDS = 2
+# The rounds repair setup to 25 ps on their estimate: eco-4's first round (on top-19) estimated +0.2 ps at SS before its
+# route and read -22.4 ps after it, on the moved tag-fetch outputs (tf_axi_araddr[23]), whose routes run round the
+# partitions that the estimate crosses.
+eco_repair: export ECO_SETUP_REPAIR_MARGIN = 25
 
 # The base's final step, run on the ECO's repaired database
 # The change takes no trim stage of its own: its clock tree is the base's, trim included, and make eco-check holds

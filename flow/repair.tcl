@@ -471,7 +471,20 @@ repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env
 set_case_analysis 0 $case_ports
 repair_timing -hold -hold_margin $::env(TIMING_HOLD_MARGIN) -setup_margin $::env(TIMING_SETUP_MARGIN)
 # The resizer's own buffer removal is left out for the reason in flow/hold_trim.tcl.
-repair_timing -setup -setup_margin $::env(TIMING_SETUP_MARGIN) -skip_buffer_removal
+# ECO_SETUP_REPAIR_MARGIN (ps), where set, replaces TIMING_SETUP_MARGIN as the setup repair's target, for a level
+# whose changed nets route slower than their placement estimate (flow/eco.mk).
+# The resizer's rebuffering can stop with RSZ-0074 on a net whose stored global route it cannot follow: eco-4's
+# second round stopped on net _09106_, three pins in two neighbouring routing cells, which no round had changed. The
+# repair then runs again without rebuffering, which leaves it sizing, threshold swaps, pin swaps and cloning.
+set setup_repair_margin [expr {[info exists ::env(ECO_SETUP_REPAIR_MARGIN)] && $::env(ECO_SETUP_REPAIR_MARGIN) ne "" ? \
+  $::env(ECO_SETUP_REPAIR_MARGIN) : $::env(TIMING_SETUP_MARGIN)}]
+if {[catch {repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "repair: the setup repair stopped with RSZ-0074 ($message), so it runs again without rebuffering"
+  repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -skip_buffering
+}
 
 # Place the new and resized cells in the gaps, with every unchanged cell locked
 # Resized cells stay free, since a larger one must be able to move off its neighbours.
