@@ -1119,6 +1119,23 @@ repair round was given the split that order-11 lacked (order-12).
        not mended.
      - eco-3: the second round routed setup +4.5 ps at SS and hold +4.9 ps
        at FF
+   * - R38
+     - The top's later repair rounds route their windows again, clock nets
+       included, after the first round's balance pad removals: top-19's
+       third round left ``u_r_buffer.out_valid_reg`` (``s_axi_rvalid``)
+       30.5 ps after the mean at FF, where the port registers' window is
+       30 ps, and no round follows to see it.
+     - A trim stage after the repair stage (``flow/clock_trim.tcl``,
+       ``TRIM_WINDOW = 27``) swaps the leaf buffer above a port register
+       outside the window to the next faster or slower threshold flavor of
+       the same cell, which changes no wire, where every port register on
+       the leaf comes nearer the mean, none other leaves the window and no
+       worst slack falls below its value before or the flow's margin. It
+       tries only the leaf, so a register already on the fastest flavor
+       stays where it is; on top-19t four registers stayed at 28.5 ps,
+       outside the stage's 27 and inside the check's 30.
+     - top-19t: ``make top-clock CLOCK_STAGE=route`` passes (-10.4 to
+       +28.4 ps at FF) and sign-off's port skew reads 28.5 ps
 
 Review of the top's table sharing and credit loops
 --------------------------------------------------

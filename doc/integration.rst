@@ -125,11 +125,12 @@ PARTITION_VIEWS=views`` and ``make eco-views`` write one level's each, and
 the release run writes them all. The design is not signed off (see the
 README's status and ``signoff/pending``). The newest views of the base
 revision are those of slice-14 and order-16, built from a clean checkout,
-and of top-19 on them, built from synthesis on the current RTL: all three
-give SIGNOFF PASS, and top-19's own port-register clock check misses by
-0.5 ps at FF (``clock_top``). The ECO revision has no views on top-19 yet;
-its newest judged views are those of eco-3, built on top-18, the RTL before
-the transaction table's lane limit, which gives SIGNOFF PASS.
+and of top-19t on them (top-19, built from synthesis on the current RTL,
+with its clock leaves trimmed on the routed database): all three give
+SIGNOFF PASS and pass the project's own checks. The ECO revision has no
+judged views on top-19t yet; its newest judged views are those of eco-3,
+built on top-18, the RTL before the transaction table's lane limit, which
+gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

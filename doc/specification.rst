@@ -829,7 +829,7 @@ boundary. Flat timing read hold up to about 7 ps worse than the views at
 ``u_order``'s outputs (review row R13), so the top's repair round holds the
 paths that a partition launches to 12 ps rather than 5
 (``ECO_BOUNDARY_HOLD_MARGIN``). Its results for each routed top are in the
-run records (runs/top-19.rst, runs/top-18.rst, runs/release-2.rst).
+run records (runs/top-19t.rst, runs/top-19.rst, runs/top-18.rst, runs/release-2.rst).
 
 Top ports
 ~~~~~~~~~

@@ -18,7 +18,10 @@ export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
 export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
 
 # Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl)
-export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
+# BUFx12f: on top-19t (eco-5's first build, with BUFx4) the repeater of tf_axi_araddr[23] took 151.1 ps at SS to
+# drive its 34.2 fF half of the pin net, and the output missed setup by 21.6 ps after a repair round that judged it
+# on its placement estimate (+3.1 ps); the second round estimated -1.4 ps. eco-3 on top-18 met it with BUFx4.
+export ECO_PIN_REPEATER ?= BUFx12f_ASAP7_75t_L
 export ECO_PIN_GAP ?= 3
 
 # Hold buffers that each flop may get on its D pin when the hold delay moves off a failing clock gate's enable

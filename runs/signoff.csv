@@ -40,8 +40,8 @@ tcu_top,exceptions,14
 tcu_top,hold_slack_ns,0.005196
 tcu_top,max_delays_ns,0.909
 tcu_top,period_ns,0.909
-tcu_top,power_mw,160.093
-tcu_top,setup_slack_ns,0.007808
+tcu_top,power_mw,160.096
+tcu_top,setup_slack_ns,0.010791
 tcu_top,synth_cells,23223
 tcu_top,timed_endpoints,29250
 tcu_top,wire_length_um,431074

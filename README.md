@@ -9,7 +9,7 @@ mode passes the access and logs a fault. The unit is built in ASAP7 for
 hardened tag-cache slice (`tcu_slice`, 4 SRAMs each) and a hardened ordering
 partition (`tcu_order`, 4 register files).
 
-![tcu_top after its repair stage, with its four slices and u_order as blocks, run top-19](runs/top-19.png)
+![tcu_top after its repair stage, with its four slices and u_order as blocks, run top-19 (top-19t differs from it only in the threshold of two clock buffers)](runs/top-19.png)
 
 ## Status
 
@@ -19,19 +19,21 @@ own checks pass, and no such run has passed every level yet. The top's RTL
 changed at commit 6b48ac6 (review row T5: each lane holds at most 27 of the
 transaction table's 32 entries). The newest builds are slice-14 and
 order-16, from a clean clone of commit 5edbf04 by the release run's steps
-(runs/order-16.rst), and the top top-19 on them (runs/top-19.rst), built
-from synthesis on the new RTL in a fresh clone: its stages up to the route
-ran at 6b48ac6 and its repair stage at 2143340, where its sign-off and the
-project's checks ran. The late change is not yet judged on top-19; eco-3
-(runs/eco-3.rst), which gave SIGNOFF PASS, is built on top-18 and the RTL
-before 6b48ac6. Each miss stands in `signoff/pending` with its figure.
+(runs/order-16.rst), and the top top-19t on them (runs/top-19t.rst):
+top-19, built from synthesis on the new RTL in a fresh clone (its stages up
+to the route at 6b48ac6, its repair stage at 2143340, runs/top-19.rst),
+with the trim stage of 324808e on its routed database, where its sign-off
+and the project's checks ran. The late change is not yet judged on
+top-19t; eco-3 (runs/eco-3.rst), which gave SIGNOFF PASS, is built on
+top-18 and the RTL before 6b48ac6. Each miss stands in `signoff/pending`
+with its figure.
 
 | Level | Newest build | Result | Misses |
 |---|---|---|---|
 | `tcu_slice` | slice-14 (5edbf04, clean clone) | SIGNOFF PASS: setup +36.5 ps at SS, hold +5.2 ps at FF, clock slew 37.8 ps at TT, 24.27 mW | none |
 | `tcu_order` | order-16 (5edbf04, clean clone) | SIGNOFF PASS: setup +9.9 ps, hold +4.9 ps, clock slew 52.4 ps at TT, port skew 23.7 ps, static drop 0.895%, 50.42 mW | none |
-| `tcu_top` | top-19 (RTL of 6b48ac6, repair stage at 2143340, on slice-14 and order-16) | SIGNOFF PASS (28 checks, one run with `--record`): setup +7.8 ps at SS, hold +5.2 ps at FF, port skew 30.6 ps, clock slew 34.8 ps at TT, static drop 1.883%, DRC (53 min) and LVS pass, 160.09 mW | none |
-| Own checks | top-19 | flat timing (func hold +4.3 ps at FF, setup +33.2 ps at SS between registers), scan shift through 16 chains, floorplan, SLVT 16.7%, summed drop at most 2.549%, hit latency 12 cycles and the four-state reset simulation pass; `make top-clock` fails at FF: `u_r_buffer.out_valid_reg` (`s_axi_rvalid`) +30.5 ps from the mean against 30 (at SS -23.1 to +23.9 ps, none outside) | `clock_top` |
+| `tcu_top` | top-19t (top-19 on the RTL of 6b48ac6, repaired at 2143340, trimmed at 324808e, on slice-14 and order-16) | SIGNOFF PASS (29 checks with the lock, one run with `--record` at 324808e): setup +10.8 ps at SS, hold +5.2 ps at FF, port skew 28.5 ps, clock slew 34.8 ps at TT, static drop 1.883%, DRC and LVS pass (run of 62 min), 160.10 mW | none |
+| Own checks | top-19t | `make top-clock` (port registers -23.1 to +18.5 ps of the mean at SS, -10.4 to +28.4 ps at FF, where top-19 read +30.5 ps), flat timing (func hold +4.3 ps at FF, setup +33.2 ps at SS between registers), scan shift through 16 chains, floorplan, SLVT 16.7%, summed drop at most 2.549% and hit latency 12 cycles pass; the four-state reset simulation (RTL) passed 12 of 12 at 2143340 | none |
 | Late change | not judged on top-19; eco-3 (5f106f1, on top-18 and the RTL before 6b48ac6) gave SIGNOFF PASS (runs/eco-3.rst) | eco-4, the change's ECO step and route on top-19 (10 threads), routed at setup -35.4 ps at SS on the moved tag-fetch outputs and read -22.4 ps after its first repair round; its second round had not ended when the session closed, and it has no sign-off run (runs/eco-4.rst) | `eco_signoff`, `eco_clock_wires` |
 
 The top's RTL changed after the freeze at commit 158ba0a for review rows T1
@@ -63,22 +65,22 @@ runs/top-12r.rst).
 | One lookup per slice per cycle (`bench_lookup_pct` at least 100) | 100 | slice-13's signoff run | 3e77145 |
 | Hit result in the ordering table within 10 cycles of address accept, bursts up to 4 KB | 4 KB hitting write: AW on `m_axi_` 12 cycles after `s_axi_`, the table at E10 plus 2 fixed stages (the bench fails it above 12) | `tcu_top_tb +test=workload` | d21858b |
 | Benches, mutants 85% of 30 and 70% of 20, coverage 90% | all benches pass (slice 15 runs, order 12 with the mid-traffic reset, top 12 runs and 16 items with `lanes`, `rate` and `share` inside the entries run); mutants caught at the default draw: slice 100% and 95%, order 100% and 100%, top 100% and 100%; coverage slice 100% / 100%, order 100% / 100%, top 99.87% / 99.44% | slice-14, order-16, `signoff --only design,bench,mutants,coverage` of the top | 5edbf04, 5edbf04, 67d6747 |
-| Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-19 | 3e77145, 9da94c9, 2143340 |
-| DRC, LVS, equivalence | slice, order and top: 0 violations, pass, pass | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
-| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +36.5 ps and +5.2 ps; order +9.9 ps and +4.9 ps; top +7.8 ps and +5.2 ps | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
-| Data slew, capacitance and fanout | no pin over its limit at any level | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
-| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (VDD) and 0.639% (VSS); order 0.630% and 0.895%; top 1.883% and 1.604% with bumps as 16 um pads and the partitions' own power; summed at most 2.549% (VDD, top and slice) | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
-| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +33.2 ps at SS, hold +19.9 ps at SS and +4.3 ps at FF; shift: hold +24.1 / +5.1 ps (with ports, func setup -0.8 ps at SS, outside the check) | top-19 with slice-14 and order-16 | 2143340 |
+| Gate-level runs of the synthesized and final netlists | slice 24 of 24; order 24 of 24, the mid-traffic reset run included; top 24 of 24 | slice-13, order-12, top-19t | 3e77145, 9da94c9, 324808e |
+| DRC, LVS, equivalence | slice, order and top: 0 violations, pass, pass | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
+| Setup at SS and hold at FF, func and shift, on extracted parasitics | slice +36.5 ps and +5.2 ps; order +9.9 ps and +4.9 ps; top +10.8 ps and +5.2 ps | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
+| Data slew, capacitance and fanout | no pin over its limit at any level | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
+| Static IR drop at SS, 1% in a partition, 2% at the top, 3% summed | slice 0.665% (VDD) and 0.639% (VSS); order 0.630% and 0.895%; top 1.883% and 1.604% with bumps as 16 um pads and the partitions' own power; summed at most 2.549% (VDD, top and slice) | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
+| Flat timing of the routed hierarchy, paths between registers (`make flat`) | func: setup +33.2 ps at SS, hold +19.9 ps at SS and +4.3 ps at FF; shift: hold +24.1 / +5.1 ps (with ports, func setup +0.5 ps at SS, top-19 -0.8 ps, outside the check) | top-19t with slice-14 and order-16 | 324808e |
 | Clock insertion, one target for the partitions, 350 ps at SS and 211 ps at FF | slice 348.2 / 208.0 ps routed; order 352.0 / 214.1 ps (`make order-clock CLOCK_STAGE=route` passes) | slice-13, order-12 | 72cc207, 9da94c9 |
-| Port registers within 30 ps of the mean | slice -10.0 to +9.8 ps, order -19.6 to +23.7 ps at SS; top -23.1 to +23.9 ps at SS and -10.4 to +30.5 ps at FF (`make top-clock` fails on `u_r_buffer.out_valid_reg` at +30.5 ps, open); sign-off's port skew of the top 30.6 ps, within 45.45 ps | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
-| Clock slew at TT at most 60 ps | slice 37.8 ps, order 52.4 ps (the order's global route stage splits clock nets over 50 ps at TT, R25), top 34.8 ps | slice-14, order-16, top-19 | 5edbf04, 5edbf04, 2143340 |
+| Port registers within 30 ps of the mean | slice -10.0 to +9.8 ps, order -19.6 to +23.7 ps at SS; top -23.1 to +18.5 ps at SS and -10.4 to +28.4 ps at FF (top-19 read +30.5 ps at FF on `u_r_buffer.out_valid_reg` before the trim stage); sign-off's port skew of the top 28.5 ps, within 45.45 ps | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
+| Clock slew at TT at most 60 ps | slice 37.8 ps, order 52.4 ps (the order's global route stage splits clock nets over 50 ps at TT, R25), top 34.8 ps | slice-14, order-16, top-19t | 5edbf04, 5edbf04, 324808e |
 | `tcu_top` own cells, about 10,000 | 23,223 synthesized (sign-off's count), 30,144 routed | top-19 | 2143340 |
 | `tcu_slice` cells, about 22,000 each | 17,222 synthesized (slice-13), 19,068 routed | slice-13, slice-14 | 72cc207, 5edbf04 |
 | `tcu_order` cells, about 20,000 (60,000 planned from trial synthesis) | 65,325 synthesized (order-12), 71,236 routed | order-12, order-16 | 9da94c9, 5edbf04 |
 | All placed cells, about 118,000, and 20 SRAMs | about 177,652 (4 x 19,068 + 71,236 + 30,144, routed), 20 SRAMs | slice-14, order-16, top-19 | 5edbf04, 2143340 |
 | Die area goals: slice 9,670, order 22,030, top 78,400 um2 | slice 9,574 um2; order and top at their fixed outlines (162.16 x 134.46 and 227.07 x 341.82 um) | slice-11 | cac5666 |
 | Row utilization 52% (slice), 54% (order) at the floorplan | fixed outlines; 57.5% and 59.2% routed | slice-11, order-12 | 18e36cf, 9da94c9 |
-| SLVT at most 35% of cells | slice 7.3%, order 10.7%, top 16.7% routed | slice-14, order-16, top-19 | 5edbf04, 2143340 |
+| SLVT at most 35% of cells | slice 7.3%, order 10.7%, top 16.7% routed | slice-14, order-16, top-19t | 5edbf04, 324808e |
 | Late change: tag-fetch pins on the west half of the south edge, NoC budget 65% in and out | 204 pins moved, order and spacing kept (`eco_pins` passes); 450 NoC ports at 65% (`eco_budget` passes); setup +4.8 ps at SS and the moved tag-fetch outputs +5.3 ps after two repair rounds (eco-2, with one round: -8.3 ps), hold +4.5 ps at FF | eco-3 | 5f106f1 |
 | Late change: at most 4% of the top's cells added or moved, clock tree frozen, partitions untouched | 1.09% (325 cells of 29,774 added, removed or resized, 0 moved; sign-off's own count 1.18%); `[frozen]` ports, clock tree, outline and logic pass; port registers within 30 ps (`eco_clock` passes); 21 of 1,606 clock nets rewired by its routes (`eco_clock_wires` fails, open) | eco-3 | 5f106f1 |
 | Late change: tag-fetch path at most one cycle longer | +0 cycles; no register stage added, so the ECO netlist is proved against the base RTL (`equiv` passes) | eco-3 | 5f106f1 |
@@ -90,18 +92,23 @@ Closed in this pass: review row T5. A lane holds at most 27 of the
 transaction table's 32 entries, so bursts that wait in the table for read
 staging or for their W data no longer slow the other direction (the
 testbench's `share` run, which fails on the RTL before the change), and
-top-19, built from synthesis on that RTL, gives SIGNOFF PASS.
+top-19t, built from synthesis on that RTL, gives SIGNOFF PASS. The top's
+own port-register clock check (`clock_top`), which top-19 missed by 0.5 ps
+at FF, passes on top-19t: the new trim stage swapped the two clock leaves
+above the late port registers to the SLVT flavor of the same buffer on the
+routed database, with no wire changed (runs/top-19t.rst).
 
 Open:
 
-- `make top-clock` on top-19: one port register 0.5 ps beyond the 30 ps
-  window at FF (`clock_top`). A repair round on the routed database is
-  next, and the base's sign-off again after it.
-- The late change on the new base: eco-4 has not ended its repair stage
-  and has no sign-off run (`eco_signoff`); the change must be built again
-  on the base that mends `clock_top`. Its routes rewire clock nets that it
-  does not change (21 of 1,606 on eco-3, review row R20,
-  `eco_clock_wires`). Release 1.0 is not declared.
+- The late change on the new base (`eco_signoff`): eco-4 (on top-19)
+  stopped in its second repair round with RSZ-0074, which the repair stage
+  now answers by repairing again without rebuffering (c2a605b, tried on
+  eco-4's database). eco-5's first build on top-19t, with BUFx4 pin
+  repeaters, ended its first round at -21.6 ps of setup at SS on
+  `tf_axi_araddr[23]`, where the round had estimated +3.1 ps, and was
+  stopped; eco-5 is built again with BUFx12f pin repeaters. Its routes
+  rewire clock nets that it does not change (21 of 1,606 on eco-3, review
+  row R20, `eco_clock_wires`). Release 1.0 is not declared.
 - One-beat reads and writes offered together every cycle reach about 0.87
   bursts a cycle each (32 table entries), and two lanes on one slice
   share its lookups (review row T3).
