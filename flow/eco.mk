@@ -17,11 +17,16 @@ export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
 # M5, and back along the south strip on M2 (runs/eco-trial-2.rst).
 export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
 
-# Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl)
-# BUFx12f: on top-19t (eco-5's first build, with BUFx4) the repeater of tf_axi_araddr[23] took 151.1 ps at SS to
-# drive its 34.2 fF half of the pin net, and the output missed setup by 21.6 ps after a repair round that judged it
-# on its placement estimate (+3.1 ps); the second round estimated -1.4 ps. eco-3 on top-18 met it with BUFx4.
-export ECO_PIN_REPEATER ?= BUFx12f_ASAP7_75t_L
+# Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl), and the
+# outputs' own
+# On top-19t (eco-5's first build) the BUFx4 repeater of tf_axi_araddr[23] took 151.1 ps at SS to drive its 34.2 fF
+# of route to the pin, and the output missed setup by 21.6 ps after a repair round that judged the net on its
+# placement estimate (+3.1 ps). With BUFx12f on every pin net (eco-5's second build) the route read -351.0 ps on the
+# inputs (tf_axi_rdata[37]: 76.1 fF behind its repeater) and -235.6 ps on the outputs (tf_axi_arid[1]: 77.8 fF from
+# the output buffer to the repeater, where eco-5's first build had about 36 fF); the cause was not found. The inputs
+# keep BUFx4, and only the outputs' repeaters are larger.
+export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
+export ECO_PIN_OUTPUT_REPEATER ?= BUFx8_ASAP7_75t_L
 export ECO_PIN_GAP ?= 3
 
 # Hold buffers that each flop may get on its D pin when the hold delay moves off a failing clock gate's enable

@@ -221,10 +221,16 @@ foreach box $obstacles {
 }
 set shift [expr {max($shift, [$core xMin] + $gap - $pin_left)}]
 
+# An output's repeater is ECO_PIN_OUTPUT_REPEATER, which drives the longer half of the route to the pin
 set repeaters 0
 foreach entry $driven {
   lassign $entry pin_x net
-  insert_buffer -buffer_cell $::env(ECO_PIN_REPEATER) -net [get_nets [$net getName]] \
+  set cell $::env(ECO_PIN_REPEATER)
+  if {[[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT" && [info exists ::env(ECO_PIN_OUTPUT_REPEATER)] &&
+      $::env(ECO_PIN_OUTPUT_REPEATER) ne ""} {
+    set cell $::env(ECO_PIN_OUTPUT_REPEATER)
+  }
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -location [list [expr {($pin_x + $shift) / $dbu}] [expr {$row_y / double($dbu)}]] \
     -buffer_name eco_pin_repeater_$repeaters -net_name eco_pin_net_$repeaters
   incr repeaters
