@@ -18,15 +18,16 @@ export ECO_GRT_ITERATIONS ?= $(GRT_CONGESTION_ITERATIONS)
 export ECO_GRT_ADJUSTMENTS ?= M2-M5 $(GRT_LAYER_ADJUSTMENT) M6-M7 0
 
 # Repeaters on the moved pin nets, ECO_PIN_GAP um past the partition over the pins (flow/eco_place.tcl), and the
-# outputs' own
-# On top-19t (eco-5's first build) the BUFx4 repeater of tf_axi_araddr[23] took 151.1 ps at SS to drive its 34.2 fF
-# of route to the pin, and the output missed setup by 21.6 ps after a repair round that judged the net on its
-# placement estimate (+3.1 ps). With BUFx12f on every pin net (eco-5's second build) the route read -351.0 ps on the
-# inputs (tf_axi_rdata[37]: 76.1 fF behind its repeater) and -235.6 ps on the outputs (tf_axi_arid[1]: 77.8 fF from
-# the output buffer to the repeater, where eco-5's first build had about 36 fF); the cause was not found. The inputs
-# keep BUFx4, and only the outputs' repeaters are larger.
+# outputs' own (ECO_PIN_OUTPUT_REPEATER)
+# Three builds of the change on top-19t (eco-5, runs/eco-5.rst) tried larger repeaters, and BUFx4 on every pin net
+# came out best. With BUFx4, the route read -35.4 ps of setup at SS and the first repair round -21.6 ps on
+# tf_axi_araddr[23], whose repeater took 151.1 ps to drive 34.2 fF to the pin, where the round had estimated +3.1 ps.
+# With BUFx12f on every pin net the route read -351.0 ps on the inputs (tf_axi_rdata[37]: 76.1 fF behind its
+# repeater) and -235.6 ps on the outputs (tf_axi_arid[1]: 77.8 fF from the output buffer to the repeater); the
+# cause was not found. With BUFx8 on the outputs alone, the route read -53.9 ps (tf_axi_araddr[20]: 43.8 fF from
+# the BUFx4 output buffer to the repeater's larger input) and the first round -44.1 ps.
 export ECO_PIN_REPEATER ?= BUFx4_ASAP7_75t_L
-export ECO_PIN_OUTPUT_REPEATER ?= BUFx8_ASAP7_75t_L
+export ECO_PIN_OUTPUT_REPEATER ?= BUFx4_ASAP7_75t_L
 export ECO_PIN_GAP ?= 3
 
 # Hold buffers that each flop may get on its D pin when the hold delay moves off a failing clock gate's enable
@@ -85,12 +86,16 @@ eco_repair: ECO_PORT_PADS =
 # and a second round on that round's extraction routed +4.5 ps. A third round, which one hold endpoint within the
 # margin set off, stopped with RSZ-0074 on the stale global route of u_aw_buffer's clock gate enable, as top-17's second
 # round did. A later round runs only where the last one's extraction leaves something to repair (flow/repair.tcl).
+# Three rounds on top-19t: on it each round gained about 13 ps of the moved outputs' setup after its route (eco-4 and
+# eco-5's first build: -35.4 ps routed, -21.6 to -22.4 ps after the first round), and eco-4's second round stopped
+# with RSZ-0074, which the repair stage now answers by repairing again without rebuffering.
 # Private, so that the change's own placement and route stages keep their settings.
-eco_repair: private ECO_ROUNDS = 2
-# The rounds repair setup to 25 ps on their estimate: eco-4's first round (on top-19) estimated +0.2 ps at SS before its
-# route and read -22.4 ps after it, on the moved tag-fetch outputs (tf_axi_araddr[23]), whose routes run round the
-# partitions that the estimate crosses.
-eco_repair: export ECO_SETUP_REPAIR_MARGIN = 25
+eco_repair: private ECO_ROUNDS = 3
+# The rounds repair setup to the flow's margin on their estimate. eco-4's first round (on top-19) estimated +0.2 ps at
+# SS before its route and read -22.4 ps after it, on the moved tag-fetch outputs (tf_axi_araddr[23]); a target of
+# 25 ps (ECO_SETUP_REPAIR_MARGIN, eco-5's first build on top-19t) reached only +3.1 ps on its estimate, its worst
+# endpoint then u_ar_buffer.head_pointer[1]_reg/D, routed -21.6 ps on tf_axi_araddr[23],
+# and left hold at FF at -3.6 ps, where eco-4 had +0.4 ps.
 
 # The base's final step, run on the ECO's repaired database
 # The change takes no trim stage of its own: its clock tree is the base's, trim included, and make eco-check holds
