@@ -1136,6 +1136,20 @@ repair round was given the split that order-11 lacked (order-12).
        outside the stage's 27 and inside the check's 30.
      - top-19t: ``make top-clock CLOCK_STAGE=route`` passes (-10.4 to
        +28.4 ps at FF) and sign-off's port skew reads 28.5 ps
+   * - R39
+     - On top-19 and top-19t the late change's repair rounds judge the
+       moved tag-fetch nets on their placement estimate, 25 to 47 ps better
+       than the route then gives them (``tf_axi_araddr``: -21.6 ps after
+       the first round with BUFx4 repeaters, -44.1 ps with BUFx8 on the
+       outputs), and eco-4's second round stopped with RSZ-0074 on a stored
+       global route.
+     - A setup repair that stops with RSZ-0074 runs again without
+       rebuffering (``flow/repair.tcl``); the change runs up to three
+       rounds with BUFx4 repeaters. Larger repeaters and a 25 ps setup
+       target were tried and made it worse (runs/eco-5.rst). Not closed:
+       the change has no routed database on top-19t that meets setup.
+     - eco-4's second round again on its saved database (RSZ-0074, then
+       +0.2 ps estimated without rebuffering); eco-5's three builds; eco-6
 
 Review of the top's table sharing and credit loops
 --------------------------------------------------

@@ -3,7 +3,7 @@ eco-4: the late change on top-19, not finished
 
 eco-4 is the late change built by ``make top-eco`` on top-19's final database (runs/top-19.rst, commit
 2143340), on 10 threads, in top-19's clone, beside top-19's sign-off run and the project's checks. It is the
-first late change on the RTL of 6b48ac6. It has no sign-off run; the session ended during its repair stage.
+first late change on the RTL of 6b48ac6. It has no sign-off run; its second repair round stopped with an error, and the session ended.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,9 @@ first late change on the RTL of 6b48ac6. It has no sign-off run; the session end
      - not recorded
      - routed setup -22.4 ps at SS, hold +0.4 ps at FF
    * - Repair round 2
-     - not ended
-     -
+     - stopped
+     - its setup repair stopped with RSZ-0074 (net ``_09106_``, three pins in two neighbouring routing
+       cells, on its stored global route) before any edit, as its log (saved in the next session) shows
 
 eco-3's route on top-18 read -84.3 ps and its two repair rounds ended at +4.5 ps. The base must change again for
 its own clock check (``clock_top``), so the change is to be built again on that base and then signed off with
