@@ -254,10 +254,12 @@ eco-check:
 
 # Sign-off steps of the ECO revision, run after the base's in the same build folder
 # In the release run the ECO starts when the base is routed, and its sign-off when the partitions' runs exist; make
-# eco-signoff runs the same steps alone on a folder whose base is already built and judged (ECO_ALONE = 1).
+# eco-signoff runs the same steps alone on a folder whose base is already built and judged (SIGNOFF_ECO_ALONE = 1).
+# The name lies outside the ECO_ settings, which key the change's stages: as ECO_ALONE it reached the stages through
+# the environment, and eco-6's sign-off run started the change's repair stage again.
 ECO_SIGNOFF_STEPS = eco_build eco_signoff eco_scan eco_clock eco_budget eco_pins eco_disturbance eco_clock_wires \
   eco_latency eco_slvt eco_ir eco_hit_latency eco_views
-ifeq ($(ECO_ALONE),1)
+ifeq ($(SIGNOFF_ECO_ALONE),1)
 ECO_AFTER_BASE =
 ECO_AFTER_PARTITIONS =
 else
@@ -306,7 +308,7 @@ signoff-steps: $(addprefix $(STEP),$(CRITICAL_STEPS) $(filter-out $(CRITICAL_STE
 eco-signoff:
 	@rm -rf $(BUILD)/signoff/eco_logs
 	@mkdir -p $(BUILD)/signoff/eco_logs
-	$(SUB_MAKE) -j $(RELEASE_JOBS) $(addprefix $(STEP),$(ECO_SIGNOFF_STEPS)) ECO_ALONE=1 SIGNOFF_LOGS=$(BUILD)/signoff/eco_logs
+	$(SUB_MAKE) -j $(RELEASE_JOBS) $(addprefix $(STEP),$(ECO_SIGNOFF_STEPS)) SIGNOFF_ECO_ALONE=1 SIGNOFF_LOGS=$(BUILD)/signoff/eco_logs
 	@echo "signoff: summary of the ECO in $(BUILD)"
 	@cat $(BUILD)/signoff/eco_logs/summary.txt
 	@! grep -qv "^\S\+ \+PASS " $(BUILD)/signoff/eco_logs/summary.txt

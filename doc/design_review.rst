@@ -1146,10 +1146,12 @@ repair round was given the split that order-11 lacked (order-12).
      - A setup repair that stops with RSZ-0074 runs again without
        rebuffering (``flow/repair.tcl``); the change runs up to three
        rounds with BUFx4 repeaters. Larger repeaters and a 25 ps setup
-       target were tried and made it worse (runs/eco-5.rst). Not closed:
-       the change has no routed database on top-19t that meets setup.
+       target were tried and made it worse (runs/eco-5.rst). eco-6 routed
+       to setup +0.2 ps at SS and hold +3.6 ps at FF in the flow's figures,
+       but fails its own clock check (R20), so the row stays open.
      - eco-4's second round again on its saved database (RSZ-0074, then
        +0.2 ps estimated without rebuffering); eco-5's three builds; eco-6
+       (runs/eco-6.rst), whose second and third rounds took the fallback
 
 Review of the top's table sharing and credit loops
 --------------------------------------------------

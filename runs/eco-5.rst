@@ -48,5 +48,4 @@ where the ECO step puts them (198 of them between x 11.7 and 50.6 um and y 99.1 
 of ``tf_axi_rdata[37]`` at 48.8, 101.5 um, its pin at 53.7, 0 um).
 
 The flow now goes back to BUFx4 on every pin net and the flow's setup margin, and runs up to three
-repair rounds for the change (6ef697a): a build with that setting was started at the end of this
-session (eco-6) and is recorded where it ended, without a sign-off run.
+repair rounds for the change (6ef697a); eco-6 is the build with that setting (runs/eco-6.rst).

@@ -65,3 +65,4 @@ eco-3,tcu_top,final,4.5,0.0,4.9,0,0,4565.4,31.5,30034,16.7,8,113.2,5f106f1
 top-19,tcu_top,route,-26.5,-210.5,-14.1,0,0,4576.9,31.6,29925,16.7,14,52.8,6b48ac6
 top-19,tcu_top,final,7.8,0.0,5.2,0,0,4594.2,31.7,30144,16.7,14,125.0,2143340
 top-19t,tcu_top,final,10.8,0.0,5.2,0,0,4594.2,31.7,30144,16.7,14,3.6,324808e
+eco-6,tcu_top,final,0.2,0.0,3.6,0,0,4624.5,31.9,30391,16.8,12,78.0,6ef697a

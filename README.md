@@ -23,10 +23,10 @@ order-16, from a clean clone of commit 5edbf04 by the release run's steps
 top-19, built from synthesis on the new RTL in a fresh clone (its stages up
 to the route at 6b48ac6, its repair stage at 2143340, runs/top-19.rst),
 with the trim stage of 324808e on its routed database, where its sign-off
-and the project's checks ran. The late change is not yet judged on
-top-19t; eco-3 (runs/eco-3.rst), which gave SIGNOFF PASS, is built on
-top-18 and the RTL before 6b48ac6. Each miss stands in `signoff/pending`
-with its figure.
+and the project's checks ran. The late change is not signed off on
+top-19t: eco-6, built on it, fails its own clock check. eco-3
+(runs/eco-3.rst), which gave SIGNOFF PASS, is built on top-18 and the RTL
+before 6b48ac6. Each miss stands in `signoff/pending` with its figure.
 
 | Level | Newest build | Result | Misses |
 |---|---|---|---|
@@ -34,7 +34,7 @@ with its figure.
 | `tcu_order` | order-16 (5edbf04, clean clone) | SIGNOFF PASS: setup +9.9 ps, hold +4.9 ps, clock slew 52.4 ps at TT, port skew 23.7 ps, static drop 0.895%, 50.42 mW | none |
 | `tcu_top` | top-19t (top-19 on the RTL of 6b48ac6, repaired at 2143340, trimmed at 324808e, on slice-14 and order-16) | SIGNOFF PASS (29 checks with the lock, one run with `--record` at 324808e): setup +10.8 ps at SS, hold +5.2 ps at FF, port skew 28.5 ps, clock slew 34.8 ps at TT, static drop 1.883%, DRC and LVS pass (run of 62 min), 160.10 mW | none |
 | Own checks | top-19t | `make top-clock` (port registers -23.1 to +18.5 ps of the mean at SS, -10.4 to +28.4 ps at FF, where top-19 read +30.5 ps), flat timing (func hold +4.3 ps at FF, setup +33.2 ps at SS between registers), scan shift through 16 chains, floorplan, SLVT 16.7%, summed drop at most 2.549% and hit latency 12 cycles pass; the four-state reset simulation (RTL) passed 12 of 12 at 2143340 | none |
-| Late change | not judged on top-19t; eco-3 (5f106f1, on top-18 and the RTL before 6b48ac6) gave SIGNOFF PASS (runs/eco-3.rst) | three builds on top-19t (eco-5, runs/eco-5.rst) missed setup at SS on the moved tag-fetch outputs after their routes and first repair rounds: -21.6 ps with BUFx4 pin repeaters, -44.1 ps with BUFx8 on the outputs, and -235.6 ps and -351.0 ps at the route with BUFx12f; eco-4 (on top-19) stopped in its second round with RSZ-0074; none has a sign-off run. eco-6 (BUFx4, up to three rounds) was started at the end of the session | `eco_signoff`, `eco_clock_wires` |
+| Late change | eco-6 (6ef697a, on top-19t): no completed sign-off run; eco-3 (5f106f1, on top-18 and the RTL before 6b48ac6) gave SIGNOFF PASS (runs/eco-3.rst) | eco-6 (runs/eco-6.rst): BUFx4 pin repeaters and three repair rounds, setup +0.2 ps at SS and hold +3.6 ps at FF in the flow's figures; pins, disturbance (1.46%), tag-fetch latency, SLVT and scan pass; `make top-clock` on it fails (`u_slice0` +30.6 ps at SS, `u_r_buffer.out_valid_reg` +31.8 ps at FF) and 9 clock nets are rewired by its routes. eco-5's three builds missed setup (runs/eco-5.rst) | `eco_signoff`, `eco_clock`, `eco_clock_wires` |
 
 The top's RTL changed after the freeze at commit 158ba0a for review rows T1
 and T2 (the last free table entry's turn, and the NoC address buffers'
@@ -100,16 +100,16 @@ routed database, with no wire changed (runs/top-19t.rst).
 
 Open:
 
-- The late change on the new base (`eco_signoff`). Its repair rounds
-  judge the moved tag-fetch nets on their placement estimate, which the
-  route then misses by 25 to 47 ps, so one round left -21.6 ps at SS on
-  `tf_axi_araddr[23]` (eco-5, runs/eco-5.rst; review row R39). Larger pin
-  repeaters and a 25 ps setup target made it worse. eco-4's second round
-  stopped with RSZ-0074, which the repair stage now answers by repairing
-  again without rebuffering (c2a605b). The flow now runs up to three
-  rounds with BUFx4 repeaters (6ef697a), not yet judged. Its routes rewire
-  clock nets that it does not change (21 of 1,606 on eco-3, review row
-  R20, `eco_clock_wires`). Release 1.0 is not declared.
+- The late change on the new base (`eco_signoff`, `eco_clock`,
+  `eco_clock_wires`). Its repair rounds judge the moved tag-fetch nets on
+  their placement estimate, which the route misses by 25 to 47 ps (review
+  row R39); with BUFx4 pin repeaters, three rounds and the RSZ-0074
+  fallback of c2a605b, eco-6 routed to setup +0.2 ps at SS and hold +3.6 ps
+  at FF (runs/eco-6.rst). Its routes rewired 9 clock nets (review row R20),
+  and its own clock check fails by 0.6 ps at SS on `u_slice0` and by 1.8
+  ps at FF on `u_r_buffer.out_valid_reg`, so it is not signed off; holding
+  the clock wires through the change's routes is next. Release 1.0 is not
+  declared.
 - One-beat reads and writes offered together every cycle reach about 0.87
   bursts a cycle each (32 table entries), and two lanes on one slice
   share its lookups (review row T3).
