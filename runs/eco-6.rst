@@ -53,9 +53,13 @@ in its first round; the route and final folders were not touched. The variable i
 ``SIGNOFF_ECO_ALONE``. The change's sign-off then ran by the step's own command, ``signoff run
 signoff/tcu_top_eco.toml -D build=build --out build/signoff/tcu_top_eco -j 10 --record``, with the
 project's own checks of the change beside it; the views step (``make eco-views``) was not run.
+The project's summed-drop and hit-latency checks (``check_targets.py ir`` and ``latency``), which read the
+run's report, were not run.
 
 The project's own checks of the change on the same database:
 
+- NoC budget (``check_eco.py budget`` on the run's effective constraints): 450 ``m_axi_`` ports at 65%, func
+  and shift: pass.
 - Pin sites (``check_eco.py pins``): 204 tag-fetch pins on the west half of the south edge, order and
   spacing kept: pass.
 - Disturbance (``check_eco.py count``): 291 cells added, 44 removed, 106 resized, 0 moved, 1.46% of the
@@ -71,3 +75,10 @@ The project's own checks of the change on the same database:
   ``clknet_balance_0_*`` and two ``clknet_balance_1_*`` nets and a leaf of the tag-fetch buffer's output gate
   (review row R20). Whether the rewired nets lie on the clock paths of the two misses above was not traced;
   the change adds no clock cell and moves none (``[frozen]`` passes).
+
+When this record was written the sign-off run (started at 02:46, on 10 jobs) had passed 27 checks, lock,
+placement, size, structure, crossings, equiv, parasitics, electrical, slack, corners, frozen, grid, design,
+bench, rtl, clocks, exceptions, constrained, macros, sdc, coverage, routing, power, gatesim, ir, mutants
+and lvs (rebuilt and antenna not applicable), and its DRC had not ended, so the run has no verdict; the
+figures of ``runs/signoff.csv`` for ``tcu_top_eco`` are still eco-3's. The change is not signed off in
+any case while its own clock check fails.

@@ -34,7 +34,7 @@ before 6b48ac6. Each miss stands in `signoff/pending` with its figure.
 | `tcu_order` | order-16 (5edbf04, clean clone) | SIGNOFF PASS: setup +9.9 ps, hold +4.9 ps, clock slew 52.4 ps at TT, port skew 23.7 ps, static drop 0.895%, 50.42 mW | none |
 | `tcu_top` | top-19t (top-19 on the RTL of 6b48ac6, repaired at 2143340, trimmed at 324808e, on slice-14 and order-16) | SIGNOFF PASS (29 checks with the lock, one run with `--record` at 324808e): setup +10.8 ps at SS, hold +5.2 ps at FF, port skew 28.5 ps, clock slew 34.8 ps at TT, static drop 1.883%, DRC and LVS pass (run of 62 min), 160.10 mW | none |
 | Own checks | top-19t | `make top-clock` (port registers -23.1 to +18.5 ps of the mean at SS, -10.4 to +28.4 ps at FF, where top-19 read +30.5 ps), flat timing (func hold +4.3 ps at FF, setup +33.2 ps at SS between registers), scan shift through 16 chains, floorplan, SLVT 16.7%, summed drop at most 2.549% and hit latency 12 cycles pass; the four-state reset simulation (RTL) passed 12 of 12 at 2143340 | none |
-| Late change | eco-6 (6ef697a, on top-19t): no completed sign-off run; eco-3 (5f106f1, on top-18 and the RTL before 6b48ac6) gave SIGNOFF PASS (runs/eco-3.rst) | eco-6 (runs/eco-6.rst): BUFx4 pin repeaters and three repair rounds, setup +0.2 ps at SS and hold +3.6 ps at FF in the flow's figures; pins, disturbance (1.46%), tag-fetch latency, SLVT and scan pass; `make top-clock` on it fails (`u_slice0` +30.6 ps at SS, `u_r_buffer.out_valid_reg` +31.8 ps at FF) and 9 clock nets are rewired by its routes. eco-5's three builds missed setup (runs/eco-5.rst) | `eco_signoff`, `eco_clock`, `eco_clock_wires` |
+| Late change | eco-6 (6ef697a, on top-19t): no completed sign-off run; eco-3 (5f106f1, on top-18 and the RTL before 6b48ac6) gave SIGNOFF PASS (runs/eco-3.rst) | eco-6 (runs/eco-6.rst): BUFx4 pin repeaters and three repair rounds, setup +0.2 ps at SS and hold +3.6 ps at FF in the flow's figures; NoC budget, pins, disturbance (1.46%), tag-fetch latency, SLVT and scan pass, and its sign-off run had passed 27 checks with DRC not ended when this was written; `make top-clock` on it fails (`u_slice0` +30.6 ps at SS, `u_r_buffer.out_valid_reg` +31.8 ps at FF) and 9 clock nets are rewired by its routes. eco-5's three builds missed setup (runs/eco-5.rst) | `eco_signoff`, `eco_clock`, `eco_clock_wires` |
 
 The top's RTL changed after the freeze at commit 158ba0a for review rows T1
 and T2 (the last free table entry's turn, and the NoC address buffers'
@@ -43,9 +43,9 @@ testbench run that fails before the change (`lanes`, `rate` and `share`).
 The partitions' RTL is unchanged. top-19 is the first top on the RTL of
 6b48ac6.
 
-A rehearsal of `.ci/run` from a fresh clone of 2143340 in a bare
-environment passed in 1,197 s, at nice 15 beside top-19's repair stage on 14
-threads; the commits after it change only documents and run records. `make
+A rehearsal of `.ci/run` from a fresh clone of 3a64a98 in a bare
+environment passed in 1,036 s, at nice 19 beside eco-6's sign-off run;
+the commits after it change only documents and run records. `make
 ci` repeats a sign-off run once when the command's launcher could not start
 a bench with "Text file busy" (ETXTBSY, seen under a load of about 30
 threads on 15 cores), and fails on any other failure or on that error
