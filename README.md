@@ -110,6 +110,15 @@ Open:
   ps at FF on `u_r_buffer.out_valid_reg`, so it is not signed off; holding
   the clock wires through the change's routes is next. Release 1.0 is not
   declared.
+- top-19t's repair stage ran at 2143340; `flow/repair.tcl` changed at
+  c2a605b (the RSZ-0074 fallback), so a flow run in its folder starts the
+  top's repair stage again, as one did while its checks ran (its repair
+  folder was overwritten; the trim and final folders that sign-off read
+  were not). top-19t's hand-off views were written by the views stage's
+  commands outside the stage runner for that reason (runs/top-19t.rst),
+  and eco-6 has no views. The trim stage only swaps a leaf buffer's
+  threshold flavor, so a port register already on the fastest leaf stays
+  where it is.
 - One-beat reads and writes offered together every cycle reach about 0.87
   bursts a cycle each (32 table entries), and two lanes on one slice
   share its lookups (review row T3).
